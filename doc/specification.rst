@@ -355,7 +355,8 @@ bit s only, and a transform takes twice as long (1024 cycles at N = 256). The
 result is the same. The block is built with one butterfly, the count that
 came nearer the planned 32,000 instances at the first synthesis. A 256-point
 symbol lasts 8,768 cycles at 3.84 MS/s, so the transform still takes less
-than an eighth of it.
+than an eighth of it. The throughput goal is at most 1,024 issue cycles for a
+256-point transform, the one-butterfly figure.
 
 The banks have two slots (address bit 6). The realigner loads one slot on the
 B ports while the demapper unloads the other on the A ports. A transform uses

@@ -75,4 +75,8 @@ load_ff = 20
 
 [[goal]]
 figure = "bench_fft_cycles"        # FIGURE fft_cycles: butterfly issue cycles of one 256-point transform
-max = 512
+max = 1024                         # one radix-2 butterfly, chosen from the first synthesis count
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 53% utilization at 1.5:1
+max = 2846206                      # die 2057.28 x 1383.48 um, core 2037.12 x 1360.80 um
