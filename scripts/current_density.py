@@ -9,11 +9,17 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETTINGS = os.path.join(ROOT, "flow", "settings.tcl")
-# 70% of a limit that is 60% of the LEF figure, at 1.25 times the workload's
-# power, so 33.6% of the LEF figure at the power that the current tables hold.
-SHARE = 0.70 * 0.60 / 1.25
+CASES = os.path.join(ROOT, "tests", "cases", "signoff_scripts", "current_density")
+# The specification's limit is 70% of a derated figure that is 60% of the
+# LEF's, at 1.25 times the workload's power. The current tables hold the
+# workload's own power, so each figure is scaled before it is judged.
+DERATING = 0.70 * 0.60
+SCALE = 1.25
 TAP_RADIUS = 100.0                # um, "near" a tap
+TAP_REACH = 10.0                  # um, the tap layer's nodes that a source feeds
+TAP_BALANCE = 0.01                # the nets' tap totals agree this closely
 BUCKET = 20.0                     # um, spatial index cell
+EPSILON = 1e-4                    # um
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
           "Node1 Y location", "Current"]
 
@@ -199,6 +205,9 @@ def transform(rect, x, y, orient, size):
 
 
 # GEOMETRY INDEX
+# Every shape is (llx, lly, urx, ury, owner, kind). Kind "wire" is the grid's
+# own metal from the DEF, "pad" a via's landing and "pin" a cell's or SRAM's
+# supply pin, whose owner names the instance.
 
 class Index:
     def __init__(self):
@@ -220,61 +229,96 @@ def build_net(design, net_name, macros):
     shapes, vias = Index(), Index()
     count = 0
     for rect in net["wires"] + design["pins"].get(net_name, []):
-        shapes.add(rect[0], rect[1:], (*rect[1:], None))
+        shapes.add(rect[0], rect[1:], (*rect[1:], None, "wire"))
         count += 1
     for name, x, y in net["vias"]:
         definition = design["vias"][name]
+        pads = {}
         for layer, llx, lly, urx, ury in definition["rects"]:
             box = (x + llx, y + lly, x + urx, y + ury)
-            shapes.add(layer, box, (*box, None))
+            shapes.add(layer, box, (*box, None, "pad"))
+            pads[layer] = box
         if "cut" in definition:
             box = definition["cut_box"]
             vias.add(definition["cut"], (x + box[0] - 1, y + box[1] - 1, x + box[2] + 1, y + box[3] + 1),
-                     (x, y, name, definition["cuts"]))
+                     (x, y, name, definition["cuts"], pads))
     for component, (master, x, y, orient) in design["components"].items():
         if master not in macros:
             continue
         for pin in net["global_pins"]:
             for rect in macros[master]["pins"].get(pin, []):
                 placed = transform(rect, x, y, orient, macros[master]["size"])
-                shapes.add(placed[0], placed[1:], (*placed[1:], f"{component} ({master})"))
+                shapes.add(placed[0], placed[1:], (*placed[1:], f"{component} ({master})", "pin"))
     if count == 0:
         raise Failed(f"{net_name} has no wires in the DEF")
     return shapes, vias
 
 
-def crossing_width(shapes, layer, x0, y0, x1, y1):
-    """Width of the merged metal across the segment at its middle, and the
-    instance whose own pin that metal is, if it is no wire of the grid."""
-    x, y = (x0 + x1) / 2, (y0 + y1) / 2
-    along_x = abs(x1 - x0) >= abs(y1 - y0)
+def inside(shape, x, y):
+    return shape[0] - EPSILON <= x <= shape[2] + EPSILON and shape[1] - EPSILON <= y <= shape[3] + EPSILON
 
-    # Every shape that the cut across the segment meets counts, so a rail and
-    # the cell pins that overlap it are taken as the one piece of metal they are.
+
+def crossing_width(shapes, layer, x, y, along_x, kinds):
+    """Width of the merged metal of the given kinds across a current that runs
+    along x (or along y) through the point, and the instance whose pin that
+    metal is, if it is one alone."""
     spans = []
-    for llx, lly, urx, ury, owner in shapes.near(layer, x, y):
-        on_cut = llx - 1e-4 <= x <= urx + 1e-4 if along_x else lly - 1e-4 <= y <= ury + 1e-4
-        if on_cut:
+    for llx, lly, urx, ury, owner, kind in shapes.near(layer, x, y):
+        if kind not in kinds:
+            continue
+        if llx - EPSILON <= x <= urx + EPSILON if along_x else lly - EPSILON <= y <= ury + EPSILON:
             spans.append(((lly, ury) if along_x else (llx, urx), owner))
-    if not any(start - 1e-4 <= (y if along_x else x) <= end + 1e-4 for (start, end), _owner in spans):
-        return None, None
     centre = y if along_x else x
+    if not any(start - EPSILON <= centre <= end + EPSILON for (start, end), _owner in spans):
+        return None, None
     low, high = centre, centre
     owners = set()
     changed = True
     while changed:
         changed = False
         for (start, end), owner in spans:
-            if start <= high + 1e-4 and end >= low - 1e-4:
-                if owner not in owners:
-                    owners.add(owner)
+            if start <= high + EPSILON and end >= low - EPSILON:
+                owners.add(owner)
                 if start < low or end > high:
                     low, high = min(low, start), max(high, end)
                     changed = True
     return high - low, (owners.pop() if len(owners) == 1 else None)
 
 
-# CHECK
+def wire_width(shapes, layer, x, y):
+    """Width of the grid's own wires at a point, across the wire that holds it."""
+    best = None
+    for shape in shapes.near(layer, x, y):
+        if shape[5] != "wire" or not inside(shape, x, y):
+            continue
+        along_x = shape[2] - shape[0] >= shape[3] - shape[1]
+        width, _owner = crossing_width(shapes, layer, x, y, along_x, ("wire",))
+        if width and (best is None or width < best):
+            best = width
+    return best
+
+
+def segment_width(shapes, layer, x0, y0, x1, y1):
+    """Width that a segment's current is judged against, and the pin that
+    holds it if it lies on no grid wire.
+
+    The solver cuts a rail and the cell pins over it into strips, puts its
+    nodes at the middle of the strip edges, and joins all pin shapes of one
+    cell through a terminal node that the table leaves out. Rail current
+    therefore shows up in segments that run slantwise through the pins
+    beside the rail. A segment that touches a grid wire is rail or strap
+    current and is judged against that wire alone, because a pin is a dead
+    end that carries only its own cell's current."""
+    middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+    widths = [width for width in (wire_width(shapes, layer, x, y) for x, y in (middle, (x0, y0), (x1, y1)))
+              if width]
+    if widths:
+        return min(widths), None
+    along_x = abs(x1 - x0) >= abs(y1 - y0)
+    return crossing_width(shapes, layer, *middle, along_x, ("wire", "pad", "pin"))
+
+
+# CURRENT TABLE
 
 def read_currents(path):
     if not os.path.exists(path):
@@ -305,97 +349,83 @@ def cut_between(layers, bottom, top):
     return levels[low + 1]
 
 
-def judge_net(net_name, rows, shapes, vias, layers):
-    """Each segment as (share of its limit, text, layer, x, y)."""
+def judged_layers(layers, top_layer):
+    """Metal1 up to the tap layer, with the cut layers between them."""
+    bottom = next(name for name in sorted(layers, key=lambda name: layers[name]["level"] or 0)
+                  if layers[name]["type"] == "ROUTING")
+    return [name for name in sorted(layers, key=lambda name: layers[name]["level"] or 0)
+            if layers[name]["level"] is not None
+            and layers[bottom]["level"] <= layers[name]["level"] <= layers[top_layer]["level"]]
+
+
+def figure(layers, layer, value, x, y, place):
+    limit = DERATING * layers[layer]["density"]
+    return {"share": value * SCALE / limit, "layer": layer, "value": value, "x": x, "y": y, "place": place}
+
+
+def judge_net(rows, shapes, vias, layers):
+    """Every segment and via array as a figure, and the segments that lie on
+    no metal of the DEF."""
     results, unplaced = [], []
     through = {}
     for layer0, x0, y0, layer1, x1, y1, amps in rows:
         milliamps = abs(amps) * 1e3
         if layer0 == layer1:
-            limit = layers.get(layer0, {}).get("density")
-            if limit is None:
+            if layers.get(layer0, {}).get("density") is None:
                 raise Failed(f"{layer0} has no DCCURRENTDENSITY in the technology LEF")
-            width, owner = crossing_width(shapes, layer0, x0, y0, x1, y1)
+            width, owner = segment_width(shapes, layer0, x0, y0, x1, y1)
             if width is None or width <= 0:
                 unplaced.append(f"{layer0} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
                 continue
-            density = milliamps / width
-            where = f" in the pin of {owner}" if owner else ""
-            results.append((density / (SHARE * limit), f"{layer0} {width:.2f} um wide{where}, {density:.3f} mA/um "
-                            f"against {SHARE * limit:.3f}", layer0, (x0 + x1) / 2, (y0 + y1) / 2))
+            place = f"{width:.2f} um wide" + (f" in the pin of {owner}" if owner else "")
+            results.append(figure(layers, layer0, milliamps / width, (x0 + x1) / 2, (y0 + y1) / 2, place))
             continue
         cut = cut_between(layers, layer0, layer1)
         if cut is None:
             unplaced.append(f"{layer0} to {layer1} at ({x0:g}, {y0:g})")
             continue
         found = None
-        for x, y, name, cuts in vias.near(cut, x0, y0) + vias.near(cut, x1, y1):
+        for x, y, name, cuts, pads in vias.near(cut, x0, y0) + vias.near(cut, x1, y1):
             distance = math.hypot(x - x0, y - y0)
             if found is None or distance < found[0]:
-                found = (distance, x, y, name, cuts)
+                found = (distance, x, y, cuts, pads)
         if found is None:
             unplaced.append(f"{cut} at ({x0:g}, {y0:g})")
             continue
-        key = (cut, found[1], found[2])
-        entry = through.setdefault(key, [0.0, found[4]])
+        entry = through.setdefault((cut, found[1], found[2]), [0.0, found[3], found[4]])
         entry[0] += milliamps
+
     # A via array can be split into several nodes, so its rows are summed and
     # the sum is shared evenly between its cuts.
-    for (cut, x, y), (milliamps, cuts) in through.items():
-        limit = layers[cut]["density"]
-        if limit is None:
+    for (cut, x, y), (milliamps, cuts, pads) in through.items():
+        if layers[cut]["density"] is None:
             raise Failed(f"{cut} has no DCCURRENTDENSITY in the technology LEF")
-        per_cut = milliamps / cuts
-        results.append((per_cut / (SHARE * limit), f"{cut} {cuts} cuts, {per_cut:.3f} mA a cut against {SHARE * limit:.3f}",
-                        cut, x, y))
+        results.append(figure(layers, cut, milliamps / cuts, x, y, f"an array of {cuts} cuts"))
+
+    # A metal layer that the grid holds only as landing pads inside the via
+    # stacks has no segment of its own: its bound is the whole current of a
+    # via run along the pad's short side.
+    metals = {result["layer"] for result in results if layers[result["layer"]]["type"] == "ROUTING"}
+    for (cut, x, y), (milliamps, cuts, pads) in through.items():
+        for layer, (llx, lly, urx, ury) in pads.items():
+            if layer in metals or layers[layer]["type"] != "ROUTING":
+                continue
+            short = min(urx - llx, ury - lly)
+            results.append(figure(layers, layer, milliamps / short, x, y,
+                                  f"a bound from {milliamps:.3f} mA through a {short:.2f} um pad of a {cut} "
+                                  f"array, as the table has no segment on the layer"))
     return results, unplaced
 
 
-def run(args):
-    settings = read_settings(args.settings, ["tech_lef", "cell_lef", "sram_dir", "macro_masters"])
-    tech_lef = args.tech_lef or settings["tech_lef"]
-    layers = read_tech_lef(tech_lef)
-    # The solver counts the cells' and SRAMs' own supply pins as wires too.
-    macros = read_macro_lef(settings["cell_lef"])
-    for master in settings["macro_masters"].split():
-        macros.update(read_macro_lef(os.path.join(settings["sram_dir"], "lef", master + ".lef")))
-    nets = args.nets
-    design = read_def(args.def_path, nets)
-    taps = read_taps(args.taps, nets)
-    failures = checks = 0
-    for net in nets:
-        rows = read_currents(os.path.join(args.ir_dir, f"{net}.current.csv"))
-        shapes, vias = build_net(design, net, macros)
-        results, unplaced = judge_net(net, rows, shapes, vias, layers)
-        checks += 1
-        if unplaced:
-            print(f"FAIL {net}: {len(unplaced)} of {len(rows)} segments lie on no wire or via of the DEF, first "
-                  + "; ".join(unplaced[:3]))
-            failures += 1
-        else:
-            print(f"PASS {net}: all {len(rows)} segments lie on wires and vias of the DEF")
-        by_layer = {}
-        for result in results:
-            if result[2] not in by_layer or result[0] > by_layer[result[2]][0]:
-                by_layer[result[2]] = result
-        for layer in sorted(by_layer, key=lambda name: layers[name]["level"]):
-            share, text, _layer, x, y = by_layer[layer]
-            checks += 1
-            failures += share > 1
-            print(f"{'FAIL' if share > 1 else 'PASS'} {net} {layer}: worst at ({x:.2f}, {y:.2f}), {text}, "
-                  f"{100 * share:.0f}% of the limit")
-        for name, tx, ty in taps.get(net, []):
-            near = [result for result in results if math.hypot(result[3] - tx, result[4] - ty) <= TAP_RADIUS]
-            checks += 1
-            if not near:
-                print(f"FAIL {net} tap {name} ({tx:.2f}, {ty:.2f}): no segment within {TAP_RADIUS:g} um")
-                failures += 1
-                continue
-            share, text, _layer, x, y = max(near)
-            failures += share > 1
-            print(f"{'FAIL' if share > 1 else 'PASS'} {net} tap {name} ({tx:.2f}, {ty:.2f}): worst within "
-                  f"{TAP_RADIUS:g} um at ({x:.2f}, {y:.2f}), {text}, {100 * share:.0f}% of the limit")
-    return failures, checks
+def tap_currents(rows, layer, x, y):
+    """Current that leaves the tap layer's nodes within reach of the point."""
+    total = 0.0
+    for layer0, x0, y0, layer1, x1, y1, amps in rows:
+        near0 = layer0 == layer and math.hypot(x0 - x, y0 - y) <= TAP_REACH
+        near1 = layer1 == layer and math.hypot(x1 - x, y1 - y) <= TAP_REACH
+        if near0 != near1:
+            total += abs(amps) * 1e3
+    return total
 
 
 def read_taps(path, nets):
@@ -408,42 +438,256 @@ def read_taps(path, nets):
             if not words:
                 continue
             try:
-                net, _layer, x, y = words
+                net, layer, x, y = words
                 x, y = float(x), float(y)
             except ValueError:
                 raise Failed(f"{path}:{number}: not 'NET LAYER X Y': {line.strip()}")
             if net in nets:
-                taps.setdefault(net, []).append((x, y))
+                taps.setdefault(net, []).append((layer, x, y))
     named = {}
     for net, points in taps.items():
-        xs = sorted(p[0] for p in points)
-        ys = sorted(p[1] for p in points)
-        for x, y in points:
+        xs = sorted(p[1] for p in points)
+        ys = sorted(p[2] for p in points)
+        for layer, x, y in points:
             if len(points) == 5 and abs(x - (xs[0] + xs[-1]) / 2) < (xs[-1] - xs[0]) / 4 \
                     and abs(y - (ys[0] + ys[-1]) / 2) < (ys[-1] - ys[0]) / 4:
                 name = "centre"
             else:
                 name = ("north" if y > (ys[0] + ys[-1]) / 2 else "south") + "-" + \
                        ("east" if x > (xs[0] + xs[-1]) / 2 else "west")
-            named.setdefault(net, []).append((name, x, y))
+            named.setdefault(net, []).append((name, layer, x, y))
     return named
+
+
+# REPORT
+
+def describe(layers, result):
+    layer = result["layer"]
+    unit = "mA a cut" if layers[layer]["type"] == "CUT" else "mA/um"
+    limit = DERATING * layers[layer]["density"]
+    return (f"{result['value']:.3f} {unit} at the workload's power, {result['value'] * SCALE:.3f} at "
+            f"{SCALE:g} times against {limit:.3f} (70% of 60% of {layers[layer]['density']:g}), "
+            f"{100 * result['share']:.0f}% of the limit, at ({result['x']:.2f}, {result['y']:.2f}), {result['place']}")
+
+
+def load(args):
+    settings = read_settings(args.settings, ["tech_lef", "cell_lef", "sram_dir", "macro_masters"])
+    layers = read_tech_lef(args.tech_lef or settings["tech_lef"])
+    # The solver counts the cells' and SRAMs' own supply pins as wires too.
+    macros = read_macro_lef(settings["cell_lef"])
+    for master in settings["macro_masters"].split():
+        macros.update(read_macro_lef(os.path.join(settings["sram_dir"], "lef", master + ".lef")))
+    return layers, macros
+
+
+def run(args):
+    layers, macros = load(args)
+    nets = args.nets
+    design = read_def(args.def_path, nets)
+    taps = read_taps(args.taps, nets)
+    failures = checks = 0
+    totals = {}
+
+    def verdict(passed, text):
+        nonlocal failures, checks
+        checks += 1
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'} {text}")
+
+    for net in nets:
+        rows = read_currents(os.path.join(args.ir_dir, f"{net}.current.csv"))
+        shapes, vias = build_net(design, net, macros)
+        results, unplaced = judge_net(rows, shapes, vias, layers)
+        verdict(not unplaced, f"{net}: {len(rows) - len(unplaced)} of {len(rows)} segments lie on wires, pins and "
+                f"vias of the DEF" + (", first outside " + "; ".join(unplaced[:3]) if unplaced else ""))
+        if net not in taps:
+            raise Failed(f"{args.taps} lists no tap of {net}")
+
+        # WORST OF EACH LAYER
+        worst = {}
+        for result in results:
+            if result["layer"] not in worst or result["share"] > worst[result["layer"]]["share"]:
+                worst[result["layer"]] = result
+        drawn = {key for key, _column, _row in list(shapes.buckets) + list(vias.buckets)}
+        for layer in judged_layers(layers, taps[net][0][1]):
+            if layer not in drawn:
+                print(f"NOTE {net} {layer}: the DEF has no metal or cut of the net on this layer")
+                continue
+            if layer not in worst:
+                verdict(False, f"{net} {layer}: the DEF has metal of the net on this layer, but the table "
+                        f"has no segment, via or pad there")
+                continue
+            verdict(worst[layer]["share"] <= 1, f"{net} {layer}: {describe(layers, worst[layer])}")
+
+        # TAPS
+        totals[net] = 0.0
+        for name, layer, tx, ty in taps[net]:
+            milliamps = tap_currents(rows, layer, tx, ty)
+            totals[net] += milliamps
+            verdict(milliamps > 0, f"{net} tap {name} ({tx:.2f}, {ty:.2f}) feeds {milliamps:.3f} mA, "
+                    f"{milliamps * SCALE:.3f} at {SCALE:g} times")
+            near = [result for result in results if math.hypot(result["x"] - tx, result["y"] - ty) <= TAP_RADIUS]
+            if not near:
+                verdict(False, f"{net} tap {name}: no segment within {TAP_RADIUS:g} um")
+                continue
+            result = max(near, key=lambda result: result["share"])
+            verdict(result["share"] <= 1, f"{net} tap {name}, worst within {TAP_RADIUS:g} um: "
+                    f"{result['layer']} {describe(layers, result)}")
+
+    # Every net feeds the same cells, so the nets' taps must carry the same
+    # current in all. A tap that the reading misses shows up here.
+    if len(totals) < 2:
+        verdict(False, "taps: the tap currents of one net alone can't be cross-checked")
+    else:
+        largest, smallest = max(totals.values()), min(totals.values())
+        apart = (largest - smallest) / largest if largest > 0 else 1.0
+        verdict(apart <= TAP_BALANCE, "taps: " + ", ".join(f"{net} {total:.3f} mA" for net, total in totals.items())
+                + f" in all, {100 * apart:.2f}% apart (at most {100 * TAP_BALANCE:g}%)")
+    return failures, checks
+
+
+# PICTURE
+# Draws the table's segments and the nodes that it leaves unbalanced over the
+# cells, rails and pins of one net in a window.
+
+def imbalances(rows, layer, window):
+    """Current that each node of the window passes on through connections
+    that the table leaves out (the largest branch less all the others)."""
+    branches = {}
+    for layer0, x0, y0, layer1, x1, y1, amps in rows:
+        for node in ((layer0, x0, y0), (layer1, x1, y1)):
+            if node[0] == layer and window[0] <= node[1] <= window[2] and window[1] <= node[2] <= window[3]:
+                branches.setdefault(node, []).append(abs(amps) * 1e6)
+    return {node: max(values) - (sum(values) - max(values)) for node, values in branches.items()}
+
+
+def picture(args):
+    import klayout.db as db
+    import klayout.lay as lay
+
+    layers, macros = load(args)
+    net = args.picture_net
+    window = args.window
+    design = read_def(args.def_path, [net])
+    rows = read_currents(os.path.join(args.ir_dir, f"{net}.current.csv"))
+    shapes, _vias = build_net(design, net, macros)
+    layer = args.picture_layer
+    frame = db.DBox(*window)
+
+    # Rails and pins are far longer than tall, so the picture is drawn three
+    # times taller than it is.
+    stretch = 3.0
+
+    def point(x, y):
+        return db.DPoint(x, frame.bottom + (y - frame.bottom) * stretch)
+
+    def box(llx, lly, urx, ury):
+        clipped = db.DBox(llx, lly, urx, ury) & frame
+        return None if clipped.empty() else db.DBox(point(clipped.left, clipped.bottom), point(clipped.right, clipped.top))
+
+    def text(string, x, y):
+        return db.DText(string, db.DTrans(point(x, y) - db.DPoint(0, 0)))
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("area")
+    outline, wire, pin, pad, segment, hidden, label = (layout.layer(number, 0) for number in range(1, 8))
+
+    # CELLS AND METAL
+    for name, (master, x, y, orient) in design["components"].items():
+        if master not in macros or not macros[master]["size"]:
+            continue
+        width, height = macros[master]["size"]
+        cell = box(x, y, x + width, y + height)
+        if cell is None:
+            continue
+        top.shapes(outline).insert(cell)
+        if not master.startswith("sg13g2_fill") and frame.left <= x + width / 2 <= frame.right:
+            text_y = frame.top - 0.15 if y + height / 2 > frame.center().y else frame.bottom + 0.05
+            top.shapes(label).insert(text(name.replace("\\", ""), max(x, frame.left) + 0.1, text_y))
+    seen = set()
+    for (key, _column, _row), items in shapes.buckets.items():
+        if key != layer:
+            continue
+        for item in items:
+            shape = box(*item[:4])
+            if id(item) in seen or shape is None:
+                continue
+            seen.add(id(item))
+            top.shapes({"wire": wire, "pin": pin, "pad": pad}[item[5]]).insert(shape)
+
+    # TABLE
+    for layer0, x0, y0, layer1, x1, y1, amps in rows:
+        microamps = abs(amps) * 1e6
+        if layer0 != layer or microamps < 0.5 or not (frame.contains(db.DPoint(x0, y0))
+                                                      and frame.contains(db.DPoint(x1, y1))):
+            continue
+        width = 0.02 + 0.03 * math.log10(1 + microamps)
+        if layer1 != layer:
+            top.shapes(segment).insert(db.DBox(point(x0, y0) - db.DVector(0.1, 0.1), point(x0, y0) + db.DVector(0.1, 0.1)))
+            if microamps >= 2:
+                top.shapes(label).insert(text(f"{microamps:.1f} from {layer1}", x0 - 1.3, y0 - 0.5))
+            continue
+        top.shapes(segment).insert(db.DPath([point(x0, y0), point(x1, y1)], width))
+        if microamps >= 2:
+            if abs(x1 - x0) >= abs(y1 - y0):
+                top.shapes(label).insert(text(f"{microamps:.1f}", (x0 + x1) / 2 - 0.25, max(y0, y1) + 0.06))
+            else:
+                top.shapes(label).insert(text(f"{microamps:.1f}", max(x0, x1) + 0.05, (y0 + y1) / 2 + 0.12))
+    for (_layer, x, y), microamps in imbalances(rows, layer, window).items():
+        if microamps >= 5:
+            top.shapes(hidden).insert(db.DBox(point(x, y) - db.DVector(0.08, 0.08), point(x, y) + db.DVector(0.08, 0.08)))
+            top.shapes(label).insert(text(f"{microamps:.0f}+ unlisted", x + 0.05, y - 0.12))
+
+    # RENDER
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("text-font", "1")
+    view.set_config("default-text-size", "0.2")
+    view.set_config("text-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.add_missing_layers()
+    styles = {outline: ("#909090", "#ffffff", 1), wire: ("#1f4e9c", "#c9d8f2", 0), pin: ("#3a8f3a", "#b9e3b0", 1),
+              pad: ("#7a4ca0", "#d9c6ea", 5), segment: ("#c0392b", "#c0392b", 0), hidden: ("#e67e22", "#e67e22", 0),
+              label: ("#000000", "#000000", 0)}
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        node = iterator.current()
+        frame_color, fill_color, pattern = styles[node.layer_index()]
+        node.frame_color = int(frame_color[1:], 16)
+        node.fill_color = int(fill_color[1:], 16)
+        node.dither_pattern = pattern
+        view.set_layer_properties(iterator, node)
+        iterator.next()
+    shown = db.DBox(point(frame.left, frame.bottom), point(frame.right, frame.top))
+    view.zoom_box(shown)
+    width = 1800
+    view.save_image(args.picture, width, int(width * shown.height() / shown.width()))
+    print(f"PASS picture: {args.picture}, {net} {layer} in ({window[0]:g}, {window[1]:g}) to "
+          f"({window[2]:g}, {window[3]:g}), drawn {stretch:g} times taller")
+    return 0, 1
 
 
 # SELF-TEST
 # A hand-made strap pair passes, and copies of its current tables with one
-# segment over the limit, one line cut short and one table missing must fail.
-
-CASES = os.path.join(ROOT, "tests", "cases", "signoff_scripts", "current_density")
-
+# segment over the limit, one line cut short, one table missing and a ground
+# tap that feeds half the supply's current must fail. On a rail with two
+# cells beside it, rail current that the table routes slantwise through their
+# pins passes, and twice that current fails.
 
 def selftest(args):
-    expected = {"good": (0, "PASS current density"), "over": (1, "FAIL VDD Metal5"),
-                "unparsed": (1, "unreadable line"), "missing": (1, "no current table")}
+    strap = (os.path.join(CASES, "strap.def"), os.path.join(CASES, "taps.txt"))
+    rail = (os.path.join(CASES, "rail.def"), os.path.join(CASES, "rail_taps.txt"))
+    expected = {"good": (strap, 0, "PASS current density"), "over": (strap, 1, "FAIL VDD Metal5"),
+                "unparsed": (strap, 1, "unreadable line"), "missing": (strap, 1, "no current table"),
+                "unbalanced": (strap, 1, "FAIL taps"), "rail": (rail, 0, "PASS current density"),
+                "rail_over": (rail, 1, "FAIL VDD Metal1")}
     failures = 0
-    for case, (code, text) in expected.items():
+    for case, ((def_path, taps), code, text) in expected.items():
         command = [sys.executable, os.path.abspath(__file__), "--ir-dir", os.path.join(CASES, case),
-                   "--def", os.path.join(CASES, "strap.def"), "--taps", os.path.join(CASES, "taps.txt"),
-                   "--settings", args.settings]
+                   "--def", def_path, "--taps", taps, "--settings", args.settings]
         result = subprocess.run(command, capture_output=True, text=True, timeout=300)
         hit = [line for line in result.stdout.splitlines() if text in line]
         right = (result.returncode != 0) == bool(code) and hit
@@ -462,6 +706,10 @@ def main():
     parser.add_argument("--settings", default=SETTINGS)
     parser.add_argument("--tech-lef")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--picture", help="PNG of the table over the layout in --window")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--picture-net", default="VDD")
+    parser.add_argument("--picture-layer", default="Metal1")
     args = parser.parse_args()
     what = "current density self-test" if args.selftest else "current density"
     try:
@@ -472,7 +720,13 @@ def main():
                 raise Failed("--ir-dir and --def are needed")
             if not os.path.exists(args.def_path):
                 raise Failed(f"no DEF at {args.def_path}")
-            failures, checks = run(args)
+            if args.picture:
+                if not args.window:
+                    raise Failed("--picture needs --window")
+                what = "current density picture"
+                failures, checks = picture(args)
+            else:
+                failures, checks = run(args)
     except Failed as fault:
         print(f"FAIL {what}: {fault}")
         return 1
@@ -484,8 +738,9 @@ def main():
         return 1
     if args.selftest:
         print(f"PASS {what}: {checks} cases")
-    else:
-        print(f"PASS {what}: {checks} checks, every segment within {100 * SHARE:.1f}% of the LEF figure")
+    elif not args.picture:
+        print(f"PASS {what}: {checks} checks, every figure within 70% of 60% of the LEF figure at "
+              f"{SCALE:g} times the workload's power")
     return 0
 
 
