@@ -209,21 +209,28 @@ def run_workload():
     case.feed_symbols(stream, 1, gap=32)
     case.feed(stream, 40, gap=32)
     case.event(tm.FFT_FIGURE)
-    case.feed_symbols(stream, 1, gap=32)
+    case.feed_symbols(stream, 1, gap=32, last_gap=1)
 
     # retune right after the CRS symbol
-    # The guard is short enough that the new dwell writes its first symbol
-    # while the realigner still reads the CRS symbol. The packet held back by
-    # the stalled stream leaves after the hop, so both output buffers work
-    # while the CRS symbol is transformed and demapped.
+    # The hop is accepted in the cycle after the CRS symbol's last sample,
+    # before the realigner starts on it, so the window holds the whole read
+    # of that input buffer and the whole load of the banks. The guard is short
+    # enough that the new dwell writes its first symbol while the realigner
+    # still reads the CRS symbol. The packet held back by the stalled stream
+    # leaves after the hop, so both output buffers work while the CRS symbol
+    # is transformed and demapped.
     case.burst(case.packets() - 1)
     short_guard, short_settle = 4, 3
     case.hop(2, 9, 0, 8, short_guard, short_settle)
     case.ready(1)
+    case.idle(31)
     stream = second.stream(8, 0, 2, short_guard, tacc=-70000, frequency_offset=-1.5e-5,
                            channels=CHANNEL_TWO_TAP)
     case.feed(stream, short_guard, gap=32)
-    case.feed(stream, 40, gap=32)
+
+    # The throughput figure is read only after the window has closed, so that
+    # no register access holds up a sample inside it.
+    case.feed(stream, 64, gap=32)
     case.event(tm.FFT_FIGURE)
     case.feed_symbols(stream, 1, gap=32)
     case.feed(stream, 40, gap=32)
