@@ -91,3 +91,12 @@ every run.
      - 0
      - 0.557
      - :doc:`signoff_scripts`
+   * - power-1
+     - power and IR on the layout of signoff-3, 35.54 mW and 0.21% over a window with every SRAM busy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_window`

@@ -110,7 +110,8 @@ workload = "test=workload"
 sources.VDD = [["TopMetal1", 78.64, 16.34], ["TopMetal1", 2028.64, 16.34], ["TopMetal1", 78.64, 1367.14], ["TopMetal1", 2028.64, 1367.14], ["TopMetal1", 1028.64, 691.74]]
 sources.VSS = [["TopMetal1", 53.64, 16.34], ["TopMetal1", 2003.64, 16.34], ["TopMetal1", 53.64, 1367.14], ["TopMetal1", 2003.64, 1367.14], ["TopMetal1", 1053.64, 691.74]]
 # Power, IR and current density are taken over the busiest window of the
-# workload: the retune after a CRS symbol, with all twelve SRAMs at work.
+# workload: from the hop in the cycle after a CRS symbol's last sample to that
+# symbol's last beat, with all twelve SRAMs at work.
 from_ns = "burst_from_ns"
 to_ns = "burst_to_ns"
 
