@@ -162,19 +162,19 @@ at 1.25 times peak power are the measured ones times 1.25.
      - Place of the worst (die um)
    * - VDD
      - 2.50 mV (0.208%)
-     - 3.13 mV (0.26%)
+     - 3.12 mV (0.26%)
      - 2% (24 mV)
      - ``clock_tap_north_east_buffer`` (1034.64, 696.03)
    * - VSS
      - 2.51 mV (0.209%)
-     - 3.14 mV (0.26%)
+     - 3.13 mV (0.26%)
      - 2% (24 mV)
      - ``_37225_`` (1403.15, 774.65)
 
-Sign-off judges the drop at peak power against 1.6%, the same limit, and
-passes it. The worst VDD drop lies 6 um from the centre tap, where the
-follow-pin stacks are kept off the tap strap for 100 um, so that the rails
-there are fed from further away. The worst VSS drop lies on the FFT's
+Sign-off judges the drop at peak power against 1.6%, which is the same limit
+taken at peak power, and passes it. The worst VDD drop lies 6 um from the
+centre tap. Within 100 um of that tap no follow-pin stack joins the tap strap,
+and the rails there are fed from further away. The worst VSS drop lies on the FFT's
 registers between the bank rows east of the centre. The median pin sees
 1.7 mV on either rail.
 
@@ -279,10 +279,11 @@ at 1.25 times directly.
 Tap currents
 ------------
 
-The chip's TopMetal2 straps are sized from the current of each tap. The plan
-expects about half of each rail's current at the centre tap and an eighth at
-each corner. The measured currents come from the extended current-density
-script and are to be filled in from the final sign-off run:
+The chip's TopMetal2 straps are sized from the current of each tap. The grid
+design in :doc:`physical` expects about half of each rail's current at the
+centre tap and an eighth at each corner. The measured currents come from the
+extended current-density script and are to be filled in from the final
+sign-off run:
 
 .. list-table:: Tap currents (to be filled from the final sign-off run)
    :header-rows: 1
