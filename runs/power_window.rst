@@ -42,8 +42,9 @@ the new dwell instead of 40, once the window has closed. The expected beats
 are unchanged, and the throughput figure stays at 1,024 issue cycles. The
 window now runs from 156,661 to 172,074 ns (1,894 cycles, 31 more).
 
-Run power-1 (``signoff run --only power,ir``) took the new window on the
-routed layout of signoff-3 (the same DEF, netlist and parasitics).
+Run power-1 (``signoff run --only power,ir`` on commit 93265bb) took the new
+window on the routed layout of signoff-3 (the same DEF, netlist and
+parasitics).
 
 .. list-table:: Accesses in the window
    :header-rows: 1
@@ -129,6 +130,7 @@ What is left
 - The counts assume that each wrapper raises its write enable only with the
   memory enable, as the RTL does. The script fails where the activity
   contradicts that.
-- ``make bench`` (lock, design, bench, mutants, coverage) and the
-  four-state simulator's workload run passed on the new workload. The
-  gate-level runs of sign-off were not repeated.
+- ``make bench`` (lock, design, bench, mutants, coverage) passed on commit
+  93265bb with 28 of 30 and 17 of 20 mutants caught, and so did the workload
+  in the four-state simulator. The gate-level runs of sign-off were not
+  repeated.
