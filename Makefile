@@ -143,13 +143,13 @@ SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources final-floorplan
+.PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
 
 signoff: $(PNR_DIR)/final.gds
 	status=0; signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; exit $$status
 
-signoff-scripts: scan-shift reset-sim clock-report trunk-check current-density ir-sources final-floorplan
+signoff-scripts: scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
 
 scan-shift:
 	@mkdir -p $(SCRIPTS_OUT)
@@ -207,6 +207,10 @@ current-density:
 ir-sources:
 	python3 scripts/ir_sources_check.py --selftest
 	python3 scripts/ir_sources_check.py --config $(CONFIG) --taps $(TAPS) --def $(FINAL_DEF) --signoff-out $(SIGNOFF_OUT)
+
+sram-rates:
+	python3 scripts/sram_rates.py --selftest
+	python3 scripts/sram_rates.py --signoff-out $(SIGNOFF_OUT)
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF)
