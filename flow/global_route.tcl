@@ -24,10 +24,18 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
-global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion
-set report [open $reports_dir/congestion.rpt]
-set overflow [regexp -all {violation type} [read $report]]
-close $report
+
+# The router writes the congestion report only when edges overflow, so a
+# report left from the first route or an earlier run must not be read.
+set congestion_report $reports_dir/congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set overflow [regexp -all {violation type} [read $report]]
+  close $report
+}
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
