@@ -51,7 +51,7 @@ foreach {pattern master orientation faces} $macro_places {
 # Hop controller: state memories at the south-west, east of the clock trunk channel.
 set x(u_state0) [expr {$core_llx + $trunk_channel}]
 set y(u_state0) [expr {$core_lly + $macro_clearance}]
-set x(u_state1) $x(u_state0)
+set x(u_state1) [expr {$x(u_state0) + $state_stagger}]
 set y(u_state1) [expr {$y(u_state0) + $height(u_state0) + $memory_channel}]
 
 # FFT: two bank rows facing the FFT band across the middle of the core

@@ -44,7 +44,7 @@ set core_size {2037.12 1360.80}                 ;# frozen at RTL freeze, {width 
 # Each entry: instance pattern, master, orientation, the edge that the pins face.
 set macro_places {
   *u_state0*  RM_IHPSG13_1P_64x64_c2_bm_bist  MX north
-  *u_state1*  RM_IHPSG13_1P_64x64_c2_bm_bist  R0 south
+  *u_state1*  RM_IHPSG13_1P_64x64_c2_bm_bist  MX north
   *u_bank0*   RM_IHPSG13_2P_256x32_c2_bm_bist MX north
   *u_bank1*   RM_IHPSG13_2P_256x32_c2_bm_bist MX north
   *u_bank2*   RM_IHPSG13_2P_256x32_c2_bm_bist R0 south
@@ -61,6 +61,7 @@ set macro_halo 10.0                           ;# hard keep-out around every macr
 set macro_gap 60.0                            ;# between side-by-side macros, north-south routes
 set trunk_channel 80.0                        ;# west of the state memories, clock trunk
 set memory_channel 100.0                      ;# between the state and between the estimate memories
+set state_stagger 280.0                       ;# u_state1 east of u_state0, so the hop channel also opens north
 set front_end_column 360.0                    ;# west column for NCO, rotator, gain and loops
 set fft_band 220.0                            ;# between the bank rows
 
@@ -137,9 +138,7 @@ set electrical_margin 10                      ;# percent under the slew and capa
 # cells' pin access, so it gives up the most. Metal5 gives up none, since its
 # supply straps already take their tracks.
 set route_layer_adjustments {Metal2 0.5 Metal3 0.45 Metal4 0.1 Metal5 0.0}
-# Edges over the adjusted capacity that detailed routing may start with. Each
-# has free tracks, at the east mouth of the hop controller's channel.
-set overflow_allowance 2
+set overflow_allowance 0                      ;# gcell edges over the adjusted capacity at the end of global routing
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10                         ;# percent below the antenna ratios
 set route_iterations 64

@@ -100,3 +100,12 @@ every run.
      - -
      - -
      - :doc:`power_window`
+   * - fp-4
+     - detailed route, ``u_state1`` turned MX and 280 um east
+     - +0.66
+     - 0.00
+     - +0.049 (fast)
+     - 0 edges (fp-0 to fp-3: 1 to 6)
+     - 0
+     - -
+     - :doc:`hop_channel`
