@@ -61,7 +61,7 @@ Each trial ran from the floorplan through global routing, at four threads.
    * - fp-2
      - R0, 280 um east
      - 6
-     - the channel's north opening, x 360 to 453, round the south-west tap's clock buffers
+     - the channel's north opening, x 360 to 453
    * - fp-3
      - MX, above ``u_state0``
      - 1
