@@ -67,7 +67,8 @@ $(eval $(call layout_stage,detail_place,7_detail_place,$(PNR_DIR)/6_scan_stitch.
 $(eval $(call layout_stage,cts,8_cts,$(PNR_DIR)/7_detail_place.odb))
 $(eval $(call layout_stage,global_route,9_global_route,$(PNR_DIR)/8_cts.odb))
 $(eval $(call layout_stage,detail_route,10_detail_route,$(PNR_DIR)/9_global_route.odb))
-$(eval $(call layout_stage,finish,11_final,$(PNR_DIR)/10_detail_route.odb))
+$(eval $(call layout_stage,eco,10_1_eco,$(PNR_DIR)/10_detail_route.odb))
+$(eval $(call layout_stage,finish,11_final,$(PNR_DIR)/10_1_eco.odb))
 
 PLACED := $(PNR_DIR)/7_detail_place
 FINAL := $(PNR_DIR)/11_final

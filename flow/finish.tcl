@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set ::clock_tree_built 1
-load_stage 10_detail_route both
+load_stage 10_1_eco both
 set block [ord::get_db_block]
 
 # FILL
