@@ -32,12 +32,13 @@ proc timing_figures {} {
   return $figures
 }
 
-# The rows right past a macro's halo on its pin edge, where the SRAM pins'
-# wires leave the macro: {name xmin ymin xmax ymax} in database units.
-proc pin_bands {} {
-  global block dbu macro_halo pin_band_depth
-  set halo [expr {round($macro_halo * $dbu)}]
-  set depth [expr {round($pin_band_depth * $dbu)}]
+# Rows from offset to offset plus depth (um) past each macro's pin edge:
+# {name xmin ymin xmax ymax away} in database units, where away is 1 if the
+# band lies above the macro and -1 if below.
+proc pin_bands {offset depth} {
+  global block dbu
+  set halo [expr {round($offset * $dbu)}]
+  set depth [expr {round($depth * $dbu)}]
   set bands {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -56,21 +57,24 @@ proc pin_bands {} {
     if {$pin_y / $pins > ([$box yMin] + [$box yMax]) / 2.0} {
       set ymin [expr {[$box yMax] + $halo}]
       set ymax [expr {$ymin + $depth}]
+      set away 1
     } else {
       set ymax [expr {[$box yMin] - $halo}]
       set ymin [expr {$ymax - $depth}]
+      set away -1
     }
-    lappend bands [list [$inst getName] [$box xMin] $ymin [$box xMax] $ymax]
+    lappend bands [list [$inst getName] [$box xMin] $ymin [$box xMax] $ymax $away]
   }
   return $bands
 }
 
-# Cells, hold cells and cell density of each pin band, by cell centre.
+# Cells, hold cells, other buffers and delay cells outside the clock tree,
+# and cell density of each band, by cell centre.
 proc band_figures {bands} {
   global block
   set figures {}
   foreach band $bands {
-    dict set figures [lindex $band 0] {0 0 0.0}
+    dict set figures [lindex $band 0] {0 0 0 0.0}
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -85,21 +89,24 @@ proc band_figures {bands} {
       if {$x < $xmin || $x >= $xmax || $y < $ymin || $y >= $ymax} {
         continue
       }
-      lassign [dict get $figures $name] cells holds area
+      lassign [dict get $figures $name] cells holds buffers area
       incr cells
-      if {[string match hold* [$inst getName]]} {
+      set inst_name [$inst getName]
+      if {[string match hold* $inst_name]} {
         incr holds
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]] && ![regexp {^(clk|clock)} $inst_name]} {
+        incr buffers
       }
       set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
-      dict set figures $name [list $cells $holds $area]
+      dict set figures $name [list $cells $holds $buffers $area]
       break
     }
   }
   foreach band $bands {
     lassign $band name xmin ymin xmax ymax
-    lassign [dict get $figures $name] cells holds area
+    lassign [dict get $figures $name] cells holds buffers area
     set density [expr {$area / (double($xmax - $xmin) * ($ymax - $ymin))}]
-    dict set figures $name [list $cells $holds [format %.3f $density]]
+    dict set figures $name [list $cells $holds $buffers [format %.3f $density]]
   }
   return $figures
 }
@@ -116,7 +123,7 @@ proc placement_snapshot {} {
 # FIGURES BEFORE
 read_extraction eco_before
 set timing_before [timing_figures]
-set bands [pin_bands]
+set bands [pin_bands $macro_halo $pin_band_depth]
 set bands_before [band_figures $bands]
 set snapshot [placement_snapshot]
 
@@ -130,42 +137,76 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # PIN BANDS
 # A band fuller than the placer's density target, once the repair has added
 # its cells, leaves too little room for the SRAM pins' wires. Its hold cells,
-# and the cells that this stage adds or resizes there, move to the rows behind
-# it. A hold cell's delay hardly depends on where it stands, and the longer
-# wire to the SRAM pin only adds hold slack.
+# and the cells that this stage adds or resizes there, move to the rows of
+# twice its depth behind it, if these stay under the target with them. A
+# hold cell's delay hardly depends on where it stands, and the longer wire to
+# the SRAM pin only adds hold slack.
 set bands_repaired [band_figures $bands]
-set crowded {}
-foreach band $bands {
-  set name [lindex $band 0]
-  if {[lindex [dict get $bands_repaired $name] 2] > $place_density} {
-    lappend crowded $band
+set behind [pin_bands [expr {$macro_halo + $pin_band_depth}] [expr {2 * $pin_band_depth}]]
+set behind_repaired [band_figures $behind]
+
+# The cells leaving a band are dealt out in order of x over the rows behind
+# it, since the legalizer alone stacks them all in the first free row.
+set row_height [expr {round([lindex [site_size] 1] * $dbu)}]
+set spread_rows [expr {int(2 * $pin_band_depth * $dbu / $row_height)}]
+set band_blockages {}
+set band_moves {}
+foreach band $bands rear $behind {
+  lassign $band name xmin ymin xmax ymax away
+  if {[lindex [dict get $bands_repaired $name] 3] <= $place_density} {
+    continue
+  }
+  set leaving {}
+  set leaving_area 0.0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $xmin || $x >= $xmax || $y < $ymin || $y >= $ymax} {
+      continue
+    }
+    if {[string match hold* $inst_name] || ![dict exists $snapshot $inst_name] ||
+        [dict get $snapshot $inst_name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend leaving [list $x $inst]
+      set master [$inst getMaster]
+      set leaving_area [expr {$leaving_area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  lassign $rear rear_name rear_xmin rear_ymin rear_xmax rear_ymax
+  set rear_area [expr {double($rear_xmax - $rear_xmin) * ($rear_ymax - $rear_ymin)}]
+  set rear_density [expr {[lindex [dict get $behind_repaired $name] 3] + $leaving_area / $rear_area}]
+  if {$rear_density > $place_density} {
+    dict set band_moves $name "stays, [llength $leaving] cells would fill the rows behind to [format %.3f $rear_density]"
+    continue
+  }
+  dict set band_moves $name "[llength $leaving] cells move behind, to [format %.3f $rear_density] there"
+  lappend band_blockages [odb::dbBlockage_create $block $xmin $ymin $xmax $ymax]
+  set index 0
+  foreach item [lsort -integer -index 0 $leaving] {
+    set inst [lindex $item 1]
+    set row [expr {$index % $spread_rows}]
+    if {$away > 0} {
+      set y [expr {$ymax + $row * $row_height}]
+    } else {
+      set y [expr {$ymin - ($row + 1) * $row_height}]
+    }
+    $inst setLocation [lindex [$inst getLocation] 0] $y
+    incr index
   }
 }
-set band_blockages {}
-foreach band $crowded {
-  lassign $band name xmin ymin xmax ymax
-  lappend band_blockages [odb::dbBlockage_create $block $xmin $ymin $xmax $ymax]
-}
+
 set free_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
   set name [$inst getName]
-  set moves [expr {![dict exists $snapshot $name] ||
-    [dict get $snapshot $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]}]
-  if {!$moves && [string match hold* $name]} {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach band $crowded {
-      lassign $band band_name xmin ymin xmax ymax
-      if {$x >= $xmin && $x < $xmax && $y >= $ymin && $y < $ymax} {
-        set moves 1
-      }
-    }
-  }
-  if {$moves} {
+  if {![dict exists $snapshot $name] ||
+      [dict get $snapshot $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
     lappend free_cells $inst
   } else {
     $inst setPlacementStatus LOCKED
@@ -238,16 +279,20 @@ dict for {figure value} $timing_before {
   puts $report [format "%-20s %10s %10s" $figure $value [dict get $timing_after $figure]]
 }
 puts $report ""
-puts $report [format "%-32s %16s %16s %16s" "Pin band" "Cells" "Hold cells" "Density"]
+puts $report [format "%-32s %14s %14s %14s %16s" "Pin band" Cells "Hold cells" "Other buffers" Density]
 foreach band $bands {
   set name [lindex $band 0]
-  lassign [dict get $bands_before $name] cells_before holds_before density_before
-  lassign [dict get $bands_after $name] cells_after holds_after density_after
-  puts $report [format "%-32s %7d to %-6d %7d to %-6d %7s to %-6s" $name $cells_before $cells_after \
-    $holds_before $holds_after $density_before $density_after]
+  set line [format %-32s $name]
+  foreach before [dict get $bands_before $name] after [dict get $bands_after $name] width {14 14 14 16} {
+    append line [format " %${width}s" "$before to $after"]
+  }
+  puts $report $line
 }
 puts $report ""
-puts $report "Crowded bands: [llength $crowded], changed or moved cells: $changed_cells, rerouted nets: [dict size $touched_nets]"
+dict for {name move} $band_moves {
+  puts $report "Crowded band $name: $move"
+}
+puts $report "Changed or moved cells: $changed_cells, rerouted nets: [dict size $touched_nets]"
 close $report
 set report [open $reports_dir/eco.rpt]
 puts [read $report]

@@ -146,9 +146,9 @@ set route_iterations 64
 set route_time_limit 3600                     ;# s, a run that has not closed by then is stopped
 
 # ECO
-# Hold and electrical repair reuse the margins above. A pin band whose cell
-# density is over place_density gives up its hold cells.
-set pin_band_depth 20.0                       ;# um of rows past the halo on an SRAM's pin edge
+# Hold and electrical repair reuse the margins above. A pin band over
+# place_density gives up its hold cells to the rows behind it.
+set pin_band_depth 10.0                       ;# um past the halo on an SRAM's pin edge, three rows
 
 # FINISH
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
