@@ -68,6 +68,23 @@ proc pin_bands {offset depth} {
   return $bands
 }
 
+# Each band cut into equal pieces about width um long, named macro/index,
+# since crowding along a pin edge is local.
+proc split_bands {bands width} {
+  global dbu
+  set pieces {}
+  foreach band $bands {
+    lassign $band name xmin ymin xmax ymax away
+    set count [expr {max(1, round(($xmax - $xmin) / ($width * $dbu)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set piece_xmin [expr {$xmin + ($xmax - $xmin) * $index / $count}]
+      set piece_xmax [expr {$xmin + ($xmax - $xmin) * ($index + 1) / $count}]
+      lappend pieces [list $name/$index $piece_xmin $ymin $piece_xmax $ymax $away]
+    }
+  }
+  return $pieces
+}
+
 # Cells, hold cells, other buffers and delay cells outside the clock tree,
 # and cell density of each band, by cell centre.
 proc band_figures {bands} {
@@ -135,25 +152,28 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # PIN BANDS
-# A band fuller than the placer's density target, once the repair has added
-# its cells, leaves too little room for the SRAM pins' wires. Its hold cells,
-# and the cells that this stage adds or resizes there, move to the rows of
-# twice its depth behind it, if these stay under the target with them. A
-# hold cell's delay hardly depends on where it stands, and the longer wire to
-# the SRAM pin only adds hold slack.
-set bands_repaired [band_figures $bands]
-set behind [pin_bands [expr {$macro_halo + $pin_band_depth}] [expr {2 * $pin_band_depth}]]
-set behind_repaired [band_figures $behind]
+# A piece of a band fuller than the placer's density target, once the repair
+# has added its cells, leaves too little room for the SRAM pins' wires. Its
+# hold cells, and the cells that this stage adds or resizes there, move to
+# the rows of twice its depth behind it, if these stay under the target with
+# them. A hold cell's delay hardly depends on where it stands, and the longer
+# wire to the SRAM pin only adds hold slack.
+set pieces [split_bands $bands $pin_band_piece]
+set rears [split_bands [pin_bands [expr {$macro_halo + $pin_band_depth}] [expr {2 * $pin_band_depth}]] \
+  $pin_band_piece]
+set pieces_repaired [band_figures $pieces]
+set rears_repaired [band_figures $rears]
 
-# The cells leaving a band are dealt out in order of x over the rows behind
+# The cells leaving a piece are dealt out in order of x over the rows behind
 # it, since the legalizer alone stacks them all in the first free row.
 set row_height [expr {round([lindex [site_size] 1] * $dbu)}]
 set spread_rows [expr {int(2 * $pin_band_depth * $dbu / $row_height)}]
 set band_blockages {}
 set band_moves {}
-foreach band $bands rear $behind {
-  lassign $band name xmin ymin xmax ymax away
-  if {[lindex [dict get $bands_repaired $name] 3] <= $place_density} {
+foreach piece $pieces rear $rears {
+  lassign $piece name xmin ymin xmax ymax away
+  set density [lindex [dict get $pieces_repaired $name] 3]
+  if {$density <= $place_density} {
     continue
   }
   set leaving {}
@@ -178,12 +198,14 @@ foreach band $bands rear $behind {
   }
   lassign $rear rear_name rear_xmin rear_ymin rear_xmax rear_ymax
   set rear_area [expr {double($rear_xmax - $rear_xmin) * ($rear_ymax - $rear_ymin)}]
-  set rear_density [expr {[lindex [dict get $behind_repaired $name] 3] + $leaving_area / $rear_area}]
+  set rear_density [expr {[lindex [dict get $rears_repaired $rear_name] 3] + $leaving_area / $rear_area}]
+  set move [format "%-36s %.3f, %3d cells to go, rows behind %.3f with them" $name $density \
+    [llength $leaving] $rear_density]
   if {$rear_density > $place_density} {
-    dict set band_moves $name "stays, [llength $leaving] cells would fill the rows behind to [format %.3f $rear_density]"
+    dict set band_moves $name "$move, kept"
     continue
   }
-  dict set band_moves $name "[llength $leaving] cells move behind, to [format %.3f $rear_density] there"
+  dict set band_moves $name "$move, moved"
   lappend band_blockages [odb::dbBlockage_create $block $xmin $ymin $xmax $ymax]
   set index 0
   foreach item [lsort -integer -index 0 $leaving] {
@@ -289,8 +311,9 @@ foreach band $bands {
   puts $report $line
 }
 puts $report ""
+puts $report "Pieces over the density target after repair:"
 dict for {name move} $band_moves {
-  puts $report "Crowded band $name: $move"
+  puts $report $move
 }
 puts $report "Changed or moved cells: $changed_cells, rerouted nets: [dict size $touched_nets]"
 close $report

@@ -146,9 +146,10 @@ set route_iterations 64
 set route_time_limit 3600                     ;# s, a run that has not closed by then is stopped
 
 # ECO
-# Hold and electrical repair reuse the margins above. A pin band over
-# place_density gives up its hold cells to the rows behind it.
+# Hold and electrical repair reuse the margins above. A piece of a pin band
+# over place_density gives up its hold cells to the rows behind it.
 set pin_band_depth 10.0                       ;# um past the halo on an SRAM's pin edge, three rows
+set pin_band_piece 100.0                      ;# um along the pin edge, over which crowding is judged
 
 # FINISH
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
