@@ -85,13 +85,13 @@ proc split_bands {bands width} {
   return $pieces
 }
 
-# Cells, hold cells, other buffers and delay cells outside the clock tree,
-# and cell density of each band, by cell centre.
+# Cells, hold cells, tie cells, other buffers and delay cells outside the
+# clock tree, and cell density of each band, by cell centre.
 proc band_figures {bands} {
   global block
   set figures {}
   foreach band $bands {
-    dict set figures [lindex $band 0] {0 0 0 0.0}
+    dict set figures [lindex $band 0] {0 0 0 0 0.0}
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -106,24 +106,27 @@ proc band_figures {bands} {
       if {$x < $xmin || $x >= $xmax || $y < $ymin || $y >= $ymax} {
         continue
       }
-      lassign [dict get $figures $name] cells holds buffers area
+      lassign [dict get $figures $name] cells holds ties buffers area
       incr cells
       set inst_name [$inst getName]
+      set master_name [$master getName]
       if {[string match hold* $inst_name]} {
         incr holds
-      } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]] && ![regexp {^(clk|clock)} $inst_name]} {
+      } elseif {[string match *tie* $master_name]} {
+        incr ties
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master_name] && ![regexp {^(clk|clock)} $inst_name]} {
         incr buffers
       }
       set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
-      dict set figures $name [list $cells $holds $buffers $area]
+      dict set figures $name [list $cells $holds $ties $buffers $area]
       break
     }
   }
   foreach band $bands {
     lassign $band name xmin ymin xmax ymax
-    lassign [dict get $figures $name] cells holds buffers area
+    lassign [dict get $figures $name] cells holds ties buffers area
     set density [expr {$area / (double($xmax - $xmin) * ($ymax - $ymin))}]
-    dict set figures $name [list $cells $holds $buffers [format %.3f $density]]
+    dict set figures $name [list $cells $holds $ties $buffers [format %.3f $density]]
   }
   return $figures
 }
@@ -172,7 +175,7 @@ set band_blockages {}
 set band_moves {}
 foreach piece $pieces rear $rears {
   lassign $piece name xmin ymin xmax ymax away
-  set density [lindex [dict get $pieces_repaired $name] 3]
+  set density [lindex [dict get $pieces_repaired $name] 4]
   if {$density <= $place_density} {
     continue
   }
@@ -198,7 +201,7 @@ foreach piece $pieces rear $rears {
   }
   lassign $rear rear_name rear_xmin rear_ymin rear_xmax rear_ymax
   set rear_area [expr {double($rear_xmax - $rear_xmin) * ($rear_ymax - $rear_ymin)}]
-  set rear_density [expr {[lindex [dict get $rears_repaired $rear_name] 3] + $leaving_area / $rear_area}]
+  set rear_density [expr {[lindex [dict get $rears_repaired $rear_name] 4] + $leaving_area / $rear_area}]
   set move [format "%-36s %.3f, %3d cells to go, rows behind %.3f with them" $name $density \
     [llength $leaving] $rear_density]
   if {$rear_density > $place_density} {
@@ -301,11 +304,11 @@ dict for {figure value} $timing_before {
   puts $report [format "%-20s %10s %10s" $figure $value [dict get $timing_after $figure]]
 }
 puts $report ""
-puts $report [format "%-32s %14s %14s %14s %16s" "Pin band" Cells "Hold cells" "Other buffers" Density]
+puts $report [format "%-32s %12s %12s %12s %12s %16s" "Pin band" Cells "Hold cells" "Tie cells" Buffers Density]
 foreach band $bands {
   set name [lindex $band 0]
   set line [format %-32s $name]
-  foreach before [dict get $bands_before $name] after [dict get $bands_after $name] width {14 14 14 16} {
+  foreach before [dict get $bands_before $name] after [dict get $bands_after $name] width {12 12 12 12 16} {
     append line [format " %${width}s" "$before to $after"]
   }
   puts $report $line
