@@ -91,3 +91,30 @@ every run.
      - 0
      - 0.557
      - :doc:`signoff_scripts`
+   * - eco-2
+     - ECO stage, 20 um pin bands, slack and electrical sign-off
+     - +0.42
+     - 0.00
+     - +0.104 (fast)
+     - -
+     - 0 router markers
+     - 0.563
+     - :doc:`eco_stage`
+   * - eco-3
+     - ECO stage, whole pin bands judged, slack and electrical sign-off
+     - +0.44
+     - 0.00
+     - +0.104 (fast)
+     - -
+     - 0 router markers
+     - 0.563
+     - :doc:`eco_stage`
+   * - eco-4
+     - ECO stage, pin bands judged in pieces, slack and electrical sign-off
+     - +0.44
+     - 0.00
+     - +0.104 (fast)
+     - -
+     - 0 router markers
+     - 0.563
+     - :doc:`eco_stage`
