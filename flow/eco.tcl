@@ -224,6 +224,7 @@ foreach piece $pieces rear $rears {
   }
 }
 
+# LOCK UNCHANGED CELLS
 set free_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -239,8 +240,8 @@ foreach inst [$block getInsts] {
 }
 
 # LEGALIZE
-# Only new, resized and hold cells may move; every other cell keeps its
-# place and its wires.
+# Only new, resized and moved cells are placed again. Every other cell keeps
+# its place and its wires.
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
