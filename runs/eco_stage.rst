@@ -158,8 +158,14 @@ wrote the same netlist, ``10_detail_route.def``, ``10_1_eco.def`` and
 - The flow reads -0.110 ns of setup on one path, from ``test_mode`` to
   ``scan_out[7]`` under the 8.138 ns bound, before and after the stage.
   Sign-off does not report it. It was not investigated here.
-- Only the ``slack`` and ``electrical`` checks were run on the ECO layout.
-  DRC, LVS, antennas, the power grid, IR drop, clocks and the project's own
-  scripts were not, nor was ``--record``.
+- On the same layout, ``signoff run --only
+  placement,macros,grid,routing,antenna,drc,lvs,clocks,equiv,parasitics -j 4
+  --out build/signoff_eco-4-layout`` passed all ten checks (DRC 1,245 s, LVS
+  637 s), with the SRAMs as black boxes and density unchecked as before.
+  Clock latency moved from 2.180 to 2.181 ns and skew from 0.224 to
+  0.227 ns.
+- Power, IR drop, the bench and netlist simulations, the other checks of a
+  full run, ``--record`` and the project's own scripts were not run on the
+  ECO layout.
 - The flow repairs at the slow and fast corners only. The typical corner is
   sign-off's.
