@@ -164,8 +164,14 @@ wrote the same netlist, ``10_detail_route.def``, ``10_1_eco.def`` and
   637 s), with the SRAMs as black boxes and density unchecked as before.
   Clock latency moved from 2.180 to 2.181 ns and skew from 0.224 to
   0.227 ns.
-- Power, IR drop, the bench and netlist simulations, the other checks of a
-  full run, ``--record`` and the project's own scripts were not run on the
-  ECO layout.
+- ``--only power,ir --out build/signoff_eco-4-ir`` passed. Power over the
+  busiest window went from 35.71 to 35.77 mW, and IR drop stayed at 0.209%
+  on VDD and went from 0.211% to 0.211% on VSS (2.53 to 2.54 mV). The
+  project's current-density script on these tables gives the same single
+  fault as on signoff-3, 123% of the limit on the Metal1 pin of ``_37986_``
+  beside the centre tap, which the ECO did not touch.
+- The bench and netlist simulations, the other checks of a full run,
+  ``--record`` and the project's other scripts were not run on the ECO
+  layout.
 - The flow repairs at the slow and fast corners only. The typical corner is
   sign-off's.
