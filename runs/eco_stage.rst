@@ -166,7 +166,7 @@ wrote the same netlist, ``10_detail_route.def``, ``10_1_eco.def`` and
   0.227 ns.
 - ``--only power,ir --out build/signoff_eco-4-ir`` passed. Power over the
   busiest window went from 35.71 to 35.77 mW, and IR drop stayed at 0.209%
-  on VDD and went from 0.211% to 0.211% on VSS (2.53 to 2.54 mV). The
+  on VDD and 0.211% on VSS (2.53 to 2.54 mV). The
   project's current-density script on these tables gives the same single
   fault as on signoff-3, 123% of the limit on the Metal1 pin of ``_37986_``
   beside the centre tap, which the ECO did not touch.
