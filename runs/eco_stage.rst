@@ -5,7 +5,8 @@ The flow now has an ECO stage between detailed routing and finish.
 ``flow/eco.tcl`` reads ``10_detail_route``, makes the last repairs on
 extracted wires, reroutes what it touched and writes ``10_1_eco``, which
 finish, the GDS, the hand-off views and sign-off then take. ``make eco`` runs
-it alone, and ``make`` runs it in the chain like every other stage.
+it, and every target that needs the final layout (``gds``, ``views``,
+``signoff``) runs it in the chain like any other stage.
 
 What the stage does
 -------------------
