@@ -20,9 +20,10 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl \
 layout = NETLIST=$(abspath $(SYNTH_NET)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(THREADS) \
 	laypnr -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
-# $(1) is the corner, $(2) the folder of the hand-off views.
-layout_views = VIEW_CORNER=$(1) VIEWS_DIR=$(abspath $(2)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(THREADS) \
-	laypnr -exit flow/views.tcl > $(2)/views_$(1).log 2>&1 || { tail -40 $(2)/views_$(1).log; exit 1; }
+# $(1) is the session (a corner or a mode), $(2) the folder of the hand-off
+# views, $(3) the final database.
+layout_views = VIEW=$(1) VIEWS_DIR=$(abspath $(2)) FINAL_DB=$(abspath $(3)) RESULTS_DIR=$(abspath $(PNR_DIR)) \
+	NUM_CORES=$(THREADS) laypnr -exit flow/views.tcl > $(2)/views_$(1).log 2>&1 || { tail -40 $(2)/views_$(1).log; exit 1; }
 
 # GDS MERGE
 # $(1) is the routed DEF, $(2) the GDS, $(3) the log.
