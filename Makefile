@@ -84,14 +84,23 @@ $(PNR_DIR)/final.gds: $(FINAL).odb flow/merge_gds.py
 gds: $(PNR_DIR)/final.gds
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own.
-$(VIEWS_DIR)/$(TOP)_slow.lib: $(FINAL).odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	$(call layout_views,slow,$(VIEWS_DIR))
-	$(call layout_views,fast,$(VIEWS_DIR))
+# Each corner's timing model and each mode's constraints are written in a
+# session of their own, all from the final database. The slow session comes
+# first, since it writes the parasitics that the constraint sessions read, the
+# netlist, the DEF and the abstract. The GDS is merged from that DEF.
+VIEW_INPUTS := $(FINAL).odb $(PNR_DIR)/taps.txt flow/views.tcl flow/settings.tcl flow/load.tcl \
+	constraints/func.sdc constraints/shift.sdc
 
-views: $(VIEWS_DIR)/$(TOP)_slow.lib $(PNR_DIR)/final.gds
-	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	$(call layout_views,slow,$(VIEWS_DIR),$(FINAL).odb)
+	$(call layout_views,typ,$(VIEWS_DIR),$(FINAL).odb)
+	$(call layout_views,fast,$(VIEWS_DIR),$(FINAL).odb)
+	$(call layout_views,func,$(VIEWS_DIR),$(FINAL).odb)
+	$(call layout_views,shift,$(VIEWS_DIR),$(FINAL).odb)
+	$(call merge_gds,$(VIEWS_DIR)/$(TOP).def,$(VIEWS_DIR)/$(TOP).gds,$(VIEWS_DIR)/gds.log)
+
+views: $(VIEWS_DIR)/$(TOP).lef
 
 # CHECKS
 # The continuous flow runs synthesis through global placement and the checks

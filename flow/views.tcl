@@ -1,40 +1,240 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-set corner [setting_from_env VIEW_CORNER slow]
+set view [setting_from_env VIEW slow]
+if {$view ni {slow typ fast func shift}} {
+  error "unknown view session $view"
+}
 set views_dir [setting_from_env VIEWS_DIR $root_dir/build/views]
+set final_db [setting_from_env FINAL_DB $results_dir/11_final.odb]
+set typical_corner typ_1p20V_25C
 file mkdir $views_dir
 
-# CONSTRAINTS WITHOUT DRIVERS
-# The timing view would count the input ports' driving cell into every arc,
-# so the view is written from a copy of the constraints without it.
-set sdc_copies {}
-foreach sdc $sdc_files {
-  set source [open $sdc]
-  set copy_name $views_dir/[file rootname [file tail $sdc]]_views.sdc
-  set copy [open $copy_name w]
-  foreach line [split [read $source] \n] {
-    if {![string match {set_driving_cell *} [string trim $line]]} {
-      puts $copy $line
+# The writer's own first comment lines give way to a line of ours, so that a
+# committed view names its generator and equals the one that make rebuilds.
+proc stamp_view {path writer_comment header} {
+  set source [open $path]
+  set lines [split [read -nonewline $source] \n]
+  close $source
+  while {[llength $lines] > 0 && [string match $writer_comment [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set target [open $path w]
+  puts $target $header
+  puts $target [join $lines \n]
+  close $target
+}
+
+# The die less the holes, as upright slabs between the holes' edges; equal
+# neighbouring slabs are merged.
+proc die_less_holes {die_box holes} {
+  lassign $die_box die_left die_bottom die_right die_top
+  set edges [list $die_left $die_right]
+  foreach hole $holes {
+    lappend edges [lindex $hole 0] [lindex $hole 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set slabs {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set cuts {}
+    foreach hole $holes {
+      lassign $hole hole_left hole_bottom hole_right hole_top
+      if {$hole_left <= $left && $right <= $hole_right} {
+        lappend cuts [list $hole_bottom $hole_top]
+      }
+    }
+    set spans {}
+    set bottom $die_bottom
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cut_bottom cut_top
+      if {$cut_bottom > $bottom} {
+        lappend spans [list $bottom $cut_bottom]
+      }
+      set bottom [expr {max($bottom, $cut_top)}]
+    }
+    if {$bottom < $die_top} {
+      lappend spans [list $bottom $die_top]
+    }
+    if {[llength $slabs] > 0 && [lindex $slabs end 2] eq $spans} {
+      lset slabs end 1 $right
+    } else {
+      lappend slabs [list $left $right $spans]
     }
   }
-  close $source
-  close $copy
-  lappend sdc_copies $copy_name
+  set rects {}
+  foreach slab $slabs {
+    lassign $slab left right spans
+    foreach span $spans {
+      lappend rects [list $left [lindex $span 0] $right [lindex $span 1]]
+    }
+  }
+  return $rects
 }
-set sdc_files $sdc_copies
 
-# ONE CORNER A SESSION
-# With both corners loaded the fast view takes the slow clock-to-output.
+# LIBRARIES OF THE CORNER
+# Sessions hold one corner each: with two loaded, the fast model takes the
+# slow clock-to-output.
+if {$view eq "typ"} {
+  read_liberty $platform_dir/lib/sg13g2_stdcell_$typical_corner.lib
+  foreach master $macro_masters {
+    read_liberty $sram_dir/lib/${master}_$typical_corner.lib
+  }
+} elseif {$view eq "fast"} {
+  read_timing_libraries fast
+} else {
+  read_timing_libraries slow
+}
+read_db $final_db
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::clock_tree_built 1
-load_stage 11_final $corner
-read_spef $results_dir/final_$corner.spef
-write_timing_model -library_name ${design_top}_$corner $views_dir/${design_top}_$corner.lib
-file copy -force $results_dir/final_$corner.spef $views_dir/${design_top}_$corner.spef
 
-# CORNER-FREE VIEWS
-if {$corner eq "slow"} {
-  write_abstract_lef $views_dir/$design_top.lef
-  file copy -force $results_dir/11_final.v $views_dir/$design_top.v
-  file copy -force $results_dir/final.def $views_dir/$design_top.def
-  write_sdc $views_dir/$design_top.sdc
+if {$view in {func shift}} {
+  # HAND-OFF CONSTRAINTS
+  # Each mode as signed off, with test controls held and port budgets tied to
+  # this layout's clock arrival at the slow corner.
+  read_sdc $root_dir/constraints/$view.sdc
+  read_spef $views_dir/${design_top}_slow.spef
+  write_sdc -digits 4 $views_dir/${design_top}_$view.sdc
+} else {
+  # CONSTRAINTS WITHOUT DRIVERS
+  # The model would count the input ports' driving cell into every arc, so it
+  # is written from a copy of the functional constraints without it. Both test
+  # controls stay free, so the model holds the shift arcs as well.
+  set sdc_copies {}
+  foreach sdc $sdc_files {
+    set source [open $sdc]
+    set copy_name $views_dir/[file rootname [file tail $sdc]]_model.sdc
+    set copy [open $copy_name w]
+    foreach line [split [read $source] \n] {
+      if {![string match {set_driving_cell *} [string trim $line]]} {
+        puts $copy $line
+      }
+    }
+    close $source
+    close $copy
+    lappend sdc_copies $copy_name
+  }
+  set sdc_files $sdc_copies
+  read_constraints
+  if {[llength $unmatched_constraints] > 0} {
+    error "constraints that match nothing: $unmatched_constraints"
+  }
+
+  # PARASITICS
+  # The platform's rules hold one process corner, so every corner's file is
+  # the same extraction.
+  set spef $views_dir/${design_top}_$view.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+
+  # TIMING MODEL
+  set model $views_dir/${design_top}_$view.lib
+  write_timing_model -library_name ${design_top}_$view $model
+  stamp_view $model {/\**} "/* Written by make views (flow/views.tcl) from the final layout at the $view corner. */"
+}
+
+if {$view eq "slow"} {
+  # NETLIST AND DEF
+  write_verilog -remove_cells $fill_cells $views_dir/$design_top.v
+  write_def $views_dir/$design_top.def
+
+  # SUPPLY PINS AT THE TAPS
+  # The chip's TopMetal2 straps drop in only at the ten taps that sign-off
+  # takes as sources, so each rail's pins are squares of its tap strap's
+  # width there, not the whole TopMetal1 straps.
+  set tap_layer_object [[ord::get_db_tech] findLayer $tap_layer]
+  foreach net_name {VDD VSS} {
+    foreach bpin [[$block findBTerm $net_name] getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+  set taps_file [open $results_dir/taps.txt]
+  set taps [lsearch -all -inline -not [split [read $taps_file] \n] {}]
+  close $taps_file
+  if {[llength $taps] != 10} {
+    error "expected ten taps in $results_dir/taps.txt, found [llength $taps]"
+  }
+  foreach tap $taps {
+    lassign $tap net_name layer_name x y
+    if {$layer_name ne $tap_layer} {
+      error "tap $tap is not on $tap_layer"
+    }
+    set tap_x [expr {round($x * $dbu)}]
+    set tap_y [expr {round($y * $dbu)}]
+    set strap_width 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $tap_layer} {
+          continue
+        }
+        if {[$box xMin] <= $tap_x && $tap_x <= [$box xMax] && [$box yMin] <= $tap_y && $tap_y <= [$box yMax]} {
+          set strap_width [expr {max($strap_width, min([$box getDX], [$box getDY]))}]
+        }
+      }
+    }
+    if {$strap_width == 0} {
+      error "tap $tap lies on no $tap_layer strap of $net_name"
+    }
+    set half [expr {$strap_width / 2}]
+    set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
+    odb::dbBox_create $bpin $tap_layer_object [expr {$tap_x - $half}] [expr {$tap_y - $half}] \
+      [expr {$tap_x + $half}] [expr {$tap_y + $half}]
+    $bpin setPlacementStatus FIRM
+  }
+
+  # ABSTRACT
+  set lef $views_dir/$design_top.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  stamp_view $lef {#*} "# Written by make views (flow/views.tcl) from the final layout."
+
+  # OBSTRUCTIONS AROUND THE PINS
+  # The writer blocks each used layer over the whole die, pins included. Each
+  # layer is blocked again with a notch of its minimum spacing round every pin
+  # on it, so that the chip's wires and tap vias can land.
+  set die [$block getDieArea]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set pin_holes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set spacing [$layer getSpacing]
+        dict lappend pin_holes [$layer getName] [list \
+          [expr {max([$die xMin], [$box xMin] - $spacing)}] [expr {max([$die yMin], [$box yMin] - $spacing)}] \
+          [expr {min([$die xMax], [$box xMax] + $spacing)}] [expr {min([$die yMax], [$box yMax] + $spacing)}]]
+      }
+    }
+  }
+
+  set source [open $lef]
+  set lines [split [read -nonewline $source] \n]
+  close $source
+  set obs_start [lsearch -exact $lines "  OBS"]
+  set obs_end [lsearch -exact -start $obs_start $lines "  END"]
+  if {$obs_start < 0 || $obs_end < 0} {
+    error "no obstruction section in $lef"
+  }
+  set blocked_layers {}
+  foreach line [lrange $lines $obs_start $obs_end] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
+      lappend blocked_layers $layer_name
+    }
+  }
+  set expected_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+  if {$blocked_layers ne $expected_layers} {
+    error "the abstract blocks $blocked_layers, expected $expected_layers"
+  }
+  set obstruction {"  OBS"}
+  foreach layer_name $blocked_layers {
+    lappend obstruction "    LAYER $layer_name ;"
+    set holes [expr {[dict exists $pin_holes $layer_name] ? [dict get $pin_holes $layer_name] : {}}]
+    foreach rect [die_less_holes $die_box $holes] {
+      lappend obstruction "     RECT [join [lmap value $rect {format %.3f [expr {$value / double($dbu)}]}]] ;"
+    }
+  }
+  lappend obstruction "  END"
+  set target [open $lef w]
+  puts $target [join [lreplace $lines $obs_start $obs_end {*}$obstruction] \n]
+  close $target
 }
