@@ -114,6 +114,18 @@ sources.VSS = [["TopMetal1", 53.64, 16.34], ["TopMetal1", 2003.64, 16.34], ["Top
 from_ns = "burst_from_ns"
 to_ns = "burst_to_ns"
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models, as make views writes them from
+# the final layout.
+
+[[rebuilt]]
+committed = "views/tobago_dfe.lef"
+built = "build/views/tobago_dfe.lef"
+
+[[rebuilt]]
+committed = "views/tobago_dfe_*.lib"
+built = "build/views/tobago_dfe_*.lib"
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/no_symbol_step.patch"
