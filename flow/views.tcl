@@ -141,8 +141,8 @@ if {$view eq "slow"} {
 
   # SUPPLY PINS AT THE TAPS
   # The chip's TopMetal2 straps drop in only at the ten taps that sign-off
-  # takes as sources, so each rail's pins are squares of its tap strap's
-  # width there, not the whole TopMetal1 straps.
+  # takes as sources, so each rail's pins are squares of the strap width
+  # there, not the whole TopMetal1 straps.
   set tap_layer_object [[ord::get_db_tech] findLayer $tap_layer]
   foreach net_name {VDD VSS} {
     foreach bpin [[$block findBTerm $net_name] getBPins] {
@@ -155,31 +155,30 @@ if {$view eq "slow"} {
   if {[llength $taps] != 10} {
     error "expected ten taps in $results_dir/taps.txt, found [llength $taps]"
   }
+  set half [expr {round($top_strap_width * $dbu / 2)}]
   foreach tap $taps {
     lassign $tap net_name layer_name x y
     if {$layer_name ne $tap_layer} {
       error "tap $tap is not on $tap_layer"
     }
-    set tap_x [expr {round($x * $dbu)}]
-    set tap_y [expr {round($y * $dbu)}]
-    set strap_width 0
+    set pin_box [list [expr {round($x * $dbu) - $half}] [expr {round($y * $dbu) - $half}] \
+      [expr {round($x * $dbu) + $half}] [expr {round($y * $dbu) + $half}]]
+    lassign $pin_box pin_left pin_bottom pin_right pin_top
+    set on_strap 0
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne $tap_layer} {
-          continue
-        }
-        if {[$box xMin] <= $tap_x && $tap_x <= [$box xMax] && [$box yMin] <= $tap_y && $tap_y <= [$box yMax]} {
-          set strap_width [expr {max($strap_width, min([$box getDX], [$box getDY]))}]
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $tap_layer
+            && [$box xMin] <= $pin_left && $pin_right <= [$box xMax]
+            && [$box yMin] <= $pin_bottom && $pin_top <= [$box yMax]} {
+          set on_strap 1
         }
       }
     }
-    if {$strap_width == 0} {
-      error "tap $tap lies on no $tap_layer strap of $net_name"
+    if {!$on_strap} {
+      error "the pin of tap $tap does not lie within a $tap_layer strap of $net_name"
     }
-    set half [expr {$strap_width / 2}]
     set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
-    odb::dbBox_create $bpin $tap_layer_object [expr {$tap_x - $half}] [expr {$tap_y - $half}] \
-      [expr {$tap_x + $half}] [expr {$tap_y + $half}]
+    odb::dbBox_create $bpin $tap_layer_object {*}$pin_box
     $bpin setPlacementStatus FIRM
   }
 
