@@ -91,3 +91,12 @@ every run.
      - 0
      - 0.557
      - :doc:`signoff_scripts`
+   * - views-1
+     - hand-off views of the signoff-3 layout, models within 1 ps of flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.557
+     - :doc:`views`
