@@ -154,7 +154,8 @@ RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources final-floorplan
 
-signoff: $(PNR_DIR)/final.gds
+# The views come first, since sign-off holds the committed ones to them.
+signoff: $(PNR_DIR)/final.gds views
 	status=0; signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; exit $$status
 

@@ -1,9 +1,9 @@
 Tobago-DFE integration notes
 ============================
 
-Tobago-DFE is one flat hard block in IHP SG13G2: the LTE-M downlink front end
-with twelve SRAMs, clocked by ``clk`` at 122.88 MHz with a register port on
-``reg_clk``. Every figure below names the run that made it, as in the run
+Tobago-DFE is the LTE-M downlink front end, one flat hard block in IHP SG13G2
+with twelve SRAMs, clocked by ``clk`` at 122.88 MHz and with a register port
+on ``reg_clk``. Every figure below names the run that made it, as in the run
 table. ``views-1`` is ``make views`` at commit 2725b83 on the routed
 layout of ``signoff-3``, rebuilt unchanged from commit 2ea9aea, and
 ``signoff-3`` is the last full sign-off run.
