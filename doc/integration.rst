@@ -46,7 +46,7 @@ the cells at -40 C.
 Outline
 -------
 
-The block is placed in R0, so that ``clk`` comes in at its south-west corner
+The block is meant to be placed in R0, so that ``clk`` comes in at its south-west corner
 beside the clock generator. The LEF origin is the lower-left corner of the
 die.
 
@@ -247,6 +247,8 @@ What the block expects of the clock source:
   (``signoff-3``, pin driver included). The port budgets count from that
   arrival, so the chip's clock tree must treat the block's clock pin as a
   sink with the models' clock-tree delay and balance it with the partners.
+  Partners clocked at the pin's own arrival would instead see the block's
+  inputs hold for up to 1.55 ns after the edge at the slow corner.
 - A driver no weaker than ``sg13g2_buf_4`` near each clock pin. The ``clk``
   pin loads the driver with 20 fF and ``reg_clk`` with 66 fF.
 
