@@ -93,6 +93,8 @@ every run.
      - :doc:`signoff_scripts`
    * - power-1
      - power and IR on the layout of signoff-3, 35.54 mW and 0.21% over a window with every SRAM busy
+   * - views-1
+     - hand-off views of the signoff-3 layout, models within 1 ps of flat timing
      - -
      - -
      - -
@@ -136,3 +138,5 @@ every run.
      - 0 router markers
      - 0.563
      - :doc:`eco_stage`
+     - 0.557
+     - :doc:`views`
