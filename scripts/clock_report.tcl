@@ -130,6 +130,57 @@ if {$sinks == 0} {
   give_up "no clock reaches a register"
 }
 
+# TRUNK
+# From each clock's pin through single-load buffers to the first net with
+# more than one load, which is the branch. Its slew is held to the kit's
+# limit, the Liberty default_max_transition of the slow corner.
+set liberty [open $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib]
+set slew_limit ""
+regexp {default_max_transition\s*:\s*([0-9.]+)} [read $liberty] -> slew_limit
+close $liberty
+if {$slew_limit eq ""} {
+  give_up "no default_max_transition in the slow Liberty file"
+}
+
+proc worst_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] == 0} {
+    continue
+  }
+  set net [get_nets -of_objects [lindex $sources 0]]
+  set buffers 0
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  while {[llength $loads] == 1} {
+    set cell [get_cells -of_objects [lindex $loads 0]]
+    set outputs [get_pins -of_objects $cell -filter "direction==output"]
+    if {[llength $outputs] != 1 || [llength [get_pins -of_objects $cell -filter "direction==input"]] != 1} {
+      break
+    }
+    incr buffers
+    set net [get_nets -of_objects [lindex $outputs 0]]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  set slew 0.0
+  set latest 0.0
+  foreach pin $loads {
+    if {[arrival $pin] eq ""} {
+      give_up "[get_full_name $pin] at the branch of [get_name $clock] has no arrival"
+    }
+    set slew [expr {max($slew, [worst_slew $pin])}]
+    set latest [expr {max($latest, [arrival $pin])}]
+  }
+  result [expr {$slew <= $slew_limit}] [format \
+    "%s trunk: %d buffers to the branch (%s, %d loads), which the edge reaches at %.3f ns with a slew of %.3f ns (limit %.3f)" \
+    [get_name $clock] $buffers [get_full_name $net] [llength $loads] $latest $slew $slew_limit]
+}
+
 # SRAM CLOCKS
 # The interface registers of an SRAM are those that start a path into its
 # inputs and those that end a path from its outputs.
