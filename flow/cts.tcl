@@ -23,13 +23,15 @@ proc driver_of {net} {
 }
 
 # Places a fixed buffer on the row and site grid at (x, y) um, between two nets.
+# It is flipped so that its input lies on the west side, facing the driver
+# of the eastward trunk.
 proc add_clock_buffer {name master_name x y input_net output_net} {
   global core_llx core_lly site_width row_height
   set block [ord::get_db_block]
   set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
   set row_index [expr {int(round(($y - $core_lly) / $row_height))}]
   set y [expr {$core_lly + $row_index * $row_height}]
-  set orient [expr {$row_index % 2 ? "MX" : "R0"}]
+  set orient [expr {$row_index % 2 ? "R180" : "MY"}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   $inst setOrient $orient
   $inst setLocation [to_dbu $x] [to_dbu $y]
@@ -93,38 +95,73 @@ foreach point $trunk_points {
 set branch_net $input_net
 
 # BRANCH
-# Four quadrant taps and one tap for each clock gate, side by side at the
-# branch point, so that gated branches start as early as the quadrants.
-set tap_nets {}
-set tap_index 0
-proc add_tap {name} {
-  global block branch_net core_middle_x band_y tap_index tap_nets trunk_buffer row_height
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  set x [expr {$core_middle_x - 45.0 + 15.0 * ($tap_index % 4)}]
-  set y [expr {$band_y + ($tap_index < 4 ? 1 : -1) * $row_height}]
-  add_clock_buffer ${name}_buffer $trunk_buffer $x $y $branch_net $net
-  incr tap_index
-  lappend tap_nets $net
-  return $net
-}
-foreach quadrant {south_west south_east north_west north_east} {
-  set quadrant_net($quadrant) [add_tap clock_tap_$quadrant]
-}
+# The ungated registers are split by location into groups of about
+# clock_tap_sinks, and each group and each clock gate gets a tap of its own,
+# so that every tap drives registers that are really there. The taps stand
+# side by side in the row above the last trunk buffer.
+set ungated_sinks {}
+set gate_sinks {}
 foreach iterm $clock_sinks {
   set inst [$iterm getInst]
-  if {[string match *lgcp* [[$inst getMaster] getName]]} {
-    $iterm disconnect
-    $iterm connect [add_tap clock_tap_gate_$tap_index]
-    continue
-  }
   if {[$iterm getNet] eq "NULL" || [$inst getName] eq "clock_trunk_buffer_0"} {
     continue
   }
   lassign [$inst getLocation] x y
-  set quadrant [expr {$y / double($dbu) < $core_middle_y ? "south" : "north"}]_[expr {$x / double($dbu) < $core_middle_x ? "west" : "east"}]
-  $iterm disconnect
-  $iterm connect $quadrant_net($quadrant)
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend gate_sinks [list $x $y $iterm]
+  } else {
+    lappend ungated_sinks [list $x $y $iterm]
+  }
+}
+
+# Cuts the sinks at a quantile of the longer side of their box, in
+# proportion to the groups on each side.
+proc split_by_location {sinks groups} {
+  if {$groups <= 1 || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set first [expr {$groups / 2}]
+  set cut [expr {int(round([llength $sorted] * double($first) / $groups))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                 [split_by_location [lrange $sorted $cut end] [expr {$groups - $first}]]]
+}
+
+set group_count [expr {max(1, int(round([llength $ungated_sinks] / double($clock_tap_sinks))))}]
+set tap_groups [split_by_location $ungated_sinks $group_count]
+foreach gate $gate_sinks {
+  lappend tap_groups [list $gate]
+}
+
+set tap_width [expr {[[[ord::get_db] findMaster $trunk_buffer] getWidth] / double($dbu)}]
+set tap_pitch [expr {$tap_width + 3.0}]
+set tap_x [expr {$core_middle_x - ([llength $tap_groups] - 1) * $tap_pitch / 2.0}]
+set tap_nets {}
+set tap_index 0
+foreach group $tap_groups {
+  set gated [string match *lgcp* [[[[lindex $group 0 2] getInst] getMaster] getName]]
+  set name clock_tap_[expr {$gated ? "gate" : "group"}]_$tap_index
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  add_clock_buffer ${name}_buffer $trunk_buffer [expr {$tap_x + $tap_index * $tap_pitch}] \
+    [expr {$band_y + $row_height}] $branch_net $net
+  foreach sink $group {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set xs [lmap sink $group {lindex $sink 0}]
+  set ys [lmap sink $group {lindex $sink 1}]
+  puts [format "Tap %-24s %4d %s about (%.0f, %.0f) um" $name [llength $group] \
+    [expr {$gated ? "clock gate" : "registers"}] \
+    [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+  lappend tap_nets $net
+  incr tap_index
 }
 
 # The trunk buffers stand in the channel's placement blockage, which the
@@ -138,8 +175,8 @@ foreach blockage [$block getBlockages] {
 }
 
 # TRUNK RULE
-create_ndr -name clock_trunk -width [list $trunk_layers *$trunk_rule_scale] \
-  -spacing [list $trunk_layers *$trunk_rule_scale]
+create_ndr -name clock_trunk -width [list $trunk_rule_layers *$trunk_rule_scale] \
+  -spacing [list $trunk_rule_layers *$trunk_rule_scale]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_net_routing -layers [string map {: -} $trunk_layers] [get_nets [$net getName]]
@@ -151,6 +188,204 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# TRUNK WIRES
+# The router narrows a rule's wire to the default width where it enters a
+# pin, so the trunk is drawn here at the rule's width, with via stacks
+# straight onto the buffer pins, and the router takes it as fixed metal.
+# Vertical runs are on Metal4 and horizontal ones on Metal3 at the height of
+# the input pins, inside a row and clear of the rails, which carry the grid's
+# via stacks.
+if {$trunk_wires} {
+  set tech [ord::get_db_tech]
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+
+  proc layer_rule {layer_name} {
+    global tech trunk_rule
+    return [$trunk_rule getLayerRule [$tech findLayer $layer_name]]
+  }
+
+  # Pin shapes of a placed cell in dbu, for the four orientations of a row.
+  proc pin_boxes {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] xl yl xh yh
+        if {$orient in {MY R180}} {
+          lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+        }
+        if {$orient in {MX R180}} {
+          lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+        }
+        lappend boxes [list [expr {$x0 + $xl}] [expr {$y0 + $yl}] [expr {$x0 + $xh}] [expr {$y0 + $yh}]]
+      }
+    }
+    return $boxes
+  }
+
+  # Point on a cell pin nearest to (x, y) where a Via1 fits inside the pin,
+  # with the via that fits there.
+  proc pin_point {iterm x y} {
+    set best {}
+    foreach box [pin_boxes $iterm] {
+      lassign $box xl yl xh yh
+      foreach {via half_x half_y} {Via1_YY 105 145 Via1_XY 145 105} {
+        if {$xh - $xl < 2 * $half_x || $yh - $yl < 2 * $half_y} {
+          continue
+        }
+        set px [expr {min(max($x, $xl + $half_x), $xh - $half_x)}]
+        set py [expr {min(max($y, $yl + $half_y), $yh - $half_y)}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $px $py $via]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: no room for a via on the pin"
+    }
+    return [lrange $best 1 end]
+  }
+
+  proc draw_segment {encoder layer_name x1 y1 x2 y2} {
+    global tech
+    $encoder newPath [$tech findLayer $layer_name] FIXED [layer_rule $layer_name]
+    $encoder addPoint $x1 $y1
+    $encoder addPoint $x2 $y2
+  }
+
+  # Runs lie on the routing tracks, so that the router, which keeps only the
+  # LEF's spacing from fixed wires, finds its nearest free track at twice the
+  # minimum spacing or more.
+  proc track_near {layer_name value {above 0}} {
+    global block tech
+    set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+    set tracks [expr {[[$tech findLayer $layer_name] getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    set best ""
+    foreach track $tracks {
+      if {$track < $value + $above} {
+        continue
+      }
+      if {$best eq "" || abs($track - $value) < abs($best - $value)} {
+        set best $track
+      }
+    }
+    return $best
+  }
+
+  # Via stack from a Metal1 pin up to Metal3 on the track above the pin, or
+  # on to Metal4 on the track nearest to the pin. The Metal2 between Via1 and
+  # Via2, at the rule's width, meets the layer's minimum area and has no
+  # loose end. Returns where the stack ends.
+  proc draw_stack {encoder x y via1 top_layer} {
+    global tech trunk_via_offset
+    set y3 [track_near Metal3 $y $trunk_via_offset]
+    $encoder newPath [$tech findLayer Metal1] FIXED [layer_rule Metal1]
+    $encoder addPoint $x $y
+    $encoder addTechVia [$tech findVia $via1]
+    draw_segment $encoder Metal2 $x $y $x $y3
+    $encoder addTechVia [$tech findVia Via2_s]
+    if {$top_layer eq "Metal3"} {
+      return [list $x $y3]
+    }
+    set x4 [track_near Metal4 $x]
+    if {$x4 != $x} {
+      draw_segment $encoder Metal3 $x $y3 $x4 $y3
+    }
+    $encoder addTechVia [$tech findVia Via3_s]
+    return [list $x4 $y3]
+  }
+
+  proc draw_corner {encoder x y} {
+    global tech
+    $encoder newPath [$tech findLayer Metal3] FIXED [layer_rule Metal3]
+    $encoder addPoint $x $y
+    $encoder addTechVia [$tech findVia Via3_s]
+  }
+
+  proc cell_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  foreach net $trunk_nets {
+    set driver [driver_of $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      set pin [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
+      set driver_centre [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    } else {
+      set driver_centre [cell_centre $driver]
+    }
+    set load_points {}
+    foreach load $loads {
+      lappend load_points [pin_point $load {*}$driver_centre]
+    }
+    set xs [lmap point $load_points {lindex $point 0}]
+    set ys [lmap point $load_points {lindex $point 1}]
+    set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+
+    set eastward [expr {$driver ne "NULL" && [llength $loads] == 1 &&
+                        abs($load_x - [lindex $driver_centre 0]) > abs($load_y - [lindex $driver_centre 1])}]
+    if {$driver eq "NULL"} {
+      lassign $driver_centre driver_x driver_y
+    } else {
+      lassign [pin_point $driver $load_x $load_y] driver_x driver_y via1
+      lassign [draw_stack $encoder $driver_x $driver_y $via1 [expr {$eastward ? "Metal3" : "Metal4"}]] \
+        driver_x driver_y
+    }
+    set load_y [track_near Metal3 $load_y $trunk_via_offset]
+
+    if {$eastward} {
+      # Along Metal3, and over Metal4 to the pin's height if it differs.
+      draw_segment $encoder Metal3 $driver_x $driver_y $load_x $driver_y
+      if {$load_y != $driver_y} {
+        draw_corner $encoder $load_x $driver_y
+        draw_segment $encoder Metal4 $load_x $driver_y $load_x $load_y
+        draw_corner $encoder $load_x $load_y
+      }
+    } else {
+      # Up Metal4 to the loads' row, then along Metal3 through every load.
+      draw_segment $encoder Metal4 $driver_x $driver_y $driver_x $load_y
+      draw_corner $encoder $driver_x $load_y
+      set west [tcl::mathfunc::min $driver_x {*}$xs]
+      set east [tcl::mathfunc::max $driver_x {*}$xs]
+      if {$east > $west} {
+        draw_segment $encoder Metal3 $west $load_y $east $load_y
+      }
+    }
+    foreach point $load_points {
+      lassign $point x y via1
+      if {[track_near Metal3 $y $trunk_via_offset] != $load_y} {
+        error "[$net getName]: the loads of the trunk are not in one row"
+      }
+      draw_stack $encoder $x $y $via1 Metal3
+    }
+    $encoder end
+    puts [format "Trunk wire %-14s %d loads, drawn at the rule's width" [$net getName] [llength $loads]]
+  }
+}
 
 # TREES BELOW THE BRANCH
 # Every gated net is listed, or its registers get no tree.
@@ -242,8 +477,13 @@ dict for {name sinks} $tap_sinks {
   puts [format "Tap %-28s %4d sinks, mean arrival %.3f ns, %.3f ns after padding" \
     $name [llength $sinks] $before [mean_arrival $sinks]]
 }
+# The taps' input pins carry the drawn trunk wire, so no repair may resize
+# them from here on.
 foreach pad $pads {
   set_dont_touch $pad
+}
+foreach net $tap_nets {
+  set_dont_touch [get_cells [[[driver_of $net] getInst] getName]]
 }
 detailed_placement
 estimate_parasitics -placement

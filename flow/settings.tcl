@@ -114,7 +114,11 @@ set placed_setup_target -0.41                 ;# ns, 5% of the clk period
 set trunk_buffer sg13g2_buf_16
 set trunk_step 340.0                          ;# um between trunk buffers
 set trunk_layers Metal3:Metal4
+set trunk_rule_layers Metal2:Metal4           ;# the via pads on Metal2 too
 set trunk_rule_scale 2                        ;# width and spacing over the layers' minimum
+set trunk_wires 1                             ;# drawn by the clock stage, not by the router
+set trunk_via_offset 100                      ;# dbu from Via1 to Via2 at least, in the trunk's via stacks
+set clock_tap_sinks 600                       ;# ungated registers for each tap
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_size 8                         ;# the kit's fanout limit
 set clock_max_skew 0.25                       ;# ns, the builder's own share of the 0.6 ns target
