@@ -264,30 +264,28 @@ if {$trunk_wires} {
 
   # Runs lie on the routing tracks, so that the router, which keeps only the
   # LEF's spacing from fixed wires, finds its nearest free track at twice the
-  # minimum spacing or more.
-  proc track_near {layer_name value {above 0}} {
+  # minimum spacing or more. Returns the first track of a layer at or past
+  # value + margin.
+  proc track_after {layer_name value {margin 0}} {
     global block tech
-    set grid [$block findTrackGrid [$tech findLayer $layer_name]]
-    set tracks [expr {[[$tech findLayer $layer_name] getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
-    set best ""
-    foreach track $tracks {
-      if {$track < $value + $above} {
-        continue
-      }
-      if {$best eq "" || abs($track - $value) < abs($best - $value)} {
-        set best $track
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    foreach track [lsort -integer $tracks] {
+      if {$track >= $value + $margin} {
+        return $track
       }
     }
-    return $best
+    error "no $layer_name track past $value"
   }
 
   # Via stack from a Metal1 pin up to Metal3 on the track above the pin, or
-  # on to Metal4 on the track nearest to the pin. The Metal2 between Via1 and
+  # on to Metal4 on the track at or east of the pin. The Metal2 between Via1 and
   # Via2, at the rule's width, meets the layer's minimum area and has no
   # loose end. Returns where the stack ends.
   proc draw_stack {encoder x y via1 top_layer} {
     global tech trunk_via_offset
-    set y3 [track_near Metal3 $y $trunk_via_offset]
+    set y3 [track_after Metal3 $y $trunk_via_offset]
     $encoder newPath [$tech findLayer Metal1] FIXED [layer_rule Metal1]
     $encoder addPoint $x $y
     $encoder addTechVia [$tech findVia $via1]
@@ -296,7 +294,7 @@ if {$trunk_wires} {
     if {$top_layer eq "Metal3"} {
       return [list $x $y3]
     }
-    set x4 [track_near Metal4 $x]
+    set x4 [track_after Metal4 $x]
     if {$x4 != $x} {
       draw_segment $encoder Metal3 $x $y3 $x4 $y3
     }
@@ -355,7 +353,7 @@ if {$trunk_wires} {
       lassign [draw_stack $encoder $driver_x $driver_y $via1 [expr {$eastward ? "Metal3" : "Metal4"}]] \
         driver_x driver_y
     }
-    set load_y [track_near Metal3 $load_y $trunk_via_offset]
+    set load_y [track_after Metal3 $load_y $trunk_via_offset]
 
     if {$eastward} {
       # Along Metal3, and over Metal4 to the pin's height if it differs.
@@ -377,7 +375,7 @@ if {$trunk_wires} {
     }
     foreach point $load_points {
       lassign $point x y via1
-      if {[track_near Metal3 $y $trunk_via_offset] != $load_y} {
+      if {[track_after Metal3 $y $trunk_via_offset] != $load_y} {
         error "[$net getName]: the loads of the trunk are not in one row"
       }
       draw_stack $encoder $x $y $via1 Metal3
