@@ -91,3 +91,48 @@ every run.
      - 0
      - 0.557
      - :doc:`signoff_scripts`
+   * - clock-1
+     - final DEF, taps by location
+     - +0.65
+     - -0.02
+     - +0.095 (fast)
+     - 2 edges
+     - 0
+     - 0.557
+     - :doc:`clock_taps`
+   * - clock-2
+     - final DEF, trunk drawn off the tracks
+     - +0.59
+     - -0.02
+     - +0.090 (fast)
+     - 1 edge
+     - 0
+     - 0.558
+     - :doc:`clock_trunk`
+   * - clock-3
+     - final DEF, trunk rule also on Metal2
+     - +0.64
+     - -0.02
+     - +0.091 (fast)
+     - 2 edges
+     - 0
+     - 0.557
+     - :doc:`clock_trunk`
+   * - clock-4
+     - global route failed (3 edges), 3x trunk with 5 buffers
+     - +0.49
+     - 0.00
+     - +0.099 (fast)
+     - 3 edges
+     - -
+     - 0.557
+     - :doc:`clock_trunk`
+   * - clock-6
+     - GDS and nine sign-off checks (routing, DRC, LVS, power, slack), trunk drawn on the tracks
+     - +0.56
+     - 0.00
+     - +0.062
+     - 1 edge
+     - 0
+     - 0.558
+     - :doc:`clock_trunk`
