@@ -232,8 +232,11 @@ if {$trunk_wires} {
   }
 
   # Point on a cell pin nearest to (x, y) where a Via1 fits inside the pin,
-  # with the via that fits there.
+  # with the via that fits there. Within the chosen pin shape a Metal2 track
+  # is taken where one fits, so that the Metal2 of the stack gets the same
+  # clearance as the runs.
   proc pin_point {iterm x y} {
+    global block tech
     set best {}
     foreach box [pin_boxes $iterm] {
       lassign $box xl yl xh yh
@@ -245,14 +248,24 @@ if {$trunk_wires} {
         set py [expr {min(max($y, $yl + $half_y), $yh - $half_y)}]
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $px $py $via]
+          set best [list $distance $px $py $via [expr {$xl + $half_x}] [expr {$xh - $half_x}]]
         }
       }
     }
     if {$best eq ""} {
       error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: no room for a via on the pin"
     }
-    return [lrange $best 1 end]
+    lassign $best distance px py via low high
+    set nearest ""
+    foreach track [[$block findTrackGrid [$tech findLayer Metal2]] getGridX] {
+      if {$track >= $low && $track <= $high && ($nearest eq "" || abs($track - $px) < abs($nearest - $px))} {
+        set nearest $track
+      }
+    }
+    if {$nearest ne ""} {
+      set px $nearest
+    }
+    return [list $px $py $via]
   }
 
   proc draw_segment {encoder layer_name x1 y1 x2 y2} {
