@@ -136,3 +136,21 @@ every run.
      - 0
      - 0.558
      - :doc:`clock_trunk`
+   * - clock-7
+     - final DEF, three ungated taps of about 500 registers
+     - +0.78
+     - -0.22
+     - +0.093 (fast)
+     - 1 edge
+     - 0
+     - 0.559
+     - :doc:`clock_taps`
+   * - clock-8
+     - GDS and nine sign-off checks, trunk vias on input pins on Metal2 tracks
+     - +0.52
+     - 0.00
+     - +0.068
+     - 1 edge
+     - 0
+     - 0.557
+     - :doc:`clock_trunk`

@@ -56,17 +56,18 @@ Results
 -------
 
 Clock power is sign-off's, over the workload's busiest window, on the
-layouts of ``signoff-3`` (commit c6b636e) and clock-6 (commit f5c45fa,
+layouts of ``signoff-3`` (commit c6b636e) and clock-8 (commit 19ef927,
 ``signoff run ... --only routing,lvs,drc,antenna,parasitics,power,slack,clocks,electrical``,
-see :doc:`clock_trunk`). The clock-6 layout also carries the drawn trunk, and
+see :doc:`clock_trunk`). The clock-8 layout also carries the drawn trunk, and
 the split by instance below comes from sign-off's ``power/instances.tsv``.
+The layout of clock-6, with the same taps, gave 7.434 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - signoff-3
-     - clock-6
+     - clock-8
    * - Taps (ungated, gated)
      - 8 (4, 4)
      - 6 (2, 4)
@@ -87,22 +88,22 @@ the split by instance below comes from sign-off's ``power/instances.tsv``.
      - 0.192
    * - Power of the tree buffers below the taps (mW)
      - 6.713
-     - 6.935
+     - 6.933
    * - Clock power (mW)
      - 7.511
-     - 7.434
+     - 7.432
    * - Total power (mW)
      - 35.710
-     - 35.636
+     - 35.623
    * - clk insertion, skew (ns)
      - 2.317, 0.481
-     - 2.200, 0.423
+     - 2.198, 0.425
    * - Setup slack, func, slow (ns)
      - +0.446
-     - +0.565
+     - +0.523
    * - Hold slack, worst (ns)
      - +0.057
-     - +0.062
+     - +0.068
 
 The padding and tap buffers draw 0.29 mW less. The tree buffers below all
 taps draw 0.22 mW more. Tracing each tree buffer back to its tap shows that
@@ -115,7 +116,9 @@ clock report on sign-off's slow parasitics, without derates.
 Not covered
 -----------
 
-- A group size of 600 was the only one run. It was chosen to match the
-  gated trees, not found by a sweep.
+- Groups of about 500 (clock-7, three ungated taps) were tried once and
+  dropped. The three smaller trees came out earlier and took 22 padding
+  buffers, and the flow read the crossings' max-delay paths 0.2 ns worse.
+  No other group size was run.
 - Clock power comes from sign-off's workload window, with activity from a
   run without cell delays, so glitches are not counted.

@@ -84,11 +84,17 @@ own parasitics, the rest on the flow's extraction, except where marked.
      - 0.832, 0.063
      - 2.154, 0.436
    * - clock-6
-     - drawn at 2x on the routing tracks (kept)
+     - drawn at 2x on the routing tracks
      - none, 1,768 um
      - none within 0.42 um
      - 0.835, 0.062
      - 2.137, 0.418
+   * - clock-8
+     - as clock-6, vias on input pins on Metal2 tracks (kept)
+     - none, 1,770 um
+     - none within 0.42 um
+     - 0.833, 0.062
+     - 2.137, 0.425
 
 The kit's slew limit is 2.507 ns, so every attempt meets it at the branch by
 a wide margin.
@@ -138,21 +144,37 @@ than 0.42 um:
    PASS trunk spacing: no other signal metal within Metal2 0.42 um, Metal3 0.42 um, Metal4 0.42 um of 67 trunk shapes
    PASS clk trunk: 7 buffers to the branch (clock_trunk_6, 6 loads), which the edge reaches at 0.835 ns with a slew of 0.062 ns (limit 2.507)
 
-The stage repeats exactly. A second run gave a byte-identical DEF.
+A trial with three ungated taps (clock-7, :doc:`clock_taps`) then showed
+other Metal2 0.365 um from the Metal2 of a stack on a tap's input, which
+stood between two Metal2 tracks. The input pins are wide enough to hold the
+via on a Metal2 track, so the stage now puts it there (clock-8). A first
+version searched every shape of a pin for a track and moved a Metal4 run
+onto the grid's via stacks in the channel (91 shorts at detailed routing), so
+only the shape nearest to the other end is searched. The fingers of the
+output pins are too narrow to reach a track, and their stacks keep their
+place.
+
+::
+
+   PASS trunk width: 0.00 of 1770.1 um in 0 pieces below the rule
+   PASS trunk spacing: no other signal metal within Metal2 0.42 um, Metal3 0.42 um, Metal4 0.42 um of 67 trunk shapes
+
+The stage repeats exactly. A second run of clock-6 gave a byte-identical
+DEF.
 
 What sign-off sees
 ------------------
 
 We ran ``signoff run signoff/tobago_dfe.toml --only
 routing,lvs,drc,antenna,parasitics,power,slack,clocks,electrical -j 4`` on the
-layout of clock-6 (``build/signoff_clock``, flow of commit f5c45fa, whose
-final DEF equals that of 11e35cb). All nine checks passed. The drawn trunk
-is ordinary wiring of its nets in the database and the DEF (``+ FIXED`` with
+layouts of clock-6 (flow of commit f5c45fa) and clock-8 (commit 19ef927,
+``build/signoff_clock``). All nine checks passed on both. The drawn trunk is
+ordinary wiring of its nets in the database and the DEF (``+ FIXED`` with
 the rule), so every tool reads it as it reads routed wire:
 
-- Extraction. Sign-off's SPEF gives ``clock_trunk_3`` a resistance of
-  40.3 + 139.8 + 40.3 ohm, the two via stacks and the 318 um of 0.4 um
-  Metal3, and 35 fF.
+- Extraction. Sign-off's SPEF of clock-8 gives ``clock_trunk_3`` a
+  resistance of 40.3 + 140.0 + 40.3 ohm, the two via stacks and the 318 um
+  of 0.4 um Metal3, and 36 fF.
 - The router's checker and the routing trace. ``routing`` passed with no
   marker, open or short. Its note says that it holds nets with a rule to the
   LEF's spacing only, which is why the trunk check measures the rule's
@@ -165,10 +187,10 @@ the rule), so every tool reads it as it reads routed wire:
 
 ::
 
-   PASS  routing      6 of 6 items passed, 271 s
-   PASS  lvs          13 of 13 items passed, 639 s
-   PASS  drc          3 of 3 items passed, 1263 s
-   figures: wire_length_um=2.0748e+06 power_mw=35.636 period_ns=8.138 setup_slack_ns=0.56473 hold_slack_ns=0.062372
+   PASS  routing      6 of 6 items passed, 243 s
+   PASS  lvs          13 of 13 items passed, 380 s
+   PASS  drc          3 of 3 items passed, 1192 s
+   figures: wire_length_um=2.0758e+06 power_mw=35.623 period_ns=8.138 setup_slack_ns=0.523013 hold_slack_ns=0.068233
    SIGNOFF PARTIAL tobago_dfe (not signed off): 9 passed; not run: lock, design, bench, ...
 
 .. list-table:: Before and after
@@ -177,27 +199,35 @@ the rule), so every tool reads it as it reads routed wire:
    * - Figure
      - signoff-3
      - clock-6
+     - clock-8
    * - Trunk below twice minimum width
      - 10.80 of 1,851 um
      - none of 1,768 um
+     - none of 1,770 um
    * - Closest other signal metal to the trunk
      - 0.275 um
+     - 0.42 um or more
      - 0.42 um or more
    * - Branch reached, slew at the branch (ns)
      - 0.879, 0.078
      - 0.856, 0.065
+     - 0.854, 0.065
    * - clk insertion, skew, registers and SRAM pins (ns)
      - 2.317, 0.481
      - 2.200, 0.423
+     - 2.198, 0.425
    * - SRAM clock pins ahead of their interface registers (ns)
      - 0.14 to 0.33
      - 0.14 to 0.34
+     - 0.14 to 0.35
    * - Setup slack, func, slow (ns)
      - +0.446
      - +0.565
+     - +0.523
    * - Hold slack, worst (ns)
      - +0.057
      - +0.062
+     - +0.068
 
 The trunk figures are the project's trunk check on the final DEF. Insertion
 and skew are from the project's clock report on sign-off's slow parasitics,
