@@ -195,8 +195,9 @@ reset-sim:
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS reset simulation"; else echo "FAIL reset simulation"; fi; exit $$status
 
-# The self-test takes a two-flop clock that passes and a copy whose second
-# flop is clocked through twelve more buffers, which must fail on skew.
+# The self-test takes a two-flop clock that passes, a copy whose second flop
+# is clocked through twelve more buffers, which must fail on skew, and a
+# trunk whose branch is reached too slowly.
 clock-report:
 	@mkdir -p $(SCRIPTS_OUT)/clock
 	@{ $(call clock_report,$(SCRIPT_CASES)/trunk/good.def,$(SCRIPT_CASES)/clock/clock.sdc,,$(SCRIPTS_OUT)/clock/good.log); } \
@@ -205,6 +206,10 @@ clock-report:
 	@! { $(call clock_report,$(SCRIPT_CASES)/clock/detour.def,$(SCRIPT_CASES)/clock/clock.sdc,,$(SCRIPTS_OUT)/clock/detour.log); } \
 		> /dev/null && echo "PASS self-test: the detour fails, $$(grep -m1 '^FAIL clk skew' $(SCRIPTS_OUT)/clock/detour.log)" || \
 		{ echo "FAIL self-test: the detour was not caught"; exit 1; }
+	@! { $(call clock_report,$(SCRIPT_CASES)/clock/slow_branch.def,$(SCRIPT_CASES)/clock/clock.sdc,,$(SCRIPTS_OUT)/clock/slow_branch.log); } \
+		> /dev/null && grep -q '^FAIL clk trunk' $(SCRIPTS_OUT)/clock/slow_branch.log && \
+		echo "PASS self-test: the slow branch fails, $$(grep -m1 '^FAIL clk trunk' $(SCRIPTS_OUT)/clock/slow_branch.log)" || \
+		{ echo "FAIL self-test: the slow branch was not caught"; exit 1; }
 	@$(call clock_report,$(CLOCK_DB),constraints/func.sdc,$(CLOCK_SPEF),$(SCRIPTS_OUT)/clock/clock_report.log)
 
 trunk-check:
