@@ -15,7 +15,9 @@ foreach {layer adjustment} $route_layer_adjustments {
 # A route that overflows is saved all the same, for its congestion map, and
 # the stage then fails. The repairs below move cells, so the nets are routed
 # afresh after them rather than incrementally, which left single edges full.
-global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -verbose
+# Nets are routed by congestion alone: routed by slack, the critical nets kept
+# to the corners of the state memories and left an edge a track over there.
+global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -verbose -critical_nets_percentage 0
 
 # REPAIR ON GLOBAL ROUTES
 # Detours round the macros load the SRAM outputs past their capacitance limit.
@@ -29,7 +31,7 @@ detailed_placement
 # report left from the first route or an earlier run must not be read.
 set congestion_report $reports_dir/congestion.rpt
 file delete $congestion_report
-global_route -congestion_report_file $congestion_report -allow_congestion
+global_route -congestion_report_file $congestion_report -allow_congestion -critical_nets_percentage 0
 set overflow 0
 if {[file exists $congestion_report]} {
   set report [open $congestion_report]

@@ -203,3 +203,12 @@ every run.
      - 0
      - 0.557
      - :doc:`clock_trunk`
+   * - fp-5
+     - GDS, fp-4 with the clock taps by location, the drawn trunk and the ECO stage, routed by congestion alone
+     - +0.66
+     - 0.00
+     - +0.070 (fast)
+     - 0 edges (by slack: 1)
+     - 0
+     - -
+     - :doc:`hop_channel`

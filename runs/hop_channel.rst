@@ -103,3 +103,23 @@ Timing, from ``signoff run --only slack,electrical`` on the routed fp-4
 
 Hold lost 8 ps. The ECO stage repairs hold on the routed design, so this is
 left to it.
+
+With the clock taps placed by location
+--------------------------------------
+
+The clock stage's taps were then placed from the registers' locations
+(:doc:`clock_taps`), and the trunk drawn by the stage. Global routing of fp-4's
+floorplan then ended with one edge a track over at (360.0, 244.8), beside the
+west end of ``u_state1``, where the channel opens north. Its nets were output
+registers of ``u_state0`` on their way to the NCO and gain, and two nets of
+the tree under ``clock_tap_group_0``. A channel of 130 um moved the edge to
+the memory's north-east corner, and a stagger of 400 um to its new west end,
+so the memory's corners stay the tightest places whatever their position.
+
+Global routing weights nets by slack by default, and the critical nets keep
+to the shortest way round a corner. Routed by congestion alone
+(``-critical_nets_percentage 0``), no edge is over, and the tightest area is
+(374.4, 144.0) to (403.2, 172.8) at 91% of what detailed routing can fill.
+Sign-off's slack on the routed fp-5 (``--only slack,electrical``) gave setup
++0.663 ns and hold +0.070 ns after the ECO stage, so no timing was given
+back.
