@@ -156,8 +156,10 @@ RESET_TESTS := registers size128
 .PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
 
 # The views come first, since sign-off holds the committed ones to them.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+SIGNOFF_FLAGS :=
 signoff: $(PNR_DIR)/final.gds views
-	status=0; signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; exit $$status
 
 signoff-scripts: scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
