@@ -127,3 +127,91 @@ or flow run that covers it.
        retune right after a CRS symbol with every SRAM at work.
      - ``workload`` prints the window, which sign-off's power and IR runs
        use (35.7 mW, 0.21%, run signoff-3)
+
+Review of the routed block
+--------------------------
+
+The routed block was reviewed once more after the first full sign-off run
+(signoff-3, commit c6b636e). Each finding below holds for that layout. The
+last column names the run that shows the fix, and the figures are those of the
+clean sign-off run signoff-4 (commit ba93938) unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The project's current-density check failed at 123% of the limit on a
+       0.26 um Metal1 pin stub 47 um from the centre tap.
+     - medium
+     - The sign-off command's current table joins each cell's pin shapes
+       through terminals that it does not list, so rail current appears in
+       dead-end stubs. The script judges current that touches a grid wire
+       against that wire. The real current runs in the 0.44 um rail at 74%.
+       The item stays open as a fault of the table.
+     - ``runs/current_density.rst``; ``make current-density`` in signoff-4,
+       45 checks, worst Metal1 74%, every via class 39% or less
+   * - L2
+     - The router narrowed the clock trunk to default width and spacing at
+       every buffer pin (10.8 of 1,845 um).
+     - medium
+     - The clock stage draws the trunk as fixed wire at twice minimum width
+       on the routing tracks, with via stacks onto the flipped buffers' pins.
+     - ``runs/clock_trunk.rst`` (three routed attempts missed);
+       ``make trunk-check`` in signoff-4, no piece below the rule and no
+       other metal within 0.42 um
+   * - L3
+     - No stage repaired the routed design, so hold and limits rested on the
+       estimate of global routing.
+     - medium
+     - ECO stage on the routed database with extracted parasitics: hold,
+       slew and capacitance repair, SRAM pin bands, incremental routing.
+     - ``runs/eco_stage.rst``; hold +0.070 ns at fast, 0 slew and
+       capacitance faults in signoff-4
+   * - L4
+     - The physical design note listed tap points of an earlier outline.
+     - low
+     - Tables taken from the final layout and the sign-off configuration,
+       each naming its run.
+     - ``ir-sources`` script in signoff-4, 10 checks
+   * - L5
+     - Global routing ended with two edges over capacity at the east mouth of
+       the hop controller's channel.
+     - medium
+     - ``u_state1`` turned MX and 280 um east, so the channel opens north;
+       nets routed globally by congestion alone.
+     - ``runs/hop_channel.rst``, runs fp-0 to fp-5; no overflow, setup
+       +0.663 ns in signoff-4
+   * - L6
+     - A fixed north-east clock tap drove one register, and 25 buffers padded
+       the taps.
+     - low
+     - Taps from the registers' locations, one a clock gate.
+     - ``runs/clock_taps.rst``; 6 taps and 8 padding buffers, clock skew
+       0.467 ns in signoff-4
+   * - L7
+     - Hold at the fast corner was +0.057 ns.
+     - low
+     - Hold repaired in the ECO stage with a 0.1 ns margin.
+     - ``runs/eco_stage.rst``; +0.070 ns fast, +0.184 ns typical, +0.331 ns
+       slow in signoff-4
+   * - L8
+     - Hold cells at the SRAM inputs might crowd the pin channels.
+     - low
+     - The ECO stage moves cells out of crowded 100 um pieces of each pin
+       band where the rows behind have room. The state memories' channel
+       stays full.
+     - ``runs/sram_pin_channels.rst``
+   * - L9
+     - Five of the sixteen SRAM ports were below their busy count in the
+       peak-power window.
+     - medium
+     - The workload's hop comes in the cycle after the CRS symbol, so the
+       window opens before the realigner reads it.
+     - ``runs/power_window.rst``; ``sram-rates`` script in signoff-4, 16
+       ports at their busy count, 35.98 mW
