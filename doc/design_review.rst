@@ -192,7 +192,7 @@ clean sign-off run signoff-4 (commit ba93938) unless another run is named.
        the taps.
      - low
      - Taps from the registers' locations, one a clock gate.
-     - ``runs/clock_taps.rst``; 6 taps and 8 padding buffers, clock skew
+     - ``runs/clock_taps.rst``; 6 taps and 14 padding buffers, clock skew
        0.467 ns in signoff-4
    * - L7
      - Hold at the fast corner was +0.057 ns.
