@@ -212,3 +212,12 @@ every run.
      - 0
      - -
      - :doc:`hop_channel`
+   * - signoff-4
+     - clean checkout, full sign-off and project scripts, SIGNOFF PASS
+     - +0.66
+     - 0.00
+     - +0.070 (fast)
+     - 0 edges
+     - 0
+     - 0.566
+     - :doc:`signoff_clean`
