@@ -5,8 +5,16 @@ The block is one flat level with twelve SRAMs in a landscape core of 1.5:1.
 Data flows west to east: samples enter on the west edge, pass the front end
 and the input buffers in the west half, the FFT across the middle and the
 demapper and output buffers in the east half, and leave on the east edge.
-Every macro keeps its pins (all on its bottom edge, Metal2) towards the logic
-channel that serves it, so only R0 and MX are used.
+Every SRAM has all its pins on one long edge, on Metal2, and is turned so that
+this edge faces the logic that reads and writes it. Only R0 (pins south) and
+MX (pins north) are used.
+
+Figures below name the run that made them, as in the runs table
+(:doc:`../runs/README`). The final layout is that of ``signoff-4``, the full
+sign-off run on commit ba93938, built from a clean checkout.
+
+Flow stages
+-----------
 
 The layout scripts live in ``flow/``, with their settings by stage in
 ``flow/settings.tcl``. Each stage reads the database of the stage before and
@@ -18,7 +26,7 @@ writes its own (``.odb`` and ``.def``) to ``build/pnr/``:
    * - Stage
      - Script
      - Database
-   * - Outline from the netlist's area
+   * - Outline from the netlist's area, or from ``core_size`` after freeze
      - ``floorplan.tcl``
      - ``1_floorplan``
    * - Macros, keep-outs and pins
@@ -39,20 +47,25 @@ writes its own (``.odb`` and ``.def``) to ``build/pnr/``:
    * - Repair, detailed placement, checks, timing
      - ``detail_place.tcl``
      - ``7_detail_place``
-   * - Clock trunk and trees, SRAM clocks, setup and hold repair
+   * - Port buffers, drawn clock trunk, taps, trees, SRAM clocks, setup and
+       hold repair
      - ``cts.tcl``
      - ``8_cts``
-   * - Global route, repair on its wires, antennas
+   * - Global route by congestion, repair on its wires, antennas
      - ``global_route.tcl``
      - ``9_global_route``
    * - Detailed route, antennas, extracted timing
      - ``detail_route.tcl``
      - ``10_detail_route``
+   * - ECO: hold, slew and capacitance repair on extracted wires, SRAM pin
+       bands, reroute of the touched nets
+     - ``eco.tcl``
+     - ``10_1_eco``
    * - Fill, netlist, constraints, parasitics
      - ``finish.tcl``
      - ``11_final`` (also ``final.def``)
 
-``make gds`` merges the routed DEF with the kit's cell and SRAM layouts into
+``make gds`` merges the final DEF with the kit's cell and SRAM layouts into
 ``build/pnr/final.gds`` (``merge_gds.py``). ``make views`` writes the
 hand-off views to ``build/views``: GDS, abstract LEF, the final netlist, DEF,
 SDC, and a Liberty and a SPEF file for each corner, each Liberty in a session
@@ -71,15 +84,39 @@ every flop the area difference to its scan twin from the kit's Liberty
 (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` adds 14.5 um2) and a reserve of
 0.02 mm2 for the SRAM hold cells, and adds the twelve macros (0.947 mm2, read
 from their LEFs). Width and height follow from the 1.5:1 ratio and are rounded
-up to whole sites (0.48 um) and rows (3.78 um). With the estimate of 0.70 mm2
-of cells this gives a core of about 2160 x 1440 um. The core sits 10 um
-inside the die.
+up to whole sites (0.48 um) and rows (3.78 um). The core sits 10 um inside
+the die. The plan's estimate of 0.70 mm2 of cells gave a core of about
+2160 x 1440 um.
 
-The first complete netlist has 517,296 um2 of cells and 4,488 flops, which
-swap for 65,144 um2 more. With the hold reserve and the macros that gives a
-core of 2094.24 x 1398.60 um at 52.9%. The outline follows the netlist until
-RTL freeze. At freeze its width and height are written into ``core_size`` in
-the settings and stay fixed.
+The outline followed the netlist until RTL freeze at commit 0c9b8b3
+(:doc:`../runs/rtl_freeze`). Its width and height now stand in ``core_size``
+in the settings, and the floorplan stage only reports the utilization. The
+floorplan stage of signoff-4 gives the same figures as at freeze:
+
+.. list-table:: Frozen outline (floorplan stage of signoff-4, ba93938)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Netlist cells (29,882)
+     - 440,424 um2
+   * - Scan twins of 4,077 flops
+     - 59,178 um2 more
+   * - Hold-cell reserve
+     - 20,000 um2
+   * - Macros (twelve SRAMs)
+     - 946,624 um2
+   * - Core
+     - 2037.12 x 1360.80 um (1.497:1), lower-left corner at (10.08, 11.34)
+   * - Die
+     - 2057.28 x 1383.48 um
+   * - Utilization of the core
+     - 52.9%
+
+The final layout holds 37,116 standard cells without fill (565,784 um2),
+which with the macros fill 54.6% of the core (signoff-4). The floorplan check
+on the final DEF counts 53.6% for the scan netlist, the hold cells actually
+placed and the macros, within the 53 +- 2% target.
 
 Macro placement
 ---------------
@@ -100,71 +137,116 @@ ones round down, so none comes closer than 10 um to an edge.
      - Pins face
    * - ``u_state0``, ``u_state1``
      - 1P 64x64
-     - (80, 10), (80, 10 + 64.36 + 100)
-     - MX, R0
-     - the 100 um hop controller channel between them
+     - (80, 10), (80 + 280, 10 + 64.36 + 100)
+     - MX, MX
+     - north: the hop controller's channel between them, and the loops above
+       ``u_state1``
    * - ``u_bank0``, ``u_bank1``
      - 2P 256x32
      - (360, H/2 - 110 - 136.97), (360 + 702.83 + 60, same)
      - MX
-     - the FFT band
+     - north: the FFT band
    * - ``u_bank2``, ``u_bank3``
      - 2P 256x32
      - (360, H/2 + 110), (360 + 702.83 + 60, same)
      - R0
-     - the FFT band
+     - south: the FFT band
    * - ``u_inbuf0``, ``u_inbuf1``
      - 1P 512x32
      - (10, H - 10 - 191.34), (10 + 416.64 + 60, same)
      - R0
-     - the realigner band
+     - south: the realigner
    * - ``u_outbuf0``, ``u_outbuf1``
      - 1P 512x32
      - (W - 10 - 2 x 416.64 - 60, H - 10 - 191.34), (W - 10 - 416.64, same)
      - R0
-     - the output band
+     - south: the output stage
    * - ``u_est0``, ``u_est1``
      - 1P 256x48
      - (W - 10 - 596.48, 10), (same, 10 + 118.78 + 100)
      - MX, R0
      - the 100 um averaging channel between them
 
-On the current outline the macros land at (lower-left corner, um):
+On the frozen outline the macros stand at:
 
-.. list-table::
+.. list-table:: Macro places, die coordinates in um (macro stage of signoff-4, ba93938)
    :header-rows: 1
 
    * - Macro
-     - x
-     - y
-   * - ``u_state0``, ``u_state1``
-     - 90.24
-     - 22.68, 189.00
-   * - ``u_bank0``, ``u_bank1``
-     - 370.08, 1132.80
-     - 464.94
-   * - ``u_bank2``, ``u_bank3``
-     - 370.08, 1132.80
-     - 820.26
-   * - ``u_inbuf0``, ``u_inbuf1``
-     - 20.16, 496.80
-     - 1205.82
-   * - ``u_outbuf0``, ``u_outbuf1``
-     - 1200.96, 1677.60
-     - 1205.82
-   * - ``u_est0``, ``u_est1``
-     - 1497.60
-     - 22.68, 241.92
-
-These are die coordinates, with the core's lower-left corner at (10.08,
-11.34).
+     - Lower left
+     - Upper right
+     - Orientation
+     - Pins face
+   * - ``u_state0``
+     - 90.24, 22.68
+     - 874.72, 87.04
+     - MX
+     - north
+   * - ``u_state1``
+     - 370.08, 189.00
+     - 1154.56, 253.36
+     - MX
+     - north
+   * - ``u_bank0``
+     - 370.08, 446.04
+     - 1072.91, 583.01
+     - MX
+     - north
+   * - ``u_bank1``
+     - 1132.80, 446.04
+     - 1835.63, 583.01
+     - MX
+     - north
+   * - ``u_bank2``
+     - 370.08, 801.36
+     - 1072.91, 938.33
+     - R0
+     - south
+   * - ``u_bank3``
+     - 1132.80, 801.36
+     - 1835.63, 938.33
+     - R0
+     - south
+   * - ``u_inbuf0``
+     - 20.16, 1168.02
+     - 436.80, 1359.36
+     - R0
+     - south
+   * - ``u_inbuf1``
+     - 496.80, 1168.02
+     - 913.44, 1359.36
+     - R0
+     - south
+   * - ``u_outbuf0``
+     - 1143.84, 1168.02
+     - 1560.48, 1359.36
+     - R0
+     - south
+   * - ``u_outbuf1``
+     - 1620.48, 1168.02
+     - 2037.12, 1359.36
+     - R0
+     - south
+   * - ``u_est0``
+     - 1440.48, 22.68
+     - 2036.96, 141.46
+     - MX
+     - north
+   * - ``u_est1``
+     - 1440.48, 241.92
+     - 2036.96, 360.70
+     - R0
+     - south
 
 The FFT band is 220 um tall and centred on the core, so the four banks face
 it from both sides and their butterflies' paths stay short. The front end
-(NCO, rotator, gain, loops) fills the west column, x 80 to 360, beside the
-sample pins. The register file sits in the south middle beside the register
-pins, and the demapper in the east column between the estimate memories and
-the output buffers.
+fills the south-west of the core. On the final layout the sample
+input and the rotator stand in the column west of the banks (x 80 to 360 um
+of the core), beside the sample pins, and the gain and loops in the rows
+between ``u_state1`` and ``u_bank0``, where the state words come out. The NCO
+is split between those rows and the hop controller's channel. The register
+file sits in the south middle beside the register pins, and the demapper in
+the south-east by the estimate memories.
 
 Keep-outs:
 
@@ -176,13 +258,33 @@ Keep-outs:
 - The 80 um channel west of the state memories, from the south edge to the
   middle of the FFT band, is a hard placement blockage for the clock trunk.
   The trunk's buffers are placed by script in the clock stage, which then
-  turns the blockage soft.
+  turns the blockage soft. No placer runs after that, so the channel holds
+  only the trunk.
 
-Note that the trunk channel closes the west end of the hop controller's
-channel, which therefore opens only to the east. Logic that the placer puts on
-both sides of ``u_state1`` detours round the 784 um macro. This happened once
-to the NCO's phase accumulator (see the runs), so the placement of the front
-end next to the state memories is watched in every run.
+Hop controller channel
+~~~~~~~~~~~~~~~~~~~~~~
+
+The state memories hold the restore words of the NCO, gain and loops. The
+trunk channel closes the west end of the 100 um channel between them, so with
+both memories at the same x the channel opened only to the east. With
+``u_state1`` in R0, its pins faced the channel but its words belong to the
+logic north of it. The placer pulled its output registers north of the memory,
+and their wires turned round its east end, where global routing left one or
+two gcell edges over capacity in the runs up to signoff-3.
+
+``u_state1`` is therefore turned MX, so its pins face the loops that its words
+feed, and stands 280 um east of ``u_state0`` (``state_stagger``). Its west end
+lines up with the FFT banks, and the channel opens north into the front-end
+column (x 90 to 370 um of the die) as well as east. On the final layout the
+64 cells that take the outputs of ``u_state1`` all stand north of it, and the
+64 that take those of ``u_state0`` all stand in the channel, with about half
+of the hop controller. The trials that led here are in
+:doc:`../runs/hop_channel`.
+
+The channel stays crowded. In the ECO stage of
+signoff-4 all ten crowded pieces of the two state memories' pin bands kept
+their cells, since the rows behind them stood at 0.75 to 0.97
+(:doc:`../runs/sram_pin_channels`).
 
 Pins
 ----
@@ -191,33 +293,43 @@ Pin regions are taken from the placed macros, so they follow the outline.
 Horizontal pins are on Metal3 and vertical pins on Metal4, with 2 tracks
 between pins and none within 20 um of a corner.
 
-.. list-table::
+.. list-table:: Pin regions, die coordinates in um along the edge (macro stage of signoff-4, ba93938)
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Span
+     - Rule
+     - Region
    * - ``clk``, ``rst_n``
      - south
      - the foot of the trunk channel, 10 to 70 um from the core's west edge
+     - 20.08 to 80.08
    * - ``s_axis_*``
      - west
      - from the middle of the core up to the input buffers' halo
+     - 691.74 to 1158.02
    * - ``hop_*``
      - south
-     - from the state memories' east end to the middle of the die
+     - from 20 um east of ``u_state0`` to the middle of the die
+     - 894.72 to 1028.64
    * - ``reg_*``
      - south
-     - from the middle of the die to the estimate memories' west end
+     - from the middle of the die to 20 um short of the estimate memories
+     - 1028.64 to 1420.48
    * - ``m_axis_*``
      - east
      - between the estimate memories and the output buffers
+     - 380.70 to 1158.02
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
      - between the input and the output buffers
+     - 933.44 to 1123.84
 
-Signals route on Metal2 to Metal5 (``set_routing_layers``). Metal1 is left to
-the cells' pins and rails, and nothing above Metal5 carries a signal.
+The floorplan check on the final DEF of signoff-4 finds all 234 signal pins
+on their planned edges and layers, and :doc:`integration` lists their exact
+positions. Signals route on
+Metal2 to Metal5 (``set_routing_layers``). Metal1 is left to the cells' pins
+and rails, and nothing above Metal5 carries a signal.
 
 Clocking plan
 -------------
@@ -225,23 +337,31 @@ Clocking plan
 The clock generator sits at the south-west corner, so ``clk`` enters there
 and the trunk has to cross the die before most registers see an edge. The
 trunk runs north in the 80 um channel to the middle of the FFT band, then east
-along the band to its middle, where it branches to the four quadrants. It is
-routed on Metal3 and Metal4 at twice the minimum width and spacing and is
-repeated with large buffers.
+along the band to its middle, where it branches. It is repeated with large
+buffers and drawn at twice the minimum width and spacing.
 
-.. list-table::
+.. list-table:: Trunk legs
    :header-rows: 1
 
    * - Leg
-     - Length
+     - Plan (2160 x 1440 um core)
+     - Frozen outline
    * - Pin to the band, north in the channel
      - about 700 um
+     - 680 um
    * - Along the band to its middle
      - about 1000 um
-   * - First branch to the farthest register (north-east corner)
+     - 984 um
+   * - First branch to the farthest register, Manhattan
      - about 1750 um
-   * - Pin to the farthest sink, Manhattan
-     - about 3.5 mm (3.6 mm on the plan's 2160 x 1440 um core)
+     - 1,463 um (an output register of ``u_inbuf0``, north-west)
+   * - Pin to the farthest register
+     - about 3.6 mm
+     - about 3.2 mm
+
+The leg lengths on the frozen outline follow from the trunk's end points in
+the clock stage. The farthest register was measured on the final DEF of
+signoff-4.
 
 Below the first branch the tree builder balances the rest with leaf clusters
 of at most 8 sinks, which is the kit's fanout limit. The targets are an
@@ -283,70 +403,225 @@ and costs 0.4 ns of the SRAM input setup, which has about 5 ns to spare.
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-The clock stage builds the trunk by script: seven ``sg13g2_buf_16``, 340 um
-apart at most, three in the channel and four along the band, the last at the
-core's centre. Their nets carry the rule ``clock_trunk`` (twice the minimum
-width and spacing on Metal3 and Metal4) and are held to those two layers. The
-trunk buffers stand in the channel's placement blockage, which the stage turns
-soft so that the placement check passes; no placer runs after it.
+The clock stage places seven ``sg13g2_buf_16`` at most 340 um apart:
+three in the channel and four along the band, the last at the core's centre
+(1028.64, 691.74). The trunk and tap buffers are flipped so that each input
+faces the driver of the eastward trunk. The stage then draws the trunk nets
+itself, and the router takes them as fixed wire, because the router narrows
+a rule's wire to the default width where it enters a pin
+(:doc:`../runs/clock_trunk`):
 
-At the branch point eight ``sg13g2_buf_16`` start the trees: one for each
-quadrant, which takes the ungated sinks by location, and one for each of the
-four clock gates, so that the gated trees start as early as the quadrants. The
-tree builder then runs on these eight nets, the four gated nets and
-``reg_clk``, with a leaf fanout of 6 so that each net keeps room for SRAM clock
-pins. It balances each net alone, so the stage pads the root of each early tap
-with ``sg13g2_buf_8`` until its mean arrival is within 50 ps of the latest.
+- The nets carry the rule ``clock_trunk``, twice the minimum width and
+  spacing on Metal2 to Metal4 (0.4 um wide, 0.42 um apart).
+- Vertical runs lie on a Metal4 track and horizontal runs on a Metal3 track,
+  inside the buffers' rows and clear of the rails and the grid's via stacks.
+- Each net leaves its driver by a via stack on a finger of the output pin and
+  ends on a via stack over each input pin, with the input's Via1 on a Metal2
+  track.
 
-The SRAM clock pins are taken off before the tree is built. Each then joins
-the net of its own root that lies above most of its interface registers (the
-registers that its outputs reach and that feed its inputs) and leads their
-mean arrival by 0.1 to 0.35 ns.
+On the tracks the nearest track that another net may take lies 0.54 um from
+a Metal3 run and 0.66 um from a Metal4 run, so the rule's spacing holds
+although the router keeps only the LEF's spacing from fixed wire.
 
-.. list-table:: Routed, slow corner (:doc:`../runs/clock_tree_and_route`)
+At the branch the last trunk buffer drives one tap buffer
+(``sg13g2_buf_16``) for each group of ungated registers and one for each
+clock gate, side by side in the row above it. The ungated registers are split
+by location into groups of about 600 (``clock_tap_sinks``), by cuts across
+the longer side of their bounding box (:doc:`../runs/clock_taps`). The tree
+builder then runs on the tap nets, the four gated nets and ``reg_clk``, with a
+fanout of 6 while it builds, so that each net keeps room for SRAM clock pins.
+It balances each net alone, so the stage pads the root of each early tap with
+``sg13g2_buf_8`` until its mean arrival is within 50 ps of the latest.
+
+.. list-table:: Taps as built (clock stage of signoff-4, ba93938, placement estimate)
+   :header-rows: 1
+
+   * - Tap
+     - Sinks
+     - Sinks about (um)
+     - Mean arrival before, after padding (ns)
+     - Padding buffers
+   * - ``clock_tap_group_0``, ungated
+     - 748 registers
+     - 408, 458
+     - 1.674, 2.230
+     - 5
+   * - ``clock_tap_group_1``, ungated
+     - 748 registers
+     - 929, 298
+     - 1.698, 2.267
+     - 5
+   * - ``clock_tap_gate_2``, ``u_realigner`` gate
+     - 547 registers
+     - 915, 665
+     - 2.154, 2.258
+     - 1
+   * - ``clock_tap_gate_3``, ``u_out_buffer`` gate
+     - 409 registers
+     - 1727, 1089
+     - 2.059, 2.212
+     - 1
+   * - ``clock_tap_gate_4``, ``u_fft`` gate
+     - 923 registers
+     - 940, 669
+     - 2.041, 2.244
+     - 2
+   * - ``clock_tap_gate_5``, ``u_demapper`` gate
+     - 612 registers
+     - 1622, 730
+     - 2.222, 2.222
+     - 0
+
+The two ungated groups get trees of four levels, against four to seven behind
+the gates, which also have the gate in front of them. The ungated taps are
+therefore padded most.
+
+The SRAM clock pins are taken off before the tree is built. Each
+then joins the net of its own root that lies above most of its interface
+registers (the registers that its outputs reach and that feed its inputs) and
+leads their mean arrival by 0.1 to 0.35 ns.
+
+.. list-table:: Clock tree of the final layout (signoff-4, ba93938)
    :header-rows: 1
 
    * - Figure
      - clk
      - reg_clk
      - Target
-   * - Sinks (registers and SRAM pins)
+   * - Sinks (registers and SRAM clock pins)
      - 4,003
      - 90
      -
    * - Insertion delay (ns)
-     - 1.84 to 2.30
-     - 0.39
-     - 3.0
+     - 1.892 to 2.359
+     - 0.362 to 0.366
+     - 3.0 at most
    * - Skew over all sinks, SRAM leads included (ns)
-     - 0.47
-     - 0.003
-     - 0.6
-   * - SRAM leads on their interface registers (ns)
-     - 0.16 to 0.31
+     - 0.467
+     - 0.004
+     - 0.6 at most
+   * - SRAM clock pins ahead of the mean of their interface registers (ns)
+     - 0.127 to 0.331
      -
      - 0 to 0.4
+   * - Branch reached, slew at the branch (ns)
+     - 0.852, 0.064
+     -
+     - slew 2.507 at most
+   * - Trunk below twice the minimum width
+     - none of 1,770 um
+     -
+     - none
+   * - Other signal metal closer to the trunk than 0.42 um
+     - none
+     -
+     - none
+   * - Trunk, tap and padding buffers
+     - 7, 6, 14
+     -
+     -
+
+Insertion, skew, leads and the branch come from the project's clock report
+(``scripts/clock_report.tcl``) on sign-off's slow parasitics without derates,
+and the trunk rows from the trunk check (``scripts/trunk_check.py``) on the
+final DEF. Sign-off's own ``clocks`` check passed as well. The earliest sink
+is the clock pin of ``u_outbuf1`` and the latest an output register of
+``u_state0``. The banks on the north row (``u_bank2``, ``u_bank3``) lead
+their registers by only 0.13 ns, the least of all SRAMs.
 
 Repair after the tree fixes setup at the slow corner and hold at both corners
 with a margin of 0.1 ns, with ``scan_en`` and ``test_mode`` free so that shift
-paths are repaired too. It added 793 hold buffers.
+paths are repaired too. It added 658 hold cells, global routing 63 and the ECO
+stage 708, so the final layout holds 1,429.
 
 Every input and output port except the clocks gets a buffer in the clock
-stage (``buffer_ports``), since sign-off wants a buffer at each port that
-switches.
+stage (``buffer_ports``, 114 inputs and 117 outputs), since sign-off wants a
+buffer at each port that switches.
 
 Routing
 -------
 
 Global routing gives up capacity by layer: 0.5 on Metal2, 0.45 on Metal3,
-0.1 on Metal4 and none on Metal5, whose straps already take their tracks. The
-stage repairs slew, capacitance, setup and hold on the global routes, routes
-all nets afresh, and repairs antennas with ``sg13g2_antennanp``. The hop
-controller's channel between the state memories opens only to the east, and
-its mouth is the tightest area of the die (95%). The stage fails beyond two
-gcell edges over the adjusted capacity. Detailed routing repairs antennas
-once more if needed, and fails on any router marker, antenna fault or open.
-Fill is plain ``sg13g2_fill_*``: the kit's decap cells break rule M1.b.
+0.1 on Metal4 and none on Metal5, whose straps already take their tracks. It
+routes by congestion alone (``-critical_nets_percentage 0``), because routed
+by slack the critical nets kept to the shortest way round the state memories'
+corners and left an edge a track over. The stage repairs slew, capacitance,
+setup and hold on the global routes, routes all nets afresh, and repairs
+antennas with ``sg13g2_antennanp``. It fails on any gcell edge over the
+adjusted capacity (``overflow_allowance`` is 0). Detailed routing repairs
+antennas once more if needed, and fails on any router marker, antenna fault
+or open.
+
+.. list-table:: Routing of the final layout (signoff-4, ba93938)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Gcell edges over capacity after global routing
+     - 0
+   * - Tightest area
+     - (374.4, 144.0) to (403.2, 172.8) um, 91% of what detailed routing can
+       fill, where the hop controller's channel opens north
+   * - Router markers, antenna faults, opens after detailed routing
+     - 0, 0, 0
+   * - Sign-off routing check: opens, shorts, rule violations
+     - 0, 0, 0 over 37,840 signal nets
+   * - Wire, vias
+     - 2,098,546 um, 279,666
+   * - DRC (kit's deck), LVS, antennas
+     - pass, pass, pass (SRAMs are black boxes, density was not checked)
+   * - Worst setup slack, slow, and hold slack, fast
+     - +0.663 ns, +0.070 ns
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco.tcl`` takes the routed database, extracts its wires and reads them
+at the slow and fast corners. It repairs slew and capacitance with the flow's
+10% margin and hold at both corners with the 0.1 ns hold margin, keeping the
+0.1 ns setup margin. It then clears hold cells out of crowded SRAM pin bands,
+the three rows past the halo on each pin edge, where the rows behind have room
+(:doc:`../runs/sram_pin_channels`). A band is judged in pieces about 100 um
+long against the placer's density target of 0.60. Every cell that the repair
+did not add, resize or move is locked during legalization, and only the nets
+on changed cells are rerouted. The stage fails on any router marker, antenna
+or wiring fault, hold miss, or slew, capacitance or fanout fault
+(:doc:`../runs/eco_stage`).
+
+.. list-table:: ECO stage of signoff-4 (``reports/eco.rpt``, flow's own extraction)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Hold, slow (ns)
+     - +0.199
+     - +0.325
+   * - Hold, fast (ns)
+     - +0.072
+     - +0.106
+   * - Slew, capacitance and fanout faults
+     - 0
+     - 0
+   * - Hold endpoints under the 0.1 ns margin
+     - 14
+     - 0
+   * - Hold cells
+     - 721
+     - 1,429
+   * - Pin band pieces over 0.60 after the repair
+     - 
+     - 38, of which 10 gave up 63 cells
+   * - Cells changed or moved, nets rerouted
+     - 
+     - 834, 1,472
+
+The flow reads -0.18 ns of setup on one path before and after the stage,
+from ``test_mode`` to ``scan_out[7]`` under its 8.138 ns bound. Sign-off does
+not report it, and it was not investigated further.
+
+Fill is plain ``sg13g2_fill_*``, because the kit's decap cells break rule
+M1.b.
 
 Port budgets
 ------------
@@ -354,9 +629,9 @@ Port budgets
 Every port is registered inside the block, so a port's inside share is one
 register, its clock-to-output and the wire to the edge. The outputs are the
 tightest: on ``m_axis`` the block has 8.138 - 4.1 - 0.25 = 3.79 ns, of which
-clock insertion takes up to 3.0 ns. The output registers therefore sit in the
-east column within about 300 um of their pins, and the pin regions above are
-chosen beside the logic that drives them.
+clock insertion takes up to 3.0 ns. The output registers are therefore
+placed in the east near their pins, and the pin regions above are chosen
+beside the logic that drives them.
 
 Power grid
 ----------
@@ -427,30 +702,30 @@ TopMetal1 and Metal5 before it reaches a rail.
 Each rail is fed at five taps on TopMetal1: on the full-height strap of its
 own net nearest each core corner, 5 um inside the core, and on its centre
 strap at the core's centre. The grid stage writes the ten points to
-``build/pnr/taps.txt`` for the sign-off configuration's supply sources. For
-the current outline they are:
+``build/pnr/taps.txt``, and the sign-off configuration takes them as its
+supply sources.
 
-.. list-table::
+.. list-table:: Tap points, die coordinates in um (grid stage of signoff-4, ba93938)
    :header-rows: 1
 
    * - Tap
-     - VDD (x, y um)
-     - VSS (x, y um)
+     - VDD
+     - VSS
    * - south-west
-     - 57.20, 16.34
-     - 32.20, 16.34
+     - 78.64, 16.34
+     - 53.64, 16.34
    * - south-east
-     - 2057.20, 16.34
-     - 2082.20, 16.34
+     - 2028.64, 16.34
+     - 2003.64, 16.34
    * - north-west
-     - 57.20, 1404.94
-     - 32.20, 1404.94
+     - 78.64, 1367.14
+     - 53.64, 1367.14
    * - north-east
-     - 2057.20, 1404.94
-     - 2082.20, 1404.94
+     - 2028.64, 1367.14
+     - 2003.64, 1367.14
    * - centre
-     - 1057.20, 710.64
-     - 1082.20, 710.64
+     - 1028.64, 691.74
+     - 1053.64, 691.74
 
 We size the grid for the high end of the peak-power estimate, 90 mW, which is
 75 mA a rail at 1.2 V, and check it at 1.25 times that. The limits are:
@@ -482,13 +757,17 @@ We size the grid for the high end of the peak-power estimate, 90 mW, which is
      - 1.4 mA a cut
      - 0.47 mA a cut
 
-We first sized the grid on a resistor sheet of 10 um cells over the core, one
-rail, uniform load and the five taps held at the supply. TopMetal1 gives the
-sheet 0.021 x 50 / 8 = 0.13 ohm a square upright. Across, Metal5
-(0.103 x 98.28 / 4 = 2.5 ohm a square) and the rails (0.135 x 7.56 / 0.44 =
-2.3 ohm a square) in parallel give 1.2 ohm a square.
+Sizing estimates
+~~~~~~~~~~~~~~~~
 
-.. list-table:: Sheet estimate at 75 mA a rail
+These are the plan's estimates, made before any routed layout, and are kept
+for the reasoning behind the grid. We first sized the grid on a resistor sheet
+of 10 um cells over the core, one rail, uniform load and the five taps held
+at the supply. TopMetal1 gives the sheet 0.021 x 50 / 8 = 0.13 ohm a square
+upright. Across, Metal5 (0.103 x 98.28 / 4 = 2.5 ohm a square) and the rails
+(0.135 x 7.56 / 0.44 = 2.3 ohm a square) in parallel give 1.2 ohm a square.
+
+.. list-table:: Sheet estimate at 75 mA a rail (plan)
    :header-rows: 1
 
    * - Grid
@@ -519,16 +798,17 @@ The current densities that follow, at 75 mA:
   stack, far under 0.336 mA/um. Near the centre tap no stack feeds a rail
   from the tap strap, which was the case that broke the stock grid.
 
-The sheet assumes uniform load and misses two effects that the placed design
+The sheet assumes uniform load and misses two effects that a placed design
 shows. Dense arithmetic (multipliers in the loops, the NCO and the
 butterflies) loads single rails far above the average, so the rails need
 stacks every 50 um rather than every 100 um. The macros fill all four corners,
 so a corner tap's current leaves sideways through the few Metal5 straps past
-them, which are therefore 6 um wide near each corner. The placed design was
-then checked with the grid analysis of the layout tool, vectorless activity,
-the ten taps as sources and the estimated wires:
+them, which are therefore 6 um wide near each corner. A placed design of the
+first complete netlist, before RTL freeze, was checked with the grid analysis of the
+layout tool, vectorless activity, the ten taps as sources and estimated
+wires:
 
-.. list-table:: Placed estimate, vectorless activity
+.. list-table:: Placed estimate, vectorless activity (before RTL freeze)
    :header-rows: 1
 
    * - Grid
@@ -544,20 +824,99 @@ the ten taps as sources and the estimated wires:
      - 18.9 mV (1.58%)
      - 19.1 mV (1.59%)
 
-The largest Metal5 currents, scaled to 90 mW, are 0.9 mA/um on the SRAM straps
-of ``u_inbuf0`` beside the north-west VDD tap and 0.66 mA/um on the spreader
-next to the centre VSS tap, against 0.672. Wider SRAM straps near the corners
-cured the first but cost the Metal5 that crosses the state memories, and the
-NCO then straddled ``u_state1`` (worst slack -1.0 ns at placement), so they
-were not kept. All these figures rest on vectorless activity and estimated
-wires. Sign-off's IR check on the routed run, with the workload's activity
-and the ten taps as sources, and the project's current-density script on its
-current tables replace them.
+Wider SRAM straps near the corners were tried at that stage, but cost the
+Metal5 that crosses the state memories and were not kept. All these figures
+rest on vectorless activity and estimated wires, and the sign-off figures
+below replace them.
 
-The first routed layout (:doc:`../runs/clock_tree_and_route`) drew 35.8 mW
-with the workload's activity, and sign-off's IR check, fed at the ten taps,
-found a worst drop of 2.5 mV (0.21%) on VDD and 2.7 mV (0.23%) on VSS,
-against 1.6%.
+Grid at sign-off
+~~~~~~~~~~~~~~~~
+
+Sign-off takes power, static IR drop and the current tables over the
+workload's peak window, a 256-point run with every SRAM busy
+(:doc:`../runs/power_window`), at the typical corner with extracted
+parasitics and the ten taps as ideal sources. ``scripts/current_density.py``
+judges the current tables at 1.25 times the workload's power. The full
+results, by layer and by tap, are in :doc:`power`.
+
+.. list-table:: Grid at sign-off (signoff-4, ba93938)
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+   * - Power over the window (156,661 to 172,074 ns)
+     - 35.98 mW
+     -
+     -
+   * - Static IR drop at the workload's power
+     - 2.8 mV (0.234%)
+     - 2.5 mV (0.208%)
+     - 1.6%
+   * - Metal1 rail, share of the current limit
+     - 74%, at (978.66, 695.52)
+     - 61%, at (1004.70, 699.30)
+     - 100%
+   * - Metal2 and Metal3 pads in the follow-pin stacks (bounds)
+     - 37%, 53%
+     - 33%, 47%
+     - 100%
+   * - Metal4 (SRAM supply pins)
+     - 34%
+     - 26%
+     - 100%
+   * - Metal5
+     - 50%, SRAM strap by the south-east tap
+     - 35%
+     - 100%
+   * - TopMetal1, TopVia1
+     - 13%, 39%
+     - 13%, 33%
+     - 100%
+   * - Via1 to Via4
+     - 14% or less
+     - 12% or less
+     - 100%
+
+.. list-table:: Tap currents at the workload's power, mA (signoff-4, ba93938)
+   :header-rows: 1
+
+   * - Tap
+     - VDD
+     - VSS
+   * - south-west
+     - 1.985
+     - 2.139
+   * - south-east
+     - 5.387
+     - 5.115
+   * - north-west
+     - 3.839
+     - 4.613
+   * - north-east
+     - 4.657
+     - 5.743
+   * - centre
+     - 14.110
+     - 12.369
+   * - all five
+     - 29.978
+     - 29.980
+
+The centre taps carry 47% (VDD) and 41% (VSS) of the current, against about
+60% in the sheet estimate, and the corner taps 7% to 19% each.
+
+The highest rail currents lie within 100 um of the centre straps, where the
+stacks under the tap strap are removed and the cells are fed along the rails
+from the stacks 50 um to either side. The removal does not keep the tap
+current off the rails as planned, but the rails pass. Sign-off's own current
+table puts that rail current through the 0.26 um pin stubs of two cells beside
+the rail, which reads 123% of the limit. This is a fault of the table, which
+leaves out the connections that join a cell's pin rectangles
+(:doc:`../runs/current_density`), and stays open in ``signoff/pending`` with
+a reason starting ``tool:``. The project's script judges a segment that
+touches a grid wire against that wire alone.
 
 Scan
 ----
@@ -568,7 +927,7 @@ under its own name, with SCE on ``scan_en``. Clock gates already carry
 ordered by location (strips of 60 um, west to east and back) and cut into
 chains:
 
-.. list-table::
+.. list-table:: Scan chains (stitch stage of signoff-4, ba93938)
    :header-rows: 1
 
    * - Chains
@@ -576,10 +935,10 @@ chains:
      - Flops
    * - 0 to 6
      - ``clk``
-     - every ``clk`` flop, lengths within one flop
+     - 570, 570, 570, 570, 569, 569, 569
    * - 7
      - ``reg_clk``
-     - every ``reg_clk`` flop
+     - 90
 
 A flop's clock is traced from its clock pin back to a port through clock gates
 and buffers, so no chain crosses a clock domain and no lockup latch is needed.
@@ -624,4 +983,6 @@ netlist cells, every pin on its planned edge and layer, every macro in its
 planned orientation and 10 um inside the core, the eight chains with their
 clocks and lengths, and no signal layer above Metal5. It exits non-zero on any
 failure. ``--selftest`` turns one macro to R90 and moves one pin to the north
-edge in copies of the DEF, and fails unless both copies fail.
+edge in copies of the DEF, and fails unless both copies fail. CI runs it on
+the placed DEF, and ``make signoff`` also on the final DEF, where in
+signoff-4 every check passed.
