@@ -912,7 +912,8 @@ stacks under the tap strap are removed and the cells are fed along the rails
 from the stacks 50 um to either side. The removal does not keep the tap
 current off the rails as planned, but the rails pass. Sign-off's own current
 table puts that rail current through the 0.26 um pin stubs of two cells beside
-the rail, which reads 123% of the limit. This is a fault of the table, which
+the rail, which read 123% of the limit on the layout of signoff-3. This is a
+fault of the table, which
 leaves out the connections that join a cell's pin rectangles
 (:doc:`../runs/current_density`), and stays open in ``signoff/pending`` with
 a reason starting ``tool:``. The project's script judges a segment that
