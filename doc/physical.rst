@@ -617,8 +617,12 @@ or wiring fault, hold miss, or slew, capacitance or fanout fault
      - 834, 1,472
 
 The flow reads -0.18 ns of setup on one path before and after the stage,
-from ``test_mode`` to ``scan_out[7]`` under its 8.138 ns bound. Sign-off does
-not report it, and it was not investigated further.
+from ``test_mode`` to ``scan_out[7]`` under its 8.138 ns bound. The flow
+leaves both test controls free, so that shift paths get hold repair, and so
+it times this port-to-port path through the AND gate that holds
+``scan_out[7]`` low. ``test_mode`` is static in use and held by case analysis
+in both signed-off modes (0 in ``func``, 1 in ``shift``), so sign-off times
+no path from it, and the miss is left.
 
 Fill is plain ``sg13g2_fill_*``, because the kit's decap cells break rule
 M1.b.
