@@ -4,9 +4,9 @@ Tobago-DFE integration notes
 Tobago-DFE is the LTE-M downlink front end, one flat hard block in IHP SG13G2
 with twelve SRAMs, clocked by ``clk`` at 122.88 MHz and with a register port
 on ``reg_clk``. Every figure below names the run that made it, as in the run
-table. ``views-1`` is ``make views`` at commit 2725b83 on the routed
-layout of ``signoff-3``, rebuilt unchanged from commit 2ea9aea, and
-``signoff-3`` is the last full sign-off run.
+table. ``signoff-4`` is ``make signoff`` on a clean build of commit ba93938,
+which ends in SIGNOFF PASS with every project script passing, and ``views-2``
+is the ``make views`` step of that build.
 
 Hand-off views
 --------------
@@ -14,6 +14,7 @@ Hand-off views
 ``make views`` writes every view from the final layout database into
 ``build/views``. The abstract and the timing models are also committed under
 ``views/``, and sign-off holds the committed copies equal to the rebuilt ones.
+In ``views-2`` the four committed files equal the rebuilt ones byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -94,27 +95,28 @@ corner (x on the south and north edges, y on the west and east edges).
    * - south
      - Metal4
      - ``hop_data[31:0]``, ``hop_valid``, ``hop_ready``
-     - 895.20 to 931.68
+     - 895.20 to 926.88
    * - south
      - Metal4
      - ``reg_addr[9:0]``, ``reg_rdata[31:0]``, ``reg_wdata[31:0]``,
        ``reg_req``, ``reg_we``, ``reg_ack``, ``reg_rst_n``, ``reg_clk``
-     - 1028.64 to 1103.52 (``reg_clk`` at 1099.68)
+     - 1028.64 to 1103.52 (``reg_clk`` at 1083.36)
    * - west
      - Metal3
      - ``s_axis_tdata[23:0]``, ``s_axis_tvalid``, ``s_axis_tready``
-     - 692.58 to 717.78
+     - 692.58 to 713.58
    * - east
      - Metal3
      - ``m_axis_tdata[63:0]``, ``m_axis_tuser[7:0]``, ``m_axis_tlast``,
        ``m_axis_tvalid``, ``m_axis_tready``
-     - 989.10 to 1148.70
+     - 990.78 to 1148.70
    * - north
      - Metal4
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``, ``scan_en``
      - 934.56 to 1123.68
 
-The LEF gives each pin's exact shape and its antenna figures.
+The positions are those of ``views-2``. The LEF gives each pin's exact shape
+and its antenna figures.
 
 Supply
 ------
@@ -148,60 +150,77 @@ centred on each point, and blocks the rest of TopMetal1.
      - 1028.64, 691.74
      - 1053.64, 691.74
 
-Each tap needs at least a 4 x 4 array of TopVia2 (0.9 um cuts at 1.96 um
-pitch, 7.78 um square with the enclosure), which fits the 8 um pin. The array
-follows from the specification's current limit, 70% of 60% of the LEF's
-10 mA a cut at 1.25 times peak power, so 4.2 mA a cut, and from the grid's
-sizing estimate of 44.4 mA at the centre tap and 7.7 mA at each corner tap
-at 90 mW. The centre tap then carries 55.5 mA at 1.25 times that power,
-which takes 14 cuts. The same limit on TopMetal2 (16 mA/um in the LEF) asks
-for a chip strap at least 8.3 um wide where the whole centre-tap current
-flows one way.
+The workload's busiest window draws 35.98 mW (``signoff-4``, typical
+corner), 29.98 mA a rail at 1.2 V. Its static IR drop inside the block is
+0.23% on VDD and 0.21% on VSS with the taps as ideal sources, and 0.29% at
+1.25 times that power. The chip's own drop up to the taps adds to it, and the
+two levels share the specification's 2%. :doc:`power` gives the figures.
 
-The workload's busiest window draws 35.7 mW (``signoff-3``, typical corner),
-29.8 mA a rail at 1.2 V. Its static IR drop inside the block is 0.21% with
-the taps as ideal sources, so the chip's own drop up to the taps adds to it.
+The chip joins its TopMetal2 straps to the pins with TopVia2 (0.9 um cuts at
+1.96 um pitch). The specification's current limit is 70% of 60% of the LEF's
+10 mA a cut at 1.25 times peak power, so 4.2 mA a cut. The table gives each
+tap's current as the current-density script reads it from sign-off's tables,
+the least number of cuts at 1.25 times, and the share of the limit that a
+4 x 4 array carries. The currents include the SRAMs' current from their
+abstract power model, so they are estimates.
 
-.. list-table:: Tap currents at the workload's power (from the current-density script's tap report)
+.. list-table:: Tap currents and TopVia2 at each tap (``signoff-4``)
    :header-rows: 1
 
    * - Tap
-     - VDD (mA)
-     - VSS (mA)
-     - Share of the 4.2 mA a cut limit with 16 cuts
+     - VDD at peak power (mA)
+     - VSS at peak power (mA)
+     - VDD, VSS at 1.25 times (mA)
+     - Least cuts, VDD and VSS
+     - Share of the limit with 4 x 4 cuts, VDD and VSS
    * - south-west
-     - to be filled
-     - to be filled
-     - to be filled
+     - 1.985
+     - 2.139
+     - 2.482, 2.674
+     - 1, 1
+     - 4%, 4%
    * - south-east
-     - to be filled
-     - to be filled
-     - to be filled
+     - 5.387
+     - 5.115
+     - 6.734, 6.394
+     - 2, 2
+     - 10%, 10%
    * - north-west
-     - to be filled
-     - to be filled
-     - to be filled
+     - 3.839
+     - 4.613
+     - 4.799, 5.766
+     - 2, 2
+     - 7%, 9%
    * - north-east
-     - to be filled
-     - to be filled
-     - to be filled
+     - 4.657
+     - 5.743
+     - 5.821, 7.179
+     - 2, 2
+     - 9%, 11%
    * - centre
-     - to be filled
-     - to be filled
-     - to be filled
+     - 14.110
+     - 12.369
+     - 17.638, 15.461
+     - 5, 4
+     - 26%, 23%
 
-The table is filled from the current-density script's per-tap figures on the
-final run. Until then, the via array above rests on the sizing estimate only.
+We ask for a 4 x 4 array of TopVia2 at every tap. It is 7.78 um square with
+the enclosure, so it fits the 8 um pin, and it keeps the busiest tap at 26% of
+the limit. The same limit on TopMetal2 (16 mA/um in the LEF, so 6.72 mA/um)
+asks for a chip strap at least 2.63 um wide at the centre VDD tap where the
+whole tap current flows one way, 2.31 um at the centre VSS tap and 1.07 um at
+any corner tap.
 
 Clocks
 ------
 
 ``clk`` enters on the south edge at x = 78.24 um, at the foot of the clock
-trunk, and ``reg_clk`` on the south edge at x = 1099.68 um, beside the
+trunk, and ``reg_clk`` on the south edge at x = 1083.36 um, beside the
 register port. The insertion delay from each pin is written into the timing
 models as the clock-tree path of the pin. The figures below are from an ideal
-edge at the pin, without derates, on the flow's extraction (``views-1``).
-The minimum of ``clk`` is an SRAM clock pin, which is clocked ahead of its
+edge at the pin, without derates, on the flow's extraction (``views-2``), and
+equal the models' clock-tree paths at zero slew within 1 ps. The minimum of
+``clk`` is an SRAM clock pin (``u_outbuf1``), which is clocked ahead of its
 interface registers by design, and the maximum is a register.
 
 .. list-table:: Insertion delay from the pin (ns)
@@ -215,23 +234,25 @@ interface registers by design, and the maximum is a register.
      - Fast, min
      - Fast, max
    * - ``clk``
-     - 1.709
-     - 2.138
-     - 1.094
-     - 1.385
-     - 0.750
-     - 0.984
+     - 1.760
+     - 2.189
+     - 1.133
+     - 1.411
+     - 0.772
+     - 0.978
    * - ``reg_clk``
-     - 0.202
-     - 0.206
+     - 0.203
+     - 0.205
      - 0.131
      - 0.133
      - 0.092
      - 0.094
 
-Sign-off's own extraction reads ``clk`` at 1.78 to 2.26 ns (slow) and 0.79 to
-1.05 ns (fast) on the same layout. ``signoff-3`` gives 2.317 ns at most,
-because it also counts the ``sg13g2_buf_4`` that drives the pin.
+Sign-off's own extraction reads ``clk`` at 1.834 to 2.301 ns (slow) and 0.792
+to 1.037 ns (fast) on the same layout, and ``reg_clk`` at 0.207 to 0.211 ns
+and 0.095 to 0.098 ns. The project's clock report in ``signoff-4`` gives
+2.359 ns at most for ``clk`` and 0.366 ns for ``reg_clk``, because it also
+counts the ``sg13g2_buf_4`` that drives the pin.
 
 What the block expects of the clock source:
 
@@ -243,14 +264,15 @@ What the block expects of the clock source:
   models' minimum pulse width at any clock slew), which any duty cycle near
   50% meets.
 - The chip's partner registers clocked at the block's mean register arrival,
-  2.18 ns for ``clk`` and 0.36 ns for ``reg_clk`` at the slow corner
-  (``signoff-3``, pin driver included). The port budgets count from that
+  2.24 ns for ``clk`` and 0.36 ns for ``reg_clk`` at the slow corner
+  (``signoff-4``, pin driver included). The port budgets count from that
   arrival, so the chip's clock tree must treat the block's clock pin as a
   sink with the models' clock-tree delay and balance it with the partners.
   Partners clocked at the pin's own arrival would instead see the block's
-  inputs hold for up to 1.55 ns after the edge at the slow corner.
+  inputs hold for up to 1.56 ns after the edge at the slow corner
+  (``s_axis_tdata[22]``, ``views-2``), or 1.63 ns on sign-off's extraction.
 - A driver no weaker than ``sg13g2_buf_4`` near each clock pin. The ``clk``
-  pin loads the driver with 20 fF and ``reg_clk`` with 66 fF.
+  pin loads the driver with 21 fF and ``reg_clk`` with 68 fF.
 
 Resets
 ------
@@ -280,8 +302,9 @@ Test
 
 Every flop is a scan flop. There are eight chains, ``scan_in[i]`` to
 ``scan_out[i]``, and no chain crosses a clock domain, so the block has no
-lockup latch. The chain lengths are from the stitch of the routed layout
-(``views-1``, the same as ``signoff-3``).
+lockup latch. The chain lengths are from the stitch of the final layout
+(``signoff-4``), whose scan shift simulation shifted every chain through in
+order.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +390,8 @@ We compared four port arcs of each model with flat timing of the routed block
 at the same corner, both with the same constraints (an ideal edge at the
 clock pin, zero port delays, 20 fF loads and 5% derates). A setup figure is
 the time before the clock edge at the pin that the input must be stable, and
-a negative one means after it. Model and flat timing agree within 1 ps
-(``views-1``):
+a negative one means after it. Model and flat timing agree within 2 ps
+(``views-2``):
 
 .. list-table:: Port arcs, model against flat timing (ns)
    :header-rows: 1
@@ -381,41 +404,47 @@ a negative one means after it. Model and flat timing agree within 1 ps
      - Fast, flat
      - Fast, model
    * - Setup of ``s_axis_tdata[0]``
-     - -1.089
-     - -1.089
-     - -0.713
-     - -0.713
-     - -0.521
-     - -0.521
+     - -1.097
+     - -1.097
+     - -0.712
+     - -0.712
+     - -0.518
+     - -0.518
    * - Setup of ``hop_valid``
-     - 0.610
-     - 0.611
-     - 0.355
-     - 0.356
-     - 0.196
-     - 0.197
+     - 0.645
+     - 0.645
+     - 0.348
+     - 0.348
+     - 0.198
+     - 0.198
    * - ``clk`` to ``m_axis_tvalid``, latest
-     - 2.895
-     - 2.896
-     - 1.845
-     - 1.845
-     - 1.245
-     - 1.245
+     - 3.111
+     - 3.111
+     - 1.982
+     - 1.982
+     - 1.332
+     - 1.332
    * - ``reg_clk`` to ``reg_ack``, latest
-     - 0.837
-     - 0.838
-     - 0.529
-     - 0.529
-     - 0.354
-     - 0.355
+     - 0.873
+     - 0.874
+     - 0.552
+     - 0.552
+     - 0.369
+     - 0.369
 
 Both columns rest on the flow's extraction. Sign-off extracts each corner
 itself, and on its extraction the clock tree reads slower at every corner. At
-the slow corner the flat outputs then come up to 0.1 ns later (``clk`` to
-``m_axis_tvalid`` 2.993 ns) and the input hold grows by up to 0.11 ns
-(``s_axis_tdata[0]`` 1.608 ns against 1.511), while input setup shrinks by up
-to 0.09 ns. The chip should keep 0.11 ns in hand on the block's outputs and on
-input hold.
+the slow corner the flat outputs then come up to 0.10 ns later (``clk`` to
+``m_axis_tvalid`` 3.215 ns) and the input hold grows by up to 0.08 ns
+(``hop_valid`` 1.432 ns against 1.355), while input setup shrinks by up to
+0.09 ns (``hop_valid`` at the fast corner). The chip should keep 0.11 ns in
+hand on the block's outputs and on input hold.
+
+OpenSTA on the same netlist and parasitics reads the hold of ``hop_valid``
+up to 30 ps lower than the model (1.325 against 1.355 ns at the slow corner),
+because it takes another of the state-dependent arcs of one
+``sg13g2_a22oi_1`` on that path. The model is the more cautious of the two
+there, and every other arc agrees within 3 ps.
 
 Left to the chip
 ----------------
@@ -430,10 +459,17 @@ cover them:
 - Parasitics by corner. The flow's extraction rules hold one process corner,
   so the three SPEF files and the models rest on one extraction. Sign-off
   extracted each corner itself, and its figures are the ones quoted as
-  ``signoff-3``.
-- The open items of the block's sign-off: the clock trunk is tapered to
-  default width at its buffers' pins for 10.8 of 1,845 um, and one Metal1
-  cell pin 47 um from the centre VDD tap carries 123% of the current-density
-  limit in sign-off's current table.
+  ``signoff-4``.
 - The abstract was read back into OpenROAD (234 signal pins and five supply
   pins a rail) but has not been placed or routed in a chip.
+
+Open items
+----------
+
+``signoff-4`` passes every check of the sign-off command and every project
+script. One row stays in ``signoff/pending``, where sign-off's current table
+cannot serve and the project's current-density script stands in:
+
+::
+
+   current_density  tool: the sign-off command's current table (ir/VDD.current.csv) leaves out the connections that join each cell's pin rectangles through its terminal, so 107.5 uA of VDD rail current 47 um west of the centre tap runs in the table through the 0.26 um pin stubs of sg13g2_o21ai_1 _37986_ and the flop beside it (123% of the limit); the project's script judges current that touches a grid wire against that wire alone and finds 73% on the 0.44 um rail, every other layer at 58% or less
