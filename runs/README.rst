@@ -93,8 +93,6 @@ every run.
      - :doc:`signoff_scripts`
    * - power-1
      - power and IR on the layout of signoff-3, 35.54 mW and 0.21% over a window with every SRAM busy
-   * - views-1
-     - hand-off views of the signoff-3 layout, models within 1 ps of flat timing
      - -
      - -
      - -
@@ -102,6 +100,15 @@ every run.
      - -
      - -
      - :doc:`power_window`
+   * - views-1
+     - hand-off views of the signoff-3 layout, models within 1 ps of flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.557
+     - :doc:`views`
    * - fp-4
      - detailed route, ``u_state1`` turned MX and 280 um east
      - +0.66
@@ -138,8 +145,6 @@ every run.
      - 0 router markers
      - 0.563
      - :doc:`eco_stage`
-     - 0.557
-     - :doc:`views`
    * - clock-1
      - final DEF, taps by location
      - +0.65
