@@ -109,6 +109,15 @@ every run.
      - -
      - 0.557
      - :doc:`views`
+   * - views-2
+     - hand-off views of the signoff-4 layout (ba93938), models within 2 ps of flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.566
+     - :doc:`views`
    * - fp-4
      - detailed route, ``u_state1`` turned MX and 280 um east
      - +0.66

@@ -187,12 +187,146 @@ Sign-off's parasitics read the clock tree slower at both corners (``clk``
 1.78 to 2.26 ns at slow, against 1.71 to 2.14), so on them the outputs come
 later and the input hold grows by up to 0.11 ns.
 
+Views-2 on the final layout
+---------------------------
+
+``views-2`` is the ``make views`` step of a clean build of commit ba93938,
+the build that ``signoff-4`` signed off. Its LEF and three models equal the
+committed ones of that commit byte for byte, and sign-off's rebuilt check
+passed 4 of 4. Read back into OpenROAD with the technology LEF::
+
+   master tobago_dfe 2057280 x 1383480 pins 236 obs 387
+   VDD POWER pins 5
+   VSS GROUND pins 5
+
+The LEF is 117 kB. We repeated the comparison above on the views of the
+final layout with the same method, constraints and formulas. The flat session
+ran in the layout tool on ``11_final`` with the views' SPEF, and the model
+session in OpenSTA. Both sessions stayed outside the repository.
+
+.. list-table:: Slow corner, ``views-2`` (ns)
+   :header-rows: 1
+
+   * - Arc
+     - Flat
+     - Model
+     - Flat, sign-off's parasitics
+   * - Setup of ``s_axis_tdata[0]``
+     - -1.097
+     - -1.097
+     - -1.159
+   * - Hold of ``s_axis_tdata[0]``
+     - 1.495
+     - 1.495
+     - 1.565
+   * - Setup of ``hop_valid``
+     - 0.645
+     - 0.645
+     - 0.656
+   * - Hold of ``hop_valid``
+     - 1.355
+     - 1.355
+     - 1.432
+   * - ``clk`` to ``m_axis_tvalid``, latest and earliest
+     - 3.111, 2.769
+     - 3.111, 2.767
+     - 3.215, 2.860
+   * - ``reg_clk`` to ``reg_ack``, latest and earliest
+     - 0.873, 0.773
+     - 0.874, 0.773
+     - 0.893, 0.790
+
+.. list-table:: Typical and fast corners, ``views-2`` (ns)
+   :header-rows: 1
+
+   * - Arc
+     - Typical, flat
+     - Typical, model
+     - Fast, flat
+     - Fast, model
+     - Fast, flat, sign-off's parasitics
+   * - Setup of ``s_axis_tdata[0]``
+     - -0.712
+     - -0.712
+     - -0.518
+     - -0.518
+     - -0.565
+   * - Hold of ``s_axis_tdata[0]``
+     - 0.967
+     - 0.967
+     - 0.680
+     - 0.680
+     - 0.730
+   * - Setup of ``hop_valid``
+     - 0.348
+     - 0.348
+     - 0.198
+     - 0.198
+     - 0.110
+   * - Hold of ``hop_valid``
+     - 0.877
+     - 0.877
+     - 0.615
+     - 0.615
+     - 0.663
+   * - ``clk`` to ``m_axis_tvalid``, latest
+     - 1.982
+     - 1.982
+     - 1.332
+     - 1.332
+     - 1.343
+   * - ``reg_clk`` to ``reg_ack``, latest
+     - 0.552
+     - 0.552
+     - 0.369
+     - 0.369
+     - 0.368
+
+Model and flat timing agree within 2 ps at every corner. The clock-tree delay
+of ``clk`` in the slow model, 1.760 to 2.189 ns at zero slew, equals the flat
+latency without derates, and sign-off's parasitics read it
+at 1.834 to 2.301 ns. On them the slow outputs come up to 0.10 ns later and
+the input hold grows by up to 0.08 ns, as with ``views-1``.
+
+.. list-table:: ``views-1`` against ``views-2``, slow corner (ns)
+   :header-rows: 1
+
+   * - Figure
+     - ``views-1``
+     - ``views-2``
+   * - ``clk`` insertion, flow's extraction, min and max
+     - 1.709, 2.138
+     - 1.760, 2.189
+   * - Setup of ``s_axis_tdata[0]``, model
+     - -1.089
+     - -1.097
+   * - Hold of ``hop_valid``, model
+     - 1.546
+     - 1.355
+   * - ``clk`` to ``m_axis_tvalid``, latest, model
+     - 2.896
+     - 3.111
+   * - Largest gap, model against flat
+     - 1 ps
+     - 2 ps
+   * - Obstruction rectangles in the LEF
+     - 373
+     - 387
+
+We also ran the flat session in OpenSTA and in OpenROAD on the views'
+netlist and SPEF. Both give the hold of ``hop_valid`` lower than the layout
+tool and the model, 1.325 against 1.355 ns at the slow corner, 0.859 against
+0.877 at typical and 0.601 against 0.615 at fast. On the earliest path at the
+slow corner the layout tool takes 0.140 ns through the A2 input of ``_51577_``
+(``sg13g2_a22oi_1``), where OpenSTA takes 0.169 ns from another of the cell's
+state-dependent arcs. Every other arc agrees within 3 ps. The model, written
+by the layout tool, is the more cautious of the two on that hold.
+
 Not checked
 -----------
 
-- The per-tap currents are not in the integration notes yet. They come from
-  the current-density script, which is being extended, and the via array
-  there rests on the grid's sizing estimate.
+- ``views-1`` left the per-tap currents out of the integration notes. They
+  are in now, from the current-density script on ``signoff-4``.
 - The abstract was not placed or routed in a chip, and no router has reached
   its pins through the notches.
 - Every SPEF and model rests on the flow's single extraction. The two
