@@ -298,10 +298,12 @@ Metal2 and Metal3 carry no segment of the current table, since the grid
 holds them only as landing pads in the follow-pin stacks. Their figure is a
 bound, the whole current of the stack run along the pad's short side.
 
-Sign-off's own current table runs part of the rail current through the
-cells' narrow pin stubs over the rail, and the script judges current that
-touches a grid wire against that wire instead. This stands as the one row of
-``signoff/pending``, and :doc:`../runs/current_density` gives the case.
+Sign-off's own current table can run rail current through the cells' narrow
+pin stubs over the rail, as it did beside the centre tap on the layout of
+signoff-3, so the script judges current that touches a grid wire against that
+wire instead. This stands as the one row of ``signoff/pending``, and
+:doc:`../runs/current_density` gives the case. We did not search the tables of
+signoff-4 for such stubs.
 
 Tap currents
 ------------
