@@ -153,7 +153,7 @@ clean sign-off run signoff-4 (commit ba93938) unless another run is named.
        through terminals that it does not list, so rail current appears in
        dead-end stubs. The script judges current that touches a grid wire
        against that wire. The real current runs in the 0.44 um rail at 74%.
-       The item stays open as a fault of the table.
+       On the final layout no stub reads over the limit.
      - ``runs/current_density.rst``; ``make current-density`` in signoff-4,
        45 checks, worst Metal1 74%, every via class 39% or less
    * - L2

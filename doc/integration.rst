@@ -454,8 +454,8 @@ cover them:
 
 - Metal density after fill. The block's sign-off did not run the kit's
   density rules, and the block has no metal fill.
-- The SRAMs inside the block. They are black boxes in the block's DRC and
-  LVS, since the kit gives no layout for their bit cells.
+- The SRAMs inside the block. The sign-off command treats them as black
+  boxes in DRC and LVS.
 - Parasitics by corner. The flow's extraction rules hold one process corner,
   so the three SPEF files and the models rest on one extraction. Sign-off
   extracted each corner itself, and its figures are the ones quoted as
@@ -467,9 +467,4 @@ Open items
 ----------
 
 ``signoff-4`` passes every check of the sign-off command and every project
-script. One row stays in ``signoff/pending``, where sign-off's current table
-cannot serve and the project's current-density script stands in:
-
-::
-
-   current_density  tool: the sign-off command's current table (ir/VDD.current.csv) leaves out the connections that join each cell's pin rectangles through its terminal, so 107.5 uA of VDD rail current 47 um west of the centre tap runs in the table through the 0.26 um pin stubs of sg13g2_o21ai_1 _37986_ and the flop beside it (123% of the limit); the project's script judges current that touches a grid wire against that wire alone and finds 73% on the 0.44 um rail, every other layer at 58% or less
+script, and ``signoff/pending`` is empty.

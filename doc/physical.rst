@@ -917,11 +917,11 @@ from the stacks 50 um to either side. The removal does not keep the tap
 current off the rails as planned, but the rails pass. Sign-off's own current
 table puts that rail current through the 0.26 um pin stubs of two cells beside
 the rail, which read 123% of the limit on the layout of signoff-3. This is a
-fault of the table, which
-leaves out the connections that join a cell's pin rectangles
-(:doc:`../runs/current_density`), and stays open in ``signoff/pending`` with
-a reason starting ``tool:``. The project's script judges a segment that
-touches a grid wire against that wire alone.
+fault of the table, which leaves out the connections that join a cell's pin
+rectangles (:doc:`../runs/current_density`). The project's script judges a
+segment that touches a grid wire against that wire alone. On the tables of
+signoff-4 no stub reads over the limit, either way of judging, so no row for
+it stays in ``signoff/pending``.
 
 Scan
 ----

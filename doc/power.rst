@@ -301,9 +301,10 @@ bound, the whole current of the stack run along the pad's short side.
 Sign-off's own current table can run rail current through the cells' narrow
 pin stubs over the rail, as it did beside the centre tap on the layout of
 signoff-3, so the script judges current that touches a grid wire against that
-wire instead. This stands as the one row of ``signoff/pending``, and
-:doc:`../runs/current_density` gives the case. We did not search the tables of
-signoff-4 for such stubs.
+wire instead, and :doc:`../runs/current_density` gives the case. On the
+tables of signoff-4 the script's earlier treatment, which judged every segment
+against the metal at its midpoint, also passes (74% on VDD Metal1), so no
+stub reads over the limit there and ``signoff/pending`` is empty.
 
 Tap currents
 ------------

@@ -118,7 +118,7 @@ Decision
 --------
 
 The failure is the table's: it puts dead-end pin shapes in series with the
-rail. The row in ``signoff/pending`` now starts with ``tool:``, and the
+rail. The row in ``signoff/pending`` then started with ``tool:``, and the
 script's own treatment stands in. A segment that touches a grid wire of the
 DEF is judged against that wire alone, and a segment that touches none against
 the pin or pad that holds it. The largest Metal1 current in a segment that
@@ -292,3 +292,14 @@ What was not done
   full sign-off run.
 - A via array's current is shared evenly between its cuts. A cut at the edge
   of an array may carry more.
+
+On the final layout
+-------------------
+
+On the tables of signoff-4 (commit ba93938, the layout with the hop channel
+opened north and the ECO stage) both the script and its earlier version from
+commit 2ea9aea pass: the worst Metal1 figure is 74% of the limit on the VDD
+rail at (978.66, 695.52), and no pin stub reads over it. Nothing fails under
+the ``current_density`` row any more, so it was taken out of
+``signoff/pending``. The table's fault itself is unchanged, and the script
+keeps judging rail current on the rail.
