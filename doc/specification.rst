@@ -473,6 +473,13 @@ port of that domain accepts a transfer.
        unchanged, and the port takes no new request until both sides of the
        internal handshake are idle.
 
+Scan test holds ``test_mode`` high, which bypasses both synchronizers. Each
+reset pin then acts on its domain directly. The ports are in reset, as in the
+table above, from the moment the pin falls, and the domain leaves reset on the
+first rising edge of its own clock after the pin rises, so ``s_axis_tready`` is
+high after the first ``clk`` edge. Once both pins are high, register accesses
+complete as in functional use.
+
 Physical plan
 -------------
 
