@@ -76,7 +76,8 @@
       "+test=offcentre",
       "+test=inflight",
       "+test=dwells",
-      "+test=drift"
+      "+test=drift",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

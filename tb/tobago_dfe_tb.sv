@@ -12,6 +12,7 @@ module tobago_dfe_tb;
   localparam int QUIET_CYCLES = 6000;
   localparam int END_CYCLES = 60000;
   localparam int TAIL_CYCLES = 1000;
+  localparam int TEST_MODE_CYCLES = 20000;
   localparam int SHOWN_ERRORS = 30;
   localparam int SHOWN_BEATS = 8;
 
@@ -883,6 +884,105 @@ module tobago_dfe_tb;
     return total;
   endfunction
 
+  // TEST MODE
+  // Scan test holds test_mode high, so each reset pin acts on its domain
+  // directly and a domain leaves reset on the first edge of its clock.
+  task automatic check_core_reset(input string when);
+    if (s_axis_tready !== 1'b0 || hop_ready !== 1'b0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("%s: s_axis_tready %b hop_ready %b m_axis_tvalid %b, all must be low",
+                     when, s_axis_tready, hop_ready, m_axis_tvalid));
+  endtask
+
+  task automatic check_port_reset(input string when);
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'd0)
+      fail($sformatf("%s: reg_ack %b reg_rdata %h, both must be low", when, reg_ack, reg_rdata));
+  endtask
+
+  task automatic release_core();
+    #(clk_period * 0.29);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(clk_period * 0.2);
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready is not high after the first clk edge that follows the release of rst_n");
+  endtask
+
+  task automatic test_mode_run();
+    int waited;
+
+    // Power-on, both pins low from 1 ns and no clock edge yet
+    #2;
+    check_core_reset("rst_n low in test mode, before the first clk edge");
+    check_port_reset("reg_rst_n low in test mode, before the first reg_clk edge");
+
+    // Core release while the port stays in reset
+    repeat (12) @(posedge clk);
+    check_core_reset("rst_n low for 12 clk cycles");
+    release_core();
+    repeat (4) @(posedge clk);
+    check_port_reset("reg_rst_n low after the core left reset");
+
+    // Port release and accesses
+    @(posedge reg_clk);
+    #(reg_period * 0.35);
+    reg_rst_n = 1'b1;
+    reg_check(ADDR_ID, ID_VALUE, 1'b1);
+    reg_write(ADDR_NB_PRB15, PROBE_VALUE);
+    reg_check(ADDR_NB_PRB15, PROBE_VALUE, 1'b1);
+    reg_write(ADDR_CTRL, 32'd1);
+    waited = 0;
+    while (hop_ready !== 1'b1 && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (hop_ready !== 1'b1) fail("hop_ready did not rise with CTRL.run set in test mode");
+
+    // Core reset, asserted between clk edges
+    @(posedge clk);
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    core_resets++;
+    run_state = RUN_CLEAR;
+    #1;
+    check_core_reset("1 ns after rst_n fell in test mode");
+    repeat (5) @(posedge clk);
+    release_core();
+    reg_check(ADDR_CTRL, 32'd0, 1'b1);
+    reg_check(ADDR_NB_PRB15, 32'd0, 1'b1);
+
+    // Port reset while reg_ack is high
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    register_accesses++;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE)
+      fail($sformatf("the read of ID before the port reset gave reg_ack %b reg_rdata %h", reg_ack, reg_rdata));
+    @(posedge reg_clk);
+    #(reg_period * 0.3);
+    reg_rst_n = 1'b0;
+    reg_resets++;
+    reg_req = 1'b0;
+    #1;
+    check_port_reset("1 ns after reg_rst_n fell in test mode");
+    repeat (3) @(posedge reg_clk);
+    check_port_reset("reg_rst_n low for 3 reg_clk cycles");
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready fell during a register port reset");
+
+    // Port leaves reset, core undisturbed
+    #(reg_period * 0.35);
+    reg_rst_n = 1'b1;
+    reg_check(ADDR_ID, ID_VALUE, 1'b1);
+    reg_write(ADDR_NB_PRB15, PROBE_VALUE);
+    reg_check(ADDR_NB_PRB15, PROBE_VALUE, 1'b1);
+    repeat (4) @(negedge clk);
+  endtask
+
   // INTERPRETER
   initial begin
     string       events_path;
@@ -902,7 +1002,12 @@ module tobago_dfe_tb;
       events[index] = '0;
       expected[index] = {8'h80, 72'd0};
     end
-    if (!readable(events_path) || !readable(expect_path)) begin
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      watchdog_limit = TEST_MODE_CYCLES;
+      test_mode_run();
+      finish_run();
+    end else if (!readable(events_path) || !readable(expect_path)) begin
       fail($sformatf("missing vectors for test %s: %s or %s", test_name, events_path, expect_path));
       finish_run();
     end else begin
