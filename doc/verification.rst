@@ -61,6 +61,12 @@ Bench runs
    * - ``drift``
      - lengthened and shortened symbols from the timing rate
      - S3
+   * - ``test_mode``
+     - ``test_mode`` high and ``scan_en`` low: ports in reset without a clock
+       edge once either pin falls, ``s_axis_tready`` high after the first
+       ``clk`` edge of a release, register accesses before and after each
+       reset, ``reg_rst_n`` asserted while ``reg_ack`` is high
+     -
 
 The RTL carries assertions for the 5-cycle hop latency, the one-cycle phase
 update and the FFT's bank hazards. Every run passes in Verilator, also from
@@ -69,8 +75,10 @@ random and all-ones starting states, and in the four-state simulator.
 Mutants and coverage
 --------------------
 
-Figures are from ``signoff run --only lock,design,bench,mutants,coverage`` on
-commit 4e67ff5.
+Figures are from run bench-12, ``signoff run --only
+lock,design,bench,mutants,coverage`` on commit 90ef4ba, which added the
+``test_mode`` run. The second draw was last run on commit 4e67ff5 and was not
+repeated.
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +87,12 @@ commit 4e67ff5.
      - Result
      - Bar
    * - Mutants over all modules
-     - 28 of 30 caught (3 more proved equivalent)
+     - 29 of 30 caught (3 more proved equivalent)
      - 26 of 30
    * - Mutants in control logic
      - 17 of 20 caught
      - 14 of 20
-   * - Mutants, second draw (``--seed 2``)
+   * - Mutants, second draw (``--seed 2``, commit 4e67ff5)
      - 26 of 30 and 17 of 20
      - as above
    * - Line coverage
@@ -94,6 +102,11 @@ commit 4e67ff5.
      - 98.2%
      - 90%
 
+Before bench-12 the bypass input of the register bridge's core reset
+synchronizer, inverted, survived. Scan test holds ``test_mode`` high, which is
+a legal mode, and the ``test_mode`` run now catches that mutant because no
+register access completes with both resets released.
+
 The survivors below change no port under legal stimulus, so no test can
 catch them:
 
@@ -101,8 +114,6 @@ catch them:
   ``u_fft.issue_valid``): the synchronized reset lasts at least two clock
   edges and each flop's input is 0 in reset, so it differs only while every
   reader is itself in reset.
-- The reset synchronizer's bypass input: it reaches the output only with
-  ``test_mode`` high.
 - ``read_pending`` of an FFT bank stuck at 1, and the realigner's clock gate
   held open: the read port and the flops behind the gate hold their values,
   so only power changes.
@@ -130,6 +141,7 @@ Sign-off's gate-level runs (synthesized and final netlists, random and
 all-ones starts), the scan shift simulation through all eight chains and the
 four-state run of ``registers`` and ``size128`` on the final netlist pass on
 run signoff-3 (``runs/signoff_scripts.rst``).
+The ``test_mode`` run came after signoff-3 and has run on the RTL alone.
 
 Not covered
 -----------
@@ -138,3 +150,5 @@ Not covered
   rotator are reached by no run.
 - A sample accepted on the same edge as a hop, and a shortened symbol landing
   in input buffer 1, are not stimulated.
+- With ``test_mode`` high, the release of ``reg_rst_n`` is checked only by
+  the accesses that complete after it, not by how soon the port answers.

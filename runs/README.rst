@@ -212,3 +212,12 @@ every run.
      - 0
      - -
      - :doc:`hop_channel`
+   * - bench-12
+     - RTL bench with the ``test_mode`` run, mutants and coverage, 29 of 30 and 17 of 20 mutants caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Tobago-DFE verification, Mutants and coverage
