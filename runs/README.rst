@@ -244,3 +244,21 @@ every run.
      - -
      - -
      - Tobago-DFE verification, Mutants and coverage
+   * - signoff-5
+     - the build of signoff-4 (0d74f76) under the release bars, SIGNOFF PASS
+     - +0.66
+     - 0.00
+     - +0.070 (fast)
+     - 0 edges
+     - 0
+     - 0.566
+     - :doc:`release`
+   * - release-1
+     - clean checkout of 9c25473, release bars, SIGNOFF PASS and every project script
+     - +0.66
+     - 0.00
+     - +0.070 (fast)
+     - 0 edges
+     - 0
+     - 0.566
+     - :doc:`release`
