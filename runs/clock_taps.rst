@@ -113,6 +113,55 @@ buffers for the four quadrant trees, although the builder's wire for them
 fell by 2%. Clock power falls by 0.08 mW (1%). Insertion and skew are from the project's
 clock report on sign-off's slow parasitics, without derates.
 
+On the final layout
+-------------------
+
+The final layout (signoff-4 on commit ba93938, and release-1) also has
+``u_state1`` turned north and 280 um east (:doc:`hop_channel`) and the ECO
+stage. Its taps are the same six, with 14 padding buffers, and its clock
+power is higher than that of signoff-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3
+     - clock-8
+     - release-1
+   * - Padding buffers
+     - 26
+     - 8
+     - 14
+   * - Power of the padding buffers (mW)
+     - 0.418
+     - 0.162
+     - 0.234
+   * - Power of the tap buffers (mW)
+     - 0.168
+     - 0.131
+     - 0.128
+   * - Power of the trunk buffers (mW)
+     - 0.200
+     - 0.192
+     - 0.192
+   * - Power of the tree buffers below the taps (mW)
+     - 6.713
+     - 6.933
+     - 7.258
+   * - Clock power (mW)
+     - 7.511
+     - 7.432
+     - 7.826
+   * - clk insertion, skew (ns)
+     - 2.317, 0.481
+     - 2.198, 0.425
+     - 2.359, 0.467
+
+The taps by location save 0.08 mW on the floorplan of signoff-3, but the
+final layout's tree buffers draw 0.33 mW more than clock-8's, and clock power
+ends 0.32 mW (4%) above signoff-3. We did not trace which trees grew with the
+new floorplan.
+
 Not covered
 -----------
 
