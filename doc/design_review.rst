@@ -65,23 +65,24 @@ or flow run that covers it.
      - high
      - Straps sized from tap currents, a spreader at the centre tap, and no
        follow-pin vias under the tap strap.
-     - Sign-off IR (0.21%) and the current-density script on run signoff-3;
-       one Metal1 cell pin beside the centre tap is still over the limit
+     - Sign-off IR (0.23%) and the current-density script on run release-1:
+       the rail beside the centre tap at 74% of the limit, every via class
+       at 39% or less (see also L1)
    * - R8
      - SRAM inputs need about 1 ns of hold at the slow corner, and the
        512x32 read leaves about 0.65 ns.
      - high
      - SRAM clock pins on their registers' leaf subtree, up to 0.4 ns early,
        and delay cells for the rest of the hold.
-     - Sign-off slack at both corners (+0.446 and +0.057 ns) and the clock
-       report with the SRAM leads (0.14 to 0.33 ns), run signoff-3
+     - Sign-off slack at every corner (setup +0.663 ns, hold +0.070 ns) and
+       the clock report with the SRAM leads (0.13 to 0.33 ns), run release-1
    * - R9
      - Macros placed from the plan's coordinates end past the core edge.
      - medium
      - Macro places are taken from the measured core edges with 10 um
        clearance.
-     - ``make check-floorplan`` in CI, and sign-off's macro check on run
-       signoff-3
+     - ``make check-floorplan`` in CI, and sign-off's macro check and the
+       final floorplan check on run release-1
    * - S1
      - Only the first CRS symbol of a dwell restarts the estimates, so the
        other CRS position averages with the previous dwell, and a dropped
@@ -126,7 +127,8 @@ or flow run that covers it.
      - IR and current density use the busiest window of the workload, a
        retune right after a CRS symbol with every SRAM at work.
      - ``workload`` prints the window, which sign-off's power and IR runs
-       use (35.7 mW, 0.21%, run signoff-3)
+       use (35.98 mW, 0.23%, run release-1; every SRAM at its busy count,
+       see L9)
 
 Review of the routed block
 --------------------------

@@ -140,8 +140,8 @@ Netlists
 Sign-off's gate-level runs (synthesized and final netlists, random and
 all-ones starts), the scan shift simulation through all eight chains and the
 four-state run of ``registers`` and ``size128`` on the final netlist pass on
-run signoff-3 (``runs/signoff_scripts.rst``).
-The ``test_mode`` run came after signoff-3 and has run on the RTL alone.
+run release-1 (``runs/release.rst``). The gate-level runs there include the
+``test_mode`` run on both netlists.
 
 Not covered
 -----------
