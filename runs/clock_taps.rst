@@ -159,8 +159,12 @@ power is higher than that of signoff-3:
 
 The taps by location save 0.08 mW on the floorplan of signoff-3, but the
 final layout's tree buffers draw 0.33 mW more than clock-8's, and clock power
-ends 0.32 mW (4%) above signoff-3. We did not trace which trees grew with the
-new floorplan.
+ends 0.32 mW (4%) above signoff-3. Traced back to their taps, the two
+ungated trees draw 4.17 mW in 333 buffers against 3.98 mW in 323 on clock-8,
+and the gated trees 3.09 mW in 636 buffers against 2.95 mW in 608. Every tree
+grew by 3 to 6%, and no single tree accounts for the rise. Signal wire grew by
+1.3% with the new floorplan, and how its placement spreads each tree's
+registers was not measured.
 
 Not covered
 -----------
