@@ -6,7 +6,9 @@ with twelve SRAMs, clocked by ``clk`` at 122.88 MHz and with a register port
 on ``reg_clk``. Every figure below names the run that made it, as in the run
 table. ``signoff-4`` is ``make signoff`` on a clean build of commit ba93938,
 which ends in SIGNOFF PASS with every project script passing, and ``views-2``
-is the ``make views`` step of that build.
+is the ``make views`` step of that build. The release run release-1 on commit
+9c25473 rebuilt the same layout and views, and its rebuilt check held the
+committed views equal to them.
 
 Hand-off views
 --------------

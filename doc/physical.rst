@@ -11,7 +11,8 @@ MX (pins north) are used.
 
 Figures below name the run that made them, as in the runs table
 (:doc:`../runs/README`). The final layout is that of ``signoff-4``, the full
-sign-off run on commit ba93938, built from a clean checkout.
+sign-off run on commit ba93938, built from a clean checkout. The release run
+release-1 on commit 9c25473 rebuilt the same layout.
 
 Flow stages
 -----------

@@ -11,7 +11,9 @@ currents at peak load, as sign-off measured them on the final layout.
 Figures name their run (as in :doc:`../runs/README`) and the commit that the
 run was made on. Run signoff-4 is ``make signoff`` on a clean build of commit
 ba93938: the layout from synthesis to the GDS, the hand-off views, the whole
-sign-off command (SIGNOFF PASS) and the project's scripts. Power is taken at
+sign-off command (SIGNOFF PASS) and the project's scripts. The release run
+release-1 on commit 9c25473 rebuilt the same layout and gave the same power,
+IR and current figures. Power is taken at
 the typical corner (1.20 V, 25 C) with the extracted parasitics and the
 workload's activity.
 
