@@ -454,8 +454,12 @@ Left to the chip
 These items were not checked at block level, and the chip's own sign-off must
 cover them:
 
-- Metal density after fill. The block's sign-off did not run the kit's
-  density rules, and the block has no metal fill.
+- Metal density after fill. The block has no fill. The kit's density rules,
+  run by hand on the release GDS (extra-1, ``runs/density_antenna.rst``),
+  find every layer below its global minimum of 35% (Metal2 16.5%, Activ
+  31.6%) and below 25% in some 800 um windows, so the chip's fill must bring
+  them up over the block. A diode-blind copy of the antenna deck found no
+  fault.
 - The SRAMs inside the block. The sign-off command treats them as black
   boxes in DRC and LVS.
 - Parasitics by corner. The flow's extraction rules hold one process corner,

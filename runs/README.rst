@@ -262,3 +262,12 @@ every run.
      - 0
      - 0.566
      - :doc:`release`
+   * - extra-1
+     - density rules and a diode-blind antenna deck on the GDS of release-1
+     - -
+     - -
+     - -
+     - -
+     - 0 antenna; minimum density not met without fill
+     - -
+     - :doc:`density_antenna`
