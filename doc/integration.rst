@@ -459,7 +459,8 @@ cover them:
   find every layer below its global minimum of 35% (Metal2 16.5%, Activ
   31.6%) and below 25% in some 800 um windows, so the chip's fill must bring
   them up over the block. A diode-blind copy of the antenna deck found no
-  fault.
+  fault, and the kit's full deck with its extra rules found none outside
+  the kit's SRAM layouts.
 - The SRAMs inside the block. The sign-off command treats them as black
   boxes in DRC and LVS.
 - Parasitics by corner. The flow's extraction rules hold one process corner,

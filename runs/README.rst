@@ -263,11 +263,11 @@ every run.
      - 0.566
      - :doc:`release`
    * - extra-1
-     - density rules and a diode-blind antenna deck on the GDS of release-1
+     - density rules, the full deck with its extra rules and a diode-blind antenna deck on the GDS of release-1
      - -
      - -
      - -
      - -
-     - 0 antenna; minimum density not met without fill
+     - 0 outside the kit's SRAMs; minimum density not met without fill
      - -
      - :doc:`density_antenna`

@@ -1,8 +1,9 @@
-Metal density and the strict antenna deck
-=========================================
+Density, the kit's extra rules and a strict antenna deck
+========================================================
 
 The sign-off command reads neither the kit's density rules nor a stricter
-antenna deck, so both were run by hand on the GDS of release-1 (commit
+antenna deck, and leaves the kit's extra DRC rules out of a release of over
+10,000 cells. All three were run by hand on the GDS of release-1 (commit
 9c25473), with KLayout and the kit's decks. The run is named extra-1.
 
 Density
@@ -66,3 +67,33 @@ ratio set to none, and the diode flag to 0) was run flat on the whole GDS
 
 So no net breaks an antenna ratio even without counting the diodes, the SRAM
 inputs included. The copy of the deck lives only in the build folder.
+
+Full deck with the extra rules
+------------------------------
+
+The kit's ``run_drc.py --no_density --mp=8`` ran every table, the extra
+rules (``sg13g2_maximal``) included, in 69 minutes:
+
+::
+
+   Violated rules are : {'metal1_pin_Offgrid', 'M2.c1'}
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Items
+     - Where
+   * - ``metal1_pin_Offgrid``
+     - 3,072
+     - Metal1 pin shapes inside the kit's SRAM layouts: 1,024 in
+       ``RM_IHPSG13_1P_64x64_c2_bm_bist``, 512 in
+       ``RM_IHPSG13_1P_512x32_c2_bm_bist``, and 1,536 reported at the top
+       but lying inside the two ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   * - ``M2.c1``
+     - 4
+     - inside ``RM_IHPSG13_2P_ROWDEC6``, a row decoder of the kit's two-port
+       SRAM
+
+No item lies in the project's own cells, wires or grid. The SRAM layouts are
+the kit's, and sign-off treats them as black boxes.
