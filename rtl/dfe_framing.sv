@@ -2,6 +2,7 @@
 module dfe_framing (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               run,
   input  logic               size256,
 

@@ -2,6 +2,7 @@
 module dfe_gain (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               sample_valid,
   input  logic [11:0]        gain_acc_high,      // gain_acc[19:8]

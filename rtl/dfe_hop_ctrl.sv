@@ -2,6 +2,7 @@
 module dfe_hop_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
 
   // hop link

@@ -2,6 +2,7 @@
 module dfe_in_buffer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // symbol control from the framing
   input  logic               symbol_start,

@@ -2,6 +2,7 @@
 module dfe_loops (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // configuration
   input  logic [11:0]        agc_target,

@@ -2,6 +2,7 @@
 module dfe_nco (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // framing of the entering sample
   input  logic               sample_valid,

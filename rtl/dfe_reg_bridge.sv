@@ -5,6 +5,7 @@ module dfe_reg_bridge (
   input  logic         reg_rst_n,          // synchronized
   input  logic         core_rst_raw_n,     // rst_n pin, before its synchronizer
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         reg_req,
   input  logic         reg_we,
   input  logic [9:0]   reg_addr,

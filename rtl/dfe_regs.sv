@@ -2,6 +2,7 @@
 module dfe_regs (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // Access from the bridge
   input  logic          access,             // one-cycle pulse, payload stable

@@ -2,6 +2,7 @@
 module dfe_rotator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,

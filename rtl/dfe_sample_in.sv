@@ -2,6 +2,7 @@
 module dfe_sample_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [23:0] s_axis_tdata,
   input  logic        s_axis_tvalid,

@@ -184,6 +184,7 @@ module tobago_dfe (
     .reg_rst_n         (port_rst_n),
     .core_rst_raw_n    (rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
@@ -203,6 +204,7 @@ module tobago_dfe (
   dfe_regs u_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .access             (access),
     .access_write       (access_write),
     .access_address     (access_address),
@@ -240,6 +242,7 @@ module tobago_dfe (
   dfe_sample_in u_sample_in (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
@@ -252,6 +255,7 @@ module tobago_dfe (
   dfe_hop_ctrl u_hop_ctrl (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .run              (run),
     .hop_data         (hop_data),
     .hop_valid        (hop_valid),
@@ -292,6 +296,7 @@ module tobago_dfe (
   dfe_framing u_framing (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .run              (run),
     .size256          (size256),
     .hop_start        (hop_start),
@@ -324,6 +329,7 @@ module tobago_dfe (
   dfe_nco u_nco (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .sample_valid  (sample_valid),
     .advance       (advance),
     .starts_symbol (starts_symbol),
@@ -342,6 +348,7 @@ module tobago_dfe (
   dfe_rotator u_rotator (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .sample_i           (sample_i),
     .sample_q           (sample_q),
     .trig_valid         (trig_valid),
@@ -355,6 +362,7 @@ module tobago_dfe (
   dfe_gain u_gain (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .sample_valid       (sample_valid),
     .gain_acc_high      (gain_acc[19:8]),
     .rotated_valid      (rotated_valid),
@@ -368,6 +376,7 @@ module tobago_dfe (
   dfe_loops u_loops (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .agc_target         (agc_target),
     .agc_shift          (agc_shift),
     .freq_shift         (freq_shift),
@@ -398,6 +407,7 @@ module tobago_dfe (
   dfe_in_buffer u_in_buffer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .symbol_start       (symbol_start),
     .symbol_ctx         (symbol_ctx),
     .symbol_dropped     (symbol_dropped),
