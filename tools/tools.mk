@@ -36,19 +36,35 @@ simulate = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(RTL_FILES) $(MACR
 	$(foreach model,$(CELL_MODELS),-v $(model)) $(BENCH_FILES) $(1)
 
 # EQUIVALENCE
-# $(1) is the check's folder, $(2) the netlist to prove. The checker refuses
-# inputs behind a link and inputs in its working folder, so every input is
-# copied one folder below the real path. The scan outputs are taken off both
-# sides, and scan_en is held at 0 by the job.
+# $(1) is the check's folder, $(2) the netlist to prove, $(3) the RTL files of
+# the reference, $(4) the synthesis stages of that RTL, given as hints, and
+# $(5) extra lines of the job. The checker refuses inputs behind a link and
+# inputs in its working folder, so every input is copied one folder below the
+# real path. The scan outputs are taken off both sides, and scan_en is held at
+# 0 by the job.
 equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 	gatesyn ref --top $(TOP) --lib $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
-		--remove-port scan_out --findings $(1)/in/ref.found -o $(1)/in/ref.v $(RTL_FILES) \
+		--remove-port scan_out --findings $(1)/in/ref.found -o $(1)/in/ref.v $(3) \
 		> $(1)/ref.log 2>&1 && \
 	tclsh tools/remove_port.tcl $(2) $(1)/in/net.v scan_out && \
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages && \
+	cp -r $(4) $(1)/in/stages && \
 	cp $(CELL_LIB) $(MACRO_LIBS) $(1)/in/ && \
-	cp tools/eqcheck.yaml $(1)/job.yaml && \
+	{ cat tools/eqcheck.yaml; $(if $(5),printf '%s\n' $(5);) } > $(1)/job.yaml && \
 	cd "$$(realpath $(1))" && { eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }; }
+
+# Against the RTL of release 1.0, which has no fine clock gates, a library
+# clock gate may stand for the enable of the flops behind it. A gate is held
+# open while its reset is asserted, so at the edge that ends a reset its flops
+# see a clock where 1.0's held their value. That edge doesn't count as the
+# clear ends (race: hold), because sign-off's removal check times it.
+equivalence_gates_as_enables := 'clock_gates: as_enables' 'race: hold'
+
+# Synthesis of another RTL for its stages alone; $(1) is the folder that holds
+# the RTL, design.json and constraints/func.sdc of that release.
+synthesize_release = cd $(1) && mkdir -p synth && gatesyn $(abspath tools/synth.tcl) \
+	top $(TOP) out synth sdc constraints/func.sdc threads $(THREADS) \
+	files "$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
+	> synth/synth.log 2>&1 || { tail -20 synth/synth.log; exit 1; }
 
 # SIGN-OFF SCRIPTS
 # Four-state run of the bench on a netlist, with the kit's cell models and no
