@@ -122,7 +122,7 @@ model-test:
 ci: model-test bench ci-flow equivalence
 
 equivalence: $(PLACED).odb
-	$(call equivalence,$(BUILD)/equivalence,$(PLACED).v)
+	$(call equivalence,$(BUILD)/equivalence,$(PLACED).v,$(RTL_FILES),$(SYNTH_DIR)/stages)
 
 check-floorplan: $(PLACED).odb
 	python3 scripts/check_floorplan.py --selftest --def $(PLACED).def
@@ -153,7 +153,7 @@ SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
+.PHONY: signoff-scripts equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -162,7 +162,34 @@ signoff: $(PNR_DIR)/final.gds views
 	status=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; exit $$status
 
-signoff-scripts: scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
+signoff-scripts: equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
+
+# The final netlist, with its fine clock gates, against the RTL of release
+# 1.0, which loads the same registers through enables. A gate may stand for
+# the enable of its flops there. The self-test holds one fine gate open in a
+# copy of the netlist, which must fail.
+RELEASE_1_0 := 9c25473
+RELEASE_1_0_DIR := $(BUILD)/release_1_0
+RELEASE_1_0_RTL = $(addprefix $(RELEASE_1_0_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_0_DIR)/design.json"))["files"]))'))
+
+$(RELEASE_1_0_DIR)/synth/stages:
+	rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) rtl design.json constraints/func.sdc | tar -x -C $(RELEASE_1_0_DIR)
+	$(call synthesize_release,$(RELEASE_1_0_DIR))
+
+equivalence-release: $(RELEASE_1_0_DIR)/synth/stages
+	@mkdir -p $(SCRIPTS_OUT)/equivalence_release
+	@awk 'BEGIN {done = 0} /sg13g2_slgcp_1 .*u_gate_/ {open_gate = !done} \
+		open_gate && /\.GATE\(/ {sub(/\.GATE\([^)]*\)/, ".GATE(1\x27b1)"); open_gate = 0; done = 1} {print} \
+		END {if (!done) exit 1}' $(FINAL_NETLIST) > $(SCRIPTS_OUT)/equivalence_release/open_gate.v || \
+		{ echo "FAIL self-test: no fine clock gate in $(FINAL_NETLIST)"; exit 1; }
+	@{ $(call equivalence,$(SCRIPTS_OUT)/equivalence_release/selftest,$(SCRIPTS_OUT)/equivalence_release/open_gate.v,$(RELEASE_1_0_RTL),$(RELEASE_1_0_DIR)/synth/stages,$(equivalence_gates_as_enables)); } > /dev/null 2>&1; \
+	if grep -q 'NOT EQUIVALENT' $(SCRIPTS_OUT)/equivalence_release/selftest/eqcheck.out; \
+	then echo "PASS self-test: the netlist with a fine gate held open is not equivalent to release 1.0"; \
+	else echo "FAIL self-test: the netlist with a fine gate held open was not found different"; exit 1; fi
+	@$(call equivalence,$(SCRIPTS_OUT)/equivalence_release/final,$(FINAL_NETLIST),$(RELEASE_1_0_RTL),$(RELEASE_1_0_DIR)/synth/stages,$(equivalence_gates_as_enables)) && \
+		echo "PASS equivalence of the final netlist to release 1.0's RTL, clock gates as enables" || \
+		{ echo "FAIL equivalence of the final netlist to release 1.0's RTL"; exit 1; }
 
 scan-shift:
 	@mkdir -p $(SCRIPTS_OUT)
