@@ -56,13 +56,30 @@ module dfe_regs (
   logic         register_write;
   logic         status_write;
   logic [31:0]  read_value;
+  logic         state_request;
+  logic         read_data_load;
+
+  // Gated clocks
+  logic         clk_configuration;
+  logic         clk_symbols_stored;
+  logic         clk_symbols_dropped;
+  logic         clk_state_request;
+  logic         clk_read_data;
 
   assign state_window = (access_address[9:8] == 2'b01);
   assign register_write = access && access_write && !state_window;
   assign status_write = register_write && (access_address == 10'h002);
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  dfe_clock_gate u_gate_configuration (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (register_write),
+    .scan_en (scan_en),
+    .gclk    (clk_configuration)
+  );
+
+  always_ff @(posedge clk_configuration or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       size256 <= 1'b0;
@@ -73,7 +90,7 @@ module dfe_regs (
       n_rb <= 7'd100;
       cell_id_flat <= 36'd0;
       nb_prb_flat <= 112'd0;
-    end else if (register_write) begin
+    end else begin
       case (access_address)
         10'h001: begin
           run <= access_write_data[0];
@@ -105,25 +122,50 @@ module dfe_regs (
     end
   end
 
-  // STATUS AND COUNTERS
+  // STATUS FLAGS
   // An event in the cycle of a write of 1 to clear keeps its bit set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
       state_error <= 1'b0;
       sample_overrun <= 1'b0;
-      symbols_stored <= 16'd0;
-      symbols_dropped <= 16'd0;
     end else begin
       overflow <= evt_overflow || (overflow && !(status_write && access_write_data[0]));
       state_error <= (st_done && st_error) || (state_error && !(status_write && access_write_data[1]));
       sample_overrun <= evt_sample_overrun || (sample_overrun && !(status_write && access_write_data[2]));
-      if (evt_symbol_stored) begin
-        symbols_stored <= symbols_stored + 16'd1;
-      end
-      if (evt_symbol_dropped) begin
-        symbols_dropped <= symbols_dropped + 16'd1;
-      end
+    end
+  end
+
+  // SYMBOL COUNTERS
+  dfe_clock_gate u_gate_symbols_stored (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (evt_symbol_stored),
+    .scan_en (scan_en),
+    .gclk    (clk_symbols_stored)
+  );
+
+  always_ff @(posedge clk_symbols_stored or negedge rst_n) begin
+    if (!rst_n) begin
+      symbols_stored <= 16'd0;
+    end else begin
+      symbols_stored <= symbols_stored + 16'd1;
+    end
+  end
+
+  dfe_clock_gate u_gate_symbols_dropped (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (evt_symbol_dropped),
+    .scan_en (scan_en),
+    .gclk    (clk_symbols_dropped)
+  );
+
+  always_ff @(posedge clk_symbols_dropped or negedge rst_n) begin
+    if (!rst_n) begin
+      symbols_dropped <= 16'd0;
+    end else begin
+      symbols_dropped <= symbols_dropped + 16'd1;
     end
   end
 
@@ -154,36 +196,70 @@ module dfe_regs (
   // ACCESS SEQUENCE
   // A state window access waits for the hop controller; the rest finish in
   // the cycle after the request.
+  assign state_request = access && state_window;
+  assign read_data_load = (access && !state_window) || (!access && state_pending && st_done);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_done <= 1'b0;
-      access_read_data <= 32'd0;
       state_pending <= 1'b0;
       st_req <= 1'b0;
+    end else begin
+      access_done <= 1'b0;
+      st_req <= 1'b0;
+      if (state_request) begin
+        state_pending <= 1'b1;
+        st_req <= 1'b1;
+      end else if (access) begin
+        access_done <= 1'b1;
+      end else if (state_pending && st_done) begin
+        state_pending <= 1'b0;
+        access_done <= 1'b1;
+      end
+    end
+  end
+
+  // STATE REQUEST
+  dfe_clock_gate u_gate_state_request (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (state_request),
+    .scan_en (scan_en),
+    .gclk    (clk_state_request)
+  );
+
+  always_ff @(posedge clk_state_request or negedge rst_n) begin
+    if (!rst_n) begin
       st_we <= 1'b0;
       st_mem <= 1'b0;
       st_entry <= 6'd0;
       st_half <= 1'b0;
       st_wdata <= 32'd0;
     end else begin
-      access_done <= 1'b0;
-      st_req <= 1'b0;
-      if (access && state_window) begin
-        state_pending <= 1'b1;
-        st_req <= 1'b1;
-        st_we <= access_write;
-        st_mem <= access_address[7];
-        st_entry <= access_address[6:1];
-        st_half <= access_address[0];
-        st_wdata <= access_write_data;
-      end else if (access) begin
-        access_done <= 1'b1;
-        access_read_data <= access_write ? 32'd0 : read_value;
-      end else if (state_pending && st_done) begin
-        state_pending <= 1'b0;
-        access_done <= 1'b1;
-        access_read_data <= (access_write || st_error) ? 32'd0 : st_rdata;
-      end
+      st_we <= access_write;
+      st_mem <= access_address[7];
+      st_entry <= access_address[6:1];
+      st_half <= access_address[0];
+      st_wdata <= access_write_data;
+    end
+  end
+
+  // READ DATA
+  dfe_clock_gate u_gate_read_data (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (read_data_load),
+    .scan_en (scan_en),
+    .gclk    (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data or negedge rst_n) begin
+    if (!rst_n) begin
+      access_read_data <= 32'd0;
+    end else if (access) begin
+      access_read_data <= access_write ? 32'd0 : read_value;
+    end else begin
+      access_read_data <= (access_write || st_error) ? 32'd0 : st_rdata;
     end
   end
 
