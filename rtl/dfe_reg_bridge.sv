@@ -60,6 +60,10 @@ module dfe_reg_bridge (
   logic         core_live;
   logic         core_live_seen;
   logic         handshake_idle;
+  logic         payload_load;
+  logic         read_data_load;
+  logic         reg_clk_payload;
+  logic         reg_clk_read_data;
 
   // Core side
   core_state_t  core_state;
@@ -68,6 +72,8 @@ module dfe_reg_bridge (
   logic         request_seen;
   logic         core_ack;
   logic         core_busy_n;
+  logic         access_load;
+  logic         clk_access;
 
   // PORT SIDE
   dfe_sync u_ack_sync (
@@ -101,6 +107,8 @@ module dfe_reg_bridge (
   );
 
   assign handshake_idle = core_live_seen && core_busy_seen_n && !ack_seen;
+  assign payload_load = (port_state == PORT_IDLE) && request_in && handshake_idle;
+  assign read_data_load = (port_state == PORT_WAIT) && (ack_seen || !core_live_seen);
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -108,12 +116,11 @@ module dfe_reg_bridge (
       request_in <= 1'b0;
       transfer_idle <= 1'b1;
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
     end else begin
       request_in <= reg_req;
       case (port_state)
         PORT_IDLE: begin
-          if (request_in && handshake_idle) begin
+          if (payload_load) begin
             transfer_idle <= 1'b0;
             port_state <= PORT_WAIT;
           end
@@ -121,15 +128,9 @@ module dfe_reg_bridge (
 
         // A core reset ends the access with read data zero.
         PORT_WAIT: begin
-          if (ack_seen) begin
+          if (read_data_load) begin
             transfer_idle <= 1'b1;
             reg_ack <= 1'b1;
-            reg_rdata <= access_read_data;
-            port_state <= PORT_DONE;
-          end else if (!core_live_seen) begin
-            transfer_idle <= 1'b1;
-            reg_ack <= 1'b1;
-            reg_rdata <= 32'd0;
             port_state <= PORT_DONE;
           end
         end
@@ -146,10 +147,37 @@ module dfe_reg_bridge (
     end
   end
 
+  // PORT READ DATA
+  dfe_clock_gate u_gate_read_data (
+    .clk     (reg_clk),
+    .rst_n   (reg_rst_n),
+    .enable  (read_data_load),
+    .scan_en (scan_en),
+    .gclk    (reg_clk_read_data)
+  );
+
+  always_ff @(posedge reg_clk_read_data or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= ack_seen ? access_read_data : 32'd0;
+    end
+  end
+
+  // PAYLOAD
+  dfe_clock_gate u_gate_payload (
+    .clk     (reg_clk),
+    .rst_n   (reg_rst_n),
+    .enable  (payload_load),
+    .scan_en (scan_en),
+    .gclk    (reg_clk_payload)
+  );
+
   // Payload registers have no reset, so a port reset leaves an access that
-  // the core has taken as it was.
-  always_ff @(posedge reg_clk) begin
-    if (port_state == PORT_IDLE && request_in && handshake_idle) begin
+  // the core has taken as it was. They keep their load condition because
+  // the gate stays open through the reset.
+  always_ff @(posedge reg_clk_payload) begin
+    if (payload_load) begin
       payload_write <= reg_we;
       payload_address <= reg_addr;
       payload_data <= reg_wdata;
@@ -165,6 +193,7 @@ module dfe_reg_bridge (
   );
 
   assign request_seen = !request_idle_seen;
+  assign access_load = (core_state == CORE_IDLE) && request_seen;
 
   // After a core reset the request must be seen low once, so an access cut
   // by the reset is never performed again.
@@ -189,12 +218,23 @@ module dfe_reg_bridge (
       core_state <= core_state_next;
       core_ack <= (core_state_next == CORE_ACK);
       core_busy_n <= (core_state_next == CORE_IDLE);
-      access <= (core_state == CORE_IDLE) && request_seen;
+      access <= access_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_state == CORE_IDLE && request_seen) begin
+  // ACCESS PAYLOAD
+  dfe_clock_gate u_gate_access (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (access_load),
+    .scan_en (scan_en),
+    .gclk    (clk_access)
+  );
+
+  // No reset here either, and the gate is open during a core reset, so the
+  // load condition stays.
+  always_ff @(posedge clk_access) begin
+    if (access_load) begin
       access_write <= payload_write;
       access_address <= payload_address;
       access_write_data <= payload_data;
