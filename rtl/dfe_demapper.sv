@@ -67,6 +67,12 @@ module dfe_demapper
   logic [2:0]   port1_offset;
   logic         replace;
 
+  // Second-level gated clocks
+  logic         clk_context;
+  logic         clk_setup;
+  logic         clk_launch;
+  logic         clk_stored_estimate;
+
   logic         crs_symbol;
   logic         position;
   logic [7:0]   last_subcarrier;
@@ -223,7 +229,15 @@ module dfe_demapper
   );
 
   // SYMBOL SETUP
-  always_ff @(posedge clk_gated or negedge rst_n) begin
+  dfe_clock_gate u_gate_context (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (state == START),
+    .scan_en (scan_en),
+    .gclk    (clk_context)
+  );
+
+  always_ff @(posedge clk_context or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 5'd0;
       symbol <= 3'd0;
@@ -234,34 +248,54 @@ module dfe_demapper
       first_prb <= 7'd0;
       carrier_prbs <= 7'd0;
       average_shift <= 3'd0;
+    end else begin
+      slot <= fft_done_ctx.slot;
+      symbol <= fft_done_ctx.symbol;
+      size256 <= fft_done_ctx.size256;
+      first <= fft_done_ctx.first;
+      dropped <= fft_done_ctx.dropped;
+      cell_id <= cell_id_flat[9 * fft_done_ctx.cell_index +: 9];
+      first_prb <= nb_prb_flat[7 * fft_done_ctx.narrowband +: 7];
+      carrier_prbs <= n_rb;
+      average_shift <= avg_shift;
+    end
+  end
+
+  dfe_clock_gate u_gate_setup (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (state == SETUP),
+    .scan_en (scan_en),
+    .gclk    (clk_setup)
+  );
+
+  always_ff @(posedge clk_setup or negedge rst_n) begin
+    if (!rst_n) begin
       cell_shift <= 3'd0;
       first_pilot <= 10'sd0;
+    end else begin
+      cell_shift <= modulo_six(cell_id);
+      first_pilot <= 10'sd110 + $signed({2'b00, first_prb, 1'b0}) - $signed({3'b000, carrier_prbs});
+    end
+  end
+
+  dfe_clock_gate u_gate_launch (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (state == LAUNCH),
+    .scan_en (scan_en),
+    .gclk    (clk_launch)
+  );
+
+  always_ff @(posedge clk_launch or negedge rst_n) begin
+    if (!rst_n) begin
       port0_offset <= 3'd0;
       port1_offset <= 3'd0;
       replace <= 1'b0;
     end else begin
-      if (state == START) begin
-        slot <= fft_done_ctx.slot;
-        symbol <= fft_done_ctx.symbol;
-        size256 <= fft_done_ctx.size256;
-        first <= fft_done_ctx.first;
-        dropped <= fft_done_ctx.dropped;
-        cell_id <= cell_id_flat[9 * fft_done_ctx.cell_index +: 9];
-        first_prb <= nb_prb_flat[7 * fft_done_ctx.narrowband +: 7];
-        carrier_prbs <= n_rb;
-        average_shift <= avg_shift;
-      end
-
-      if (state == SETUP) begin
-        cell_shift <= modulo_six(cell_id);
-        first_pilot <= 10'sd110 + $signed({2'b00, first_prb, 1'b0}) - $signed({3'b000, carrier_prbs});
-      end
-
-      if (state == LAUNCH) begin
-        port0_offset <= position ? opposite_offset(cell_shift) : cell_shift;
-        port1_offset <= position ? cell_shift : opposite_offset(cell_shift);
-        replace <= !estimate_valid[position];
-      end
+      port0_offset <= position ? opposite_offset(cell_shift) : cell_shift;
+      port1_offset <= position ? cell_shift : opposite_offset(cell_shift);
+      replace <= !estimate_valid[position];
     end
   end
 
@@ -272,6 +306,7 @@ module dfe_demapper
   dfe_gold u_gold (
     .clk         (clk_gated),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (gold_start),
     .slot        (slot),
     .symbol      (symbol),
@@ -374,16 +409,9 @@ module dfe_demapper
     if (!rst_n) begin
       raw_re <= 18'sd0;
       raw_im <= 18'sd0;
-      stored_re <= 24'sd0;
-      stored_im <= 24'sd0;
       delta_re <= 25'sd0;
       delta_im <= 25'sd0;
     end else begin
-      if (pipe_pilot[3]) begin
-        stored_re <= pipe_port[3] ? est1_dout[23:0] : est0_dout[23:0];
-        stored_im <= pipe_port[3] ? est1_dout[47:24] : est0_dout[47:24];
-      end
-
       raw_re <= (pipe_flip[3][0] ? -18'(signed'(fft_rd_data[15:0])) : 18'(signed'(fft_rd_data[15:0])))
               + (pipe_flip[3][1] ? -18'(signed'(fft_rd_data[31:16])) : 18'(signed'(fft_rd_data[31:16])));
       raw_im <= (pipe_flip[3][0] ? -18'(signed'(fft_rd_data[31:16])) : 18'(signed'(fft_rd_data[31:16])))
@@ -396,6 +424,24 @@ module dfe_demapper
         delta_re <= (25'(raw_re) <<< 6) - 25'(stored_re);
         delta_im <= (25'(raw_im) <<< 6) - 25'(stored_im);
       end
+    end
+  end
+
+  dfe_clock_gate u_gate_stored_estimate (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (pipe_pilot[3]),
+    .scan_en (scan_en),
+    .gclk    (clk_stored_estimate)
+  );
+
+  always_ff @(posedge clk_stored_estimate or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_re <= 24'sd0;
+      stored_im <= 24'sd0;
+    end else begin
+      stored_re <= pipe_port[3] ? est1_dout[23:0] : est0_dout[23:0];
+      stored_im <= pipe_port[3] ? est1_dout[47:24] : est0_dout[47:24];
     end
   end
 
