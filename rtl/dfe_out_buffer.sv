@@ -27,6 +27,14 @@ module dfe_out_buffer (
   logic         gate_enable;
   logic         activity;
 
+  // Second-level gated clocks
+  logic         clk_packet;
+  logic         clk_bounds;
+  logic         clk_beat;
+  logic         clk_low_word;
+  logic         clk_output;
+  logic         clk_skid;
+
   // Buffer bookkeeping
   logic [1:0]   full;
   logic [1:0]   full_next;
@@ -50,6 +58,8 @@ module dfe_out_buffer (
   logic         issue_high;
   logic         read_done;
   logic [1:0]   beat_kind;
+  logic         read_start;
+  logic         beat_load;
 
   // Memory ports
   logic [1:0]   buffer_men;
@@ -69,6 +79,9 @@ module dfe_out_buffer (
   logic [31:0]  return_word;
   logic         push;
   logic         pop;
+  logic         low_word_load;
+  logic         output_load;
+  logic         skid_load;
 
   // Second entry behind the output registers
   logic         skid_valid;
@@ -119,11 +132,6 @@ module dfe_out_buffer (
       write_select <= 1'b0;
       read_select <= 1'b0;
       ob_free <= 1'b1;
-      for (int buffer = 0; buffer < 2; buffer++) begin
-        packet_user[buffer] <= 8'd0;
-        packet_data_beats[buffer] <= 7'd0;
-        packet_estimate_beats[buffer] <= 4'd0;
-      end
     end else begin
       full <= full_next;
       write_select <= write_select_next;
@@ -131,11 +139,29 @@ module dfe_out_buffer (
       if (read_done) begin
         read_select <= !read_select;
       end
-      if (ob_commit) begin
-        packet_user[write_select] <= ob_user;
-        packet_data_beats[write_select] <= ob_data_beats;
-        packet_estimate_beats[write_select] <= ob_estimate_beats;
+    end
+  end
+
+  // PACKET FIELDS
+  dfe_clock_gate u_gate_packet (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (ob_commit),
+    .scan_en (scan_en),
+    .gclk    (clk_packet)
+  );
+
+  always_ff @(posedge clk_packet or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        packet_user[buffer] <= 8'd0;
+        packet_data_beats[buffer] <= 7'd0;
+        packet_estimate_beats[buffer] <= 4'd0;
       end
+    end else begin
+      packet_user[write_select] <= ob_user;
+      packet_data_beats[write_select] <= ob_data_beats;
+      packet_estimate_beats[write_select] <= ob_estimate_beats;
     end
   end
 
@@ -156,28 +182,20 @@ module dfe_out_buffer (
     end
   end
 
+  assign read_start = !reading && full[read_select];
+  assign beat_load = read_start || issue_high;
+
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       word_high <= 1'b0;
-      beat <= 7'd0;
-      data_end <= 7'd0;
-      port0_end <= 7'd0;
-      last_beat <= 7'd0;
       inflight <= 2'd0;
     end else begin
-      if (!reading) begin
-        if (full[read_select]) begin
-          reading <= 1'b1;
-          word_high <= 1'b0;
-          beat <= 7'd0;
-          data_end <= packet_data_beats[read_select];
-          port0_end <= packet_data_beats[read_select] + 7'(packet_estimate_beats[read_select]);
-          last_beat <= packet_data_beats[read_select] + {2'd0, packet_estimate_beats[read_select], 1'b0} - 7'd1;
-        end
+      if (read_start) begin
+        reading <= 1'b1;
+        word_high <= 1'b0;
       end else if (issue_high) begin
         word_high <= 1'b0;
-        beat <= beat + 7'd1;
         if (read_done) begin
           reading <= 1'b0;
         end
@@ -186,6 +204,44 @@ module dfe_out_buffer (
       end
 
       inflight <= inflight + 2'(issue_low) - 2'(push);
+    end
+  end
+
+  dfe_clock_gate u_gate_bounds (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (read_start),
+    .scan_en (scan_en),
+    .gclk    (clk_bounds)
+  );
+
+  always_ff @(posedge clk_bounds or negedge rst_n) begin
+    if (!rst_n) begin
+      data_end <= 7'd0;
+      port0_end <= 7'd0;
+      last_beat <= 7'd0;
+    end else begin
+      data_end <= packet_data_beats[read_select];
+      port0_end <= packet_data_beats[read_select] + 7'(packet_estimate_beats[read_select]);
+      last_beat <= packet_data_beats[read_select] + {2'd0, packet_estimate_beats[read_select], 1'b0} - 7'd1;
+    end
+  end
+
+  dfe_clock_gate u_gate_beat (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (beat_load),
+    .scan_en (scan_en),
+    .gclk    (clk_beat)
+  );
+
+  always_ff @(posedge clk_beat or negedge rst_n) begin
+    if (!rst_n) begin
+      beat <= 7'd0;
+    end else if (read_start) begin
+      beat <= 7'd0;
+    end else begin
+      beat <= beat + 7'd1;
     end
   end
 
@@ -252,7 +308,6 @@ module dfe_out_buffer (
       for (int stage = 0; stage < 3; stage++) begin
         tag_user[stage] <= 8'd0;
       end
-      low_word <= 32'd0;
     end else begin
       tag_valid <= {tag_valid[1:0], issue_low || issue_high};
       tag_high <= {tag_high[1:0], issue_high};
@@ -261,53 +316,95 @@ module dfe_out_buffer (
       tag_user[0] <= {packet_user[read_select][7:5], beat_kind, packet_user[read_select][2:0]};
       tag_user[1] <= tag_user[0];
       tag_user[2] <= tag_user[1];
-      if (tag_valid[2] && !tag_high[2]) begin
-        low_word <= return_word;
-      end
     end
   end
 
   assign return_word = tag_buffer[2] ? buffer_dout[1] : buffer_dout[0];
   assign push = tag_valid[2] && tag_high[2];
   assign pop = m_axis_tvalid && m_axis_tready;
+  assign low_word_load = tag_valid[2] && !tag_high[2];
+
+  dfe_clock_gate u_gate_low_word (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (low_word_load),
+    .scan_en (scan_en),
+    .gclk    (clk_low_word)
+  );
+
+  always_ff @(posedge clk_low_word or negedge rst_n) begin
+    if (!rst_n) begin
+      low_word <= 32'd0;
+    end else begin
+      low_word <= return_word;
+    end
+  end
 
   // OUTPUT REGISTERS AND SKID ENTRY
   // With both entries full no read is in flight, so no beat arrives then.
+  assign output_load = pop ? (skid_valid || push) : (push && !m_axis_tvalid);
+  assign skid_load = !pop && push && m_axis_tvalid;
+
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tdata <= 64'd0;
-      m_axis_tuser <= 8'd0;
-      m_axis_tlast <= 1'b0;
       skid_valid <= 1'b0;
-      skid_tdata <= 64'd0;
-      skid_tuser <= 8'd0;
-      skid_last <= 1'b0;
     end else if (pop) begin
       if (skid_valid) begin
-        m_axis_tdata <= skid_tdata;
-        m_axis_tuser <= skid_tuser;
-        m_axis_tlast <= skid_last;
         skid_valid <= 1'b0;
-      end else if (push) begin
-        m_axis_tdata <= {return_word, low_word};
-        m_axis_tuser <= tag_user[2];
-        m_axis_tlast <= tag_last[2];
-      end else begin
+      end else if (!push) begin
         m_axis_tvalid <= 1'b0;
       end
     end else if (push) begin
       if (!m_axis_tvalid) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tdata <= {return_word, low_word};
-        m_axis_tuser <= tag_user[2];
-        m_axis_tlast <= tag_last[2];
       end else begin
         skid_valid <= 1'b1;
-        skid_tdata <= {return_word, low_word};
-        skid_tuser <= tag_user[2];
-        skid_last <= tag_last[2];
       end
+    end
+  end
+
+  dfe_clock_gate u_gate_output (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (output_load),
+    .scan_en (scan_en),
+    .gclk    (clk_output)
+  );
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tdata <= 64'd0;
+      m_axis_tuser <= 8'd0;
+      m_axis_tlast <= 1'b0;
+    end else if (pop && skid_valid) begin
+      m_axis_tdata <= skid_tdata;
+      m_axis_tuser <= skid_tuser;
+      m_axis_tlast <= skid_last;
+    end else begin
+      m_axis_tdata <= {return_word, low_word};
+      m_axis_tuser <= tag_user[2];
+      m_axis_tlast <= tag_last[2];
+    end
+  end
+
+  dfe_clock_gate u_gate_skid (
+    .clk     (clk_gated),
+    .rst_n   (rst_n),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (clk_skid)
+  );
+
+  always_ff @(posedge clk_skid or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_tdata <= 64'd0;
+      skid_tuser <= 8'd0;
+      skid_last <= 1'b0;
+    end else begin
+      skid_tdata <= {return_word, low_word};
+      skid_tuser <= tag_user[2];
+      skid_last <= tag_last[2];
     end
   end
 
