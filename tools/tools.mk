@@ -35,6 +35,11 @@ merge_gds = klayout -zz -r flow/merge_gds.py -rd routed_def=$(abspath $(1)) -rd 
 simulate = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(RTL_FILES) $(MACRO_MODELS) \
 	$(foreach model,$(CELL_MODELS),-v $(model)) $(BENCH_FILES) $(1)
 
+# Four-state run of the bench on the RTL, to which the enable duty script adds
+# its probe, the test and the dump file.
+duty_simulator = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(RTL_FILES) $(MACRO_MODELS) \
+	$(foreach model,$(CELL_MODELS),-v $(model)) $(BENCH_FILES)
+
 # EQUIVALENCE
 # $(1) is the check's folder, $(2) the netlist to prove. The checker refuses
 # inputs behind a link and inputs in its working folder, so every input is
