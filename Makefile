@@ -153,7 +153,8 @@ SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
+.PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan \
+	enable-duty
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -232,6 +233,13 @@ sram-rates:
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF)
+
+# POWER FIGURES
+# These read synthesis and a finished sign-off run, and never start the
+# sign-off command. The duty table runs the bench twice on the RTL.
+enable-duty: $(SYNTH_NET)
+	python3 scripts/enable_duty.py --selftest --out $(BUILD)/enable_duty
+	python3 scripts/enable_duty.py --netlist $(SYNTH_NET) --simulator "$(duty_simulator)" --out $(BUILD)/enable_duty
 
 # Slack and limits alone, between layouts.
 signoff-timing: $(PNR_DIR)/final.gds
