@@ -154,7 +154,7 @@ TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan \
-	enable-duty
+	enable-duty clock-power
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -240,6 +240,10 @@ final-floorplan:
 enable-duty: $(SYNTH_NET)
 	python3 scripts/enable_duty.py --selftest --out $(BUILD)/enable_duty
 	python3 scripts/enable_duty.py --netlist $(SYNTH_NET) --simulator "$(duty_simulator)" --out $(BUILD)/enable_duty
+
+clock-power:
+	python3 scripts/clock_power.py --selftest --out $(BUILD)/clock_power
+	python3 scripts/clock_power.py --signoff-out $(SIGNOFF_OUT) --def $(FINAL_DEF) --out $(BUILD)/clock_power
 
 # Slack and limits alone, between layouts.
 signoff-timing: $(PNR_DIR)/final.gds
