@@ -271,3 +271,12 @@ every run.
      - 0 outside the kit's SRAMs; minimum density not met without fill
      - -
      - :doc:`density_antenna`
+   * - duty-1
+     - enable duty of the four clock gates on the RTL bench, and the clock power of release-1 by tap and unit, 7.826 mW in the clock network
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_baseline`
