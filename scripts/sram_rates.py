@@ -11,6 +11,7 @@ CASES = os.path.join(ROOT, "tests", "cases", "signoff_scripts", "sram_rates")
 SAMPLE_CYCLES = 32                # one sample every 32 clk cycles at 3.84 MS/s
 FILL_SHARE = 0.9                  # of the window's sample periods; the hop and the guard take about five
 ROUNDING = 0.5                    # accesses, for a window edge that cuts a cycle
+REPRODUCED = 0.01                 # of an SRAM's internal power, for the figure by hand
 
 # BUSY COUNTS
 # What each SRAM port does in the peak window of the 256-point workload: the
@@ -38,8 +39,6 @@ BUSY = [
     ("u_out_buffer.u_outbuf1", "A", 180, 180, "CRS symbol written by the demapper and read out"),
 ]
 
-ENERGY = re.compile(r'when\s*:\s*"(?P<when>[^"]*)"\s*;\s*rise_power\s*\(\s*"?scalar"?\s*\)\s*\{\s*'
-                    r'values\s*\(\s*(?P<value>[-+0-9.eE]+)\s*\)')
 ACTIVITY = re.compile(r'^set "::so::activity\((?P<pin>[^)]*)\)" \{(?P<rate>\S+) (?P<high>\S+)\}$')
 SPLIT = [("SRAMs", "macro_power_mw"), ("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
          ("combinational", "combinational_power_mw")]
@@ -87,52 +86,97 @@ def read_report(path):
 def read_instances(path):
     if not os.path.exists(path):
         raise Failed(f"no instance power table at {path}")
-    power = {}
-    masters = {}
+    instances = {}
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or header[-1] != "total_w":
+        if header[:2] != ["instance", "cell"] or header[-1] != "total_w" or "internal_w" not in header:
             raise Failed(f"{path}: unexpected header {header}")
         for number, line in enumerate(stream, 2):
             words = line.rstrip("\n").split("\t")
             if len(words) != len(header):
                 raise Failed(f"{path}:{number}: unreadable line: {line.strip()}")
             if words[0].endswith(".u_macro"):
-                power[words[0][:-len(".u_macro")]] = float(words[-1]) * 1000
-                masters[words[0][:-len(".u_macro")]] = words[1]
-    return power, masters
+                try:
+                    internal, total = float(words[header.index("internal_w")]) * 1000, float(words[-1]) * 1000
+                except ValueError:
+                    raise Failed(f"{path}:{number}: unreadable line: {line.strip()}")
+                instances[words[0][:-len(".u_macro")]] = (words[1], internal, total)
+    return instances
 
 
-# Energy of one access at the clock pin, in pJ, from the SRAM Liberty copies
-# that the power run read: the state with the memory and write enables high
-# and the read enable low, and the state with the memory and read enables high.
-def read_energies(folder):
+# LIBERTY
+# Every internal_power group of each pin of the SRAM Liberty copies that the
+# power run read, as (when, rise pJ, fall pJ). A bus's pin group covers each
+# of its bits.
+
+def closing_brace(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise Failed("unbalanced braces in a Liberty file")
+
+
+def scalar(block, kind):
+    found = re.search(rf'{kind}\s*\(\s*"?scalar"?\s*\)\s*\{{\s*values\s*\(\s*"?([-+0-9.eE]+)', block)
+    return float(found[1]) if found else 0.0
+
+
+def read_liberty(folder):
     names = sorted(name for name in os.listdir(folder) if re.fullmatch(r"macro\d+\.lib", name)) \
         if os.path.isdir(folder) else []
     if not names:
         raise Failed(f"no SRAM Liberty in {folder}")
-    energies = {}
+    cells = {}
     for name in names:
         with open(os.path.join(folder, name)) as stream:
-            text = stream.read()
-        cells = list(re.finditer(r'\bcell\s*\(\s*"?([^")\s]+)"?\s*\)', text))
-        if not cells:
-            raise Failed(f"{name}: no cell")
-        for index, cell in enumerate(cells):
-            body = text[cell.end():cells[index + 1].start() if index + 1 < len(cells) else len(text)]
-            for port in "AB":
-                start = re.search(rf"\bpin\s*\(\s*{port}_CLK\s*\)", body)
-                if not start:
+            text = re.sub(r"/\*.*?\*/", "", stream.read(), flags=re.S)
+        for cell in re.finditer(r'\bcell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
+            body = text[cell.end():closing_brace(text, cell.end() - 1)]
+            pins = cells.setdefault(cell[1], {})
+            for found in re.finditer(r"\bpin\s*\(\s*([A-Z_]+)(?:\[(\d+):(\d+)\])?\s*\)\s*\{", body):
+                block = body[found.end():closing_brace(body, found.end() - 1)]
+                groups = []
+                for group in re.finditer(r"\binternal_power\s*\(\s*\)\s*\{", block):
+                    inner = block[group.end():closing_brace(block, group.end() - 1)]
+                    when = re.search(r'\bwhen\s*:\s*"([^"]*)"', inner)
+                    groups.append((when[1] if when else None, scalar(inner, "rise_power"), scalar(inner, "fall_power")))
+                if not groups:
                     continue
-                end = re.compile(r"\bpin\s*\(").search(body, start.end())
-                block = body[start.end():end.start() if end else len(body)]
-                states = {found["when"].replace(" ", ""): float(found["value"]) for found in ENERGY.finditer(block)}
-                write = states.get(f"{port}_MEN&{port}_WEN&!{port}_REN")
-                read = states.get(f"{port}_MEN&!{port}_WEN&{port}_REN")
-                if write is None or read is None:
-                    raise Failed(f"{name}: no read or write energy on {port}_CLK of {cell[1]}")
-                energies[(cell[1], port)] = (read, write)
-    return energies
+                bits = range(int(found[3]), int(found[2]) + 1) if found[2] else [None]
+                for bit in bits:
+                    pins[found[1] if bit is None else f"{found[1]}[{bit}]"] = groups
+    for cell, pins in cells.items():
+        for port in "AB":
+            if f"{port}_CLK" in pins and (clock_energy(pins, port, True, False, True) is None
+                                          or clock_energy(pins, port, True, True, False) is None):
+                raise Failed(f"no read or write energy on {port}_CLK of {cell}")
+    return cells
+
+
+# Energy of one edge at a clock pin, in pJ, in the state with the memory,
+# write and read enables as given; None where the Liberty lists no such state.
+def clock_energy(pins, port, memory, write, read):
+    wanted = {f"{port}_MEN": memory, f"{port}_WEN": write, f"{port}_REN": read}
+    for when, rise, fall in pins[f"{port}_CLK"]:
+        if when is not None and literals(when) == wanted:
+            return rise + fall
+    return None
+
+
+def literals(when):
+    if "|" in when or "^" in when:
+        raise Failed(f"a when condition that is not a product of pins: {when}")
+    found = {}
+    for word in when.replace("(", " ").replace(")", " ").replace("*", "&").split("&"):
+        word = word.strip()
+        if word:
+            found[word.lstrip("!").strip()] = not word.startswith("!")
+    return found
 
 
 def clock_period(path):
@@ -174,35 +218,120 @@ def count(pins, instance, port, cycles, window_ns):
     return round(reads), round(writes)
 
 
+# POWER BY HAND
+# The power engine weights each internal_power group with the product of the
+# duties of the pins in its when condition, and each clock pin's groups with
+# its edge rate. That treats the enables as independent of each other and of
+# the clock edges, which they are not: a read has the memory and read enables
+# high together, and a gated clock has edges only while its unit works. The
+# engine's figure is rebuilt here that way, then again with each clock pin's
+# energy taken from the counted accesses.
+
+def combined_mw(pins, activity, instance):
+    by_pin = {}
+    for name, groups in pins.items():
+        rate, _ = pin(activity, instance, name)
+        power = 0.0
+        for when, rise, fall in groups:
+            share = 1.0
+            for literal, high in (literals(when).items() if when else []):
+                duty = pin(activity, instance, literal)[1]
+                share *= duty if high else 1 - duty
+            power += (rise + fall) / 2 * share * rate * 1e-9
+        by_pin[name] = power
+    return by_pin
+
+
+def weighted(activity, instance, port, state, edges):
+    share = 1.0
+    for literal, high in zip(("MEN", "WEN", "REN"), state):
+        duty = pin(activity, instance, f"{port}_{literal}")[1]
+        share *= duty if high else 1 - duty
+    return share * edges
+
+
+# The enables' high time outside the accesses gives the state of the idle
+# edges. Write and read enables count as independent there, which costs at
+# most the few idle states' energy.
+def counted_mw(pins, activity, instance, port, reads, writes, cycles, window_ns):
+    clock_rate, _ = pin(activity, instance, f"{port}_CLK")
+    edges = clock_rate * window_ns * 1e-9 / 2
+    accesses = reads + writes
+    idle = max(edges - accesses, 0.0)
+    idle_high = {}
+    for name, during in (("WEN", writes), ("REN", reads)):
+        _, high = pin(activity, instance, f"{port}_{name}")
+        idle_high[name] = min(max((high * cycles - during) / (cycles - accesses), 0.0), 1.0) \
+            if cycles > accesses else 0.0
+    energy = 0.0
+    for write in (False, True):
+        for read in (False, True):
+            share = (idle_high["WEN"] if write else 1 - idle_high["WEN"]) * \
+                (idle_high["REN"] if read else 1 - idle_high["REN"])
+            energy += share * (clock_energy(pins, port, False, write, read) or 0.0)
+    total = reads * clock_energy(pins, port, True, False, True) + writes * clock_energy(pins, port, True, True, False) \
+        + idle * energy
+    return total / window_ns
+
+
 def run(args):
-    pins = read_activity(os.path.join(args.signoff_out, "activity", "activity.tcl"))
+    activity = read_activity(os.path.join(args.signoff_out, "activity", "activity.tcl"))
     figures = read_report(os.path.join(args.signoff_out, "report.json"))
-    power, masters = read_instances(os.path.join(args.signoff_out, "power", "instances.tsv"))
-    energies = read_energies(os.path.join(args.signoff_out, "power"))
+    instances = read_instances(os.path.join(args.signoff_out, "power", "instances.tsv"))
+    cells = read_liberty(os.path.join(args.signoff_out, "power"))
     period = args.period_ns or clock_period(os.path.join(ROOT, "design.json"))
     window_ns = figures["workload_ns"]
     cycles = window_ns / period
     fill = int(FILL_SHARE * cycles / SAMPLE_CYCLES)
     print(f"window {window_ns:.1f} ns, {cycles:.0f} clk cycles at {period} ns")
 
-    failures = 0
+    # ACCESSES
+    failures = []
     estimate = 0.0
+    counted = {}
     for instance, port, reads_needed, writes_needed, job in BUSY:
-        reads, writes = count(pins, instance, port, cycles, window_ns)
-        if (masters.get(instance), port) not in energies:
+        if instance not in instances or instances[instance][0] not in cells:
+            raise Failed(f"no power or Liberty for {instance}")
+        pins = cells[instances[instance][0]]
+        if f"{port}_CLK" not in pins:
             raise Failed(f"no access energy for {instance} port {port}")
-        read_energy, write_energy = energies[(masters[instance], port)]
-        access_mw = (reads * read_energy + writes * write_energy) / window_ns
+        reads, writes = count(activity, instance, port, cycles, window_ns)
+        access_mw = (reads * clock_energy(pins, port, True, False, True)
+                     + writes * clock_energy(pins, port, True, True, False)) / window_ns
         estimate += access_mw
+        counted[instance] = counted.get(instance, 0.0) + counted_mw(pins, activity, instance, port, reads, writes,
+                                                                    cycles, window_ns)
+        edges = pin(activity, instance, f"{port}_CLK")[0] * window_ns * 1e-9 / 2
+        engine_reads = weighted(activity, instance, port, (True, False, True), edges)
+        engine_writes = weighted(activity, instance, port, (True, True, False), edges)
         if writes_needed == "fill":
             writes_needed = fill
         rate = (reads + writes) / cycles
         busy = reads >= reads_needed and writes >= writes_needed
-        failures += 0 if busy else 1
-        share = f", power run {power[instance]:.3f} mW" if port == "A" and instance in power else ""
+        if not busy:
+            failures.append(f"{instance} port {port}")
         print(f"{'PASS' if busy else 'FAIL'} {instance} port {port}: reads {reads}, writes {writes}, "
-              f"{rate:.3f} a cycle, accesses {access_mw:.3f} mW{share}; "
+              f"{rate:.3f} a cycle, accesses {access_mw:.3f} mW; the power run weights {engine_reads:.1f} reads "
+              f"and {engine_writes:.1f} writes on {edges:.0f} clock edges; "
               f"busy is reads {reads_needed}, writes {writes_needed} ({job})")
+
+    # EACH SRAM
+    run_sum = fixed_sum = 0.0
+    stale = []
+    for instance in sorted(counted):
+        cell, internal, total = instances[instance]
+        by_pin = combined_mw(cells[cell], activity, instance)
+        by_hand = sum(by_pin.values())
+        clock = sum(power for name, power in by_pin.items() if name.endswith("_CLK"))
+        fixed = total - clock + counted[instance]
+        run_sum += total
+        fixed_sum += fixed
+        same = abs(by_hand - internal) <= max(REPRODUCED * internal, 1e-6)
+        if not same:
+            stale.append(instance)
+        print(f"{'PASS' if same else 'FAIL'} {instance}: power run {total:.3f} mW, internal {internal:.4f} mW "
+              f"and {by_hand:.4f} mW by hand, clock pins {clock:.4f} mW; with the clock pins' energy from the "
+              f"counted accesses {fixed:.3f} mW")
 
     total = figures["power_mw"]
     parts = ", ".join(f"{name} {figures[key]:.2f} mW ({100 * figures[key] / total:.1f}%)" for name, key in SPLIT)
@@ -210,18 +339,27 @@ def run(args):
     print(f"power {total:.2f} mW over the window: {parts}, other {rest:.2f} mW")
     print(f"SRAM accesses at the Liberty access energies: {estimate:.2f} mW, "
           f"against the power run's {figures['macro_power_mw']:.2f} mW")
-    return failures, len(BUSY)
+    print(f"SRAMs with the counted accesses: {fixed_sum:.2f} mW against {run_sum:.2f} mW, "
+          f"so the block draws {total - run_sum + fixed_sum:.2f} mW, not {total:.2f} mW")
+    faults = []
+    if failures:
+        faults.append(f"{len(failures)} of {len(BUSY)} ports below their busy count")
+    if stale:
+        faults.append(f"the power run's internal power is not the Liberty and activity combined by hand for "
+                      f"{len(stale)} of {len(counted)} SRAMs, so the counted figures do not correct it")
+    return faults, f"{len(BUSY)} ports at their busy count, the power run of {len(counted)} SRAMs rebuilt by hand"
 
 
 # SELF-TEST
 # A window with every port at its busy count passes. Copies with an idle input
 # buffer, an unreadable activity line, a missing pin and a missing report must
-# fail.
+# fail, and so must one whose power run counts the accesses of u_outbuf1, as a
+# mended power engine would.
 
 def selftest(args):
     expected = {"good": (0, "PASS SRAM rates"), "idle": (1, "FAIL u_in_buffer.u_inbuf1 port A"),
                 "unparsed": (1, "unreadable line"), "no_pin": (1, "no activity for"),
-                "no_report": (1, "no sign-off report")}
+                "no_report": (1, "no sign-off report"), "stale": (1, "FAIL u_out_buffer.u_outbuf1: power run")}
     failures = 0
     for case, (code, text) in expected.items():
         command = [sys.executable, os.path.abspath(__file__), "--signoff-out", os.path.join(CASES, case)]
@@ -244,20 +382,21 @@ def main():
     try:
         if args.selftest:
             failures, checks = selftest(args)
+            faults = [f"{failures} of {checks} cases wrong"] if failures else []
         else:
             if not args.signoff_out:
                 raise Failed("--signoff-out is needed")
-            failures, checks = run(args)
+            faults, checks = run(args)
     except Failed as fault:
         print(f"FAIL {what}: {fault}")
         return 1
     except Exception as error:
         print(f"FAIL {what}: could not run ({type(error).__name__}: {error})")
         return 1
-    if failures:
-        print(f"FAIL {what}: {failures} of {checks} ports below their busy count")
+    if faults:
+        print(f"FAIL {what}: {'; '.join(faults)}")
         return 1
-    print(f"PASS {what}: {checks} cases" if args.selftest else f"PASS {what}: {checks} ports at their busy count")
+    print(f"PASS {what}: {checks} cases" if args.selftest else f"PASS {what}: {checks}")
     return 0
 
 
