@@ -271,3 +271,12 @@ every run.
      - 0 outside the kit's SRAMs; minimum density not met without fill
      - -
      - :doc:`density_antenna`
+   * - sram-1
+     - power and static IR of release-1 solved again with the SRAMs' counted accesses, 38.83 mW, 0.25% drop, current density 76% of the limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`sram_power`
