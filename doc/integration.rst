@@ -213,6 +213,15 @@ asks for a chip strap at least 2.63 um wide at the centre VDD tap where the
 whole tap current flows one way, 2.31 um at the centre VSS tap and 1.07 um at
 any corner tap.
 
+Sign-off's power run under-counts the SRAMs behind clock gates. With their
+clock energy taken from the counted accesses the block draws 38.83 mW
+(``sram-1``, :doc:`../runs/sram_power`), and at 1.25 times that power the
+centre taps carry 18.67 mA (VDD) and 16.38 mA (VSS) and the busiest corner tap
+8.14 mA (north-east VSS). A 4 x 4 array is still enough and carries
+28% of the limit at the centre VDD tap. The chip straps must then be at least
+2.78 um wide at the centre VDD tap, 2.44 um at the centre VSS tap and 1.21 um
+at any corner tap, and we ask for them to be sized from these figures.
+
 Clocks
 ------
 

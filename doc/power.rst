@@ -140,16 +140,18 @@ Leakage is 0.009 mW of the total, and the window's energy is 554.5 nJ. At
 The SRAM figures rest on the macros' abstract power model (the kit's Liberty,
 an energy per clock edge for each state of the enables), so they and every
 total that includes them are estimates. The power run also counts fewer SRAM
-accesses than happened. Taken at the Liberty's access energies, the accesses
-above give 11.19 mW for the twelve SRAMs, not 9.14 mW. The difference is
-largest on ``u_est0``, ``u_est1``, ``u_outbuf0`` and ``u_outbuf1``, whose
-enables are high in few cycles and whose clocks are gated (0.17, 0.17, 0.41
-and 0.92 mW from their accesses against 0.01, 0.01, 0.04 and 0.10 mW in the
-power run). With the access figure in place of the run's, the block would draw
-about 38.0 mW, which is still well inside 1.25 times the sign-off figure. IR
-drop, current density and tap currents below are sign-off's, at 35.98 mW. They
-include the SRAMs' current from the same model, so they are estimates as
-well.
+accesses than happened, because it weights each state of a clock pin by the
+product of the enables' duties over the whole window. The enables of one
+access are high together, and a gated clock has edges only while its unit
+works, so the reads and writes behind a gate nearly vanish. Taken at the
+Liberty's access energies, the accesses above give 11.19 mW for the twelve
+SRAMs, not 9.14 mW. With the clock energy of every SRAM taken from its counted
+accesses (``scripts/sram_rates.py``), ``u_outbuf0``, ``u_outbuf1``, ``u_est0``
+and ``u_est1`` draw 0.43, 0.93, 0.18 and 0.18 mW instead of 0.04, 0.10, 0.01
+and 0.01 mW, each FFT bank 2.34 mW instead of 2.02 mW, and the block 38.83 mW.
+IR drop, current density and tap currents below are sign-off's, at 35.98 mW.
+Solved again at 38.83 mW, the drop is 0.25% on VDD and the worst current
+density 76% of the limit, on the same Metal1 rail (:doc:`../runs/sram_power`).
 
 Static IR drop
 --------------
@@ -382,7 +384,8 @@ Not covered
 - Glitch power is left out, because the activity comes from a simulation
   without cell delays.
 - The SRAM power is an estimate from an abstract model, and the power run
-  counts fewer accesses than the workload makes (see above).
+  counts fewer accesses than the workload makes (see above). The figures at
+  the counted power come from a grid solve outside sign-off.
 - The IR drop is static. Dynamic drop over a clock cycle was not analysed.
 - The script shares a via array's current evenly between its cuts. A cut at
   the edge of an array may carry more.
