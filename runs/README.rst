@@ -280,3 +280,12 @@ every run.
      - -
      - -
      - :doc:`power_baseline`
+   * - sram-1
+     - power and static IR of release-1 solved again with the SRAMs' counted accesses, 38.83 mW, 0.25% drop, current density 76% of the limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`sram_power`
