@@ -101,11 +101,22 @@ module dfe_fft
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SLOT CONTEXT
+  logic context_clk;
+
+  dfe_clock_gate u_gate_context (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (load_done),
+    .scan_en (scan_en),
+    .gclk    (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_ctx[0] <= '0;
       slot_ctx[1] <= '0;
-    end else if (load_done) begin
+    end else begin
       slot_ctx[load_slot] <= load_ctx;
     end
   end
@@ -167,19 +178,30 @@ module dfe_fft
   assign group_end = (group == group_last);
   assign issue_last = issuing && group_end && (stage == stage_last);
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Outside a start the issue clock runs only while issuing is set, so the
+  // counting branch needs no test of it.
+  logic issue_clk;
+
+  dfe_clock_gate u_gate_issue (
+    .clk     (gated_clk),
+    .rst_n   (rst_n),
+    .enable  (transform_start || issuing),
+    .scan_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       stage <= 3'd0;
       group <= 7'd0;
       issue_count <= 11'd0;
-      fft_cycles <= 11'd0;
     end else if (transform_start) begin
       issuing <= 1'b1;
       stage <= 3'd0;
       group <= 7'd0;
       issue_count <= 11'd0;
-    end else if (issuing) begin
+    end else begin
       issue_count <= issue_count + 11'd1;
       if (group_end) begin
         group <= 7'd0;
@@ -189,7 +211,6 @@ module dfe_fft
       end
       if (issue_last) begin
         issuing <= 1'b0;
-        fft_cycles <= issue_count + 11'd1;
       end
     end
   end
@@ -198,6 +219,25 @@ module dfe_fft
     if (transform_start) begin
       size256 <= slot_ctx[transform_slot].size256;
       slot <= transform_slot;
+    end
+  end
+
+  // CYCLE COUNT
+  logic cycles_clk;
+
+  dfe_clock_gate u_gate_cycles (
+    .clk     (gated_clk),
+    .rst_n   (rst_n),
+    .enable  (issue_last && !transform_start),
+    .scan_en (scan_en),
+    .gclk    (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_cycles <= 11'd0;
+    end else begin
+      fft_cycles <= issue_count + 11'd1;
     end
   end
 
