@@ -75,9 +75,27 @@ module dfe_realigner
   logic [2:0] read_valid;
   logic [2:0] read_last;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Symbol context
+  logic context_clk;
+
+  dfe_clock_gate u_gate_context (
+    .clk     (gated_clk),
+    .rst_n   (rst_n),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx <= '0;
+    end else begin
+      ctx <= ib_ctx;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ib_rd_en <= 1'b0;
       ib_rd_addr <= 9'd0;
       reads_left <= 9'd0;
@@ -86,7 +104,6 @@ module dfe_realigner
       ib_release <= 1'b0;
     end else begin
       if (start) begin
-        ctx <= ib_ctx;
         ib_rd_en <= 1'b1;
         ib_rd_addr <= first_address(ib_ctx);
         reads_left <= ib_ctx.size256 ? 9'd258 : 9'd130;
