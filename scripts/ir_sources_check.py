@@ -26,7 +26,19 @@ class Failed(Exception):
 
 # INPUTS
 
-def read_config(path, seen=None):
+# An include may name an entry of [vars]. The including file's entries bind
+# first, as in the sign-off command.
+def expand(text, variables, path):
+    def replace(found):
+        name = found[1] or found[2]
+        if name not in variables:
+            raise Failed(f"include {text} of {path} names {name}, which [vars] does not hold")
+        return str(variables[name])
+
+    return re.sub(r"\$\{(\w+)\}|\$(\w+)", replace, text)
+
+
+def read_config(path, seen=None, variables=None):
     seen = seen or set()
     path = os.path.normpath(path)
     if path in seen:
@@ -36,10 +48,12 @@ def read_config(path, seen=None):
         raise Failed(f"no configuration at {path}")
     with open(path, "rb") as stream:
         config = tomllib.load(stream)
+    variables = config.get("vars", {}) | (variables or {})
     sources = dict(config.get("power", {}).get("sources", {}))
     includes = config.get("include", [])
     for include in [includes] if isinstance(includes, str) else includes:
-        for net, points in read_config(os.path.join(ROOT, include), seen).items():
+        include = expand(include, variables, path)
+        for net, points in read_config(os.path.join(ROOT, include), seen, variables).items():
             if net in sources:
                 raise Failed(f"power.sources.{net} is given twice")
             sources[net] = points
@@ -201,13 +215,15 @@ def run(args):
 
 # SELF-TEST
 # A hand-made configuration, tap list, DEF head and sign-off folder pass
-# together. Copies with a source off its tap, a rail with four sources and a
-# run fed over its pins instead must fail. The solver's logs hold only their
-# closing line here, so they are written at run time.
+# together. Copies with a source off its tap, a rail with four sources, a
+# run fed over its pins instead and an include through a missing variable
+# must fail. The solver's logs hold only their closing line here, so they are
+# written at run time.
 
 def selftest():
     cases = {"good": ("good.toml", "run", None), "moved": ("moved.toml", "run", "FAIL against taps VDD"),
-             "four": ("four.toml", "run", "FAIL config VSS"), "pins": ("good.toml", "run_pins", "FAIL report VDD")}
+             "four": ("four.toml", "run", "FAIL config VSS"), "pins": ("good.toml", "run_pins", "FAIL report VDD"),
+             "unset": ("unset.toml", "run", "FAIL IR sources: include")}
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
         for run_folder in ("run", "run_pins"):
