@@ -1,5 +1,8 @@
-include = "signoff/tobago_dfe.limits.toml"
+include = ["signoff/tobago_dfe.limits.toml", "signoff/power/${power_window}.toml"]
 design = "design.json"
+
+[vars]
+power_window = "peak"  # or lowload, for the 1.92 MS/s run
 
 [files]
 synth = "build/synth/tobago_dfe.v"
@@ -104,16 +107,12 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # POWER
 
 [power]
-workload = "test=workload"
 # The five taps of each rail on TopMetal1: near each core corner and at the
 # centre, as the grid stage writes them to build/pnr/taps.txt.
 sources.VDD = [["TopMetal1", 78.64, 16.34], ["TopMetal1", 2028.64, 16.34], ["TopMetal1", 78.64, 1367.14], ["TopMetal1", 2028.64, 1367.14], ["TopMetal1", 1028.64, 691.74]]
 sources.VSS = [["TopMetal1", 53.64, 16.34], ["TopMetal1", 2003.64, 16.34], ["TopMetal1", 53.64, 1367.14], ["TopMetal1", 2003.64, 1367.14], ["TopMetal1", 1053.64, 691.74]]
-# Power, IR and current density are taken over the busiest window of the
-# workload: from the hop in the cycle after a CRS symbol's last sample to that
-# symbol's last beat, with all twelve SRAMs at work.
-from_ns = "burst_from_ns"
-to_ns = "burst_to_ns"
+# The workload and its window are set in signoff/power/, one file for each
+# load, and power_window picks one.
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models, as make views writes them from
