@@ -154,7 +154,7 @@ TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources \
-	sram-rates final-floorplan enable-duty clock-power
+	sram-rates final-floorplan enable-duty clock-power power-lowload
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -271,6 +271,16 @@ enable-duty: $(SYNTH_NET)
 clock-power:
 	python3 scripts/clock_power.py --selftest --out $(BUILD)/clock_power
 	python3 scripts/clock_power.py --signoff-out $(SIGNOFF_OUT) --def $(FINAL_DEF) --out $(BUILD)/clock_power
+
+# LOW-LOAD POWER
+# Sign-off's power check on the 128-point run at 1.92 MS/s instead of the peak
+# window, and the clock power by tap and unit from that run.
+LOWLOAD_OUT := $(BUILD)/signoff_lowload
+
+power-lowload: $(PNR_DIR)/final.gds
+	signoff run $(CONFIG) -D power_window=lowload --only power -j $(THREADS) --out $(LOWLOAD_OUT)
+	python3 scripts/clock_power.py --selftest --out $(BUILD)/clock_power_lowload
+	python3 scripts/clock_power.py --signoff-out $(LOWLOAD_OUT) --def $(FINAL_DEF) --out $(BUILD)/clock_power_lowload
 
 # Slack and limits alone, between layouts.
 signoff-timing: $(PNR_DIR)/final.gds
