@@ -289,3 +289,12 @@ every run.
      - -
      - -
      - :doc:`sram_power`
+   * - lowload-1
+     - sign-off's power check on the ``size128`` run at 1.92 MS/s and the layout of release-1, 14.15 mW (peak window 35.98 mW), 5.09 mW in the clock network
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_lowload`
