@@ -114,6 +114,12 @@ sources.VSS = [["TopMetal1", 53.64, 16.34], ["TopMetal1", 2003.64, 16.34], ["Top
 # The workload and its window are set in signoff/power/, one file for each
 # load, and power_window picks one.
 
+# Release 1.1 brings the peak window's power from 35.98 mW (release 1.0) to
+# at most 30.0 mW by clock gating, at the 1.0 outline and targets.
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models, as make views writes them from
 # the final layout.
