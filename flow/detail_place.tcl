@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-load_stage 6_scan_stitch
+load_stage 6_1_spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -105,6 +105,25 @@ set scan_out_gate sg13g2_and2_1               ;# holds scan_out low in functiona
 set sync_first_stage_pattern *_sync.stage1*   ;# first stage of dfe_sync and dfe_reset_sync
 set scan_strip_height 60.0                    ;# serpentine strip for ordering by location
 
+# SPARE CELLS
+# One site at each free point of the grid, for metal-only fixes.
+set spare_mix {
+  sg13g2_nand2_1  2
+  sg13g2_nor2_1   2
+  sg13g2_inv_1    1
+  sg13g2_buf_2    1
+  sg13g2_mux2_1   1
+  sg13g2_a21oi_1  1
+  sg13g2_dfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 6                        ;# inputs on each tie cell, under the kit's fanout limit
+set spare_pitch {130.0 110.0}                 ;# um, x and y
+set spare_clearance 5.0                       ;# um from halos, pin bands and blockages
+set spare_clock clk
+set spare_clock_pin CLK
+set spare_site_count 95
+
 # PLACEMENT
 set place_density 0.60
 set setup_derate_late 1.05
