@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import shutil
@@ -22,8 +23,12 @@ SETTING_NAMES = [
     "hold_cell_area", "macro_places", "macro_clearance", "macro_halo", "macro_gap", "trunk_channel",
     "signal_layers", "clock_layers", "top_signal_layer", "pin_layer_horizontal", "pin_layer_vertical",
     "scan_chain_count", "scan_clock_chains", "scan_in_port", "scan_out_port", "scan_test_port",
-    "sync_first_stage_pattern",
+    "sync_first_stage_pattern", "pin_band_depth", "spare_mix", "spare_tie", "spare_tie_fanout", "spare_pitch",
+    "spare_clock_pin", "spare_site_count",
 ]
+# Spare cells are named spare_COLUMN_ROW_CELL by their grid point.
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_\w+$")
+SPARE_REACH = 20.0                # um from a site's grid point to any of its cells, after legalization
 
 
 class Failed(Exception):
@@ -146,9 +151,11 @@ def fnmatch_name(pattern, name):
 def check_utilization(design, settings, sizes):
     core = design["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    netlist_area = placed_area = macro_area = 0.0
+    netlist_area = placed_area = macro_area = spare_area = 0.0
     for name, component in design["components"].items():
         width, height = sizes[component["master"]]
+        if SPARE.match(name):
+            spare_area += width * height
         if component["master"] in tcl_list(settings["macro_masters"]):
             macro_area += width * height
             continue
@@ -162,7 +169,8 @@ def check_utilization(design, settings, sizes):
     utilization = (netlist_area + float(settings["hold_cell_area"]) + macro_area) / core_area
     placed = (placed_area + macro_area) / core_area
     message = (f"{100 * utilization:.1f}% of the core for the scan netlist, hold cells and macros "
-               f"(target {100 * target:.0f} +- {100 * tolerance:.0f}%), {100 * placed:.1f}% as placed")
+               f"(target {100 * target:.0f} +- {100 * tolerance:.0f}%), {100 * placed:.1f}% as placed, "
+               f"spares {100 * spare_area / core_area:.2f}%")
     if abs(utilization - target) > tolerance:
         raise Failed(message)
     return message
@@ -433,6 +441,81 @@ def check_chains(design, settings, directions):
     return f"{count} chains, lengths {summary}, each on one clock, no end on a synchronizer's first stage"
 
 
+def check_spares(design, settings, sizes, directions):
+    components = design["components"]
+    core = design["core"]
+    pitch_x, pitch_y = (float(v) for v in tcl_list(settings["spare_pitch"]))
+    mix = tcl_list(settings["spare_mix"])
+    expected = {master: int(count) for master, count in zip(mix[0::2], mix[1::2])}
+    inputs = sum(count * len([p for p, d in directions[master].items()
+                              if d == "INPUT" and p != settings["spare_clock_pin"]])
+                 for master, count in expected.items())
+    fanout = int(settings["spare_tie_fanout"])
+    expected[settings["spare_tie"]] = math.ceil(inputs / fanout)
+
+    sites = {}
+    for name, component in components.items():
+        match = SPARE.match(name)
+        if match:
+            sites.setdefault((int(match.group(1)), int(match.group(2))), []).append(name)
+    faults = []
+    planned = int(settings["spare_site_count"])
+    if len(sites) != planned:
+        faults.append(f"{len(sites)} spare sites, {planned} planned")
+
+    bands = []
+    for name, (box, orient) in macro_boxes(design, settings, sizes).items():
+        reach = float(settings["macro_halo"]) + float(settings["pin_band_depth"])
+        bands.append((name, (box[0], box[3], box[2], box[3] + reach) if orient == "MX"
+                      else (box[0], box[1] - reach, box[2], box[1])))
+
+    driver_of, net_of = {}, {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            if inst != "PIN" and directions.get(components[inst]["master"], {}).get(pin) == "OUTPUT":
+                driver_of[net] = inst
+
+    for (column, row), names in sorted(sites.items()):
+        point = (core[0] + (column + 0.5) * pitch_x, core[1] + (row + 0.5) * pitch_y)
+        site = f"site {column},{row}"
+        masters = {}
+        for name in names:
+            masters[components[name]["master"]] = masters.get(components[name]["master"], 0) + 1
+        if masters != expected:
+            faults.append(f"{site} holds {masters}")
+        for name in names:
+            component = components[name]
+            if component["place"] is None:
+                faults.append(f"{name} unplaced")
+                continue
+            box = box_of(component, sizes)
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            if abs(centre[0] - point[0]) > SPARE_REACH or abs(centre[1] - point[1]) > SPARE_REACH:
+                faults.append(f"{name} at ({box[0]:.1f}, {box[1]:.1f}), off its grid point "
+                              f"({point[0]:.1f}, {point[1]:.1f})")
+            for band, band_box in bands:
+                if overlaps(box, band_box):
+                    faults.append(f"{name} in the pin band of {band}")
+            master = component["master"]
+            if master == settings["spare_tie"]:
+                continue
+            for pin, direction in directions[master].items():
+                net = net_of.get((name, pin))
+                if pin == settings["spare_clock_pin"]:
+                    if net is None:
+                        faults.append(f"{name}/{pin} has no clock")
+                elif direction == "INPUT" and not (net and SPARE.match(driver_of.get(net, ""))
+                                                   and components[driver_of[net]]["master"] == settings["spare_tie"]):
+                    faults.append(f"{name}/{pin} is not tied")
+                elif direction == "OUTPUT" and net and len(design["nets"][net]) > 1:
+                    faults.append(f"{name}/{pin} drives {net}")
+    if faults:
+        raise Failed("; ".join(faults[:5]) + (f" and {len(faults) - 5} more" if len(faults) > 5 else ""))
+    return (f"{len(sites)} sites on the {pitch_x:g} x {pitch_y:g} um grid, each with "
+            f"{sum(expected.values())} cells, inputs tied, outputs open, none in a pin band")
+
+
 def run_checks(def_path, settings_path):
     settings = read_settings(settings_path)
     lefs = [settings["cell_lef"]] + [os.path.join(settings["sram_dir"], "lef", m + ".lef")
@@ -449,6 +532,7 @@ def run_checks(def_path, settings_path):
         ("keep-outs", lambda: check_keepouts(design, settings, sizes)),
         ("pins", lambda: check_pins(design, settings)),
         ("scan chains", lambda: check_chains(design, settings, directions)),
+        ("spares", lambda: check_spares(design, settings, sizes, directions)),
         ("routing layers", lambda: check_layers(design, settings)),
     ]
     failures = 0
@@ -475,6 +559,10 @@ def mutate(text, what):
         match = re.search(r"(- s_axis_tvalid .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\w+)", text, re.S)
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         return text[:match.start(2)] + f"{int(die.group(3)) // 2} {die.group(4)}" + text[match.end(3):]
+    if what == "spares":
+        site = re.search(r"^\s*- (spare_\d+_\d+_)", text, re.M).group(1)
+        text = re.sub(rf"^\s*- {site}\S+ [^;]*;\n", "", text, flags=re.M)
+        return re.sub(rf" \( {site}\S+ \S+ \)", "", text)
     raise ValueError(what)
 
 
@@ -483,7 +571,7 @@ def selftest(def_path, settings_path):
         text = f.read()
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for what, check in (("macros", "macros"), ("pins", "pins")):
+        for what, check in (("macros", "macros"), ("pins", "pins"), ("spares", "spares")):
             broken = os.path.join(folder, f"{what}.def")
             with open(broken, "w") as f:
                 f.write(mutate(text, what))
