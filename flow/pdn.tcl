@@ -226,25 +226,28 @@ pdngen
 
 # FOLLOW-PIN STACKS OFF THE TAP STRAP
 # Near the centre tap the rails would take the tap current straight down, so
-# the stacks below Metal5 under each net's tap strap are removed there.
+# the stacks below Metal5 under each net's tap strap are removed there, unless
+# remove_centre_stacks is 0.
 set removed 0
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      set bottom [$via getBottomLayer]
-      if {abs($x - $strap_x($net)) <= $spreader_strap_width / 2.0 && abs($y - $centre_y) <= $tap_via_keepout
-          && [$bottom getRoutingLevel] < 5} {
-        odb::dbSBox_destroy $box
-        incr removed
+if {$remove_centre_stacks} {
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set bottom [$via getBottomLayer]
+        if {abs($x - $strap_x($net)) <= $spreader_strap_width / 2.0 && abs($y - $centre_y) <= $tap_via_keepout
+            && [$bottom getRoutingLevel] < 5} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
       }
     }
   }

@@ -92,6 +92,7 @@ set spreader_metal5_width 6.0
 set corner_reach 300.0                        ;# wide Metal5 this far from each corner tap, past the corner macros
 set rail_via_columns 8                        ;# cuts across each follow-pin stack, 3.3 um of Metal2 to Metal4
 set tap_via_keepout 100.0                     ;# no follow-pin stacks under the tap strap this close to the centre tap
+set remove_centre_stacks 1                    ;# 0 keeps those stacks
 set tap_inset 5.0                             ;# corner taps sit this far inside the core corner
 
 # SCAN
