@@ -154,7 +154,7 @@ SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
+.PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan spare-table
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -233,6 +233,12 @@ sram-rates:
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF)
+
+# The spare sites of the final layout, into the integration notes. RUN names
+# the run that built it, for the table's caption (make spare-table RUN=spare-1).
+RUN :=
+spare-table: $(FINAL).odb
+	python3 scripts/spare_table.py --def $(FINAL_DEF) --run "$(RUN)" --doc doc/integration.rst
 
 # Slack and limits alone, between layouts.
 signoff-timing: $(PNR_DIR)/final.gds

@@ -302,7 +302,8 @@ Each reset input is timed to every flop it reaches within one ``clk`` period
 Test
 ----
 
-Every flop is a scan flop. There are eight chains, ``scan_in[i]`` to
+Every flop of the design is a scan flop, and only the spare flops (Spare
+cells below) are on no chain. There are eight chains, ``scan_in[i]`` to
 ``scan_out[i]``, and no chain crosses a clock domain, so the block has no
 lockup latch. The chain lengths are from the stitch of the final layout
 (``signoff-4``), whose scan shift simulation shifted every chain through in
@@ -447,6 +448,448 @@ up to 30 ps lower than the model (1.325 against 1.355 ns at the slow corner),
 because it takes another of the state-dependent arcs of one
 ``sg13g2_a22oi_1`` on that path. The model is the more cautious of the two
 there, and every other arc agrees within 3 ps.
+
+Spare cells
+-----------
+
+The block carries 95 sites of spare cells for metal-only fixes, on a grid of
+130 x 110 um over the logic. Each site holds twelve cells in two rows, about
+19 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Connections
+   * - ``sg13g2_nand2_1``
+     - 2
+     - inputs tied low, output open
+   * - ``sg13g2_nor2_1``
+     - 2
+     - inputs tied low, output open
+   * - ``sg13g2_inv_1``
+     - 1
+     - input tied low, output open
+   * - ``sg13g2_buf_2``
+     - 1
+     - input tied low, output open
+   * - ``sg13g2_mux2_1``
+     - 1
+     - inputs tied low, output open
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - inputs tied low, output open
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - ``D`` and ``RESET_B`` tied low, ``CLK`` on a leaf of the ``clk`` tree,
+       ``Q`` open
+   * - ``sg13g2_tielo``
+     - 3
+     - six inputs each
+
+A fix cuts an input from its tie net and connects it on metal. The flop is
+held in reset and is a plain flop on no scan chain, so a fix that takes it
+into use must also release ``RESET_B`` and leaves it outside the chains.
+Instances are named ``spare_COLUMN_ROW_CELL`` after their site (for example
+``spare_7_0_mux2_0``), and ``build/pnr/spares.txt`` lists each instance with
+its master and lower-left corner as the spare stage placed it. Later stages
+can move a spare by a few microns, so the table below gives the sites as in
+the final DEF. It is written by ``scripts/spare_table.py``
+(``make spare-table RUN=NAME``). The grid point is the centre of the site's
+grid cell, and the last two columns give the box that holds its twelve cells.
+
+.. spare sites begin
+
+.. list-table:: Spare sites, die coordinates in um (spare-1)
+   :header-rows: 1
+
+   * - Site (column, row)
+     - Grid point
+     - Cells, lower left
+     - Cells, upper right
+   * - 7, 0
+     - 985.08, 66.34
+     - 975.36, 64.26
+     - 998.88, 79.38
+   * - 8, 0
+     - 1115.08, 66.34
+     - 1101.12, 64.26
+     - 1128.00, 75.60
+   * - 9, 0
+     - 1245.08, 66.34
+     - 1235.52, 64.26
+     - 1254.24, 71.82
+   * - 10, 0
+     - 1375.08, 66.34
+     - 1365.60, 64.26
+     - 1384.32, 71.82
+   * - 1, 1
+     - 205.08, 176.34
+     - 195.36, 173.88
+     - 214.08, 181.44
+   * - 2, 1
+     - 335.08, 176.34
+     - 323.52, 173.88
+     - 344.16, 181.44
+   * - 9, 1
+     - 1245.08, 176.34
+     - 1235.52, 173.88
+     - 1254.24, 181.44
+   * - 10, 1
+     - 1375.08, 176.34
+     - 1365.60, 173.88
+     - 1384.32, 181.44
+   * - 11, 1
+     - 1505.08, 176.34
+     - 1490.88, 170.10
+     - 1518.72, 181.44
+   * - 12, 1
+     - 1635.08, 176.34
+     - 1625.28, 173.88
+     - 1645.44, 185.22
+   * - 13, 1
+     - 1765.08, 176.34
+     - 1754.40, 166.32
+     - 1774.08, 185.22
+   * - 14, 1
+     - 1895.08, 176.34
+     - 1882.56, 170.10
+     - 1906.56, 181.44
+   * - 1, 2
+     - 205.08, 286.34
+     - 195.36, 283.50
+     - 214.08, 291.06
+   * - 2, 2
+     - 335.08, 286.34
+     - 318.24, 283.50
+     - 348.00, 291.06
+   * - 3, 2
+     - 465.08, 286.34
+     - 452.64, 279.72
+     - 474.24, 294.84
+   * - 4, 2
+     - 595.08, 286.34
+     - 581.28, 279.72
+     - 606.72, 291.06
+   * - 5, 2
+     - 725.08, 286.34
+     - 707.52, 279.72
+     - 734.88, 294.84
+   * - 6, 2
+     - 855.08, 286.34
+     - 841.92, 283.50
+     - 866.88, 291.06
+   * - 7, 2
+     - 985.08, 286.34
+     - 970.56, 283.50
+     - 1003.20, 294.84
+   * - 8, 2
+     - 1115.08, 286.34
+     - 1101.60, 283.50
+     - 1125.12, 294.84
+   * - 9, 2
+     - 1245.08, 286.34
+     - 1235.52, 283.50
+     - 1254.72, 294.84
+   * - 10, 2
+     - 1375.08, 286.34
+     - 1365.60, 279.72
+     - 1384.32, 291.06
+   * - 1, 3
+     - 205.08, 396.34
+     - 192.96, 393.12
+     - 218.88, 404.46
+   * - 2, 3
+     - 335.08, 396.34
+     - 324.96, 389.34
+     - 346.56, 400.68
+   * - 3, 3
+     - 465.08, 396.34
+     - 455.52, 393.12
+     - 474.24, 400.68
+   * - 4, 3
+     - 595.08, 396.34
+     - 580.32, 389.34
+     - 608.16, 400.68
+   * - 5, 3
+     - 725.08, 396.34
+     - 715.68, 393.12
+     - 734.40, 400.68
+   * - 6, 3
+     - 855.08, 396.34
+     - 835.68, 389.34
+     - 868.32, 404.46
+   * - 7, 3
+     - 985.08, 396.34
+     - 972.48, 389.34
+     - 1000.32, 400.68
+   * - 8, 3
+     - 1115.08, 396.34
+     - 1103.52, 393.12
+     - 1126.08, 400.68
+   * - 9, 3
+     - 1245.08, 396.34
+     - 1230.72, 389.34
+     - 1255.68, 404.46
+   * - 10, 3
+     - 1375.08, 396.34
+     - 1363.20, 393.12
+     - 1388.16, 404.46
+   * - 11, 3
+     - 1505.08, 396.34
+     - 1485.60, 393.12
+     - 1519.68, 404.46
+   * - 12, 3
+     - 1635.08, 396.34
+     - 1623.84, 389.34
+     - 1645.44, 404.46
+   * - 13, 3
+     - 1765.08, 396.34
+     - 1755.36, 389.34
+     - 1774.56, 400.68
+   * - 14, 3
+     - 1895.08, 396.34
+     - 1884.48, 393.12
+     - 1905.60, 400.68
+   * - 1, 4
+     - 205.08, 506.34
+     - 192.00, 502.74
+     - 215.04, 510.30
+   * - 2, 4
+     - 335.08, 506.34
+     - 323.52, 502.74
+     - 344.16, 510.30
+   * - 14, 4
+     - 1895.08, 506.34
+     - 1885.44, 502.74
+     - 1904.16, 510.30
+   * - 1, 5
+     - 205.08, 616.34
+     - 193.92, 616.14
+     - 217.44, 627.48
+   * - 2, 5
+     - 335.08, 616.34
+     - 325.44, 616.14
+     - 344.16, 623.70
+   * - 3, 5
+     - 465.08, 616.34
+     - 455.52, 616.14
+     - 474.24, 623.70
+   * - 4, 5
+     - 595.08, 616.34
+     - 583.68, 608.58
+     - 604.80, 623.70
+   * - 5, 5
+     - 725.08, 616.34
+     - 715.68, 616.14
+     - 734.40, 623.70
+   * - 6, 5
+     - 855.08, 616.34
+     - 844.32, 616.14
+     - 865.92, 623.70
+   * - 7, 5
+     - 985.08, 616.34
+     - 975.36, 612.36
+     - 1000.80, 627.48
+   * - 8, 5
+     - 1115.08, 616.34
+     - 1099.68, 612.36
+     - 1125.60, 627.48
+   * - 9, 5
+     - 1245.08, 616.34
+     - 1235.52, 612.36
+     - 1257.12, 623.70
+   * - 10, 5
+     - 1375.08, 616.34
+     - 1357.44, 612.36
+     - 1386.72, 627.48
+   * - 11, 5
+     - 1505.08, 616.34
+     - 1491.84, 612.36
+     - 1516.32, 627.48
+   * - 12, 5
+     - 1635.08, 616.34
+     - 1625.28, 612.36
+     - 1644.00, 623.70
+   * - 13, 5
+     - 1765.08, 616.34
+     - 1755.36, 616.14
+     - 1774.08, 623.70
+   * - 14, 5
+     - 1895.08, 616.34
+     - 1885.44, 616.14
+     - 1904.16, 623.70
+   * - 0, 6
+     - 75.08, 726.34
+     - 65.28, 725.76
+     - 84.00, 733.32
+   * - 1, 6
+     - 205.08, 726.34
+     - 195.36, 725.76
+     - 214.08, 733.32
+   * - 2, 6
+     - 335.08, 726.34
+     - 325.44, 725.76
+     - 344.16, 733.32
+   * - 3, 6
+     - 465.08, 726.34
+     - 454.08, 721.98
+     - 475.20, 733.32
+   * - 4, 6
+     - 595.08, 726.34
+     - 580.80, 721.98
+     - 607.20, 733.32
+   * - 5, 6
+     - 725.08, 726.34
+     - 713.28, 721.98
+     - 737.76, 737.10
+   * - 6, 6
+     - 855.08, 726.34
+     - 843.84, 725.76
+     - 864.96, 737.10
+   * - 7, 6
+     - 985.08, 726.34
+     - 973.92, 718.20
+     - 995.04, 733.32
+   * - 8, 6
+     - 1115.08, 726.34
+     - 1102.56, 721.98
+     - 1125.60, 737.10
+   * - 9, 6
+     - 1245.08, 726.34
+     - 1235.52, 721.98
+     - 1260.00, 737.10
+   * - 10, 6
+     - 1375.08, 726.34
+     - 1362.72, 718.20
+     - 1391.52, 737.10
+   * - 11, 6
+     - 1505.08, 726.34
+     - 1491.84, 721.98
+     - 1516.80, 733.32
+   * - 12, 6
+     - 1635.08, 726.34
+     - 1625.28, 721.98
+     - 1644.00, 733.32
+   * - 13, 6
+     - 1765.08, 726.34
+     - 1752.96, 721.98
+     - 1777.44, 733.32
+   * - 14, 6
+     - 1895.08, 726.34
+     - 1885.44, 725.76
+     - 1904.16, 733.32
+   * - 0, 7
+     - 75.08, 836.34
+     - 65.28, 835.38
+     - 84.00, 842.94
+   * - 1, 7
+     - 205.08, 836.34
+     - 195.36, 835.38
+     - 214.08, 842.94
+   * - 2, 7
+     - 335.08, 836.34
+     - 325.44, 835.38
+     - 344.16, 842.94
+   * - 14, 7
+     - 1895.08, 836.34
+     - 1885.44, 835.38
+     - 1904.16, 842.94
+   * - 0, 8
+     - 75.08, 946.34
+     - 65.28, 945.00
+     - 84.00, 952.56
+   * - 1, 8
+     - 205.08, 946.34
+     - 195.36, 945.00
+     - 214.08, 952.56
+   * - 2, 8
+     - 335.08, 946.34
+     - 325.44, 941.22
+     - 349.92, 956.34
+   * - 14, 8
+     - 1895.08, 946.34
+     - 1885.44, 945.00
+     - 1904.16, 952.56
+   * - 0, 9
+     - 75.08, 1056.34
+     - 65.28, 1054.62
+     - 84.00, 1062.18
+   * - 1, 9
+     - 205.08, 1056.34
+     - 195.36, 1054.62
+     - 214.08, 1062.18
+   * - 2, 9
+     - 335.08, 1056.34
+     - 323.04, 1050.84
+     - 346.56, 1062.18
+   * - 3, 9
+     - 465.08, 1056.34
+     - 455.52, 1050.84
+     - 477.12, 1065.96
+   * - 4, 9
+     - 595.08, 1056.34
+     - 585.60, 1050.84
+     - 608.64, 1062.18
+   * - 5, 9
+     - 725.08, 1056.34
+     - 712.80, 1050.84
+     - 737.76, 1062.18
+   * - 6, 9
+     - 855.08, 1056.34
+     - 843.84, 1050.84
+     - 867.84, 1062.18
+   * - 7, 9
+     - 985.08, 1056.34
+     - 975.36, 1054.62
+     - 994.08, 1062.18
+   * - 8, 9
+     - 1115.08, 1056.34
+     - 1104.96, 1050.84
+     - 1126.08, 1065.96
+   * - 9, 9
+     - 1245.08, 1056.34
+     - 1233.12, 1050.84
+     - 1259.52, 1062.18
+   * - 10, 9
+     - 1375.08, 1056.34
+     - 1364.64, 1050.84
+     - 1386.24, 1062.18
+   * - 11, 9
+     - 1505.08, 1056.34
+     - 1492.32, 1050.84
+     - 1516.80, 1062.18
+   * - 12, 9
+     - 1635.08, 1056.34
+     - 1625.28, 1054.62
+     - 1644.00, 1062.18
+   * - 13, 9
+     - 1765.08, 1056.34
+     - 1752.96, 1054.62
+     - 1776.48, 1065.96
+   * - 14, 9
+     - 1895.08, 1056.34
+     - 1885.44, 1050.84
+     - 1910.40, 1065.96
+   * - 7, 10
+     - 985.08, 1166.34
+     - 975.36, 1164.24
+     - 994.08, 1171.80
+   * - 8, 10
+     - 1115.08, 1166.34
+     - 1105.44, 1164.24
+     - 1124.16, 1171.80
+   * - 7, 11
+     - 985.08, 1276.34
+     - 975.36, 1273.86
+     - 994.08, 1281.42
+   * - 8, 11
+     - 1115.08, 1276.34
+     - 1105.44, 1273.86
+     - 1124.16, 1281.42
+
+.. spare sites end
 
 Left to the chip
 ----------------
