@@ -28,7 +28,7 @@ SETTING_NAMES = [
 ]
 # Spare cells are named spare_COLUMN_ROW_CELL by their grid point.
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_\w+$")
-SPARE_REACH = 20.0                # um from a site's grid point to any of its cells, after legalization
+SPARE_REACH = 25.0                # um from a site's grid point to the centre of any of its cells
 
 
 class Failed(Exception):
