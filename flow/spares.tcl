@@ -149,9 +149,8 @@ if {[llength $sites] != $spare_site_count} {
 # SPARE CELLS
 # Every input is tied low, so the flop is held in reset and its output is
 # known from power-up. Its clock pin is on the core clock, because the timer
-# reports a register with a tied clock as unclocked, which the placement
-# checks and sign-off both fail. The chains are stitched already, so no spare
-# is on a chain.
+# reports a register with a tied clock as unclocked, which sign-off fails.
+# The chains are stitched already, so no spare is on a chain.
 set clock_net [[$block findBTerm $spare_clock] getNet]
 set spares {}
 foreach site $sites {
