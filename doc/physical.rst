@@ -45,6 +45,9 @@ writes its own (``.odb`` and ``.def``) to ``build/pnr/``:
    * - Scan chains stitched by location
      - ``scan_stitch.tcl``
      - ``6_scan_stitch``
+   * - Spare cells on a grid, inputs tied, legalized with the rest
+     - ``spares.tcl``
+     - ``6_1_spares``
    * - Repair, detailed placement, checks, timing
      - ``detail_place.tcl``
      - ``7_detail_place``
@@ -118,6 +121,9 @@ The final layout holds 37,116 standard cells without fill (565,784 um2),
 which with the macros fill 54.6% of the core (signoff-4). The floorplan check
 on the final DEF counts 53.6% for the scan netlist, the hold cells actually
 placed and the macros, within the 53 +- 2% target.
+
+The spare cells of release 1.1 (Spare cells below) add 0.48% of the core, so
+the same check counts 54.1% on the final DEF of spare-1.
 
 Macro placement
 ---------------
@@ -701,8 +707,11 @@ Each follow-pin stack from Metal1 to TopMetal1 is 8 cuts wide (3.3 um), not
 the strap's full 8 um, so that the stacks block fewer Metal2 and Metal4
 tracks. Eight Via1 cuts carry 1.07 mA at 33.6% of the LEF figure, against
 about 3 uA a stack at uniform load. Within 100 um of the centre tap the
-stacks under the tap strap are removed, so the tap current spreads on
-TopMetal1 and Metal5 before it reaches a rail.
+stacks under the tap strap are removed (``remove_centre_stacks``), so the tap
+current spreads on TopMetal1 and Metal5 before it reaches a rail. With the
+stacks restored the centre tap feeds the rails straight down, and the
+current-density script fails the stacks under the tap strap
+(:doc:`../runs/grid_centre`).
 
 Each rail is fed at five taps on TopMetal1: on the full-height strap of its
 own net nearest each core corner, 5 um inside the core, and on its centre
@@ -960,6 +969,155 @@ the end of its chain. The stitch stage writes the chains to
 global placement. The clock stage must keep that tree balanced enough for the
 20 MHz shift.
 
+The spare flops come after the stitch and stay plain flops on no chain. Each
+holds a constant and drives nothing, so the chains lose no coverage.
+
+Spare cells
+-----------
+
+Release 1.1 changes the base layers, so it is the last chance to put in cells
+that later fixes can wire up on metal alone. The spare stage
+(``spares.tcl``) places 95 sites on a grid over the logic. Each site holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width (um)
+     - In the synthesized netlist
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 1.92
+     - 2,462
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 1.92
+     - 1,860
+   * - ``sg13g2_inv_1``
+     - 1
+     - 1.44
+     - 3,686
+   * - ``sg13g2_buf_2``
+     - 1
+     - 2.40
+     - 830
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+     - 3
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 2.40
+     - 1,750
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - 12.96
+     - 4,044
+   * - ``sg13g2_tielo``
+     - 3
+     - 1.92
+     - 1
+
+The mix follows the fixes that a block like this one most often needs:
+
+- A missing or wrong term in an enable, a valid or a decode takes one gate.
+  NAND2 and NOR2 with the inverter give either polarity, and two of each let
+  one site build a small decode alone.
+- The AOI21 makes an and-or in one cell, the form that synthesis uses most
+  after the two-input gates (1,750 ``sg13g2_a21oi_1``, 3,396
+  ``sg13g2_o21ai_1``).
+- The MUX2 serves a bypass or a choice between an old and a new value, which
+  would otherwise take three gates.
+- The buffer, in the netlist's most common strength, drives a net that a fix
+  lengthens.
+- The flop is the one that synthesis maps every register to, with the
+  low-active asynchronous reset that every register of the design has, for a
+  fix that needs a pipeline stage or a sticky bit.
+
+Every master is one that synthesis uses, so the timing views, the
+equivalence reference and the LVS netlists already know it. A site is
+141.5 um2 and about 19 um wide, in two rows.
+
+Grid and size
+~~~~~~~~~~~~~
+
+The grid points are the centres of a 130 x 110 um grid from the core's
+lower-left corner, 15 columns by 12 rows. A point holds a site where both of
+the site's rows run unbroken and the site keeps 5 um from every macro halo,
+SRAM pin band (the 10 um past the halo on the pin edge), macro gap and the
+trunk channel. 95 of the 180 points hold a site, 13,445 um2 in all, or 0.48%
+of the core.
+
+The count moves with the pitch more than the area suggests, because whole
+rows of points fall into the pin bands or miss them:
+
+.. list-table:: Sites by pitch, counted on the stitched design of spare-1
+   :header-rows: 1
+
+   * - Pitch (um)
+     - Sites
+     - Share of the core
+   * - 120 x 100
+     - 106
+     - 0.54%
+   * - 120 x 120
+     - 71
+     - 0.36%
+   * - 130 x 110
+     - 95
+     - 0.48%
+   * - 150 x 150
+     - 61
+     - 0.31%
+
+We took 130 x 110 um, the pitch nearest 0.5% of the core below it. The clock
+gating of release 1.1 adds 100 to 200 gate cells of 30.8 um2 (0.11% to 0.22%
+of the core) and removes some enable multiplexers.
+
+.. list-table:: Utilization by the floorplan check, scan netlist, hold cells and macros
+   :header-rows: 1
+
+   * - Layout
+     - Placed DEF
+     - Final DEF
+   * - signoff-4, no spares
+     - 53.0%
+     - 53.6%
+   * - spare-1, 95 sites
+     - 53.5%
+     - 54.1%
+   * - spare-1 with 200 gate cells more
+     -
+     - 54.3%
+
+Connections
+~~~~~~~~~~~
+
+- Every input is tied low, six inputs to an ``sg13g2_tielo`` (the kit's
+  fanout limit is 8), so a fix cuts one input from its tie net and connects
+  it. Every output is open.
+- The flop's ``D`` and ``RESET_B`` are tied low, so it is held in reset and
+  its output is known from power-up. Its clock pin is on ``clk``, because the
+  timer reports a register with a tied clock as unclocked, which sign-off's
+  ``constrained`` check fails. On ``clk`` the spare flops are ungated sinks of
+  the tree like any other register.
+- The gates and tie cells are dont_touch, so that repair neither sizes nor
+  removes them. The flops are not, since the tree builder stops on a
+  dont_touch sink when it moves the sink's clock pin onto a leaf net.
+
+The cells are created on legal sites after the scan stitch and legalized with
+the rest of the design. Later legalization may still move them, and in
+spare-1 it moved 55 of the 1,140 cells by at most 3.8 um. Fixing them in place
+made global routing overflow two gcell edges by the east die edge
+(:doc:`../runs/spare_cells`), so they stay movable. The stage writes every
+spare's instance, master and lower-left corner to ``build/pnr/spares.txt``,
+and :doc:`integration` lists the sites of the final layout.
+
+The 95 flops on the tree cost power. In spare-1 they drew 0.63 mW and the
+block 37.11 mW against 35.98 mW in signoff-4, with the tree grown to 4,098
+``clk`` sinks (:doc:`../runs/spare_cells`).
+
 Placement
 ---------
 
@@ -987,8 +1145,12 @@ prints a line a check: utilization of the scan netlist, hold reserve and
 macros within 2 points of 53%, the halos, gaps and trunk channel free of
 netlist cells, every pin on its planned edge and layer, every macro in its
 planned orientation and 10 um inside the core, the eight chains with their
-clocks and lengths, and no signal layer above Metal5. It exits non-zero on any
-failure. ``--selftest`` turns one macro to R90 and moves one pin to the north
-edge in copies of the DEF, and fails unless both copies fail. CI runs it on
+clocks and lengths, the spare sites, and no signal layer above Metal5. The
+spare check wants the planned number of sites, each with its full mix, every
+cell within 25 um of its grid point and out of the SRAM pin bands, every
+input on a spare tie cell and every output open. The check exits non-zero on
+any failure. ``--selftest`` turns one macro to R90, moves one pin to the north
+edge and drops one spare site in copies of the DEF, and fails unless every
+copy fails. CI runs it on
 the placed DEF, and ``make signoff`` also on the final DEF, where in
 signoff-4 every check passed.
