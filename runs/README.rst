@@ -271,3 +271,39 @@ every run.
      - 0 outside the kit's SRAMs; minimum density not met without fill
      - -
      - :doc:`density_antenna`
+   * - spare-fixed (trial)
+     - global route failed with the 95 spare sites fixed in place, 2 edges on the east die edge
+     - -
+     - -
+     - -
+     - 2 edges
+     - -
+     - -
+     - :doc:`spare_cells`
+   * - spare-1
+     - GDS with 95 spare sites (b05f8ea), early run, equivalence and 17 sign-off checks pass
+     - +0.32
+     - 0.00
+     - +0.091 (fast)
+     - 0 edges
+     - 0 router markers
+     - 0.578
+     - :doc:`spare_cells`
+   * - grid-1
+     - power and IR on the layout of spare-1, follow-pin stacks under the centre tap straps removed, every current check passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grid_centre`
+   * - grid-2
+     - GDS with those stacks kept, power and IR, Metal3 pad bound 105% (VDD) and 135% (VSS) beside the centre taps
+     - -
+     - -
+     - -
+     - 0 edges
+     - -
+     - -
+     - :doc:`grid_centre`
