@@ -1024,15 +1024,15 @@ The mix follows the fixes that a block like this one most often needs:
 - A missing or wrong term in an enable, a valid or a decode takes one gate.
   NAND2 and NOR2 with the inverter give either polarity, and two of each let
   one site build a small decode alone.
-- The AOI21 makes an and-or in one cell, the form that synthesis uses most
-  after the two-input gates (1,750 ``sg13g2_a21oi_1``, 3,396
+- The AOI21 makes an and-or in one cell, a form that synthesis uses
+  thousands of times (1,750 ``sg13g2_a21oi_1`` and 3,396 of its dual
   ``sg13g2_o21ai_1``).
 - The MUX2 serves a bypass or a choice between an old and a new value, which
   would otherwise take three gates.
 - The buffer, in the netlist's most common strength, drives a net that a fix
   lengthens.
-- The flop is the one that synthesis maps every register to, with the
-  low-active asynchronous reset that every register of the design has, for a
+- The flop is the one that synthesis maps every register to, with a
+  low-active asynchronous reset (tied off where a register has none), for a
   fix that needs a pipeline stage or a sticky bit.
 
 Every master is one that synthesis uses, so the timing views, the
