@@ -62,7 +62,8 @@ $(eval $(call layout_stage,scan_swap,3_scan_swap,$(PNR_DIR)/2_macros.odb))
 $(eval $(call layout_stage,pdn,4_grid,$(PNR_DIR)/3_scan_swap.odb))
 $(eval $(call layout_stage,place,5_global_place,$(PNR_DIR)/4_grid.odb))
 $(eval $(call layout_stage,scan_stitch,6_scan_stitch,$(PNR_DIR)/5_global_place.odb))
-$(eval $(call layout_stage,detail_place,7_detail_place,$(PNR_DIR)/6_scan_stitch.odb))
+$(eval $(call layout_stage,spares,6_1_spares,$(PNR_DIR)/6_scan_stitch.odb))
+$(eval $(call layout_stage,detail_place,7_detail_place,$(PNR_DIR)/6_1_spares.odb))
 
 $(eval $(call layout_stage,cts,8_cts,$(PNR_DIR)/7_detail_place.odb))
 $(eval $(call layout_stage,global_route,9_global_route,$(PNR_DIR)/8_cts.odb))
@@ -154,7 +155,7 @@ TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources \
-	sram-rates final-floorplan enable-duty clock-power power-lowload
+	sram-rates final-floorplan enable-duty clock-power power-lowload spare-table
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -281,6 +282,12 @@ power-lowload: $(PNR_DIR)/final.gds
 	signoff run $(CONFIG) -D power_window=lowload --only power -j $(THREADS) --out $(LOWLOAD_OUT)
 	python3 scripts/clock_power.py --selftest --out $(BUILD)/clock_power_lowload
 	python3 scripts/clock_power.py --signoff-out $(LOWLOAD_OUT) --def $(FINAL_DEF) --out $(BUILD)/clock_power_lowload
+
+# The spare sites of the final layout, into the integration notes. RUN names
+# the run that built it, for the table's caption (make spare-table RUN=spare-1).
+RUN :=
+spare-table: $(FINAL).odb
+	python3 scripts/spare_table.py --def $(FINAL_DEF) --run "$(RUN)" --doc doc/integration.rst
 
 # Slack and limits alone, between layouts.
 signoff-timing: $(PNR_DIR)/final.gds
