@@ -1098,10 +1098,10 @@ Connections
   fanout limit is 8), so a fix cuts one input from its tie net and connects
   it. Every output is open.
 - The flop's ``D`` and ``RESET_B`` are tied low, so it is held in reset and
-  its output is known from power-up. Its clock pin is on ``clk``, because the
-  timer reports a register with a tied clock as unclocked, which sign-off's
-  ``constrained`` check fails. On ``clk`` the spare flops are ungated sinks of
-  the tree like any other register.
+  its output is known from power-up. The timer reports a register with a
+  tied clock as unclocked, which sign-off's ``constrained`` check fails, so
+  the flop's clock pin goes on the gated clock of the nearest fine clock gate
+  of ``clk``. It sees an edge only when that gate opens.
 - The gates and tie cells are dont_touch, so that repair neither sizes nor
   removes them. The flops are not, since the tree builder stops on a
   dont_touch sink when it moves the sink's clock pin onto a leaf net.
@@ -1114,9 +1114,10 @@ made global routing overflow two gcell edges by the east die edge
 spare's instance, master and lower-left corner to ``build/pnr/spares.txt``,
 and :doc:`integration` lists the sites of the final layout.
 
-The 95 flops on the tree cost power. In spare-1 they drew 0.63 mW and the
-block 37.11 mW against 35.98 mW in signoff-4, with the tree grown to 4,098
-``clk`` sinks (:doc:`../runs/spare_cells`).
+With its clock pin on ``clk``, as first built, the 95 flops drew 0.63 mW in
+spare-1 and the block 37.11 mW against 35.98 mW in signoff-4, with the tree
+grown to 4,098 ``clk`` sinks (:doc:`../runs/spare_cells`). Behind the fine
+gates they draw only when those gates open.
 
 Placement
 ---------

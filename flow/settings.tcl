@@ -121,7 +121,8 @@ set spare_tie sg13g2_tielo
 set spare_tie_fanout 6                        ;# inputs on each tie cell, under the kit's fanout limit
 set spare_pitch {130.0 110.0}                 ;# um, x and y
 set spare_clearance 5.0                       ;# um from halos, pin bands and blockages
-set spare_clock clk
+set spare_clock_gate {u_*.u_gate_*.u_cell}      ;# fine gates whose gated clocks the spare flops take
+set spare_excluded_clock reg_clk
 set spare_clock_pin CLK
 set spare_site_count 95
 

@@ -148,10 +148,43 @@ if {[llength $sites] != $spare_site_count} {
 
 # SPARE CELLS
 # Every input is tied low, so the flop is held in reset and its output is
-# known from power-up. Its clock pin is on the core clock, because the timer
-# reports a register with a tied clock as unclocked, which sign-off fails.
-# The chains are stitched already, so no spare is on a chain.
-set clock_net [[$block findBTerm $spare_clock] getNet]
+# known from power-up. The timer reports a register with a tied clock as
+# unclocked, which sign-off fails, so the flop's clock pin goes on the gated
+# clock of the nearest fine clock gate of the core clock. It then sees an edge
+# only when that gate opens, and costs almost no clock power. The chains are
+# stitched already, so no spare is on a chain.
+set spare_clock_gates {}
+foreach inst [$block getInsts] {
+  if {![string match $spare_clock_gate [$inst getName]]} {
+    continue
+  }
+  set clock_in [[$inst findITerm CLK] getNet]
+  if {$clock_in eq "NULL" || [$clock_in getName] eq $spare_excluded_clock} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend spare_clock_gates [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [[$inst findITerm GCLK] getNet]]
+}
+if {[llength $spare_clock_gates] == 0} {
+  error "no clock gate matches $spare_clock_gate for the spare flops"
+}
+
+proc nearest_gated_clock {x y} {
+  global spare_clock_gates
+  set best ""
+  set best_distance 1e30
+  foreach gate $spare_clock_gates {
+    lassign $gate gate_x gate_y net
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
 set spares {}
 foreach site $sites {
   lassign $site column grid_row llx row_index
@@ -177,7 +210,7 @@ foreach site $sites {
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq $spare_clock_pin} {
-          $iterm connect $clock_net
+          $iterm connect [nearest_gated_clock $x $y]
         } elseif {[$iterm isInputSignal]} {
           lappend inputs $iterm
         }
