@@ -55,6 +55,7 @@ module dfe_hop_ctrl (
   logic [2:0]  hop_step;                  // k while edge Ek is next, 0 when idle
   logic        hop_active;
   logic [5:0]  live_entry;                // {cell, narrowband} of the live state
+  logic        live_load;
 
   logic [2:0]  access_step;
   logic        access_active;
@@ -62,6 +63,7 @@ module dfe_hop_ctrl (
   logic        access_write;
   logic        access_memory;
   logic        access_half;
+  logic        answer_load;                // refusal, or the answer at step 3
 
   // memory inputs, each straight from a register
   logic        memory_enable0;
@@ -75,6 +77,11 @@ module dfe_hop_ctrl (
   logic        mask_high;
   logic [63:0] read_data0;
   logic [63:0] read_data1;
+
+  // gated clocks
+  logic        command_clk;
+  logic        live_entry_clk;
+  logic        answer_clk;
 
   assign accept = hop_valid & hop_ready;
   assign hop_active = hop_step != 3'd0;
@@ -104,7 +111,15 @@ module dfe_hop_ctrl (
   end
 
   // COMMAND REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  dfe_clock_gate u_gate_command (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_cell <= '0;
       hop_narrowband <= '0;
@@ -112,7 +127,7 @@ module dfe_hop_ctrl (
       hop_start_slot <= '0;
       hop_guard <= '0;
       hop_settle <= '0;
-    end else if (accept) begin
+    end else begin
       hop_narrowband <= hop_data[3:0];
       hop_cell <= hop_data[5:4];
       hop_start_symbol <= hop_data[8:6];
@@ -123,12 +138,28 @@ module dfe_hop_ctrl (
   end
 
   // LIVE ENTRY AND VALID FLAG
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign live_load = hop_step == 3'd5;
+
+  dfe_clock_gate u_gate_live_entry (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (live_load),
+    .scan_en (scan_en),
+    .gclk    (live_entry_clk)
+  );
+
+  always_ff @(posedge live_entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       live_entry <= '0;
-      live_valid <= 1'b0;
-    end else if (hop_step == 3'd5) begin
+    end else begin
       live_entry <= {hop_cell, hop_narrowband};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_valid <= 1'b0;
+    end else if (live_load) begin
       live_valid <= 1'b1;
     end else if (st_req & ~access_refused & st_we & st_entry == live_entry) begin
       live_valid <= 1'b0;
@@ -227,14 +258,10 @@ module dfe_hop_ctrl (
       access_memory <= 1'b0;
       access_half <= 1'b0;
       st_done <= 1'b0;
-      st_rdata <= '0;
-      st_error <= 1'b0;
     end else begin
       st_done <= 1'b0;
       if (st_req & access_refused) begin
         st_done <= 1'b1;
-        st_rdata <= '0;
-        st_error <= 1'b1;
       end else if (st_req) begin
         access_step <= 3'd1;
         access_write <= st_we;
@@ -243,16 +270,38 @@ module dfe_hop_ctrl (
       end else if (access_step == 3'd3) begin
         access_step <= 3'd0;
         st_done <= 1'b1;
-        st_error <= 1'b0;
-        if (access_write) begin
-          st_rdata <= '0;
-        end else if (access_memory) begin
-          st_rdata <= access_half ? read_data1[63:32] : read_data1[31:0];
-        end else begin
-          st_rdata <= access_half ? read_data0[63:32] : read_data0[31:0];
-        end
       end else if (access_active) begin
         access_step <= access_step + 3'd1;
+      end
+    end
+  end
+
+  // ANSWER
+  assign answer_load = st_req ? access_refused : access_step == 3'd3;
+
+  dfe_clock_gate u_gate_answer (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (answer_load),
+    .scan_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_rdata <= '0;
+      st_error <= 1'b0;
+    end else if (st_req) begin
+      st_rdata <= '0;
+      st_error <= 1'b1;
+    end else begin
+      st_error <= 1'b0;
+      if (access_write) begin
+        st_rdata <= '0;
+      end else if (access_memory) begin
+        st_rdata <= access_half ? read_data1[63:32] : read_data1[31:0];
+      end else begin
+        st_rdata <= access_half ? read_data0[63:32] : read_data0[31:0];
       end
     end
   end
