@@ -23,6 +23,11 @@ module dfe_gain (
   logic signed [24:0] rounded;
   logic signed [16:0] shifted;
 
+  // gated clocks
+  logic               gain_clk;
+  logic               product_clk;
+  logic               scaled_clk;
+
   function automatic logic signed [11:0] saturate(input logic signed [16:0] value);
     if (value > 17'sd2047) begin
       saturate = 12'sd2047;
@@ -34,10 +39,18 @@ module dfe_gain (
   endfunction
 
   // GAIN ON ENTRY
-  always_ff @(posedge clk or negedge rst_n) begin
+  dfe_clock_gate u_gate_gain (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (sample_valid),
+    .scan_en (scan_en),
+    .gclk    (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain <= '0;
-    end else if (sample_valid) begin
+    end else begin
       gain <= gain_acc_high;
     end
   end
@@ -53,10 +66,16 @@ module dfe_gain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rotated_valid) begin
-      product <= rotated * $signed({1'b0, gain});
-    end
+  dfe_clock_gate u_gate_product (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (rotated_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= rotated * $signed({1'b0, gain});
   end
 
   // ROUND AND SATURATE
@@ -67,13 +86,25 @@ module dfe_gain (
     if (!rst_n) begin
       scaled_valid <= 1'b0;
       scaled_quadrature <= 1'b0;
-      scaled <= '0;
     end else begin
       scaled_valid <= product_valid;
       scaled_quadrature <= product_quadrature;
-      if (product_valid) begin
-        scaled <= saturate(shifted);
-      end
+    end
+  end
+
+  dfe_clock_gate u_gate_scaled (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled <= '0;
+    end else begin
+      scaled <= saturate(shifted);
     end
   end
 

@@ -32,6 +32,13 @@ module dfe_nco (
   logic               phase_valid;
   logic signed [11:0] table_cosine;
   logic signed [11:0] table_sine;
+  logic               accumulator_load;
+
+  // gated clocks
+  logic               accumulator_clk;
+  logic               increment_clk;
+  logic               phase_clk;
+  logic               sine_cosine_clk;
 
   // SYMBOL PHASE STEP
   // Only dk[6:0] reaches the step, because the product is shifted by 25 bits
@@ -43,22 +50,40 @@ module dfe_nco (
   assign phase = acc + step;
   assign acc_next = phase + inc + {{8{freq[23]}}, freq};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign accumulator_load = state_load | (sample_valid & advance);
+
+  dfe_clock_gate u_gate_accumulator (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (accumulator_load),
+    .scan_en (scan_en),
+    .gclk    (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc <= '0;
     end else if (state_load) begin
       acc <= '0;
-    end else if (sample_valid & advance) begin
+    end else begin
       acc <= acc_next;
     end
   end
 
   // LIVE INCREMENT AND OFFSET
-  always_ff @(posedge clk or negedge rst_n) begin
+  dfe_clock_gate u_gate_increment (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (state_load),
+    .scan_en (scan_en),
+    .gclk    (increment_clk)
+  );
+
+  always_ff @(posedge increment_clk or negedge rst_n) begin
     if (!rst_n) begin
       inc <= '0;
       dk <= '0;
-    end else if (state_load) begin
+    end else begin
       inc <= restore_inc;
       dk <= restore_dk;
     end
@@ -68,12 +93,24 @@ module dfe_nco (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_valid <= 1'b0;
-      phase_index <= '0;
     end else begin
       phase_valid <= sample_valid;
-      if (sample_valid) begin
-        phase_index <= phase[31:22];
-      end
+    end
+  end
+
+  dfe_clock_gate u_gate_phase (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (sample_valid),
+    .scan_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_index <= '0;
+    end else begin
+      phase_index <= phase[31:22];
     end
   end
 
@@ -87,14 +124,26 @@ module dfe_nco (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_valid <= 1'b0;
+    end else begin
+      trig_valid <= phase_valid;
+    end
+  end
+
+  dfe_clock_gate u_gate_sine_cosine (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (phase_valid),
+    .scan_en (scan_en),
+    .gclk    (sine_cosine_clk)
+  );
+
+  always_ff @(posedge sine_cosine_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cosine <= '0;
       sine <= '0;
     end else begin
-      trig_valid <= phase_valid;
-      if (phase_valid) begin
-        cosine <= table_cosine;
-        sine <= table_sine;
-      end
+      cosine <= table_cosine;
+      sine <= table_sine;
     end
   end
 

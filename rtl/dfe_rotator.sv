@@ -24,6 +24,11 @@ module dfe_rotator (
   logic signed [23:0] product_from_q;
   logic signed [24:0] sum;
   logic signed [13:0] scaled_sum;
+  logic               product_load;
+
+  // gated clocks
+  logic               product_clk;
+  logic               rotated_clk;
 
   function automatic logic signed [11:0] saturate(input logic signed [13:0] value);
     if (value > 14'sd2047) begin
@@ -39,6 +44,7 @@ module dfe_rotator (
   // x_i*cos and x_q*sin in the first cycle, x_i*sin and x_q*cos in the second.
   assign trig_for_i = second_pass ? sine : cosine;
   assign trig_for_q = second_pass ? cosine : sine;
+  assign product_load = trig_valid | second_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,16 +53,22 @@ module dfe_rotator (
       product_quadrature <= 1'b0;
     end else begin
       second_pass <= trig_valid;
-      product_valid <= trig_valid | second_pass;
+      product_valid <= product_load;
       product_quadrature <= second_pass;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (trig_valid | second_pass) begin
-      product_from_i <= sample_i * trig_for_i;
-      product_from_q <= sample_q * trig_for_q;
-    end
+  dfe_clock_gate u_gate_product (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (product_load),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_from_i <= sample_i * trig_for_i;
+    product_from_q <= sample_q * trig_for_q;
   end
 
   // SUM, ROUND AND SATURATE
@@ -68,13 +80,25 @@ module dfe_rotator (
     if (!rst_n) begin
       rotated_valid <= 1'b0;
       rotated_quadrature <= 1'b0;
-      rotated <= '0;
     end else begin
       rotated_valid <= product_valid;
       rotated_quadrature <= product_quadrature;
-      if (product_valid) begin
-        rotated <= saturate(scaled_sum);
-      end
+    end
+  end
+
+  dfe_clock_gate u_gate_rotated (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (rotated_clk)
+  );
+
+  always_ff @(posedge rotated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotated <= '0;
+    end else begin
+      rotated <= saturate(scaled_sum);
     end
   end
 

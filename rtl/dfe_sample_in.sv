@@ -20,6 +20,7 @@ module dfe_sample_in (
   logic       spacing_met;
   logic       keep;
   logic [4:0] spacing;                    // cycles since the last kept sample, saturating
+  logic       sample_clk;
 
   assign accept = s_axis_tvalid & s_axis_tready;
   assign spacing_met = spacing >= SPACING;
@@ -54,11 +55,19 @@ module dfe_sample_in (
   // SAMPLE REGISTER
   // The sample path reads this register for up to 16 cycles after a sample
   // enters, which the spacing check keeps stable.
-  always_ff @(posedge clk or negedge rst_n) begin
+  dfe_clock_gate u_gate_sample (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (keep),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_i <= '0;
       sample_q <= '0;
-    end else if (keep) begin
+    end else begin
       sample_i <= s_axis_tdata[11:0];
       sample_q <= s_axis_tdata[23:12];
     end
