@@ -69,6 +69,17 @@ module dfe_framing (
   logic       decision_taken;
   logic [2:0] symbol_next;
   logic [4:0] slot_next;
+  logic       guard_load;
+  logic       index_load;
+  logic       symbol_load;
+  logic       store_load;
+
+  // gated clocks
+  logic       dwell_clk;
+  logic       guard_clk;
+  logic       index_clk;
+  logic       symbol_clk;
+  logic       store_clk;
 
   // DWELL PARAMETERS
   assign guard_effective = (hop_guard == 10'd0) ? 10'd1 : hop_guard;
@@ -121,29 +132,17 @@ module dfe_framing (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dwell_active <= 1'b0;
-      dwell_size256 <= 1'b0;
       first_sample <= 1'b0;
-      guard_left <= '0;
-      settle_limit <= '0;
       await_decision <= 1'b0;
       await_zero <= 1'b0;
       decision_pending <= 1'b0;
-      sample_index <= '0;
-      symbol <= '0;
-      slot <= '0;
       symbol_open <= 1'b0;
     end else if (hop_start) begin
       dwell_active <= run;
-      dwell_size256 <= size256;
       first_sample <= ~sample_valid;
-      guard_left <= sample_valid ? guard_effective - 10'd1 : guard_effective;
-      settle_limit <= settle_effective;
       await_decision <= 1'b1;
       await_zero <= 1'b0;
       decision_pending <= 1'b0;
-      sample_index <= '0;
-      symbol <= hop_start_symbol;
-      slot <= hop_start_slot;
       symbol_open <= 1'b0;
     end else if (!run) begin
       dwell_active <= 1'b0;
@@ -154,26 +153,108 @@ module dfe_framing (
       if (sample_valid & in_dwell) begin
         first_sample <= 1'b0;
       end
-      if (sample_valid & in_dwell & (guard_left != 10'd0)) begin
-        guard_left <= guard_left - 10'd1;
-      end
       if (decision_taken) begin
         await_decision <= 1'b0;
         await_zero <= lengthen;
-        sample_index <= shorten ? 9'd2 : 9'd1;
         symbol_open <= ~symbol_dropped;
       end
       if (symbol_sample & await_zero) begin
         await_zero <= 1'b0;
-        sample_index <= 9'd1;
       end else if (last_sample) begin
         await_decision <= 1'b1;
         symbol_open <= 1'b0;
-        symbol <= symbol_next;
-        slot <= slot_next;
-      end else if (symbol_sample) begin
-        sample_index <= sample_index + 9'd1;
       end
+    end
+  end
+
+  // DWELL SETTINGS
+  dfe_clock_gate u_gate_dwell (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (hop_start),
+    .scan_en (scan_en),
+    .gclk    (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_size256 <= 1'b0;
+      settle_limit <= '0;
+    end else begin
+      dwell_size256 <= size256;
+      settle_limit <= settle_effective;
+    end
+  end
+
+  // GUARD COUNT
+  assign guard_load = hop_start | (sample_valid & in_dwell & (guard_left != 10'd0));
+
+  dfe_clock_gate u_gate_guard (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (guard_load),
+    .scan_en (scan_en),
+    .gclk    (guard_clk)
+  );
+
+  always_ff @(posedge guard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_left <= '0;
+    end else if (hop_start) begin
+      guard_left <= sample_valid ? guard_effective - 10'd1 : guard_effective;
+    end else begin
+      guard_left <= guard_left - 10'd1;
+    end
+  end
+
+  // SAMPLE INDEX
+  // The last sample of a symbol leaves the index alone, unless a decision is
+  // taken in the same cycle.
+  assign index_load = hop_start | decision_taken | (symbol_sample & ~last_sample);
+
+  dfe_clock_gate u_gate_index (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (index_load),
+    .scan_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_index <= '0;
+    end else if (hop_start) begin
+      sample_index <= '0;
+    end else if (symbol_sample & await_zero) begin
+      sample_index <= 9'd1;
+    end else if (symbol_sample & ~last_sample) begin
+      sample_index <= sample_index + 9'd1;
+    end else begin
+      sample_index <= shorten ? 9'd2 : 9'd1;
+    end
+  end
+
+  // SYMBOL AND SLOT
+  assign symbol_load = hop_start | last_sample;
+
+  dfe_clock_gate u_gate_symbol (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (symbol_load),
+    .scan_en (scan_en),
+    .gclk    (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol <= '0;
+      slot <= '0;
+    end else if (hop_start) begin
+      symbol <= hop_start_symbol;
+      slot <= hop_start_slot;
+    end else begin
+      symbol <= symbol_next;
+      slot <= slot_next;
     end
   end
 
@@ -204,27 +285,39 @@ module dfe_framing (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= 1'b0;
+    end else if (hop_start) begin
+      settle <= 1'b0;
+    end else if (sample_valid) begin
+      settle <= in_dwell & settle_sample;
+    end
+  end
+
+  assign store_load = sample_valid | decision_taken;
+
+  dfe_clock_gate u_gate_store (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (store_load),
+    .scan_en (scan_en),
+    .gclk    (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n) begin
       store_enable <= 1'b0;
       store_index <= '0;
       store_last <= 1'b0;
       store_shortened <= 1'b0;
+    end else if (sample_valid) begin
+      store_enable <= symbol_sample & symbol_open;
+      store_index <= await_zero ? 9'd0 : sample_index;
+      store_last <= last_sample;
+      store_shortened <= 1'b0;
     end else begin
-      if (hop_start) begin
-        settle <= 1'b0;
-      end else if (sample_valid) begin
-        settle <= in_dwell & settle_sample;
-      end
-      if (sample_valid) begin
-        store_enable <= symbol_sample & symbol_open;
-        store_index <= await_zero ? 9'd0 : sample_index;
-        store_last <= last_sample;
-        store_shortened <= 1'b0;
-      end else if (decision_taken) begin
-        store_enable <= ~symbol_dropped & ~lengthen;
-        store_index <= shorten ? 9'd1 : 9'd0;
-        store_last <= 1'b0;
-        store_shortened <= shorten;
-      end
+      store_enable <= ~symbol_dropped & ~lengthen;
+      store_index <= shorten ? 9'd1 : 9'd0;
+      store_last <= 1'b0;
+      store_shortened <= shorten;
     end
   end
 
