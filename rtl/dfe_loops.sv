@@ -65,6 +65,30 @@ module dfe_loops (
   logic               sum_late;
   logic               sum_early;
 
+  logic               previous_load;
+  logic               product_load;
+  logic               current_load;
+  logic               first_product_load;
+  logic               phase_error_load;
+  logic               frequency_load;
+  logic               magnitude_load;
+  logic               level_error_load;
+  logic               gain_load;
+  logic               timing_load;
+
+  // gated clocks
+  logic               previous_clk;
+  logic               product_clk;
+  logic               current_clk;
+  logic               first_product_clk;
+  logic               phase_error_clk;
+  logic               frequency_clk;
+  logic               magnitude_clk;
+  logic               level_error_clk;
+  logic               gain_clk;
+  logic               timing_accumulator_clk;
+  logic               timing_rate_clk;
+
   // FREQUENCY LOOP
   // A hop drops the updates still in flight, because the restored state
   // must not be overwritten after E5.
@@ -73,58 +97,120 @@ module dfe_loops (
       product_valid <= 1'b0;
       product_quadrature <= 1'b0;
       error_valid <= 1'b0;
-      previous_i <= '0;
-      previous_q <= '0;
     end else if (hop_start) begin
       product_valid <= 1'b0;
       product_quadrature <= 1'b0;
       error_valid <= 1'b0;
-      previous_i <= '0;
-      previous_q <= '0;
     end else begin
       product_valid <= rotated_valid & settle;
       product_quadrature <= rotated_quadrature;
       error_valid <= product_valid & product_quadrature;
-      if (rotated_valid & settle & rotated_quadrature) begin
-        previous_i <= current_i;
-        previous_q <= rotated;
-      end
+    end
+  end
+
+  assign previous_load = hop_start | (rotated_valid & settle & rotated_quadrature);
+
+  dfe_clock_gate u_gate_previous (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (previous_load),
+    .scan_en (scan_en),
+    .gclk    (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_i <= '0;
+      previous_q <= '0;
+    end else if (hop_start) begin
+      previous_i <= '0;
+      previous_q <= '0;
+    end else begin
+      previous_i <= current_i;
+      previous_q <= rotated;
     end
   end
 
   assign previous_operand = rotated_quadrature ? previous_i : previous_q;
 
-  always_ff @(posedge clk) begin
-    if (rotated_valid & settle) begin
-      product <= rotated * previous_operand;
-    end
-    if (rotated_valid & ~rotated_quadrature) begin
-      current_i <= rotated;
-    end
-    if (product_valid & ~product_quadrature) begin
-      product_first <= product;
-    end
-    if (product_valid & product_quadrature) begin
-      phase_error <= 25'(product) - 25'(product_first);
-    end
+  // PHASE ERROR
+  assign product_load = rotated_valid & settle;
+  assign current_load = rotated_valid & ~rotated_quadrature;
+  assign first_product_load = product_valid & ~product_quadrature;
+  assign phase_error_load = product_valid & product_quadrature;
+
+  dfe_clock_gate u_gate_product (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (product_load),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= rotated * previous_operand;
   end
 
+  dfe_clock_gate u_gate_current (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (current_load),
+    .scan_en (scan_en),
+    .gclk    (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_i <= rotated;
+  end
+
+  dfe_clock_gate u_gate_first_product (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (first_product_load),
+    .scan_en (scan_en),
+    .gclk    (first_product_clk)
+  );
+
+  always_ff @(posedge first_product_clk) begin
+    product_first <= product;
+  end
+
+  dfe_clock_gate u_gate_phase_error (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (phase_error_load),
+    .scan_en (scan_en),
+    .gclk    (phase_error_clk)
+  );
+
+  always_ff @(posedge phase_error_clk) begin
+    phase_error <= 25'(product) - 25'(product_first);
+  end
+
+  // FREQUENCY INTEGRATOR
   assign freq_step = phase_error >>> (5'd8 + 5'(freq_shift));
   assign freq_sum = 25'(freq) + freq_step;
+  assign frequency_load = state_load | error_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dfe_clock_gate u_gate_frequency (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (frequency_load),
+    .scan_en (scan_en),
+    .gclk    (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk or negedge rst_n) begin
     if (!rst_n) begin
       freq <= '0;
     end else if (state_load) begin
       freq <= restore_freq;
-    end else if (error_valid) begin
-      if (freq_sum > 25'sd8388607) begin
-        freq <= 24'sh7FFFFF;
-      end else if (freq_sum < -25'sd8388608) begin
-        freq <= -24'sh800000;
-      end else begin
-        freq <= freq_sum[23:0];
-      end
+    end else if (freq_sum > 25'sd8388607) begin
+      freq <= 24'sh7FFFFF;
+    end else if (freq_sum < -25'sd8388608) begin
+      freq <= -24'sh800000;
+    end else begin
+      freq <= freq_sum[23:0];
     end
   end
 
@@ -141,31 +227,56 @@ module dfe_loops (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scaled_valid & ~scaled_quadrature) begin
-      magnitude_first <= magnitude;
-    end
-    if (scaled_valid & scaled_quadrature & settle) begin
-      level_error <= $signed({2'b00, agc_target}) - $signed({1'b0, {1'b0, magnitude_first} + {1'b0, magnitude}});
-    end
+  assign magnitude_load = scaled_valid & ~scaled_quadrature;
+  assign level_error_load = scaled_valid & scaled_quadrature & settle;
+
+  dfe_clock_gate u_gate_magnitude (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (magnitude_load),
+    .scan_en (scan_en),
+    .gclk    (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    magnitude_first <= magnitude;
+  end
+
+  dfe_clock_gate u_gate_level_error (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (level_error_load),
+    .scan_en (scan_en),
+    .gclk    (level_error_clk)
+  );
+
+  always_ff @(posedge level_error_clk) begin
+    level_error <= $signed({2'b00, agc_target}) - $signed({1'b0, {1'b0, magnitude_first} + {1'b0, magnitude}});
   end
 
   assign gain_step = 17'(level_error) <<< agc_shift;
   assign gain_sum = $signed({2'b00, gain_acc}) + 22'(gain_step);
+  assign gain_load = state_load | level_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dfe_clock_gate u_gate_gain (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (gain_load),
+    .scan_en (scan_en),
+    .gclk    (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_acc <= '0;
     end else if (state_load) begin
       gain_acc <= restore_gain_acc;
-    end else if (level_valid) begin
-      if (gain_sum < 22'sd0) begin
-        gain_acc <= '0;
-      end else if (gain_sum > 22'sd1048575) begin
-        gain_acc <= 20'hFFFFF;
-      end else begin
-        gain_acc <= gain_sum[19:0];
-      end
+    end else if (gain_sum < 22'sd0) begin
+      gain_acc <= '0;
+    end else if (gain_sum > 22'sd1048575) begin
+      gain_acc <= 20'hFFFFF;
+    end else begin
+      gain_acc <= gain_sum[19:0];
     end
   end
 
@@ -179,23 +290,51 @@ module dfe_loops (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tacc <= '0;
-      trate <= '0;
       lengthen <= 1'b0;
       shorten <= 1'b0;
-    end else if (state_load) begin
-      tacc <= restore_tacc;
-      trate <= restore_trate;
-    end else if (decide) begin
+    end else if (decide & ~state_load) begin
       lengthen <= sum_late;
       shorten <= sum_early;
-      if (sum_late) begin
-        tacc <= {tacc_sum[23:16] - 8'd1, tacc_sum[15:0]};
-      end else if (sum_early) begin
-        tacc <= {tacc_sum[23:16] + 8'd1, tacc_sum[15:0]};
-      end else begin
-        tacc <= tacc_sum;
-      end
+    end
+  end
+
+  assign timing_load = state_load | decide;
+
+  dfe_clock_gate u_gate_timing_accumulator (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (timing_load),
+    .scan_en (scan_en),
+    .gclk    (timing_accumulator_clk)
+  );
+
+  always_ff @(posedge timing_accumulator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tacc <= '0;
+    end else if (state_load) begin
+      tacc <= restore_tacc;
+    end else if (sum_late) begin
+      tacc <= {tacc_sum[23:16] - 8'd1, tacc_sum[15:0]};
+    end else if (sum_early) begin
+      tacc <= {tacc_sum[23:16] + 8'd1, tacc_sum[15:0]};
+    end else begin
+      tacc <= tacc_sum;
+    end
+  end
+
+  dfe_clock_gate u_gate_timing_rate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (state_load),
+    .scan_en (scan_en),
+    .gclk    (timing_rate_clk)
+  );
+
+  always_ff @(posedge timing_rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trate <= '0;
+    end else begin
+      trate <= restore_trate;
     end
   end
 
