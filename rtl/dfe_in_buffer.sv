@@ -52,6 +52,10 @@ module dfe_in_buffer (
   logic [1:0]        busy_next;
   logic [1:0]        full_next;
   logic              read_select_next;
+  logic              context0_load;
+  logic              context1_load;
+  logic              scaled_load;
+  logic              previous_load;
 
   // memory inputs, each straight from a register
   logic [1:0]        memory_enable;
@@ -65,6 +69,12 @@ module dfe_in_buffer (
   logic              read_buffer_request;
   logic              read_buffer_access;
   logic              read_buffer_data;
+
+  // gated clocks
+  logic              context0_clk;
+  logic              context1_clk;
+  logic              scaled_clk;
+  logic              previous_clk;
 
   // ALLOCATION AND DROP
   assign symbol_dropped = symbol_start & (&busy);
@@ -117,13 +127,38 @@ module dfe_in_buffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CONTEXT WORDS
+  assign context0_load = allocate & ~allocate_buffer;
+  assign context1_load = allocate & allocate_buffer;
+
+  dfe_clock_gate u_gate_context0 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (context0_load),
+    .scan_en (scan_en),
+    .gclk    (context0_clk)
+  );
+
+  always_ff @(posedge context0_clk or negedge rst_n) begin
     if (!rst_n) begin
       context0 <= '0;
-      context1 <= '0;
-    end else if (allocate & ~allocate_buffer) begin
+    end else begin
       context0 <= symbol_ctx;
-    end else if (allocate & allocate_buffer) begin
+    end
+  end
+
+  dfe_clock_gate u_gate_context1 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (context1_load),
+    .scan_en (scan_en),
+    .gclk    (context1_clk)
+  );
+
+  always_ff @(posedge context1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context1 <= '0;
+    end else begin
       context1 <= symbol_ctx;
     end
   end
@@ -144,25 +179,54 @@ module dfe_in_buffer (
     end
   end
 
+  // SAMPLE PAIR
+  assign scaled_load = scaled_valid & ~scaled_quadrature;
+  assign previous_load = scaled_valid & scaled_quadrature;
+
+  dfe_clock_gate u_gate_scaled (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (scaled_load),
+    .scan_en (scan_en),
+    .gclk    (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_i <= '0;
+    end else begin
+      scaled_i <= scaled;
+    end
+  end
+
+  dfe_clock_gate u_gate_previous (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (previous_load),
+    .scan_en (scan_en),
+    .gclk    (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_sample <= '0;
+    end else begin
+      previous_sample <= current_sample;
+    end
+  end
+
   // MEMORY REQUESTS
   // A shortened symbol writes the sample before at address 0, then this one
   // at address 1 in the next cycle, when previous_sample already holds it.
   // The realigner reads only a full buffer, which is never the one being
-  // written.
+  // written. These registers stay ungated with the SRAMs, because each SRAM
+  // is clocked a little ahead of its own input registers for hold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scaled_i <= '0;
-      previous_sample <= '0;
       second_write <= 1'b0;
       write_data <= '0;
     end else begin
       second_write <= write_request & store_shortened;
-      if (scaled_valid & ~scaled_quadrature) begin
-        scaled_i <= scaled;
-      end
-      if (scaled_valid & scaled_quadrature) begin
-        previous_sample <= current_sample;
-      end
       if (write_request) begin
         write_data <= {8'd0, store_shortened ? previous_sample : current_sample};
       end else if (second_write) begin
