@@ -74,8 +74,12 @@ module dfe_gain (
     .gclk    (product_clk)
   );
 
+  // The gate is open while the reset is asserted, so a register without
+  // reset keeps its load condition and holds its value through a reset.
   always_ff @(posedge product_clk) begin
-    product <= rotated * $signed({1'b0, gain});
+    if (rotated_valid) begin
+      product <= rotated * $signed({1'b0, gain});
+    end
   end
 
   // ROUND AND SATURATE

@@ -147,8 +147,12 @@ module dfe_loops (
     .gclk    (product_clk)
   );
 
+  // The gate is open while the reset is asserted, so a register without
+  // reset keeps its load condition and holds its value through a reset.
   always_ff @(posedge product_clk) begin
-    product <= rotated * previous_operand;
+    if (product_load) begin
+      product <= rotated * previous_operand;
+    end
   end
 
   dfe_clock_gate u_gate_current (
@@ -160,7 +164,9 @@ module dfe_loops (
   );
 
   always_ff @(posedge current_clk) begin
-    current_i <= rotated;
+    if (current_load) begin
+      current_i <= rotated;
+    end
   end
 
   dfe_clock_gate u_gate_first_product (
@@ -172,7 +178,9 @@ module dfe_loops (
   );
 
   always_ff @(posedge first_product_clk) begin
-    product_first <= product;
+    if (first_product_load) begin
+      product_first <= product;
+    end
   end
 
   dfe_clock_gate u_gate_phase_error (
@@ -184,7 +192,9 @@ module dfe_loops (
   );
 
   always_ff @(posedge phase_error_clk) begin
-    phase_error <= 25'(product) - 25'(product_first);
+    if (phase_error_load) begin
+      phase_error <= 25'(product) - 25'(product_first);
+    end
   end
 
   // FREQUENCY INTEGRATOR
@@ -239,7 +249,9 @@ module dfe_loops (
   );
 
   always_ff @(posedge magnitude_clk) begin
-    magnitude_first <= magnitude;
+    if (magnitude_load) begin
+      magnitude_first <= magnitude;
+    end
   end
 
   dfe_clock_gate u_gate_level_error (
@@ -251,7 +263,9 @@ module dfe_loops (
   );
 
   always_ff @(posedge level_error_clk) begin
-    level_error <= $signed({2'b00, agc_target}) - $signed({1'b0, {1'b0, magnitude_first} + {1'b0, magnitude}});
+    if (level_error_load) begin
+      level_error <= $signed({2'b00, agc_target}) - $signed({1'b0, {1'b0, magnitude_first} + {1'b0, magnitude}});
+    end
   end
 
   assign gain_step = 17'(level_error) <<< agc_shift;

@@ -66,9 +66,13 @@ module dfe_rotator (
     .gclk    (product_clk)
   );
 
+  // The gate is open while the reset is asserted, so a register without
+  // reset keeps its load condition and holds its value through a reset.
   always_ff @(posedge product_clk) begin
-    product_from_i <= sample_i * trig_for_i;
-    product_from_q <= sample_q * trig_for_q;
+    if (product_load) begin
+      product_from_i <= sample_i * trig_for_i;
+      product_from_q <= sample_q * trig_for_q;
+    end
   end
 
   // SUM, ROUND AND SATURATE
