@@ -154,17 +154,28 @@ SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources \
+.PHONY: signoff-scripts signoff-scripts-beside equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources \
 	sram-rates final-floorplan enable-duty clock-power power-lowload spare-table
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS :=
+# The proof against release 1.0 takes about as long as the sign-off command,
+# so it runs beside it and its lines follow the other scripts'.
 signoff: $(PNR_DIR)/final.gds views
-	status=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-scripts || status=1; exit $$status
+	@mkdir -p $(SCRIPTS_OUT)
+	status=0; \
+	{ $(MAKE) --no-print-directory equivalence-release > $(SCRIPTS_OUT)/equivalence_release.txt 2>&1; \
+		echo $$? > $(SCRIPTS_OUT)/equivalence_release.status; } & \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts-beside || status=1; \
+	wait; grep -E '^(PASS|FAIL)' $(SCRIPTS_OUT)/equivalence_release.txt; \
+	[ "$$(cat $(SCRIPTS_OUT)/equivalence_release.status)" = 0 ] || { echo "FAIL equivalence-release"; status=1; }; \
+	exit $$status
 
-signoff-scripts: equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
+SCRIPTS_BESIDE := scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
+signoff-scripts: equivalence-release $(SCRIPTS_BESIDE)
+signoff-scripts-beside: $(SCRIPTS_BESIDE)
 
 # The final netlist, with its fine clock gates, against the RTL of release
 # 1.0, which loads the same registers through enables. A gate may stand for
