@@ -22,6 +22,34 @@ proc driver_of {net} {
   return NULL
 }
 
+# CLOCK NETWORK WALKS
+proc is_clock_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match {*lgcp*} [[$inst getMaster] getName]]
+}
+
+# Register and macro clock pins below a net, through buffers and gates.
+proc clock_sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      set sinks [concat $sinks [clock_sinks_below [[$inst findITerm X] getNet]]]
+    } elseif {[is_clock_gate $inst]} {
+      set sinks [concat $sinks [clock_sinks_below [[$inst findITerm GCLK] getNet]]]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
 # Places a fixed buffer on the row and site grid at (x, y) um, between two nets.
 # It is flipped so that its input lies on the west side, facing the driver
 # of the eastward trunk.
@@ -45,6 +73,82 @@ proc add_clock_buffer {name master_name x y input_net output_net} {
 # Every port that switches meets a buffer first. The clock ports are left out
 # here: clk feeds the trunk and reg_clk its own tree.
 buffer_ports -inputs -outputs
+
+# CLOCK GATES BY THEIR REGISTERS
+# Each gate moves to the centroid of the clock pins that it drives, before
+# the tree is built, so that its tree starts among its registers. Gates
+# behind other gates go first, so that a unit gate follows the new places
+# of its child gates.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend clock_gates $inst
+  }
+}
+set placed_gates {}
+set gate_moves {}
+while {[dict size $placed_gates] < [llength $clock_gates]} {
+  set progress 0
+  foreach gate $clock_gates {
+    if {[dict exists $placed_gates [$gate getName]]} {
+      continue
+    }
+    set points {}
+    set ready 1
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_clock_gate $load] && ![dict exists $placed_gates [$load getName]]} {
+        set ready 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [$load getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend points [list $x $y]
+    }
+    if {!$ready} {
+      continue
+    }
+    set box [$gate getBBox]
+    set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set old_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x $old_x
+    set y $old_y
+    if {[llength $points] > 0} {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    dict set placed_gates [$gate getName] 1
+    lappend gate_moves [list [$gate getName] [llength $points] \
+      [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set progress 1
+  }
+  if {!$progress} {
+    error "clock gates drive each other in a loop"
+  }
+}
+set moves [lsort -real [lmap move $gate_moves {lindex $move 2}]]
+if {[llength $moves] > 0} {
+  puts [format "Clock gates %d moved to their registers, median %.0f um, farthest %.0f um" [llength $moves] \
+    [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end]]
+}
+set report [open $reports_dir/clock_gates.rpt w]
+puts $report [format "%-48s %6s %10s %16s" Gate Loads "Moved (um)" "Centroid (um)"]
+foreach move $gate_moves {
+  lassign $move name loads distance x y
+  puts $report [format "%-48s %6d %10.1f %7.1f, %7.1f" $name $loads $distance $x $y]
+}
+close $report
+detailed_placement
 
 # SRAM CLOCK PINS OFF THE TREE
 # The builder would put the SRAMs on a tree of their own. They go back on the
@@ -95,10 +199,13 @@ foreach point $trunk_points {
 set branch_net $input_net
 
 # BRANCH
-# The ungated registers are split by location into groups of about
-# clock_tap_sinks, and each group and each clock gate gets a tap of its own,
-# so that every tap drives registers that are really there. The taps stand
-# side by side in the row above the last trunk buffer.
+# The ungated sinks are split by location into groups of about
+# clock_tap_sinks, and each group gets a tap of its own, so that every tap
+# drives registers that are really there. The ungated sinks are the ungated
+# registers and the clock gates on clk with at most clock_gate_tap_sinks
+# registers behind them. A larger gate gets a tap of its own, since its
+# deep tree and the gate's delay would push every other register of a group
+# later. The taps stand side by side in the row above the last trunk buffer.
 set ungated_sinks {}
 set gate_sinks {}
 foreach iterm $clock_sinks {
@@ -107,7 +214,8 @@ foreach iterm $clock_sinks {
     continue
   }
   lassign [$inst getLocation] x y
-  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+  if {[is_clock_gate $inst] &&
+      [llength [clock_sinks_below [[$inst findITerm GCLK] getNet]]] > $clock_gate_tap_sinks} {
     lappend gate_sinks [list $x $y $iterm]
   } else {
     lappend ungated_sinks [list $x $y $iterm]
@@ -142,8 +250,11 @@ set tap_pitch [expr {$tap_width + 3.0}]
 set tap_x [expr {$core_middle_x - ([llength $tap_groups] - 1) * $tap_pitch / 2.0}]
 set tap_nets {}
 set tap_index 0
+if {[llength $tap_groups] > $clock_fanout_limit} {
+  error "[llength $tap_groups] taps, over the fanout limit of $clock_fanout_limit at the branch"
+}
 foreach group $tap_groups {
-  set gated [string match *lgcp* [[[[lindex $group 0 2] getInst] getMaster] getName]]
+  set gated [expr {[llength $group] == 1 && [is_clock_gate [[lindex $group 0 2] getInst]]}]
   set name clock_tap_[expr {$gated ? "gate" : "group"}]_$tap_index
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
@@ -156,8 +267,9 @@ foreach group $tap_groups {
   }
   set xs [lmap sink $group {lindex $sink 0}]
   set ys [lmap sink $group {lindex $sink 1}]
-  puts [format "Tap %-24s %4d %s about (%.0f, %.0f) um" $name [llength $group] \
-    [expr {$gated ? "clock gate" : "registers"}] \
+  set gate_count [llength [lmap sink $group {expr {[is_clock_gate [[lindex $sink 2] getInst]] ? 1 : [continue]}}]]
+  puts [format "Tap %-24s %4d sinks, %3d of them clock gates, about (%.0f, %.0f) um" $name [llength $group] \
+    $gate_count \
     [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
     [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
   lappend tap_nets $net
@@ -399,55 +511,51 @@ if {$trunk_wires} {
 }
 
 # TREES BELOW THE BRANCH
-# Every gated net is listed, or its registers get no tree.
-set tree_nets {}
-foreach net $tap_nets {
-  lappend tree_nets [$net getName]
-}
-foreach inst [$block getInsts] {
-  if {[string match *lgcp* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+# Every gated net is listed, or its registers get no tree. The trees are
+# built from the deepest gates up, so that the builder knows the time behind
+# each gate when it balances the tree in front of it.
+proc gate_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return $depth
+    }
+    set above [$driver getInst]
+    if {[is_clock_gate $above]} {
+      incr depth
+      set net [[$above findITerm CLK] getNet]
+    } elseif {[$above findITerm A] ne "NULL" && [is_clock_buffer $above]} {
+      set net [[$above findITerm A] getNet]
+    } else {
+      return $depth
+    }
   }
 }
-lappend tree_nets reg_clk
+
+set passes {}
+foreach inst $clock_gates {
+  dict lappend passes [gate_depth $inst] [[[$inst findITerm GCLK] getNet] getName]
+}
+set tree_passes {}
+foreach depth [lsort -integer -decreasing [dict keys $passes]] {
+  lappend tree_passes [dict get $passes $depth]
+}
+lappend tree_passes [concat [lmap net $tap_nets {$net getName}] reg_clk]
 estimate_parasitics -placement
 # The builder fills every net up to the fanout limit. A lower limit while it
 # runs leaves room on each net for the SRAM clock pins that join later.
 set_max_fanout $clock_build_fanout [current_design]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
-  -sink_clustering_size $clock_leaf_size -max_skew $clock_max_skew -apply_ndr none
+foreach tree_nets $tree_passes {
+  clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
+    -sink_clustering_size $clock_leaf_size -max_skew $clock_max_skew -apply_ndr none
+  estimate_parasitics -placement
+}
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-
-# CLOCK NETWORK WALKS
-proc is_clock_buffer {inst} {
-  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
-}
-
-proc is_clock_gate {inst} {
-  return [string match {*lgcp*} [[$inst getMaster] getName]]
-}
-
-# Register and macro clock pins below a net, through buffers and gates.
-proc clock_sinks_below {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_clock_buffer $inst]} {
-      set sinks [concat $sinks [clock_sinks_below [[$inst findITerm X] getNet]]]
-    } elseif {[is_clock_gate $inst]} {
-      set sinks [concat $sinks [clock_sinks_below [[$inst findITerm GCLK] getNet]]]
-    } else {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $sinks
-}
 
 proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -512,7 +620,7 @@ proc clock_root {net} {
     }
     set inst [$driver getInst]
     if {[is_clock_gate $inst]} {
-      return [$net getName]
+      return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
   }
@@ -547,8 +655,12 @@ foreach entry $sram_clock_pins {
 }
 set sram_report {}
 dict for {sram_name pins} $sram_pins {
-  set old_net [lindex $pins 0 1]
-  set wanted_root [expr {$old_net eq "clk" ? "ungated" : $old_net}]
+  set old_driver [driver_of [$block findNet [lindex $pins 0 1]]]
+  if {$old_driver ne "NULL" && [is_clock_gate [$old_driver getInst]]} {
+    set wanted_root [[$old_driver getInst] getName]
+  } else {
+    set wanted_root ungated
+  }
   set sram [$block findInst $sram_name]
   set sram_x [lindex [$sram getLocation] 0]
   set sram_y [lindex [$sram getLocation] 1]
@@ -556,8 +668,14 @@ dict for {sram_name pins} $sram_pins {
   set cover {}
   foreach register [interface_registers $sram_name] {
     set clock_iterm [[$block findInst $register] findITerm CLK]
+    # A register behind a finer gate counts from the net of the root's tree
+    # that feeds that gate. One under another root does not count.
     set net [$clock_iterm getNet]
-    if {[clock_root $net] ne $wanted_root} {
+    while {$net ne "" && [clock_root $net] ne $wanted_root} {
+      set root [$block findInst [clock_root $net]]
+      set net [expr {$root eq "NULL" ? "" : [[$root findITerm CLK] getNet]}]
+    }
+    if {$net eq ""} {
       continue
     }
     lappend register_pins $register/CLK
@@ -646,6 +764,37 @@ foreach root [list [$block findNet clock_trunk_0] [$block findNet reg_clk]] cloc
     lappend faults "$clock misses its insertion or skew target"
   }
 }
+
+# CLOCK PIN SLEW
+# The gates have a weak output, so the slew at every register and gate
+# clock pin is held to clock_sink_slew here, at the slow corner.
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin [concat [clock_sinks_below [$block findNet clock_trunk_0]] [clock_sinks_below [$block findNet reg_clk]] \
+    [lmap gate $clock_gates {string cat [$gate getName] /CLK}]] {
+  set pin_object [get_pins $pin]
+  set slew [expr {max([get_property $pin_object slew_max_rise], [get_property $pin_object slew_max_fall])}]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin $pin
+  }
+}
+set gate_slew 0.0
+foreach gate $clock_gates {
+  set pin_object [get_pins [$gate getName]/GCLK]
+  set gate_slew [expr {max($gate_slew, [get_property $pin_object slew_max_rise], [get_property $pin_object slew_max_fall])}]
+}
+puts [format "Clock pin slew %.3f ns at %s (limit %.3f), gate outputs %.3f ns at most" \
+  $worst_slew $worst_slew_pin $clock_sink_slew $gate_slew]
+if {$worst_slew > $clock_sink_slew} {
+  lappend faults "clock pin slew $worst_slew ns at $worst_slew_pin"
+}
+
+# GATE ENABLES
+# Each gate's enable is timed against the gate's own clock, which comes
+# before the leaf clock of the registers that launch it.
+report_gate_enables max slow $gate_enable_paths $reports_dir/cts_gate_setup.rpt
+report_gate_enables min fast $gate_enable_paths $reports_dir/cts_gate_hold.rpt
 
 # HOLD CELLS
 set hold_cells 0

@@ -113,3 +113,45 @@ proc master_area {master} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
+
+# Worst enable paths into the clock gates at one corner, late or early, with
+# the clock arrival at the launching register and at the gate. The lines go
+# to the log and the full paths to the report file.
+proc report_gate_enables {delay corner count file_name} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/GATE]
+    }
+  }
+  if {[llength $pins] == 0} {
+    puts "Gate enables: no clock gates"
+    return ""
+  }
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  report_checks -to $pins -path_delay $delay -corner $corner -group_path_count $count \
+    -endpoint_path_count 1 -format full_clock_expanded -digits 3 > $file_name
+  set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner \
+    -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  set worst ""
+  puts [format "Gate enables, %s at the %s corner, worst %d of %d gates:" $check $corner \
+    [expr {min($count, [llength $paths])}] [llength $pins]]
+  foreach path [lrange $paths 0 [expr {$count - 1}]] {
+    set slack [get_property $path slack]
+    set launch [get_property $path startpoint]
+    set gate_pin [get_property $path endpoint]
+    set gate [get_full_name [get_cells -of_objects $gate_pin]]
+    set launch_clock [get_pins -quiet -of_objects [get_cells -quiet -of_objects $launch] -filter "is_register_clock==1"]
+    set launch_arrival port
+    if {[llength $launch_clock] == 1} {
+      set launch_arrival [format %.3f [get_property $launch_clock arrival_max_rise]]
+    }
+    set gate_arrival [format %.3f [get_property [get_pins $gate/CLK] arrival_max_rise]]
+    puts [format "  %7.3f ns  from %-44s (clock %s ns) to %s (clock %s ns)" $slack \
+      [get_full_name $launch] $launch_arrival $gate $gate_arrival]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

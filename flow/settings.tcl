@@ -119,7 +119,10 @@ set trunk_rule_layers Metal2:Metal4           ;# the via pads on Metal2 too
 set trunk_rule_scale 2                        ;# width and spacing over the layers' minimum
 set trunk_wires 1                             ;# drawn by the clock stage, not by the router
 set trunk_via_offset 100                      ;# dbu from Via1 to Via2 at least, in the trunk's via stacks
-set clock_tap_sinks 600                       ;# ungated registers for each tap
+set clock_tap_sinks 600                       ;# ungated sinks for each tap
+set clock_gate_tap_sinks 200                  ;# registers behind a gate on clk that earn it a tap of its own
+set clock_sink_slew 0.2                       ;# ns at the slow corner, 150 ps at typical times 1.54 less margin
+set gate_enable_paths 10
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_size 8                         ;# the kit's fanout limit
 set clock_max_skew 0.25                       ;# ns, the builder's own share of the 0.6 ns target
