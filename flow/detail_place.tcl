@@ -56,6 +56,41 @@ foreach inst [$block getInsts] {
   lappend macros [list [$inst getName] $llx $lly $urx $ury]
 }
 
+# Shift holds scan_en at 1, which must open every clock gate, so each gate's
+# test enable comes from scan_en through buffers and an even count of
+# inverters, which repair puts into the scan_en tree.
+set closed_gates {}
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SCE] getNet]
+  set inversions 0
+  while {$net ne "NULL" && [$net getName] ne $scan_enable_port} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master_name [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+    if {[string match sg13g2_buf_* $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master_name]} {
+      set net [[$driver findITerm A] getNet]
+      incr inversions
+    } else {
+      set net NULL
+    }
+  }
+  if {$net eq "NULL" || $inversions % 2} {
+    lappend closed_gates [$inst getName]
+  }
+}
+if {[llength $closed_gates] > 0} {
+  lappend faults "[llength $closed_gates] clock gates take their test enable from elsewhere than $scan_enable_port, such as [lindex $closed_gates 0]"
+}
+
 set open_supplies 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
