@@ -153,7 +153,7 @@ SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
+.PHONY: gate-enables signoff-scripts scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -232,6 +232,14 @@ sram-rates:
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF)
+
+# The worst enable paths into the clock gates on the final layout, in each
+# mode under its own constraints.
+gate-enables: $(FINAL).odb
+	for mode in func shift; do \
+		GATE_MODE=$$mode $(call layout,scripts/gate_enables.tcl,$(PNR_DIR)/gate_enables_$$mode.log) && \
+		grep -A24 '^Mode' $(PNR_DIR)/gate_enables_$$mode.log || exit 1; \
+	done
 
 # Slack and limits alone, between layouts.
 signoff-timing: $(PNR_DIR)/final.gds

@@ -140,8 +140,19 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
+proc hold_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # FIGURES BEFORE
 read_extraction eco_before
+set hold_cells_before [hold_cell_count]
 set timing_before [timing_figures]
 set bands [pin_bands $macro_halo $pin_band_depth]
 set bands_before [band_figures $bands]
@@ -320,6 +331,7 @@ dict for {name move} $band_moves {
   puts $report $move
 }
 puts $report "Changed or moved cells: $changed_cells, rerouted nets: [dict size $touched_nets]"
+puts $report "Hold cells: $hold_cells_before before, [hold_cell_count] after"
 close $report
 set report [open $reports_dir/eco.rpt]
 puts [read $report]

@@ -134,7 +134,7 @@ proc report_gate_enables {delay corner count file_name} {
   set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner \
     -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
   set worst ""
-  puts [format "Gate enables, %s at the %s corner, worst %d of %d gates:" $check $corner \
+  puts [format "Gate enables, %s at the %s corner, worst %d paths into %d gates:" $check $corner \
     [expr {min($count, [llength $paths])}] [llength $pins]]
   foreach path [lrange $paths 0 [expr {$count - 1}]] {
     set slack [get_property $path slack]
