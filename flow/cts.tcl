@@ -799,7 +799,7 @@ report_gate_enables min fast $gate_enable_paths $reports_dir/cts_gate_hold.rpt
 # HOLD CELLS
 set hold_cells 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+  if {[string match hold* [$inst getName]]} {
     incr hold_cells
   }
 }

@@ -143,7 +143,7 @@ proc placement_snapshot {} {
 proc hold_cell_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    if {[string match hold* [$inst getName]]} {
       incr count
     }
   }
