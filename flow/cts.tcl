@@ -542,7 +542,16 @@ set tree_passes {}
 foreach depth [lsort -integer -decreasing [dict keys $passes]] {
   lappend tree_passes [dict get $passes $depth]
 }
-lappend tree_passes [concat [lmap net $tap_nets {$net getName}] reg_clk]
+# A tap that feeds one gate needs no tree. Listed, it would have the builder
+# speed up every tree behind that gate to meet the ungated taps, which
+# upsizes hundreds of buffers. The padding below balances the taps instead.
+set last_pass reg_clk
+foreach net $tap_nets {
+  if {[llength [$net getITerms]] > 2} {
+    lappend last_pass [$net getName]
+  }
+}
+lappend tree_passes $last_pass
 estimate_parasitics -placement
 # The builder fills every net up to the fanout limit. A lower limit while it
 # runs leaves room on each net for the SRAM clock pins that join later.
@@ -716,6 +725,12 @@ dict for {sram_name pins} $sram_pins {
   }
   foreach pin $pins {
     [lindex $pin 0] connect $best
+  }
+  # The SRAM clock pins lie at the macro edge, often far from the leaf
+  # buffer, so a weak driver gets upsized to keep their slew.
+  set driver [[driver_of $best] getInst]
+  if {[lsearch $clock_buffers [[$driver getMaster] getName]] < [lsearch $clock_buffers $sram_clock_driver]} {
+    $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
   }
   lappend sram_report [list $sram_name [$best getName] $best_count [llength $register_pins] $register_arrival]
 }

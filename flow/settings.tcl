@@ -132,6 +132,7 @@ set clock_balance_tolerance 0.05              ;# ns
 set clock_fanout_limit 8
 set sram_clock_lead_min 0.1                   ;# ns before the mean of the SRAM's interface registers
 set sram_clock_lead_max 0.35                  ;# design review R8 allows 0.4
+set sram_clock_driver sg13g2_buf_16           ;# least drive of a net that an SRAM clock pin joins
 set clock_insertion_target 3.0                ;# ns at the slow corner, the specification's
 set clock_skew_target 0.6
 
