@@ -271,3 +271,21 @@ every run.
      - 0 outside the kit's SRAMs; minimum density not met without fill
      - -
      - :doc:`density_antenna`
+   * - duty-1
+     - enable duty of the four clock gates on the RTL bench, and the clock power of release-1 by tap and unit, 7.826 mW in the clock network
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_baseline`
+   * - sram-1
+     - power and static IR of release-1 solved again with the SRAMs' counted accesses, 38.83 mW, 0.25% drop, current density 76% of the limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`sram_power`
