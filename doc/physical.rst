@@ -424,116 +424,239 @@ On the tracks the nearest track that another net may take lies 0.54 um from
 a Metal3 run and 0.66 um from a Metal4 run, so the rule's spacing holds
 although the router keeps only the LEF's spacing from fixed wire.
 
-At the branch the last trunk buffer drives one tap buffer
-(``sg13g2_buf_16``) for each group of ungated registers and one for each
-clock gate, side by side in the row above it. The ungated registers are split
-by location into groups of about 600 (``clock_tap_sinks``), by cuts across
-the longer side of their bounding box (:doc:`../runs/clock_taps`). The tree
-builder then runs on the tap nets, the four gated nets and ``reg_clk``, with a
-fanout of 6 while it builds, so that each net keeps room for SRAM clock pins.
-It balances each net alone, so the stage pads the root of each early tap with
-``sg13g2_buf_8`` until its mean arrival is within 50 ps of the latest.
+Clock gates
+~~~~~~~~~~~
 
-.. list-table:: Taps as built (clock stage of signoff-4, ba93938, placement estimate)
+Every clock gate is an ``sg13g2_slgcp_1`` with its test enable (SCE) on
+``scan_en``. The four unit gates (``u_fft``, ``u_realigner``, ``u_demapper``
+and ``u_out_buffer``, each ``u_<unit>.u_clock_gate.u_cell``) are first-level
+gates on ``clk``. Finer gates stand either behind a unit gate (two levels) or
+on ``clk`` or ``reg_clk`` directly. The clock stage treats every gate the same
+way, by its cell and not by its name:
+
+- Each gate is moved to the centroid of the clock pins that it drives, SRAM
+  clock pins included, before any tree is built. Gates behind other gates
+  move first, so that a unit gate lands at the centroid of its child gates'
+  new places and its own registers. Legalization follows at once.
+- A gate on ``clk`` with more than 200 registers behind it
+  (``clock_gate_tap_sinks``) keeps a tap of its own. Every other gate on
+  ``clk`` is an ungated sink like a register and joins a tap by location.
+- The tree builder runs once for each depth of gates, deepest first, and
+  last on the group taps and ``reg_clk``. Each run sees the trees already
+  built behind the gates that it reaches, so it hangs a gate higher in its
+  tree by the time behind the gate. Every gated net is listed, because the
+  builder leaves a net that it is not given without a tree. A tap that feeds
+  one gate is left out of the last run: listed, it had the builder upsize
+  every tree behind the unit gates to meet the group taps, which raised
+  clock power by 41% (cg-3 and cg-5 in :doc:`../runs/clock_gates`).
+
+At the branch the last trunk buffer drives one tap buffer
+(``sg13g2_buf_16``) for each group of ungated sinks and one for each large
+gate, side by side in the row above it. The ungated sinks are split by
+location into groups of about 600 (``clock_tap_sinks``), by cuts across the
+longer side of their bounding box (:doc:`../runs/clock_taps`). The branch
+may drive at most 8 taps, the kit's fanout limit, and the stage stops with an
+error past that. The builder keeps a fanout of 6 while it builds, so that
+each net keeps room for SRAM clock pins. It balances each tap's tree alone,
+so the stage then pads the root of each early tap with ``sg13g2_buf_8`` until
+its mean arrival is within 50 ps of the latest.
+
+The unit gates keep their own taps because a tap costs them only the time
+through one ``sg13g2_buf_16``. With them in the groups (cg-4 in
+:doc:`../runs/clock_gates`) one group tree took three unit gates and 2,679
+sinks, insertion rose by 0.15 ns and skew by 0.08 ns, and an SRAM clock pin
+reached a slew of 0.268 ns at the slow corner.
+
+The gate's output is weak (0.3 pF at most, about 6.5 ns/pF at the slow
+corner), so no gate drives registers itself. The builder puts one to three buffers
+behind every gate, also behind a gate of five registers, and the clock
+stage fails if any register, SRAM or gate clock pin has a slew over 0.2 ns at
+the slow corner by the placement estimate (``clock_sink_slew``). That is the
+150 ps that sign-off allows at the typical corner, times the 1.54 by which
+the kit's slow slews exceed its typical ones, less margin.
+
+.. list-table:: Taps as built (clock stage of cg-6, RTL with 30 gates, placement estimate)
    :header-rows: 1
 
    * - Tap
      - Sinks
      - Sinks about (um)
      - Mean arrival before, after padding (ns)
-     - Padding buffers
    * - ``clock_tap_group_0``, ungated
-     - 748 registers
-     - 408, 458
-     - 1.674, 2.230
-     - 5
+     - 572 registers
+     - 326, 493
+     - 1.677, 2.447
    * - ``clock_tap_group_1``, ungated
-     - 748 registers
-     - 929, 298
-     - 1.698, 2.267
-     - 5
+     - 571, of which 7 gates (924 registers in all)
+     - 723, 343
+     - 1.854, 2.427
    * - ``clock_tap_gate_2``, ``u_realigner`` gate
      - 547 registers
-     - 915, 665
-     - 2.154, 2.258
-     - 1
+     - 790, 1013
+     - 2.167, 2.395
    * - ``clock_tap_gate_3``, ``u_out_buffer`` gate
      - 409 registers
-     - 1727, 1089
-     - 2.059, 2.212
-     - 1
+     - 1763, 1024
+     - 2.112, 2.456
    * - ``clock_tap_gate_4``, ``u_fft`` gate
      - 923 registers
-     - 940, 669
-     - 2.041, 2.244
-     - 2
+     - 1126, 692
+     - 2.109, 2.406
    * - ``clock_tap_gate_5``, ``u_demapper`` gate
      - 612 registers
-     - 1622, 730
-     - 2.222, 2.222
-     - 0
+     - 1716, 416
+     - 2.440, 2.440
 
-The two ungated groups get trees of four levels, against four to seven behind
-the gates, which also have the gate in front of them. The ungated taps are
-therefore padded most.
+The demapper's tap comes out latest, because eight gates stand behind its unit
+gate, and the other taps take 20 padding buffers in all, against 14 in
+signoff-4. Its finer gates see the edge at 1.68 to 2.00 ns and its registers
+at about 2.44 ns.
+
+Gate enables
+~~~~~~~~~~~~
+
+A gate's enable is timed by the setup and hold arcs of its GATE pin against
+its CLK pin, and the gate sees the edge before the registers that it clocks
+and before the registers that launch its enable. The enable path therefore
+loses the time from the gate's clock to the leaf clock of its launching
+register. At the slow corner in ``func`` the budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Unit gate (ns)
+     - Finer gate (ns)
+   * - Period
+     - 8.138
+     - 8.138
+   * - Setup uncertainty
+     - -0.25
+     - -0.25
+   * - Gate clock ahead of the launching register's clock
+     - -1.4
+     - -0.6
+   * - GATE setup at a clock slew of 0.1 to 0.5 ns
+     - -0.1
+     - -0.1
+   * - Left for clock-to-output and logic, before the 5% derate
+     - 6.4
+     - 7.2
+
+The leads are those of cg-6 on its final layout: the unit gates see the edge
+at 1.0 to 1.4 ns and the finer gates at 1.6 to 2.1 ns, against about 2.45 ns
+at the registers. An enable that comes from a port loses the same lead from
+its budget. ``m_axis_tready`` reaches the output buffer's gates with 1.79 ns
+to spare in cg-6.
+
+Both modes time these arcs. ``shift.sdc`` holds ``scan_en`` at 1, which
+opens every gate through SCE, but the GATE arcs stay, so sign-off's
+``slack`` check covers them in ``func`` and ``shift`` at every corner. The
+layout flow leaves ``scan_en`` and ``test_mode`` free, so it times them too.
+The clock stage prints the ten worst enable paths at both corners, and
+``make gate-enables`` prints them for the final layout in each mode under its
+own constraints, with the clock arrival at the launching register and at the
+gate.
+
+The placement stage fails if a gate's SCE does not come from ``scan_en``
+through buffers and an even count of inverters, because such a gate would
+stay shut while shifting.
 
 The SRAM clock pins are taken off before the tree is built. Each
 then joins the net of its own root that lies above most of its interface
 registers (the registers that its outputs reach and that feed its inputs) and
-leads their mean arrival by 0.1 to 0.35 ns.
+leads their mean arrival by 0.1 to 0.35 ns. The root is the nearest gate above
+the SRAM's clock in the netlist, or the ungated taps. An interface register
+behind a finer gate under that root counts from the net that feeds the finer
+gate, and one under another root does not count, so an SRAM never joins a
+net that another gate shuts. The net that an SRAM joins gets an
+``sg13g2_buf_16`` as its driver if it had a smaller one
+(``sram_clock_driver``), because the SRAM's clock pin often lies far from
+the leaf buffer. With an ``sg13g2_buf_2`` there the slew at the pin reached
+0.39 ns.
 
-.. list-table:: Clock tree of the final layout (signoff-4, ba93938)
+.. list-table:: Clock tree of the final layout (signoff-4, ba93938) and of cg-6
    :header-rows: 1
 
    * - Figure
-     - clk
-     - reg_clk
+     - clk, signoff-4
+     - clk, cg-6
+     - reg_clk, signoff-4
+     - reg_clk, cg-6
      - Target
+   * - Clock gates
+     - 4
+     - 28
+     - 0
+     - 2
+     -
    * - Sinks (registers and SRAM clock pins)
      - 4,003
+     - 4,003
+     - 90
      - 90
      -
    * - Insertion delay (ns)
      - 1.892 to 2.359
+     - 2.027 to 2.436
      - 0.362 to 0.366
+     - 0.648 to 0.657
      - 3.0 at most
    * - Skew over all sinks, SRAM leads included (ns)
      - 0.467
+     - 0.410
      - 0.004
+     - 0.009
      - 0.6 at most
    * - SRAM clock pins ahead of the mean of their interface registers (ns)
      - 0.127 to 0.331
+     - 0.161 to 0.305
+     -
      -
      - 0 to 0.4
    * - Branch reached, slew at the branch (ns)
      - 0.852, 0.064
+     - 0.840, 0.062
+     -
      -
      - slew 2.507 at most
    * - Trunk below twice the minimum width
      - none of 1,770 um
+     - none
+     -
      -
      - none
    * - Other signal metal closer to the trunk than 0.42 um
      - none
+     - none
+     -
      -
      - none
    * - Trunk, tap and padding buffers
      - 7, 6, 14
+     - 7, 6, 20
+     -
      -
      -
 
 Insertion, skew, leads and the branch come from the project's clock report
-(``scripts/clock_report.tcl``) on sign-off's slow parasitics without derates,
-and the trunk rows from the trunk check (``scripts/trunk_check.py``) on the
-final DEF. Sign-off's own ``clocks`` check passed as well. The earliest sink
-is the clock pin of ``u_outbuf1`` and the latest an output register of
-``u_state0``. The banks on the north row (``u_bank2``, ``u_bank3``) lead
-their registers by only 0.13 ns, the least of all SRAMs.
+(``scripts/clock_report.tcl``) without derates, on sign-off's slow parasitics
+for signoff-4 and on the flow's own extraction for cg-6, and the trunk rows
+from the trunk check (``scripts/trunk_check.py``) on the final DEF. The cg-6
+layout carries the first 30 of the RTL's gates (:doc:`../runs/clock_gates`).
+Sign-off's own ``clocks`` check passed on both, and on cg-6 its worst clock
+slew is 109.8 ps at the typical corner. In signoff-4 the earliest sink is the clock
+pin of ``u_outbuf1`` and the latest an output register of ``u_state0``. The
+banks on the north row (``u_bank2``, ``u_bank3``) lead their registers by only
+0.13 ns, the least of all SRAMs. In cg-6 the earliest sink is the clock pin
+of ``u_bank0`` and the latest a register of ``u_regs`` behind one of its
+gates.
 
 Repair after the tree fixes setup at the slow corner and hold at both corners
 with a margin of 0.1 ns, with ``scan_en`` and ``test_mode`` free so that shift
 paths are repaired too. It added 658 hold cells, global routing 63 and the ECO
-stage 708, so the final layout holds 1,429.
+stage 708, so the final layout holds 1,429. In cg-6 the three stages added
+605, 163 and 951, for 1,719 in all.
 
 Every input and output port except the clocks gets a buffer in the clock
 stage (``buffer_ports``, 114 inputs and 117 outputs), since sign-off wants a

@@ -289,3 +289,57 @@ every run.
      - -
      - -
      - :doc:`sram_power`
+   * - cg-1
+     - clock tree on a stand-in netlist of 86 gates, each gate on clk with its own tap: 36 taps on the branch, skew 1.490 ns, stage fails
+     - +0.21 (clk)
+     - -
+     - +0.100 (fast)
+     - -
+     - -
+     - -
+     - :doc:`clock_gates`
+   * - cg-2
+     - clock tree, gates placed at their registers, small gates in the location taps, one builder run: skew 0.598 ns
+     - +0.20 (clk)
+     - -
+     - +0.100 (fast)
+     - -
+     - -
+     - -
+     - :doc:`clock_gates`
+   * - cg-3
+     - GDS, builder run by gate depth: insertion 2.175 ns, skew 0.514 ns, clock power 11.06 mW
+     - +0.23
+     - 0.00
+     - +0.087 (fast)
+     - 0 edges
+     - 0
+     - not kept
+     - :doc:`clock_gates`
+   * - cg-4
+     - clock tree, unit gates in the location taps (trial): SRAM clock slew 0.268 ns, stage fails
+     - +0.20 (clk)
+     - -
+     - +0.100 (fast)
+     - -
+     - -
+     - -
+     - :doc:`clock_gates`
+   * - cg-5
+     - GDS, one-gate taps out of the last builder run, SRAM clock nets on sg13g2_buf_16: skew 0.458 ns, clock power 7.14 mW
+     - +0.15
+     - 0.00
+     - +0.078 (fast)
+     - 0 edges
+     - 0
+     - 0.559
+     - :doc:`clock_gates`
+   * - cg-6
+     - GDS with the first 30 of the RTL's gates: insertion 2.436 ns, skew 0.410 ns, clock power 6.69 mW, 951 ECO hold cells
+     - +0.64
+     - 0.00
+     - +0.078 (fast)
+     - 0 edges
+     - 0
+     - 0.569
+     - :doc:`clock_gates`
