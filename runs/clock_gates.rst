@@ -369,6 +369,21 @@ RTL's gates (cg-6) the worst path is an SRAM read in the output buffer at
 +0.644 ns, near release-1's +0.663 ns on a read of an input buffer, so the
 divider path belongs to the stand-in's netlist.
 
+Checks seen to fail
+-------------------
+
+Each new check of the flow was seen to fail once on a bad input:
+
+- The placement stage's test-enable check, on the stand-in before its edit:
+  ``FAIL: 82 clock gates take their test enable from elsewhere than scan_en,
+  such as clockgate$_1``.
+- The clock stage's slew check, in cg-4 (0.268 ns) and with
+  ``sg13g2_buf_8`` on the SRAM clock nets (0.213 ns).
+- The clock stage's tap count, with ``clock_gate_tap_sinks`` at 0 on the
+  placement of cg-6: ``13 taps, over the fanout limit of 8 at the branch``.
+- ``scripts/gate_enables.tcl`` without a final database: ``FAIL gate
+  enables: no file at ...``, exit 1.
+
 Not covered
 -----------
 
