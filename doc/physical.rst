@@ -455,8 +455,8 @@ At the branch the last trunk buffer drives one tap buffer
 gate, side by side in the row above it. The ungated sinks are split by
 location into groups of about 600 (``clock_tap_sinks``), by cuts across the
 longer side of their bounding box (:doc:`../runs/clock_taps`). The branch
-may drive at most 8 taps, the kit's fanout limit, and the stage stops with an
-error past that. The builder keeps a fanout of 6 while it builds, so that
+may drive at most 8 taps, the kit's fanout limit, so past that the smallest of
+the large gates join the groups. The builder keeps a fanout of 6 while it builds, so that
 each net keeps room for SRAM clock pins. It balances each tap's tree alone,
 so the stage then pads the root of each early tap with ``sg13g2_buf_8`` until
 its mean arrival is within 50 ps of the latest.

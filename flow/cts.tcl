@@ -214,13 +214,26 @@ foreach iterm $clock_sinks {
     continue
   }
   lassign [$inst getLocation] x y
-  if {[is_clock_gate $inst] &&
-      [llength [clock_sinks_below [[$inst findITerm GCLK] getNet]]] > $clock_gate_tap_sinks} {
-    lappend gate_sinks [list $x $y $iterm]
+  set registers 0
+  if {[is_clock_gate $inst]} {
+    set registers [llength [clock_sinks_below [[$inst findITerm GCLK] getNet]]]
+  }
+  if {$registers > $clock_gate_tap_sinks} {
+    lappend gate_sinks [list $registers $x $y $iterm]
   } else {
     lappend ungated_sinks [list $x $y $iterm]
   }
 }
+
+# The branch drives at most clock_fanout_limit taps, so past that the
+# smallest of the large gates join the groups.
+while {[llength $gate_sinks] > 0 && [llength $gate_sinks] +
+       max(1, int(round([llength $ungated_sinks] / double($clock_tap_sinks)))) > $clock_fanout_limit} {
+  set smallest [lindex [lsort -integer -index 0 $gate_sinks] 0]
+  lappend ungated_sinks [lrange $smallest 1 end]
+  set gate_sinks [lsearch -all -inline -not -exact $gate_sinks $smallest]
+}
+set gate_sinks [lmap sink $gate_sinks {lrange $sink 1 end}]
 
 # Cuts the sinks at a quantile of the longer side of their box, in
 # proportion to the groups on each side.

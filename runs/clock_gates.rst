@@ -381,6 +381,8 @@ Each new check of the flow was seen to fail once on a bad input:
   ``sg13g2_buf_8`` on the SRAM clock nets (0.213 ns).
 - The clock stage's tap count, with ``clock_gate_tap_sinks`` at 0 on the
   placement of cg-6: ``13 taps, over the fanout limit of 8 at the branch``.
+  Large gates past the limit now join the groups, and the error stays as a
+  guard.
 - ``scripts/gate_enables.tcl`` without a final database: ``FAIL gate
   enables: no file at ...``, exit 1.
 
@@ -389,8 +391,14 @@ Not covered
 
 - The RTL's front-end gates are not on main yet, so 30 of the hundred or
   more gates have been through the flow. A gate on ``clk`` with more than
-  200 registers gets its own tap, and more than six such gates would take the
-  branch past its fanout limit, where the stage stops.
+  200 registers gets its own tap. Past six such gates the smallest join the
+  location groups, so that the branch keeps to its fanout limit. That case
+  was run once, with every gate of cg-6 on ``clk`` taken as large: eight taps
+  came out, and the stage failed on a slew of 0.236 ns at the clock pin of
+  ``u_fft.u_gate_context``, which its tap buffer reached over a long wire.
+- The order of the taps in their row moves the result. Ordering the gate
+  taps by size, with the same taps, gave a skew of 0.504 ns at the clock
+  stage of cg-6 against 0.443 ns.
 - The clock report on the placed database of cg-3 read a skew of 0.636 ns,
   where the stage's own figure was 0.485 ns. The two sessions estimate one
   leaf net of the demapper (``clknet_leaf_0__00618_``) at 0.244 and 0.180 pF.
