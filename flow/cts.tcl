@@ -742,7 +742,8 @@ dict for {sram_name pins} $sram_pins {
   # The SRAM clock pins lie at the macro edge, often far from the leaf
   # buffer, so a weak driver gets upsized to keep their slew.
   set driver [[driver_of $best] getInst]
-  if {[lsearch $clock_buffers [[$driver getMaster] getName]] < [lsearch $clock_buffers $sram_clock_driver]} {
+  if {[is_clock_buffer $driver] &&
+      [lsearch $clock_buffers [[$driver getMaster] getName]] < [lsearch $clock_buffers $sram_clock_driver]} {
     $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
   }
   lappend sram_report [list $sram_name [$best getName] $best_count [llength $register_pins] $register_arrival]
