@@ -266,7 +266,11 @@ worst setup is +3.297 ns and the worst hold +0.372 ns.
 The ECO stage added 951 hold cells, against 708 on release-1 and 662 on
 cg-5. The extra cells are spread over every unit, with the most at the
 output buffer's registers (47 against 19) and the input buffers' SRAMs (34
-against 16). Their cause was not traced further.
+against 16). On the routed wires before the stage, 32 endpoints lay under
+the 0.1 ns hold margin at the fast corner, against 14 on release-1 (10 in the
+FFT, 8 in the hop controller, 4 each in the input buffers and the
+realigner), and none at the slow corner in either. Why the repair needs
+some 30 cells for each such endpoint was not traced.
 
 Results
 -------
@@ -403,7 +407,8 @@ Not covered
   where the stage's own figure was 0.485 ns. The two sessions estimate one
   leaf net of the demapper (``clknet_leaf_0__00618_``) at 0.244 and 0.180 pF.
   On the routed layout the report reads 0.514 ns.
-- The extra hold cells of cg-6's ECO stage were counted by unit only.
+- The extra hold cells of cg-6's ECO stage were counted by unit and by
+  endpoint under the margin only.
 - No run was taken through the whole sign-off. DRC, LVS, IR drop and the
   bench on the final netlist were not run on any of these layouts, and the
   scan shift simulation only on cg-6.
