@@ -74,6 +74,22 @@ proc add_clock_buffer {name master_name x y input_net output_net} {
 # here: clk feeds the trunk and reg_clk its own tree.
 buffer_ports -inputs -outputs
 
+# SPARE FLOPS OFF THE TREE
+# The spare flops stand on their own grid across the die, each on the gated
+# clock of the nearest fine gate. On that net they would pull the gate away
+# from its registers, so they are off while the gates are placed.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![string match $clock_spare_flops [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm $spare_clock_pin]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend spare_flops [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
 # CLOCK GATES BY THEIR REGISTERS
 # Each gate moves to the centroid of the clock pins that it drives, before
 # the tree is built, so that its tree starts among its registers. Gates
@@ -523,6 +539,57 @@ if {$trunk_wires} {
   }
 }
 
+# FAR SPARE FLOPS BACK ON THEIR GATES
+# A spare within spare_clock_reach of a register behind a fine gate of clk
+# joins a leaf net there once the trees are built. A spare farther away goes
+# back on its own gate's net now, so that the builder runs a branch out to
+# it. On a leaf net it would hang on a long wire with a slow edge, and a
+# buffer beside it made it the latest sink.
+proc clock_port {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
+  }
+}
+
+proc is_spare_gate {inst} {
+  global spare_clock_gate spare_excluded_clock
+  return [expr {[string match $spare_clock_gate [$inst getName]] &&
+                [clock_port [[$inst findITerm CLK] getNet]] ne $spare_excluded_clock}]
+}
+
+set gated_points {}
+foreach gate $clock_gates {
+  if {![is_spare_gate $gate]} {
+    continue
+  }
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend gated_points [[$iterm getInst] getLocation]
+    }
+  }
+}
+set near_spares {}
+foreach entry $spare_flops {
+  lassign $entry iterm net_name
+  lassign [[$iterm getInst] getLocation] spare_x spare_y
+  set nearest 1e30
+  foreach point $gated_points {
+    lassign $point x y
+    set nearest [expr {min($nearest, abs($x - $spare_x) + abs($y - $spare_y))}]
+  }
+  if {$nearest / double($dbu) <= $spare_clock_reach} {
+    lappend near_spares $iterm
+  } else {
+    $iterm connect [$block findNet $net_name]
+  }
+}
+puts "Spare flops [llength $near_spares] near a gated register, [expr {[llength $spare_flops] - [llength $near_spares]}] back on their own gates"
+
 # TREES BELOW THE BRANCH
 # Every gated net is listed, or its registers get no tree. The trees are
 # built from the deepest gates up, so that the builder knows the time behind
@@ -756,6 +823,61 @@ foreach entry $sram_report {
   puts [format "SRAM %-36s on %-24s above %3d of %3d interface registers, leads them by %.3f ns" \
     $sram_name $net_name $count $register_count [expr {$register_arrival - $sram_arrival}]]
 }
+
+# SPARE FLOPS ON THE GATED TREES
+# Each near spare joins the net with the nearest pin among those that a tree
+# buffer drives behind a fine gate of clk, where it sees an edge only while
+# that gate is open.
+set spare_nets {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set root [$block findInst [clock_root $net]]
+  if {$root eq "NULL" || ![is_spare_gate $root]} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [[$iterm getInst] getLocation]
+  }
+  lappend spare_nets [list $net $points]
+}
+if {[llength $near_spares] > 0 && [llength $spare_nets] == 0} {
+  error "no net behind a fine gate of clk for the spare flops"
+}
+set spare_distances {}
+foreach iterm $near_spares {
+  lassign [[$iterm getInst] getLocation] spare_x spare_y
+  set best ""
+  foreach candidate $spare_nets {
+    lassign $candidate net points
+    if {[llength [$net getITerms]] > $clock_fanout_limit} {
+      continue
+    }
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no net with room for spare [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  lappend spare_distances [expr {$best_distance / double($dbu)}]
+}
+if {[llength $spare_distances] > 0} {
+  set spare_distances [lsort -real $spare_distances]
+  puts [format "Spare flops %d on gated leaf nets, nearest pin %.0f um away at the median, %.0f um at most" \
+    [llength $spare_distances] [lindex $spare_distances [expr {[llength $spare_distances] / 2}]] \
+    [lindex $spare_distances end]]
+}
+estimate_parasitics -placement
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean arrival of the built tree.

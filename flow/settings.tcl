@@ -142,6 +142,8 @@ set trunk_wires 1                             ;# drawn by the clock stage, not b
 set trunk_via_offset 100                      ;# dbu from Via1 to Via2 at least, in the trunk's via stacks
 set clock_tap_sinks 600                       ;# ungated sinks for each tap
 set clock_gate_tap_sinks 200                  ;# registers behind a gate on clk that earn it a tap of its own
+set clock_spare_flops spare_*                 ;# spare cells, whose flops join the gated trees after they are built
+set spare_clock_reach 100.0                   ;# um to a gated register, within which a spare flop joins a leaf net
 set clock_sink_slew 0.2                       ;# ns at the slow corner, 150 ps at typical times 1.54 less margin
 set gate_enable_paths 10
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
