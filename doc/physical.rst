@@ -467,6 +467,24 @@ each net keeps room for SRAM clock pins. It balances each tap's tree alone,
 so the stage then pads the root of each early tap with ``sg13g2_buf_8`` until
 its mean arrival is within 50 ps of the latest.
 
+The spare flops (see the spare cells below) stand on their own grid, and the
+spare stage puts each on the gated clock of the nearest fine gate of ``clk``.
+The clock stage takes them off before it places the gates, so that no gate is
+drawn towards spares that are not its registers:
+
+- A spare within 100 um of a register behind a fine gate of ``clk``
+  (``spare_clock_reach``) waits until the trees are built and then joins the
+  leaf net behind a fine gate whose nearest pin is closest to it.
+- A spare farther away goes back on its own gate's net before the trees are
+  built, so that the builder runs a branch out to it. On a leaf net it hung
+  on a wire of up to 900 um and its clock slew reached 161 ps at the typical
+  corner, and a buffer beside it made it the latest sink
+  (:doc:`../runs/clock_gates`).
+
+Either way a spare sees an edge only while a fine gate is open. A far spare
+still lengthens its gate's tree, so the registers behind that gate can come
+late against their unit's other registers.
+
 The unit gates keep their own taps because a tap costs them only the time
 through one ``sg13g2_buf_16``. With them in the groups (cg-4 in
 :doc:`../runs/clock_gates`) one group tree took three unit gates and 2,679
@@ -1224,7 +1242,8 @@ Connections
   its output is known from power-up. The timer reports a register with a
   tied clock as unclocked, which sign-off's ``constrained`` check fails, so
   the flop's clock pin goes on the gated clock of the nearest fine clock gate
-  of ``clk``. It sees an edge only when that gate opens.
+  of ``clk``. It sees an edge only when that gate opens. The clock stage may
+  move it onto a leaf net behind another fine gate (Clock gates above).
 - The gates and tie cells are dont_touch, so that repair neither sizes nor
   removes them. The flops are not, since the tree builder stops on a
   dont_touch sink when it moves the sink's clock pin onto a leaf net.

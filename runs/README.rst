@@ -388,3 +388,66 @@ every run.
      - 0
      - 0.569
      - :doc:`clock_gates`
+   * - cg-7
+     - GDS with 30 gates and 95 spare flops on their gates, spares in the gates' centroids: skew 0.518 ns, clock power 6.85 mW
+     - +0.72
+     - 0.00
+     - +0.089 (fast)
+     - 0 edges
+     - 0
+     - 0.587
+     - :doc:`clock_gates`
+   * - cg-8
+     - clock tree, spares out of the gates' centroids but on their nets: gate clock slew 0.209 ns, stage fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`clock_gates`
+   * - cg-9
+     - GDS, spares on the nearest gated leaf net by its driver: skew 0.473 ns, clock slew 136 ps (typical)
+     - +0.19
+     - 0.00
+     - +0.099 (fast)
+     - 0 edges
+     - 0
+     - 0.579
+     - :doc:`clock_gates`
+   * - cg-10
+     - GDS, spares on the gated leaf net with the nearest pin: clock slew 149 ps (typical)
+     - +0.11
+     - 0.00
+     - +0.082 (fast)
+     - 0 edges
+     - 0
+     - 0.581
+     - :doc:`clock_gates`
+   * - cg-11
+     - GDS, as cg-10 with far spares' drivers upsized: clock slew 161 ps at a spare, sign-off clocks fails
+     - +0.24
+     - 0.00
+     - +0.058 (fast)
+     - 0 edges
+     - 0
+     - -
+     - :doc:`clock_gates`
+   * - cg-12
+     - GDS, near spares on gated leaf nets, far ones on their own gates: skew 0.490 ns, 483 ECO hold cells
+     - +0.06
+     - 0.00
+     - +0.072 (fast)
+     - 0 edges
+     - 0
+     - 0.580
+     - :doc:`clock_gates`
+   * - cg-13
+     - global route, far spares on any leaf net of clk: skew 0.433 ns at the clock stage, 3 edges over, stage fails
+     - -
+     - -
+     - -
+     - 3 edges
+     - -
+     - -
+     - :doc:`clock_gates`

@@ -272,6 +272,117 @@ FFT, 8 in the hop controller, 4 each in the input buffers and the
 realigner), and none at the slow corner in either. Why the repair needs
 some 30 cells for each such endpoint was not traced.
 
+cg-7 to cg-13: spare flops
+--------------------------
+
+Main then added 95 spare cells on a grid of 130 x 110 um, each with an
+``sg13g2_dfrbpq_1`` whose clock pin the spare stage puts on the gated clock of
+the nearest fine gate of ``clk`` (``u_*.u_gate_*.u_cell``). Every run below
+starts from the same placement, with those 95 flops, and went to the end
+unless said otherwise.
+
+- cg-7: the flow of cg-6 as it was. The spares counted in the centroid of
+  their gates and pulled them away from their registers, by 280 um in the
+  case of ``u_regs.u_gate_symbols_dropped`` (16 registers and 13 spares).
+  Everything passed.
+- cg-8: spares left out of the centroid, but kept on their gates' nets. The
+  clock stage failed: the builder hung ``u_regs.u_gate_symbols_stored`` on a
+  long wire to make up for its far spares, with a slew of 0.209 ns at its
+  clock pin (limit 0.2).
+- cg-9 and cg-10: all spares taken off before the gates are placed and put
+  back on the nearest leaf net behind a fine gate once the trees are built,
+  by the leaf's driver (cg-9) or its nearest pin (cg-10). The front end has
+  no fine gate yet, so spares there hung on wires of up to 877 um, and
+  sign-off's clock slew reached 149 ps at the typical corner on cg-10, 1 ps
+  under the limit.
+- cg-11: as cg-10, with the driver of a net that took a far spare raised to
+  ``sg13g2_buf_8``. Sign-off's ``clocks`` check failed with 161 ps at
+  ``spare_5_9_dfrbpq_0``, since the wire itself is slow. A trial with an
+  ``sg13g2_buf_2`` beside each far spare made the spares the latest sinks and
+  failed the clock stage on a skew of 0.655 ns.
+- cg-12 (kept): spares off before the gates are placed. The 35 spares within
+  100 um of a register behind a fine gate join the nearest gated leaf net
+  after the trees are built (85 um at most). The other 60 go back on their
+  own gates' nets before the trees are built, and the builder runs branches
+  out to them.
+- cg-13: as cg-12, but the far spares joined the nearest leaf net of ``clk``,
+  gated or not, after the trees (251 um at most). The clock stage gave the
+  lowest skew of all (0.433 ns), but global routing left three gcell edges a
+  track over capacity, one at the hop controller's channel on an ungated
+  leaf net, and the flow stopped.
+
+.. list-table:: Spare flops on the final layout
+   :header-rows: 1
+
+   * - Figure
+     - cg-7
+     - cg-9
+     - cg-10
+     - cg-11
+     - cg-12
+   * - clk insertion, skew (ns)
+     - 2.491, 0.518
+     - 2.429, 0.473
+     - 2.436, 0.476
+     - 2.428, 0.469
+     - 2.496, 0.490
+   * - Worst clock slew by sign-off, typical (ps)
+     - 74.7
+     - 136.3
+     - 149.0
+     - 161.2 (fails)
+     - 86.1
+   * - Setup, hold slack by sign-off (ns)
+     - +0.718, +0.089
+     - +0.190, +0.099
+     - +0.108, +0.082
+     - +0.243, +0.058
+     - +0.063, +0.072
+   * - Clock power, block power (mW)
+     - 6.850, 32.196
+     - 6.526, 31.793
+     - 6.527, 31.806
+     - 6.534, 31.807
+     - 6.924, 32.208
+   * - Hold cells added by the ECO stage
+     - 930
+     - 909
+     - 877
+     - 900
+     - 483
+   * - Standard-cell area (mm2)
+     - 0.587
+     - 0.579
+     - 0.581
+     - 
+     - 0.580
+
+cg-12 keeps every gate among its own registers and every spare on a short
+wire or on a branch that the builder drew. Its price is on the gates with
+far spares. Its worst setup path, +0.063 ns inside the realigner, launches
+from a register behind ``u_realigner.u_gate_context``. That gate clocks 23
+registers and 21 spares, the most of any gate, so its tree spreads across the
+front end and delivers the edge at 2.51 ns. The path is captured at 2.17 ns by
+a register directly behind the unit gate:
+
+::
+
+   0.29    1.93 ^ u_realigner.u_gate_context.u_cell/GCLK (sg13g2_slgcp_1)
+   0.20    2.51 ^ clkbuf_leaf_7__00623_/X (sg13g2_buf_8)
+   0.00    2.51 ^ u_realigner.ctx[14]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+   0.13   10.31 ^ clkbuf_leaf_112__00639_/X (sg13g2_buf_2)
+   0.16   10.22   clock reconvergence pessimism
+           0.16   slack (MET)
+
+The front end's own gates will give most far spares a fine gate nearby. The
+setup slacks of cg-7 to cg-12 spread from +0.06 to +0.72 ns on paths inside
+the realigner and the FFT, so the choice among them rests on structure and
+not on that figure.
+
+The worst gate enables of cg-12 in ``func`` are +1.865 ns setup, from
+``m_axis_tready`` to ``u_out_buffer.u_gate_output``, and +0.342 ns hold on
+the same path. In ``shift`` they are +3.733 and +0.342 ns.
+
 Results
 -------
 
@@ -394,7 +505,8 @@ Not covered
 -----------
 
 - The RTL's front-end gates are not on main yet, so 30 of the hundred or
-  more gates have been through the flow. A gate on ``clk`` with more than
+  more gates have been through the flow, and 60 of the 95 spare flops find
+  no fine gate within 100 um. A gate on ``clk`` with more than
   200 registers gets its own tap. Past six such gates the smallest join the
   location groups, so that the branch keeps to its fanout limit. That case
   was run once, with every gate of cg-6 on ``clk`` taken as large: eight taps
@@ -409,6 +521,10 @@ Not covered
   On the routed layout the report reads 0.514 ns.
 - The extra hold cells of cg-6's ECO stage were counted by unit and by
   endpoint under the margin only.
+- The setup slack moves by up to 0.65 ns between runs that change only the
+  clock stage, on long paths inside the realigner and the FFT whose
+  registers sit behind different gates of one unit. No run was repeated
+  with another placement seed.
 - No run was taken through the whole sign-off. DRC, LVS, IR drop and the
   bench on the final netlist were not run on any of these layouts, and the
   scan shift simulation only on cg-6.
