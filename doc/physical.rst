@@ -499,7 +499,7 @@ the slow corner by the placement estimate (``clock_sink_slew``). That is the
 150 ps that sign-off allows at the typical corner, times the 1.54 by which
 the kit's slow slews exceed its typical ones, less margin.
 
-.. list-table:: Taps as built (clock stage of cg-6, RTL with 30 gates, placement estimate)
+.. list-table:: Taps as built (clock stage of cg-12, RTL with 30 gates and the spares, placement estimate)
    :header-rows: 1
 
    * - Tap
@@ -508,33 +508,33 @@ the kit's slow slews exceed its typical ones, less margin.
      - Mean arrival before, after padding (ns)
    * - ``clock_tap_group_0``, ungated
      - 572 registers
-     - 326, 493
-     - 1.677, 2.447
+     - 326, 494
+     - 1.661, 2.399
    * - ``clock_tap_group_1``, ungated
-     - 571, of which 7 gates (924 registers in all)
-     - 723, 343
-     - 1.854, 2.427
+     - 571, of which 7 gates (946 registers in all)
+     - 723, 342
+     - 1.978, 2.330
    * - ``clock_tap_gate_2``, ``u_realigner`` gate
-     - 547 registers
+     - 563 registers
      - 790, 1013
-     - 2.167, 2.395
+     - 2.159, 2.388
    * - ``clock_tap_gate_3``, ``u_out_buffer`` gate
-     - 409 registers
+     - 423 registers
      - 1763, 1024
-     - 2.112, 2.456
+     - 2.227, 2.375
    * - ``clock_tap_gate_4``, ``u_fft`` gate
      - 923 registers
      - 1126, 692
-     - 2.109, 2.406
+     - 2.115, 2.412
    * - ``clock_tap_gate_5``, ``u_demapper`` gate
-     - 612 registers
+     - 620 registers
      - 1716, 416
-     - 2.440, 2.440
+     - 2.379, 2.379
 
-The demapper's tap comes out latest, because eight gates stand behind its unit
-gate, and the other taps take 20 padding buffers in all, against 14 in
-signoff-4. Its finer gates see the edge at 1.68 to 2.00 ns and its registers
-at about 2.44 ns.
+The demapper's tap comes out latest, because eight gates stand behind its
+unit gate, and the other taps take 16 padding buffers in all, against 14 in
+signoff-4. The register counts include the spare flops that the taps reach
+once the trees are built.
 
 Gate enables
 ~~~~~~~~~~~~
@@ -599,14 +599,14 @@ net that another gate shuts. The net that an SRAM joins gets an
 the leaf buffer. With an ``sg13g2_buf_2`` there the slew at the pin reached
 0.39 ns.
 
-.. list-table:: Clock tree of the final layout (signoff-4, ba93938) and of cg-6
+.. list-table:: Clock tree of the final layout (signoff-4, ba93938) and of cg-12
    :header-rows: 1
 
    * - Figure
      - clk, signoff-4
-     - clk, cg-6
+     - clk, cg-12
      - reg_clk, signoff-4
-     - reg_clk, cg-6
+     - reg_clk, cg-12
      - Target
    * - Clock gates
      - 4
@@ -616,31 +616,31 @@ the leaf buffer. With an ``sg13g2_buf_2`` there the slew at the pin reached
      -
    * - Sinks (registers and SRAM clock pins)
      - 4,003
-     - 4,003
+     - 4,098, of which 95 spare flops
      - 90
      - 90
      -
    * - Insertion delay (ns)
      - 1.892 to 2.359
-     - 2.027 to 2.436
+     - 2.006 to 2.496
      - 0.362 to 0.366
-     - 0.648 to 0.657
+     - 0.557 to 0.657
      - 3.0 at most
    * - Skew over all sinks, SRAM leads included (ns)
      - 0.467
-     - 0.410
+     - 0.490
      - 0.004
-     - 0.009
+     - 0.099
      - 0.6 at most
    * - SRAM clock pins ahead of the mean of their interface registers (ns)
      - 0.127 to 0.331
-     - 0.161 to 0.305
+     - 0.240 to 0.310
      -
      -
      - 0 to 0.4
    * - Branch reached, slew at the branch (ns)
      - 0.852, 0.064
-     - 0.840, 0.062
+     - 0.838, 0.062
      -
      -
      - slew 2.507 at most
@@ -658,29 +658,29 @@ the leaf buffer. With an ``sg13g2_buf_2`` there the slew at the pin reached
      - none
    * - Trunk, tap and padding buffers
      - 7, 6, 14
-     - 7, 6, 20
+     - 7, 6, 16
      -
      -
      -
 
 Insertion, skew, leads and the branch come from the project's clock report
 (``scripts/clock_report.tcl``) without derates, on sign-off's slow parasitics
-for signoff-4 and on the flow's own extraction for cg-6, and the trunk rows
-from the trunk check (``scripts/trunk_check.py``) on the final DEF. The cg-6
-layout carries the first 30 of the RTL's gates (:doc:`../runs/clock_gates`).
-Sign-off's own ``clocks`` check passed on both, and on cg-6 its worst clock
-slew is 109.8 ps at the typical corner. In signoff-4 the earliest sink is the clock
+for signoff-4 and on the flow's own extraction for cg-12, and the trunk rows
+from the trunk check (``scripts/trunk_check.py``) on the final DEF. The cg-12
+layout carries the first 30 of the RTL's gates and the spare cells
+(:doc:`../runs/clock_gates`). Sign-off's own ``clocks`` check passed on both,
+and on cg-12 its worst clock slew is 86.1 ps at the typical corner, at a
+spare flop. In signoff-4 the earliest sink is the clock
 pin of ``u_outbuf1`` and the latest an output register of ``u_state0``. The
 banks on the north row (``u_bank2``, ``u_bank3``) lead their registers by only
-0.13 ns, the least of all SRAMs. In cg-6 the earliest sink is the clock pin
-of ``u_bank0`` and the latest a register of ``u_regs`` behind one of its
-gates.
+0.13 ns, the least of all SRAMs. In cg-12 the earliest sink is the clock pin
+of ``u_outbuf1`` and the latest a register of the rotator.
 
 Repair after the tree fixes setup at the slow corner and hold at both corners
 with a margin of 0.1 ns, with ``scan_en`` and ``test_mode`` free so that shift
 paths are repaired too. It added 658 hold cells, global routing 63 and the ECO
-stage 708, so the final layout holds 1,429. In cg-6 the three stages added
-605, 163 and 951, for 1,719 in all.
+stage 708, so the final layout holds 1,429. In cg-12 the three stages added
+599, 87 and 483, for 1,169 in all.
 
 Every input and output port except the clocks gets a buffer in the clock
 stage (``buffer_ports``, 114 inputs and 117 outputs), since sign-off wants a
