@@ -154,8 +154,8 @@ SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts signoff-scripts-beside equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources \
-	sram-rates final-floorplan enable-duty clock-power power-lowload spare-table
+.PHONY: signoff-scripts signoff-scripts-beside equivalence-release scan-shift reset-sim clock-report trunk-check current-density \
+	ir-sources sram-rates final-floorplan enable-duty clock-power power-lowload spare-table gate-enables
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -275,6 +275,14 @@ sram-rates:
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF)
+
+# The worst enable paths into the clock gates on the final layout, in each
+# mode under its own constraints.
+gate-enables: $(FINAL).odb
+	for mode in func shift; do \
+		GATE_MODE=$$mode $(call layout,scripts/gate_enables.tcl,$(PNR_DIR)/gate_enables_$$mode.log) && \
+		grep -A24 '^Mode' $(PNR_DIR)/gate_enables_$$mode.log || exit 1; \
+	done
 
 # POWER FIGURES
 # These read synthesis and a finished sign-off run, and never start the
