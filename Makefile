@@ -151,6 +151,7 @@ FINAL_DEF := $(PNR_DIR)/final.def
 CLOCK_DB := $(FINAL).odb
 CLOCK_SPEF := $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef $(PNR_DIR)/final_slow.spef))
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+SPARES := $(PNR_DIR)/spares.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
@@ -193,11 +194,13 @@ equivalence-release: $(RELEASE_1_0_DIR)/synth/stages
 		echo "PASS equivalence of the final netlist to release 1.0's RTL, clock gates as enables" || \
 		{ echo "FAIL equivalence of the final netlist to release 1.0's RTL"; exit 1; }
 
+# Every chain shifts with scan_en high, through the clock gates in front of its
+# flops, and every flop behind a gate must be on a chain (spares aside).
 scan-shift:
 	@mkdir -p $(SCRIPTS_OUT)
-	python3 scripts/scan_shift_sim.py --selftest --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_shift_sim.py --selftest --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --spares $(SPARES) \
 		--simulator "$(scan_simulator)" --work $(SCRIPTS_OUT)/scan_shift_selftest
-	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --spares $(SPARES) \
 		--simulator "$(scan_simulator)" --work $(SCRIPTS_OUT)/scan_shift
 
 # No control output may be unknown after reset, in four states, on the RTL and

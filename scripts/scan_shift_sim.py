@@ -63,6 +63,84 @@ def verilog_name(name):
     return "\\" + name + " "
 
 
+def plain_name(name):
+    return re.sub(r"\\(.)", r"\1", name[1:].rstrip()) if name.startswith("\\") else name
+
+
+def read_spares(path):
+    if not os.path.exists(path):
+        raise Failed(f"no spare list at {path}")
+    with open(path) as stream:
+        return {line.split()[0] for line in stream if line.strip()}
+
+
+# CLOCK GATES
+# Each flop's clock is followed up through buffers, delay cells and clock
+# gates to a clock port, which gives the gates in front of it.
+
+CLOCK_CELLS = {"sg13g2_buf_": ("A", "X"), "sg13g2_dlygate": ("A", "X"), "sg13g2_slgcp_": ("CLK", "GCLK")}
+
+
+def read_cells(text):
+    cells = {}
+    for master, name, body in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);",
+                                         text, re.M | re.S):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        pins = {pin: plain_name(net) for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+ |[^()\s]*)\s*\)", body)}
+        cells[plain_name(name)] = (master, pins)
+    return cells
+
+
+def gates_in_front(cells):
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        for prefix, (input_pin, output_pin) in CLOCK_CELLS.items():
+            if master.startswith(prefix) and output_pin in pins:
+                drivers[pins[output_pin]] = (name, pins.get(input_pin), prefix == "sg13g2_slgcp_")
+    fronts = {}
+    for name, (master, pins) in cells.items():
+        if "CLK" not in pins or master.startswith("sg13g2_slgcp_"):
+            continue
+        net, gates = pins["CLK"], []
+        for _step in range(100):
+            if net in CLOCKS:
+                break
+            if net not in drivers:
+                raise Failed(f"the clock of {name} reaches net {net}, which no buffer, clock gate or clock port drives")
+            driver, net, is_gate = drivers[net]
+            if is_gate:
+                gates.append(driver)
+        else:
+            raise Failed(f"the clock of {name} does not reach a clock port")
+        fronts[name] = gates
+    return fronts
+
+
+def gate_coverage(fronts, chains, spares, cells):
+    shifted = {flop for entry in chains.values() for flop in entry["flops"]}
+    gates = {name for name, (master, _pins) in cells.items() if master.startswith("sg13g2_slgcp_")}
+    behind = {gate: [] for gate in gates}
+    for flop, front in fronts.items():
+        for gate in front:
+            behind[gate].append(flop)
+    faults = []
+    for gate in sorted(gates):
+        missing = [flop for flop in behind[gate] if flop not in shifted and flop not in spares]
+        if missing:
+            faults.append(f"{gate} has {len(missing)} of its {len(behind[gate])} flops on no chain, {missing[0]} first")
+        if not any(flop in shifted for flop in behind[gate]):
+            faults.append(f"no shifted flop lies behind {gate}")
+    covered = {gate for flop in shifted if flop in fronts for gate in fronts[flop]}
+    gated = [flop for flop in shifted if fronts.get(flop)]
+    spare_count = sum(1 for flop in spares if fronts.get(flop))
+    fine = sum(1 for gate in covered if ".u_gate_" in gate)
+    summary = (f"{len(covered)} of {len(gates)} clock gates ({fine} fine) lie in front of {len(gated)} of the "
+               f"{len(shifted)} shifted flops, and every flop behind a gate is on a chain "
+               f"({spare_count} spare flops aside)")
+    return faults, summary, behind
+
+
 # BENCH
 # Every chain shifts the same number of cycles. A chain of L flops shows the
 # bit presented before edge k at its output before edge k + L, so the first L
@@ -172,10 +250,19 @@ def check_chain(chain, entry, samples, pattern, cycles, width):
             f"all {cycles - length} shifted bits in order")
 
 
-def run(netlist, chains_path, simulator, work, top, seed):
+def run(netlist, chains_path, spares_path, simulator, work, top, seed):
     os.makedirs(work, exist_ok=True)
     chains = read_chains(chains_path)
-    _text, ports = read_ports(netlist, top)
+    text, ports = read_ports(netlist, top)
+    cells = read_cells(text)
+    faults, summary, behind = gate_coverage(gates_in_front(cells), chains, read_spares(spares_path), cells)
+    shifted = {flop: number for number, entry in chains.items() for flop in entry["flops"]}
+    with open(os.path.join(work, "clock_gates.txt"), "w") as stream:
+        stream.write("gate flops shifted chains\n")
+        for gate in sorted(behind):
+            numbers = sorted({shifted[flop] for flop in behind[gate] if flop in shifted})
+            stream.write(f"{gate} {len(behind[gate])} {sum(flop in shifted for flop in behind[gate])} "
+                         f"{','.join(map(str, numbers)) or '-'}\n")
     for name in ("scan_in", "scan_out", "scan_en", "test_mode") + CLOCKS:
         if name not in ports:
             raise Failed(f"{top} has no port {name}")
@@ -204,61 +291,91 @@ def run(netlist, chains_path, simulator, work, top, seed):
         failures += 1
     else:
         print(f"PASS order: all {flops} flops hold the bit of their place in the chain list after {cycles} cycles")
-    return failures, len(chains) + 1
+    for fault in faults:
+        print(f"FAIL clock gates: {fault}")
+    if not faults:
+        print(f"PASS clock gates: {summary}")
+    return failures + (1 if faults else 0), len(chains) + 2
 
 
 # SELF-TEST
 # One copy of the netlist ties a flop's scan input low, another skips a flop,
-# and each must fail its chain.
+# and a third ties low the test enable of a fine clock gate that sits behind a
+# unit gate. Each must fail a chain that holds the flop or one behind the
+# gate. The gate check must also fail on a chain list that has lost one flop
+# behind that gate.
 
-def break_link(text, flop, source):
-    declaration = re.search(r"^\s*\w+\s+" + re.escape(verilog_name(flop).strip()) + r"\s+\(", text, re.M)
+def reconnect(text, instance, pin, source):
+    declaration = re.search(r"^\s*\w+\s+" + re.escape(verilog_name(instance).strip()) + r"\s+\(", text, re.M)
     if not declaration:
-        raise Failed(f"no instance {flop} in the netlist")
+        raise Failed(f"no instance {instance} in the netlist")
     start = declaration.end()
-    match = re.compile(r"\.SCD\(\s*(\\\S+ |[^()\s]+)\s*\)").search(text, start, text.find(");", start) + 2)
+    match = re.compile(rf"\.{pin}\(\s*(\\\S+ |[^()\s]+)\s*\)").search(text, start, text.find(");", start) + 2)
     if not match:
-        raise Failed(f"{flop} has no SCD connection")
+        raise Failed(f"{instance} has no {pin} connection")
     return text[:match.start(1)] + source + text[match.end(1):], match.group(1)
 
 
-def scan_input(text, flop):
-    return break_link(text, flop, "1'b0")[1]
+def test_gate(fronts):
+    nested = sorted({front[0] for front in fronts.values() if len(front) > 1 and ".u_gate_" in front[0]})
+    if not nested:
+        raise Failed("no fine clock gate behind another gate in the netlist")
+    return nested[0]
 
 
-def selftest(netlist, chains_path, simulator, work, top, seed):
+def selftest(netlist, chains_path, spares_path, simulator, work, top, seed):
     os.makedirs(work, exist_ok=True)
     chains = read_chains(chains_path)
     text, _ports = read_ports(netlist, top)
     chain = sorted(chains)[len(chains) // 2]
     flops = chains[chain]["flops"]
     middle = len(flops) // 2
-    tied, _ = break_link(text, flops[middle], "1'b0")
-    skipped, _ = break_link(text, flops[middle + 1], scan_input(text, flops[middle]))
-    cases = [("tied", tied, f"the scan input of {flops[middle]} tied low"),
-             ("skipped", skipped, f"{flops[middle]} skipped")]
+    tied, _ = reconnect(text, flops[middle], "SCD", "1'b0")
+    skipped, _ = reconnect(text, flops[middle + 1], "SCD", reconnect(text, flops[middle], "SCD", "1'b0")[1])
+    cells = read_cells(text)
+    fronts = gates_in_front(cells)
+    gate = test_gate(fronts)
+    gated = [flop for flop, front in fronts.items() if gate in front]
+    gate_chains = sorted({number for number, entry in chains.items() if set(entry["flops"]) & set(gated)})
+    closed, _ = reconnect(text, gate, "SCE", "1'b0")
+    cases = [("tied", tied, f"the scan input of {flops[middle]} tied low", [chain]),
+             ("skipped", skipped, f"{flops[middle]} skipped", [chain]),
+             ("closed", closed, f"the test enable of {gate} tied low", gate_chains)]
     failures = 0
-    for name, broken_text, what in cases:
+    for name, broken_text, what, expected in cases:
         broken = os.path.join(work, f"broken_{name}.v")
         with open(broken, "w") as stream:
             stream.write(broken_text)
         command = [sys.executable, os.path.abspath(__file__), "--netlist", broken, "--chains", chains_path,
-                   "--simulator", simulator, "--work", os.path.join(work, name), "--top", top, "--seed", str(seed)]
+                   "--spares", spares_path, "--simulator", simulator, "--work", os.path.join(work, name),
+                   "--top", top, "--seed", str(seed)]
         result = subprocess.run(command, capture_output=True, text=True, timeout=SIM_SECONDS + 600)
-        hit = [line for line in result.stdout.splitlines() if line.startswith(f"FAIL chain {chain} ")]
+        hit = [line for line in result.stdout.splitlines()
+               if any(line.startswith(f"FAIL chain {number} ") for number in expected)]
         caught = result.returncode != 0 and hit
-        print(f"{'PASS' if caught else 'FAIL'} self-test, chain {chain} with {what}: "
-              + (hit[0][5:] if caught else "not caught: " + (result.stdout.strip().splitlines() or ["no output"])[-1]))
+        print(f"{'PASS' if caught else 'FAIL'} self-test, {what}: "
+              + (f"{len(hit)} of {len(expected)} chains fail, {hit[0][5:]}" if caught
+                 else "not caught: " + (result.stdout.strip().splitlines() or ["no output"])[-1]))
         failures += 0 if caught else 1
         if caught:
             os.remove(broken)
-    return failures, len(cases)
+
+    lost = next(flop for flop in chains[gate_chains[0]]["flops"] if flop in gated)
+    short = {number: {"clock": entry["clock"], "flops": [flop for flop in entry["flops"] if flop != lost]}
+             for number, entry in chains.items()}
+    faults, _summary, _behind = gate_coverage(fronts, short, read_spares(spares_path), cells)
+    caught = any(gate in fault for fault in faults)
+    print(f"{'PASS' if caught else 'FAIL'} self-test, {lost} left off the chain list: "
+          + (faults[0] if caught else "not caught"))
+    failures += 0 if caught else 1
+    return failures, len(cases) + 1
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", default=os.path.join(ROOT, "build", "pnr", "scan_chains.txt"))
+    parser.add_argument("--spares", default=os.path.join(ROOT, "build", "pnr", "spares.txt"))
     parser.add_argument("--simulator", required=True, help="command that compiles and runs Verilog files given after it")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "signoff_scripts", "scan_shift"))
     parser.add_argument("--top", default="tobago_dfe")
@@ -270,7 +387,7 @@ def main():
         if not os.path.exists(args.netlist):
             raise Failed(f"no netlist at {args.netlist}")
         step = selftest if args.selftest else run
-        failures, checks = step(args.netlist, args.chains, args.simulator, args.work, args.top, args.seed)
+        failures, checks = step(args.netlist, args.chains, args.spares, args.simulator, args.work, args.top, args.seed)
     except Failed as fault:
         print(f"FAIL {what}: {fault}")
         return 1
