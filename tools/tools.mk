@@ -77,6 +77,19 @@ synthesize_release = cd $(1) && mkdir -p synth && gatesyn $(abspath tools/synth.
 simulate_netlist = poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify $(1) $(MACRO_MODELS) \
 	$(foreach model,$(CELL_MODELS),-v $(model)) $(BENCH_FILES) $(2)
 
+# Bench run on a netlist from a random start; $(1) is the netlist, $(2) the
+# plusarg word and $(3) the seed. Every flop and every clock gate latch starts
+# at a random level, in four states, and the SRAM arrays start unknown.
+random_start_four_state = poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify -initreg random:$(3) $(1) \
+	$(MACRO_MODELS) $(foreach model,$(CELL_MODELS),-v $(model)) $(BENCH_FILES) $(2)
+
+# The same with the flop cells $(4) in two states from a random start, so that
+# the clock gate latches alone start unknown. The two-state part runs on one
+# thread whatever --threads says.
+random_start_unknown_latches = poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify --two-state=random:$(3) \
+	$(foreach cell,$(4),--two-state-module $(cell)) $(1) $(MACRO_MODELS) $(foreach model,$(CELL_MODELS),-v $(model)) \
+	$(BENCH_FILES) $(2)
+
 # The scan shift script adds the netlist and its own bench to this command.
 scan_simulator = poppy sim --threads $(THREADS) -nospecify $(MACRO_MODELS) $(foreach model,$(CELL_MODELS),-v $(model))
 
