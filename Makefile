@@ -155,7 +155,7 @@ SPARES := $(PNR_DIR)/spares.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources \
+.PHONY: signoff-scripts equivalence-release scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources \
 	sram-rates final-floorplan enable-duty clock-power power-lowload spare-table
 
 # The views come first, since sign-off holds the committed ones to them.
@@ -165,7 +165,7 @@ signoff: $(PNR_DIR)/final.gds views
 	status=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; exit $$status
 
-signoff-scripts: equivalence-release scan-shift reset-sim clock-report trunk-check current-density ir-sources sram-rates final-floorplan
+signoff-scripts: equivalence-release scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources sram-rates final-floorplan
 
 # The final netlist, with its fine clock gates, against the RTL of release
 # 1.0, which loads the same registers through enables. A gate may stand for
@@ -228,6 +228,40 @@ reset-sim:
 		$(call judge_bench,$(SCRIPTS_OUT)/reset/netlist_$$test.log,netlist test=$$test); \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS reset simulation"; else echo "FAIL reset simulation"; fi; exit $$status
+
+# RANDOM STARTS
+# The final netlist from random start states, once in four states and once
+# with the flops alone in two states, so that the clock gate latches start
+# unknown. The self-test cuts the reset of the stored-symbol counter in a copy
+# of the netlist, and the registers run must then read back its random start.
+RANDOM_TESTS := workload registers core_reset reg_reset hops test_mode
+RANDOM_SEEDS := 1 2 3
+FLOP_CELLS = $(sort $(shell grep -o '^ *sg13g2_s\?df[a-z0-9_]*' $(FINAL_NETLIST) 2>/dev/null))
+
+random-start:
+	@mkdir -p $(SCRIPTS_OUT)/random_start
+	@status=0; out=$(SCRIPTS_OUT)/random_start; \
+	if [ ! -f $(FINAL_NETLIST) ]; then echo "FAIL random starts: no netlist at $(FINAL_NETLIST)"; exit 1; fi; \
+	sed -f $(SCRIPT_CASES)/stored_count_without_reset.sed $(FINAL_NETLIST) > $$out/no_count_reset.v; \
+	cut=$$(diff $(FINAL_NETLIST) $$out/no_count_reset.v | grep -c '^>'); \
+	$(call random_start_four_state,$$out/no_count_reset.v,+test=registers,1) > $$out/no_count_reset_four_state.log 2>&1; \
+	$(call random_start_unknown_latches,$$out/no_count_reset.v,+test=registers,1,$(FLOP_CELLS)) \
+		> $$out/no_count_reset_unknown_latches.log 2>&1; \
+	for form in four_state unknown_latches; do \
+		log=$$out/no_count_reset_$$form.log; \
+		if [ $$cut -gt 0 ] && ! grep -q '^BENCH PASS' $$log && grep -q '^ERROR.*register 020 reads' $$log; then \
+			echo "PASS self-test, $$form: the copy with $$cut counter flops out of reset fails, $$(grep -m1 '^ERROR' $$log)"; \
+		else echo "FAIL self-test, $$form: the copy with $$cut counter flops out of reset was not caught"; status=1; fi; \
+	done; \
+	for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do \
+		log=$$out/four_state_$${test}_$$seed.log; \
+		$(call random_start_four_state,$(FINAL_NETLIST),+test=$$test,$$seed) > $$log 2>&1; code=$$?; \
+		$(call judge_bench,$$log,four states from random start $$seed test=$$test); \
+		log=$$out/unknown_latches_$${test}_$$seed.log; \
+		$(call random_start_unknown_latches,$(FINAL_NETLIST),+test=$$test,$$seed,$(FLOP_CELLS)) > $$log 2>&1; code=$$?; \
+		$(call judge_bench,$$log,latches unknown from random start $$seed test=$$test); \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "PASS random starts"; else echo "FAIL random starts"; fi; exit $$status
 
 # The self-test takes a two-flop clock that passes, a copy whose second flop
 # is clocked through twelve more buffers, which must fail on skew, and a
