@@ -451,3 +451,39 @@ every run.
      - -
      - -
      - :doc:`clock_gates`
+   * - gates-1
+     - scan shift through all 63 clock gates and 36 bench runs from random starts on the final netlist of 6cd2330, clock stage and ECO past their own faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`gate_verification`
+   * - gates-2
+     - as gates-1 on the final netlist of 851b5b6 (clock stage for the fine gates), every check passes
+     - -
+     - -
+     - -
+     - 0 edges
+     - 0 router markers
+     - -
+     - :doc:`gate_verification`
+   * - bench-13
+     - mutants and coverage of the gated RTL (6cd2330), 29 of 30 and 17 of 20 caught, second draw 27 of 30 and 15 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`gate_verification`
+   * - bench-14
+     - both draws of mutants on the RTL of release 1.0 again, 29 of 30 and 17 of 20, second draw 27 of 30 and 17 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`gate_verification`
