@@ -75,57 +75,159 @@ random and all-ones starting states, and in the four-state simulator.
 Mutants and coverage
 --------------------
 
-Figures are from run bench-12, ``signoff run --only
-lock,design,bench,mutants,coverage`` on commit 90ef4ba, which added the
-``test_mode`` run. The second draw was last run on commit 4e67ff5 and was not
-repeated.
+Figures for release 1.1 are from run bench-13, ``signoff run --only
+lock,design,bench,mutants`` on commit 6cd2330, the RTL with the 59 fine clock
+gates, once with the default draw and once with ``--seed 2``, and
+``--only lock,design,bench,coverage`` on the same commit. Run bench-14
+repeated both draws on the RTL of release 1.0 (9c25473).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Release 1.0 (bench-14)
+     - Release 1.1 (bench-13)
      - Bar
    * - Mutants over all modules
      - 29 of 30 caught (3 more proved equivalent)
+     - 29 of 30 caught (1 more proved equivalent)
      - 26 of 30
    * - Mutants in control logic
-     - 17 of 20 caught
+     - 17 of 20 caught (1 more proved equivalent)
+     - 17 of 20 caught (1 more proved equivalent)
      - 14 of 20
-   * - Mutants, second draw (``--seed 2``, commit 4e67ff5)
-     - 26 of 30 and 17 of 20
-     - as above
+   * - Second draw, all modules
+     - 27 of 30 caught (2 more proved equivalent)
+     - 27 of 30 caught (1 more proved equivalent, 1 set aside)
+     - 26 of 30
+   * - Second draw, control logic
+     - 17 of 20 caught
+     - 15 of 20 caught (1 set aside)
+     - 14 of 20
    * - Line coverage
-     - 98.6%
+     - 98.6% (bench-12)
+     - 98.6% (1,874 of 1,900 lines)
      - 90%
    * - Branch coverage
-     - 98.2%
+     - 98.2% (bench-12)
+     - 98.3% (987 of 1,004 branches)
      - 90%
+
+The draw follows each expression's text, and the new RTL moved most mutants
+by a number or two, so the two releases share few mutants by number. In the
+first draw the same four faults survive in both, as 19, 90, 93 and 96 in 1.0
+and as 19, 90, 95 and 97 in 1.1. Five mutants of that draw lie in the new
+gating. A fine gate's enable stuck at 0 (18), a wrong enable of
+``u_demapper.u_gate_context`` (96) and the rotator's product load condition
+stuck at 0 (101) are caught by ``drift``, and the bridge's access load stuck
+at 0 (106) by ``test_mode``. ``u_loops.u_gate_magnitude`` held open (93) was
+proved equivalent, because its registers keep their own load condition. In
+the second draw ``scan_en`` stuck at 1 on a fine gate's test enable (10) is
+caught by ``drift``. That draw catches two fewer mutants in control logic
+than 1.0 did, and two of its new survivors (107 and 108) need tests that
+the bench does not have.
 
 Before bench-12 the bypass input of the register bridge's core reset
 synchronizer, inverted, survived. Scan test holds ``test_mode`` high, which is
 a legal mode, and the ``test_mode`` run now catches that mutant because no
 register access completes with both resets released.
 
-The survivors below change no port under legal stimulus, so no test can
-catch them:
+Survivors
+---------
 
-- A flop without its reset (``u_reg_bridge.access``, ``u_rotator.rotated_valid``,
-  ``u_fft.issue_valid``): the synchronized reset lasts at least two clock
-  edges and each flop's input is 0 in reset, so it differs only while every
-  reader is itself in reset.
-- ``read_pending`` of an FFT bank stuck at 1, and the realigner's clock gate
-  held open: the read port and the flops behind the gate hold their values,
-  so only power changes.
-- ``hop_cell`` without reset: it is read only after a hop has loaded it.
-- Stage 1 of the bridge's busy synchronizer stuck at 1: the core finishes an
-  access within about 8 core cycles of a port reset, while the port cannot
-  raise a new request for 80 ns.
-- ``hop_busy`` equal to ``run``: the two differ only within 5 cycles of a hop
-  during which run is cleared, and a register access reaches the core at
-  least 15 cycles after the CTRL write.
-- The start branch of the Gold generator's ``x2``: at every start pulse the
-  generator is idle and holds ``x2`` either way.
+Every survivor of bench-13 is listed with the test that it needs. The bench
+is locked for release 1.1, so these tests are left for the next change of
+the bench. A survivor marked as needing no port test changes no port under
+any stimulus that the specification allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and number
+     - Mutant
+     - In 1.0
+     - Test it needs
+   * - first, 19
+     - ``read_pending`` of FFT bank 2 stuck at 1, so its output register
+       loads in every cycle
+     - 19
+     - No port test. The SRAM holds its read port between reads, so the
+       register reloads the same word and only power changes. A count of the
+       register's loads against the bank's reads, in the simulator as the
+       enable duty script counts gate edges, would show it.
+   * - first, 90
+     - ``u_reg_bridge.access`` without reset
+     - 90
+     - No port test. Its input is 0 while the core side is in reset, and the
+       synchronized reset lasts at least two ``clk`` edges, so it differs only
+       while every reader is itself in reset.
+   * - first, 95
+     - ``u_realigner.u_clock_gate`` held open (its ``~rst_n`` term always
+       1)
+     - 93
+     - No port test. The realigner's registers load through their own
+       enables or the fine gate ``u_realigner.u_gate_context``, so only
+       power changes. A gate activity check, failing when a gate's output
+       rises after a low phase in which its enable, its reset and ``scan_en``
+       were all low, would catch it and every other gate held open.
+   * - first, 97
+     - ``u_rotator.rotated_valid`` without reset
+     - 96
+     - No port test, for the reason given for 90 (its input
+       ``product_valid`` has a reset).
+   * - second, 13
+     - stage 1 of ``u_reg_bridge.u_busy_sync`` stuck at 1
+     - 12
+     - No port test. The core finishes an access within about 8 core cycles
+       of a port reset, while the port cannot raise a new request for 80 ns.
+   * - second, 25
+     - as first, 19
+     - 25
+     - as first, 19
+   * - second, 26
+     - ``u_demapper.delta_im`` without reset
+     - 27, proved equivalent
+     - No port test. It loads on every edge of the demapper's unit gate,
+       which is open in reset, from ``raw_im``, which has a reset. The proof
+       that settled it on 1.0 did not finish on 1.1.
+   * - second, 98
+     - ``u_fft.issue_valid`` without reset
+     - 98
+     - No port test, for the reason given for 90.
+   * - second, 105
+     - ``u_reg_bridge.u_gate_read_data`` held open
+     - not drawn
+     - No port test. ``reg_rdata`` then follows the acknowledge in every
+       ``reg_clk`` cycle, but differs only while ``reg_ack`` is low, where
+       the specification leaves it free. The gate activity check of 95
+       would catch it.
+   * - second, 107
+     - the load of ``u_hop_ctrl.access_write`` taken on the inverted
+       condition of ``st_req & access_refused``
+     - not drawn
+     - A state memory write refused while ``STATUS.busy`` is set, then, with
+       the engine stopped, a read of an entry that holds nonzero data. The
+       mutant answers that read with zero. It belongs in the ``registers``
+       run.
+   * - second, 108
+     - the enable of ``u_fft.u_gate_cycles`` never high
+       (``transform_start`` stuck at 1 in ``!transform_start``)
+     - not drawn
+     - ``FFT_CYCLES`` then stays 0. The bench reads it only for the figure
+       and checks no value. The ``workload`` run should fail when a read of
+       ``FFT_CYCLES`` after a transform differs from the reference model's
+       count.
+   * - second, 110
+     - ``hop_busy`` equal to ``run``
+     - 106
+     - No port test. The two differ only within 5 cycles of a hop during
+       which run is cleared, and a register access reaches the core at least
+       15 cycles after the CTRL write.
+
+Two survivors of the second draw of 1.0 were not drawn in 1.1 and need no
+port test either: ``hop_cell`` without reset (0), which is read only after a
+hop has loaded it, and the start branch of the Gold generator's ``x2`` (107),
+since at every start pulse the generator is idle and holds ``x2`` either way.
 
 Planted faults
 --------------
@@ -137,11 +239,84 @@ NCO. Sign-off's ``faults`` check plants it and the ``offcentre`` run fails on
 Netlists
 --------
 
-Sign-off's gate-level runs (synthesized and final netlists, random and
-all-ones starts), the scan shift simulation through all eight chains and the
-four-state run of ``registers`` and ``size128`` on the final netlist pass on
-run release-1 (``runs/release.rst``). The gate-level runs there include the
-``test_mode`` run on both netlists.
+On release 1.0, sign-off's gate-level runs (synthesized and final netlists,
+random and all-ones starts), the scan shift simulation through all eight
+chains and the four-state run of ``registers`` and ``size128`` on the final
+netlist pass on run release-1 (Release 1.0 run record). The gate-level runs
+there include the ``test_mode`` run on both netlists.
+
+On release 1.1, the scan shift simulation, the runs from random starts and
+the four-state reset run pass on the final netlist of run gates-2, built from
+commit 851b5b6. Sign-off's gate-level runs and the proof against release 1.0
+were not run on that layout.
+
+Clock gates
+-----------
+
+Release 1.1 has 63 clock gate cells (``sg13g2_slgcp_1``), the four unit
+gates and 59 fine gates, of which 42 hang directly on ``clk`` or ``reg_clk``
+and 17 behind a unit gate. Each fine gate's enable is exactly the load
+condition of its registers in 1.0. Every gate takes ``scan_en`` as its test
+enable and is held open while its reset is asserted. A gate can fail in
+three ways: it closes when its registers should load, it opens when they
+should hold, or it does not pass the shift clock. The checks below divide
+these among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows for the gates
+     - What it leaves out
+   * - Bench on the RTL and mutants (sign-off ``bench`` and ``mutants``)
+     - A gate that closes when its registers should load gives wrong data at
+       the ports. Mutants of gate enables are caught.
+     - A gate open more often than its enable changes no port (mutants 93
+       and 95 of the first draw, 105 of the second).
+   * - Equivalence of the final netlist to the RTL of 1.0 (``make
+       equivalence-release``)
+     - Each gate stands for the enable of its flops in 1.0. A gate closed
+       when its flops should load is a difference, and so is a gate open
+       when they should hold wherever they have no load condition of their
+       own. The self-test holds one fine gate open.
+     - The edge at which a reset ends is left out, and sign-off's removal
+       check times it instead. Behind a gate whose registers keep their own
+       load condition, a gate held open is equal.
+   * - Scan shift (``make scan-shift``)
+     - Every chain shifts with ``scan_en`` high, and every flop behind each
+       of the 63 gates is on a chain (the 95 spare flops aside), so each
+       gate's test enable is seen to pass the shift clock. The self-test
+       ties the test enable of ``u_demapper.u_gate_context`` low, and its
+       three chains fail.
+     - Capture with ``scan_en`` low is not simulated. The tied copy fails on
+       unknown flops, because the gate's enable is unknown in a shift from
+       an unknown state, rather than on a wrong bit.
+   * - Random starts (``make random-start``)
+     - The final netlist runs ``workload``, ``registers``, ``core_reset``,
+       ``reg_reset``, ``hops`` and ``test_mode`` from three random starts in
+       two forms. In four states every flop and gate latch starts at a
+       random level drawn from the seed. In the other form the flop cells
+       alone run in two states from a random start, so the 63 gate latches
+       start at X.
+     - The bench's ``clk`` starts low, so each latch is transparent from the
+       start and takes its input before the first rising edge, in either
+       form. A latch still unknown at a rising edge would leave the flops
+       behind it unknown, which is the all-X start of the reset run. In the
+       two-state form a flop ignores an unknown clock edge.
+   * - Reset run (``make reset-sim``)
+     - The run starts from all X. A probe beside the bench in run gates-2
+       found every latch X until ``rst_n`` is asserted at 1 ns and known by
+       3.9 ns, before the first rising ``clk`` edge at 4.07 ns, because the
+       gate is open in reset. No control output is unknown after the reset.
+     - Only ``registers`` and ``size128``.
+   * - Sign-off ``slack``
+     - Clock gating setup and hold at every gate, in both modes at every
+       corner.
+     -
+   * - Enable duty (``make enable-duty``)
+     - How often each enable is high, for the power figures.
+     - It counts the enable, not the gate's output, so a gate held open is
+       not seen there either.
 
 Not covered
 -----------
@@ -152,3 +327,8 @@ Not covered
   in input buffer 1, are not stimulated.
 - With ``test_mode`` high, the release of ``reg_rst_n`` is checked only by
   the accesses that complete after it, not by how soon the port answers.
+- A clock gate that opens more often than its enable is seen by no check
+  other than power (mutants 93 and 95 of the first draw, 105 of the
+  second).
+- No run checks the value of ``FFT_CYCLES`` (mutant 108), or a state memory
+  read that follows a refused write (mutant 107).
