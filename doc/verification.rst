@@ -197,10 +197,13 @@ any stimulus that the specification allows.
    * - second, 105
      - ``u_reg_bridge.u_gate_read_data`` held open
      - not drawn
-     - No port test. ``reg_rdata`` then follows the acknowledge in every
-       ``reg_clk`` cycle, but differs only while ``reg_ack`` is low, where
-       the specification leaves it free. The gate activity check of 95
-       would catch it.
+     - A read that holds ``reg_req`` for five ``reg_clk`` cycles after
+       ``reg_ack`` rises and checks ``reg_rdata`` in each. With the gate
+       open, ``reg_rdata`` loads 0 about four ``reg_clk`` edges after the
+       acknowledge, once ``ack_seen`` has fallen, while ``reg_ack`` is still
+       high, where the interface notes hold the data valid. The bench's CPU
+       samples on the first edge and drops the request at once, so it never
+       sees the change. The gate activity check of 95 would catch it too.
    * - second, 107
      - the load of ``u_hop_ctrl.access_write`` taken on the inverted
        condition of ``st_req & access_refused``
@@ -271,8 +274,9 @@ these among them.
    * - Bench on the RTL and mutants (sign-off ``bench`` and ``mutants``)
      - A gate that closes when its registers should load gives wrong data at
        the ports. Mutants of gate enables are caught.
-     - A gate open more often than its enable changes no port (mutants 93
-       and 95 of the first draw, 105 of the second).
+     - A gate open more often than its enable changes no port that the
+       bench watches (mutants 93 and 95 of the first draw, 105 of the
+       second, which a longer read would show).
    * - Equivalence of the final netlist to the RTL of 1.0 (``make
        equivalence-release``)
      - Each gate stands for the enable of its flops in 1.0. A gate closed
