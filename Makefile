@@ -182,10 +182,9 @@ signoff-scripts-beside: $(SCRIPTS_BESIDE)
 
 # The final netlist, with its fine clock gates, against the RTL of release
 # 1.0, which loads the same registers through enables. A gate may stand for
-# the enable of its flops there. The self-test holds one fine gate open in a
-# copy of the netlist, which must not be proved equal. The checker may end
-# such a job without an answer rather than with a trace, since the first
-# difference lies deep behind the reset. Each job takes up to half an hour.
+# the enable of its flops there. The self-test holds the bridge's read-data
+# gate open in a copy of the netlist, which reloads reg_rdata while reg_ack is
+# still high, and must be found different. The proof takes about half an hour.
 RELEASE_1_0 := 9c25473
 RELEASE_1_0_DIR := $(BUILD)/release_1_0
 RELEASE_1_0_RTL = $(addprefix $(RELEASE_1_0_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_0_DIR)/design.json"))["files"]))'))
@@ -197,15 +196,15 @@ $(RELEASE_1_0_DIR)/synth/stages:
 
 equivalence-release: $(RELEASE_1_0_DIR)/synth/stages
 	@mkdir -p $(SCRIPTS_OUT)/equivalence_release
-	@awk 'BEGIN {done = 0} /sg13g2_slgcp_1 .*u_gate_/ {open_gate = !done} \
+	@awk 'BEGIN {done = 0} /sg13g2_slgcp_1 .*u_reg_bridge\.u_gate_read_data/ {open_gate = !done} \
 		open_gate && /\.GATE\(/ {sub(/\.GATE\([^)]*\)/, ".GATE(1\x27b1)"); open_gate = 0; done = 1} {print} \
 		END {if (!done) exit 1}' $(FINAL_NETLIST) > $(SCRIPTS_OUT)/equivalence_release/open_gate.v || \
-		{ echo "FAIL self-test: no fine clock gate in $(FINAL_NETLIST)"; exit 1; }
+		{ echo "FAIL self-test: no gate u_reg_bridge.u_gate_read_data in $(FINAL_NETLIST)"; exit 1; }
 	@{ $(call equivalence,$(SCRIPTS_OUT)/equivalence_release/selftest,$(SCRIPTS_OUT)/equivalence_release/open_gate.v,$(RELEASE_1_0_RTL),$(RELEASE_1_0_DIR)/synth/stages,$(equivalence_gates_as_enables)); } > /dev/null 2>&1; \
 	verdict=$$(grep -o 'Verdict: [A-Z-]*' $(SCRIPTS_OUT)/equivalence_release/selftest/eqcheck.out | tail -1); \
-	if [ -n "$$verdict" ] && [ "$$verdict" != "Verdict: EQUIVALENT" ]; \
-	then echo "PASS self-test: the netlist with a fine gate held open is not proved equal to release 1.0 ($$verdict)"; \
-	else echo "FAIL self-test: the netlist with a fine gate held open gave '$$verdict'"; exit 1; fi
+	if [ "$$verdict" = "Verdict: NOT-EQUIVALENT" ]; \
+	then echo "PASS self-test: the netlist with the bridge's read-data gate held open differs from release 1.0"; \
+	else echo "FAIL self-test: the netlist with the bridge's read-data gate held open gave '$$verdict'"; exit 1; fi
 	@$(call equivalence,$(SCRIPTS_OUT)/equivalence_release/final,$(FINAL_NETLIST),$(RELEASE_1_0_RTL),$(RELEASE_1_0_DIR)/synth/stages,$(equivalence_gates_as_enables)) && \
 		echo "PASS equivalence of the final netlist to release 1.0's RTL, clock gates as enables" || \
 		{ echo "FAIL equivalence of the final netlist to release 1.0's RTL"; exit 1; }
