@@ -217,3 +217,90 @@ clean sign-off run signoff-4 (commit ba93938) unless another run is named.
        window opens before the realigner reads it.
      - ``runs/power_window.rst``; ``sram-rates`` script in signoff-4, 16
        ports at their busy count, 35.98 mW
+
+Review of the clock gates of release 1.1
+----------------------------------------
+
+The clock gates and spare cells of release 1.1 change the clock structure, so
+the changed plan (the clocking and spare-cell sections of :doc:`physical`,
+``runs/rtl_gating.rst``, the clock gate wrapper, the clock stage and the spare
+stage) was reviewed against the requirements by a reviewer who had no part in
+it, on commit c799302. The review compared every fine gate's enable with the
+load condition of release 1.0 and found them equal. It found the faults below.
+Figures are those of signoff-6 (the layout of commit 557ee9c) unless another
+run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With ``u_reg_bridge.u_gate_read_data`` held open, ``reg_rdata`` loads
+       0 about four ``reg_clk`` edges after ``reg_ack`` rises, while
+       ``reg_ack`` is still high, if the CPU holds ``reg_req`` that long. The
+       verification notes called this mutant invisible at the ports.
+     - medium
+     - The notes give its port test: a read that holds ``reg_req`` for five
+       cycles and checks ``reg_rdata`` in each. The bench is locked in this
+       release, so the test is listed for the next one. The proof against
+       release 1.0 holds this gate open in its self-test.
+     - ``make equivalence-release``, self-test found NOT-EQUIVALENT in about
+       two minutes; :doc:`verification` (second draw, 105)
+   * - G2
+     - Spare flops take the gated clock of the nearest fine gate, so as
+       drawn they capture only when that gate opens. A metal fix that uses
+       one as a register must move its clock pin, and the far spares add
+       branches to functional gated trees. A used spare is on no scan chain.
+       The integration notes still placed them on the ``clk`` tree.
+     - medium
+     - The integration notes give each spare flop's clock gate and what a fix
+       must do with its clock pin, and say that a used spare flop is not
+       scanned. A dedicated spare gate with its enable tied low would keep
+       the spares off the functional trees, but the timer reads a gate held
+       closed by a constant as an unclocked register, which sign-off fails,
+       and it was not tried in this release.
+     - :doc:`integration`, spare cells; skew 0.457 ns and setup +0.549 ns in
+       signoff-6 with the spares on the fine gates
+   * - G3
+     - The plan's clock figures came from a layout with 30 of the gates,
+       and no sign-off had run on the 63-gate layout. The flow's gate-enable
+       report listed only ``test_mode`` paths, which sign-off holds by case
+       analysis.
+     - medium
+     - The whole sign-off ran on the 63-gate layout, and :doc:`physical`
+       gives its figures. The gate-enable report holds ``test_mode`` as
+       sign-off does, so port enables show.
+     - signoff-6, SIGNOFF PASS; ``make gate-enables``, worst setup +1.827 ns
+       (``hop_valid`` to ``u_hop_ctrl.u_gate_command``), worst hold
+       +0.383 ns
+   * - G4
+     - The release proof's self-test held open a gate in the demapper whose
+       difference lies deep behind the reset, and the checker ended without
+       an answer, which the self-test accepted.
+     - low
+     - The self-test holds the bridge's read-data gate open (G1) and
+       requires NOT-EQUIVALENT.
+     - ``make equivalence-release``
+   * - G5
+     - The gate-enable budget assumed that a fine gate's clock leads its
+       launching registers by 0.6 ns. On the 63-gate layout the lead reaches
+       about 1.0 ns, and port inputs end on gate enables.
+     - low
+     - The budget in :doc:`physical` takes the leads of signoff-6.
+     - ``make gate-enables`` on signoff-6's layout
+   * - G6
+     - A core reset asserted after ``core_ack`` rises and before the port
+       side captures ``reg_rdata`` clears ``u_regs.access_read_data`` while
+       ``reg_clk`` samples it, so the port can return 0 for an answered read.
+       This holds in release 1.0 too.
+     - low
+     - None in this release, whose RTL is reopened for clock gating and
+       spare cells only. The test is a ``core_reset`` case with the reset
+       timed between ``core_ack`` and the port's capture, listed for the next
+       release with the fix.
+     - open; :doc:`verification`, not covered

@@ -491,15 +491,20 @@ The block carries 95 sites of spare cells for metal-only fixes, on a grid of
      - inputs tied low, output open
    * - ``sg13g2_dfrbpq_1``
      - 1
-     - ``D`` and ``RESET_B`` tied low, ``CLK`` on a leaf of the ``clk`` tree,
-       ``Q`` open
+     - ``D`` and ``RESET_B`` tied low, ``CLK`` on the gated clock of a fine
+       clock gate near it, ``Q`` open
    * - ``sg13g2_tielo``
      - 3
      - six inputs each
 
 A fix cuts an input from its tie net and connects it on metal. The flop is
 held in reset and is a plain flop on no scan chain, so a fix that takes it
-into use must also release ``RESET_B`` and leaves it outside the chains.
+into use must also release ``RESET_B`` and leaves it outside the chains. Its
+clock pin hangs on the tree of the fine clock gate named in the table below,
+so that the idle flop costs no clock power. That gate passes an edge only when
+its own registers load, so a fix that needs the flop every cycle, or on
+another gate's edges, moves its clock pin by metal onto a leaf net of the
+right clock and times the change again.
 Instances are named ``spare_COLUMN_ROW_CELL`` after their site (for example
 ``spare_7_0_mux2_0``), and ``build/pnr/spares.txt`` lists each instance with
 its master and lower-left corner as the spare stage placed it. Later stages
@@ -510,393 +515,489 @@ grid cell, and the last two columns give the box that holds its twelve cells.
 
 .. spare sites begin
 
-.. list-table:: Spare sites, die coordinates in um (spare-1)
+.. list-table:: Spare sites, die coordinates in um (signoff-6)
    :header-rows: 1
 
    * - Site (column, row)
      - Grid point
      - Cells, lower left
      - Cells, upper right
+     - Flop's clock gate
    * - 7, 0
      - 985.08, 66.34
-     - 975.36, 64.26
-     - 998.88, 79.38
+     - 967.20, 64.26
+     - 997.92, 71.82
+     - ``u_regs.u_gate_read_data``
    * - 8, 0
      - 1115.08, 66.34
-     - 1101.12, 64.26
-     - 1128.00, 75.60
+     - 1102.08, 60.48
+     - 1127.04, 71.82
+     - ``u_reg_bridge.u_gate_access``
    * - 9, 0
      - 1245.08, 66.34
      - 1235.52, 64.26
      - 1254.24, 71.82
+     - ``u_reg_bridge.u_gate_access``
    * - 10, 0
      - 1375.08, 66.34
      - 1365.60, 64.26
      - 1384.32, 71.82
+     - ``u_reg_bridge.u_gate_access``
    * - 1, 1
      - 205.08, 176.34
      - 195.36, 173.88
      - 214.08, 181.44
+     - ``u_loops.u_gate_current``
    * - 2, 1
      - 335.08, 176.34
-     - 323.52, 173.88
+     - 325.44, 173.88
      - 344.16, 181.44
+     - ``u_nco.u_gate_increment``
    * - 9, 1
      - 1245.08, 176.34
      - 1235.52, 173.88
      - 1254.24, 181.44
+     - ``u_reg_bridge.u_gate_access``
    * - 10, 1
      - 1375.08, 176.34
      - 1365.60, 173.88
      - 1384.32, 181.44
+     - ``u_demapper.u_gate_context``
    * - 11, 1
      - 1505.08, 176.34
-     - 1490.88, 170.10
-     - 1518.72, 181.44
+     - 1495.68, 173.88
+     - 1514.40, 181.44
+     - ``u_demapper.u_gate_stored_estimate``
    * - 12, 1
      - 1635.08, 176.34
      - 1625.28, 173.88
-     - 1645.44, 185.22
+     - 1644.00, 181.44
+     - ``u_demapper.u_gate_stored_estimate``
    * - 13, 1
      - 1765.08, 176.34
-     - 1754.40, 166.32
-     - 1774.08, 185.22
+     - 1755.36, 173.88
+     - 1774.08, 181.44
+     - ``u_demapper.u_gate_stored_estimate``
    * - 14, 1
      - 1895.08, 176.34
-     - 1882.56, 170.10
-     - 1906.56, 181.44
+     - 1885.44, 173.88
+     - 1904.16, 181.44
+     - ``u_demapper.u_gate_stored_estimate``
    * - 1, 2
      - 205.08, 286.34
-     - 195.36, 283.50
-     - 214.08, 291.06
+     - 194.88, 283.50
+     - 214.56, 291.06
+     - ``u_loops.u_gate_current``
    * - 2, 2
      - 335.08, 286.34
-     - 318.24, 283.50
-     - 348.00, 291.06
+     - 322.08, 279.72
+     - 354.24, 294.84
+     - ``u_nco.u_gate_phase``
    * - 3, 2
      - 465.08, 286.34
-     - 452.64, 279.72
-     - 474.24, 294.84
+     - 453.12, 279.72
+     - 475.68, 294.84
+     - ``u_nco.u_gate_accumulator``
    * - 4, 2
      - 595.08, 286.34
-     - 581.28, 279.72
-     - 606.72, 291.06
+     - 581.76, 279.72
+     - 609.12, 291.06
+     - ``u_loops.u_gate_timing_rate``
    * - 5, 2
      - 725.08, 286.34
-     - 707.52, 279.72
-     - 734.88, 294.84
+     - 712.80, 283.50
+     - 739.68, 294.84
+     - ``u_loops.u_gate_timing_rate``
    * - 6, 2
      - 855.08, 286.34
-     - 841.92, 283.50
-     - 866.88, 291.06
+     - 840.48, 275.94
+     - 865.92, 291.06
+     - ``u_regs.u_gate_state_request``
    * - 7, 2
      - 985.08, 286.34
-     - 970.56, 283.50
-     - 1003.20, 294.84
+     - 972.00, 283.50
+     - 995.04, 291.06
+     - ``u_regs.u_gate_configuration``
    * - 8, 2
      - 1115.08, 286.34
-     - 1101.60, 283.50
+     - 1102.56, 279.72
      - 1125.12, 294.84
+     - ``u_regs.u_gate_configuration``
    * - 9, 2
      - 1245.08, 286.34
-     - 1235.52, 283.50
-     - 1254.72, 294.84
+     - 1235.04, 279.72
+     - 1256.16, 294.84
+     - ``u_demapper.u_gold.u_gate_product``
    * - 10, 2
      - 1375.08, 286.34
-     - 1365.60, 279.72
+     - 1365.60, 283.50
      - 1384.32, 291.06
+     - ``u_demapper.u_gold.u_gate_sequence``
    * - 1, 3
      - 205.08, 396.34
-     - 192.96, 393.12
-     - 218.88, 404.46
+     - 195.36, 393.12
+     - 214.08, 400.68
+     - ``u_loops.u_gate_current``
    * - 2, 3
      - 335.08, 396.34
-     - 324.96, 389.34
-     - 346.56, 400.68
+     - 321.60, 389.34
+     - 345.12, 404.46
+     - ``u_loops.u_gate_product``
    * - 3, 3
      - 465.08, 396.34
-     - 455.52, 393.12
+     - 455.52, 389.34
      - 474.24, 400.68
+     - ``u_loops.u_gate_magnitude``
    * - 4, 3
      - 595.08, 396.34
-     - 580.32, 389.34
-     - 608.16, 400.68
+     - 583.68, 389.34
+     - 609.12, 408.24
+     - ``u_loops.u_gate_timing_accumulator``
    * - 5, 3
      - 725.08, 396.34
-     - 715.68, 393.12
-     - 734.40, 400.68
+     - 714.72, 393.12
+     - 738.24, 400.68
+     - ``u_in_buffer.u_gate_context1``
    * - 6, 3
      - 855.08, 396.34
-     - 835.68, 389.34
-     - 868.32, 404.46
+     - 842.40, 389.34
+     - 872.16, 400.68
+     - ``u_fft.u_gate_issue``
    * - 7, 3
      - 985.08, 396.34
-     - 972.48, 389.34
-     - 1000.32, 400.68
+     - 973.44, 389.34
+     - 994.56, 404.46
+     - ``u_fft.u_gate_context``
    * - 8, 3
      - 1115.08, 396.34
-     - 1103.52, 393.12
-     - 1126.08, 400.68
+     - 1097.28, 389.34
+     - 1126.56, 400.68
+     - ``u_demapper.u_gate_context``
    * - 9, 3
      - 1245.08, 396.34
-     - 1230.72, 389.34
-     - 1255.68, 404.46
+     - 1232.16, 389.34
+     - 1256.64, 404.46
+     - ``u_demapper.u_gold.u_gate_remaining``
    * - 10, 3
      - 1375.08, 396.34
-     - 1363.20, 393.12
-     - 1388.16, 404.46
+     - 1364.64, 393.12
+     - 1387.20, 400.68
+     - ``u_demapper.u_gold.u_gate_sequence``
    * - 11, 3
      - 1505.08, 396.34
-     - 1485.60, 393.12
-     - 1519.68, 404.46
+     - 1491.84, 393.12
+     - 1516.32, 404.46
+     - ``u_demapper.u_gate_context``
    * - 12, 3
      - 1635.08, 396.34
-     - 1623.84, 389.34
-     - 1645.44, 404.46
+     - 1618.56, 393.12
+     - 1646.88, 400.68
+     - ``u_demapper.u_gate_context``
    * - 13, 3
      - 1765.08, 396.34
-     - 1755.36, 389.34
-     - 1774.56, 400.68
+     - 1751.52, 389.34
+     - 1775.52, 400.68
+     - ``u_demapper.u_gate_stored_estimate``
    * - 14, 3
      - 1895.08, 396.34
-     - 1884.48, 393.12
-     - 1905.60, 400.68
+     - 1884.00, 393.12
+     - 1908.96, 404.46
+     - ``u_demapper.u_gate_stored_estimate``
    * - 1, 4
      - 205.08, 506.34
-     - 192.00, 502.74
+     - 192.96, 502.74
      - 215.04, 510.30
+     - ``u_nco.u_gate_sine_cosine``
    * - 2, 4
      - 335.08, 506.34
-     - 323.52, 502.74
-     - 344.16, 510.30
+     - 323.52, 498.96
+     - 353.76, 514.08
+     - ``u_gain.u_gate_product``
    * - 14, 4
      - 1895.08, 506.34
-     - 1885.44, 502.74
-     - 1904.16, 510.30
+     - 1881.60, 502.74
+     - 1906.56, 510.30
+     - ``u_demapper.u_gate_stored_estimate``
    * - 1, 5
      - 205.08, 616.34
-     - 193.92, 616.14
-     - 217.44, 627.48
+     - 192.48, 612.36
+     - 216.00, 623.70
+     - ``u_rotator.u_gate_product``
    * - 2, 5
      - 335.08, 616.34
-     - 325.44, 616.14
-     - 344.16, 623.70
+     - 324.96, 616.14
+     - 344.64, 623.70
+     - ``u_gain.u_gate_product``
    * - 3, 5
      - 465.08, 616.34
-     - 455.52, 616.14
-     - 474.24, 623.70
+     - 455.04, 616.14
+     - 474.72, 623.70
+     - ``u_gain.u_gate_scaled``
    * - 4, 5
      - 595.08, 616.34
-     - 583.68, 608.58
-     - 604.80, 623.70
+     - 584.64, 616.14
+     - 606.24, 623.70
+     - ``u_in_buffer.u_gate_context0``
    * - 5, 5
      - 725.08, 616.34
-     - 715.68, 616.14
-     - 734.40, 623.70
+     - 714.72, 608.58
+     - 735.36, 627.48
+     - ``u_realigner.u_gate_context``
    * - 6, 5
      - 855.08, 616.34
-     - 844.32, 616.14
-     - 865.92, 623.70
+     - 843.36, 612.36
+     - 865.44, 627.48
+     - ``u_fft.u_gate_context``
    * - 7, 5
      - 985.08, 616.34
-     - 975.36, 612.36
-     - 1000.80, 627.48
+     - 970.08, 612.36
+     - 998.40, 627.48
+     - ``u_demapper.u_gate_context``
    * - 8, 5
      - 1115.08, 616.34
-     - 1099.68, 612.36
-     - 1125.60, 627.48
+     - 1104.00, 616.14
+     - 1125.12, 627.48
+     - ``u_fft.u_gate_cycles``
    * - 9, 5
      - 1245.08, 616.34
-     - 1235.52, 612.36
-     - 1257.12, 623.70
+     - 1233.12, 612.36
+     - 1255.20, 627.48
+     - ``u_demapper.u_gold.u_gate_remaining``
    * - 10, 5
      - 1375.08, 616.34
-     - 1357.44, 612.36
-     - 1386.72, 627.48
+     - 1362.72, 612.36
+     - 1389.12, 623.70
+     - ``u_demapper.u_gate_context``
    * - 11, 5
      - 1505.08, 616.34
-     - 1491.84, 612.36
-     - 1516.32, 627.48
+     - 1495.68, 612.36
+     - 1517.76, 623.70
+     - ``u_demapper.u_gate_launch``
    * - 12, 5
      - 1635.08, 616.34
-     - 1625.28, 612.36
-     - 1644.00, 623.70
+     - 1623.36, 612.36
+     - 1645.92, 627.48
+     - ``u_demapper.u_gate_stored_estimate``
    * - 13, 5
      - 1765.08, 616.34
-     - 1755.36, 616.14
-     - 1774.08, 623.70
+     - 1748.64, 612.36
+     - 1775.52, 627.48
+     - ``u_demapper.u_gate_stored_estimate``
    * - 14, 5
      - 1895.08, 616.34
      - 1885.44, 616.14
-     - 1904.16, 623.70
+     - 1905.60, 623.70
+     - ``u_out_buffer.u_gate_packet``
    * - 0, 6
      - 75.08, 726.34
      - 65.28, 725.76
      - 84.00, 733.32
+     - ``u_sample_in.u_gate_sample``
    * - 1, 6
      - 205.08, 726.34
-     - 195.36, 725.76
-     - 214.08, 733.32
+     - 193.44, 725.76
+     - 215.04, 733.32
+     - ``u_rotator.u_gate_product``
    * - 2, 6
      - 335.08, 726.34
      - 325.44, 725.76
      - 344.16, 733.32
+     - ``u_rotator.u_gate_product``
    * - 3, 6
      - 465.08, 726.34
-     - 454.08, 721.98
-     - 475.20, 733.32
+     - 448.32, 721.98
+     - 477.12, 733.32
+     - ``u_in_buffer.u_gate_previous``
    * - 4, 6
      - 595.08, 726.34
-     - 580.80, 721.98
-     - 607.20, 733.32
+     - 584.64, 721.98
+     - 606.24, 733.32
+     - ``u_in_buffer.u_gate_previous``
    * - 5, 6
      - 725.08, 726.34
-     - 713.28, 721.98
-     - 737.76, 737.10
+     - 715.20, 721.98
+     - 736.32, 737.10
+     - ``u_realigner.u_gate_context``
    * - 6, 6
      - 855.08, 726.34
-     - 843.84, 725.76
-     - 864.96, 737.10
+     - 842.40, 725.76
+     - 865.44, 733.32
+     - ``u_fft.u_gate_issue``
    * - 7, 6
      - 985.08, 726.34
-     - 973.92, 718.20
-     - 995.04, 733.32
+     - 972.96, 721.98
+     - 998.40, 733.32
+     - ``u_fft.u_gate_issue``
    * - 8, 6
      - 1115.08, 726.34
-     - 1102.56, 721.98
-     - 1125.60, 737.10
+     - 1104.00, 721.98
+     - 1130.40, 737.10
+     - ``u_fft.u_gate_issue``
    * - 9, 6
      - 1245.08, 726.34
-     - 1235.52, 721.98
-     - 1260.00, 737.10
+     - 1234.08, 725.76
+     - 1260.00, 740.88
+     - ``u_demapper.u_gold.u_gate_remaining``
    * - 10, 6
      - 1375.08, 726.34
-     - 1362.72, 718.20
-     - 1391.52, 737.10
+     - 1364.64, 721.98
+     - 1388.64, 733.32
+     - ``u_demapper.u_gate_context``
    * - 11, 6
      - 1505.08, 726.34
-     - 1491.84, 721.98
-     - 1516.80, 733.32
+     - 1493.28, 721.98
+     - 1515.84, 733.32
+     - ``u_demapper.u_gate_launch``
    * - 12, 6
      - 1635.08, 726.34
-     - 1625.28, 721.98
-     - 1644.00, 733.32
+     - 1620.00, 721.98
+     - 1648.80, 737.10
+     - ``u_out_buffer.u_gate_packet``
    * - 13, 6
      - 1765.08, 726.34
      - 1752.96, 721.98
-     - 1777.44, 733.32
+     - 1776.96, 737.10
+     - ``u_out_buffer.u_gate_packet``
    * - 14, 6
      - 1895.08, 726.34
-     - 1885.44, 725.76
-     - 1904.16, 733.32
+     - 1885.44, 721.98
+     - 1909.44, 733.32
+     - ``u_out_buffer.u_gate_packet``
    * - 0, 7
      - 75.08, 836.34
      - 65.28, 835.38
      - 84.00, 842.94
+     - ``u_rotator.u_gate_product``
    * - 1, 7
      - 205.08, 836.34
-     - 195.36, 835.38
-     - 214.08, 842.94
+     - 194.88, 835.38
+     - 214.56, 842.94
+     - ``u_rotator.u_gate_product``
    * - 2, 7
      - 335.08, 836.34
-     - 325.44, 835.38
-     - 344.16, 842.94
+     - 324.96, 835.38
+     - 344.64, 842.94
+     - ``u_rotator.u_gate_product``
    * - 14, 7
      - 1895.08, 836.34
-     - 1885.44, 835.38
-     - 1904.16, 842.94
+     - 1884.00, 831.60
+     - 1905.60, 842.94
+     - ``u_out_buffer.u_gate_packet``
    * - 0, 8
      - 75.08, 946.34
      - 65.28, 945.00
      - 84.00, 952.56
+     - ``u_rotator.u_gate_product``
    * - 1, 8
      - 205.08, 946.34
      - 195.36, 945.00
      - 214.08, 952.56
+     - ``u_rotator.u_gate_product``
    * - 2, 8
      - 335.08, 946.34
-     - 325.44, 941.22
-     - 349.92, 956.34
+     - 325.44, 945.00
+     - 344.16, 952.56
+     - ``u_rotator.u_gate_product``
    * - 14, 8
      - 1895.08, 946.34
-     - 1885.44, 945.00
-     - 1904.16, 952.56
+     - 1883.04, 937.44
+     - 1906.56, 952.56
+     - ``u_out_buffer.u_gate_beat``
    * - 0, 9
      - 75.08, 1056.34
      - 65.28, 1054.62
      - 84.00, 1062.18
+     - ``u_rotator.u_gate_product``
    * - 1, 9
      - 205.08, 1056.34
-     - 195.36, 1054.62
-     - 214.08, 1062.18
+     - 194.88, 1054.62
+     - 214.56, 1062.18
+     - ``u_rotator.u_gate_product``
    * - 2, 9
      - 335.08, 1056.34
-     - 323.04, 1050.84
-     - 346.56, 1062.18
+     - 324.96, 1054.62
+     - 344.64, 1062.18
+     - ``u_rotator.u_gate_product``
    * - 3, 9
      - 465.08, 1056.34
-     - 455.52, 1050.84
-     - 477.12, 1065.96
+     - 454.56, 1054.62
+     - 475.20, 1062.18
+     - ``u_in_buffer.u_gate_previous``
    * - 4, 9
      - 595.08, 1056.34
-     - 585.60, 1050.84
-     - 608.64, 1062.18
+     - 584.64, 1050.84
+     - 605.76, 1065.96
+     - ``u_realigner.u_gate_context``
    * - 5, 9
      - 725.08, 1056.34
-     - 712.80, 1050.84
-     - 737.76, 1062.18
+     - 714.72, 1054.62
+     - 738.24, 1065.96
+     - ``u_realigner.u_gate_context``
    * - 6, 9
      - 855.08, 1056.34
-     - 843.84, 1050.84
-     - 867.84, 1062.18
+     - 840.96, 1054.62
+     - 866.40, 1065.96
+     - ``u_fft.u_gate_issue``
    * - 7, 9
      - 985.08, 1056.34
-     - 975.36, 1054.62
-     - 994.08, 1062.18
+     - 971.52, 1054.62
+     - 994.08, 1065.96
+     - ``u_fft.u_gate_issue``
    * - 8, 9
      - 1115.08, 1056.34
-     - 1104.96, 1050.84
-     - 1126.08, 1065.96
+     - 1104.96, 1054.62
+     - 1124.64, 1062.18
+     - ``u_fft.u_gate_issue``
    * - 9, 9
      - 1245.08, 1056.34
-     - 1233.12, 1050.84
-     - 1259.52, 1062.18
+     - 1235.52, 1054.62
+     - 1254.24, 1062.18
+     - ``u_demapper.u_gold.u_gate_remaining``
    * - 10, 9
      - 1375.08, 1056.34
-     - 1364.64, 1050.84
-     - 1386.24, 1062.18
+     - 1365.60, 1054.62
+     - 1384.32, 1062.18
+     - ``u_out_buffer.u_gate_beat``
    * - 11, 9
      - 1505.08, 1056.34
-     - 1492.32, 1050.84
-     - 1516.80, 1062.18
+     - 1495.20, 1054.62
+     - 1514.88, 1062.18
+     - ``u_out_buffer.u_gate_beat``
    * - 12, 9
      - 1635.08, 1056.34
-     - 1625.28, 1054.62
-     - 1644.00, 1062.18
+     - 1624.80, 1054.62
+     - 1644.48, 1062.18
+     - ``u_out_buffer.u_gate_beat``
    * - 13, 9
      - 1765.08, 1056.34
-     - 1752.96, 1054.62
-     - 1776.48, 1065.96
+     - 1754.88, 1054.62
+     - 1774.56, 1062.18
+     - ``u_out_buffer.u_gate_beat``
    * - 14, 9
      - 1895.08, 1056.34
-     - 1885.44, 1050.84
-     - 1910.40, 1065.96
+     - 1885.44, 1054.62
+     - 1904.16, 1062.18
+     - ``u_out_buffer.u_gate_skid``
    * - 7, 10
      - 985.08, 1166.34
-     - 975.36, 1164.24
-     - 994.08, 1171.80
+     - 975.36, 1160.46
+     - 996.96, 1175.58
+     - ``u_fft.u_gate_issue``
    * - 8, 10
      - 1115.08, 1166.34
-     - 1105.44, 1164.24
+     - 1103.52, 1164.24
      - 1124.16, 1171.80
+     - ``u_fft.u_gate_issue``
    * - 7, 11
      - 985.08, 1276.34
-     - 975.36, 1273.86
-     - 994.08, 1281.42
+     - 974.88, 1273.86
+     - 994.56, 1281.42
+     - ``u_fft.u_gate_issue``
    * - 8, 11
      - 1115.08, 1276.34
-     - 1105.44, 1273.86
-     - 1124.16, 1281.42
+     - 1104.96, 1273.86
+     - 1124.64, 1281.42
+     - ``u_fft.u_gate_issue``
 
 .. spare sites end
 

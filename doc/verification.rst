@@ -336,3 +336,8 @@ Not covered
   second).
 - No run checks the value of ``FFT_CYCLES`` (mutant 108), or a state memory
   read that follows a refused write (mutant 107).
+- A core reset asserted between ``core_ack`` and the port side's capture of
+  ``reg_rdata`` is not stimulated. It clears the answered read data while
+  the port samples it (design review G6).
+- A read that holds ``reg_req`` for several ``reg_clk`` cycles after
+  ``reg_ack`` is not run (design review G1).

@@ -20,6 +20,7 @@ def site_rows(def_path, settings_path):
     core_x = min(row[1] for row in design["rows"])
     core_y = min(row[2] for row in design["rows"])
     pitch_x, pitch_y = (float(v) for v in tcl_list(settings["spare_pitch"]))
+    gates = spare_clock_gates(design)
     sites = {}
     for name, component in design["components"].items():
         match = SPARE.match(name)
@@ -30,16 +31,53 @@ def site_rows(def_path, settings_path):
         raise Failed(f"no spare cells in {def_path}")
     rows = []
     for (column, row), boxes in sorted(sites.items(), key=lambda item: (item[0][1], item[0][0])):
+        flop_gate = [gate for name, gate in gates.items() if name.startswith(f"spare_{column}_{row}_")]
+        if len(flop_gate) != 1:
+            raise Failed(f"site {column}, {row} has {len(flop_gate)} spare flops with a traced clock, not 1")
         rows.append((f"{column}, {row}",
                      f"{core_x + (column + 0.5) * pitch_x:.2f}, {core_y + (row + 0.5) * pitch_y:.2f}",
                      f"{min(b[0] for b in boxes):.2f}, {min(b[1] for b in boxes):.2f}",
-                     f"{max(b[2] for b in boxes):.2f}, {max(b[3] for b in boxes):.2f}"))
+                     f"{max(b[2] for b in boxes):.2f}, {max(b[3] for b in boxes):.2f}",
+                     f"``{flop_gate[0]}``"))
     return rows
+
+
+# The clock gate whose output reaches each spare flop's clock pin, through the
+# buffers of the tree.
+def spare_clock_gates(design):
+    driver_of = {}
+    input_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if pin in ("X", "Y", "GCLK"):
+                driver_of[net] = inst
+            elif pin in ("A", "CLK") and inst != "PIN":
+                input_of[(inst, pin)] = net
+    gates = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if pin != "CLK" or not SPARE.match(inst) or "dfrbpq" not in inst:
+                continue
+            current = net
+            for _ in range(32):
+                driver = driver_of.get(current)
+                if driver is None:
+                    raise Failed(f"the clock of {inst} has no driver on net {current}")
+                if design["components"][driver]["master"].startswith("sg13g2_slgcp"):
+                    gates[inst] = re.sub(r"\.u_cell$", "", driver)
+                    break
+                if (driver, "A") not in input_of:
+                    raise Failed(f"the clock of {inst} reaches {driver}, neither a buffer nor a clock gate")
+                current = input_of[(driver, "A")]
+            else:
+                raise Failed(f"the clock of {inst} passes more than 32 buffers")
+    return gates
 
 
 def table(rows, run):
     lines = [BEGIN, "", f".. list-table:: Spare sites, die coordinates in um ({run})", "   :header-rows: 1", ""]
-    for row in [("Site (column, row)", "Grid point", "Cells, lower left", "Cells, upper right")] + rows:
+    for row in [("Site (column, row)", "Grid point", "Cells, lower left", "Cells, upper right",
+                 "Flop's clock gate")] + rows:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {value}" for value in row[1:])
     lines += ["", END]
