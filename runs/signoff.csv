@@ -2,16 +2,16 @@ name,figure,value
 tobago_dfe,bench_burst_from_ns,156661
 tobago_dfe,bench_burst_to_ns,172074
 tobago_dfe,bench_fft_cycles,1024
-tobago_dfe,cell_area_um2,565784
+tobago_dfe,cell_area_um2,581234
 tobago_dfe,core_area_um2,2.77211e+06
 tobago_dfe,die_area_um2,2.84621e+06
-tobago_dfe,excepted_endpoints,4352
+tobago_dfe,excepted_endpoints,4470
 tobago_dfe,exceptions,16
-tobago_dfe,hold_slack_ns,0.069887
+tobago_dfe,hold_slack_ns,0.091892
 tobago_dfe,max_delays_ns,8.138
 tobago_dfe,period_ns,8.138
-tobago_dfe,power_mw,35.9751
-tobago_dfe,setup_slack_ns,0.663491
-tobago_dfe,synth_cells,29882
-tobago_dfe,timed_endpoints,22069
-tobago_dfe,wire_length_um,2.09855e+06
+tobago_dfe,power_mw,27.7984
+tobago_dfe,setup_slack_ns,0.549096
+tobago_dfe,synth_cells,28223
+tobago_dfe,timed_endpoints,22185
+tobago_dfe,wire_length_um,2.05923e+06
