@@ -487,3 +487,30 @@ every run.
      - -
      - -
      - :doc:`gate_verification`
+   * - duty-2
+     - enable duty of all 63 clock gates on the gated RTL (2f99d47), 59 fine gates, 49 of them open in under 4% of the peak window
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`rtl_gating`
+   * - signoff-6
+     - ``make signoff --record`` on the gated layout (557ee9c), SIGNOFF PASS, 31 checks, 27.80 mW; the proof against 1.0 failed on its recipe
+     - +0.55
+     - 0.00
+     - +0.092 (fast)
+     - 0 edges
+     - 0
+     - 0.581
+     - :doc:`signoff_gated`
+   * - lowload-2
+     - sign-off's power check on the ``size128`` run at 1.92 MS/s and the layout of signoff-6, 6.84 mW (lowload-1: 14.15 mW)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`signoff_gated`
