@@ -6,16 +6,16 @@ four core corners and the core centre, where the chip's TopMetal2 straps drop
 in. The grid below them (TopMetal1 straps, Metal5 straps over the logic and
 across every SRAM, Metal1 follow-pins) is derived in :doc:`physical`. This note
 gives the block's power, static IR drop, supply current density and tap
-currents at peak load, as sign-off measured them on the final layout.
+currents at peak load, as sign-off measured them on the final layout, and the
+power at low load.
 
-Figures name their run (as in :doc:`../runs/README`) and the commit that the
-run was made on. Run signoff-4 is ``make signoff`` on a clean build of commit
-ba93938: the layout from synthesis to the GDS, the hand-off views, the whole
-sign-off command (SIGNOFF PASS) and the project's scripts. The release run
-release-1 on commit 9c25473 rebuilt the same layout and gave the same power,
-IR and current figures. Power is taken at
-the typical corner (1.20 V, 25 C) with the extracted parasitics and the
-workload's activity.
+Release 1.1 adds 59 fine clock gates to the four unit gates of release 1.0
+(:doc:`../runs/rtl_gating`), and its grid, outline and SRAMs are those of 1.0.
+Its figures come from run signoff-6, ``make signoff SIGNOFF_FLAGS=--record``
+on the layout of commit 557ee9c, which ended in SIGNOFF PASS with 31 checks
+(:doc:`../runs/signoff_gated`). Release 1.0 stands beside it as the figures of
+run release-1 on commit 9c25473. Power is taken at the typical corner
+(1.20 V, 25 C) with the extracted parasitics and the workload's activity.
 
 Peak window
 -----------
@@ -23,8 +23,8 @@ Peak window
 Peak load is the workload run of the testbench: four 256-point symbols at
 3.84 MS/s spanning a retune. Sign-off takes power over its peak window, which
 runs from the hop that follows the first dwell's CRS symbol to that symbol's
-last beat on ``m_axis``. In signoff-4 this is 156,661 to 172,074 ns, 15,413 ns
-or 1,894 clk cycles. Within it:
+last beat on ``m_axis``. In signoff-6, as in release-1, this is 156,661 to
+172,074 ns, 15,413 ns or 1,894 clk cycles. Within it:
 
 - the hop controller writes the outgoing state back and reads the new entry,
 - the realigner reads the CRS symbol (symbol 4 of slot 7) from ``u_inbuf1``
@@ -41,7 +41,7 @@ Each SRAM's accesses in the window were counted from the activity of its
 enable pins (``scripts/sram_rates.py``). The busy count is what the
 memory's unit does in one such pass.
 
-.. list-table:: SRAM accesses in the peak window (signoff-4, ba93938)
+.. list-table:: SRAM accesses in the peak window (signoff-6, the same in release-1)
    :header-rows: 1
 
    * - SRAM, port
@@ -99,43 +99,61 @@ memory's unit does in one such pass.
      - 0.190
      - 180, 180
 
-Every SRAM is at its busy count, and the counts are those of power-1 on the
-older layout. The FFT banks see a read and a write in half the issue cycles,
-because the block is built with one butterfly, whose two reads and two writes
-a cycle fall in two of the four banks. Four reads of the held packet fall
-before the window, while the stalled stream fills the output registers. How
-the window was set up is in :doc:`../runs/power_window`.
+Every SRAM is at its busy count. The clock gates of 1.1 moved no access, so
+the counts are those of release-1 and of power-1 on the older layout. The FFT
+banks see a read and a write in half the issue cycles, because the block is
+built with one butterfly, whose two reads and two writes a cycle fall in two
+of the four banks. Four reads of the held packet fall before the window, while
+the stalled stream fills the output registers. How the window was set up is
+in :doc:`../runs/power_window`.
 
 Power
 -----
 
-.. list-table:: Power over the peak window (signoff-4, ba93938), typical corner
+.. list-table:: Power over the peak window, typical corner (mW)
    :header-rows: 1
 
    * - Group
-     - mW
-     - Share
+     - Release 1.0 (release-1)
+     - Release 1.1 (signoff-6)
+     - Share in 1.1
    * - SRAMs (estimate)
      - 9.14
-     - 25.4%
+     - 9.14
+     - 32.9%
    * - Clock network
      - 7.83
-     - 21.8%
+     - 5.59
+     - 20.1%
    * - Sequential cells
      - 15.69
-     - 43.6%
+     - 9.86
+     - 35.5%
    * - Combinational cells
      - 3.31
-     - 9.2%
+     - 3.21
+     - 11.5%
    * - Total
      - 35.98
+     - 27.80
      -
    * - 1.25 times the total
      - 44.97
+     - 34.75
+     -
+   * - Current a rail at 1.20 V, and at 1.25 times (mA)
+     - 29.98, 37.47
+     - 23.17, 28.96
+     -
+   * - Energy over the window (nJ)
+     - 554.5
+     - 428.5
      -
 
-Leakage is 0.009 mW of the total, and the window's energy is 554.5 nJ. At
-1.20 V the total is 29.98 mA a rail, and 37.47 mA at 1.25 times.
+Leakage is 0.009 mW of the total in both releases. The gates save 8.18 mW,
+of which 5.83 mW is in the sequential cells and 2.24 mW in the clock network.
+The goal of release 1.1, at most 30.0 mW by sign-off's figure, is met at
+27.80 mW (sign-off's ``goals`` check).
 
 The SRAM figures rest on the macros' abstract power model (the kit's Liberty,
 an energy per clock edge for each state of the enables), so they and every
@@ -143,15 +161,293 @@ total that includes them are estimates. The power run also counts fewer SRAM
 accesses than happened, because it weights each state of a clock pin by the
 product of the enables' duties over the whole window. The enables of one
 access are high together, and a gated clock has edges only while its unit
-works, so the reads and writes behind a gate nearly vanish. Taken at the
-Liberty's access energies, the accesses above give 11.19 mW for the twelve
-SRAMs, not 9.14 mW. With the clock energy of every SRAM taken from its counted
-accesses (``scripts/sram_rates.py``), ``u_outbuf0``, ``u_outbuf1``, ``u_est0``
-and ``u_est1`` draw 0.43, 0.93, 0.18 and 0.18 mW instead of 0.04, 0.10, 0.01
-and 0.01 mW, each FFT bank 2.34 mW instead of 2.02 mW, and the block 38.83 mW.
-IR drop, current density and tap currents below are sign-off's, at 35.98 mW.
-Solved again at 38.83 mW, the drop is 0.25% on VDD and the worst current
-density 76% of the limit, on the same Metal1 rail (:doc:`../runs/sram_power`).
+works, so the reads and writes behind a gate nearly vanish
+(:doc:`../runs/sram_power`). Taken at the Liberty's access energies, the
+accesses above give 11.19 mW for the twelve SRAMs, not 9.14 mW.
+
+With the clock energy of every SRAM taken from its counted accesses
+(``scripts/sram_rates.py``, run in every ``make signoff``), ``u_outbuf0``,
+``u_outbuf1``, ``u_est0`` and ``u_est1`` draw 0.43, 0.93, 0.18 and 0.18 mW
+instead of 0.04, 0.10, 0.01 and 0.01 mW, and each FFT bank 2.34 mW instead of
+2.02 mW. The twelve SRAMs then draw 12.00 mW in both releases, and the block:
+
+.. list-table:: Power over the peak window by the counted SRAM accesses (mW)
+   :header-rows: 1
+
+   * - Count
+     - Release 1.0
+     - Release 1.1
+     - Saving
+   * - Sign-off's power run
+     - 35.98
+     - 27.80
+     - 8.18
+   * - SRAM clock energy from the counted accesses
+     - 38.83
+     - 30.65
+     - 8.18
+
+By the counted SRAM energies release 1.1 draws about 30.65 mW and release 1.0
+38.83 mW, so the gating saves the same 8.2 mW either way. The goal of 30.0 mW
+was set against 1.0's 35.98 mW, which carries the same under-count. On the
+counted basis the same goal would be 32.85 mW, and 1.1 meets it, but 30.65 mW
+itself is above 30.0 mW. No sign-off check fails on the under-count, so it
+has no row in ``signoff/pending``.
+
+Power by unit
+-------------
+
+``make clock-power`` gives each cell of sign-off's instance table to the unit
+that its name starts with, and shares each clock cell's power over the
+register and SRAM clock pins below it, by their count
+(:doc:`../runs/power_baseline`).
+
+.. list-table:: Power by unit over the peak window, typical corner (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Sequential, 1.0
+     - Sequential, 1.1
+     - Clock, 1.0
+     - Clock, 1.1
+     - SRAM (estimate)
+     - Total, 1.0
+     - Total, 1.1
+   * - ``u_fft``
+     - 5.601
+     - 5.363
+     - 2.221
+     - 2.077
+     - 8.099
+     - 15.922
+     - 15.539
+   * - ``u_hop_ctrl``
+     - 1.882
+     - 1.497
+     - 0.994
+     - 0.960
+     - 0.073
+     - 2.949
+     - 2.530
+   * - ``u_in_buffer``
+     - 1.052
+     - 0.625
+     - 0.828
+     - 0.525
+     - 0.815
+     - 2.696
+     - 1.965
+   * - ``u_out_buffer``
+     - 1.053
+     - 0.589
+     - 0.526
+     - 0.428
+     - 0.130
+     - 1.709
+     - 1.148
+   * - ``u_realigner``
+     - 0.798
+     - 0.771
+     - 0.293
+     - 0.293
+     - 0
+     - 1.091
+     - 1.064
+   * - ``u_demapper``
+     - 0.718
+     - 0.563
+     - 0.466
+     - 0.404
+     - 0.026
+     - 1.210
+     - 0.993
+   * - ``u_regs``
+     - 1.525
+     - 0.032
+     - 0.743
+     - 0.136
+     - 0
+     - 2.268
+     - 0.167
+   * - ``u_loops``
+     - 1.102
+     - 0.046
+     - 0.598
+     - 0.154
+     - 0
+     - 1.700
+     - 0.200
+   * - ``u_nco``
+     - 0.556
+     - 0.025
+     - 0.323
+     - 0.069
+     - 0
+     - 0.879
+     - 0.094
+   * - ``u_reg_bridge``
+     - 0.454
+     - 0.065
+     - 0.233
+     - 0.092
+     - 0
+     - 0.687
+     - 0.157
+   * - ``u_framing``, ``u_rotator``, ``u_gain``, ``u_sample_in``
+     - 0.936
+     - 0.216
+     - 0.592
+     - 0.281
+     - 0
+     - 1.528
+     - 0.496
+   * - both reset synchronizers
+     - 0.015
+     - 0.015
+     - 0.008
+     - 0.015
+     - 0
+     - 0.023
+     - 0.031
+   * - spare flops
+     -
+     - 0.056
+     -
+     - 0.154
+     - 0
+     -
+     - 0.210
+   * - combinational, no unit
+     -
+     -
+     -
+     -
+     -
+     - 3.313
+     - 3.205
+   * - Total
+     - 15.692
+     - 9.863
+     - 7.826
+     - 5.588
+     - 9.142
+     - 35.975
+     - 27.798
+
+The SRAM column differs by at most 1 uW between the releases. The units that
+1.0 left ungated draw 5.61 mW in 1.1 against 12.71 mW. Most of what is left
+in them is the SRAM interface registers of ``u_hop_ctrl`` and ``u_in_buffer``,
+which share their memory's ungated clock. The FFT datapath loads on every edge
+of its unit gate and is not gated finer, so ``u_fft`` keeps 15.5 mW, 56% of
+the block.
+
+Clock network by tap
+--------------------
+
+``make clock-power`` also sums the clock cells by tap. In release-1 two
+location groups fed the 1,496 ungated flops and four taps fed the unit gates.
+In signoff-6 one location group (``clock_tap_group_0``) feeds the ungated
+registers and the 40 fine gates on ``clk``, and the four unit-gate taps feed
+the unit gates and the 17 fine gates behind them.
+
+.. list-table:: Clock power by tap, typical corner (mW)
+   :header-rows: 1
+
+   * - Tap (release-1, signoff-6)
+     - 1.0, peak window
+     - 1.0, 1.92 MS/s (lowload-1)
+     - 1.1, peak window
+     - 1.1, 1.92 MS/s (lowload-2)
+   * - Location groups (``clock_tap_group_0`` and ``_1``, ``clock_tap_group_0``)
+     - 4.370
+     - 4.370
+     - 2.387
+     - 2.337
+   * - ``u_fft`` gate (``clock_tap_gate_4``, ``clock_tap_gate_3``)
+     - 2.048
+     - 0.216
+     - 2.024
+     - 0.213
+   * - ``u_out_buffer`` gate (``clock_tap_gate_3``, ``clock_tap_gate_2``)
+     - 0.498
+     - 0.079
+     - 0.392
+     - 0.079
+   * - ``u_demapper`` gate (``clock_tap_gate_5``, ``clock_tap_gate_4``)
+     - 0.343
+     - 0.061
+     - 0.297
+     - 0.073
+   * - ``u_realigner`` gate (``clock_tap_gate_2``, ``clock_tap_gate_1``)
+     - 0.258
+     - 0.056
+     - 0.246
+     - 0.056
+   * - trunk above the taps
+     - 0.192
+     - 0.192
+     - 0.190
+     - 0.190
+   * - ``reg_clk`` tree
+     - 0.117
+     - 0.117
+     - 0.052
+     - 0.052
+   * - Total
+     - 7.826
+     - 5.091
+     - 5.588
+     - 3.000
+
+The rows add up to sign-off's clock power in every run. The location group
+of 1.1 still draws 2.39 mW at peak and 2.34 mW at low load. Its tree has 407
+buffers, counting those behind its 40 fine gates, and most of it lies above
+those gates or over the ungated registers, so it switches on every edge. The
+``reg_clk`` tree draws less than half of 1.0's, since the register bridge's
+two gates stop most of it between accesses.
+
+Low load
+--------
+
+Low load is the testbench's ``size128`` run: one dwell of 128-point symbols
+at 1.92 MS/s, counted from the release of ``rst_n`` at 95.947 ns to the end of
+the run at 168,196 ns (:doc:`../runs/power_lowload`). Run lowload-2 is ``make
+power-lowload`` on the layout of signoff-6. The run passed on the final
+netlist (72 of 72 beats compared, no error, 20,668 clk cycles), and every one
+of the 126,229 pins was annotated. Run lowload-1 is the same on the layout of
+release-1.
+
+.. list-table:: Power of the 1.92 MS/s run, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 (lowload-1)
+     - Release 1.1 (lowload-2)
+   * - SRAMs (estimate)
+     - 0.379
+     - 0.379
+   * - Clock network
+     - 5.091
+     - 3.000
+   * - Sequential cells
+     - 8.356
+     - 3.157
+   * - Combinational cells
+     - 0.320
+     - 0.305
+   * - Total
+     - 14.146
+     - 6.839
+   * - Energy over the 168,100 ns (nJ)
+     - 2,377.9
+     - 1,149.7
+
+Low-load power falls by 7.31 mW, more than half, because most of it was in
+registers that 1.0 clocked on every edge. What is left is mainly the location
+group's tree (2.34 mW), ``u_hop_ctrl`` (2.52 mW with its share of the clock),
+``u_in_buffer`` (1.28 mW) and ``u_fft`` (1.02 mW). The SRAM figures are the
+power run's and were not recounted, because ``scripts/sram_rates.py`` holds
+the peak window's access counts only.
 
 Static IR drop
 --------------
@@ -160,39 +456,44 @@ Sign-off solves the grid with the ten taps as ideal sources and every cell's
 current from the power run. The drop is linear in the currents, so the figures
 at 1.25 times peak power are the measured ones times 1.25.
 
-.. list-table:: Static IR drop (signoff-4, ba93938)
+.. list-table:: Static IR drop
    :header-rows: 1
 
    * - Rail
-     - Worst at peak power
-     - At 1.25 times
-     - Limit
-     - Place of the worst (die um)
+     - 1.0 at peak power (release-1)
+     - 1.1 at peak power (signoff-6)
+     - 1.1 at 1.25 times
+     - Limit at 1.25 times
+     - Place of the worst in signoff-6 (die um)
    * - VDD
-     - 2.80 mV (0.23%)
-     - 3.50 mV (0.29%)
+     - 2.80 mV (0.234%)
+     - 2.04 mV (0.170%)
+     - 2.55 mV (0.213%)
      - 2% (24 mV)
-     - ``clkbuf_leaf_79__00620_`` (1103.50, 944.51)
+     - ``u_fft.u_banks.write_data[98]`` (1112.69, 794.29)
    * - VSS
-     - 2.50 mV (0.21%)
-     - 3.12 mV (0.26%)
+     - 2.50 mV (0.208%)
+     - 2.29 mV (0.191%)
+     - 2.86 mV (0.239%)
      - 2% (24 mV)
-     - ``clkbuf_5_32__f__00620_`` (1393.88, 721.68)
+     - ``_35599_`` (1039.20, 707.15)
 
 Sign-off judges the drop at peak power against 1.6%, which is the same limit
-taken at peak power, and passes it. The worst VDD pin lies in the row at the
-north end of the 60 um channel between ``u_bank2`` and ``u_bank3``, 264 um
-from the centre tap. The worst VSS pin lies in the band between the two bank
-rows, 342 um east of the centre VSS tap. The median pin sees 1.75 mV on VDD
-and 1.80 mV on VSS.
+taken at peak power, and passes it. VSS is now the worse rail. Its worst pin
+lies 21 um from the centre VSS tap, inside the 100 um where the stacks under
+the tap strap are removed. The worst VDD pin lies at the north edge of the FFT
+band, below the 60 um channel between ``u_bank2`` and ``u_bank3``, 133 um from
+the centre VDD tap. The median pin sees 1.36 mV on VDD and 1.40 mV on VSS
+(1.75 and 1.80 mV in release-1).
 
 .. figure:: ../runs/power_ir_map.png
    :width: 640
 
-   Static drop of VDD (left) and VSS (right) in signoff-4, worst pin in each
-   10 um square, blue at no drop to red at 2.80 mV. White squares mark the
-   taps, and grey areas have no cell pins (SRAMs and keep-outs). Drawn by
-   ``scripts/ir_map.py`` from the run's voltage tables.
+   Static drop of VDD (left) and VSS (right) in signoff-4, the layout of
+   release 1.0, worst pin in each 10 um square, blue at no drop to red at
+   2.80 mV. White squares mark the taps, and grey areas have no cell pins
+   (SRAMs and keep-outs). Drawn by ``scripts/ir_map.py`` from the run's
+   voltage tables. It was not drawn again for signoff-6.
 
 Current density
 ---------------
@@ -201,102 +502,91 @@ The limit is 70% of 60% of the technology LEF's DC figure at 1.25 times peak
 power, that is 42% of the LEF figure at 1.25 times, or 33.6% of it at peak
 power. A figure's share of the limit is therefore the same at both powers.
 The table gives the worst segment of each layer and via class over both
-rails, from ``scripts/current_density.py`` (commit ba93938) on the current
-tables of signoff-4.
+rails, from ``scripts/current_density.py`` on the current tables of each run,
+taken to 1.25 times. VDD is the worse rail on every layer in both releases.
 
-.. list-table:: Worst current density (signoff-4, ba93938)
+.. list-table:: Worst current density at 1.25 times peak power
    :header-rows: 1
 
    * - Layer
      - LEF figure
-     - Worst at peak power
-     - At 1.25 times
-     - Limit at 1.25 times
-     - Share of the limit
-     - Rail, place (die um)
+     - Limit
+     - Release 1.0 (release-1)
+     - Release 1.1 (signoff-6)
+     - Place in signoff-6, VDD (die um)
    * - Metal1
      - 1 mA/um
-     - 0.247 mA/um
-     - 0.309 mA/um
      - 0.420 mA/um
-     - 74%
-     - VDD, 0.44 um rail at (978.66, 695.52), 50 um west of the centre tap
+     - 0.309 mA/um (74%)
+     - 0.235 mA/um (56%)
+     - 0.44 um rail at (979.14, 695.52), 50 um west of the centre tap
    * - Via1
      - 0.4 mA a cut
-     - 0.009 mA a cut
-     - 0.011 mA a cut
      - 0.168 mA a cut
-     - 7%
-     - VDD, 8-cut follow-pin stack at (978.64, 695.52)
+     - 0.011 mA a cut (7%)
+     - 0.010 mA a cut (6%)
+     - 8-cut follow-pin stack at (978.64, 695.52)
    * - Metal2, pad bound
      - 2 mA/um
-     - 0.247 mA/um
-     - 0.309 mA/um
      - 0.840 mA/um
-     - 37%
-     - VDD, the same stack
+     - 0.309 mA/um (37%)
+     - 0.276 mA/um (33%)
+     - the same stack
    * - Via2
      - 0.4 mA a cut
-     - 0.009 mA a cut
-     - 0.011 mA a cut
      - 0.168 mA a cut
-     - 7%
-     - VDD, the same stack
+     - 0.011 mA a cut (7%)
+     - 0.010 mA a cut (6%)
+     - the same stack
    * - Metal3, pad bound
      - 2 mA/um
-     - 0.358 mA/um
-     - 0.447 mA/um
      - 0.840 mA/um
-     - 53%
-     - VDD, the same stack
+     - 0.447 mA/um (53%)
+     - 0.400 mA/um (48%)
+     - the same stack
    * - Via3
      - 0.4 mA a cut
-     - 0.009 mA a cut
-     - 0.011 mA a cut
      - 0.168 mA a cut
-     - 7%
-     - VDD, the same stack
+     - 0.011 mA a cut (7%)
+     - 0.010 mA a cut (6%)
+     - the same stack
    * - Metal4, SRAM pin
      - 2 mA/um
-     - 0.226 mA/um
-     - 0.283 mA/um
      - 0.840 mA/um
-     - 34%
-     - VDD, pin of ``u_est0`` at (2031.30, 52.26)
+     - 0.283 mA/um (34%)
+     - 0.226 mA/um (27%)
+     - pin of ``u_est0`` at (2031.30, 52.26)
    * - Via4
      - 0.4 mA a cut
-     - 0.019 mA a cut
-     - 0.024 mA a cut
      - 0.168 mA a cut
-     - 14%
-     - VDD, 54 cuts at (1029.19, 558.54)
+     - 0.024 mA a cut (14%)
+     - 0.019 mA a cut (11%)
+     - 54 cuts at (1029.19, 558.54)
    * - Metal5
      - 2 mA/um
-     - 0.337 mA/um
-     - 0.421 mA/um
      - 0.840 mA/um
-     - 50%
-     - VDD, 3 um SRAM strap at (2022.67, 45.18), by the south-east tap
+     - 0.421 mA/um (50%)
+     - 0.337 mA/um (40%)
+     - 3 um SRAM strap at (2022.67, 45.18), by the south-east tap
    * - TopVia1
      - 1.4 mA a cut
-     - 0.181 mA a cut
-     - 0.227 mA a cut
      - 0.588 mA a cut
-     - 39%
-     - VDD, 8 cuts at (1028.64, 695.52), the centre tap
+     - 0.227 mA a cut (39%)
+     - 0.179 mA a cut (30%)
+     - 8 cuts at (1028.64, 695.52), the centre tap
    * - TopMetal1
      - 15 mA/um
-     - 0.673 mA/um
-     - 0.842 mA/um
      - 6.300 mA/um
-     - 13%
-     - VDD, 8 um strap at (2028.64, 21.12), the south-east tap
+     - 0.842 mA/um (13%)
+     - 0.674 mA/um (11%)
+     - 8 um strap at (2028.64, 21.12), the south-east tap
 
-Every layer passes, and VSS is at or below VDD on each of them. Its highest
-figures are 61% on Metal1 (a rail at (1004.70, 699.30), by the centre tap)
-and 47% on the Metal3 bound. The highest rail currents lie within 100 um of
-the centre taps, where no follow-pin stack joins the tap strap, so the cells
-there are fed along the rails from the stacks 50 um to either side.
+Every layer passes, with the worst places of release-1. The highest VSS
+figures of signoff-6 are 46% on the Metal3 bound, in the stack at
+(1003.64, 699.30) beside the centre tap, and 37% on Metal1 (a rail at
+(1099.37, 706.86)). The highest rail currents lie within 100 um of the centre
+taps, where no follow-pin stack joins the tap strap, so the cells there are
+fed along the rails from the stacks 50 um to either side.
 
 Metal2 and Metal3 carry no segment of the current table, since the grid
 holds them only as landing pads in the follow-pin stacks. Their figure is a
@@ -305,76 +595,83 @@ bound, the whole current of the stack run along the pad's short side.
 Sign-off's own current table can run rail current through the cells' narrow
 pin stubs over the rail, as it did beside the centre tap on the layout of
 signoff-3, so the script judges current that touches a grid wire against that
-wire instead, and :doc:`../runs/current_density` gives the case. On the
-tables of signoff-4 the script's earlier treatment, which judged every segment
-against the metal at its midpoint, also passes (74% on VDD Metal1), so no
-stub reads over the limit there and ``signoff/pending`` is empty.
+wire instead (:doc:`../runs/current_density`). The script's earlier
+treatment, which judged every segment against the metal at its midpoint, also
+passed on the tables of signoff-4 (74% on VDD Metal1). It was not run on
+those of signoff-6. ``signoff/pending`` is empty.
 
 Tap currents
 ------------
 
 The chip's TopMetal2 straps are sized from the current of each tap, which the
-current-density script takes from the current tables. The grid design in
-:doc:`physical` expects about half of each rail's current at the centre tap
-and an eighth at each corner.
+current-density script takes from the current tables. The taps are placed as
+in :doc:`physical`, whose grid design expects about half of each rail's
+current at the centre tap and an eighth at each corner.
 
-.. list-table:: Tap currents (signoff-4, ba93938), mA
+.. list-table:: Tap currents (mA)
    :header-rows: 1
 
    * - Tap
-     - VDD place (die um)
-     - VDD at peak power
-     - VDD at 1.25 times
-     - VSS place (die um)
-     - VSS at peak power
-     - VSS at 1.25 times
+     - VDD, 1.0 (release-1)
+     - VDD, 1.1 (signoff-6)
+     - VDD, 1.1 at 1.25 times
+     - VSS, 1.0 (release-1)
+     - VSS, 1.1 (signoff-6)
+     - VSS, 1.1 at 1.25 times
    * - south-west
-     - 78.64, 16.34
      - 1.985
-     - 2.482
-     - 53.64, 16.34
+     - 1.400
+     - 1.750
      - 2.139
-     - 2.674
+     - 1.488
+     - 1.860
    * - south-east
-     - 2028.64, 16.34
      - 5.387
-     - 6.734
-     - 2003.64, 16.34
+     - 4.315
+     - 5.394
      - 5.115
-     - 6.394
+     - 4.119
+     - 5.149
    * - north-west
-     - 78.64, 1367.14
      - 3.839
-     - 4.799
-     - 53.64, 1367.14
+     - 2.830
+     - 3.538
      - 4.613
-     - 5.766
+     - 3.374
+     - 4.217
    * - north-east
-     - 2028.64, 1367.14
      - 4.657
-     - 5.821
-     - 2003.64, 1367.14
+     - 3.640
+     - 4.550
      - 5.743
-     - 7.179
+     - 4.497
+     - 5.621
    * - centre
-     - 1028.64, 691.74
      - 14.110
-     - 17.638
-     - 1053.64, 691.74
+     - 10.980
+     - 13.726
      - 12.369
-     - 15.461
+     - 9.686
+     - 12.107
    * - all five
-     -
      - 29.978
-     - 37.473
-     -
+     - 23.166
+     - 28.958
      - 29.980
-     - 37.475
+     - 23.164
+     - 28.955
 
-The centre taps carry 47% (VDD) and 41% (VSS) of their rail's current, and
-the five taps of each rail add up to the power run's 35.98 mW at 1.2 V. The
-corner taps carry 7% to 19% each, more on the east side, where the estimate
-and output memories lie.
+In signoff-6 the centre taps carry 47% (VDD) and 42% (VSS) of their rail's
+current, as in release-1, and the five taps of each rail add up to the power
+run's 27.80 mW at 1.2 V. The corner taps carry 6% to 19% each, more on the
+east side, where the estimate and output memories lie.
+
+The grid was not solved again at 1.1's counted SRAM power. The current that
+the count adds is the same as in release 1.0, at the same macros on the same
+grid. In 1.0 it raised the VDD drop by 0.14 mV to 0.25% and the worst rail
+from 74% to 76% of the limit, and added 0.83 mA at the centre VDD tap
+(:doc:`../runs/sram_power`). Every tap of 1.1 carries less than 1.0's, so at
+the counted power it stays below 1.0's counted figures as well.
 
 Not covered
 -----------
@@ -384,8 +681,10 @@ Not covered
 - Glitch power is left out, because the activity comes from a simulation
   without cell delays.
 - The SRAM power is an estimate from an abstract model, and the power run
-  counts fewer accesses than the workload makes (see above). The figures at
-  the counted power come from a grid solve outside sign-off.
+  counts fewer accesses than the workload makes (see above). The counted
+  figures replace only the SRAM clock pins' energy, and the grid was solved at
+  the counted power for release 1.0 alone (sram-1).
+- IR drop and current density at low load were not run.
 - The IR drop is static. Dynamic drop over a clock cycle was not analysed.
 - The script shares a via array's current evenly between its cuts. A cut at
   the edge of an array may carry more.
