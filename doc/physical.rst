@@ -10,9 +10,12 @@ this edge faces the logic that reads and writes it. Only R0 (pins south) and
 MX (pins north) are used.
 
 Figures below name the run that made them, as in the runs table
-(:doc:`../runs/README`). The final layout is that of ``signoff-4``, the full
-sign-off run on commit ba93938, built from a clean checkout. The release run
-release-1 on commit 9c25473 rebuilt the same layout.
+(:doc:`../runs/README`). The final layout of release 1.1 is that of
+``signoff-6``, the full sign-off run on the layout of commit 557ee9c, with the
+fine clock gates and the spare cells. Release 1.0's final layout is that of
+``signoff-4``, the full sign-off run on commit ba93938 built from a clean
+checkout, which the release run release-1 on commit 9c25473 rebuilt. Its
+figures stay beside those of signoff-6 where the two differ.
 
 Flow stages
 -----------
@@ -95,35 +98,44 @@ the die. The plan's estimate of 0.70 mm2 of cells gave a core of about
 The outline followed the netlist until RTL freeze at commit 0c9b8b3
 (:doc:`../runs/rtl_freeze`). Its width and height now stand in ``core_size``
 in the settings, and the floorplan stage only reports the utilization. The
-floorplan stage of signoff-4 gives the same figures as at freeze:
+floorplan stage of signoff-4 gives the same figures as at freeze, and that of
+signoff-6 those of the gated netlist on the same outline:
 
-.. list-table:: Frozen outline (floorplan stage of signoff-4, ba93938)
+.. list-table:: Frozen outline (floorplan stage)
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Netlist cells (29,882)
-     - 440,424 um2
+     - signoff-4, ba93938
+     - signoff-6, 557ee9c
+   * - Netlist cells
+     - 440,424 um2 (29,882 cells)
+     - 426,438 um2 (28,223 cells)
    * - Scan twins of 4,077 flops
+     - 59,178 um2 more
      - 59,178 um2 more
    * - Hold-cell reserve
      - 20,000 um2
+     - 20,000 um2
    * - Macros (twelve SRAMs)
+     - 946,624 um2
      - 946,624 um2
    * - Core
      - 2037.12 x 1360.80 um (1.497:1), lower-left corner at (10.08, 11.34)
+     - the same
    * - Die
      - 2057.28 x 1383.48 um
+     - the same
    * - Utilization of the core
      - 52.9%
+     - 52.4%
 
-The final layout holds 37,116 standard cells without fill (565,784 um2),
-which with the macros fill 54.6% of the core (signoff-4). The floorplan check
-on the final DEF counts 53.6% for the scan netlist, the hold cells actually
-placed and the macros, within the 53 +- 2% target.
-
-The spare cells of release 1.1 (Spare cells below) add 0.48% of the core, so
-the same check counts 54.1% on the final DEF of spare-1.
+The final layout of signoff-6 holds 37,115 standard cells without fill
+(581,234 um2), which with the macros fill 55.1% of the core. The floorplan
+check on its final DEF counts 54.2% for the scan netlist, the hold cells
+actually placed, the spare cells (Spare cells below, 0.48% of the core) and
+the macros, within the 53 +- 2% target. In signoff-4, without spare cells or
+fine gates, the same figures were 37,116 cells (565,784 um2), 54.6% and
+53.6%.
 
 Macro placement
 ---------------
@@ -176,7 +188,7 @@ ones round down, so none comes closer than 10 um to an edge.
 
 On the frozen outline the macros stand at:
 
-.. list-table:: Macro places, die coordinates in um (macro stage of signoff-4, ba93938)
+.. list-table:: Macro places, die coordinates in um (macro stage of signoff-4 and of signoff-6)
    :header-rows: 1
 
    * - Macro
@@ -288,10 +300,10 @@ column (x 90 to 370 um of the die) as well as east. On the final layout the
 of the hop controller. The trials that led here are in
 :doc:`../runs/hop_channel`.
 
-The channel stays crowded. In the ECO stage of
-signoff-4 all ten crowded pieces of the two state memories' pin bands kept
-their cells, since the rows behind them stood at 0.75 to 0.97
-(:doc:`../runs/sram_pin_channels`).
+The channel stays crowded. In the ECO stage of signoff-6 all twelve crowded
+pieces of the two state memories' pin bands kept their cells, since the rows
+behind them stood at 0.76 to 1.03 (ten pieces at 0.75 to 0.97 in signoff-4,
+:doc:`../runs/sram_pin_channels`).
 
 Pins
 ----
@@ -300,7 +312,7 @@ Pin regions are taken from the placed macros, so they follow the outline.
 Horizontal pins are on Metal3 and vertical pins on Metal4, with 2 tracks
 between pins and none within 20 um of a corner.
 
-.. list-table:: Pin regions, die coordinates in um along the edge (macro stage of signoff-4, ba93938)
+.. list-table:: Pin regions, die coordinates in um along the edge (macro stage of signoff-4 and of signoff-6)
    :header-rows: 1
 
    * - Ports
@@ -332,7 +344,7 @@ between pins and none within 20 um of a corner.
      - between the input and the output buffers
      - 933.44 to 1123.84
 
-The floorplan check on the final DEF of signoff-4 finds all 234 signal pins
+The floorplan check on the final DEF of signoff-6 finds all 234 signal pins
 on their planned edges and layers, and :doc:`integration` lists their exact
 positions. Signals route on
 Metal2 to Metal5 (``set_routing_layers``). Metal1 is left to the cells' pins
@@ -483,7 +495,9 @@ drawn towards spares that are not its registers:
 
 Either way a spare sees an edge only while a fine gate is open. A far spare
 still lengthens its gate's tree, so the registers behind that gate can come
-late against their unit's other registers.
+late against their unit's other registers. In signoff-6, 49 spares joined
+gated leaf nets after the trees (the nearest pin 22 um away at the median,
+94 um at most), and 46 went back on their own gates' nets.
 
 The unit gates keep their own taps because a tap costs them only the time
 through one ``sg13g2_buf_16``. With them in the groups (cg-4 in
@@ -499,7 +513,7 @@ the slow corner by the placement estimate (``clock_sink_slew``). That is the
 150 ps that sign-off allows at the typical corner, times the 1.54 by which
 the kit's slow slews exceed its typical ones, less margin.
 
-.. list-table:: Taps as built (clock stage of cg-12, RTL with 30 gates and the spares, placement estimate)
+.. list-table:: Taps as built (clock stage of signoff-6, placement estimate)
    :header-rows: 1
 
    * - Tap
@@ -507,34 +521,33 @@ the kit's slow slews exceed its typical ones, less margin.
      - Sinks about (um)
      - Mean arrival before, after padding (ns)
    * - ``clock_tap_group_0``, ungated
-     - 572 registers
-     - 326, 494
-     - 1.661, 2.399
-   * - ``clock_tap_group_1``, ungated
-     - 571, of which 7 gates (946 registers in all)
-     - 723, 342
-     - 1.978, 2.330
-   * - ``clock_tap_gate_2``, ``u_realigner`` gate
-     - 563 registers
-     - 790, 1013
-     - 2.159, 2.388
-   * - ``clock_tap_gate_3``, ``u_out_buffer`` gate
-     - 423 registers
-     - 1763, 1024
-     - 2.227, 2.375
-   * - ``clock_tap_gate_4``, ``u_fft`` gate
-     - 923 registers
-     - 1126, 692
-     - 2.115, 2.412
-   * - ``clock_tap_gate_5``, ``u_demapper`` gate
-     - 620 registers
-     - 1716, 416
-     - 2.379, 2.379
+     - 521 when grouped, of which 40 fine gates (1,511 clock pins in all)
+     - 609, 427
+     - 2.147, 2.408
+   * - ``clock_tap_gate_1``, ``u_realigner`` gate
+     - 549 clock pins
+     - 756, 998
+     - 2.436, 2.436
+   * - ``clock_tap_gate_2``, ``u_out_buffer`` gate
+     - 416 clock pins
+     - 1764, 994
+     - 2.162, 2.411
+   * - ``clock_tap_gate_3``, ``u_fft`` gate
+     - 933 clock pins
+     - 1121, 711
+     - 2.249, 2.450
+   * - ``clock_tap_gate_4``, ``u_demapper`` gate
+     - 624 clock pins
+     - 1712, 423
+     - 2.344, 2.490
 
-The demapper's tap comes out latest, because eight gates stand behind its
-unit gate, and the other taps take 16 padding buffers in all, against 14 in
-signoff-4. The register counts include the spare flops that the taps reach
-once the trees are built.
+With the fine gates on ``clk`` counted as one sink each, the ungated sinks
+fall under the 600 of ``clock_tap_sinks`` and form one group, so signoff-6
+has five taps against six in signoff-4. The realigner's tap comes out latest
+before padding, and the other taps take 7 padding buffers in all, against 14
+in signoff-4. A padding buffer moves a tap by 0.10 to 0.15 ns, so the demapper's
+tap ends 54 ps after the realigner's. The pin counts include the spare flops
+that the taps reach once the trees are built.
 
 Gate enables
 ~~~~~~~~~~~~
@@ -558,20 +571,49 @@ register. At the slow corner in ``func`` the budget is:
      - -0.25
      - -0.25
    * - Gate clock ahead of the launching register's clock
-     - -1.4
-     - -0.6
-   * - GATE setup at a clock slew of 0.1 to 0.5 ns
-     - -0.1
-     - -0.1
+     - -1.5
+     - -1.0
+   * - GATE setup, 0.15 to 0.28 ns on the worst paths
+     - -0.3
+     - -0.3
    * - Left for clock-to-output and logic, before the 5% derate
-     - 6.4
-     - 7.2
+     - 6.1
+     - 6.6
 
-The leads are those of cg-6 on its final layout: the unit gates see the edge
-at 1.0 to 1.4 ns and the finer gates at 1.6 to 2.1 ns, against about 2.45 ns
-at the registers. An enable that comes from a port loses the same lead from
-its budget. ``m_axis_tready`` reaches the output buffer's gates with 1.79 ns
-to spare in cg-6.
+The leads are those of signoff-6 on its final layout, as ``make
+gate-enables`` gives the clock arrivals (with the late derate). The fine
+gates see the edge at 1.50 to 2.08 ns and the registers that launch their
+enables at 2.37 to 2.50 ns, so a fine gate's lead over its launching register
+reaches about 1.0 ns (``u_regs.u_gate_state_request`` at 1.500 ns, launched
+from ``u_core_reset_sync.stage2`` at 2.504 ns). The unit gates see the edge
+earlier. The report lists none of them as an endpoint, and the clock paths
+of its worst paths put ``u_realigner``, ``u_fft`` and ``u_out_buffer`` at
+1.01, 1.19 and 1.24 ns, so their lead reaches about 1.5 ns. The demapper's
+unit gate lies on none of the slow-corner paths.
+
+An enable that comes from a port loses the same lead from its budget. In
+signoff-6 ``hop_valid`` reaches ``u_hop_ctrl.u_gate_command`` with 1.827 ns to
+spare, the worst of all gate enables, and ``m_axis_tready`` the output
+buffer's gates with 1.958 ns.
+
+.. list-table:: Worst gate enables of signoff-6 (``make gate-enables``, final layout)
+   :header-rows: 1
+
+   * - Mode, check
+     - Slack (ns)
+     - Path
+   * - ``func``, setup at the slow corner
+     - +1.827
+     - ``hop_valid`` to ``u_hop_ctrl.u_gate_command``
+   * - ``func``, hold at the fast corner
+     - +0.383
+     - ``u_rotator.product_valid`` to ``u_rotator.u_gate_rotated``
+   * - ``shift``, setup at the slow corner
+     - +3.442
+     - ``rst_n`` to ``u_regs.u_gate_read_data``
+   * - ``shift``, hold at the fast corner
+     - +0.383
+     - as in ``func``
 
 Both modes time these arcs. ``shift.sdc`` holds ``scan_en`` at 1, which
 opens every gate through SCE, but the GATE arcs stay, so sign-off's
@@ -599,18 +641,18 @@ net that another gate shuts. The net that an SRAM joins gets an
 the leaf buffer. With an ``sg13g2_buf_2`` there the slew at the pin reached
 0.39 ns.
 
-.. list-table:: Clock tree of the final layout (signoff-4, ba93938) and of cg-12
+.. list-table:: Clock tree of the final layouts of release 1.0 (signoff-4, ba93938) and 1.1 (signoff-6, 557ee9c)
    :header-rows: 1
 
    * - Figure
      - clk, signoff-4
-     - clk, cg-12
+     - clk, signoff-6
      - reg_clk, signoff-4
-     - reg_clk, cg-12
+     - reg_clk, signoff-6
      - Target
    * - Clock gates
      - 4
-     - 28
+     - 61
      - 0
      - 2
      -
@@ -622,31 +664,31 @@ the leaf buffer. With an ``sg13g2_buf_2`` there the slew at the pin reached
      -
    * - Insertion delay (ns)
      - 1.892 to 2.359
-     - 2.006 to 2.496
+     - 2.042 to 2.611
      - 0.362 to 0.366
-     - 0.557 to 0.657
+     - 0.644 to 0.663
      - 3.0 at most
    * - Skew over all sinks, SRAM leads included (ns)
      - 0.467
-     - 0.490
+     - 0.569
      - 0.004
-     - 0.099
+     - 0.019
      - 0.6 at most
    * - SRAM clock pins ahead of the mean of their interface registers (ns)
      - 0.127 to 0.331
-     - 0.240 to 0.310
+     - 0.099 to 0.341
      -
      -
      - 0 to 0.4
    * - Branch reached, slew at the branch (ns)
      - 0.852, 0.064
-     - 0.838, 0.062
+     - 0.855, 0.057
      -
      -
      - slew 2.507 at most
    * - Trunk below twice the minimum width
      - none of 1,770 um
-     - none
+     - none of 1,754.8 um
      -
      -
      - none
@@ -658,29 +700,73 @@ the leaf buffer. With an ``sg13g2_buf_2`` there the slew at the pin reached
      - none
    * - Trunk, tap and padding buffers
      - 7, 6, 14
-     - 7, 6, 16
+     - 7, 5, 7
      -
      -
      -
 
 Insertion, skew, leads and the branch come from the project's clock report
-(``scripts/clock_report.tcl``) without derates, on sign-off's slow parasitics
-for signoff-4 and on the flow's own extraction for cg-12, and the trunk rows
-from the trunk check (``scripts/trunk_check.py``) on the final DEF. The cg-12
-layout carries the first 30 of the RTL's gates and the spare cells
-(:doc:`../runs/clock_gates`). Sign-off's own ``clocks`` check passed on both,
-and on cg-12 its worst clock slew is 86.1 ps at the typical corner, at a
-spare flop. In signoff-4 the earliest sink is the clock
-pin of ``u_outbuf1`` and the latest an output register of ``u_state0``. The
-banks on the north row (``u_bank2``, ``u_bank3``) lead their registers by only
-0.13 ns, the least of all SRAMs. In cg-12 the earliest sink is the clock pin
-of ``u_outbuf1`` and the latest a register of the rotator.
+(``scripts/clock_report.tcl``) without derates, on sign-off's slow
+parasitics, and the trunk rows from the trunk check
+(``scripts/trunk_check.py``) on the final DEF. Sign-off's own ``clocks`` check
+passed on both. In signoff-6 its worst clock slew is 97.2 ps at the typical
+corner (limit 150 ps), and by its own measure the skew is 0.457 ns.
+
+In signoff-4 the earliest sink is the clock pin of ``u_outbuf1`` and the
+latest an output register of ``u_state0``. The banks on the north row
+(``u_bank2``, ``u_bank3``) lead their registers by only 0.13 ns, the least of
+all SRAMs. In signoff-6 the earliest sink is the clock pin of ``u_outbuf0``
+(2.042 ns) and the latest a demapper register (``u_demapper.dm_busy``,
+2.611 ns), behind the latest tap. The input buffers lead their registers by
+only 0.10 ns, the least of all SRAMs. The skew of 0.569 ns leaves 31 ps to
+the target, against 133 ps in signoff-4, so a later change that delays the
+demapper's tree or advances the output buffers' clock pins can use up the
+margin. ``reg_clk`` now reaches its registers through the register bridge's
+two gates, at 0.66 ns.
 
 Repair after the tree fixes setup at the slow corner and hold at both corners
 with a margin of 0.1 ns, with ``scan_en`` and ``test_mode`` free so that shift
-paths are repaired too. It added 658 hold cells, global routing 63 and the ECO
-stage 708, so the final layout holds 1,429. In cg-12 the three stages added
-599, 87 and 483, for 1,169 in all.
+paths are repaired too. In signoff-4 the clock stage added 658 hold cells,
+global routing 63 and the ECO stage 708, so that layout holds 1,429. In
+signoff-6 the three stages added 709, 101 and 955, so the final layout holds
+1,765, more than 1.0 and more than the plan's estimate of about 1,300.
+
+By the cell sizes of the kit's LEF the 1,765 cells take 15,983 um2:
+
+.. list-table:: Hold cells of signoff-6
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - ``sg13g2_buf_1``
+     - 1,398
+     - 7.26
+     - 10,146
+   * - ``sg13g2_buf_2``
+     - 6
+     - 9.07
+     - 54
+   * - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
+     - 62
+     - 14.52
+     - 900
+   * - ``sg13g2_dlygate4sd3_1``
+     - 299
+     - 16.33
+     - 4,883
+   * - Total
+     - 1,765
+     -
+     - 15,983
+
+They fit the 0.02 mm2 that the outline reserves for them, with 4,000 um2 to
+spare (signoff-4: 1,429 cells, 14,127 um2). All 1,765 as the largest delay
+cell would take 28,800 um2, so the reserve holds only while the repair keeps
+to mostly ``sg13g2_buf_1``. The SRAM pin bands hold 531 of the cells against
+496 in signoff-4, so most of the extra cells stand elsewhere. Where, and why
+the gated trees need them, was not traced.
 
 Every input and output port except the clocks gets a buffer in the clock
 stage (``buffer_ports``, 114 inputs and 117 outputs), since sign-off wants a
@@ -700,26 +786,39 @@ adjusted capacity (``overflow_allowance`` is 0). Detailed routing repairs
 antennas once more if needed, and fails on any router marker, antenna fault
 or open.
 
-.. list-table:: Routing of the final layout (signoff-4, ba93938)
+.. list-table:: Routing of the final layouts
    :header-rows: 1
 
    * - Figure
-     - Value
+     - signoff-4, ba93938
+     - signoff-6, 557ee9c
    * - Gcell edges over capacity after global routing
      - 0
-   * - Tightest area
-     - (374.4, 144.0) to (403.2, 172.8) um, 91% of what detailed routing can
-       fill, where the hop controller's channel opens north
+     - 0
+   * - Tightest area, share of what detailed routing can fill
+     - (374.4, 144.0) to (403.2, 172.8) um, 91%, where the hop controller's
+       channel opens north
+     - (1497.6, 633.6) to (1526.4, 662.4) um, 92%, in the FFT band north of
+       ``u_bank1``
    * - Router markers, antenna faults, opens after detailed routing
+     - 0, 0, 0
      - 0, 0, 0
    * - Sign-off routing check: opens, shorts, rule violations
      - 0, 0, 0 over 37,840 signal nets
+     - 0, 0, 0 over 36,984 signal nets
    * - Wire, vias
      - 2,098,546 um, 279,666
+     - 2,059,230 um, 274,790
    * - DRC (kit's deck), LVS, antennas
-     - pass, pass, pass (SRAMs are black boxes, density was not checked)
+     - pass, pass, pass
+     - pass, pass, pass
    * - Worst setup slack, slow, and hold slack, fast
      - +0.663 ns, +0.070 ns
+     - +0.549 ns, +0.092 ns
+
+In both runs the SRAMs are black boxes in DRC and LVS, and density was not
+checked. The worst setup path of signoff-6 runs from the FFT's twiddle ROM
+register ``twiddle0[17]`` to a product register of the butterfly.
 
 ECO stage
 ~~~~~~~~~
@@ -736,35 +835,55 @@ on changed cells are rerouted. The stage fails on any router marker, antenna
 or wiring fault, hold miss, or slew, capacitance or fanout fault
 (:doc:`../runs/eco_stage`).
 
-.. list-table:: ECO stage of signoff-4 (``reports/eco.rpt``, flow's own extraction)
+.. list-table:: ECO stage (``reports/eco.rpt``, flow's own extraction)
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
+     - signoff-4, before
+     - signoff-4, after
+     - signoff-6, before
+     - signoff-6, after
    * - Hold, slow (ns)
      - +0.199
      - +0.325
+     - +0.204
+     - +0.312
    * - Hold, fast (ns)
      - +0.072
      - +0.106
+     - +0.065
+     - +0.120
    * - Slew, capacitance and fanout faults
+     - 0
+     - 0
      - 0
      - 0
    * - Hold endpoints under the 0.1 ns margin
      - 14
      - 0
+     - 19
+     - 0
    * - Hold cells
      - 721
      - 1,429
+     - 810
+     - 1,765
    * - Pin band pieces over 0.60 after the repair
-     - 
+     -
      - 38, of which 10 gave up 63 cells
+     -
+     - 49, of which 12 gave up 44 cells
    * - Cells changed or moved, nets rerouted
-     - 
+     -
      - 834, 1,472
+     -
+     - 1,066, 1,840
 
-The flow reads -0.18 ns of setup on one path before and after the stage,
+In signoff-6 the stage added 955 hold cells for 19 endpoints under the
+margin, about 50 for each, against 708 for 14 in signoff-4.
+
+The flow reads -0.18 ns (signoff-4) and -0.22 ns (signoff-6) of setup on one
+path before and after the stage,
 from ``test_mode`` to ``scan_out[7]`` under its 8.138 ns bound. The flow
 leaves both test controls free, so that shift paths get hold repair, and so
 it times this port-to-port path through the AND gate that holds
@@ -860,7 +979,7 @@ strap at the core's centre. The grid stage writes the ten points to
 ``build/pnr/taps.txt``, and the sign-off configuration takes them as its
 supply sources.
 
-.. list-table:: Tap points, die coordinates in um (grid stage of signoff-4, ba93938)
+.. list-table:: Tap points, die coordinates in um (grid stage of signoff-4 and of signoff-6)
    :header-rows: 1
 
    * - Tap
@@ -994,7 +1113,7 @@ parasitics and the ten taps as ideal sources. ``scripts/current_density.py``
 judges the current tables at 1.25 times the workload's power. The full
 results, by layer and by tap, are in :doc:`power`.
 
-.. list-table:: Grid at sign-off (signoff-4, ba93938)
+.. list-table:: Grid at sign-off (signoff-6, 557ee9c)
    :header-rows: 1
 
    * - Figure
@@ -1002,65 +1121,43 @@ results, by layer and by tap, are in :doc:`power`.
      - VSS
      - Limit
    * - Power over the window (156,661 to 172,074 ns)
-     - 35.98 mW
+     - 27.80 mW
      -
      -
    * - Static IR drop at the workload's power
-     - 2.8 mV (0.234%)
-     - 2.5 mV (0.208%)
+     - 2.04 mV (0.170%)
+     - 2.29 mV (0.191%)
      - 1.6%
    * - Metal1 rail, share of the current limit
-     - 74%, at (978.66, 695.52)
-     - 61%, at (1004.70, 699.30)
+     - 56%, at (979.14, 695.52)
+     - 37%, at (1099.37, 706.86)
      - 100%
    * - Metal2 and Metal3 pads in the follow-pin stacks (bounds)
-     - 37%, 53%
-     - 33%, 47%
+     - 33%, 48%
+     - 32%, 46%
      - 100%
    * - Metal4 (SRAM supply pins)
-     - 34%
-     - 26%
+     - 27%
+     - 21%
      - 100%
    * - Metal5
-     - 50%, SRAM strap by the south-east tap
-     - 35%
+     - 40%, SRAM strap by the south-east tap
+     - 27%
      - 100%
    * - TopMetal1, TopVia1
-     - 13%, 39%
-     - 13%, 33%
+     - 11%, 30%
+     - 10%, 26%
      - 100%
    * - Via1 to Via4
-     - 14% or less
-     - 12% or less
+     - 11% or less
+     - 9% or less
      - 100%
 
-.. list-table:: Tap currents at the workload's power, mA (signoff-4, ba93938)
-   :header-rows: 1
-
-   * - Tap
-     - VDD
-     - VSS
-   * - south-west
-     - 1.985
-     - 2.139
-   * - south-east
-     - 5.387
-     - 5.115
-   * - north-west
-     - 3.839
-     - 4.613
-   * - north-east
-     - 4.657
-     - 5.743
-   * - centre
-     - 14.110
-     - 12.369
-   * - all five
-     - 29.978
-     - 29.980
-
-The centre taps carry 47% (VDD) and 41% (VSS) of the current, against about
-60% in the sheet estimate, and the corner taps 7% to 19% each.
+Release 1.0 (signoff-4) drew 35.98 mW, with 0.234% of drop and 74% of the
+current limit on the same VDD Metal1 rail. The centre taps of signoff-6 carry
+47% (VDD) and 42% (VSS) of the current, against about 60% in the sheet
+estimate, and the corner taps 6% to 19% each. :doc:`power` gives every tap's
+current in both releases.
 
 The highest rail currents lie within 100 um of the centre straps, where the
 stacks under the tap strap are removed and the cells are fed along the rails
@@ -1071,8 +1168,9 @@ the rail, which read 123% of the limit on the layout of signoff-3. This is a
 fault of the table, which leaves out the connections that join a cell's pin
 rectangles (:doc:`../runs/current_density`). The project's script judges a
 segment that touches a grid wire against that wire alone. On the tables of
-signoff-4 no stub reads over the limit, either way of judging, so no row for
-it stays in ``signoff/pending``.
+signoff-4 no stub read over the limit, either way of judging. On those of
+signoff-6 the script passes, and the other way of judging was not run. No row
+for it stands in ``signoff/pending``.
 
 Scan
 ----
@@ -1083,7 +1181,7 @@ under its own name, with SCE on ``scan_en``. Clock gates already carry
 ordered by location (strips of 60 um, west to east and back) and cut into
 chains:
 
-.. list-table:: Scan chains (stitch stage of signoff-4, ba93938)
+.. list-table:: Scan chains (stitch stage of signoff-4 and of signoff-6)
    :header-rows: 1
 
    * - Chains
@@ -1213,8 +1311,9 @@ rows of points fall into the pin bands or miss them:
      - 0.31%
 
 We took 130 x 110 um, the pitch nearest 0.5% of the core below it. The clock
-gating of release 1.1 adds 100 to 200 gate cells of 30.8 um2 (0.11% to 0.22%
-of the core) and removes some enable multiplexers.
+gating of release 1.1 added 59 gate cells of 30.8 um2 (0.07% of the core) and
+took the place of enable multiplexers, so synthesis gives 28,223 cells
+against 29,882.
 
 .. list-table:: Utilization by the floorplan check, scan netlist, hold cells and macros
    :header-rows: 1
@@ -1228,9 +1327,9 @@ of the core) and removes some enable multiplexers.
    * - spare-1, 95 sites
      - 53.5%
      - 54.1%
-   * - spare-1 with 200 gate cells more
-     -
-     - 54.3%
+   * - signoff-6, 95 sites and 59 fine gates
+     - not checked in that run
+     - 54.2%
 
 Connections
 ~~~~~~~~~~~
@@ -1259,7 +1358,8 @@ and :doc:`integration` lists the sites of the final layout.
 With its clock pin on ``clk``, as first built, the 95 flops drew 0.63 mW in
 spare-1 and the block 37.11 mW against 35.98 mW in signoff-4, with the tree
 grown to 4,098 ``clk`` sinks (:doc:`../runs/spare_cells`). Behind the fine
-gates they draw only when those gates open.
+gates they draw only when those gates open, 0.21 mW with their share of the
+clock in signoff-6.
 
 Placement
 ---------
@@ -1296,4 +1396,4 @@ any failure. ``--selftest`` turns one macro to R90, moves one pin to the north
 edge and drops one spare site in copies of the DEF, and fails unless every
 copy fails. CI runs it on
 the placed DEF, and ``make signoff`` also on the final DEF, where in
-signoff-4 every check passed.
+signoff-6 every check passed.
