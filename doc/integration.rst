@@ -4,11 +4,13 @@ Tobago-DFE integration notes
 Tobago-DFE is the LTE-M downlink front end, one flat hard block in IHP SG13G2
 with twelve SRAMs, clocked by ``clk`` at 122.88 MHz and with a register port
 on ``reg_clk``. Every figure below names the run that made it, as in the run
-table. ``signoff-4`` is ``make signoff`` on a clean build of commit ba93938,
-which ends in SIGNOFF PASS with every project script passing, and ``views-2``
-is the ``make views`` step of that build. The release run release-1 on commit
-9c25473 rebuilt the same layout and views, and its rebuilt check held the
-committed views equal to them.
+table. Release 1.1 adds fine clock gates and spare cells to release 1.0 on the
+same outline, pin regions and supply taps. Its figures come from ``signoff-6``,
+``make signoff`` on the layout of commit 557ee9c, which ends in SIGNOFF PASS
+with 31 checks. The hand-off views of 1.1 are those committed in 557ee9c,
+made from that layout. Release 1.0's figures, where they are given, come from
+``signoff-4`` (commit ba93938, rebuilt by the release run release-1 on
+9c25473) and ``views-2``, the ``make views`` step of that build.
 
 Hand-off views
 --------------
@@ -16,7 +18,8 @@ Hand-off views
 ``make views`` writes every view from the final layout database into
 ``build/views``. The abstract and the timing models are also committed under
 ``views/``, and sign-off holds the committed copies equal to the rebuilt ones.
-In ``views-2`` the four committed files equal the rebuilt ones byte for byte.
+In ``signoff-6`` the committed LEF equals the rebuilt one byte for byte, and
+no entry of the three committed Liberty files differs from the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +105,7 @@ corner (x on the south and north edges, y on the west and east edges).
      - Metal4
      - ``reg_addr[9:0]``, ``reg_rdata[31:0]``, ``reg_wdata[31:0]``,
        ``reg_req``, ``reg_we``, ``reg_ack``, ``reg_rst_n``, ``reg_clk``
-     - 1028.64 to 1103.52 (``reg_clk`` at 1083.36)
+     - 1028.64 to 1103.52 (``reg_clk`` at 1090.08)
    * - west
      - Metal3
      - ``s_axis_tdata[23:0]``, ``s_axis_tvalid``, ``s_axis_tready``
@@ -111,14 +114,17 @@ corner (x on the south and north edges, y on the west and east edges).
      - Metal3
      - ``m_axis_tdata[63:0]``, ``m_axis_tuser[7:0]``, ``m_axis_tlast``,
        ``m_axis_tvalid``, ``m_axis_tready``
-     - 990.78 to 1148.70
+     - 858.06 to 1152.06
    * - north
      - Metal4
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``, ``scan_en``
-     - 934.56 to 1123.68
+     - 933.60 to 1123.68
 
-The positions are those of ``views-2``. The LEF gives each pin's exact shape
-and its antenna figures.
+The positions are those of the LEF of 1.1. The pins are placed again with
+each layout, so 196 of the 234 signal pins stand elsewhere in their regions
+than in release 1.0, and the ``m_axis`` and north ranges and the place of
+``reg_clk`` changed. The LEF gives each pin's exact shape and its antenna
+figures.
 
 Supply
 ------
@@ -152,11 +158,12 @@ centred on each point, and blocks the rest of TopMetal1.
      - 1028.64, 691.74
      - 1053.64, 691.74
 
-The workload's busiest window draws 35.98 mW (``signoff-4``, typical
-corner), 29.98 mA a rail at 1.2 V. Its static IR drop inside the block is
-0.23% on VDD and 0.21% on VSS with the taps as ideal sources, and 0.29% at
-1.25 times that power. The chip's own drop up to the taps adds to it, and the
-two levels share the specification's 2%. :doc:`power` gives the figures.
+The workload's busiest window draws 27.80 mW (``signoff-6``, typical
+corner), 23.17 mA a rail at 1.2 V. Its static IR drop inside the block is
+0.17% on VDD and 0.19% on VSS with the taps as ideal sources, and 0.21% and
+0.24% at 1.25 times that power. The chip's own drop up to the taps adds to
+it, and the two levels share the specification's 2%. :doc:`power` gives the
+figures, with those of release 1.0 (35.98 mW, 0.23% and 0.21%).
 
 The chip joins its TopMetal2 straps to the pins with TopVia2 (0.9 um cuts at
 1.96 um pitch). The specification's current limit is 70% of 60% of the LEF's
@@ -166,7 +173,7 @@ the least number of cuts at 1.25 times, and the share of the limit that a
 4 x 4 array carries. The currents include the SRAMs' current from their
 abstract power model, so they are estimates.
 
-.. list-table:: Tap currents and TopVia2 at each tap (``signoff-4``)
+.. list-table:: Tap currents and TopVia2 at each tap (``signoff-6``)
    :header-rows: 1
 
    * - Tap
@@ -176,65 +183,73 @@ abstract power model, so they are estimates.
      - Least cuts, VDD and VSS
      - Share of the limit with 4 x 4 cuts, VDD and VSS
    * - south-west
-     - 1.985
-     - 2.139
-     - 2.482, 2.674
+     - 1.400
+     - 1.488
+     - 1.750, 1.860
      - 1, 1
-     - 4%, 4%
+     - 3%, 3%
    * - south-east
-     - 5.387
-     - 5.115
-     - 6.734, 6.394
+     - 4.315
+     - 4.119
+     - 5.394, 5.149
      - 2, 2
-     - 10%, 10%
+     - 8%, 8%
    * - north-west
-     - 3.839
-     - 4.613
-     - 4.799, 5.766
-     - 2, 2
-     - 7%, 9%
+     - 2.830
+     - 3.374
+     - 3.538, 4.217
+     - 1, 2
+     - 5%, 6%
    * - north-east
-     - 4.657
-     - 5.743
-     - 5.821, 7.179
+     - 3.640
+     - 4.497
+     - 4.550, 5.621
      - 2, 2
-     - 9%, 11%
+     - 7%, 8%
    * - centre
-     - 14.110
-     - 12.369
-     - 17.638, 15.461
-     - 5, 4
-     - 26%, 23%
+     - 10.980
+     - 9.686
+     - 13.726, 12.107
+     - 4, 3
+     - 20%, 18%
 
 We ask for a 4 x 4 array of TopVia2 at every tap. It is 7.78 um square with
-the enclosure, so it fits the 8 um pin, and it keeps the busiest tap at 26% of
+the enclosure, so it fits the 8 um pin, and it keeps the busiest tap at 20% of
 the limit. The same limit on TopMetal2 (16 mA/um in the LEF, so 6.72 mA/um)
-asks for a chip strap at least 2.63 um wide at the centre VDD tap where the
-whole tap current flows one way, 2.31 um at the centre VSS tap and 1.07 um at
-any corner tap.
+asks for a chip strap at least 2.05 um wide at the centre VDD tap where the
+whole tap current flows one way, 1.81 um at the centre VSS tap and 0.84 um at
+any corner tap. In release 1.0 these were 2.63, 2.31 and 1.07 um.
 
 Sign-off's power run under-counts the SRAMs behind clock gates. With their
-clock energy taken from the counted accesses the block draws 38.83 mW
-(``sram-1``, :doc:`../runs/sram_power`), and at 1.25 times that power the
-centre taps carry 18.67 mA (VDD) and 16.38 mA (VSS) and the busiest corner tap
-8.14 mA (north-east VSS). A 4 x 4 array is still enough and carries
-28% of the limit at the centre VDD tap. The chip straps must then be at least
-2.78 um wide at the centre VDD tap, 2.44 um at the centre VSS tap and 1.21 um
-at any corner tap, and we ask for them to be sized from these figures.
+clock energy taken from the counted accesses the block draws about 30.65 mW
+(``signoff-6``, ``scripts/sram_rates.py``), and release 1.0 38.83 mW. The grid
+was solved at the counted power for 1.0 only (``sram-1``,
+:doc:`../runs/sram_power`). There the centre taps carried 18.67 mA (VDD) and
+16.38 mA (VSS) at 1.25 times and the busiest corner tap 8.14 mA (north-east
+VSS), so the chip straps must be at least 2.78 um wide at the centre VDD tap,
+2.44 um at the centre VSS tap and 1.21 um at any corner tap. The SRAM current
+that the count adds is the same in 1.1, and every tap of 1.1 carries less
+than in 1.0, so these widths also cover 1.1. Added to the currents of
+``signoff-6``, the increments of ``sram-1`` give 14.76 mA and 13.03 mA at the
+centre taps at 1.25 times, or 2.20 um and 1.94 um of strap. We keep asking for
+the straps of 1.0's counted power, so a chip that is sized for 1.0 needs no
+change, and a 4 x 4 array of TopVia2 is enough at every tap.
 
 Clocks
 ------
 
 ``clk`` enters on the south edge at x = 78.24 um, at the foot of the clock
-trunk, and ``reg_clk`` on the south edge at x = 1083.36 um, beside the
+trunk, and ``reg_clk`` on the south edge at x = 1090.08 um, beside the
 register port. The insertion delay from each pin is written into the timing
-models as the clock-tree path of the pin. The figures below are from an ideal
-edge at the pin, without derates, on the flow's extraction (``views-2``), and
-equal the models' clock-tree paths at zero slew within 1 ps. The minimum of
-``clk`` is an SRAM clock pin (``u_outbuf1``), which is clocked ahead of its
-interface registers by design, and the maximum is a register.
+models as the clock-tree path of the pin. The figures below are those paths at
+zero input slew in the models of 1.1. For release 1.0 they equalled an ideal
+edge at the pin without derates, on the flow's extraction, within 1 ps
+(``views-2``), and that comparison was not repeated for 1.1. By the clock
+report the minimum of ``clk`` is an SRAM clock pin (``u_outbuf0``), which is
+clocked ahead of its interface registers by design, and the maximum is a
+register.
 
-.. list-table:: Insertion delay from the pin (ns)
+.. list-table:: Insertion delay from the pin (ns), models of 1.1
    :header-rows: 1
 
    * - Pin
@@ -245,25 +260,27 @@ interface registers by design, and the maximum is a register.
      - Fast, min
      - Fast, max
    * - ``clk``
-     - 1.760
-     - 2.189
-     - 1.133
-     - 1.411
-     - 0.772
-     - 0.978
+     - 1.906
+     - 2.379
+     - 1.224
+     - 1.549
+     - 0.837
+     - 1.088
    * - ``reg_clk``
-     - 0.203
-     - 0.205
-     - 0.131
-     - 0.133
-     - 0.092
-     - 0.094
+     - 0.563
+     - 0.579
+     - 0.354
+     - 0.374
+     - 0.243
+     - 0.253
 
-Sign-off's own extraction reads ``clk`` at 1.834 to 2.301 ns (slow) and 0.792
-to 1.037 ns (fast) on the same layout, and ``reg_clk`` at 0.207 to 0.211 ns
-and 0.095 to 0.098 ns. The project's clock report in ``signoff-4`` gives
-2.359 ns at most for ``clk`` and 0.366 ns for ``reg_clk``, because it also
-counts the ``sg13g2_buf_4`` that drives the pin.
+Against release 1.0 (1.760 to 2.189 ns for ``clk`` and 0.203 to 0.205 ns for
+``reg_clk`` at the slow corner) the clock gates add 0.15 to 0.19 ns to ``clk``.
+``reg_clk`` now passes the register bridge's two clock gates and gains
+0.37 ns. The project's clock report on sign-off's slow parasitics in
+``signoff-6`` gives 2.042 to 2.611 ns for ``clk`` and 0.644 to 0.663 ns for
+``reg_clk``, because it also counts the ``sg13g2_buf_4`` that drives the pin,
+and sign-off's extraction reads the tree slower than the flow's.
 
 What the block expects of the clock source:
 
@@ -271,19 +288,23 @@ What the block expects of the clock source:
   relation between them.
 - Jitter and the chip's skew to the block's partner registers within the
   block's uncertainty of 0.25 ns for setup and 0.05 ns for hold.
-- A clock pulse of at least 0.66 ns high and low at the slow corner (the
-  models' minimum pulse width at any clock slew), which any duty cycle near
-  50% meets.
+- A clock pulse of at least 0.67 ns high and low at the slow corner, which
+  any duty cycle near 50% meets. For ``clk`` that is the models' minimum
+  pulse width at any clock slew. For ``reg_clk`` it holds up to a slew of
+  0.33 ns, and the models' figure grows with the slew past that (1.06 ns at
+  0.64 ns, 4.14 ns at 2.5 ns), which it did not in release 1.0. The
+  ``reg_clk`` slew at the pin must therefore stay under 0.33 ns.
 - The chip's partner registers clocked at the block's mean register arrival,
-  2.24 ns for ``clk`` and 0.36 ns for ``reg_clk`` at the slow corner
-  (``signoff-4``, pin driver included). The port budgets count from that
-  arrival, so the chip's clock tree must treat the block's clock pin as a
-  sink with the models' clock-tree delay and balance it with the partners.
-  Partners clocked at the pin's own arrival would instead see the block's
-  inputs hold for up to 1.56 ns after the edge at the slow corner
-  (``s_axis_tdata[22]``, ``views-2``), or 1.63 ns on sign-off's extraction.
+  2.44 ns for ``clk`` and 0.65 ns for ``reg_clk`` at the slow corner
+  (``signoff-6``, pin driver included, against 2.24 and 0.36 ns in release
+  1.0). The port budgets count from that arrival, so the chip's clock tree
+  must treat the block's clock pin as a sink with the models' clock-tree
+  delay and balance it with the partners. Partners clocked at the pin's own
+  arrival would instead see the block's inputs hold for up to 1.66 ns after
+  the edge at the slow corner (``m_axis_tready``, the slow model at zero
+  slew).
 - A driver no weaker than ``sg13g2_buf_4`` near each clock pin. The ``clk``
-  pin loads the driver with 21 fF and ``reg_clk`` with 68 fF.
+  pin loads the driver with 21 fF and ``reg_clk`` with 28 fF.
 
 Resets
 ------
@@ -315,8 +336,8 @@ Every flop of the design is a scan flop, and only the spare flops (Spare
 cells below) are on no chain. There are eight chains, ``scan_in[i]`` to
 ``scan_out[i]``, and no chain crosses a clock domain, so the block has no
 lockup latch. The chain lengths are from the stitch of the final layout
-(``signoff-4``), whose scan shift simulation shifted every chain through in
-order.
+(``signoff-6``, the same as in release 1.0), whose scan shift simulation
+shifted every chain through in order and through all 63 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -398,14 +419,15 @@ arcs of both modes. The setup and hold arcs already include the sign-off
 derates of 5%, while the delay arcs do not. The chip should therefore time
 the block with its usual 5% cell derates, as for any other cell.
 
-We compared four port arcs of each model with flat timing of the routed block
-at the same corner, both with the same constraints (an ideal edge at the
-clock pin, zero port delays, 20 fF loads and 5% derates). A setup figure is
-the time before the clock edge at the pin that the input must be stable, and
-a negative one means after it. Model and flat timing agree within 2 ps
-(``views-2``):
+On the models of release 1.0 we compared four port arcs of each model with
+flat timing of the routed block at the same corner, both with the same
+constraints (an ideal edge at the clock pin, zero port delays, 20 fF loads
+and 5% derates). A setup figure is the time before the clock edge at the pin
+that the input must be stable, and a negative one means after it. Model and
+flat timing agree within 2 ps (``views-2``). The models of 1.1 are written by
+the same step, and this comparison was not repeated on them.
 
-.. list-table:: Port arcs, model against flat timing (ns)
+.. list-table:: Port arcs, model against flat timing, release 1.0 (ns)
    :header-rows: 1
 
    * - Arc
@@ -450,7 +472,8 @@ the slow corner the flat outputs then come up to 0.10 ns later (``clk`` to
 ``m_axis_tvalid`` 3.215 ns) and the input hold grows by up to 0.08 ns
 (``hop_valid`` 1.432 ns against 1.355), while input setup shrinks by up to
 0.09 ns (``hop_valid`` at the fast corner). The chip should keep 0.11 ns in
-hand on the block's outputs and on input hold.
+hand on the block's outputs and on input hold. That margin was measured on
+release 1.0 only.
 
 OpenSTA on the same netlist and parasitics reads the hold of ``hop_valid``
 up to 30 ps lower than the model (1.325 against 1.355 ns at the slow corner),
@@ -1008,7 +1031,8 @@ These items were not checked at block level, and the chip's own sign-off must
 cover them:
 
 - Metal density after fill. The block has no fill. The kit's density rules,
-  run by hand on the release GDS (extra-1, ``runs/density_antenna.rst``),
+  run by hand on the GDS of release 1.0 (extra-1,
+  :doc:`../runs/density_antenna`) and not again on that of 1.1,
   find every layer below its global minimum of 35% (Metal2 16.5%, Activ
   31.6%) and below 25% in some 800 um windows, so the chip's fill must bring
   them up over the block. A diode-blind copy of the antenna deck found no
@@ -1019,12 +1043,14 @@ cover them:
 - Parasitics by corner. The flow's extraction rules hold one process corner,
   so the three SPEF files and the models rest on one extraction. Sign-off
   extracted each corner itself, and its figures are the ones quoted as
-  ``signoff-4``.
+  ``signoff-6`` and ``signoff-4``.
 - The abstract was read back into OpenROAD (234 signal pins and five supply
   pins a rail) but has not been placed or routed in a chip.
 
 Open items
 ----------
 
-``signoff-4`` passes every check of the sign-off command and every project
-script, and ``signoff/pending`` is empty.
+``signoff-6`` passes every check of the sign-off command (SIGNOFF PASS, 31
+checks), and ``signoff/pending`` is empty. In the same run every project
+script passed but the proof against release 1.0, which failed on a fault of
+its recipe and not of the netlist (:doc:`../runs/signoff_gated`).
