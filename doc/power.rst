@@ -489,11 +489,11 @@ the centre VDD tap. The median pin sees 1.36 mV on VDD and 1.40 mV on VSS
 .. figure:: ../runs/power_ir_map.png
    :width: 640
 
-   Static drop of VDD (left) and VSS (right) in signoff-4, the layout of
-   release 1.0, worst pin in each 10 um square, blue at no drop to red at
-   2.80 mV. White squares mark the taps, and grey areas have no cell pins
+   Static drop of VDD (left) and VSS (right) in signoff-6, the gated layout
+   of release 1.1, worst pin in each 10 um square, blue at no drop to red at
+   2.29 mV. White squares mark the taps, and grey areas have no cell pins
    (SRAMs and keep-outs). Drawn by ``scripts/ir_map.py`` from the run's
-   voltage tables. It was not drawn again for signoff-6.
+   voltage tables.
 
 Current density
 ---------------
