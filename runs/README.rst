@@ -514,3 +514,12 @@ every run.
      - -
      - -
      - :doc:`signoff_gated`
+   * - grid-3
+     - power and IR on the gated layout with the centre follow-pin stacks kept (14baf0b with ``remove_centre_stacks`` 0), 28.24 mW, worst current figure 90% (VSS Metal3 pad bound) against 56% with them removed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grid_centre`

@@ -198,7 +198,48 @@ Decision
 Restoring the stacks gains nothing in IR drop and takes the Metal1 rails
 beside the centre taps from 67% and 55% to 95% and 87% of the limit, with the
 pad bounds over it. ``remove_centre_stacks`` stays 1, as in 1.0. The
-comparison is to be repeated on the 1.1 layout.
+comparison was repeated on the 1.1 layout below.
+
+On the gated layout (grid-3)
+----------------------------
+
+The gated layout of release 1.1 was built once more from a clean clone of
+commit 14baf0b with ``remove_centre_stacks`` set to 0 (grid-3, the setting
+changed in the clone only), and ``signoff run --only power,ir``, ``make
+current-density`` and ``make ir-sources`` ran on it. The grid also changes
+placement, so grid-3 draws 28.24 mW against 27.80 mW in signoff-6, which has
+the stacks removed. Both pass every tap check and all 45 current checks.
+
+.. list-table:: Centre stacks on the 1.1 layout, share of the limit at 1.25 times
+   :header-rows: 1
+
+   * - Figure
+     - signoff-6, stacks removed
+     - grid-3, stacks kept
+   * - Metal1 rail by the centre tap, VDD / VSS
+     - 56% / 37%
+     - 58% / 58%
+   * - Metal2 pad bound, VDD / VSS
+     - 33% / 32%
+     - 49% / 62%
+   * - Metal3 pad bound, VDD / VSS
+     - 48% / 46%
+     - 70% / 90%
+   * - Worst of all layers and vias
+     - 56% (VDD Metal1)
+     - 90% (VSS Metal3 pad bound)
+   * - Static drop, VDD / VSS
+     - 0.170% / 0.191%
+     - 0.149% / 0.156%
+   * - Centre tap, VDD / VSS (mA at the workload's power)
+     - 10.98 / 9.69
+     - 11.77 / 10.42
+
+With the stacks kept the centre taps draw more of the current straight down
+into the rails beside them, which lowers the drop by a few hundredths of a
+percent and raises the worst current figure from 56% to 90%. The grid with the
+lower worst figure is the one with the stacks removed, so
+``remove_centre_stacks`` stays 1 in release 1.1.
 
 Not tried or not checked
 ------------------------
