@@ -969,9 +969,11 @@ tracks. Eight Via1 cuts carry 1.07 mA at 33.6% of the LEF figure, against
 about 3 uA a stack at uniform load. Within 100 um of the centre tap the
 stacks under the tap strap are removed (``remove_centre_stacks``), so the tap
 current spreads on TopMetal1 and Metal5 before it reaches a rail. With the
-stacks restored the centre tap feeds the rails straight down, and the
-current-density script fails the stacks under the tap strap
-(:doc:`../runs/grid_centre`).
+stacks restored the centre tap feeds the rails straight down. On the layout
+with the 1.0 RTL and the spares the current-density script then failed the
+Metal3 pads under the tap strap (grid-2), and on the gated layout the worst
+figure rose from 56% to 90% of the limit while every check still passed
+(grid-3), so the stacks stay removed (:doc:`../runs/grid_centre`).
 
 Each rail is fed at five taps on TopMetal1: on the full-height strap of its
 own net nearest each core corner, 5 um inside the core, and on its centre
