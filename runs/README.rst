@@ -523,3 +523,12 @@ every run.
      - -
      - -
      - :doc:`grid_centre`
+   * - release-2
+     - clean checkout of 14baf0b, release bars, SIGNOFF PASS and every project script, the proof against 1.0 included; release 1.1
+     - +0.55
+     - 0.00
+     - +0.092 (fast)
+     - 0 edges
+     - 0
+     - 0.581
+     - :doc:`release`

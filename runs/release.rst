@@ -1,5 +1,76 @@
+Release runs
+============
+
+Release 1.1
+-----------
+
+Run release-2 is ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a
+fresh clone of commit 14baf0b with an empty ``build/``. It rebuilt the
+netlist with its 59 fine clock gates, the layout through the ECO stage with
+the spare cells, the GDS and the hand-off views, ran the sign-off command
+under the release bars and, beside it, the proof of the final netlist against
+release 1.0's RTL, and then every project script. It ended in SIGNOFF PASS,
+and every script passed. The committed views equal the rebuilt ones, and the
+recorded figures of ``runs/signoff.csv`` (signoff-6) equal the run's, as does
+every other figure of its report but the bench's run time. The clone stood
+outside the folder that holds the locked limits, so the ``lock`` check was not
+applicable there. ``signoff run --only lock`` on a clean clone of the same
+commit beside that folder passed 3 of 3.
+
+::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 79 s
+   PASS  slack        39 of 39 items passed, 125 s
+   PASS  gatesim      24 of 24 items passed, 248 s
+   PASS  lvs          13 of 13 items passed, 457 s
+   PASS  drc          3 of 3 items passed, 498 s
+   PASS  ir           2 of 2 items passed, 504 s
+   PASS  mutants      2 of 2 items passed, 564 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tobago_dfe: 31 passed; not applicable: lock, frozen, levels
+
+A line from each group of reports:
+
+::
+
+   setup/func/slow_1p08V_125C  0.5491 ns, u_fft.u_twiddle_rom.twiddle0[17]$_DFF_P_/Q to u_fft.gen_butterfly[0].gen_used.u_butterfly.product_im_im[29]$_DFF_P_/D
+   hold/func/fast_1p32V_m40C   0.091892 ns, u_in_buffer.address1[4]$_DFFE_PN0P_/Q to u_in_buffer.u_inbuf1.u_macro/A_ADDR[4]
+   total                       27.8 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   drop/VDD                    0.17008 % (at most 1.6), 2.04 mV at u_fft.u_banks.write_data[98]$_DFF_P_ (1112.69, 794.291)
+   drop/VSS                    0.19092 % (at most 1.6), 2.29 mV at _35599_ (1039.2, 707.153)
+   mutants all                 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   mutants control             85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   lines                       98.632 % (at least 90), 1874 of 1900 covered
+   branches                    98.307 % (at least 90), 987 of 1004 covered
+   goals                       bench_fft_cycles 1024 (at most 1024), die_area_um2 2.8462e+06 (at most 2.8462e+06), power_mw 27.798 (at most 30)
+
+The project's scripts, each after its self-test on bad inputs:
+
+::
+
+   PASS self-test: the netlist with the bridge's read-data gate held open differs from release 1.0
+   PASS equivalence of the final netlist to release 1.0's RTL, clock gates as enables
+   PASS clock gates: 63 of 63 clock gates (59 fine) lie in front of 3581 of the 4077 shifted flops, and every flop behind a gate is on a chain (95 spare flops aside)
+   PASS scan shift simulation: 10 checks
+   PASS reset simulation
+   PASS clk insertion delay: 2.611 ns at most (limit 3.0) over 4098 clock pins
+   PASS clk skew: 0.569 ns (limit 0.6)
+   PASS trunk width: 0.00 of 1754.8 um in 0 pieces below the rule
+   PASS current density: 45 checks, every figure within 70% of 60% of the LEF figure at 1.25 times the workload's power
+   PASS IR sources: 10 checks
+   PASS SRAM rates: 16 ports at their busy count, the power run of 12 SRAMs rebuilt by hand
+   PASS spares: 95 sites on the 130 x 110 um grid, each with 12 cells, inputs tied, outputs open, none in a pin band
+
+The 36 runs from random starts passed as well. The run took 24 minutes, with
+the proof against 1.0 the longest part, beside the sign-off command. Not
+checked by the run: the kit's metal density rules and its extra DRC rules, the
+stricter antenna deck, the inside of the SRAMs, and separate extractions for
+the slow and fast corners, as in release 1.0.
+
 Release 1.0
-===========
+-----------
 
 Run release-1 is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
 commit 9c25473 with an empty ``build/``, at four threads. It rebuilt the

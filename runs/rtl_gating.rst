@@ -3,6 +3,8 @@ RTL reopened for fine clock gates
 
 The RTL frozen for release 1.0 (0c9b8b3, with the testbench run added in
 9c25473) was reopened at commit 6c24c0f for clock gating and spare cells only.
+The spare cells were then placed by a stage of the layout flow, so only the
+clock gates changed the RTL.
 The reason is the power of release-1: 35.98 mW over the peak window, of which
 15.69 mW is sequential and 7.83 mW clock network. Sign-off's instance table
 put 7.5 mW in the sequential cells of the units that 1.0 leaves ungated, and
