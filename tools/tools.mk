@@ -64,6 +64,10 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 # clear ends (race: hold), because sign-off's removal check times it.
 equivalence_gates_as_enables := 'clock_gates: as_enables' 'race: hold'
 
+# True when the job in folder $(1) ended in a proven difference, not in an
+# equivalence or without an answer.
+equivalence_differs = grep -q 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.out
+
 # Synthesis of another RTL for its stages alone; $(1) is the folder that holds
 # the RTL, design.json and constraints/func.sdc of that release.
 synthesize_release = cd $(1) && mkdir -p synth && gatesyn $(abspath tools/synth.tcl) \
