@@ -201,10 +201,9 @@ equivalence-release: $(RELEASE_1_0_DIR)/synth/stages
 		END {if (!done) exit 1}' $(FINAL_NETLIST) > $(SCRIPTS_OUT)/equivalence_release/open_gate.v || \
 		{ echo "FAIL self-test: no gate u_reg_bridge.u_gate_read_data in $(FINAL_NETLIST)"; exit 1; }
 	@( $(call equivalence,$(SCRIPTS_OUT)/equivalence_release/selftest,$(SCRIPTS_OUT)/equivalence_release/open_gate.v,$(RELEASE_1_0_RTL),$(RELEASE_1_0_DIR)/synth/stages,$(equivalence_gates_as_enables)) ) > /dev/null 2>&1; \
-	verdict=$$(grep -o 'Verdict: [A-Z-]*' $(SCRIPTS_OUT)/equivalence_release/selftest/eqcheck.out | tail -1); \
-	if [ "$$verdict" = "Verdict: NOT-EQUIVALENT" ]; \
+	if $(call equivalence_differs,$(SCRIPTS_OUT)/equivalence_release/selftest); \
 	then echo "PASS self-test: the netlist with the bridge's read-data gate held open differs from release 1.0"; \
-	else echo "FAIL self-test: the netlist with the bridge's read-data gate held open gave '$$verdict'"; exit 1; fi
+	else echo "FAIL self-test: the netlist with the bridge's read-data gate held open was not found different"; exit 1; fi
 	@( $(call equivalence,$(SCRIPTS_OUT)/equivalence_release/final,$(FINAL_NETLIST),$(RELEASE_1_0_RTL),$(RELEASE_1_0_DIR)/synth/stages,$(equivalence_gates_as_enables)) ) && \
 		echo "PASS equivalence of the final netlist to release 1.0's RTL, clock gates as enables" || \
 		{ echo "FAIL equivalence of the final netlist to release 1.0's RTL"; exit 1; }
