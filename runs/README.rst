@@ -532,3 +532,12 @@ every run.
      - 0
      - 0.581
      - :doc:`release`
+   * - release-3
+     - clean checkout of 7357cdf beside the locked limits, release bars, SIGNOFF PASS with 32 checks and every project script, the proof against 1.0 included; release 1.1
+     - +0.55
+     - 0.00
+     - +0.092 (fast)
+     - 0 edges
+     - 0
+     - 0.581
+     - :doc:`release`

@@ -4,32 +4,40 @@ Release runs
 Release 1.1
 -----------
 
-Run release-2 is ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a
-fresh clone of commit 14baf0b with an empty ``build/``. It rebuilt the
+Run release-3 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
+fresh clone of commit 7357cdf with an empty ``build/``. It rebuilt the
 netlist with its 59 fine clock gates, the layout through the ECO stage with
 the spare cells, the GDS and the hand-off views, ran the sign-off command
 under the release bars and, beside it, the proof of the final netlist against
-release 1.0's RTL, and then every project script. It ended in SIGNOFF PASS,
-and every script passed. The committed views equal the rebuilt ones, and the
-recorded figures of ``runs/signoff.csv`` (signoff-6) equal the run's, as does
-every other figure of its report but the bench's run time. The clone stood
-outside the folder that holds the locked limits, so the ``lock`` check was not
-applicable there. ``signoff run --only lock`` on a clean clone of the same
-commit beside that folder passed 3 of 3.
+release 1.0's RTL, and then every project script. It ended in SIGNOFF PASS
+with 32 checks, the ``lock`` check included, and every script passed. The
+committed views equal the rebuilt ones, and the recorded figures of
+``runs/signoff.csv`` (signoff-6) equal the run's, as does every other figure
+of its report but the bench's run time. It took 23 minutes.
+
+The release bars were first applied on commit 14baf0b (run release-2, at six
+threads), which also ended in SIGNOFF PASS with every script passing and the
+same figures. Its clone stood outside the folder that holds the locked
+limits, so ``lock`` was not applicable there, and ``signoff run --only lock``
+on a clean clone of 14baf0b beside that folder passed 3 of 3. The proof's
+self-test then moved into the make functions of the tools (9b21113, 7357cdf),
+which changes no layout, and the release was run again as release-3. The
+lines below are release-3's.
 
 ::
 
    PASS  rebuilt      4 of 4 items passed, 1 s
-   PASS  bench        16 of 16 items passed, 79 s
-   PASS  slack        39 of 39 items passed, 125 s
-   PASS  gatesim      24 of 24 items passed, 248 s
-   PASS  lvs          13 of 13 items passed, 457 s
-   PASS  drc          3 of 3 items passed, 498 s
-   PASS  ir           2 of 2 items passed, 504 s
-   PASS  mutants      2 of 2 items passed, 564 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 12 s
+   PASS  slack        39 of 39 items passed, 72 s
+   PASS  gatesim      24 of 24 items passed, 153 s
+   PASS  ir           2 of 2 items passed, 284 s
+   PASS  mutants      2 of 2 items passed, 297 s
+   PASS  lvs          13 of 13 items passed, 395 s
+   PASS  drc          3 of 3 items passed, 435 s
    PASS  goals        3 of 3 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF PASS tobago_dfe: 31 passed; not applicable: lock, frozen, levels
+   SIGNOFF PASS tobago_dfe: 32 passed; not applicable: frozen, levels
 
 A line from each group of reports:
 
@@ -63,8 +71,8 @@ The project's scripts, each after its self-test on bad inputs:
    PASS SRAM rates: 16 ports at their busy count, the power run of 12 SRAMs rebuilt by hand
    PASS spares: 95 sites on the 130 x 110 um grid, each with 12 cells, inputs tied, outputs open, none in a pin band
 
-The 36 runs from random starts passed as well. The run took 24 minutes, with
-the proof against 1.0 the longest part, beside the sign-off command. Not
+The 36 runs from random starts passed as well. The proof against 1.0, beside
+the sign-off command, is the longest part of the run. Not
 checked by the run: the kit's metal density rules and its extra DRC rules, the
 stricter antenna deck, the inside of the SRAMs, and separate extractions for
 the slow and fast corners, as in release 1.0.
