@@ -459,7 +459,8 @@ port of that domain accepts a transfer.
      - Effect
    * - ``rst_n`` alone
      - The whole ``clk`` domain returns to its reset state. Registers take
-       their reset values, ``CTRL.run`` clears, buffers and FFT slots are
+       their reset values (the answered read data and acknowledge of a register
+       access aside, see below), ``CTRL.run`` clears, buffers and FFT slots are
        emptied, the live-state valid flag and both estimate valid bits clear,
        and ``s_axis_tready``, ``hop_ready`` and ``m_axis_tvalid`` are low until
        the reset is released. The SRAM contents are kept. A packet in progress
@@ -472,6 +473,54 @@ port of that domain accepts a transfer.
        request had reached the core is performed once with its payload
        unchanged, and the port takes no new request until both sides of the
        internal handshake are idle.
+
+Register access across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule "read data zero unless the core had already answered" of the table
+above is stated here at the level of clock edges. Edges are rising edges, and
+a ``clk`` edge is counted after a ``reg_clk`` edge when it comes strictly later.
+
+- The port *takes* a request at the second ``reg_clk`` edge at which it samples
+  ``reg_req`` high, provided the internal handshake is idle then; otherwise at
+  the first edge after it has become idle (it is idle, for instance, once a
+  core reset has ended and the core has dropped its acknowledge of the access
+  before).
+- The core *answers* an access outside the state-memory window at the fifth
+  ``clk`` edge after the ``reg_clk`` edge at which the port took it: the request
+  passes a two-stage synchronizer (edges 1 and 2), the access starts at edge 3,
+  a write is performed and the read data are held at edge 4, and the core's
+  acknowledge rises at edge 5. For the state-memory window the core answers at
+  the second ``clk`` edge after the hop controller has finished the state
+  access. In silicon the synchronizer may take one ``clk`` edge more.
+- The core *had already answered* when ``rst_n`` falls after its answering
+  edge. The port then completes the access with the answered data for a read
+  (zero for a write), whatever the reset does after that edge, for however long
+  it lasts.
+- When ``rst_n`` falls before the answering edge, the port completes the
+  access with read data zero: ``reg_ack`` rises at the third ``reg_clk`` edge
+  after ``rst_n`` fell (in silicon, possibly the fourth). A write outside the
+  state-memory window is performed if ``rst_n`` falls after its fourth edge,
+  and is then cleared by the reset with every other register; a state-memory
+  write may or may not have been performed. No access is performed a second
+  time after the reset: the core takes no request until it has seen the
+  port's request low.
+- The port sees the core reset at the second ``reg_clk`` edge after ``rst_n``
+  falls. A request that it takes before then is completed with zero as above
+  and is not performed. One that it has not taken by then waits until the
+  core has left reset and is then performed as a new access, on the
+  registers' reset values.
+- In every case ``reg_ack`` rises once for the request and falls after
+  ``reg_req`` falls.
+
+The core keeps the answered read data and its acknowledge through a core
+reset: they are the only ``clk`` registers that the reset does not clear. The
+acknowledge falls once the core has seen the port's request low after the
+reset has ended, and the read data are replaced by the next access's.
+
+Under ``reg_rst_n`` alone, an access that the port had taken is performed
+once by the core, and the port takes the next request only once the core has
+answered it and dropped its acknowledge.
 
 Scan test holds ``test_mode`` high, which bypasses both synchronizers. Each
 reset pin then acts on its domain directly. The ports are in reset, as in the
