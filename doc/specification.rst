@@ -505,9 +505,9 @@ a ``clk`` edge is counted after a ``reg_clk`` edge when it comes strictly later.
   write may or may not have been performed. No access is performed a second
   time after the reset: the core takes no request until it has seen the
   port's request low.
-- The port sees the core reset at the second ``reg_clk`` edge after ``rst_n``
-  falls. A request that it takes before then is completed with zero as above
-  and is not performed. One that it has not taken by then waits until the
+- The port sees the core reset from just after the second ``reg_clk`` edge
+  after ``rst_n`` falls. A request that it takes at or before that edge is
+  completed with zero as above and is not performed. One that it has not taken by then waits until the
   core has left reset and is then performed as a new access, on the
   registers' reset values.
 - In every case ``reg_ack`` rises once for the request and falls after
