@@ -21,6 +21,16 @@ BURST = 0x0D
 # the number of clk cycles in bits 15:8 after the port has taken it.
 CUT_ACCESS = 0x4
 
+# CORE_RESET flag: the bench cuts a read and then a write of AGC by a reset
+# of arg1 clk cycles falling in every clk cycle from the request to the
+# capture of an undisturbed access, and bits 15:8 cycles more.
+SWEEP_CORE_RESET = 0x8
+
+# REG_RESET flag: the same for a write to NB_PRB15 and a register port reset
+# of arg1 reg_clk cycles. The bench leaves NB_PRB15 at a value of its own.
+SWEEP_PORT_RESET = 0x4
+SWEEP_TAIL = 4
+
 # About one sine table step a sample, so a dwell of nine 128-point symbols
 # turns the phase more than once.
 FAST_TURN = -1 / 1100
@@ -515,6 +525,7 @@ def run_core_reset():
     # a write cut at each cycle of its way into the core is not performed after the reset
     for delay in range(8):
         case.event(tm.CORE_RESET, 2, CUT_ACCESS | (delay << 8))
+    case.event(tm.CORE_RESET, 6, SWEEP_CORE_RESET | (SWEEP_TAIL << 8))
 
     configure()
     link.load(case, tacc=10000)
@@ -549,6 +560,7 @@ def run_core_reset():
 def run_reg_reset():
     case = Case("reg_reset")
     link = Link(1, 8, 0, 100, 44, 400, seed=61)
+    case.event(tm.REG_RESET, 1, SWEEP_PORT_RESET | (SWEEP_TAIL << 8))
     common_setup(case, 100, avg_shift=3)
     link.configure(case)
     link.load(case, tacc=-20000, trate=300)

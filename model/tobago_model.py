@@ -431,7 +431,8 @@ class TobagoModel:
         self.ready_rise_min = None
 
     def reg_reset(self, flags):
-        if flags & 1:
+        # a write to NB_PRB15 cut by the reset, once or swept
+        if flags & 5:
             self.nb_prb15_known = False
 
     # REGISTERS

@@ -15,15 +15,22 @@ module tobago_dfe_tb;
   localparam int TEST_MODE_CYCLES = 20000;
   localparam int SHOWN_ERRORS = 30;
   localparam int SHOWN_BEATS = 8;
+  localparam real REG_CLK_START = 3.3;      // ns, first reg_clk toggle
+  localparam real EDGE_MARGIN = 1.0;        // ns, least distance of a swept reset from a reg_clk edge
+  localparam int SWEEP_HOLD = 6;            // reg_clk cycles the request stays up after a swept reset
 
   // REGISTERS
   localparam logic [9:0]  ADDR_ID = 10'h000;
   localparam logic [9:0]  ADDR_CTRL = 10'h001;
+  localparam logic [9:0]  ADDR_AGC = 10'h003;
+  localparam logic [9:0]  ADDR_NB_PRB14 = 10'h01E;
   localparam logic [9:0]  ADDR_NB_PRB15 = 10'h01F;
   localparam logic [9:0]  ADDR_FFT_CYCLES = 10'h021;
   localparam logic [31:0] ID_VALUE = 32'h7D0F_E001;
   localparam logic [31:0] PROBE_VALUE = 32'h0000_0055;
   localparam logic [31:0] STRAY_VALUE = 32'h0000_002A;
+  localparam logic [31:0] AGC_RESET = 32'h0000_0400;
+  localparam logic [31:0] SWEEP_AGC = 32'h0002_0ABC;
 
   // EVENT CODES
   localparam logic [7:0] OP_END = 8'h00;
@@ -213,7 +220,7 @@ module tobago_dfe_tb;
   end
 
   initial begin
-    #3.3;
+    #(REG_CLK_START);
     forever #(reg_period / 2.0) reg_clk = ~reg_clk;
   end
 
@@ -565,6 +572,18 @@ module tobago_dfe_tb;
     req_last = reg_req;
   end
 
+  // EDGE TIMES
+  realtime last_reg_rise = 0.0;
+  realtime last_ack_rise = 0.0;
+  int      ack_rises = 0;
+
+  always @(posedge reg_clk) last_reg_rise = $realtime;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    last_ack_rise = $realtime;
+  end
+
   // REGISTER ACCESS
   task automatic reg_access(input bit write, input logic [9:0] address, input logic [31:0] data, input bit aligned,
                             output logic [31:0] read_data, output access_status_t status);
@@ -822,6 +841,277 @@ module tobago_dfe_tb;
     end
   endtask
 
+  // RESET SWEEPS
+  function automatic real reg_edge_distance(realtime at);
+    real nearest = reg_period;
+    realtime edge_time;
+    for (int step = -1; step <= 3; step++) begin
+      edge_time = last_reg_rise + step * reg_period;
+      if (edge_time - at < nearest && at - edge_time < nearest)
+        nearest = edge_time > at ? edge_time - at : at - edge_time;
+    end
+    return nearest;
+  endfunction
+
+  // A swept reset falls mid-cycle, or a quarter cycle off when a reg_clk edge
+  // lies within EDGE_MARGIN of that point, so that every offset is decided.
+  function automatic real reset_phase(realtime edge_time);
+    real phases [3] = '{0.5, 0.25, 0.75};
+    foreach (phases[index])
+      if (reg_edge_distance(edge_time + phases[index] * clk_period) >= EDGE_MARGIN) return phases[index];
+    return 0.5;
+  endfunction
+
+  // Clk edges from the request to the rise of reg_ack in an undisturbed access.
+  task automatic timed_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                              input logic [31:0] want, output int capture);
+    int waited = 0;
+    @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    register_accesses++;
+    capture = 0;
+    while (reg_ack !== 1'b1 && capture < 8 * REG_TIMEOUT) begin
+      @(posedge clk);
+      capture++;
+    end
+    if (reg_ack !== 1'b1) fail($sformatf("the timed access to %03h was not acknowledged", address));
+    else if (!write && reg_rdata !== want)
+      fail($sformatf("the timed access to %03h gave reg_rdata %h, expected %h", address, reg_rdata, want));
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0 && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack stayed high after the timed access to %03h", address));
+  endtask
+
+  // Holds the request up until done is set, and checks that reg_ack and
+  // reg_rdata do not move from the first acknowledged value.
+  task automatic hold_answer(ref bit done, output logic [31:0] answer, output bit acknowledged, input string what);
+    int  waited = 0;
+    bit  reported = 1'b0;
+    acknowledged = 1'b0;
+    answer = '0;
+    while (reg_ack !== 1'b1 && waited < 2 * REG_TIMEOUT) begin
+      @(reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("%s: reg_ack did not rise", what));
+      return;
+    end
+    acknowledged = 1'b1;
+    answer = reg_rdata;
+    while (!done) begin
+      @(reg_clk);
+      if ((reg_ack !== 1'b1 || reg_rdata !== answer) && !reported) begin
+        reported = 1'b1;
+        fail($sformatf("%s: reg_ack %b reg_rdata %h while the request is held, first answered %h",
+                       what, reg_ack, reg_rdata, answer));
+      end
+    end
+  endtask
+
+  task automatic drop_request(input string what);
+    int waited = 0;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0 && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack did not fall after reg_req fell", what));
+  endtask
+
+  // One access to AGC, with rst_n falling in the given clk cycle after the
+  // request. The port takes the request at the second reg_clk edge that sees
+  // it and the core answers at the fifth clk edge after that one. A read the
+  // core had answered returns its data. Any other access completes with zero,
+  // reg_ack rising at the third reg_clk edge after rst_n fell. Either way AGC
+  // then holds its reset value, so a write performed again after the reset shows.
+  task automatic cut_by_core_reset(input bit write, input int offset, input int cycles, output bit answered,
+                                   output bit bad);
+    string       kind = write ? "write" : "read";
+    string       what = $sformatf("core reset at offset %0d of a %s", offset, kind);
+    realtime     take = 0.0;
+    realtime     answer_edge = 0.0;
+    realtime     fall = 0.0;
+    realtime     third = 0.0;
+    int          rises;
+    int          errors_before;
+    int          count;
+    bit          done = 1'b0;
+    bit          acknowledged;
+    logic [31:0] answer;
+    logic [31:0] want;
+    logic [31:0] data;
+    bit          read_done;
+
+    if (!write) reg_write(ADDR_AGC, SWEEP_AGC);
+    repeat (2) @(negedge reg_clk);
+    errors_before = errors;
+    rises = ack_rises;
+    reg_we = write;
+    reg_addr = ADDR_AGC;
+    reg_wdata = SWEEP_AGC;
+    reg_req = 1'b1;
+    register_accesses++;
+
+    fork
+      begin
+        repeat (2) @(posedge reg_clk);
+        take = $realtime;
+        count = 0;
+        while (count < 5) begin
+          @(posedge clk);
+          if ($realtime > take) count++;
+        end
+        answer_edge = $realtime;
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        #(clk_period * reset_phase($realtime));
+        rst_n = 1'b0;
+        fall = $realtime;
+        core_resets++;
+        run_state = RUN_CLEAR;
+        fork
+          begin
+            repeat (3) @(posedge reg_clk);
+            third = $realtime;
+          end
+          begin
+            repeat (cycles) @(posedge clk);
+            #(clk_period * 0.29);
+            rst_n = 1'b1;
+          end
+        join
+        repeat (SWEEP_HOLD) @(negedge reg_clk);
+        done = 1'b1;
+      end
+      hold_answer(done, answer, acknowledged, what);
+    join
+    drop_request(what);
+
+    answered = fall > answer_edge;
+    want = answered && !write ? SWEEP_AGC : 32'd0;
+    if (acknowledged && answer !== want)
+      fail($sformatf("%s: reg_rdata %h, expected %h (rst_n fell at %t, the core answers at %t)",
+                     what, answer, want, fall, answer_edge));
+    if (acknowledged && !answered && last_ack_rise != third)
+      fail($sformatf("%s: reg_ack rose at %t, expected at the third reg_clk edge after rst_n fell (%t)",
+                     what, last_ack_rise, third));
+    if (ack_rises - rises != 1)
+      fail($sformatf("%s: reg_ack rose %0d times", what, ack_rises - rises));
+
+    reg_read(ADDR_AGC, 1'b1, data, read_done);
+    if (read_done && data !== AGC_RESET)
+      fail($sformatf("%s: AGC reads %h after the reset, expected its reset value %h", what, data, AGC_RESET));
+    bad = errors != errors_before;
+  endtask
+
+  task automatic sweep_core_reset(input int cycles, input int tail);
+    int    capture;
+    int    first_answered;
+    bit    answered;
+    bit    bad;
+    string failing;
+    string kind;
+
+    reg_write(ADDR_AGC, SWEEP_AGC);
+    timed_access(1'b0, ADDR_AGC, 32'd0, SWEEP_AGC, capture);
+    for (int write = 0; write < 2; write++) begin
+      kind = write ? "write" : "read";
+      first_answered = -1;
+      failing = "";
+      for (int offset = 1; offset <= capture + tail; offset++) begin
+        cut_by_core_reset(write == 1, offset, cycles, answered, bad);
+        if (answered && first_answered < 0) first_answered = offset;
+        if (bad) failing = {failing, $sformatf(" %0d", offset)};
+      end
+      $display("SUMMARY core reset across a %s: offsets 1 to %0d, answered from offset %0d, failing offsets:%s",
+               kind, capture + tail, first_answered, failing == "" ? " none" : failing);
+    end
+  endtask
+
+  // One write to NB_PRB15, with reg_rst_n falling in the given clk cycle after
+  // the request. The requester is reset with the port and then moves the
+  // payload to NB_PRB14. A write that the port had taken is performed once as
+  // first given. The port takes the next request only when the handshake is
+  // idle, so the read and write that follow the reset see their own values.
+  task automatic cut_by_port_reset(input int offset, input int cycles, input logic [31:0] value,
+                                   inout logic [31:0] previous, output bit bad);
+    string       what = $sformatf("register port reset at offset %0d of a write", offset);
+    realtime     take = 0.0;
+    realtime     fall = 0.0;
+    logic [31:0] after;
+    logic [31:0] data;
+    bit          read_done;
+    int          errors_before;
+
+    repeat (2) @(negedge reg_clk);
+    errors_before = errors;
+    reg_we = 1'b1;
+    reg_addr = ADDR_NB_PRB15;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    register_accesses++;
+
+    fork
+      begin
+        repeat (2) @(posedge reg_clk);
+        take = $realtime;
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        #(clk_period * reset_phase($realtime));
+        reg_rst_n = 1'b0;
+        fall = $realtime;
+        reg_resets++;
+        reg_req = 1'b0;
+        #1;
+        reg_addr = ADDR_NB_PRB14;
+        reg_wdata = STRAY_VALUE;
+      end
+    join
+    repeat (cycles < 1 ? 1 : cycles) @(posedge reg_clk);
+    #(reg_period * 0.35);
+    reg_rst_n = 1'b1;
+
+    after = fall > take ? value : previous;
+    reg_read(ADDR_NB_PRB15, 1'b1, data, read_done);
+    if (read_done && data !== after)
+      fail($sformatf("%s: NB_PRB15 reads %h, expected %h (reg_rst_n fell at %t, the port took the request at %t)",
+                     what, data, after, fall, take));
+    previous = {25'd0, ~after[6:0]};
+    reg_write(ADDR_NB_PRB15, previous);
+    reg_check(ADDR_NB_PRB15, previous, 1'b1);
+    reg_check(ADDR_NB_PRB14, 32'd0, 1'b1);
+    bad = errors != errors_before;
+  endtask
+
+  task automatic sweep_port_reset(input int cycles, input int tail);
+    int          capture;
+    bit          bad;
+    string       failing = "";
+    logic [31:0] previous = probe_shadow;
+    logic [31:0] value;
+
+    timed_access(1'b1, ADDR_NB_PRB15, previous, 32'd0, capture);
+    for (int offset = 1; offset <= capture + tail; offset++) begin
+      value = {25'd0, 7'(offset * 37 + 5)};
+      while (value == previous || value == STRAY_VALUE) value[6:0] = value[6:0] + 7'd1;
+      cut_by_port_reset(offset, cycles, value, previous, bad);
+      if (bad) failing = {failing, $sformatf(" %0d", offset)};
+    end
+    $display("SUMMARY register port reset across a write: offsets 1 to %0d, failing offsets:%s",
+             capture + tail, failing == "" ? " none" : failing);
+  endtask
+
   // END OF STIMULUS
   task automatic wait_drained(input int limit, input string what);
     int waited = 0;
@@ -875,8 +1165,8 @@ module tobago_dfe_tb;
         OP_SAMPLE: total += second + 2;
         OP_HOP: total += 16;
         OP_REG_WRITE, OP_REG_READ, OP_FFT_FIGURE: total += 150;
-        OP_CORE_RESET: total += first + 1500;
-        OP_REG_RESET: total += 3 * first + 1500;
+        OP_CORE_RESET: total += second[3] ? 30000 : first + 1500;
+        OP_REG_RESET: total += second[2] ? 30000 : 3 * first + 1500;
         OP_DRAIN: total += first;
         default: total += 1;
       endcase
@@ -1057,8 +1347,14 @@ module tobago_dfe_tb;
           ready_seed = second;
           ready_reseeds++;
         end
-        OP_CORE_RESET: core_reset(first, second);
-        OP_REG_RESET: reg_reset(first, second);
+        OP_CORE_RESET: begin
+          if (second[3]) sweep_core_reset(first, second[15:8]);
+          else core_reset(first, second);
+        end
+        OP_REG_RESET: begin
+          if (second[2]) sweep_port_reset(first, second[15:8]);
+          else reg_reset(first, second);
+        end
         OP_DRAIN: wait_drained(first, $sformatf("DRAIN at event %0d", index));
         OP_EPOCH: begin
           epochs_requested++;
