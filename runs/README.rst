@@ -541,3 +541,12 @@ every run.
      - 0
      - 0.581
      - :doc:`release`
+   * - g6-1
+     - RTL bench of release 1.1 with the reset sweeps (66e93a9), ``core_reset`` fails on a read cut at offsets 9 to 13 (G6) and ``reg_reset`` on a write cut at offset 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`core_reset_sweep`
