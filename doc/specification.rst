@@ -518,9 +518,13 @@ reset: they are the only ``clk`` registers that the reset does not clear. The
 acknowledge falls once the core has seen the port's request low after the
 reset has ended, and the read data are replaced by the next access's.
 
-Under ``reg_rst_n`` alone, an access that the port had taken is performed
-once by the core, and the port takes the next request only once the core has
-answered it and dropped its acknowledge.
+Under ``reg_rst_n`` alone, the request has reached the core once the first
+``clk`` edge after the port took it has passed, since the port reset drops the
+request at once. An access whose request had reached the core is performed
+once, with its payload unchanged, and the port takes the next request only
+once the core has answered it and dropped its acknowledge. An access cut
+before that edge is not performed (in silicon, an access cut within the
+synchronizer's setup time of that edge may go either way).
 
 Scan test holds ``test_mode`` high, which bypasses both synchronizers. Each
 reset pin then acts on its domain directly. The ports are in reset, as in the
