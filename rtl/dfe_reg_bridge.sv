@@ -71,6 +71,7 @@ module dfe_reg_bridge (
   logic         request_idle_seen;
   logic         request_seen;
   logic         core_ack;
+  logic         ack_hold;
   logic         core_busy_n;
   logic         access_load;
   logic         clk_access;
@@ -211,15 +212,22 @@ module dfe_reg_bridge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state <= CORE_WAIT_LOW;
-      core_ack <= 1'b0;
       core_busy_n <= 1'b0;
       access <= 1'b0;
     end else begin
       core_state <= core_state_next;
-      core_ack <= (core_state_next == CORE_ACK);
       core_busy_n <= (core_state_next == CORE_IDLE);
       access <= access_load;
     end
+  end
+
+  // The acknowledge has no reset. A core reset after the answer leaves it
+  // high until the core sees the request low, so the port still takes the
+  // answered read data.
+  assign ack_hold = core_ack && (core_state == CORE_WAIT_LOW) && request_seen;
+
+  always_ff @(posedge clk) begin
+    core_ack <= (core_state_next == CORE_ACK) || ack_hold;
   end
 
   // ACCESS PAYLOAD

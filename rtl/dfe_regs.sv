@@ -245,18 +245,19 @@ module dfe_regs (
   end
 
   // READ DATA
+  // Answered read data must reach the port through a core reset, so these
+  // registers have no reset and their gate stays shut while the reset holds
+  // the load condition low.
   dfe_clock_gate u_gate_read_data (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .enable  (read_data_load),
     .scan_en (scan_en),
     .gclk    (clk_read_data)
   );
 
-  always_ff @(posedge clk_read_data or negedge rst_n) begin
-    if (!rst_n) begin
-      access_read_data <= 32'd0;
-    end else if (access) begin
+  always_ff @(posedge clk_read_data) begin
+    if (access) begin
       access_read_data <= access_write ? 32'd0 : read_value;
     end else begin
       access_read_data <= (access_write || st_error) ? 32'd0 : st_rdata;
