@@ -221,10 +221,11 @@ module dfe_reg_bridge (
     end
   end
 
-  // The acknowledge has no reset. A core reset after the answer leaves it
-  // high until the core sees the request low, so the port still takes the
-  // answered read data.
-  assign ack_hold = core_ack && (core_state == CORE_WAIT_LOW) && request_seen;
+  // The acknowledge has no reset. Once high it holds until the core sees the
+  // request low, through a core reset too, so the port still takes the
+  // answered read data. The hold term leaves out core_state, which the reset
+  // clears at any moment of the clock cycle.
+  assign ack_hold = core_ack && request_seen;
 
   always_ff @(posedge clk) begin
     core_ack <= (core_state_next == CORE_ACK) || ack_hold;
