@@ -463,7 +463,8 @@ port of that domain accepts a transfer.
        access aside, see below), ``CTRL.run`` clears, buffers and FFT slots are
        emptied, the live-state valid flag and both estimate valid bits clear,
        and ``s_axis_tready``, ``hop_ready`` and ``m_axis_tvalid`` are low until
-       the reset is released. The SRAM contents are kept. A packet in progress
+       the reset is released. The SRAM contents are kept (for an entry
+       being written at the reset, see below). A packet in progress
        on ``m_axis`` is cut short without ``m_axis_tlast``. A register access
        in progress is completed on the register port, with read data zero
        unless the core had already answered, and is performed at most once.
@@ -496,27 +497,36 @@ a ``clk`` edge is counted after a ``reg_clk`` edge when it comes strictly later.
 - The core *had already answered* when ``rst_n`` falls after its answering
   edge. The port then completes the access with the answered data for a read
   (zero for a write), whatever the reset does after that edge, for however long
-  it lasts.
+  it lasts. Edges are those at the registers' clock pins, so in silicon a
+  reset that falls within the clock's insertion delay after the edge at the
+  ``clk`` pin (at most 3.0 ns) can still end an answered read with zero.
 - When ``rst_n`` falls before the answering edge, the port completes the
   access with read data zero: ``reg_ack`` rises at the third ``reg_clk`` edge
   after ``rst_n`` fell (in silicon, possibly the fourth). A write outside the
   state-memory window is performed if ``rst_n`` falls after its fourth edge,
-  and is then cleared by the reset with every other register; a state-memory
-  write may or may not have been performed. No access is performed a second
-  time after the reset: the core takes no request until it has seen the
-  port's request low.
+  and is then cleared by the reset with every other register. A state-memory
+  write is performed if ``rst_n`` falls after the sixth edge, when the hop
+  controller takes it at once. No access is performed a second time after the
+  reset: the core takes no request until it has seen the port's request
+  low.
 - The port sees the core reset from just after the second ``reg_clk`` edge
   after ``rst_n`` falls. A request that it takes at or before that edge is
-  completed with zero as above and is not performed. One that it has not taken by then waits until the
-  core has left reset and is then performed as a new access, on the
-  registers' reset values.
+  completed with read data zero. After a reset short enough to have ended by
+  then, the core still performs it once if the port takes it after the third
+  ``clk`` edge after ``rst_n`` rises, since the core has then left reset and
+  seen the request low; otherwise it is not performed. A request that the
+  port has not taken by the second edge waits until the core has left reset
+  and is then performed as a new access, on the registers' reset values.
 - In every case ``reg_ack`` rises once for the request and falls after
   ``reg_req`` falls.
 
 The core keeps the answered read data and its acknowledge through a core
-reset: they are the only ``clk`` registers that the reset does not clear. The
-acknowledge falls once the core has seen the port's request low after the
-reset has ended, and the read data are replaced by the next access's.
+reset, which does not clear them. The acknowledge falls once the core has
+seen the port's request low after the reset has ended, and the read data are
+replaced by the next access's. In silicon, a reset that falls close to the
+clock edge at which a state-memory write reaches the SRAM may leave that one
+entry undefined, because the write's inputs change as the SRAM samples them.
+Every other entry is kept.
 
 Under ``reg_rst_n`` alone, the request has reached the core once the first
 ``clk`` edge after the port took it has passed, since the port reset drops the
@@ -531,7 +541,12 @@ reset pin then acts on its domain directly. The ports are in reset, as in the
 table above, from the moment the pin falls, and the domain leaves reset on the
 first rising edge of its own clock after the pin rises, so ``s_axis_tready`` is
 high after the first ``clk`` edge. Once both pins are high, register accesses
-complete as in functional use.
+complete as in functional use. In functional use the port sees every core
+reset for at least two ``reg_clk`` cycles, however short the pulse. In scan
+test the port samples the pin itself, so ``rst_n`` must stay low for at least
+two ``reg_clk`` periods while a register access is in progress. A shorter
+pulse can reset the core unseen by the port, and the access is then left
+unanswered until ``reg_rst_n``.
 
 Physical plan
 -------------
