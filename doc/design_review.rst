@@ -299,8 +299,195 @@ run is named.
        ``reg_clk`` samples it, so the port can return 0 for an answered read.
        This holds in release 1.0 too.
      - low
-     - None in this release, whose RTL is reopened for clock gating and
-       spare cells only. The test is a ``core_reset`` case with the reset
-       timed between ``core_ack`` and the port's capture, listed for the next
-       release with the fix.
-     - open; :doc:`verification`, not covered
+     - Fixed in release 1.2 (commit d982079): ``core_ack`` and
+       ``u_regs.access_read_data`` have no reset, ``core_ack`` holds in
+       ``CORE_WAIT_LOW`` until the request is seen low, and the read-data
+       gate no longer opens in reset. The fix was reviewed in the table
+       below (H1 to H8).
+     - ``+test=core_reset`` with the sweep of commit 66e93a9: offsets 9 to 13
+       fail on release 1.1 (run g6-1), none on commit becd902, on the RTL and
+       on its synthesized netlist from an unknown and two random starts.
+       State-memory reads and short resets are not swept (H1, H7).
+
+Review of the register-read fix of release 1.2
+----------------------------------------------
+
+The fix for G6 (commit d982079, ``dfe_reg_bridge`` and ``dfe_regs``) and the
+subsection "Register access across a core reset" of :doc:`specification`
+(commits 0cda908, 1902d69 and 538613b) were reviewed against the specification
+alone, before layout. Each phase of the handshake was worked through by hand
+and then in simulation. A directed testbench, kept outside the repository,
+swept the fall of ``rst_n`` in 1 ns steps from 60 ns before the request to 200
+ns after it (2 ns steps to 260 ns for the state memories), with the reset low
+for 3 ns, one, two and six ``clk`` cycles and 400 ns. It cut reads and writes
+of AGC and of state entry 0x104 (engine stopped), and swept ``reg_rst_n``
+alone and both resets with either release order. It ran on the RTL of d982079
+and of release 1.1 (commit 1902d69), and, for part of the sweeps, on the
+synthesized netlist of the fix in zero-delay four-state simulation. Power-up
+was run from unknown and random starts, and with ``core_ack`` and the read
+data forced high before the resets.
+
+We found these parts correct:
+
+- The edge counts of the subsection agree with the RTL in every sweep. The
+  port takes a request at the second ``reg_clk`` edge, the core answers at
+  the fifth ``clk`` edge (the second after ``st_done`` for the state
+  memories), an answered read returns its data through any reset length, and
+  a cut access ends with zero and ``reg_ack`` at the third ``reg_clk`` edge
+  after ``rst_n`` fell. Release 1.1 returns zero for about a third of the
+  answered reads, of AGC and of the state entry alike.
+- No access is performed twice, ``reg_ack`` rises once for each request and
+  falls after ``reg_req`` in functional mode, and the port takes no request
+  while ``ack_seen`` is high or the core is busy.
+- At power-up ``core_ack`` stays unknown while ``rst_n`` is held and clears
+  about six ``clk`` edges after ``rst_n`` rises. ``handshake_idle`` stays 0 in
+  that time because ``core_live_seen`` is low, so the port takes no false
+  acknowledge. The access read data stay unknown until the first access loads
+  them, and no unknown reaches ``reg_ack`` or ``reg_rdata``.
+- Both declared crossings still hold. ``access_read_data`` is loaded only in
+  ``CORE_BUSY`` (``access`` or ``state_pending``), and ``core_ack`` is high
+  only in ``CORE_ACK`` or held in ``CORE_WAIT_LOW``. The gate enable does not
+  change on reset in either state, so the data are held while ``core_ack``
+  is high, now through a core reset too. ``core_ack`` is still a flop into a
+  two-flop synchronizer.
+- In scan shift ``scan_en`` opens the read-data gate as before, and both
+  registers stay on the chains. Sign-off's crossing check does not judge
+  reset-domain crossings (H3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The subsection says that a request which the port takes at or before
+       the second ``reg_clk`` edge after ``rst_n`` falls is not performed.
+       After a reset of one ``clk`` cycle or less, the core leaves reset and
+       sees the request low before the port takes it at that edge, so the core
+       performs it after the reset. A write to AGC with ``rst_n`` low for 3
+       ns, falling 29.5 ns before the port took it, is answered with zero, and
+       AGC then reads the written value, not 0x400. This happens at 18 of 40
+       such writes for 3 ns, 7 of 40 for one cycle, and none for two cycles.
+       Release 1.1 does the same. The bullet's wording also takes in requests
+       taken before the reset fell.
+     - low
+     - The bullet should name requests taken after ``rst_n`` falls, and say
+       that after a reset shorter than two ``clk`` cycles such an access may
+       be performed once after the reset ends, still with zero on the port. An
+       RTL fix would hold ``CORE_WAIT_LOW`` until the request has been seen
+       low for longer than the port takes to see the reset. That does not fit
+       a metal-only release.
+     - needs a test: the ``core_reset`` sweep repeated with ``rst_n`` low for
+       one ``clk`` cycle and 3 ns, with requests from three ``reg_clk`` cycles
+       before the fall, and AGC read back against the rule above
+   * - H2
+     - The port chooses between the answer and zero from two synchronizers,
+       ``ack_seen`` and ``core_live_seen``. In silicon, ``core_ack`` leaves
+       its flop one clock insertion delay (up to 3.0 ns) after the answering
+       edge, while ``core_live`` falls through the ``rst_n`` input path alone.
+       A reset falling in those first nanoseconds can reach the port one
+       ``reg_clk`` edge before the acknowledge does, and an answered read ends
+       with zero. The subsection promises the answer "whatever the reset does
+       after that edge", with no silicon caveat at this edge.
+     - low
+     - The subsection should carry the kind of caveat that the port-reset rule
+       has. A reset that falls within the clock insertion delay after the
+       answering edge may end the access either way.
+     - not shown by zero-delay simulation. Reasoning only.
+   * - H3
+     - ``core_ack`` has no reset, but its next value is decoded from
+       ``core_state``, which ``rst_n`` clears asynchronously. In ``CORE_ACK``
+       the term ``core_state_next == CORE_ACK`` falls and ``ack_hold`` rises
+       as the state bits clear, so the flop's input can glitch low. A reset
+       asserted just before a ``clk`` edge can then clear the acknowledge, and
+       the hold never restores it, which is G6 again in a narrower window. The
+       patch stage builds the same hand-over with a mux. Sign-off does not
+       judge reset-domain crossings.
+     - low
+     - In the RTL (not changed by this review), the next value should be
+       ``(core_state_next == CORE_ACK) || (core_ack && request_seen)``. This
+       is the same function in every reachable state, because ``core_ack`` is
+       high only in ``CORE_ACK`` or after a reset in ``CORE_WAIT_LOW``. While
+       the port waits, ``request_seen`` is high before and through the reset,
+       so the hold term stays at 1 as the state clears.
+     - not shown by zero-delay simulation. After the change, the
+       ``core_reset`` sweep and the RTL-to-netlist proof must pass.
+   * - H4
+     - With ``test_mode`` high, ``core_live`` follows the ``rst_n`` pin, so a
+       pulse shorter than a ``reg_clk`` period can fall between edges and
+       never reach the port. The core then waits in ``CORE_WAIT_LOW`` for the
+       request to drop while the port waits for the acknowledge, and
+       ``reg_ack`` stays low until ``reg_rst_n``. A read of AGC with ``rst_n``
+       low for 3 ns, falling 0.5 ns after the port took it, is not
+       acknowledged within 400 ``reg_clk`` cycles. This happens for 73 of 400
+       cut accesses at 3 ns, 57 at one cycle, and none at six cycles. Release
+       1.1 does the same, and the bridge's comment that a core reset "however
+       short" holds ``core_live`` low is true only in functional mode.
+     - low
+     - The bridge's own copy of the core reset synchronizer drives no reset
+       pin, so its ``test_mode`` input can be tied low (RTL). Otherwise the
+       scan paragraph must say that in test mode ``rst_n`` stays low for at
+       least one ``reg_clk`` period while an access is in progress.
+     - needs a test: in the ``test_mode`` run, a read cut by a 3 ns ``rst_n``
+       pulse just after the port takes it, which must end with one rise of
+       ``reg_ack``
+   * - H5
+     - The subsection says that the answered read data and the acknowledge
+       "are the only ``clk`` registers that the reset does not clear". The
+       bridge's access payload (``access_write``, ``access_address``,
+       ``access_write_data``) and many datapath registers also have no reset.
+       The read data are also kept after an access cut before its answer, and
+       the port ignores them then.
+     - low
+     - The sentence should say that the reset leaves these two and the access
+       payload, which the next access reloads, and make no claim about the
+       other registers.
+     - none needed, a wording fix
+   * - H6
+     - For a state-memory write the subsection says "may or may not have been
+       performed". With the engine stopped, the RTL performs it exactly when
+       ``rst_n`` falls after the sixth ``clk`` edge after the port took it,
+       the edge at which the memories write. That held at every offset of the
+       sweep. In silicon a reset falling within the macro's setup time of that
+       edge clears its enable, address and mask registers while it samples
+       them. "The SRAM contents are kept" in the Reset table is then not
+       assured for that entry, nor for entry 0, to which the address register
+       clears. The hop's write-back edge has the same exposure, which is not
+       new in this release.
+     - low
+     - The subsection should give the sixth edge as the rule for the RTL, and
+       the Reset table the silicon exception to "the SRAM contents are kept".
+     - needs a test: a ``core_reset`` sweep over a write to a state entry that
+       reads the entry back and expects the new value exactly when ``rst_n``
+       fell after that edge
+   * - H7
+     - The ``core_reset`` sweep covers one reset length (six ``clk`` cycles)
+       and AGC only. It does not cut a state-memory read, where release 1.1
+       returns zero for 22 of 75 answered reads and the fix passes. It also
+       does not cover short resets (H1), both resets together or the test mode
+       (H4), so nothing in the bench holds the fix in the state window.
+     - low
+     - none to the design
+     - needs a test: the sweep extended to a read of state entry 0x104 with
+       the engine stopped (answering edge the second ``clk`` edge after
+       ``st_done`` rises), to reset lengths of one and fifty ``clk`` cycles,
+       and to ``reg_rst_n`` falling 30 ns before or after ``rst_n`` with
+       either one released first
+   * - H8
+     - The ``reg_reset`` sweep (commit 66e93a9) still expects every write that
+       the port took to be performed, the rule that commit 538613b replaced.
+       At offset 4, ``reg_rst_n`` falls 2.2 ns after the port took the write
+       and before the next ``clk`` edge, so the write is correctly lost, and
+       ``+test=reg_reset`` ends in BENCH FAIL on release 1.1 and on the fix
+       (RTL and synthesized netlist). The miss is not in ``signoff/pending``.
+     - medium
+     - The bench must expect the write when the first ``clk`` edge after the
+       take comes before ``reg_rst_n`` falls, and the previous value
+       otherwise. Until then the failing run must be listed.
+     - needs a test: that expectation in ``cut_by_port_reset``. The sweep
+       otherwise matched the rule at every offset of the port-reset runs of
+       this review.
