@@ -380,7 +380,8 @@ We found these parts correct:
        be performed once after the reset ends, still with zero on the port. An
        RTL fix would hold ``CORE_WAIT_LOW`` until the request has been seen
        low for longer than the port takes to see the reset. That does not fit
-       a metal-only release.
+       a metal-only release. The specification now says so (commit
+       6ebcc58).
      - needs a test: the ``core_reset`` sweep repeated with ``rst_n`` low for
        one ``clk`` cycle and 3 ns, with requests from three ``reg_clk`` cycles
        before the fall, and AGC read back against the rule above
@@ -396,7 +397,8 @@ We found these parts correct:
      - low
      - The subsection should carry the kind of caveat that the port-reset rule
        has. A reset that falls within the clock insertion delay after the
-       answering edge may end the access either way.
+       answering edge may end the access either way. Added in commit
+       6ebcc58.
      - not shown by zero-delay simulation. Reasoning only.
    * - H3
      - ``core_ack`` has no reset, but its next value is decoded from
@@ -413,7 +415,8 @@ We found these parts correct:
        is the same function in every reachable state, because ``core_ack`` is
        high only in ``CORE_ACK`` or after a reset in ``CORE_WAIT_LOW``. While
        the port waits, ``request_seen`` is high before and through the reset,
-       so the hold term stays at 1 as the state clears.
+       so the hold term stays at 1 as the state clears. The RTL takes this
+       form in commit 99f51bd, and the patch builds it.
      - not shown by zero-delay simulation. After the change, the
        ``core_reset`` sweep and the RTL-to-netlist proof must pass.
    * - H4
@@ -431,7 +434,9 @@ We found these parts correct:
      - The bridge's own copy of the core reset synchronizer drives no reset
        pin, so its ``test_mode`` input can be tied low (RTL). Otherwise the
        scan paragraph must say that in test mode ``rst_n`` stays low for at
-       least one ``reg_clk`` period while an access is in progress.
+       least one ``reg_clk`` period while an access is in progress. The
+       specification now asks for two ``reg_clk`` periods (commit 6ebcc58),
+       since this release changes no RTL beyond G6.
      - needs a test: in the ``test_mode`` run, a read cut by a 3 ns ``rst_n``
        pulse just after the port takes it, which must end with one rise of
        ``reg_ack``
@@ -445,7 +450,7 @@ We found these parts correct:
      - low
      - The sentence should say that the reset leaves these two and the access
        payload, which the next access reloads, and make no claim about the
-       other registers.
+       other registers. Reworded in commit 6ebcc58.
      - none needed, a wording fix
    * - H6
      - For a state-memory write the subsection says "may or may not have been
@@ -461,6 +466,7 @@ We found these parts correct:
      - low
      - The subsection should give the sixth edge as the rule for the RTL, and
        the Reset table the silicon exception to "the SRAM contents are kept".
+       Both added in commit 6ebcc58.
      - needs a test: a ``core_reset`` sweep over a write to a state entry that
        reads the entry back and expects the new value exactly when ``rst_n``
        fell after that edge
