@@ -17,7 +17,8 @@ BENCH_FILES := $(call design,["bench"]["files"])
 
 include tools/tools.mk
 
-.PHONY: all ci model-test synth ci-flow early bench equivalence check-floorplan picture routed-picture signoff signoff-timing sim clean FORCE
+.PHONY: all ci model-test synth ci-flow early bench equivalence check-floorplan picture routed-picture signoff signoff-timing sim clean \
+	start-views reimplement FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -72,25 +73,86 @@ $(eval $(call layout_stage,eco,10_1_eco,$(PNR_DIR)/10_detail_route.odb))
 $(eval $(call layout_stage,finish,11_final,$(PNR_DIR)/10_1_eco.odb))
 
 PLACED := $(PNR_DIR)/7_detail_place
-FINAL := $(PNR_DIR)/11_final
+
+# REIMPLEMENTATION
+# The stages above, run to the end, lay the present RTL out afresh. Release
+# 1.2 is not built this way: it is release 1.1's layout with a metal-only
+# patch, below.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/11_final.odb flow/merge_gds.py
+	$(call merge_gds,$(PNR_DIR)/final.def,$@,$(PNR_DIR)/gds.log)
+
+reimplement: $(PNR_DIR)/final.gds
+
+# RELEASE 1.1
+# The start of the patch is release 1.1's routed database, built by that
+# release's own make file from its commit, on the thread count of its
+# release run. Its abstract and timing models must equal the ones committed
+# with it before the database is taken as the start.
+RELEASE_1_1 := 7357cdf
+RELEASE_1_1_DIR := $(BUILD)/release_1_1
+START_THREADS := 8
+ECO_DIR := $(BUILD)/eco
+START_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib
+
+$(RELEASE_1_1_DIR)/build/pnr/11_final.odb:
+	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) -C $(RELEASE_1_1_DIR) views THREADS=$(START_THREADS) > $(RELEASE_1_1_DIR)/make.log 2>&1 || \
+		{ tail -20 $(RELEASE_1_1_DIR)/make.log; exit 1; }
+
+# The self-test moves one pin of the committed abstract by a grid step.
+$(ECO_DIR)/start_views.txt: $(RELEASE_1_1_DIR)/build/pnr/11_final.odb
+	@mkdir -p $(ECO_DIR)
+	@awk '{ if (!done && $$1 == "RECT") { $$3 = $$3 + 0.005; done = 1 } print }' \
+		$(RELEASE_1_1_DIR)/views/$(TOP).lef > $(ECO_DIR)/moved_pin.lef
+	@if cmp -s $(ECO_DIR)/moved_pin.lef $(RELEASE_1_1_DIR)/build/views/$(TOP).lef; then \
+		echo "FAIL self-test: an abstract with a moved pin equals the rebuilt one"; exit 1; \
+	else echo "PASS self-test: an abstract with a moved pin differs from the rebuilt one"; fi
+	@status=0; for view in $(START_VIEWS); do \
+		if [ -f $(RELEASE_1_1_DIR)/views/$$view ] && cmp -s $(RELEASE_1_1_DIR)/views/$$view $(RELEASE_1_1_DIR)/build/views/$$view; \
+		then echo "PASS $$view rebuilt from release 1.1 equals the one committed with it"; \
+		else echo "FAIL $$view rebuilt from release 1.1 differs from the one committed with it"; status=1; fi; \
+	done; exit $$status
+	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_1_DIR)/views/$$view; done > $@
+
+start-views: $(ECO_DIR)/start_views.txt
+
+$(ECO_DIR)/start.odb: $(ECO_DIR)/start_views.txt
+	cp $(RELEASE_1_1_DIR)/build/pnr/11_final.odb $@
+	cp $(RELEASE_1_1_DIR)/build/pnr/final.def $(ECO_DIR)/start.def
+	cp $(addprefix $(RELEASE_1_1_DIR)/build/pnr/,taps.txt scan_chains.txt spares.txt) $(ECO_DIR)/
+
+# METAL-ONLY PATCH
+# The router's result depends on the thread count, so the patch is pinned.
+PATCH_THREADS := 8
+FINAL := $(ECO_DIR)/12_patch
+
+$(STAMPS)/patch: $(ECO_DIR)/start.odb FORCE
+	$(call stamp,$(ECO_DIR)/start.def flow/patch.tcl $(LAYOUT_COMMON),threads=$(PATCH_THREADS))
+
+$(FINAL).odb: $(STAMPS)/patch
+	$(call layout_patch,flow/patch.tcl,$(ECO_DIR)/patch.log,$(ECO_DIR)/start.odb,$(ECO_DIR))
+
+patch: $(FINAL).odb
+
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: route gds views
+.PHONY: route gds views patch
 route: detail_route
 
 # GDS
-# The routed DEF with the kit's cell and SRAM layouts, merged into one file.
-$(PNR_DIR)/final.gds: $(FINAL).odb flow/merge_gds.py
-	$(call merge_gds,$(PNR_DIR)/final.def,$@,$(PNR_DIR)/gds.log)
+# The patched DEF with the kit's cell and SRAM layouts, merged into one file.
+$(ECO_DIR)/final.gds: $(FINAL).odb flow/merge_gds.py
+	$(call merge_gds,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/gds.log)
 
-gds: $(PNR_DIR)/final.gds
+gds: $(ECO_DIR)/final.gds
 
 # HAND-OFF VIEWS
 # Each corner's timing model and each mode's constraints are written in a
 # session of their own, all from the final database. The slow session comes
 # first, since it writes the parasitics that the constraint sessions read, the
 # netlist, the DEF and the abstract. The GDS is merged from that DEF.
-VIEW_INPUTS := $(FINAL).odb $(PNR_DIR)/taps.txt flow/views.tcl flow/settings.tcl flow/load.tcl \
+VIEW_INPUTS := $(FINAL).odb $(ECO_DIR)/taps.txt flow/views.tcl flow/settings.tcl flow/load.tcl \
 	constraints/func.sdc constraints/shift.sdc
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS)
@@ -133,8 +195,8 @@ picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 routed-picture: $(FINAL).odb
-	PICTURE_DEF=$(abspath $(FINAL).def) PICTURE=$(abspath runs/routed.png) QT_QPA_PLATFORM=offscreen \
-		openroad -exit flow/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1
+	PICTURE_DEF=$(abspath $(ECO_DIR)/final.def) PICTURE=$(abspath runs/routed.png) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(ECO_DIR)/routed_picture.log 2>&1
 
 sim:
 	$(call simulate,+test=workload)
@@ -147,12 +209,12 @@ SIGNOFF_OUT := $(BUILD)/signoff_full
 SCRIPTS_OUT := $(BUILD)/signoff_scripts
 SCRIPT_CASES := tests/cases/signoff_scripts
 FINAL_NETLIST := $(FINAL).v
-FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_DEF := $(ECO_DIR)/final.def
 CLOCK_DB := $(FINAL).odb
-CLOCK_SPEF := $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef $(PNR_DIR)/final_slow.spef))
-SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
-SPARES := $(PNR_DIR)/spares.txt
-TAPS := $(PNR_DIR)/taps.txt
+CLOCK_SPEF := $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef $(ECO_DIR)/final_slow.spef))
+SCAN_CHAINS := $(ECO_DIR)/scan_chains.txt
+SPARES := $(ECO_DIR)/spares.txt
+TAPS := $(ECO_DIR)/taps.txt
 RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts signoff-scripts-beside equivalence-release scan-shift reset-sim random-start clock-report \
@@ -164,7 +226,7 @@ RESET_TESTS := registers size128
 SIGNOFF_FLAGS :=
 # The proof against release 1.0 takes about as long as the sign-off command,
 # so it runs beside it and its lines follow the other scripts'.
-signoff: $(PNR_DIR)/final.gds views
+signoff: $(ECO_DIR)/final.gds views
 	@mkdir -p $(SCRIPTS_OUT)
 	status=0; \
 	{ $(MAKE) --no-print-directory equivalence-release > $(SCRIPTS_OUT)/equivalence_release.txt 2>&1; \
@@ -317,8 +379,9 @@ final-floorplan:
 # mode under its own constraints.
 gate-enables: $(FINAL).odb
 	for mode in func shift; do \
-		GATE_MODE=$$mode $(call layout,scripts/gate_enables.tcl,$(PNR_DIR)/gate_enables_$$mode.log) && \
-		grep -A24 '^Mode' $(PNR_DIR)/gate_enables_$$mode.log || exit 1; \
+		GATE_MODE=$$mode GATE_DB=$(abspath $(FINAL).odb) GATE_SPEF=$(abspath $(ECO_DIR)/final_slow.spef) \
+		$(call layout,scripts/gate_enables.tcl,$(ECO_DIR)/gate_enables_$$mode.log) && \
+		grep -A24 '^Mode' $(ECO_DIR)/gate_enables_$$mode.log || exit 1; \
 	done
 
 # POWER FIGURES
@@ -337,7 +400,7 @@ clock-power:
 # window, and the clock power by tap and unit from that run.
 LOWLOAD_OUT := $(BUILD)/signoff_lowload
 
-power-lowload: $(PNR_DIR)/final.gds
+power-lowload: $(ECO_DIR)/final.gds
 	signoff run $(CONFIG) -D power_window=lowload --only power -j $(THREADS) --out $(LOWLOAD_OUT)
 	python3 scripts/clock_power.py --selftest --out $(BUILD)/clock_power_lowload
 	python3 scripts/clock_power.py --signoff-out $(LOWLOAD_OUT) --def $(FINAL_DEF) --out $(BUILD)/clock_power_lowload
@@ -349,7 +412,7 @@ spare-table: $(FINAL).odb
 	python3 scripts/spare_table.py --def $(FINAL_DEF) --run "$(RUN)" --doc doc/integration.rst
 
 # Slack and limits alone, between layouts.
-signoff-timing: $(PNR_DIR)/final.gds
+signoff-timing: $(ECO_DIR)/final.gds
 	signoff run $(CONFIG) --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff_timing
 
 clean:
