@@ -219,7 +219,7 @@ RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts signoff-scripts-beside equivalence-release scan-shift reset-sim random-start clock-report \
 	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power power-lowload spare-table \
-	gate-enables
+	gate-enables view-changes
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -383,6 +383,12 @@ gate-enables: $(FINAL).odb
 		$(call layout,scripts/gate_enables.tcl,$(ECO_DIR)/gate_enables_$$mode.log) && \
 		grep -A24 '^Mode' $(ECO_DIR)/gate_enables_$$mode.log || exit 1; \
 	done
+
+# What a chip team takes from the patch: release 1.1's committed abstract and
+# timing models against the ones just built, arc by arc.
+view-changes: $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/start_views.txt
+	python3 scripts/view_changes.py --selftest
+	python3 scripts/view_changes.py --old $(RELEASE_1_1_DIR)/views --new $(VIEWS_DIR) --views $(START_VIEWS)
 
 # POWER FIGURES
 # These read synthesis and a finished sign-off run, and never start the
