@@ -84,40 +84,32 @@ proc new_net {name} {
 }
 
 # ACKNOWLEDGE
-# core_ack loses its reset and takes core_ack & (core_state == CORE_WAIT_LOW)
-# & request_seen as a hold term. In CORE_WAIT_LOW the old next-state logic
-# is 0, so a mux on the hold term gives the same function.
+# core_ack loses its reset and takes core_ack & request_seen as a hold term
+# beside the old next-state logic. request_seen is the inverse of the
+# request synchronizer's output, from a NOR2 whose other input stays tied
+# low, and an AOI21 and inverter make the OR.
 set ack_flop {u_reg_bridge.core_ack$_DFF_PN0_}
 set ack [pin_net $ack_flop Q]
 set ack_next_old [pin_net $ack_flop D]
-set state_high [pin_net {u_reg_bridge.core_state[1]$_DFF_PN0_} Q]
-set state_low [pin_net {u_reg_bridge.core_state[0]$_DFF_PN0_} Q]
 set request_idle [pin_net {u_reg_bridge.u_request_sync.q$_DFF_PN0_} Q]
 set ack_site spare_8_0
 
 take_spare ${ack_site}_nor2_0
-set wait_low [new_net eco_ack_wait_low]
-connect_pin ${ack_site}_nor2_0 A $state_high
-connect_pin ${ack_site}_nor2_0 B $state_low
-connect_pin ${ack_site}_nor2_0 Y $wait_low
+set request_seen [new_net eco_ack_request_seen]
+connect_pin ${ack_site}_nor2_0 A $request_idle
+connect_pin ${ack_site}_nor2_0 Y $request_seen
+
+take_spare ${ack_site}_a21oi_0
+set ack_next_low [new_net eco_ack_next_n]
+connect_pin ${ack_site}_a21oi_0 A1 $ack
+connect_pin ${ack_site}_a21oi_0 A2 $request_seen
+connect_pin ${ack_site}_a21oi_0 B1 $ack_next_old
+connect_pin ${ack_site}_a21oi_0 Y $ack_next_low
 
 take_spare ${ack_site}_inv_0
-set not_wait_low [new_net eco_ack_not_wait_low]
-connect_pin ${ack_site}_inv_0 A $wait_low
-connect_pin ${ack_site}_inv_0 Y $not_wait_low
-
-take_spare ${ack_site}_nor2_1
-set hold [new_net eco_ack_hold]
-connect_pin ${ack_site}_nor2_1 A $not_wait_low
-connect_pin ${ack_site}_nor2_1 B $request_idle
-connect_pin ${ack_site}_nor2_1 Y $hold
-
-take_spare ${ack_site}_mux2_0
 set ack_next [new_net eco_ack_next]
-connect_pin ${ack_site}_mux2_0 A0 $ack_next_old
-connect_pin ${ack_site}_mux2_0 A1 $ack
-connect_pin ${ack_site}_mux2_0 S $hold
-connect_pin ${ack_site}_mux2_0 X $ack_next
+connect_pin ${ack_site}_inv_0 A $ack_next_low
+connect_pin ${ack_site}_inv_0 Y $ack_next
 connect_pin $ack_flop D $ack_next
 
 # A NAND2 with both inputs tied low is the constant 1 on the flop's reset.
