@@ -64,16 +64,25 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 	{ cat tools/eqcheck.yaml; $(if $(5),printf '%s\n' $(5);) } > $(1)/job.yaml && \
 	cd "$$(realpath $(1))" && { eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }; }
 
-# Against the RTL of release 1.0, which has no fine clock gates, a library
-# clock gate may stand for the enable of the flops behind it. A gate is held
-# open while its reset is asserted, so at the edge that ends a reset its flops
-# see a clock where 1.0's held their value. That edge doesn't count as the
-# clear ends (race: hold), because sign-off's removal check times it.
+# A library clock gate may stand for the enable of the flops behind it. A gate
+# is held open while its reset is asserted, so at the edge that ends a reset
+# its flops see a clock where an enable would hold their value. That edge
+# doesn't count as the clear ends (race: hold), because sign-off's removal
+# check times it.
 equivalence_gates_as_enables := 'clock_gates: as_enables' 'race: hold'
 
 # True when the job in folder $(1) ended in a proven difference, not in an
 # equivalence or without an answer.
 equivalence_differs = grep -q 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.out
+
+# Every difference is named, not the first 16 alone.
+equivalence_all_differences := 'max_reported_differences: 256'
+
+# The verdict of the job in folder $(1) (equal, different or none) and the
+# points that it names as different, as REGISTER:PIN, followed by the counts
+# of points left open and the registers that have no partner. Points are
+# named only where the job ended in a difference.
+equivalence_points = tclsh tools/equivalence_points.tcl $(1)
 
 # Synthesis of another RTL for its stages alone; $(1) is the folder that holds
 # the RTL, design.json and constraints/func.sdc of that release.
