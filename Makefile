@@ -155,7 +155,7 @@ SPARES := $(PNR_DIR)/spares.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts signoff-scripts-beside equivalence-release scan-shift reset-sim random-start clock-report \
+.PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 scan-shift reset-sim random-start clock-report \
 	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power power-lowload spare-table \
 	gate-enables
 
@@ -198,6 +198,45 @@ equivalence-release: $(SYNTH_NET)
 	@( $(call equivalence,$(SCRIPTS_OUT)/equivalence_release/final,$(FINAL_NETLIST),$(RTL_FILES),$(SYNTH_DIR)/stages,$(equivalence_gates_as_enables)) ) && \
 		echo "PASS equivalence of the final netlist to the RTL, clock gates as enables" || \
 		{ echo "FAIL equivalence of the final netlist to the RTL"; exit 1; }
+
+# The final netlist against the RTL of release 1.1, from which it differs by
+# the read-data fix alone. The checker must name exactly the points listed in
+# the expected file and leave none open. The self-test takes the reset off
+# u_nco.acc[0] in a copy of the netlist, which must then differ at a point
+# outside that list.
+RELEASE_1_1 := 7357cdf
+RELEASE_1_1_DIR := $(BUILD)/release_1_1
+RELEASE_1_1_RTL = $(addprefix $(RELEASE_1_1_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_1_DIR)/design.json"))["files"]))'))
+EXPECTED_1_1 := tests/cases/equivalence_1_1/expected_points.txt
+EQUIVALENCE_1_1_OUT := $(SCRIPTS_OUT)/equivalence_1_1
+
+$(RELEASE_1_1_DIR)/synth/stages:
+	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) rtl design.json constraints/func.sdc | tar -x -C $(RELEASE_1_1_DIR)
+	$(call synthesize_release,$(RELEASE_1_1_DIR))
+
+# $(1) is the job's folder, $(2) the netlist. The points found go to
+# $(1)/points.txt and their difference from the expected list to
+# $(1)/points.diff.
+compare_1_1 = ( $(call equivalence,$(1),$(2),$(RELEASE_1_1_RTL),$(RELEASE_1_1_DIR)/synth/stages,$(equivalence_all_differences)) ) \
+		> $(1).log 2>&1; \
+	$(call equivalence_points,$(1)) > $(1)/points.txt && \
+	grep -v '^\#' $(EXPECTED_1_1) | diff - $(1)/points.txt > $(1)/points.diff
+
+equivalence-1-1: $(RELEASE_1_1_DIR)/synth/stages
+	@mkdir -p $(EQUIVALENCE_1_1_OUT)
+	@sed -f tests/cases/equivalence_1_1/acc_without_reset.sed $(FINAL_NETLIST) > $(EQUIVALENCE_1_1_OUT)/acc_without_reset.v; \
+	if cmp -s $(FINAL_NETLIST) $(EQUIVALENCE_1_1_OUT)/acc_without_reset.v; then \
+		echo "FAIL self-test: no reset of u_nco.acc[0] in $(FINAL_NETLIST)"; exit 1; fi; \
+	$(call compare_1_1,$(EQUIVALENCE_1_1_OUT)/selftest,$(EQUIVALENCE_1_1_OUT)/acc_without_reset.v); \
+	if [ -s $(EQUIVALENCE_1_1_OUT)/selftest/points.diff ] && \
+		grep -qx '> differs u_nco.acc\[0\]:clear' $(EQUIVALENCE_1_1_OUT)/selftest/points.diff; then \
+		echo "PASS self-test: the copy with u_nco.acc[0] out of reset differs at a point outside the list"; \
+	else echo "FAIL self-test: the copy with u_nco.acc[0] out of reset was not named at u_nco.acc[0]"; exit 1; fi
+	@$(call compare_1_1,$(EQUIVALENCE_1_1_OUT)/final,$(FINAL_NETLIST)) && \
+		echo "PASS the final netlist differs from release 1.1's RTL at exactly the $$(grep -c '^differs' $(EXPECTED_1_1)) listed points" || \
+		{ echo "FAIL the final netlist against release 1.1's RTL: $$(head -c 300 $(EQUIVALENCE_1_1_OUT)/final/points.diff 2>/dev/null | tr '\n' ' ')"; \
+		exit 1; }
 
 # Every chain shifts with scan_en high, through the clock gates in front of its
 # flops, and every flop behind a gate must be on a chain (spares aside).
