@@ -225,7 +225,8 @@ compare_1_1 = ( $(call equivalence,$(1),$(2),$(RELEASE_1_1_RTL),$(RELEASE_1_1_DI
 
 equivalence-1-1: $(RELEASE_1_1_DIR)/synth/stages
 	@mkdir -p $(EQUIVALENCE_1_1_OUT)
-	@sed -f tests/cases/equivalence_1_1/acc_without_reset.sed $(FINAL_NETLIST) > $(EQUIVALENCE_1_1_OUT)/acc_without_reset.v; \
+	@if [ ! -f $(FINAL_NETLIST) ]; then echo "FAIL equivalence against release 1.1: no netlist at $(FINAL_NETLIST)"; exit 1; fi; \
+	sed -f tests/cases/equivalence_1_1/acc_without_reset.sed $(FINAL_NETLIST) > $(EQUIVALENCE_1_1_OUT)/acc_without_reset.v; \
 	if cmp -s $(FINAL_NETLIST) $(EQUIVALENCE_1_1_OUT)/acc_without_reset.v; then \
 		echo "FAIL self-test: no reset of u_nco.acc[0] in $(FINAL_NETLIST)"; exit 1; fi; \
 	$(call compare_1_1,$(EQUIVALENCE_1_1_OUT)/selftest,$(EQUIVALENCE_1_1_OUT)/acc_without_reset.v); \
