@@ -253,6 +253,128 @@ the four-state reset run pass on the final netlist of run gates-2, built from
 commit 851b5b6. Sign-off's gate-level runs and the proof against release 1.0
 were not run on that layout.
 
+Equivalence proofs
+------------------
+
+The equivalence checker proves a netlist against the RTL with the registers
+free, so that synthesis may merge, copy or move them. Its compare points are
+the 109 outputs, the 2,848 pins of the twelve SRAMs and the 189 pins of the 63
+clock gate cells, and a pass ends in a certificate that the checker's own
+proof checker accepts. ``scan_en`` is held at 0, and glitches on clocks and
+resets are not judged, because the design has two clocks. The job's settings
+are given in the Tools notes (section Equivalence).
+
+Release 1.2 is a metal-only change of the 1.1 layout for design review G6
+(commit d982079 in the RTL, the patch stage of f00fdda). The final make flow
+had not yet built the patched database when these runs were made, so eq-2,
+eq-3, eq-5 and eq-6 ran on the netlist of a trial run of the patch stage,
+with the fill cells removed, given to make as ``FINAL_NETLIST``. The make
+targets ran on commit 4b80c9a at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist and reference
+     - Result
+     - Time
+   * - eq-1, ``make equivalence``
+     - placed netlist against the RTL
+     - equal
+     - 15 s in the checker, 37 s in all
+   * - eq-2, ``make equivalence-release``
+     - trial patched netlist against the RTL, a clock gate free to stand for
+       an enable, hints from synthesis of the RTL
+     - equal. Self-test with the bridge's read-data gate held open: differs,
+       at ``reg_rdata[11]``
+     - 26 s, self-test 33 s, 61 s in all
+   * - eq-3, ``make equivalence-1-1``
+     - trial patched netlist against the RTL of release 1.1 (7357cdf), hints
+       from its own synthesis
+     - differs at exactly the 35 expected points, none undecided or open.
+       Self-test with ``u_nco.acc[0]`` out of reset: also names
+       ``u_nco.acc[0]:clear``, and fails
+     - 80 s, self-test 88 s, 179 s in all with the synthesis of 1.1
+   * - eq-4, by hand
+     - eq-1's job with the registers paired one to one
+     - no answer (exit 2): 43 register bits of the RTL have no partner
+     - 26 s
+   * - eq-5 and eq-6, by hand
+     - eq-3's job on copies of the trial netlist with the D input of
+       ``u_nco.acc[0]`` or of ``u_gain.scaled[3]`` rewired to its scan input
+     - each names the rewired register's ``:data`` point besides the 35
+     - 88 s and 85 s
+
+Against release 1.1 the checker pairs the registers by name or behaviour
+once it has found a difference, and names every point that differs by the
+netlist's register and pin. The expected list is kept in
+``tests/cases/equivalence_1_1/expected_points.txt``, and every point in it
+lies in the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Change in the fix
+   * - ``u_reg_bridge.core_ack:data``
+     - the acknowledge now holds in ``CORE_WAIT_LOW`` while the request is
+       seen (``ack_hold``)
+   * - ``u_reg_bridge.core_ack:clear``
+     - no reset
+   * - ``u_regs.access_read_data[0]:clear`` to ``[31]:clear`` (32 points)
+     - no reset
+   * - ``u_regs.u_gate_read_data.u_cell:input``
+     - the read-data gate no longer opens in reset
+
+The first witness differs at ``reg_rdata[2]`` in frame 29. In every diagnosis
+that we ran, against either RTL, 54 points rest on 43 register bits of the RTL
+that synthesis removes because nothing reads them (``u_gain.product[0]`` to
+``[6]``, ``u_loops.phase_error[0]`` to ``[7]``, ``u_fft.slot_ctx[0]`` and
+``[1]`` bits 7 to 16, ``u_out_buffer.packet_user[0]`` and ``[1]`` bits 3 and
+4, ``u_realigner.ctx[7]`` to ``[10]``). These bits have no partner in the
+netlist, so the checker does not compare those 54 points in full after a
+difference, and it does not say which points they are. The target holds their
+count and the 43 bits to the expected list. A change that shows only at one of
+those 54 points could go unnamed. eq-6 rewired a register that reads
+``u_gain.product``, and that change was named.
+
+Sign-off's ``rtl`` check pairs registers by name, and the points that its
+solver does not decide rest on random cycles. In run release-3 (release 1.1)
+it noted that 397 of its 15,219 compare points rest on 20,000 random cycles.
+They are bits of 24 registers: the products of the Gold generator, the first
+butterfly, the gain, the loops and the rotator, the realigner's sums,
+quotients and intermediate values, and one bit of the NCO's accumulator. We
+matched their names against the checker's reports of eq-1, eq-2 and eq-3:
+
+- No proof settles any of the 397 as a point of its own. The proofs that
+  pass (eq-1, eq-2) compare no register, and their reports name none. They
+  settle in full every output, SRAM pin and clock gate pin that these
+  registers feed, so a difference in them that reaches a port would have
+  been found, but a difference that stays inside the registers would not.
+- Each of the 397 bits is a register bit of the reference. None is among
+  the 43 bits without a partner, nor among the 31 bits of the RTL and the 95
+  spare flops that nothing reads, in the diagnoses of eq-2's self-test and
+  eq-3.
+- A proof with the registers paired, which would name them, gives no answer
+  on this design (eq-4), because of the 43 bits without a partner.
+- The checker's search guided by the synthesis stages left 1,069 register
+  points undecided in eq-2, the first of them
+  ``u_fft.gen_butterfly[0].gen_used.u_butterfly.product_im_im[10]`` to
+  ``[17]``, which are among the 397. The proof of eq-2 was completed by the
+  rest of the search. In eq-1 the checker reports that the guided search
+  served the whole proof.
+- The 8 points that the ``rtl`` check finds only in the RTL
+  (``u_loops.phase_error[0]`` to ``[7]``) are among the 43 bits without a
+  partner.
+
+No script was written for this matching, because the checker's report of a
+pass lists no register. The figures above were taken by hand from the
+reports of the runs named.
+
+The following were not run: any proof on the patched database of the final
+make flow, the whole sign-off of release 1.2, and eq-4 with the 43 bits
+removed from the reference, which the reference writer does not offer.
+
 Clock gates
 -----------
 
@@ -277,9 +399,9 @@ these among them.
      - A gate open more often than its enable changes no port that the
        bench watches (mutants 93 and 95 of the first draw, 105 of the
        second, which a longer read would show).
-   * - Equivalence of the final netlist to the RTL of 1.0 (``make
+   * - Equivalence of the final netlist to the RTL (``make
        equivalence-release``)
-     - Each gate stands for the enable of its flops in 1.0. A gate closed
+     - Each gate may stand for the enable of its flops. A gate closed
        when its flops should load is a difference, and so is a gate open
        when they should hold wherever they have no load condition of their
        own. The self-test holds one fine gate open.
