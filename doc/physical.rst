@@ -1399,3 +1399,61 @@ edge and drops one spare site in copies of the DEF, and fails unless every
 copy fails. CI runs it on
 the placed DEF, and ``make signoff`` also on the final DEF, where in
 signoff-6 every check passed.
+
+Metal-only patch
+----------------
+
+Release 1.2 is release 1.1's routed layout with the register-read fix of
+design review item G6 wired from spare cells. No cell is added, removed,
+moved or resized, so every layer below Metal1 and the grid on TopMetal1 stay
+as released, and so do the pins, the outline and the clock tree. Only the
+signal metals Metal1 to Metal5 and their vias change.
+
+The start is rebuilt, not copied. ``make`` checks out release 1.1's commit
+(7357cdf) into ``build/release_1_1`` with ``git archive``, builds it there with
+that release's own make file on eight threads, as its release run did, and
+holds the abstract and the three timing models built there to those committed
+with the release. Only when all four are equal byte for byte does the routed
+database become ``build/eco/start.odb``. Sign-off's ``frozen`` check compares
+the final layout with ``start.def`` from the same build.
+
+The patch stage (``flow/patch.tcl``) takes only cells of two spare sites, each
+after checking that its inputs are still on the site's tie net and its output
+drives nothing:
+
+.. list-table:: Spare cells used (patch-1)
+   :header-rows: 1
+
+   * - Site
+     - Cells
+     - Use
+   * - 8, 0 (1123, 64 um), 35 um from ``u_reg_bridge.core_ack``
+     - ``nor2_0``, ``a21oi_0``, ``inv_0``, ``nand2_0``
+     - ``request_seen`` from the request synchronizer (the NOR2's other input
+       stays tied low), the AOI21 and inverter that OR the hold term into the
+       old next-state net, and a constant high on the flop's reset
+   * - 7, 0 (993, 64 um), beside the read-data registers
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``,
+       ``a21oi_0``
+     - six constant highs, with their inputs left tied low, for the reset pins
+       of the 32 ``access_read_data`` registers and the reset input of the
+       read-data gate's enable cell, six pins a net at most
+
+The old next-state cell of ``core_ack`` stays and now drives the AOI21. The
+reset buffers keep their other loads. The stage strips the wires of the 27
+nets whose pins changed (10 new nets, 10 reset-tree nets, the acknowledge,
+its old next-state net, the request synchronizer's output and the tie nets of
+site 8, 0) and routes them again incrementally. In patch-1 the router left no
+marker, antenna or wiring fault, and sign-off's ``frozen`` check counts 0
+cells added, removed, resized or moved and 27 nets rerouted. The router
+touched no other net.
+
+On the flow's extraction the new paths have ample margin: setup into
+``core_ack`` +6.37 ns at the slow corner and hold +0.280 ns at the fast one
+(``build/eco/reports/patch_setup.rpt`` and ``patch_hold.rpt``). The reset pins
+now on constants are no longer timed. Every other group's slack equals
+release 1.1's to the picosecond. No timing fix was needed, so no spare cell
+serves timing.
+
+No spare flop is used, so the scan chains and the clock tree are as in 1.1,
+and 85 free cells of the two sites and all of the other 93 sites remain.
