@@ -1441,9 +1441,9 @@ drives nothing:
 
 The old next-state cell of ``core_ack`` stays and now drives the AOI21. The
 reset buffers keep their other loads. The stage strips the wires of the 27
-nets whose pins changed (10 new nets, 10 reset-tree nets, the acknowledge,
-its old next-state net, the request synchronizer's output and the tie nets of
-site 8, 0) and routes them again incrementally. In patch-1 the router left no
+nets whose pins changed (10 new nets, 11 reset-tree nets, the acknowledge,
+its old next-state net, the request synchronizer's output and the three tie
+nets of site 8, 0) and routes them again incrementally. In patch-1 the router left no
 marker, antenna or wiring fault, and sign-off's ``frozen`` check counts 0
 cells added, removed, resized or moved and 27 nets rerouted. The router
 touched no other net.
@@ -1456,4 +1456,5 @@ release 1.1's to the picosecond. No timing fix was needed, so no spare cell
 serves timing.
 
 No spare flop is used, so the scan chains and the clock tree are as in 1.1,
-and 85 free cells of the two sites and all of the other 93 sites remain.
+the two sites keep eight free cells (two buffers, two MUX2, two flops, a
+NAND2 and a NOR2), and the other 93 sites are untouched.
