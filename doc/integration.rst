@@ -12,6 +12,58 @@ made from that layout. Release 1.0's figures, where they are given, come from
 ``signoff-4`` (commit ba93938, rebuilt by the release run release-1 on
 9c25473) and ``views-2``, the ``make views`` step of that build.
 
+Taking release 1.2
+------------------
+
+Release 1.2 is a metal-only change of release 1.1: it keeps an answered
+register read through a core reset, wired from spare cells in the signal
+metals (:doc:`physical`, metal-only patch). A chip built on release 1.1 takes
+1.2 as follows.
+
+- The pins are unchanged. Sign-off's ``frozen`` check finds the ports, the
+  pin shapes, their order on each edge and the outline equal to 1.1's, and the
+  abstract ``tobago_dfe.lef`` of 1.2 equals 1.1's byte for byte (patch-1,
+  ``make view-changes``). The abstract blocks Metal1 to TopMetal1 over the
+  whole die, so the rerouted wires change none of its obstructions.
+- The GDS changes only on Metal1 to Metal5 and Via1 to Via4, inside the die.
+  Cells, fill and the grid on TopMetal1 are as in 1.1, and nothing is on
+  TopMetal2.
+- The timing models change, and the chip must take 1.2's. The table gives
+  every arc that moved by more than 1 ps. The reset recovery arc moves most,
+  because 33 reset pins left the reset tree. The register port's arcs move
+  by a few picoseconds, because their input wires and the ``reg_clk`` leaf
+  beside the register bridge pass the rerouted nets. The other arcs that
+  moved (115 in each model) moved by under 1 ps, and every other arc is
+  unchanged.
+
+.. list-table:: Arcs that moved by more than 1 ps, release 1.2 against 1.1 (patch-1, ps)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``rst_n`` recovery to ``clk``
+     - -26.5
+     - -16.8
+     - -11.3
+   * - ``reg_wdata[5]`` setup, hold to ``reg_clk``
+     - +6.3, -5.7
+     - +4.4, -3.9
+     - +3.1, -2.8
+   * - ``reg_we`` setup, hold to ``reg_clk``
+     - +4.2, -3.8
+     - +3.1, -2.7
+     - +2.1, -1.9
+   * - ``reg_clk`` latest clock tree path
+     - +1.1
+     - under 1
+     - under 1
+
+The larger setup figures are the earlier arrival that the chip must give
+those two inputs. Against their 10 ns budget, 6 ps does not matter, but a
+chip timed on 1.1's models with no margin must be timed again.
+
 Hand-off views
 --------------
 
