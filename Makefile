@@ -17,7 +17,7 @@ BENCH_FILES := $(call design,["bench"]["files"])
 
 include tools/tools.mk
 
-.PHONY: all ci model-test synth ci-flow early bench equivalence check-floorplan picture routed-picture signoff signoff-timing sim clean \
+.PHONY: all ci model-test synth ci-flow early bench equivalence check-floorplan picture routed-picture patch-picture signoff signoff-timing sim clean \
 	start-views reimplement FORCE
 .DELETE_ON_ERROR:
 
@@ -197,6 +197,12 @@ picture: $(PLACED).odb
 routed-picture: $(FINAL).odb
 	PICTURE_DEF=$(abspath $(ECO_DIR)/final.def) PICTURE=$(abspath runs/routed.png) QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(ECO_DIR)/routed_picture.log 2>&1
+
+# The patch's nets and spare sites over the cells. Selection needs the
+# GUI build, which runs offscreen.
+patch-picture: $(FINAL).odb
+	PICTURE_DEF=$(abspath $(ECO_DIR)/final.def) PICTURE=$(abspath runs/patch.png) QT_QPA_PLATFORM=offscreen \
+		openroad -gui flow/patch_picture.tcl > $(ECO_DIR)/patch_picture.log 2>&1
 
 sim:
 	$(call simulate,+test=workload)
