@@ -31,6 +31,10 @@ SWEEP_CORE_RESET = 0x8
 SWEEP_PORT_RESET = 0x4
 SWEEP_TAIL = 4
 
+# A held read keeps reg_req up for this many reg_clk cycles after reg_ack
+# rises. The count goes in bits 23:16 of a REG_READ's address argument.
+READ_HOLD = 5
+
 # About one sine table step a sample, so a dwell of nine 128-point symbols
 # turns the phase more than once.
 FAST_TURN = -1 / 1100
@@ -55,8 +59,8 @@ class Case:
     def write(self, addr, value):
         self.event(tm.REG_WRITE, addr, value)
 
-    def read(self, addr):
-        self.event(tm.REG_READ, addr)
+    def read(self, addr, hold=0):
+        self.event(tm.REG_READ, addr | (hold << 16))
 
     def idle(self, cycles):
         self.event(tm.IDLE, cycles)
@@ -444,6 +448,11 @@ def run_registers():
         case.read(addr)
     for addr in rw:
         case.read(addr)
+
+    # reads held past the acknowledge
+    case.write(tm.ADDR_AGC, 0x00021234)
+    for addr in (tm.ADDR_ID, tm.ADDR_AGC):
+        case.read(addr, hold=READ_HOLD)
 
     # state memories while stopped
     case.write_entry(5, 0x8123456789ABCDEF, 0x0FEDCBA987654321)

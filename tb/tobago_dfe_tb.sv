@@ -660,6 +660,41 @@ module tobago_dfe_tb;
     end
   endtask
 
+  // A read that keeps reg_req up for the given reg_clk cycles after reg_ack
+  // rises. reg_rdata must hold the read data at every edge while reg_ack is high.
+  task automatic reg_check_held(input logic [9:0] address, input logic [31:0] want, input int hold);
+    string what = $sformatf("read of %03h held %0d cycles", address, hold);
+    int    waited = 0;
+    bit    reported = 1'b0;
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    register_accesses++;
+    while (reg_ack !== 1'b1 && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      reg_req = 1'b0;
+      fail($sformatf("%s: reg_ack did not rise", what));
+      return;
+    end
+    if (reg_rdata !== want) begin
+      register_mismatches++;
+      fail($sformatf("%s: reads %h, expected %h", what, reg_rdata, want));
+    end
+    for (int half = 1; half <= 2 * hold; half++) begin
+      @(reg_clk);
+      if ((reg_ack !== 1'b1 || reg_rdata !== want) && !reported) begin
+        reported = 1'b1;
+        fail($sformatf("%s: reg_ack %b reg_rdata %h at edge %0d after the acknowledge, expected %h",
+                       what, reg_ack, reg_rdata, half, want));
+      end
+    end
+    drop_request(what);
+  endtask
+
   // STREAM DRIVERS
   task automatic send_sample(input logic [23:0] data, input int gap);
     int waited = 0;
@@ -1341,7 +1376,10 @@ module tobago_dfe_tb;
         OP_SAMPLE: send_sample(first[23:0], second < 1 ? 1 : second);
         OP_HOP: send_hop(first);
         OP_REG_WRITE: reg_write(first[9:0], second);
-        OP_REG_READ: reg_check(first[9:0], second, 1'b1);
+        OP_REG_READ: begin
+          if (first[23:16] != 0) reg_check_held(first[9:0], second, first[23:16]);
+          else reg_check(first[9:0], second, 1'b1);
+        end
         OP_READY: begin
           ready_mode = first;
           ready_seed = second;
