@@ -479,6 +479,16 @@ def run_registers():
     case.write(tm.ADDR_STATUS, 0xFFFFFFFF)
     case.read(tm.ADDR_STATUS)
 
+    # a refused write, then the first state access of the stopped engine
+    case.write(tm.ADDR_CTRL, 1)
+    case.write(tm.ADDR_STATE0 + 10, 0x13572468)
+    case.write(tm.ADDR_CTRL, 0)
+    case.read(tm.ADDR_STATE0 + 10, hold=READ_HOLD)
+    case.read_entry(5)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 2)
+    case.read(tm.ADDR_STATUS)
+
     # a write to the live entry while stopped clears live_valid
     common_setup(case, 50)
     case.write(tm.ADDR_CELL_ID + 1, 7)
