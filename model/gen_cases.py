@@ -52,7 +52,7 @@ class Case:
 
     def event(self, op, arg1=0, arg2=0):
         value = self.model.apply(op, arg1, arg2)
-        if op == tm.REG_READ:
+        if op in (tm.REG_READ, tm.FFT_FIGURE):
             arg2 = value
         self.events.append((op, arg1 & tm.MASK32, arg2 & tm.MASK32))
 

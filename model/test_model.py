@@ -392,6 +392,20 @@ def sext24(value):
     return tm.sext(value, 24)
 
 
+# FFT_CYCLES
+
+def test_fft_cycles_register():
+    assert tm.fft_issue_cycles(1) == 1024 and tm.fft_issue_cycles(0) == 448
+    model, _ = run_link(0, 25, 3, 10, 1)
+    assert model.fft_cycles() == (448, 0)
+    model.apply(tm.IDLE, tm.FFT_DONE_CYCLES)
+    assert model.apply(tm.REG_READ, tm.ADDR_FFT_CYCLES) == 448
+    assert model.apply(tm.FFT_FIGURE) == 448
+    model.apply(tm.EPOCH)
+    model.apply(tm.CORE_RESET, 4, 0)
+    assert model.apply(tm.FFT_FIGURE) == 0
+
+
 # GENERATED CASES
 
 def test_generated_cases_are_current():

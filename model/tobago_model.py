@@ -50,6 +50,10 @@ SIZES = {
 
 MIN_SPACING = 16
 
+# The block is built with one butterfly, so a transform issues for
+# N/2 * log2(N) cycles, 1,024 at N = 256 and 448 at N = 128.
+BUTTERFLIES = 1
+
 # The model keeps two clocks of the bench: a lower bound that counts only
 # cycles fixed by the events, and an estimate that adds typical durations for
 # register accesses, hops and drains.
@@ -71,6 +75,9 @@ LOOP_UPDATE_MARGIN = 2
 # Symbols held by a stalled pipeline: two input buffers, two FFT slots and two
 # output buffers.
 STALL_CAPACITY = 6
+# The first symbol after reset has been transformed this long after its last
+# sample, as nothing waits ahead of it.
+FFT_DONE_CYCLES = 3000
 
 
 class ModelError(Exception):
@@ -157,6 +164,11 @@ def rotate(x_i, x_q, phase):
 def apply_gain(r_i, r_q, gain_acc):
     g = (gain_acc >> 8) & 0xFFF
     return sat((r_i * g + 128) >> 8, 12), sat((r_q * g + 128) >> 8, 12)
+
+
+def fft_issue_cycles(size256):
+    n = SIZES[size256]["n"]
+    return n // 2 * (n.bit_length() - 1) // BUTTERFLIES
 
 
 def symbol_step(dk, symbol):
@@ -327,7 +339,7 @@ class TobagoModel:
         self.nb_prb15_known = True
         self.symbols_stored = 0
         self.symbols_dropped = 0
-        self.fft_cycles_known = True
+        self.transforms = []
         self.inc = 0
         self.gain_acc = 0
         self.dk = 0
@@ -381,8 +393,12 @@ class TobagoModel:
             self.expect.append((FLAG_EPOCH, 0, 0))
             self.drain_mark = len(self.expect)
         elif op == FFT_FIGURE:
+            value, other = self.fft_cycles()
             self._advance(0, REG_ACCESS_CYCLES)
             self.timing_uncertain = True
+            if other is None:
+                return value
+            return value | (other << 16) | (1 << 31)
         elif op == STALL_CHECK:
             self.stall_check = True
         elif op == END:
@@ -469,9 +485,10 @@ class TobagoModel:
         if addr == ADDR_SYMBOLS:
             return (self.symbols_stored & 0xFFFF) | ((self.symbols_dropped & 0xFFFF) << 16)
         if addr == ADDR_FFT_CYCLES:
-            if not self.fft_cycles_known:
-                raise ModelError("FFT_CYCLES depends on the implementation after a transform")
-            return 0
+            value, other = self.fft_cycles()
+            if other is not None:
+                raise ModelError("FFT_CYCLES may still change at this read")
+            return value
         if ADDR_STATE0 <= addr < ADDR_STATE0 + 0x100:
             if self.run:
                 self.state_error = True
@@ -483,6 +500,19 @@ class TobagoModel:
                 raise ModelError(f"read of state word {addr:#x} that was never written")
             return value
         return 0
+
+    def fft_cycles(self):
+        """FFT_CYCLES at a read, and the value before the first transform when
+        that transform may not have ended yet."""
+        if not self.transforms:
+            return 0, None
+        sizes = {size256 for _, size256 in self.transforms}
+        if len(sizes) != 1:
+            raise ModelError("FFT_CYCLES depends on which size was transformed last")
+        value = fft_issue_cycles(sizes.pop())
+        if self.now_min - self.transforms[0][0] < FFT_DONE_CYCLES:
+            return value, 0
+        return value, None
 
     def reg_write(self, addr, value):
         if addr == ADDR_CTRL:
@@ -721,7 +751,8 @@ class TobagoModel:
         self.last_finish_min = self.now_min
         self.symbols.append(record)
         record.beats_index = len(self.expect)
-        self.fft_cycles_known = False
+        if record.stored:
+            self.transforms.append((self.now_min, record.context.size256))
         beats, estimates = self.process_symbol(record.context, record.samples)
         flags = FLAG_DROPPABLE if record.droppable else 0
         record.beats = [(f | flags, u, d) for f, u, d in beats]

@@ -1399,7 +1399,12 @@ module tobago_dfe_tb;
           @(negedge clk);
         end
         OP_FFT_FIGURE: begin
+          // Bit 31 of the expected count allows bits 26:16 too, the value
+          // before the first transform, which may not have ended yet.
           reg_read(ADDR_FFT_CYCLES, 1'b1, data, done);
+          if (done && data !== {21'd0, second[10:0]} && !(second[31] && data === {21'd0, second[26:16]}))
+            fail($sformatf("FFT_CYCLES reads %0d, the model gives %0d%s", data, second[10:0],
+                           second[31] ? $sformatf(" or %0d", second[26:16]) : ""));
           if (done && (!fft_figure_valid || data > fft_figure)) fft_figure = data;
           fft_figure_valid |= done;
         end
