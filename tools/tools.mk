@@ -35,6 +35,11 @@ merge_gds = klayout -zz -r flow/merge_gds.py -rd routed_def=$(abspath $(1)) -rd 
 simulate = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(RTL_FILES) $(MACRO_MODELS) \
 	$(foreach model,$(CELL_MODELS),-v $(model)) $(BENCH_FILES) $(1)
 
+# Four-state run of the bench on the RTL files $(1), with the bench files $(2)
+# after the bench's own; $(3) is the plusarg word.
+simulate_with = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(1) $(MACRO_MODELS) \
+	$(foreach model,$(CELL_MODELS),-v $(model)) $(BENCH_FILES) $(2) $(3)
+
 # Four-state run of the bench on the RTL, to which the enable duty script adds
 # its probe, the test and the dump file.
 duty_simulator = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(RTL_FILES) $(MACRO_MODELS) \
