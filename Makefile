@@ -17,7 +17,8 @@ BENCH_FILES := $(call design,["bench"]["files"])
 
 include tools/tools.mk
 
-.PHONY: all ci model-test synth ci-flow early bench equivalence check-floorplan picture routed-picture signoff signoff-timing sim clean FORCE
+.PHONY: all ci model-test synth ci-flow early bench gate-activity equivalence check-floorplan picture routed-picture signoff \
+	signoff-timing sim clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -120,7 +121,7 @@ model-test:
 	python3 model/test_model.py
 
 # Everything that runs on each landing, in order of cost.
-ci: model-test bench ci-flow equivalence
+ci: model-test bench gate-activity ci-flow equivalence
 
 equivalence: $(PLACED).odb
 	$(call equivalence,$(BUILD)/equivalence,$(PLACED).v,$(RTL_FILES),$(SYNTH_DIR)/stages)
@@ -138,6 +139,37 @@ routed-picture: $(FINAL).odb
 
 sim:
 	$(call simulate,+test=workload)
+
+# CLOCK GATE ACTIVITY
+# Every bench run on the RTL in the simulator, with a checker bound to each
+# clock gate. It fails when a gate's output rises after a low phase of its
+# clock in which its enable, its reset term and scan_en were all low, which no
+# port shows while the registers behind the gate keep their own load
+# condition. Sign-off's design check refuses a bench that binds into the
+# design, so the checker stays out of the bench's files and runs here. The
+# self-test holds every gate open in a copy of the gate's RTL.
+GATE_CHECK := tb/gate_activity_check.sv
+GATE_OUT := $(BUILD)/gate_activity
+BENCH_RUNS := $(call design,["bench"]["plusargs"])
+OPEN_GATE_RTL := $(subst rtl/dfe_clock_gate.sv,$(GATE_OUT)/dfe_clock_gate_open.sv,$(RTL_FILES))
+
+gate-activity:
+	@mkdir -p $(GATE_OUT)
+	@status=0; \
+	sed 's/assign open_gate = .*;/assign open_gate = 1'\''b1;/' rtl/dfe_clock_gate.sv > $(GATE_OUT)/dfe_clock_gate_open.sv; \
+	$(call simulate_with,$(OPEN_GATE_RTL),$(GATE_CHECK),+test=registers) > $(GATE_OUT)/open_gate.log 2>&1; \
+	flagged=$$(grep -c 'the clock gate rose' $(GATE_OUT)/open_gate.log); \
+	if grep -q "open_gate = 1'b1;" $(GATE_OUT)/dfe_clock_gate_open.sv && grep -q '^GATE ACTIVITY FAIL$$' $(GATE_OUT)/open_gate.log && \
+		[ $$flagged -gt 0 ]; then echo "PASS self-test: with every gate held open, $$flagged gates are flagged in test=registers"; \
+	else echo "FAIL self-test: the gates held open were not caught"; status=1; fi; \
+	for run in $(BENCH_RUNS); do \
+		log=$(GATE_OUT)/$${run#+test=}.log; \
+		$(call simulate_with,$(RTL_FILES),$(GATE_CHECK),$$run) > $$log 2>&1; \
+		if grep -q '^GATE ACTIVITY PASS$$' $$log && ! grep -q 'the clock gate rose' $$log; then \
+			echo "PASS gate activity $$run,$$(grep -m1 '^SUMMARY gate activity' $$log | cut -d: -f2)"; \
+		else echo "FAIL gate activity $$run: $$(grep -m1 -E 'the clock gate rose|^GATE ACTIVITY FAIL' $$log || echo 'no verdict')"; \
+			status=1; fi; \
+	done; exit $$status
 
 # SIGN-OFF
 # The sign-off command runs first on the final layout and the project's own
