@@ -27,7 +27,9 @@ CUT_ACCESS = 0x4
 SWEEP_CORE_RESET = 0x8
 
 # REG_RESET flag: the same for a write to NB_PRB15 and a register port reset
-# of arg1 reg_clk cycles. The bench leaves NB_PRB15 at a value of its own.
+# of arg1 reg_clk cycles, or with arg1 0 a pulse between two reg_clk edges
+# followed at once by the next request. The bench leaves NB_PRB15 at a value
+# of its own.
 SWEEP_PORT_RESET = 0x4
 SWEEP_TAIL = 4
 
@@ -580,6 +582,7 @@ def run_reg_reset():
     case = Case("reg_reset")
     link = Link(1, 8, 0, 100, 44, 400, seed=61)
     case.event(tm.REG_RESET, 1, SWEEP_PORT_RESET | (SWEEP_TAIL << 8))
+    case.event(tm.REG_RESET, 0, SWEEP_PORT_RESET | (SWEEP_TAIL << 8))
     common_setup(case, 100, avg_shift=3)
     link.configure(case)
     link.load(case, tacc=-20000, trate=300)

@@ -1078,9 +1078,12 @@ module tobago_dfe_tb;
   // payload to NB_PRB14. A write that the port had taken is performed once as
   // first given. The port takes the next request only when the handshake is
   // idle, so the read and write that follow the reset see their own values.
+  // With cycles 0 the reset is a pulse between two reg_clk edges and the read
+  // is raised as it ends.
   task automatic cut_by_port_reset(input int offset, input int cycles, input logic [31:0] value,
                                    inout logic [31:0] previous, output bit bad);
-    string       what = $sformatf("register port reset at offset %0d of a write", offset);
+    string       kind = cycles == 0 ? "reset pulse" : "reset";
+    string       what = $sformatf("register port %s at offset %0d of a write", kind, offset);
     realtime     take = 0.0;
     realtime     fall = 0.0;
     logic [31:0] after;
@@ -1101,24 +1104,28 @@ module tobago_dfe_tb;
         repeat (2) @(posedge reg_clk);
         take = $realtime;
       end
-      begin
-        repeat (offset) @(posedge clk);
-        #(clk_period * reset_phase($realtime));
-        reg_rst_n = 1'b0;
-        fall = $realtime;
-        reg_resets++;
-        reg_req = 1'b0;
-        #1;
-        reg_addr = ADDR_NB_PRB14;
-        reg_wdata = STRAY_VALUE;
-      end
-    join
-    repeat (cycles < 1 ? 1 : cycles) @(posedge reg_clk);
-    #(reg_period * 0.35);
-    reg_rst_n = 1'b1;
+    join_none
+    repeat (offset) @(posedge clk);
+    #(clk_period * reset_phase($realtime));
+    reg_rst_n = 1'b0;
+    fall = $realtime;
+    reg_resets++;
+    reg_req = 1'b0;
+    if (cycles == 0) begin
+      #(EDGE_MARGIN / 2.0);
+      reg_rst_n = 1'b1;
+    end else begin
+      #1;
+      reg_addr = ADDR_NB_PRB14;
+      reg_wdata = STRAY_VALUE;
+      repeat (cycles) @(posedge reg_clk);
+      #(reg_period * 0.35);
+      reg_rst_n = 1'b1;
+    end
 
-    after = fall > take ? value : previous;
-    reg_read(ADDR_NB_PRB15, 1'b1, data, read_done);
+    // take is still zero when the reset came before the port took the write
+    after = take != 0.0 && fall > take ? value : previous;
+    reg_read(ADDR_NB_PRB15, cycles != 0, data, read_done);
     if (read_done && data !== after)
       fail($sformatf("%s: NB_PRB15 reads %h, expected %h (reg_rst_n fell at %t, the port took the request at %t)",
                      what, data, after, fall, take));
@@ -1135,6 +1142,7 @@ module tobago_dfe_tb;
     string       failing = "";
     logic [31:0] previous = probe_shadow;
     logic [31:0] value;
+    string       kind = cycles == 0 ? "reset pulse" : "reset";
 
     timed_access(1'b1, ADDR_NB_PRB15, previous, 32'd0, capture);
     for (int offset = 1; offset <= capture + tail; offset++) begin
@@ -1143,8 +1151,8 @@ module tobago_dfe_tb;
       cut_by_port_reset(offset, cycles, value, previous, bad);
       if (bad) failing = {failing, $sformatf(" %0d", offset)};
     end
-    $display("SUMMARY register port reset across a write: offsets 1 to %0d, failing offsets:%s",
-             capture + tail, failing == "" ? " none" : failing);
+    $display("SUMMARY register port %s across a write: offsets 1 to %0d, failing offsets:%s",
+             kind, capture + tail, failing == "" ? " none" : failing);
   endtask
 
   // END OF STIMULUS
