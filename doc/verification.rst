@@ -21,7 +21,8 @@ Bench runs
    * - ``workload``
      - four 256-point symbols at 3.84 MS/s spanning a retune right after a CRS
        symbol, every SRAM busy in one window (printed as ``burst_from_ns`` and
-       ``burst_to_ns`` for power), FFT issue cycles
+       ``burst_to_ns`` for power), FFT issue cycles, each read of
+       ``FFT_CYCLES`` against the model's count
      - S6
    * - ``size128``
      - 1.92 MS/s with 128 points
@@ -37,14 +38,19 @@ Bench runs
      - R6, S1
    * - ``registers``
      - reset values, every register, write 1 to clear, state memories while
-       running and stopped, the live-valid flag, overrun at 15 and 16 cycles
-     -
+       running and stopped, a state read right after a refused write, the
+       live-valid flag, overrun at 15 and 16 cycles, reads held five cycles
+       past ``reg_ack``
+     - G1
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, a register write cut at eight delays,
-       an access on every port in the first cycle after the reset
-     - S5
+       a read and a write cut in every ``clk`` cycle of the access, an access
+       on every port in the first cycle after the reset
+     - S5, G6
    * - ``reg_reset``
-     - ``reg_rst_n`` alone in mid-traffic and mid-access, data path undisturbed
+     - ``reg_rst_n`` alone in mid-traffic and mid-access, a write cut in every
+       ``clk`` cycle of the access by a reset and by a pulse, data path
+       undisturbed
      - S5
    * - ``offcentre``
      - an off-centre narrowband (dk = 541) over both cyclic prefix lengths,
@@ -69,8 +75,90 @@ Bench runs
      -
 
 The RTL carries assertions for the 5-cycle hop latency, the one-cycle phase
-update and the FFT's bank hazards. Every run passes in Verilator, also from
-random and all-ones starting states, and in the four-state simulator.
+update and the FFT's bank hazards. Up to release 1.1 every run passed in
+Verilator, also from random and all-ones starting states, and in the
+four-state simulator. With the reset sweeps below, ``core_reset`` and
+``reg_reset`` fail on the RTL of release 1.1 in both simulators (run g6-1),
+and the other ten runs pass. The gate-level runs were not repeated with the new tests.
+
+Reset sweeps
+~~~~~~~~~~~~
+
+The specification's subsection "Register access across a core reset" states
+in edge counts when the core has answered an access. The
+``core_reset`` run checks it at every offset:
+
+- A write of AGC to 0x0002_0ABC comes first, so that the read's data differ
+  from zero and from the reset value 0x400. The bench times an undisturbed
+  read of AGC in ``clk`` edges from the request to ``reg_ack`` (15 on
+  release 1.1).
+- For offsets 1 to that count plus 4, a read and then a write of AGC are
+  cut by ``rst_n`` falling mid-cycle after the offset's ``clk`` edge, and
+  moved a quarter cycle where a ``reg_clk`` edge lies within 1 ns. The reset
+  lasts 6 ``clk`` cycles, and the request stays up until 6 ``reg_clk`` cycles after
+  its release.
+- The bench counts the edges itself: the port takes the request at the
+  second ``reg_clk`` edge, and the core answers at the fifth ``clk`` edge
+  after that one. A read the core had answered must return 0x0002_0ABC, any
+  other access zero with ``reg_ack`` rising at the third ``reg_clk`` edge
+  after the reset falls.
+- At every offset ``reg_ack`` rises once, stays high with unchanged
+  ``reg_rdata`` while the request is held, and falls after ``reg_req``. AGC
+  then reads 0x400, so a write performed again after the reset shows.
+
+The ``reg_reset`` run cuts a write to NB_PRB15 the same way by ``reg_rst_n``,
+once held for a ``reg_clk`` cycle and once as a 0.5 ns pulse between two
+``reg_clk`` edges. The requester drops the request with the reset and moves
+the payload to NB_PRB14. NB_PRB15 must then read the written value when the
+port had taken the write before the reset fell, and its old value when it had
+not. A write and a read of NB_PRB15 and a read of NB_PRB14 follow at once,
+and must see their own values, because the port takes no request before the
+handshake is idle. After the pulse the read is raised as the pulse ends.
+
+Each sweep prints a ``SUMMARY`` line with its failing offsets. On release 1.1
+a read fails at offsets 9 to 13, where the reset clears the answered data
+before the port captures them (design review G6), and a write fails at
+offset 4 of both port sweeps. There the port reset falls about 2 ns after
+the port took the write and before the next ``clk`` edge, and the write is
+lost. The specification has an access that the port had taken performed
+once, so the RTL or that sentence must change.
+
+Held reads and the FFT count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two reads in ``registers`` (ID, and AGC after a write) and the read of a
+state word keep ``reg_req`` up for five ``reg_clk`` cycles after ``reg_ack``
+rises, and ``reg_rdata`` must hold the read data at every edge of those
+cycles. The model gives ``FFT_CYCLES`` as N/2 log2 N issue cycles for the one
+butterfly (1,024 at N = 256), and passes it with each of the four figure
+reads of ``workload``. The first read comes 40 samples after the first
+symbol, so zero is allowed there too. The reads keep their places, so the
+stimulus and the power window are unchanged.
+
+Clock gate activity
+~~~~~~~~~~~~~~~~~~~
+
+``make gate-activity`` runs the twelve bench runs on the RTL in the
+four-state simulator with ``tb/gate_activity_check.sv`` added. It binds a
+checker to every ``dfe_clock_gate``, which fails when the gate's output rises
+after a low phase of its clock in which its enable, its reset term and
+``scan_en`` were all low. Each run must end with ``GATE ACTIVITY PASS`` and
+63 gates bound. The target first runs ``registers`` with a copy of the gate's
+RTL in which ``open_gate`` is 1, and all 63 gates must be flagged.
+
+The checker is not a file of the bench, because sign-off's design check
+refuses a bench that binds into the design::
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/gate_activity_check.sv:41 bind dfe_clock_gate
+
+Sign-off's mutant draws therefore do not count it. In a scratch copy of the
+RTL, run in the four-state simulator, we held ``u_realigner.u_clock_gate``
+open through its reset term, as mutant 95 does. ``workload`` and ``drift``
+still pass, and the checker fails both (38,712 of the 85,217 rising edges of
+all gates in ``workload``). The same change on ``u_reg_bridge.u_gate_read_data``
+is flagged too, and the held read of ID fails in ``registers``. A gate held
+open through its enable input is not flagged, because the checker judges the
+gate against its own ports.
 
 Mutants and coverage
 --------------------
@@ -124,8 +212,8 @@ at 0 (106) by ``test_mode``. ``u_loops.u_gate_magnitude`` held open (93) was
 proved equivalent, because its registers keep their own load condition. In
 the second draw ``scan_en`` stuck at 1 on a fine gate's test enable (10) is
 caught by ``drift``. That draw catches two fewer mutants in control logic
-than 1.0 did, and two of its new survivors (107 and 108) need tests that
-the bench does not have.
+than 1.0 did. Two of its new survivors (107 and 108) have port tests since
+bench-13, and the draws have not been run with them yet.
 
 Before bench-12 the bypass input of the register bridge's core reset
 synchronizer, inverted, survived. Scan test holds ``test_mode`` high, which is
@@ -135,10 +223,11 @@ register access completes with both resets released.
 Survivors
 ---------
 
-Every survivor of bench-13 is listed with the test that it needs. The bench
-is locked for release 1.1, so these tests are left for the next change of
-the bench. A survivor marked as needing no port test changes no port under
-any stimulus that the specification allows.
+Every survivor of bench-13 is listed with the test that it needs and the
+test that now covers it. A survivor marked as needing no port test changes
+no port under any stimulus that the specification allows. The tests added
+after bench-13 were checked against a copy of each mutant made by hand in a
+scratch copy of the RTL, not by a mutant draw.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +236,7 @@ any stimulus that the specification allows.
      - Mutant
      - In 1.0
      - Test it needs
+     - Covered by
    * - first, 19
      - ``read_pending`` of FFT bank 2 stuck at 1, so its output register
        loads in every cycle
@@ -155,12 +245,14 @@ any stimulus that the specification allows.
        register reloads the same word and only power changes. A count of the
        register's loads against the bank's reads, in the simulator as the
        enable duty script counts gate edges, would show it.
+     - none, power only
    * - first, 90
      - ``u_reg_bridge.access`` without reset
      - 90
      - No port test. Its input is 0 while the core side is in reset, and the
        synchronized reset lasts at least two ``clk`` edges, so it differs only
        while every reader is itself in reset.
+     - none
    * - first, 95
      - ``u_realigner.u_clock_gate`` held open (its ``~rst_n`` term always
        1)
@@ -170,30 +262,38 @@ any stimulus that the specification allows.
        power changes. A gate activity check, failing when a gate's output
        rises after a low phase in which its enable, its reset and ``scan_en``
        were all low, would catch it and every other gate held open.
+     - ``make gate-activity``, in the simulator beside sign-off, so the draw
+       does not count it
    * - first, 97
      - ``u_rotator.rotated_valid`` without reset
      - 96
      - No port test, for the reason given for 90 (its input
        ``product_valid`` has a reset).
+     - none
    * - second, 13
      - stage 1 of ``u_reg_bridge.u_busy_sync`` stuck at 1
      - 12
      - No port test. The core finishes an access within about 8 core cycles
        of a port reset, while the port cannot raise a new request for 80 ns.
+     - none. The port reset pulse of ``reg_reset``, with the next request
+       raised as the pulse ends, does not catch it either.
    * - second, 25
      - as first, 19
      - 25
      - as first, 19
+     - none, power only
    * - second, 26
      - ``u_demapper.delta_im`` without reset
      - 27, proved equivalent
      - No port test. It loads on every edge of the demapper's unit gate,
        which is open in reset, from ``raw_im``, which has a reset. The proof
        that settled it on 1.0 did not finish on 1.1.
+     - none
    * - second, 98
      - ``u_fft.issue_valid`` without reset
      - 98
      - No port test, for the reason given for 90.
+     - none
    * - second, 105
      - ``u_reg_bridge.u_gate_read_data`` held open
      - not drawn
@@ -201,31 +301,31 @@ any stimulus that the specification allows.
        ``reg_ack`` rises and checks ``reg_rdata`` in each. With the gate
        open, ``reg_rdata`` loads 0 about four ``reg_clk`` edges after the
        acknowledge, once ``ack_seen`` has fallen, while ``reg_ack`` is still
-       high, where the interface notes hold the data valid. The bench's CPU
-       samples on the first edge and drops the request at once, so it never
-       sees the change. The gate activity check of 95 would catch it too.
+       high, where the interface notes hold the data valid.
+     - ``registers``, the held read of ID fails at the eighth edge after the
+       acknowledge, and ``make gate-activity``
    * - second, 107
      - the load of ``u_hop_ctrl.access_write`` taken on the inverted
        condition of ``st_req & access_refused``
      - not drawn
      - A state memory write refused while ``STATUS.busy`` is set, then, with
        the engine stopped, a read of an entry that holds nonzero data. The
-       mutant answers that read with zero. It belongs in the ``registers``
-       run.
+       mutant answers that read with zero.
+     - ``registers``, the read of entry 5 after the refused write reads zero
    * - second, 108
      - the enable of ``u_fft.u_gate_cycles`` never high
        (``transform_start`` stuck at 1 in ``!transform_start``)
      - not drawn
-     - ``FFT_CYCLES`` then stays 0. The bench reads it only for the figure
-       and checks no value. The ``workload`` run should fail when a read of
-       ``FFT_CYCLES`` after a transform differs from the reference model's
-       count.
+     - A read of ``FFT_CYCLES`` after a transform that must equal the
+       reference model's count. The mutant leaves it at 0.
+     - ``workload``, the second figure read gives 0 against 1,024
    * - second, 110
      - ``hop_busy`` equal to ``run``
      - 106
      - No port test. The two differ only within 5 cycles of a hop during
        which run is cleared, and a register access reaches the core at least
        15 cycles after the CTRL write.
+     - none
 
 Two survivors of the second draw of 1.0 were not drawn in 1.1 and need no
 port test either: ``hop_cell`` without reset (0), which is read only after a
@@ -275,8 +375,17 @@ these among them.
      - A gate that closes when its registers should load gives wrong data at
        the ports. Mutants of gate enables are caught.
      - A gate open more often than its enable changes no port that the
-       bench watches (mutants 93 and 95 of the first draw, 105 of the
-       second, which a longer read would show).
+       bench watches, where its registers keep their own load condition
+       (mutants 93 and 95 of the first draw). The held reads of
+       ``registers`` show 105 of the second.
+   * - Gate activity (``make gate-activity``)
+     - Every run on the RTL in the simulator, with a checker on each of the
+       63 gates. A gate whose output rises after a low phase with its
+       enable, reset and ``scan_en`` low fails, so a gate held open by its
+       own logic is caught whatever its registers do. The self-test holds
+       every gate open.
+     - A gate held open through its enable input, and the netlists. The
+       mutant draws do not run it.
    * - Equivalence of the final netlist to the RTL of 1.0 (``make
        equivalence-release``)
      - Each gate stands for the enable of its flops in 1.0. A gate closed
@@ -331,13 +440,15 @@ Not covered
   in input buffer 1, are not stimulated.
 - With ``test_mode`` high, the release of ``reg_rst_n`` is checked only by
   the accesses that complete after it, not by how soon the port answers.
-- A clock gate that opens more often than its enable is seen by no check
-  other than power (mutants 93 and 95 of the first draw, 105 of the
-  second).
-- No run checks the value of ``FFT_CYCLES`` (mutant 108), or a state memory
-  read that follows a refused write (mutant 107).
-- A core reset asserted between ``core_ack`` and the port side's capture of
-  ``reg_rdata`` is not stimulated. It clears the answered read data while
-  the port samples it (design review G6).
-- A read that holds ``reg_req`` for several ``reg_clk`` cycles after
-  ``reg_ack`` is not run (design review G1).
+- A clock gate held open through its enable input is seen by no check other
+  than power. The gate activity check runs on the RTL in the simulator only,
+  so the mutant draws count no mutant that it alone catches.
+- The reset sweeps fail on release 1.1 (run g6-1). A core reset between the
+  core's answer and the port's capture clears the answered read data
+  (design review G6), and a port reset just after the port took a write
+  loses the write.
+- Each offset of a reset sweep is run at one phase of ``reg_clk`` against
+  ``clk``. The synchronizers of the RTL take exactly two edges, so the extra
+  edge that the specification allows in silicon is not simulated.
+- The gate-level runs, mutant draws and coverage were not rerun with the
+  tests added after bench-13.
