@@ -151,14 +151,14 @@ refuses a bench that binds into the design::
 
    fail bench/inside: 1 places where the bench reaches inside the design: tb/gate_activity_check.sv:41 bind dfe_clock_gate
 
-Sign-off's mutant draws therefore do not count it. In a scratch copy of the
-RTL, run in the four-state simulator, we held ``u_realigner.u_clock_gate``
-open through its reset term, as mutant 95 does. ``workload`` and ``drift``
-still pass, and the checker fails both (38,712 of the 85,217 rising edges of
-all gates in ``workload``). The same change on ``u_reg_bridge.u_gate_read_data``
-is flagged too, and the held read of ID fails in ``registers``. A gate held
-open through its enable input is not flagged, because the checker judges the
-gate against its own ports.
+Sign-off's mutant draws therefore do not count it. In run activity-1 we held
+``u_realigner.u_clock_gate`` open through its reset term, as mutant 95
+does, in a scratch copy of the RTL in the four-state simulator. ``workload``
+and ``drift`` still pass, and the checker fails both (38,712 of the 85,217
+rising edges of all gates in ``workload``). The same change on
+``u_reg_bridge.u_gate_read_data`` is flagged too, and the held read of ID
+fails in ``registers``. A gate held open through its enable input is not
+flagged, because the checker judges the gate against its own ports.
 
 Mutants and coverage
 --------------------
@@ -226,8 +226,8 @@ Survivors
 Every survivor of bench-13 is listed with the test that it needs and the
 test that now covers it. A survivor marked as needing no port test changes
 no port under any stimulus that the specification allows. The tests added
-after bench-13 were checked against a copy of each mutant made by hand in a
-scratch copy of the RTL, not by a mutant draw.
+after bench-13 were checked in run probe-1 against a copy of each mutant
+made by hand in a scratch copy of the RTL, not by a mutant draw.
 
 .. list-table::
    :header-rows: 1

@@ -550,3 +550,21 @@ every run.
      - -
      - -
      - :doc:`core_reset_sweep`
+   * - probe-1
+     - survivors 13, 105, 107 and 108 made by hand in scratch copies of the RTL, bench of bb66e0c, 105, 107 and 108 caught, 13 not
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`survivor_tests`
+   * - activity-1
+     - ``make gate-activity`` on bb66e0c, 12 of 12 runs pass the check, self-test and mutant 95 made by hand fail it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`survivor_tests`
