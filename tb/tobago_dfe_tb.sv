@@ -1075,9 +1075,10 @@ module tobago_dfe_tb;
 
   // One write to NB_PRB15, with reg_rst_n falling in the given clk cycle after
   // the request. The requester is reset with the port and then moves the
-  // payload to NB_PRB14. A write that the port had taken is performed once as
-  // first given. The port takes the next request only when the handshake is
-  // idle, so the read and write that follow the reset see their own values.
+  // payload to NB_PRB14. A write has reached the core once the first clk edge
+  // after the port took it has passed, and is then performed once as first
+  // given. The port takes the next request only when the handshake is idle,
+  // so the read and write that follow the reset see their own values.
   // With cycles 0 the reset is a pulse between two reg_clk edges and the read
   // is raised as it ends.
   task automatic cut_by_port_reset(input int offset, input int cycles, input logic [31:0] value,
@@ -1085,6 +1086,7 @@ module tobago_dfe_tb;
     string       kind = cycles == 0 ? "reset pulse" : "reset";
     string       what = $sformatf("register port %s at offset %0d of a write", kind, offset);
     realtime     take = 0.0;
+    realtime     reached = 0.0;
     realtime     fall = 0.0;
     logic [31:0] after;
     logic [31:0] data;
@@ -1103,6 +1105,8 @@ module tobago_dfe_tb;
       begin
         repeat (2) @(posedge reg_clk);
         take = $realtime;
+        do @(posedge clk); while ($realtime <= take);
+        reached = $realtime;
       end
     join_none
     repeat (offset) @(posedge clk);
@@ -1123,12 +1127,12 @@ module tobago_dfe_tb;
       reg_rst_n = 1'b1;
     end
 
-    // take is still zero when the reset came before the port took the write
-    after = take != 0.0 && fall > take ? value : previous;
+    // reached is still zero when the reset came before the write reached the core
+    after = reached != 0.0 && fall > reached ? value : previous;
     reg_read(ADDR_NB_PRB15, cycles != 0, data, read_done);
     if (read_done && data !== after)
-      fail($sformatf("%s: NB_PRB15 reads %h, expected %h (reg_rst_n fell at %t, the port took the request at %t)",
-                     what, data, after, fall, take));
+      fail($sformatf("%s: NB_PRB15 reads %h, expected %h (reg_rst_n fell at %t, the port took the request at %t, the next clk edge is at %t)",
+                     what, data, after, fall, take, reached));
     previous = {25'd0, ~after[6:0]};
     reg_write(ADDR_NB_PRB15, previous);
     reg_check(ADDR_NB_PRB15, previous, 1'b1);
