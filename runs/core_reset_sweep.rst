@@ -31,7 +31,9 @@ gives the same failing offsets in both runs.
 The port reset at offset 4 falls 2.2 ns after the port has taken the write,
 before the next ``clk`` edge, and the write is lost. The specification has a
 write that the port had taken performed once, so either the RTL or that
-sentence must change.
+sentence must change. The sentence was corrected in commit 538613b: a write
+is performed only once the first ``clk`` edge after the port took it has
+passed, and the bench expects that since commit 02afd61.
 
 .. list-table::
    :header-rows: 1
