@@ -21,10 +21,16 @@ BURST = 0x0D
 # the number of clk cycles in bits 15:8 after the port has taken it.
 CUT_ACCESS = 0x4
 
-# CORE_RESET flag: the bench cuts a read and then a write of AGC by a reset
-# of arg1 clk cycles falling in every clk cycle from the request to the
-# capture of an undisturbed access, and bits 15:8 cycles more.
+# CORE_RESET flag: the bench cuts accesses by a reset of arg1 clk cycles (3 ns
+# for 0) falling in every clk cycle from seven before the request to the
+# capture of an undisturbed access, and bits 15:8 cycles more. Bits 19:16
+# select a read and a write of AGC and a read and a write of a state word,
+# bits 21:20 add the port reset before (1) or after (2) rst_n, and bit 22
+# releases the port first.
 SWEEP_CORE_RESET = 0x8
+ALL_ACCESSES = 0xF
+PORT_BEFORE = 1
+PORT_AFTER = 2
 
 # REG_RESET flag: the same for a write to NB_PRB15 and a register port reset
 # of arg1 reg_clk cycles, or with arg1 0 a pulse between two reg_clk edges
@@ -535,6 +541,12 @@ def run_registers():
     return case.finish()
 
 
+def core_sweep(case, cycles, port=0, port_first=False):
+    flags = (SWEEP_CORE_RESET | (SWEEP_TAIL << 8) | (ALL_ACCESSES << 16) | (port << 20)
+             | (int(port_first) << 22))
+    case.event(tm.CORE_RESET, cycles, flags)
+
+
 def run_core_reset():
     case = Case("core_reset")
     link = Link(2, 6, 0, 50, 37, 77, seed=51)
@@ -546,7 +558,12 @@ def run_core_reset():
     # a write cut at each cycle of its way into the core is not performed after the reset
     for delay in range(8):
         case.event(tm.CORE_RESET, 2, CUT_ACCESS | (delay << 8))
-    case.event(tm.CORE_RESET, 6, SWEEP_CORE_RESET | (SWEEP_TAIL << 8))
+    # accesses cut at every clk cycle by resets of each length, and by both resets
+    for cycles in (6, 1, 0, 50):
+        core_sweep(case, cycles)
+    for port in (PORT_BEFORE, PORT_AFTER):
+        for port_first in (True, False):
+            core_sweep(case, 50, port, port_first)
 
     configure()
     link.load(case, tacc=10000)

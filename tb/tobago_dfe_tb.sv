@@ -18,6 +18,10 @@ module tobago_dfe_tb;
   localparam real REG_CLK_START = 3.3;      // ns, first reg_clk toggle
   localparam real EDGE_MARGIN = 1.0;        // ns, least distance of a swept reset from a reg_clk edge
   localparam int SWEEP_HOLD = 6;            // reg_clk cycles the request stays up after a swept reset
+  localparam int REQUEST_LEAD = 4;          // reg_clk cycles from a sweep point's start to its request
+  localparam int FIRST_OFFSET = -7;         // clk cycles, a core reset up to three reg_clk cycles before the request
+  localparam real PORT_SHIFT = 30.0;        // ns, the port reset against rst_n in a sweep with both resets
+  localparam real SHORT_RESET = 3.0;        // ns, the shortest swept core reset
 
   // REGISTERS
   localparam logic [9:0]  ADDR_ID = 10'h000;
@@ -25,12 +29,15 @@ module tobago_dfe_tb;
   localparam logic [9:0]  ADDR_AGC = 10'h003;
   localparam logic [9:0]  ADDR_NB_PRB14 = 10'h01E;
   localparam logic [9:0]  ADDR_NB_PRB15 = 10'h01F;
+  localparam logic [9:0]  ADDR_STATE_SWEEP = 10'h104;   // entry 2 of u_state0, bits 31:0
   localparam logic [9:0]  ADDR_FFT_CYCLES = 10'h021;
   localparam logic [31:0] ID_VALUE = 32'h7D0F_E001;
   localparam logic [31:0] PROBE_VALUE = 32'h0000_0055;
   localparam logic [31:0] STRAY_VALUE = 32'h0000_002A;
   localparam logic [31:0] AGC_RESET = 32'h0000_0400;
   localparam logic [31:0] SWEEP_AGC = 32'h0002_0ABC;
+  localparam logic [31:0] STATE_OLD = 32'h5A5A_1234;
+  localparam logic [31:0] STATE_NEW = 32'hA5A5_EDCB;
 
   // EVENT CODES
   localparam logic [7:0] OP_END = 8'h00;
@@ -57,6 +64,10 @@ module tobago_dfe_tb;
 
   typedef enum int {RUN_CLEAR, RUN_ON, RUN_UNKNOWN} run_state_t;
   typedef enum int {ACCESS_DONE, ACCESS_TIMEOUT, ACCESS_RESET} access_status_t;
+  localparam int ACCESS_AGC_READ = 0;
+  localparam int ACCESS_AGC_WRITE = 1;
+  localparam int ACCESS_STATE_READ = 2;
+  localparam int ACCESS_STATE_WRITE = 3;
 
   // PORTS
   logic        clk = 1'b0;
@@ -419,6 +430,11 @@ module tobago_dfe_tb;
   logic [7:0]  held_user;
   logic        held_last;
 
+  // A core reset pulse may fall and rise between two clk edges.
+  bit         reset_pulsed = 1'b0;
+
+  always @(negedge rst_n) reset_pulsed = 1'b1;
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (watchdog_limit != 0 && cycle > watchdog_limit && !finished) begin
@@ -447,6 +463,17 @@ module tobago_dfe_tb;
       hop_phase = 0;
       stream_held = 1'b0;
     end else begin
+      if (reset_pulsed) begin
+        released_cycles = 0;
+        ready_reported = 1'b0;
+        hop_phase = 0;
+        stream_held = 1'b0;
+        if (packet_beats != 0) begin
+          packets_cut++;
+          packet_beats = 0;
+        end
+      end
+      reset_pulsed = 1'b0;
       released_cycles++;
 
       // Unknown outputs
@@ -577,7 +604,11 @@ module tobago_dfe_tb;
   realtime last_ack_rise = 0.0;
   int      ack_rises = 0;
 
+  realtime last_clk_rise = 0.0;
+
   always @(posedge reg_clk) last_reg_rise = $realtime;
+
+  always @(posedge clk) last_clk_rise = $realtime;
 
   always @(posedge reg_ack) begin
     ack_rises++;
@@ -877,15 +908,21 @@ module tobago_dfe_tb;
   endtask
 
   // RESET SWEEPS
+  // Both clocks run free at fixed periods, so the bench finds their edges
+  // from the last one seen. No clk edge falls on a reg_clk edge at these
+  // periods.
+  function automatic realtime clk_rise_after(realtime at, int count);
+    return last_clk_rise + ($floor((at - last_clk_rise) / clk_period) + count) * clk_period;
+  endfunction
+
+  function automatic realtime reg_rise_after(realtime at, int count);
+    return last_reg_rise + ($floor((at - last_reg_rise) / reg_period) + count) * reg_period;
+  endfunction
+
   function automatic real reg_edge_distance(realtime at);
-    real nearest = reg_period;
-    realtime edge_time;
-    for (int step = -1; step <= 3; step++) begin
-      edge_time = last_reg_rise + step * reg_period;
-      if (edge_time - at < nearest && at - edge_time < nearest)
-        nearest = edge_time > at ? edge_time - at : at - edge_time;
-    end
-    return nearest;
+    real cycles = (at - last_reg_rise) / reg_period;
+    real late = (cycles - $floor(cycles)) * reg_period;
+    return late < reg_period - late ? late : reg_period - late;
   endfunction
 
   // A swept reset falls mid-cycle, or a quarter cycle off when a reg_clk edge
@@ -924,33 +961,6 @@ module tobago_dfe_tb;
     if (reg_ack !== 1'b0) fail($sformatf("reg_ack stayed high after the timed access to %03h", address));
   endtask
 
-  // Holds the request up until done is set, and checks that reg_ack and
-  // reg_rdata do not move from the first acknowledged value.
-  task automatic hold_answer(ref bit done, output logic [31:0] answer, output bit acknowledged, input string what);
-    int  waited = 0;
-    bit  reported = 1'b0;
-    acknowledged = 1'b0;
-    answer = '0;
-    while (reg_ack !== 1'b1 && waited < 2 * REG_TIMEOUT) begin
-      @(reg_clk);
-      waited++;
-    end
-    if (reg_ack !== 1'b1) begin
-      fail($sformatf("%s: reg_ack did not rise", what));
-      return;
-    end
-    acknowledged = 1'b1;
-    answer = reg_rdata;
-    while (!done) begin
-      @(reg_clk);
-      if ((reg_ack !== 1'b1 || reg_rdata !== answer) && !reported) begin
-        reported = 1'b1;
-        fail($sformatf("%s: reg_ack %b reg_rdata %h while the request is held, first answered %h",
-                       what, reg_ack, reg_rdata, answer));
-      end
-    end
-  endtask
-
   task automatic drop_request(input string what);
     int waited = 0;
     @(negedge reg_clk);
@@ -962,114 +972,215 @@ module tobago_dfe_tb;
     if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack did not fall after reg_req fell", what));
   endtask
 
-  // One access to AGC, with rst_n falling in the given clk cycle after the
-  // request. The port takes the request at the second reg_clk edge that sees
-  // it and the core answers at the fifth clk edge after that one. A read the
-  // core had answered returns its data. Any other access completes with zero,
-  // reg_ack rising at the third reg_clk edge after rst_n fell. Either way AGC
-  // then holds its reset value, so a write performed again after the reset shows.
-  task automatic cut_by_core_reset(input bit write, input int offset, input int cycles, output bit answered,
-                                   output bit bad);
-    string       kind = write ? "write" : "read";
-    string       what = $sformatf("core reset at offset %0d of a %s", offset, kind);
-    realtime     take = 0.0;
-    realtime     answer_edge = 0.0;
-    realtime     fall = 0.0;
-    realtime     third = 0.0;
+  // One access, with rst_n falling in the given clk cycle after the request
+  // (before it for an offset below 1) and, in a sweep with both resets,
+  // reg_rst_n falling PORT_SHIFT before or after rst_n. The expected outcome
+  // follows the specification's edge counts. The port takes the request at
+  // the second reg_clk edge that sees it. The core answers at the fifth clk
+  // edge after that one, or the tenth for a state word, where the memories
+  // write at the sixth. A read the core had answered returns its data, and
+  // any other access taken by the second reg_clk edge after rst_n fell
+  // completes with zero, reg_ack rising at the third reg_clk edge after the
+  // fall. Such an access is performed after the reset only if the port took
+  // it after the third clk edge after rst_n rose. A request taken later is a
+  // new access after the reset. With the port reset too, the requester drops
+  // its request and nothing is performed after the resets.
+  task automatic cut_access(input int kind, input int offset, input int cycles, input int port_mode,
+                            input bit port_first, output bit skipped, output bit answered, output bit bad);
+    bit          write = kind == ACCESS_AGC_WRITE || kind == ACCESS_STATE_WRITE;
+    bit          state = kind == ACCESS_STATE_READ || kind == ACCESS_STATE_WRITE;
+    logic [9:0]  address = state ? ADDR_STATE_SWEEP : ADDR_AGC;
+    logic [31:0] value = state ? STATE_NEW : SWEEP_AGC;
+    string       what;
+    realtime     start;
+    realtime     request;
+    realtime     take;
+    realtime     fall;
+    realtime     rise;
+    realtime     port_fall = 0.0;
+    realtime     port_rise = 0.0;
+    realtime     answer_edge;
+    realtime     ack_time = 0.0;
+    bit          new_access;
+    bit          performed;
+    bit          after_reset;
+    bit          acknowledged = 1'b0;
+    bit          reported = 1'b0;
     int          rises;
     int          errors_before;
-    int          count;
-    bit          done = 1'b0;
-    bit          acknowledged;
-    logic [31:0] answer;
+    int          waited;
+    logic [31:0] answer = '0;
     logic [31:0] want;
+    logic [31:0] want_back;
     logic [31:0] data;
     bit          read_done;
 
-    if (!write) reg_write(ADDR_AGC, SWEEP_AGC);
-    repeat (2) @(negedge reg_clk);
+    what = $sformatf("%s at offset %0d of %s", sweep_name(cycles, port_mode, port_first), offset, access_name(kind));
+    skipped = 1'b0;
+    answered = 1'b0;
+    bad = 1'b0;
+    if (kind == ACCESS_AGC_READ) reg_write(ADDR_AGC, SWEEP_AGC);
+
+    // times of the point
+    @(negedge reg_clk);
+    start = $realtime;
+    request = start + REQUEST_LEAD * reg_period;
+    fall = clk_rise_after(request, offset);
+    fall = fall + reset_phase(fall) * clk_period;
+    rise = cycles == 0 ? fall + SHORT_RESET : clk_rise_after(fall, cycles) + 0.29 * clk_period;
+    if (port_mode != 0) begin
+      port_fall = port_mode == 1 ? fall - PORT_SHIFT : fall + PORT_SHIFT;
+      port_rise = port_first ? rise - PORT_SHIFT : rise + PORT_SHIFT;
+      if (port_fall <= request || port_rise <= port_fall) begin
+        skipped = 1'b1;
+        return;
+      end
+    end
     errors_before = errors;
     rises = ack_rises;
-    reg_we = write;
-    reg_addr = ADDR_AGC;
-    reg_wdata = SWEEP_AGC;
-    reg_req = 1'b1;
-    register_accesses++;
 
     fork
       begin
-        repeat (2) @(posedge reg_clk);
-        take = $realtime;
-        count = 0;
-        while (count < 5) begin
-          @(posedge clk);
-          if ($realtime > take) count++;
-        end
-        answer_edge = $realtime;
+        #(request - $realtime);
+        reg_we = write;
+        reg_addr = address;
+        reg_wdata = value;
+        reg_req = 1'b1;
+        register_accesses++;
       end
       begin
-        repeat (offset) @(posedge clk);
-        #(clk_period * reset_phase($realtime));
+        #(fall - $realtime);
         rst_n = 1'b0;
-        fall = $realtime;
         core_resets++;
         run_state = RUN_CLEAR;
-        fork
-          begin
-            repeat (3) @(posedge reg_clk);
-            third = $realtime;
-          end
-          begin
-            repeat (cycles) @(posedge clk);
-            #(clk_period * 0.29);
-            rst_n = 1'b1;
-          end
-        join
-        repeat (SWEEP_HOLD) @(negedge reg_clk);
-        done = 1'b1;
+        #(rise - fall);
+        rst_n = 1'b1;
       end
-      hold_answer(done, answer, acknowledged, what);
+      if (port_mode != 0) begin
+        #(port_fall - $realtime);
+        reg_rst_n = 1'b0;
+        reg_resets++;
+        reg_req = 1'b0;
+        #(port_rise - port_fall);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        #(request - $realtime);
+        waited = 0;
+        while (waited < 2 * SWEEP_HOLD) begin
+          @(reg_clk);
+          if (reg_req && reg_ack === 1'b1) begin
+            if (!acknowledged) begin
+              acknowledged = 1'b1;
+              answer = reg_rdata;
+              ack_time = last_ack_rise;
+            end else if (reg_rdata !== answer && !reported) begin
+              reported = 1'b1;
+              fail($sformatf("%s: reg_rdata %h while the request is held, first answered %h", what, reg_rdata, answer));
+            end
+          end
+          if (rst_n === 1'b1 && reg_rst_n === 1'b1 && $realtime > rise && $realtime > port_rise) begin
+            if (acknowledged || !reg_req) waited++;
+            else if ($realtime > rise + REG_TIMEOUT * reg_period) begin
+              fail($sformatf("%s: reg_ack did not rise", what));
+              break;
+            end
+          end
+        end
+        if (reg_req) drop_request(what);
+      end
     join
-    drop_request(what);
 
-    answered = fall > answer_edge;
-    want = answered && !write ? SWEEP_AGC : 32'd0;
-    if (acknowledged && answer !== want)
-      fail($sformatf("%s: reg_rdata %h, expected %h (rst_n fell at %t, the core answers at %t)",
-                     what, answer, want, fall, answer_edge));
-    if (acknowledged && !answered && last_ack_rise != third)
-      fail($sformatf("%s: reg_ack rose at %t, expected at the third reg_clk edge after rst_n fell (%t)",
-                     what, last_ack_rise, third));
-    if (ack_rises - rises != 1)
+    // expected outcome
+    take = reg_rise_after(request, 2);
+    answer_edge = clk_rise_after(take, kind == ACCESS_STATE_READ ? 10 : 5);
+    new_access = take > reg_rise_after(fall, 2);
+    answered = !new_access && fall > answer_edge;
+    if (port_mode == 0) begin
+      after_reset = new_access || (take > fall && take > clk_rise_after(rise, 3));
+      performed = after_reset || (take < fall && fall > clk_rise_after(take, state ? 6 : 4));
+    end else begin
+      after_reset = 1'b0;
+      performed = take < fall && fall > clk_rise_after(take, state ? 6 : 4) && port_fall > clk_rise_after(take, 1);
+    end
+    if (new_access) want = write ? 32'd0 : state ? STATE_OLD : AGC_RESET;
+    else want = answered && !write ? (state ? STATE_OLD : SWEEP_AGC) : 32'd0;
+
+    if (acknowledged && (port_mode == 0 || ack_time < port_fall)) begin
+      if (answer !== want)
+        fail($sformatf("%s: reg_rdata %h, expected %h (rst_n fell at %t, the port took the request at %t, the core answers at %t)",
+                       what, answer, want, fall, take, answer_edge));
+      if (!new_access && !answered && (ack_time < reg_rise_after(fall, 3) - 0.001 || ack_time > reg_rise_after(fall, 3) + 0.001))
+        fail($sformatf("%s: reg_ack rose at %t, expected at the third reg_clk edge after rst_n fell (%t)",
+                       what, ack_time, reg_rise_after(fall, 3)));
+    end
+    if (port_mode == 0 ? ack_rises - rises != 1 : ack_rises - rises > 1 || (ack_rises != rises && ack_time > port_fall))
       fail($sformatf("%s: reg_ack rose %0d times", what, ack_rises - rises));
 
-    reg_read(ADDR_AGC, 1'b1, data, read_done);
-    if (read_done && data !== AGC_RESET)
-      fail($sformatf("%s: AGC reads %h after the reset, expected its reset value %h", what, data, AGC_RESET));
+    // a write performed again after the reset shows
+    if (state) want_back = write && performed ? STATE_NEW : STATE_OLD;
+    else want_back = write && after_reset ? SWEEP_AGC : AGC_RESET;
+    reg_read(address, 1'b1, data, read_done);
+    if (read_done && data !== want_back)
+      fail($sformatf("%s: %03h reads %h after the reset, expected %h", what, address, data, want_back));
+    if (state && read_done && data !== STATE_OLD) reg_write(ADDR_STATE_SWEEP, STATE_OLD);
     bad = errors != errors_before;
   endtask
 
-  task automatic sweep_core_reset(input int cycles, input int tail);
+  function automatic string sweep_name(input int cycles, input int port_mode, input bit port_first);
+    string name = cycles == 0 ? $sformatf("core reset of %0.0f ns", SHORT_RESET)
+                              : $sformatf("core reset of %0d cycles", cycles);
+    if (port_mode == 1) name = {name, $sformatf(" with the port reset %0.0f ns before", PORT_SHIFT)};
+    if (port_mode == 2) name = {name, $sformatf(" with the port reset %0.0f ns after", PORT_SHIFT)};
+    if (port_mode != 0 && port_first) name = {name, ", port released first"};
+    if (port_mode != 0 && !port_first) name = {name, ", core released first"};
+    return name;
+  endfunction
+
+  function automatic string access_name(input int kind);
+    case (kind)
+      ACCESS_AGC_READ: return "a read of AGC";
+      ACCESS_AGC_WRITE: return "a write of AGC";
+      ACCESS_STATE_READ: return "a read of a state word";
+      default: return "a write of a state word";
+    endcase
+  endfunction
+
+  // Bits 3:0 of kinds select the accesses, port_mode 1 or 2 adds the port
+  // reset before or after rst_n.
+  task automatic sweep_core_reset(input int cycles, input int tail, input logic [3:0] kinds, input int port_mode,
+                                  input bit port_first);
     int    capture;
     int    first_answered;
+    int    points;
+    bit    skipped;
     bit    answered;
     bit    bad;
     string failing;
-    string kind;
 
-    reg_write(ADDR_AGC, SWEEP_AGC);
-    timed_access(1'b0, ADDR_AGC, 32'd0, SWEEP_AGC, capture);
-    for (int write = 0; write < 2; write++) begin
-      kind = write ? "write" : "read";
-      first_answered = -1;
+    reg_write(ADDR_STATE_SWEEP, STATE_OLD);
+    for (int kind = 0; kind < 4; kind++) begin
+      if (!kinds[kind]) continue;
+      if (kind == ACCESS_AGC_READ || kind == ACCESS_AGC_WRITE) begin
+        reg_write(ADDR_AGC, SWEEP_AGC);
+        timed_access(1'b0, ADDR_AGC, 32'd0, SWEEP_AGC, capture);
+      end else begin
+        timed_access(1'b0, ADDR_STATE_SWEEP, 32'd0, STATE_OLD, capture);
+      end
+      first_answered = 0;
+      points = 0;
       failing = "";
-      for (int offset = 1; offset <= capture + tail; offset++) begin
-        cut_by_core_reset(write == 1, offset, cycles, answered, bad);
-        if (answered && first_answered < 0) first_answered = offset;
+      for (int offset = FIRST_OFFSET; offset <= capture + tail; offset++) begin
+        cut_access(kind, offset, cycles, port_mode, port_first, skipped, answered, bad);
+        if (skipped) continue;
+        points++;
+        if (answered && first_answered == 0) first_answered = offset;
         if (bad) failing = {failing, $sformatf(" %0d", offset)};
       end
-      $display("SUMMARY core reset across a %s: offsets 1 to %0d, answered from offset %0d, failing offsets:%s",
-               kind, capture + tail, first_answered, failing == "" ? " none" : failing);
+      if (failing == "") failing = " none";
+      $display("SUMMARY %s across %s: %0d offsets to %0d, answered from offset %0d, failing offsets:%s",
+               sweep_name(cycles, port_mode, port_first), access_name(kind), points, capture + tail, first_answered,
+               failing);
     end
   endtask
 
@@ -1212,7 +1323,7 @@ module tobago_dfe_tb;
         OP_SAMPLE: total += second + 2;
         OP_HOP: total += 16;
         OP_REG_WRITE, OP_REG_READ, OP_FFT_FIGURE: total += 150;
-        OP_CORE_RESET: total += second[3] ? 30000 : first + 1500;
+        OP_CORE_RESET: total += second[3] ? 20000 + 400 * first : first + 1500;
         OP_REG_RESET: total += second[2] ? 30000 : 3 * first + 1500;
         OP_DRAIN: total += first;
         default: total += 1;
@@ -1317,6 +1428,7 @@ module tobago_dfe_tb;
     reg_check(ADDR_ID, ID_VALUE, 1'b1);
     reg_write(ADDR_NB_PRB15, PROBE_VALUE);
     reg_check(ADDR_NB_PRB15, PROBE_VALUE, 1'b1);
+
     repeat (4) @(negedge clk);
   endtask
 
@@ -1398,7 +1510,7 @@ module tobago_dfe_tb;
           ready_reseeds++;
         end
         OP_CORE_RESET: begin
-          if (second[3]) sweep_core_reset(first, second[15:8]);
+          if (second[3]) sweep_core_reset(first, second[15:8], second[19:16], second[21:20], second[22]);
           else core_reset(first, second);
         end
         OP_REG_RESET: begin
