@@ -1355,6 +1355,76 @@ module tobago_dfe_tb;
       fail("s_axis_tready is not high after the first clk edge that follows the release of rst_n");
   endtask
 
+  // In scan test the port samples rst_n itself, so a core reset of two
+  // reg_clk periods must end every access with one rise of reg_ack. The edge
+  // counts of functional use do not apply, so the data may be the answer or
+  // zero.
+  task automatic test_mode_cut_reads();
+    int          capture;
+    int          rises;
+    int          waited;
+    bit          released;
+    bit          reported;
+    bit          acknowledged;
+    logic [31:0] answer;
+    logic [31:0] data;
+    bit          done;
+    string       what;
+
+    reg_write(ADDR_AGC, SWEEP_AGC);
+    timed_access(1'b0, ADDR_AGC, 32'd0, SWEEP_AGC, capture);
+    for (int offset = 1; offset <= capture + 4; offset++) begin
+      what = $sformatf("test mode core reset at offset %0d of a read of AGC", offset);
+      reg_write(ADDR_AGC, SWEEP_AGC);
+      repeat (2) @(negedge reg_clk);
+      reg_we = 1'b0;
+      reg_addr = ADDR_AGC;
+      reg_req = 1'b1;
+      register_accesses++;
+      rises = ack_rises;
+      released = 1'b0;
+      reported = 1'b0;
+      acknowledged = 1'b0;
+      answer = '0;
+      fork
+        begin
+          repeat (offset) @(posedge clk);
+          #(clk_period * reset_phase($realtime));
+          rst_n = 1'b0;
+          core_resets++;
+          run_state = RUN_CLEAR;
+          #(2 * reg_period + 1.0);
+          rst_n = 1'b1;
+          repeat (SWEEP_HOLD) @(negedge reg_clk);
+          released = 1'b1;
+        end
+        begin
+          waited = 0;
+          while ((!released || !acknowledged) && waited < 2 * REG_TIMEOUT) begin
+            @(reg_clk);
+            waited++;
+            if (reg_ack === 1'b1 && !acknowledged) begin
+              acknowledged = 1'b1;
+              answer = reg_rdata;
+            end else if (acknowledged && (reg_ack !== 1'b1 || reg_rdata !== answer) && !reported) begin
+              reported = 1'b1;
+              fail($sformatf("%s: reg_ack %b reg_rdata %h while the request is held, first answered %h",
+                             what, reg_ack, reg_rdata, answer));
+            end
+          end
+        end
+      join
+      if (!acknowledged) fail($sformatf("%s: reg_ack did not rise", what));
+      else if (answer !== SWEEP_AGC && answer !== 32'd0)
+        fail($sformatf("%s: reg_rdata %h, expected %h or zero", what, answer, SWEEP_AGC));
+      drop_request(what);
+      if (ack_rises - rises != 1) fail($sformatf("%s: reg_ack rose %0d times", what, ack_rises - rises));
+      reg_read(ADDR_AGC, 1'b1, data, done);
+      if (done && data !== AGC_RESET)
+        fail($sformatf("%s: AGC reads %h after the reset, expected %h", what, data, AGC_RESET));
+    end
+  endtask
+
   task automatic test_mode_run();
     int waited;
 
@@ -1429,6 +1499,8 @@ module tobago_dfe_tb;
     reg_write(ADDR_NB_PRB15, PROBE_VALUE);
     reg_check(ADDR_NB_PRB15, PROBE_VALUE, 1'b1);
 
+    // Reads cut by core resets of two reg_clk periods
+    test_mode_cut_reads();
     repeat (4) @(negedge clk);
   endtask
 
