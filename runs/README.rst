@@ -568,3 +568,21 @@ every run.
      - -
      - -
      - :doc:`survivor_tests`
+   * - g6-2
+     - RTL bench of f285c4e with the G6 fix from main and the sweeps of review H1 to H8, all 12 runs pass, 811 accesses cut by core resets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`core_reset_sweep`
+   * - bench-15
+     - mutants and coverage of f285c4e, 29 of 30 and 17 of 20 caught, second draw 28 of 30 and 18 of 20, 98.6% of lines
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Tobago-DFE verification, Mutants and coverage

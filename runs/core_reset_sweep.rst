@@ -50,3 +50,43 @@ passed, and the bench expects that since commit 02afd61.
    * - port reset across a write
      - 1 to 18
      - 4
+
+After the fix
+-------------
+
+Run g6-2 is the same command on commit f285c4e, which has the fix of G6 and
+of review item H3 from main, the corrected port reset rule in the bench
+(review H8) and the sweeps of review items H1, H4, H6 and H7. ``core_reset``
+now cuts 811 accesses in 32 sweeps, and every run passes (21 s for the bench
+check, beside a mutant draw on the same machine):
+
+::
+
+   PASS  bench        16 of 16 items passed, 21 s
+   SUMMARY core reset of 6 cycles across a read of AGC: 27 offsets to 19, answered from offset 9, failing offsets: none
+   SUMMARY core reset of 6 cycles across a read of a state word: 32 offsets to 24, answered from offset 14, failing offsets: none
+   SUMMARY register port reset across a write: offsets 1 to 18, failing offsets: none
+
+The bench of commit 01a57e2 on release 1.1's RTL, in a scratch copy, fails
+at 52 offsets, all in the answered window of a read of AGC or of the state
+word, and passes ``reg_reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - g6-1, RTL of 1.1
+     - 1.1 RTL, bench of 01a57e2
+     - g6-2, RTL of 1.2
+   * - core reset across a read of AGC, 6 cycles
+     - offsets 9 to 13
+     - offsets 9 to 13 and 15
+     - none
+   * - core reset across reads, all lengths and both resets
+     - not run
+     - 52 offsets
+     - none
+   * - port reset across a write
+     - offset 4 (rule corrected since)
+     - none
+     - none

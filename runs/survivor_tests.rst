@@ -74,4 +74,5 @@ among them, though their benches fail as in g6-1.
 
 Not checked: the hand-made copies stand for the mutants as the verification
 notes describe them, and sign-off's own mutants may differ in detail. The
-gate activity check was not run on netlists.
+mutant draws of bench-15 later caught 105, 107 and 108 and left 13 and 95.
+The gate activity check was not run on netlists.
