@@ -382,9 +382,10 @@ We found these parts correct:
        low for longer than the port takes to see the reset. That does not fit
        a metal-only release. The specification now says so (commit
        6ebcc58).
-     - needs a test: the ``core_reset`` sweep repeated with ``rst_n`` low for
-       one ``clk`` cycle and 3 ns, with requests from three ``reg_clk`` cycles
-       before the fall, and AGC read back against the rule above
+     - ``core_reset``, the sweeps with ``rst_n`` low for one ``clk`` cycle
+       and 3 ns, from seven ``clk`` cycles before the request, with AGC and
+       the state word read back against the rule above (commit 01a57e2,
+       passes in g6-2)
    * - H2
      - The port chooses between the answer and zero from two synchronizers,
        ``ack_seen`` and ``core_live_seen``. In silicon, ``core_ack`` leaves
@@ -418,7 +419,8 @@ We found these parts correct:
        so the hold term stays at 1 as the state clears. The RTL takes this
        form in commit 99f51bd, and the patch builds it.
      - not shown by zero-delay simulation. After the change, the
-       ``core_reset`` sweep and the RTL-to-netlist proof must pass.
+       ``core_reset`` sweep passes (g6-2). The RTL-to-netlist proof was not
+       run with the bench work.
    * - H4
      - With ``test_mode`` high, ``core_live`` follows the ``rst_n`` pin, so a
        pulse shorter than a ``reg_clk`` period can fall between edges and
@@ -437,9 +439,10 @@ We found these parts correct:
        least one ``reg_clk`` period while an access is in progress. The
        specification now asks for two ``reg_clk`` periods (commit 6ebcc58),
        since this release changes no RTL beyond G6.
-     - needs a test: in the ``test_mode`` run, a read cut by a 3 ns ``rst_n``
-       pulse just after the port takes it, which must end with one rise of
-       ``reg_ack``
+     - ``test_mode``, reads of AGC cut in every ``clk`` cycle by ``rst_n`` low
+       for two ``reg_clk`` periods, each ending with one rise of ``reg_ack``
+       (commit f285c4e, passes in g6-2). A 3 ns pulse in a scratch copy of
+       the bench leaves reads unanswered.
    * - H5
      - The subsection says that the answered read data and the acknowledge
        "are the only ``clk`` registers that the reset does not clear". The
@@ -467,9 +470,9 @@ We found these parts correct:
      - The subsection should give the sixth edge as the rule for the RTL, and
        the Reset table the silicon exception to "the SRAM contents are kept".
        Both added in commit 6ebcc58.
-     - needs a test: a ``core_reset`` sweep over a write to a state entry that
-       reads the entry back and expects the new value exactly when ``rst_n``
-       fell after that edge
+     - ``core_reset``, the sweeps over a write of state word 0x104 at four
+       reset lengths, which expect the new value exactly when ``rst_n`` fell
+       after the sixth edge (commit 01a57e2, passes in g6-2)
    * - H7
      - The ``core_reset`` sweep covers one reset length (six ``clk`` cycles)
        and AGC only. It does not cut a state-memory read, where release 1.1
@@ -478,11 +481,12 @@ We found these parts correct:
        (H4), so nothing in the bench holds the fix in the state window.
      - low
      - none to the design
-     - needs a test: the sweep extended to a read of state entry 0x104 with
-       the engine stopped (answering edge the second ``clk`` edge after
-       ``st_done`` rises), to reset lengths of one and fifty ``clk`` cycles,
-       and to ``reg_rst_n`` falling 30 ns before or after ``rst_n`` with
-       either one released first
+     - ``core_reset``, the sweeps over a read of state word 0x104 with the
+       engine stopped (answering edge the tenth ``clk`` edge after the take),
+       resets of 3 ns and one, six and fifty ``clk`` cycles, and four sweeps
+       with ``reg_rst_n`` 30 ns before or after ``rst_n``, either released
+       first (commit 01a57e2). They fail at 52 offsets on release 1.1 and
+       pass in g6-2.
    * - H8
      - The ``reg_reset`` sweep (commit 66e93a9) still expects every write that
        the port took to be performed, the rule that commit 538613b replaced.
@@ -494,6 +498,6 @@ We found these parts correct:
      - The bench must expect the write when the first ``clk`` edge after the
        take comes before ``reg_rst_n`` falls, and the previous value
        otherwise. Until then the failing run must be listed.
-     - needs a test: that expectation in ``cut_by_port_reset``. The sweep
-       otherwise matched the rule at every offset of the port-reset runs of
-       this review.
+     - ``reg_reset``, ``cut_by_port_reset`` expects the write once the first
+       ``clk`` edge after the take has passed (commit 02afd61, passes in
+       g6-2)

@@ -44,14 +44,15 @@ Bench runs
      - G1
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, a register write cut at eight delays,
-       a read and a write cut in every ``clk`` cycle of the access, an access
+       reads and writes of AGC and of a state word cut in every ``clk`` cycle
+       of the access by resets of four lengths and by both resets, an access
        on every port in the first cycle after the reset
-     - S5, G6
+     - S5, G6, H1, H6, H7
    * - ``reg_reset``
      - ``reg_rst_n`` alone in mid-traffic and mid-access, a write cut in every
        ``clk`` cycle of the access by a reset and by a pulse, data path
        undisturbed
-     - S5
+     - S5, H8
    * - ``offcentre``
      - an off-centre narrowband (dk = 541) over both cyclic prefix lengths,
        averaged estimates
@@ -71,57 +72,83 @@ Bench runs
      - ``test_mode`` high and ``scan_en`` low: ports in reset without a clock
        edge once either pin falls, ``s_axis_tready`` high after the first
        ``clk`` edge of a release, register accesses before and after each
-       reset, ``reg_rst_n`` asserted while ``reg_ack`` is high
-     -
+       reset, ``reg_rst_n`` asserted while ``reg_ack`` is high, reads cut in
+       every ``clk`` cycle by ``rst_n`` low for two ``reg_clk`` periods
+     - H4
 
 The RTL carries assertions for the 5-cycle hop latency, the one-cycle phase
-update and the FFT's bank hazards. Up to release 1.1 every run passed in
-Verilator, also from random and all-ones starting states, and in the
-four-state simulator. With the reset sweeps below, ``core_reset`` and
-``reg_reset`` fail on the RTL of release 1.1 in both simulators (run g6-1),
-and the other ten runs pass. The gate-level runs were not repeated with the new tests.
+update and the FFT's bank hazards. Every run passes on the RTL of release
+1.2 in Verilator (run g6-2) and in the four-state simulator. On the RTL of
+release 1.1 the reset sweeps below fail in ``core_reset`` (run g6-1). Up to
+release 1.1 every run also passed from random and all-ones starting states.
+The gate-level runs were not repeated with the new tests.
 
 Reset sweeps
 ~~~~~~~~~~~~
 
 The specification's subsection "Register access across a core reset" states
-in edge counts when the core has answered an access. The
-``core_reset`` run checks it at every offset:
+in edge counts what a register access cut by a core reset gives. The
+``core_reset`` run checks it over 811 cut accesses in 32 sweeps:
 
-- A write of AGC to 0x0002_0ABC comes first, so that the read's data differ
-  from zero and from the reset value 0x400. The bench times an undisturbed
-  read of AGC in ``clk`` edges from the request to ``reg_ack`` (15 on
-  release 1.1).
-- For offsets 1 to that count plus 4, a read and then a write of AGC are
-  cut by ``rst_n`` falling mid-cycle after the offset's ``clk`` edge, and
-  moved a quarter cycle where a ``reg_clk`` edge lies within 1 ns. The reset
-  lasts 6 ``clk`` cycles, and the request stays up until 6 ``reg_clk`` cycles after
-  its release.
-- The bench counts the edges itself: the port takes the request at the
-  second ``reg_clk`` edge, and the core answers at the fifth ``clk`` edge
-  after that one. A read the core had answered must return 0x0002_0ABC, any
-  other access zero with ``reg_ack`` rising at the third ``reg_clk`` edge
-  after the reset falls.
+- Four accesses: a read and a write of AGC, and a read and a write of state
+  word 0x104 with the engine stopped. AGC is written to 0x0002_0ABC before
+  the read, so that the read's data differ from zero and from the reset value
+  0x400. The state word holds 0x5A5A_1234 and a write brings 0xA5A5_EDCB.
+- The bench times an undisturbed read of each register in ``clk`` edges from
+  the request to ``reg_ack`` (14 to 17 for AGC and 19 to 22 for the state
+  word, with the phase of the two clocks). The reset
+  falls mid-cycle after each ``clk`` edge from seven before the request to
+  four after that count, moved a quarter cycle where a ``reg_clk`` edge lies
+  within 1 ns. A reset seven cycles early falls three ``reg_clk`` cycles
+  before the request.
+- Resets last 3 ns, or 1, 6 or 50 ``clk`` cycles. Four more sweeps of 50
+  cycles add ``reg_rst_n`` falling 30 ns before or after ``rst_n``, and
+  released 30 ns before or after it.
+- The bench counts the edges from both clocks' periods. The port takes the
+  request at the second ``reg_clk`` edge that sees it. The core answers at
+  the fifth ``clk`` edge after that one, or the tenth for the state word,
+  the second after the hop controller finishes. A read the core had answered
+  returns its data. Any other access that the port took by the second
+  ``reg_clk`` edge after ``rst_n`` fell ends with zero, ``reg_ack`` rising at
+  the third ``reg_clk`` edge after the fall. A request taken later is a new
+  access after the reset and reads the reset value (AGC) or the kept word.
 - At every offset ``reg_ack`` rises once, stays high with unchanged
-  ``reg_rdata`` while the request is held, and falls after ``reg_req``. AGC
-  then reads 0x400, so a write performed again after the reset shows.
+  ``reg_rdata`` while the request is held, and falls after ``reg_req``. The
+  register is then read back. AGC must hold 0x400 unless the write came after
+  the reset, as a new access or taken after the third ``clk`` edge after a
+  short reset ended. The state word must hold the new value exactly when
+  ``rst_n`` fell after the sixth edge, or the write came after the reset.
+- With both resets the requester drops its request with the port reset.
+  ``reg_ack`` may then rise only before the port reset, nothing is performed
+  after the resets, and a state write holds exactly when ``rst_n`` fell after
+  the sixth edge and ``reg_rst_n`` after the first.
+
+The tenth edge for a state read is the bench's reading of the hop
+controller's steps. The specification gives that answer only relative to the
+end of the state access.
 
 The ``reg_reset`` run cuts a write to NB_PRB15 the same way by ``reg_rst_n``,
 once held for a ``reg_clk`` cycle and once as a 0.5 ns pulse between two
 ``reg_clk`` edges. The requester drops the request with the reset and moves
 the payload to NB_PRB14. NB_PRB15 must then read the written value when the
-port had taken the write before the reset fell, and its old value when it had
-not. A write and a read of NB_PRB15 and a read of NB_PRB14 follow at once,
-and must see their own values, because the port takes no request before the
-handshake is idle. After the pulse the read is raised as the pulse ends.
+first ``clk`` edge after the port took the write came before the reset, and
+its old value otherwise. A write and a read of NB_PRB15 and a read of
+NB_PRB14 follow at once, and must see their own values, because the port
+takes no request before the handshake is idle. After the pulse the read is
+raised as the pulse ends.
+
+The ``test_mode`` run cuts a read of AGC in every ``clk`` cycle of the access
+by ``rst_n`` low for two ``reg_clk`` periods and 1 ns. Each read must end with
+one rise of ``reg_ack``, with the answer or zero, and AGC must then read
+0x400. With a 3 ns pulse in a scratch copy of the bench, some reads are not
+acknowledged and others return 0x400.
 
 Each sweep prints a ``SUMMARY`` line with its failing offsets. On release 1.1
-a read fails at offsets 9 to 13, where the reset clears the answered data
-before the port captures them (design review G6), and a write fails at
-offset 4 of both port sweeps. There the port reset falls about 2 ns after
-the port took the write and before the next ``clk`` edge, and the write is
-lost. The specification has an access that the port had taken performed
-once, so the RTL or that sentence must change.
+the first sweeps (commit 66e93a9) failed on a read of AGC at offsets 9 to 13
+(run g6-1), where the reset clears the answered data before the port
+captures them (design review G6). The sweeps of commit 01a57e2 fail there at
+52 of their offsets, in every answered window of a read of AGC or of the
+state word, and pass on release 1.2.
 
 Held reads and the FFT count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,11 +190,15 @@ flagged, because the checker judges the gate against its own ports.
 Mutants and coverage
 --------------------
 
-Figures for release 1.1 are from run bench-13, ``signoff run --only
-lock,design,bench,mutants`` on commit 6cd2330, the RTL with the 59 fine clock
-gates, once with the default draw and once with ``--seed 2``, and
-``--only lock,design,bench,coverage`` on the same commit. Run bench-14
-repeated both draws on the RTL of release 1.0 (9c25473).
+Figures for release 1.2 are from run bench-15, ``signoff run --only
+lock,design,bench,mutants,coverage -j 8`` on commit f285c4e, the RTL with the
+fix of design review G6 and the bench with the tests of the reviews, once with
+the default draw and once with ``--seed 2``. Each draw took about two
+minutes and a quarter, with coverage alongside. Figures for release 1.1 are
+from run bench-13, ``signoff run --only lock,design,bench,mutants`` on
+commit 6cd2330, the RTL with the 59 fine clock gates, with the same two
+draws, and ``--only lock,design,bench,coverage`` on the same commit. Run
+bench-14 repeated both draws on the RTL of release 1.0 (9c25473).
 
 .. list-table::
    :header-rows: 1
@@ -175,30 +206,37 @@ repeated both draws on the RTL of release 1.0 (9c25473).
    * - Check
      - Release 1.0 (bench-14)
      - Release 1.1 (bench-13)
+     - Release 1.2 (bench-15)
      - Bar
    * - Mutants over all modules
      - 29 of 30 caught (3 more proved equivalent)
      - 29 of 30 caught (1 more proved equivalent)
+     - 29 of 30 caught (1 more proved equivalent)
      - 26 of 30
    * - Mutants in control logic
+     - 17 of 20 caught (1 more proved equivalent)
      - 17 of 20 caught (1 more proved equivalent)
      - 17 of 20 caught (1 more proved equivalent)
      - 14 of 20
    * - Second draw, all modules
      - 27 of 30 caught (2 more proved equivalent)
      - 27 of 30 caught (1 more proved equivalent, 1 set aside)
+     - 28 of 30 caught (2 more proved equivalent, 1 set aside)
      - 26 of 30
    * - Second draw, control logic
      - 17 of 20 caught
      - 15 of 20 caught (1 set aside)
+     - 18 of 20 caught (1 set aside)
      - 14 of 20
    * - Line coverage
      - 98.6% (bench-12)
      - 98.6% (1,874 of 1,900 lines)
+     - 98.6% (1,872 of 1,898 lines)
      - 90%
    * - Branch coverage
      - 98.2% (bench-12)
      - 98.3% (987 of 1,004 branches)
+     - 98.3% (986 of 1,003 branches)
      - 90%
 
 The draw follows each expression's text, and the new RTL moved most mutants
@@ -211,9 +249,15 @@ stuck at 0 (101) are caught by ``drift``, and the bridge's access load stuck
 at 0 (106) by ``test_mode``. ``u_loops.u_gate_magnitude`` held open (93) was
 proved equivalent, because its registers keep their own load condition. In
 the second draw ``scan_en`` stuck at 1 on a fine gate's test enable (10) is
-caught by ``drift``. That draw catches two fewer mutants in control logic
-than 1.0 did. Two of its new survivors (107 and 108) have port tests since
-bench-13, and the draws have not been run with them yet.
+caught by ``drift``. That draw caught two fewer mutants in control logic
+than 1.0 did.
+
+In bench-15 the first draw has the same four survivors as in bench-13. In the
+second draw the held read of ``registers`` or the cut reads of ``test_mode``
+now catch 105, ``registers`` catches 107 and ``workload`` catches 108, and 26
+is proved equivalent, so the draw catches 18 of 20 in control logic. The
+draws run the bench's own files, so the gate activity check, which would
+catch 95, is not counted.
 
 Before bench-12 the bypass input of the register bridge's core reset
 synchronizer, inverted, survived. Scan test holds ``test_mode`` high, which is
@@ -223,11 +267,12 @@ register access completes with both resets released.
 Survivors
 ---------
 
-Every survivor of bench-13 is listed with the test that it needs and the
-test that now covers it. A survivor marked as needing no port test changes
-no port under any stimulus that the specification allows. The tests added
-after bench-13 were checked in run probe-1 against a copy of each mutant
-made by hand in a scratch copy of the RTL, not by a mutant draw.
+Every survivor of bench-13 is listed with the test that it needs, the test
+that covers it and its verdict in bench-15, whose draws hold the same
+mutants by number. A survivor marked as needing no port test changes no
+port under any stimulus that the specification allows. The tests added
+after bench-13 were first checked in run probe-1 against a copy of each
+mutant made by hand in a scratch copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +281,7 @@ made by hand in a scratch copy of the RTL, not by a mutant draw.
      - Mutant
      - In 1.0
      - Test it needs
-     - Covered by
+     - Covered by, and bench-15
    * - first, 19
      - ``read_pending`` of FFT bank 2 stuck at 1, so its output register
        loads in every cycle
@@ -245,14 +290,14 @@ made by hand in a scratch copy of the RTL, not by a mutant draw.
        register reloads the same word and only power changes. A count of the
        register's loads against the bank's reads, in the simulator as the
        enable duty script counts gate edges, would show it.
-     - none, power only
+     - none, power only. Survives.
    * - first, 90
      - ``u_reg_bridge.access`` without reset
      - 90
      - No port test. Its input is 0 while the core side is in reset, and the
        synchronized reset lasts at least two ``clk`` edges, so it differs only
        while every reader is itself in reset.
-     - none
+     - none. Survives.
    * - first, 95
      - ``u_realigner.u_clock_gate`` held open (its ``~rst_n`` term always
        1)
@@ -262,38 +307,39 @@ made by hand in a scratch copy of the RTL, not by a mutant draw.
        power changes. A gate activity check, failing when a gate's output
        rises after a low phase in which its enable, its reset and ``scan_en``
        were all low, would catch it and every other gate held open.
-     - ``make gate-activity``, in the simulator beside sign-off, so the draw
-       does not count it
+     - ``make gate-activity``, in the simulator beside sign-off (run
+       activity-1). Survives the draw, which does not run that check.
    * - first, 97
      - ``u_rotator.rotated_valid`` without reset
      - 96
      - No port test, for the reason given for 90 (its input
        ``product_valid`` has a reset).
-     - none
+     - none. Survives.
    * - second, 13
      - stage 1 of ``u_reg_bridge.u_busy_sync`` stuck at 1
      - 12
      - No port test. The core finishes an access within about 8 core cycles
        of a port reset, while the port cannot raise a new request for 80 ns.
      - none. The port reset pulse of ``reg_reset``, with the next request
-       raised as the pulse ends, does not catch it either.
+       raised as the pulse ends, does not catch it either (probe-1).
+       Survives.
    * - second, 25
      - as first, 19
      - 25
      - as first, 19
-     - none, power only
+     - none, power only. Survives.
    * - second, 26
      - ``u_demapper.delta_im`` without reset
      - 27, proved equivalent
      - No port test. It loads on every edge of the demapper's unit gate,
        which is open in reset, from ``raw_im``, which has a reset. The proof
        that settled it on 1.0 did not finish on 1.1.
-     - none
+     - none. Proved equivalent in bench-15.
    * - second, 98
      - ``u_fft.issue_valid`` without reset
      - 98
      - No port test, for the reason given for 90.
-     - none
+     - none. Survives.
    * - second, 105
      - ``u_reg_bridge.u_gate_read_data`` held open
      - not drawn
@@ -303,7 +349,7 @@ made by hand in a scratch copy of the RTL, not by a mutant draw.
        acknowledge, once ``ack_seen`` has fallen, while ``reg_ack`` is still
        high, where the interface notes hold the data valid.
      - ``registers``, the held read of ID fails at the eighth edge after the
-       acknowledge, and ``make gate-activity``
+       acknowledge, and ``make gate-activity``. Caught by ``test_mode``.
    * - second, 107
      - the load of ``u_hop_ctrl.access_write`` taken on the inverted
        condition of ``st_req & access_refused``
@@ -311,21 +357,22 @@ made by hand in a scratch copy of the RTL, not by a mutant draw.
      - A state memory write refused while ``STATUS.busy`` is set, then, with
        the engine stopped, a read of an entry that holds nonzero data. The
        mutant answers that read with zero.
-     - ``registers``, the read of entry 5 after the refused write reads zero
+     - ``registers``, the read of entry 5 after the refused write reads
+       zero. Caught.
    * - second, 108
      - the enable of ``u_fft.u_gate_cycles`` never high
        (``transform_start`` stuck at 1 in ``!transform_start``)
      - not drawn
      - A read of ``FFT_CYCLES`` after a transform that must equal the
        reference model's count. The mutant leaves it at 0.
-     - ``workload``, the second figure read gives 0 against 1,024
+     - ``workload``, the second figure read gives 0 against 1,024. Caught.
    * - second, 110
      - ``hop_busy`` equal to ``run``
      - 106
      - No port test. The two differ only within 5 cycles of a hop during
        which run is cleared, and a register access reaches the core at least
        15 cycles after the CTRL write.
-     - none
+     - none. Survives.
 
 Two survivors of the second draw of 1.0 were not drawn in 1.1 and need no
 port test either: ``hop_cell`` without reset (0), which is read only after a
@@ -443,12 +490,12 @@ Not covered
 - A clock gate held open through its enable input is seen by no check other
   than power. The gate activity check runs on the RTL in the simulator only,
   so the mutant draws count no mutant that it alone catches.
-- The reset sweeps fail on release 1.1 (run g6-1). A core reset between the
-  core's answer and the port's capture clears the answered read data
-  (design review G6), and a port reset just after the port took a write
-  loses the write.
 - Each offset of a reset sweep is run at one phase of ``reg_clk`` against
   ``clk``. The synchronizers of the RTL take exactly two edges, so the extra
-  edge that the specification allows in silicon is not simulated.
-- The gate-level runs, mutant draws and coverage were not rerun with the
-  tests added after bench-13.
+  edge that the specification allows in silicon is not simulated, nor is a
+  reset within the clock insertion delay of an answering edge (design review
+  H2, H3).
+- In scan test a cut read is checked for one rise of ``reg_ack`` and for the
+  answer or zero, not for which of the two it gets.
+- The gate-level runs (sign-off's ``gatesim`` and the project's netlist
+  runs) were not repeated with the tests added for release 1.2.
