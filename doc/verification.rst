@@ -21,7 +21,8 @@ Bench runs
    * - ``workload``
      - four 256-point symbols at 3.84 MS/s spanning a retune right after a CRS
        symbol, every SRAM busy in one window (printed as ``burst_from_ns`` and
-       ``burst_to_ns`` for power), FFT issue cycles
+       ``burst_to_ns`` for power), FFT issue cycles, each read of
+       ``FFT_CYCLES`` against the model's count
      - S6
    * - ``size128``
      - 1.92 MS/s with 128 points
@@ -37,15 +38,21 @@ Bench runs
      - R6, S1
    * - ``registers``
      - reset values, every register, write 1 to clear, state memories while
-       running and stopped, the live-valid flag, overrun at 15 and 16 cycles
-     -
+       running and stopped, a state read right after a refused write, the
+       live-valid flag, overrun at 15 and 16 cycles, reads held five cycles
+       past ``reg_ack``
+     - G1
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, a register write cut at eight delays,
-       an access on every port in the first cycle after the reset
-     - S5
+       reads and writes of AGC and of a state word cut in every ``clk`` cycle
+       of the access by resets of four lengths and by both resets, an access
+       on every port in the first cycle after the reset
+     - S5, G6, H1, H6, H7
    * - ``reg_reset``
-     - ``reg_rst_n`` alone in mid-traffic and mid-access, data path undisturbed
-     - S5
+     - ``reg_rst_n`` alone in mid-traffic and mid-access, a write cut in every
+       ``clk`` cycle of the access by a reset and by a pulse, data path
+       undisturbed
+     - S5, H8
    * - ``offcentre``
      - an off-centre narrowband (dk = 541) over both cyclic prefix lengths,
        averaged estimates
@@ -65,21 +72,133 @@ Bench runs
      - ``test_mode`` high and ``scan_en`` low: ports in reset without a clock
        edge once either pin falls, ``s_axis_tready`` high after the first
        ``clk`` edge of a release, register accesses before and after each
-       reset, ``reg_rst_n`` asserted while ``reg_ack`` is high
-     -
+       reset, ``reg_rst_n`` asserted while ``reg_ack`` is high, reads cut in
+       every ``clk`` cycle by ``rst_n`` low for two ``reg_clk`` periods
+     - H4
 
 The RTL carries assertions for the 5-cycle hop latency, the one-cycle phase
-update and the FFT's bank hazards. Every run passes in Verilator, also from
-random and all-ones starting states, and in the four-state simulator.
+update and the FFT's bank hazards. Every run passes on the RTL of release
+1.2 in Verilator (run g6-2) and in the four-state simulator. On the RTL of
+release 1.1 the reset sweeps below fail in ``core_reset`` (run g6-1). Up to
+release 1.1 every run also passed from random and all-ones starting states.
+The gate-level runs were not repeated with the new tests.
+
+Reset sweeps
+~~~~~~~~~~~~
+
+The specification's subsection "Register access across a core reset" states
+in edge counts what a register access cut by a core reset gives. The
+``core_reset`` run checks it over 811 cut accesses in 32 sweeps:
+
+- Four accesses: a read and a write of AGC, and a read and a write of state
+  word 0x104 with the engine stopped. AGC is written to 0x0002_0ABC before
+  the read, so that the read's data differ from zero and from the reset value
+  0x400. The state word holds 0x5A5A_1234 and a write brings 0xA5A5_EDCB.
+- The bench times an undisturbed read of each register in ``clk`` edges from
+  the request to ``reg_ack`` (14 to 17 for AGC and 19 to 22 for the state
+  word, with the phase of the two clocks). The reset
+  falls mid-cycle after each ``clk`` edge from seven before the request to
+  four after that count, moved a quarter cycle where a ``reg_clk`` edge lies
+  within 1 ns. A reset seven cycles early falls three ``reg_clk`` cycles
+  before the request.
+- Resets last 3 ns, or 1, 6 or 50 ``clk`` cycles. Four more sweeps of 50
+  cycles add ``reg_rst_n`` falling 30 ns before or after ``rst_n``, and
+  released 30 ns before or after it.
+- The bench counts the edges from both clocks' periods. The port takes the
+  request at the second ``reg_clk`` edge that sees it. The core answers at
+  the fifth ``clk`` edge after that one, or the tenth for the state word,
+  the second after the hop controller finishes. A read the core had answered
+  returns its data. Any other access that the port took by the second
+  ``reg_clk`` edge after ``rst_n`` fell ends with zero, ``reg_ack`` rising at
+  the third ``reg_clk`` edge after the fall. A request taken later is a new
+  access after the reset and reads the reset value (AGC) or the kept word.
+- At every offset ``reg_ack`` rises once, stays high with unchanged
+  ``reg_rdata`` while the request is held, and falls after ``reg_req``. The
+  register is then read back. AGC must hold 0x400 unless the write came after
+  the reset, as a new access or taken after the third ``clk`` edge after a
+  short reset ended. The state word must hold the new value exactly when
+  ``rst_n`` fell after the sixth edge, or the write came after the reset.
+- With both resets the requester drops its request with the port reset.
+  ``reg_ack`` may then rise only before the port reset, nothing is performed
+  after the resets, and a state write holds exactly when ``rst_n`` fell after
+  the sixth edge and ``reg_rst_n`` after the first.
+
+The tenth edge for a state read is the bench's reading of the hop
+controller's steps. The specification gives that answer only relative to the
+end of the state access.
+
+The ``reg_reset`` run cuts a write to NB_PRB15 the same way by ``reg_rst_n``,
+once held for a ``reg_clk`` cycle and once as a 0.5 ns pulse between two
+``reg_clk`` edges. The requester drops the request with the reset and moves
+the payload to NB_PRB14. NB_PRB15 must then read the written value when the
+first ``clk`` edge after the port took the write came before the reset, and
+its old value otherwise. A write and a read of NB_PRB15 and a read of
+NB_PRB14 follow at once, and must see their own values, because the port
+takes no request before the handshake is idle. After the pulse the read is
+raised as the pulse ends.
+
+The ``test_mode`` run cuts a read of AGC in every ``clk`` cycle of the access
+by ``rst_n`` low for two ``reg_clk`` periods and 1 ns. Each read must end with
+one rise of ``reg_ack``, with the answer or zero, and AGC must then read
+0x400. With a 3 ns pulse in a scratch copy of the bench, some reads are not
+acknowledged and others return 0x400.
+
+Each sweep prints a ``SUMMARY`` line with its failing offsets. On release 1.1
+the first sweeps (commit 66e93a9) failed on a read of AGC at offsets 9 to 13
+(run g6-1), where the reset clears the answered data before the port
+captures them (design review G6). The sweeps of commit 01a57e2 fail there at
+52 of their offsets, in every answered window of a read of AGC or of the
+state word, and pass on release 1.2.
+
+Held reads and the FFT count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two reads in ``registers`` (ID, and AGC after a write) and the read of a
+state word keep ``reg_req`` up for five ``reg_clk`` cycles after ``reg_ack``
+rises, and ``reg_rdata`` must hold the read data at every edge of those
+cycles. The model gives ``FFT_CYCLES`` as N/2 log2 N issue cycles for the one
+butterfly (1,024 at N = 256), and passes it with each of the four figure
+reads of ``workload``. The first read comes 40 samples after the first
+symbol, so zero is allowed there too. The reads keep their places, so the
+stimulus and the power window are unchanged.
+
+Clock gate activity
+~~~~~~~~~~~~~~~~~~~
+
+``make gate-activity`` runs the twelve bench runs on the RTL in the
+four-state simulator with ``tb/gate_activity_check.sv`` added. It binds a
+checker to every ``dfe_clock_gate``, which fails when the gate's output rises
+after a low phase of its clock in which its enable, its reset term and
+``scan_en`` were all low. Each run must end with ``GATE ACTIVITY PASS`` and
+63 gates bound. The target first runs ``registers`` with a copy of the gate's
+RTL in which ``open_gate`` is 1, and all 63 gates must be flagged.
+
+The checker is not a file of the bench, because sign-off's design check
+refuses a bench that binds into the design::
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/gate_activity_check.sv:41 bind dfe_clock_gate
+
+Sign-off's mutant draws therefore do not count it. In run activity-1 we held
+``u_realigner.u_clock_gate`` open through its reset term, as mutant 95
+does, in a scratch copy of the RTL in the four-state simulator. ``workload``
+and ``drift`` still pass, and the checker fails both (38,712 of the 85,217
+rising edges of all gates in ``workload``). The same change on
+``u_reg_bridge.u_gate_read_data`` is flagged too, and the held read of ID
+fails in ``registers``. A gate held open through its enable input is not
+flagged, because the checker judges the gate against its own ports.
 
 Mutants and coverage
 --------------------
 
-Figures for release 1.1 are from run bench-13, ``signoff run --only
-lock,design,bench,mutants`` on commit 6cd2330, the RTL with the 59 fine clock
-gates, once with the default draw and once with ``--seed 2``, and
-``--only lock,design,bench,coverage`` on the same commit. Run bench-14
-repeated both draws on the RTL of release 1.0 (9c25473).
+Figures for release 1.2 are from run bench-15, ``signoff run --only
+lock,design,bench,mutants,coverage -j 8`` on commit f285c4e, the RTL with the
+fix of design review G6 and the bench with the tests of the reviews, once with
+the default draw and once with ``--seed 2``. Each draw took about two
+minutes and a quarter, with coverage alongside. Figures for release 1.1 are
+from run bench-13, ``signoff run --only lock,design,bench,mutants`` on
+commit 6cd2330, the RTL with the 59 fine clock gates, with the same two
+draws, and ``--only lock,design,bench,coverage`` on the same commit. Run
+bench-14 repeated both draws on the RTL of release 1.0 (9c25473).
 
 .. list-table::
    :header-rows: 1
@@ -87,30 +206,37 @@ repeated both draws on the RTL of release 1.0 (9c25473).
    * - Check
      - Release 1.0 (bench-14)
      - Release 1.1 (bench-13)
+     - Release 1.2 (bench-15)
      - Bar
    * - Mutants over all modules
      - 29 of 30 caught (3 more proved equivalent)
      - 29 of 30 caught (1 more proved equivalent)
+     - 29 of 30 caught (1 more proved equivalent)
      - 26 of 30
    * - Mutants in control logic
+     - 17 of 20 caught (1 more proved equivalent)
      - 17 of 20 caught (1 more proved equivalent)
      - 17 of 20 caught (1 more proved equivalent)
      - 14 of 20
    * - Second draw, all modules
      - 27 of 30 caught (2 more proved equivalent)
      - 27 of 30 caught (1 more proved equivalent, 1 set aside)
+     - 28 of 30 caught (2 more proved equivalent, 1 set aside)
      - 26 of 30
    * - Second draw, control logic
      - 17 of 20 caught
      - 15 of 20 caught (1 set aside)
+     - 18 of 20 caught (1 set aside)
      - 14 of 20
    * - Line coverage
      - 98.6% (bench-12)
      - 98.6% (1,874 of 1,900 lines)
+     - 98.6% (1,872 of 1,898 lines)
      - 90%
    * - Branch coverage
      - 98.2% (bench-12)
      - 98.3% (987 of 1,004 branches)
+     - 98.3% (986 of 1,003 branches)
      - 90%
 
 The draw follows each expression's text, and the new RTL moved most mutants
@@ -123,9 +249,15 @@ stuck at 0 (101) are caught by ``drift``, and the bridge's access load stuck
 at 0 (106) by ``test_mode``. ``u_loops.u_gate_magnitude`` held open (93) was
 proved equivalent, because its registers keep their own load condition. In
 the second draw ``scan_en`` stuck at 1 on a fine gate's test enable (10) is
-caught by ``drift``. That draw catches two fewer mutants in control logic
-than 1.0 did, and two of its new survivors (107 and 108) need tests that
-the bench does not have.
+caught by ``drift``. That draw caught two fewer mutants in control logic
+than 1.0 did.
+
+In bench-15 the first draw has the same four survivors as in bench-13. In the
+second draw the held read of ``registers`` or the cut reads of ``test_mode``
+now catch 105, ``registers`` catches 107 and ``workload`` catches 108, and 26
+is proved equivalent, so the draw catches 18 of 20 in control logic. The
+draws run the bench's own files, so the gate activity check, which would
+catch 95, is not counted.
 
 Before bench-12 the bypass input of the register bridge's core reset
 synchronizer, inverted, survived. Scan test holds ``test_mode`` high, which is
@@ -135,10 +267,12 @@ register access completes with both resets released.
 Survivors
 ---------
 
-Every survivor of bench-13 is listed with the test that it needs. The bench
-is locked for release 1.1, so these tests are left for the next change of
-the bench. A survivor marked as needing no port test changes no port under
-any stimulus that the specification allows.
+Every survivor of bench-13 is listed with the test that it needs, the test
+that covers it and its verdict in bench-15, whose draws hold the same
+mutants by number. A survivor marked as needing no port test changes no
+port under any stimulus that the specification allows. The tests added
+after bench-13 were first checked in run probe-1 against a copy of each
+mutant made by hand in a scratch copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +281,7 @@ any stimulus that the specification allows.
      - Mutant
      - In 1.0
      - Test it needs
+     - Covered by, and bench-15
    * - first, 19
      - ``read_pending`` of FFT bank 2 stuck at 1, so its output register
        loads in every cycle
@@ -155,12 +290,14 @@ any stimulus that the specification allows.
        register reloads the same word and only power changes. A count of the
        register's loads against the bank's reads, in the simulator as the
        enable duty script counts gate edges, would show it.
+     - none, power only. Survives.
    * - first, 90
      - ``u_reg_bridge.access`` without reset
      - 90
      - No port test. Its input is 0 while the core side is in reset, and the
        synchronized reset lasts at least two ``clk`` edges, so it differs only
        while every reader is itself in reset.
+     - none. Survives.
    * - first, 95
      - ``u_realigner.u_clock_gate`` held open (its ``~rst_n`` term always
        1)
@@ -170,30 +307,39 @@ any stimulus that the specification allows.
        power changes. A gate activity check, failing when a gate's output
        rises after a low phase in which its enable, its reset and ``scan_en``
        were all low, would catch it and every other gate held open.
+     - ``make gate-activity``, in the simulator beside sign-off (run
+       activity-1). Survives the draw, which does not run that check.
    * - first, 97
      - ``u_rotator.rotated_valid`` without reset
      - 96
      - No port test, for the reason given for 90 (its input
        ``product_valid`` has a reset).
+     - none. Survives.
    * - second, 13
      - stage 1 of ``u_reg_bridge.u_busy_sync`` stuck at 1
      - 12
      - No port test. The core finishes an access within about 8 core cycles
        of a port reset, while the port cannot raise a new request for 80 ns.
+     - none. The port reset pulse of ``reg_reset``, with the next request
+       raised as the pulse ends, does not catch it either (probe-1).
+       Survives.
    * - second, 25
      - as first, 19
      - 25
      - as first, 19
+     - none, power only. Survives.
    * - second, 26
      - ``u_demapper.delta_im`` without reset
      - 27, proved equivalent
      - No port test. It loads on every edge of the demapper's unit gate,
        which is open in reset, from ``raw_im``, which has a reset. The proof
        that settled it on 1.0 did not finish on 1.1.
+     - none. Proved equivalent in bench-15.
    * - second, 98
      - ``u_fft.issue_valid`` without reset
      - 98
      - No port test, for the reason given for 90.
+     - none. Survives.
    * - second, 105
      - ``u_reg_bridge.u_gate_read_data`` held open
      - not drawn
@@ -201,31 +347,32 @@ any stimulus that the specification allows.
        ``reg_ack`` rises and checks ``reg_rdata`` in each. With the gate
        open, ``reg_rdata`` loads 0 about four ``reg_clk`` edges after the
        acknowledge, once ``ack_seen`` has fallen, while ``reg_ack`` is still
-       high, where the interface notes hold the data valid. The bench's CPU
-       samples on the first edge and drops the request at once, so it never
-       sees the change. The gate activity check of 95 would catch it too.
+       high, where the interface notes hold the data valid.
+     - ``registers``, the held read of ID fails at the eighth edge after the
+       acknowledge, and ``make gate-activity``. Caught by ``test_mode``.
    * - second, 107
      - the load of ``u_hop_ctrl.access_write`` taken on the inverted
        condition of ``st_req & access_refused``
      - not drawn
      - A state memory write refused while ``STATUS.busy`` is set, then, with
        the engine stopped, a read of an entry that holds nonzero data. The
-       mutant answers that read with zero. It belongs in the ``registers``
-       run.
+       mutant answers that read with zero.
+     - ``registers``, the read of entry 5 after the refused write reads
+       zero. Caught.
    * - second, 108
      - the enable of ``u_fft.u_gate_cycles`` never high
        (``transform_start`` stuck at 1 in ``!transform_start``)
      - not drawn
-     - ``FFT_CYCLES`` then stays 0. The bench reads it only for the figure
-       and checks no value. The ``workload`` run should fail when a read of
-       ``FFT_CYCLES`` after a transform differs from the reference model's
-       count.
+     - A read of ``FFT_CYCLES`` after a transform that must equal the
+       reference model's count. The mutant leaves it at 0.
+     - ``workload``, the second figure read gives 0 against 1,024. Caught.
    * - second, 110
      - ``hop_busy`` equal to ``run``
      - 106
      - No port test. The two differ only within 5 cycles of a hop during
        which run is cleared, and a register access reaches the core at least
        15 cycles after the CTRL write.
+     - none. Survives.
 
 Two survivors of the second draw of 1.0 were not drawn in 1.1 and need no
 port test either: ``hop_cell`` without reset (0), which is read only after a
@@ -397,8 +544,17 @@ these among them.
      - A gate that closes when its registers should load gives wrong data at
        the ports. Mutants of gate enables are caught.
      - A gate open more often than its enable changes no port that the
-       bench watches (mutants 93 and 95 of the first draw, 105 of the
-       second, which a longer read would show).
+       bench watches, where its registers keep their own load condition
+       (mutants 93 and 95 of the first draw). The held reads of
+       ``registers`` show 105 of the second.
+   * - Gate activity (``make gate-activity``)
+     - Every run on the RTL in the simulator, with a checker on each of the
+       63 gates. A gate whose output rises after a low phase with its
+       enable, reset and ``scan_en`` low fails, so a gate held open by its
+       own logic is caught whatever its registers do. The self-test holds
+       every gate open.
+     - A gate held open through its enable input, and the netlists. The
+       mutant draws do not run it.
    * - Equivalence of the final netlist to the RTL (``make
        equivalence-release``)
      - Each gate may stand for the enable of its flops. A gate closed
@@ -453,13 +609,15 @@ Not covered
   in input buffer 1, are not stimulated.
 - With ``test_mode`` high, the release of ``reg_rst_n`` is checked only by
   the accesses that complete after it, not by how soon the port answers.
-- A clock gate that opens more often than its enable is seen by no check
-  other than power (mutants 93 and 95 of the first draw, 105 of the
-  second).
-- No run checks the value of ``FFT_CYCLES`` (mutant 108), or a state memory
-  read that follows a refused write (mutant 107).
-- A core reset asserted between ``core_ack`` and the port side's capture of
-  ``reg_rdata`` is not stimulated. It clears the answered read data while
-  the port samples it (design review G6).
-- A read that holds ``reg_req`` for several ``reg_clk`` cycles after
-  ``reg_ack`` is not run (design review G1).
+- A clock gate held open through its enable input is seen by no check other
+  than power. The gate activity check runs on the RTL in the simulator only,
+  so the mutant draws count no mutant that it alone catches.
+- Each offset of a reset sweep is run at one phase of ``reg_clk`` against
+  ``clk``. The synchronizers of the RTL take exactly two edges, so the extra
+  edge that the specification allows in silicon is not simulated, nor is a
+  reset within the clock insertion delay of an answering edge (design review
+  H2, H3).
+- In scan test a cut read is checked for one rise of ``reg_ack`` and for the
+  answer or zero, not for which of the two it gets.
+- The gate-level runs (sign-off's ``gatesim`` and the project's netlist
+  runs) were not repeated with the tests added for release 1.2.

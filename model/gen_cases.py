@@ -21,15 +21,27 @@ BURST = 0x0D
 # the number of clk cycles in bits 15:8 after the port has taken it.
 CUT_ACCESS = 0x4
 
-# CORE_RESET flag: the bench cuts a read and then a write of AGC by a reset
-# of arg1 clk cycles falling in every clk cycle from the request to the
-# capture of an undisturbed access, and bits 15:8 cycles more.
+# CORE_RESET flag: the bench cuts accesses by a reset of arg1 clk cycles (3 ns
+# for 0) falling in every clk cycle from seven before the request to the
+# capture of an undisturbed access, and bits 15:8 cycles more. Bits 19:16
+# select a read and a write of AGC and a read and a write of a state word,
+# bits 21:20 add the port reset before (1) or after (2) rst_n, and bit 22
+# releases the port first.
 SWEEP_CORE_RESET = 0x8
+ALL_ACCESSES = 0xF
+PORT_BEFORE = 1
+PORT_AFTER = 2
 
 # REG_RESET flag: the same for a write to NB_PRB15 and a register port reset
-# of arg1 reg_clk cycles. The bench leaves NB_PRB15 at a value of its own.
+# of arg1 reg_clk cycles, or with arg1 0 a pulse between two reg_clk edges
+# followed at once by the next request. The bench leaves NB_PRB15 at a value
+# of its own.
 SWEEP_PORT_RESET = 0x4
 SWEEP_TAIL = 4
+
+# A held read keeps reg_req up for this many reg_clk cycles after reg_ack
+# rises. The count goes in bits 23:16 of a REG_READ's address argument.
+READ_HOLD = 5
 
 # About one sine table step a sample, so a dwell of nine 128-point symbols
 # turns the phase more than once.
@@ -48,15 +60,15 @@ class Case:
 
     def event(self, op, arg1=0, arg2=0):
         value = self.model.apply(op, arg1, arg2)
-        if op == tm.REG_READ:
+        if op in (tm.REG_READ, tm.FFT_FIGURE):
             arg2 = value
         self.events.append((op, arg1 & tm.MASK32, arg2 & tm.MASK32))
 
     def write(self, addr, value):
         self.event(tm.REG_WRITE, addr, value)
 
-    def read(self, addr):
-        self.event(tm.REG_READ, addr)
+    def read(self, addr, hold=0):
+        self.event(tm.REG_READ, addr | (hold << 16))
 
     def idle(self, cycles):
         self.event(tm.IDLE, cycles)
@@ -445,6 +457,11 @@ def run_registers():
     for addr in rw:
         case.read(addr)
 
+    # reads held past the acknowledge
+    case.write(tm.ADDR_AGC, 0x00021234)
+    for addr in (tm.ADDR_ID, tm.ADDR_AGC):
+        case.read(addr, hold=READ_HOLD)
+
     # state memories while stopped
     case.write_entry(5, 0x8123456789ABCDEF, 0x0FEDCBA987654321)
     case.write_entry(63, 0x00000000FFFFFFFF, 0xFFFFFFFF00000000)
@@ -468,6 +485,16 @@ def run_registers():
     case.read_entry(5)
     case.read_entry(63)
     case.write(tm.ADDR_STATUS, 0xFFFFFFFF)
+    case.read(tm.ADDR_STATUS)
+
+    # a refused write, then the first state access of the stopped engine
+    case.write(tm.ADDR_CTRL, 1)
+    case.write(tm.ADDR_STATE0 + 10, 0x13572468)
+    case.write(tm.ADDR_CTRL, 0)
+    case.read(tm.ADDR_STATE0 + 10, hold=READ_HOLD)
+    case.read_entry(5)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 2)
     case.read(tm.ADDR_STATUS)
 
     # a write to the live entry while stopped clears live_valid
@@ -514,6 +541,12 @@ def run_registers():
     return case.finish()
 
 
+def core_sweep(case, cycles, port=0, port_first=False):
+    flags = (SWEEP_CORE_RESET | (SWEEP_TAIL << 8) | (ALL_ACCESSES << 16) | (port << 20)
+             | (int(port_first) << 22))
+    case.event(tm.CORE_RESET, cycles, flags)
+
+
 def run_core_reset():
     case = Case("core_reset")
     link = Link(2, 6, 0, 50, 37, 77, seed=51)
@@ -525,7 +558,12 @@ def run_core_reset():
     # a write cut at each cycle of its way into the core is not performed after the reset
     for delay in range(8):
         case.event(tm.CORE_RESET, 2, CUT_ACCESS | (delay << 8))
-    case.event(tm.CORE_RESET, 6, SWEEP_CORE_RESET | (SWEEP_TAIL << 8))
+    # accesses cut at every clk cycle by resets of each length, and by both resets
+    for cycles in (6, 1, 0, 50):
+        core_sweep(case, cycles)
+    for port in (PORT_BEFORE, PORT_AFTER):
+        for port_first in (True, False):
+            core_sweep(case, 50, port, port_first)
 
     configure()
     link.load(case, tacc=10000)
@@ -561,6 +599,7 @@ def run_reg_reset():
     case = Case("reg_reset")
     link = Link(1, 8, 0, 100, 44, 400, seed=61)
     case.event(tm.REG_RESET, 1, SWEEP_PORT_RESET | (SWEEP_TAIL << 8))
+    case.event(tm.REG_RESET, 0, SWEEP_PORT_RESET | (SWEEP_TAIL << 8))
     common_setup(case, 100, avg_shift=3)
     link.configure(case)
     link.load(case, tacc=-20000, trate=300)
