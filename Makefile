@@ -274,7 +274,7 @@ signoff: $(ECO_DIR)/final.gds views
 	[ "$$(cat $(SCRIPTS_OUT)/equivalence_release.status)" = 0 ] || { echo "FAIL equivalence-release"; status=1; }; \
 	exit $$status
 
-SCRIPTS_BESIDE := equivalence-1-1 scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources \
+SCRIPTS_BESIDE := equivalence-1-1 gate-activity scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources \
 	sram-rates final-floorplan
 signoff-scripts: equivalence-release $(SCRIPTS_BESIDE)
 signoff-scripts-beside: $(SCRIPTS_BESIDE)
