@@ -493,7 +493,8 @@ a ``clk`` edge is counted after a ``reg_clk`` edge when it comes strictly later.
   a write is performed and the read data are held at edge 4, and the core's
   acknowledge rises at edge 5. For the state-memory window the core answers at
   the second ``clk`` edge after the hop controller has finished the state
-  access. In silicon the synchronizer may take one ``clk`` edge more.
+  access, which with no hop in progress is edge 10. In silicon the
+  synchronizer may take one ``clk`` edge more.
 - The core *had already answered* when ``rst_n`` falls after its answering
   edge. The port then completes the access with the answered data for a read
   (zero for a write), whatever the reset does after that edge, for however long
