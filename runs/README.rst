@@ -586,3 +586,39 @@ every run.
      - -
      - -
      - Tobago-DFE verification, Mutants and coverage
+   * - eq-1 to eq-6
+     - equivalence proofs of 4b80c9a on a draft of the patched netlist: placed and patched netlists equal to the RTL, the patched netlist differs from release 1.1's RTL at exactly the 35 points of the fix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Tobago-DFE verification, Equivalence proofs
+   * - start-1
+     - release 1.1 rebuilt from 7357cdf by its own make file on 215943f, abstract and timing models equal to the committed ones
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`metal_patch`
+   * - patch-1
+     - metal-only patch of start-1 on 215943f, 10 spare cells, 27 nets rerouted, routed clean
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`metal_patch`
+   * - rebuild-1
+     - release 1.0 rebuilt from 9c25473 by its own ``make views`` in a scratch folder, abstract and timing models equal to the committed ones
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release`

@@ -1,6 +1,15 @@
 Release runs
 ============
 
+Rebuilds of earlier releases
+----------------------------
+
+Run rebuild-1 archived release 1.0's commit 9c25473 into a scratch folder and
+ran its own ``make views`` at eight threads, from synthesis to the hand-off
+views, in 2 minutes 39 seconds. The abstract and the three timing models
+equal those committed in 9c25473 byte for byte. Release 1.1 is rebuilt the
+same way by every ``make`` of release 1.2 (start-1, :doc:`metal_patch`).
+
 Release 1.1
 -----------
 
