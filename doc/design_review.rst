@@ -299,15 +299,16 @@ run is named.
        ``reg_clk`` samples it, so the port can return 0 for an answered read.
        This holds in release 1.0 too.
      - low
-     - Fixed in release 1.2 (commit d982079): ``core_ack`` and
-       ``u_regs.access_read_data`` have no reset, ``core_ack`` holds in
-       ``CORE_WAIT_LOW`` until the request is seen low, and the read-data
-       gate no longer opens in reset. The fix was reviewed in the table
-       below (H1 to H8).
+     - Fixed in release 1.2 (commits d982079 and 99f51bd): ``core_ack`` and
+       ``u_regs.access_read_data`` have no reset, ``core_ack`` holds while
+       the request is seen, and the read-data gate no longer opens in reset.
+       The fix was reviewed in the table below (H1 to H8), and the layout
+       takes it as a metal-only patch from spare cells.
      - ``+test=core_reset`` with the sweep of commit 66e93a9: offsets 9 to 13
        fail on release 1.1 (run g6-1), none on commit becd902, on the RTL and
-       on its synthesized netlist from an unknown and two random starts.
-       State-memory reads and short resets are not swept (H1, H7).
+       on its synthesized netlist from an unknown and two random starts. The
+       sweeps of H1 and H7 add state-memory reads and short resets (g6-2).
+       Sign-off's gate-level runs pass every run on the patched netlist.
 
 Review of the register-read fix of release 1.2
 ----------------------------------------------
