@@ -123,9 +123,9 @@ in edge counts what a register access cut by a core reset gives. The
   after the resets, and a state write holds exactly when ``rst_n`` fell after
   the sixth edge and ``reg_rst_n`` after the first.
 
-The tenth edge for a state read is the bench's reading of the hop
-controller's steps. The specification gives that answer only relative to the
-end of the state access.
+The tenth edge for a state read was first the bench's reading of the hop
+controller's steps, and the specification now gives it for an access with no
+hop in progress.
 
 The ``reg_reset`` run cuts a write to NB_PRB15 the same way by ``reg_rst_n``,
 once held for a ``reg_clk`` cycle and once as a 0.5 ns pulse between two
