@@ -580,8 +580,14 @@ so that the idle flop costs no clock power. That gate passes an edge only when
 its own registers load, so a fix that needs the flop every cycle, or on
 another gate's edges, moves its clock pin by metal onto a leaf net of the
 right clock and times the change again.
+Release 1.2 uses ten spare cells: ``nor2_0``, ``a21oi_0``, ``inv_0`` and
+``nand2_0`` of site 8, 0, and every gate of site 7, 0 but the buffer and the
+MUX2 (:doc:`physical`, metal-only patch). The used gates keep their
+unused inputs on the tie nets, and no spare flop is used. The table below
+still lists both sites, with their free cells.
+
 Instances are named ``spare_COLUMN_ROW_CELL`` after their site (for example
-``spare_7_0_mux2_0``), and ``build/pnr/spares.txt`` lists each instance with
+``spare_7_0_mux2_0``), and ``build/eco/spares.txt`` lists each instance with
 its master and lower-left corner as the spare stage placed it. Later stages
 can move a spare by a few microns, so the table below gives the sites as in
 the final DEF. It is written by ``scripts/spare_table.py``
