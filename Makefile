@@ -262,8 +262,10 @@ RESET_TESTS := registers size128
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS :=
 # The release proof can take as long as the sign-off command, so it runs
-# beside it and its lines follow the other scripts'.
-signoff: $(ECO_DIR)/final.gds views
+# beside it and its lines follow the other scripts'. Synthesis comes first,
+# since the sign-off command reads its netlist and the proof would otherwise
+# write it while the command runs.
+signoff: $(ECO_DIR)/final.gds views $(SYNTH_NET)
 	@mkdir -p $(SCRIPTS_OUT)
 	status=0; \
 	{ $(MAKE) --no-print-directory equivalence-release > $(SCRIPTS_OUT)/equivalence_release.txt 2>&1; \
