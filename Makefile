@@ -442,7 +442,8 @@ sram-rates:
 	python3 scripts/sram_rates.py --signoff-out $(SIGNOFF_OUT)
 
 final-floorplan:
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --selftest --def $(FINAL_DEF) --used-spares $(ECO_DIR)/spares_used.txt
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --used-spares $(ECO_DIR)/spares_used.txt
 
 # The worst enable paths into the clock gates on the final layout, in each
 # mode under its own constraints.

@@ -196,6 +196,9 @@ dict for {name net} $touched_nets {
 }
 puts "Patch: [llength $used_spares] spare cells used, [dict size $touched_nets] nets to reroute"
 puts "Spare cells used: $used_spares"
+set used_file [open $results_dir/spares_used.txt w]
+puts $used_file [join $used_spares \n]
+close $used_file
 puts "Nets rerouted: [lsort [dict keys $touched_nets]]"
 global_route -end_incremental
 detailed_route -output_drc $reports_dir/patch_drc.rpt -droute_end_iter $route_iterations \

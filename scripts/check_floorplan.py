@@ -441,7 +441,7 @@ def check_chains(design, settings, directions):
     return f"{count} chains, lengths {summary}, each on one clock, no end on a synchronizer's first stage"
 
 
-def check_spares(design, settings, sizes, directions):
+def check_spares(design, settings, sizes, directions, used):
     components = design["components"]
     core = design["core"]
     pitch_x, pitch_y = (float(v) for v in tcl_list(settings["spare_pitch"]))
@@ -459,6 +459,9 @@ def check_spares(design, settings, sizes, directions):
         if match:
             sites.setdefault((int(match.group(1)), int(match.group(2))), []).append(name)
     faults = []
+    taken = 0
+    for name in sorted(set(used) - set(components)):
+        faults.append(f"{name} is listed as used but is not in the design")
     planned = int(settings["spare_site_count"])
     if len(sites) != planned:
         faults.append(f"{len(sites)} spare sites, {planned} planned")
@@ -500,6 +503,9 @@ def check_spares(design, settings, sizes, directions):
             master = component["master"]
             if master == settings["spare_tie"]:
                 continue
+            # A spare that a patch lists as used may take any connection, but
+            # must really be in use; every other one stays tied and open.
+            changes = []
             for pin, direction in directions[master].items():
                 net = net_of.get((name, pin))
                 if pin == settings["spare_clock_pin"]:
@@ -507,16 +513,31 @@ def check_spares(design, settings, sizes, directions):
                         faults.append(f"{name}/{pin} has no clock")
                 elif direction == "INPUT" and not (net and SPARE.match(driver_of.get(net, ""))
                                                    and components[driver_of[net]]["master"] == settings["spare_tie"]):
-                    faults.append(f"{name}/{pin} is not tied")
+                    changes.append(f"{name}/{pin} is not tied")
                 elif direction == "OUTPUT" and net and len(design["nets"][net]) > 1:
-                    faults.append(f"{name}/{pin} drives {net}")
+                    changes.append(f"{name}/{pin} drives {net}")
+            if name in used:
+                taken += 1
+                if not changes:
+                    faults.append(f"{name} is listed as used but is still tied and open")
+            else:
+                faults.extend(changes)
     if faults:
         raise Failed("; ".join(faults[:5]) + (f" and {len(faults) - 5} more" if len(faults) > 5 else ""))
     return (f"{len(sites)} sites on the {pitch_x:g} x {pitch_y:g} um grid, each with "
-            f"{sum(expected.values())} cells, inputs tied, outputs open, none in a pin band")
+            f"{sum(expected.values())} cells, inputs tied and outputs open but the {taken} listed as used, "
+            f"none in a pin band")
 
 
-def run_checks(def_path, settings_path):
+def read_used(path):
+    if not path:
+        return []
+    with open(path) as f:
+        return [line.split()[0] for line in f if line.strip() and not line.startswith("#")]
+
+
+def run_checks(def_path, settings_path, used_path=None):
+    used = read_used(used_path)
     settings = read_settings(settings_path)
     lefs = [settings["cell_lef"]] + [os.path.join(settings["sram_dir"], "lef", m + ".lef")
                                      for m in tcl_list(settings["macro_masters"])]
@@ -532,7 +553,7 @@ def run_checks(def_path, settings_path):
         ("keep-outs", lambda: check_keepouts(design, settings, sizes)),
         ("pins", lambda: check_pins(design, settings)),
         ("scan chains", lambda: check_chains(design, settings, directions)),
-        ("spares", lambda: check_spares(design, settings, sizes, directions)),
+        ("spares", lambda: check_spares(design, settings, sizes, directions, used)),
         ("routing layers", lambda: check_layers(design, settings)),
     ]
     failures = 0
@@ -551,7 +572,7 @@ def run_checks(def_path, settings_path):
 # SELF-TEST
 # Each broken copy of the DEF must fail exactly the check that it targets.
 
-def mutate(text, what):
+def mutate(text, what, used=()):
     if what == "macros":
         match = re.search(r"(- \S*u_bank2\S* RM_\S+ \+ \w+ \( -?\d+ -?\d+ \) )(\w+)", text)
         return text[:match.start(2)] + "W" + text[match.end(2):]
@@ -563,20 +584,29 @@ def mutate(text, what):
         site = re.search(r"^\s*- (spare_\d+_\d+_)", text, re.M).group(1)
         text = re.sub(rf"^\s*- {site}\S+ [^;]*;\n", "", text, flags=re.M)
         return re.sub(rf" \( {site}\S+ \S+ \)", "", text)
+    if what == "spare output":
+        spare = next(name for name in re.findall(r"^\s*- (spare_\d+_\d+_nand2_1) ", text, re.M)
+                     if name not in used)
+        nets = text.index("\nNETS ")
+        net = re.compile(r"^\s*- (\S+)", re.M).search(text, nets)
+        return text[:net.end()] + f" ( {spare} Y )" + text[net.end():]
     raise ValueError(what)
 
 
-def selftest(def_path, settings_path):
+def selftest(def_path, settings_path, used_path=None):
     with open(def_path) as f:
         text = f.read()
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for what, check in (("macros", "macros"), ("pins", "pins"), ("spares", "spares")):
-            broken = os.path.join(folder, f"{what}.def")
+        for what, check in (("macros", "macros"), ("pins", "pins"), ("spares", "spares"),
+                            ("spare output", "spares")):
+            broken = os.path.join(folder, f"{what.replace(' ', '_')}.def")
             with open(broken, "w") as f:
-                f.write(mutate(text, what))
-            result = subprocess.run([sys.executable, os.path.abspath(__file__), "--def", broken,
-                                     "--settings", settings_path], capture_output=True, text=True, timeout=600)
+                f.write(mutate(text, what, read_used(used_path)))
+            command = [sys.executable, os.path.abspath(__file__), "--def", broken, "--settings", settings_path]
+            if used_path:
+                command += ["--used-spares", used_path]
+            result = subprocess.run(command, capture_output=True, text=True, timeout=600)
             caught = result.returncode != 0 and f"FAIL {check}:" in result.stdout
             print(f"{'PASS' if caught else 'FAIL'} self-test {what}: "
                   f"{'the broken copy fails' if caught else 'the broken copy was not caught'}")
@@ -591,6 +621,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", default=os.path.join(ROOT, "build", "pnr", "7_detail_place.def"))
     parser.add_argument("--settings", default=SETTINGS)
+    parser.add_argument("--used-spares", help="spare cells that a metal-only patch uses, one a line")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     if not os.path.exists(args.def_path):
@@ -600,10 +631,12 @@ def main():
         print("FAIL: tclsh is needed to read the settings")
         return 1
     try:
+        if args.used_spares and not os.path.exists(args.used_spares):
+            raise Failed(f"no list of used spares at {args.used_spares}")
         if args.selftest:
-            failures = selftest(args.def_path, args.settings)
+            failures = selftest(args.def_path, args.settings, args.used_spares)
         else:
-            failures = run_checks(args.def_path, args.settings)
+            failures = run_checks(args.def_path, args.settings, args.used_spares)
     except Failed as fault:
         print(f"FAIL: {fault}")
         return 1
