@@ -79,9 +79,9 @@ Bench runs
 The RTL carries assertions for the 5-cycle hop latency, the one-cycle phase
 update and the FFT's bank hazards. Every run passes on the RTL of release
 1.2 in Verilator (run g6-2) and in the four-state simulator. On the RTL of
-release 1.1 the reset sweeps below fail in ``core_reset`` (run g6-1). Up to
-release 1.1 every run also passed from random and all-ones starting states.
-The gate-level runs were not repeated with the new tests.
+release 1.1 the reset sweeps below fail in ``core_reset`` (run g6-1). Every
+run also passes on both netlists of release 1.2 from random and all-ones
+starting states (signoff-7, see Netlists).
 
 Reset sweeps
 ~~~~~~~~~~~~
@@ -400,6 +400,14 @@ the four-state reset run pass on the final netlist of run gates-2, built from
 commit 851b5b6. Sign-off's gate-level runs and the proof against release 1.0
 were not run on that layout.
 
+On release 1.2, sign-off's gate-level runs pass every one of the twelve
+runs, the reset sweeps included, on the synthesized netlist of the fixed RTL
+and on the patched final netlist, each from three random starts and from all
+ones (signoff-7). The scan shift simulation through all eight chains, the
+four-state reset run and the runs from random starts pass on the patched
+netlist in the same run. No spare flop is used, so the chains are those of
+1.1 and nothing is left unscanned.
+
 Equivalence proofs
 ------------------
 
@@ -464,8 +472,7 @@ lies in the fix:
    * - Points
      - Change in the fix
    * - ``u_reg_bridge.core_ack:data``
-     - the acknowledge now holds in ``CORE_WAIT_LOW`` while the request is
-       seen (``ack_hold``)
+     - the acknowledge now holds while the request is seen (``ack_hold``)
    * - ``u_reg_bridge.core_ack:clear``
      - no reset
    * - ``u_regs.access_read_data[0]:clear`` to ``[31]:clear`` (32 points)
@@ -487,7 +494,9 @@ those 54 points could go unnamed. eq-6 rewired a register that reads
 
 Sign-off's ``rtl`` check pairs registers by name, and the points that its
 solver does not decide rest on random cycles. In run release-3 (release 1.1)
-it noted that 397 of its 15,219 compare points rest on 20,000 random cycles.
+it noted that 397 of its 15,219 compare points rest on 20,000 random cycles,
+and in signoff-7 (release 1.2) 398, all of them registers' next states (3,694
+of 4,092 proved), with no difference in 64 random runs of 20,000 cycles.
 They are bits of 24 registers: the products of the Gold generator, the first
 butterfly, the gain, the loops and the rotator, the realigner's sums,
 quotients and intermediate values, and one bit of the NCO's accumulator. We
@@ -518,9 +527,15 @@ No script was written for this matching, because the checker's report of a
 pass lists no register. The figures above were taken by hand from the
 reports of the runs named.
 
-The following were not run: any proof on the patched database of the final
-make flow, the whole sign-off of release 1.2, and eq-4 with the 43 bits
-removed from the reference, which the reference writer does not offer.
+On the patched database of the final make flow, ``make signoff`` ran both
+targets in signoff-7 (commit 3ab4600): the release proof found the patched
+netlist equal to the fixed RTL, its self-test found the held-open gate, and
+the proof against release 1.1 named exactly the 35 listed points, its
+self-test the extra one. Sign-off's own ``equiv`` check proved the patched
+netlist equal to the synthesized netlist of the fixed RTL there, every
+register, output, clock, reset and SRAM input, with no point left to random
+cycles. Not run: eq-4 with the 43 bits removed from the reference, which the
+reference writer does not offer.
 
 Clock gates
 -----------
