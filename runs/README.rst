@@ -622,3 +622,12 @@ every run.
      - -
      - -
      - :doc:`release`
+   * - signoff-7
+     - ``make signoff --record`` on 3ab4600, patched layout of release 1.2, SIGNOFF PASS with 32 checks and the frozen check, every project script but the final floorplan check (fixed in 12f99b5)
+     - +0.55
+     - 0.00
+     - +0.092 (fast)
+     - 0 edges
+     - 0
+     - 0.581
+     - :doc:`signoff_patched`
