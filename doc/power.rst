@@ -14,7 +14,10 @@ Release 1.1 adds 59 fine clock gates to the four unit gates of release 1.0
 Its figures come from run signoff-6, ``make signoff SIGNOFF_FLAGS=--record``
 on the layout of commit 557ee9c, which ended in SIGNOFF PASS with 31 checks
 (:doc:`../runs/signoff_gated`). Release 1.0 stands beside it as the figures of
-run release-1 on commit 9c25473. Power is taken at the typical corner
+run release-1 on commit 9c25473. Release 1.2 is 1.1's layout with a
+metal-only patch of the register port, and signoff-7 on it gives the same
+power (27.799 mW against 27.798), drop and current density to the digits
+below (:doc:`../runs/signoff_patched`), so 1.1's figures stand for it. Power is taken at the typical corner
 (1.20 V, 25 C) with the extracted parasitics and the workload's activity.
 
 Peak window
