@@ -10,7 +10,10 @@ same outline, pin regions and supply taps. Its figures come from ``signoff-6``,
 with 31 checks. The hand-off views of 1.1 are those committed in 557ee9c,
 made from that layout. Release 1.0's figures, where they are given, come from
 ``signoff-4`` (commit ba93938, rebuilt by the release run release-1 on
-9c25473) and ``views-2``, the ``make views`` step of that build.
+9c25473) and ``views-2``, the ``make views`` step of that build. Release 1.2
+is 1.1's layout with a metal-only patch, signed off in ``signoff-7``, whose
+figures equal ``signoff-6``'s. Its hand-off views are those committed for 1.2,
+and the next section says what changed.
 
 Taking release 1.2
 ------------------

@@ -15,7 +15,9 @@ Figures below name the run that made them, as in the runs table
 fine clock gates and the spare cells. Release 1.0's final layout is that of
 ``signoff-4``, the full sign-off run on commit ba93938 built from a clean
 checkout, which the release run release-1 on commit 9c25473 rebuilt. Its
-figures stay beside those of signoff-6 where the two differ.
+figures stay beside those of signoff-6 where the two differ. Release 1.2 is
+the layout of 1.1 with a metal-only patch (the last section), signed off in
+signoff-7, whose figures equal signoff-6's unless the patch is named.
 
 Flow stages
 -----------
