@@ -420,8 +420,9 @@ We found these parts correct:
        so the hold term stays at 1 as the state clears. The RTL takes this
        form in commit 99f51bd, and the patch builds it.
      - not shown by zero-delay simulation. After the change, the
-       ``core_reset`` sweep passes (g6-2). The RTL-to-netlist proof was not
-       run with the bench work.
+       ``core_reset`` sweep passes (g6-2), and in signoff-7 sign-off's
+       ``rtl`` and ``equiv`` checks and the release proof find the patched
+       netlist equal to the changed RTL.
    * - H4
      - With ``test_mode`` high, ``core_live`` follows the ``rst_n`` pin, so a
        pulse shorter than a ``reg_clk`` period can fall between edges and
