@@ -631,3 +631,12 @@ every run.
      - 0
      - 0.581
      - :doc:`signoff_patched`
+   * - release-4
+     - clean checkout of 172f034 beside the locked limits, release bars, SIGNOFF PASS with 33 checks, frozen included, and every project script; release 1.2
+     - +0.55
+     - 0.00
+     - +0.092 (fast)
+     - 0 edges
+     - 0
+     - 0.581
+     - :doc:`release`

@@ -10,6 +10,57 @@ views, in 2 minutes 39 seconds. The abstract and the three timing models
 equal those committed in 9c25473 byte for byte. Release 1.1 is rebuilt the
 same way by every ``make`` of release 1.2 (start-1, :doc:`metal_patch`).
 
+Release 1.2
+-----------
+
+Run release-4 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
+fresh clone of commit 172f034 beside the locked limits, with an empty
+``build/``. It archived release 1.1's commit into ``build/release_1_1``, built
+it with that commit's own make file, held the rebuilt abstract and timing
+models to the ones committed with 1.1, took the routed database as the start,
+ran the patch stage, wrote the GDS and the views, synthesized the fixed RTL,
+ran the sign-off command under the release bars with the ``frozen`` check
+and, beside it, the release proof, and then every project script. It ended
+in SIGNOFF PASS with 33 checks, ``lock``, ``frozen`` and ``record`` included,
+and every script passed. It took 35 minutes, most of them in the runs from
+random starts, whose ``core_reset`` runs now carry the reset sweeps.
+
+::
+
+   PASS tobago_dfe.lef rebuilt from release 1.1 equals the one committed with it
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 19 s
+   PASS  slack        39 of 39 items passed, 69 s
+   PASS  equiv        6 of 6 items passed, 83 s
+   PASS  frozen       11 of 11 items passed, 147 s
+   PASS  gatesim      24 of 24 items passed, 162 s
+   PASS  mutants      2 of 2 items passed, 320 s
+   PASS  lvs          13 of 13 items passed, 470 s
+   PASS  drc          3 of 3 items passed, 512 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tobago_dfe: 33 passed; not applicable: levels
+
+Its figures equal signoff-7's (:doc:`signoff_patched`): setup +0.549 ns,
+hold +0.092 ns (fast), power 27.799 mW, drop 0.191%, 0 cells added, removed,
+resized or moved and 27 nets rerouted. The project's scripts, each after its
+self-test on bad inputs:
+
+::
+
+   PASS equivalence of the final netlist to the RTL, clock gates as enables
+   PASS the final netlist differs from release 1.1's RTL at exactly the 35 listed points
+   PASS gate activity +test=core_reset, 63 clock gates, 1583936 rising edges, 0 after a low phase with every term low
+   PASS scan shift simulation: 10 checks
+   PASS reset simulation
+   PASS random starts
+   PASS clk skew: 0.569 ns (limit 0.6)
+   PASS trunk width: 0.00 of 1754.8 um in 0 pieces below the rule
+   PASS current density: 45 checks, every figure within 70% of 60% of the LEF figure at 1.25 times the workload's power
+   PASS SRAM rates: 16 ports at their busy count, the power run of 12 SRAMs rebuilt by hand
+   PASS spares: 95 sites on the 130 x 110 um grid, each with 12 cells, inputs tied and outputs open but the 10 listed as used, none in a pin band
+
 Release 1.1
 -----------
 
