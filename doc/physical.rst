@@ -74,8 +74,12 @@ writes its own (``.odb`` and ``.def``) to ``build/pnr/``:
      - ``finish.tcl``
      - ``11_final`` (also ``final.def``)
 
-``make gds`` merges the final DEF with the kit's cell and SRAM layouts into
-``build/pnr/final.gds`` (``merge_gds.py``). ``make views`` writes the
+Release 1.2 runs these stages only inside the rebuild of release 1.1 and
+for CI. Its final layout comes from the patch stage (``patch.tcl``), which
+writes ``12_patch`` and ``final.def`` to ``build/eco/`` (the last section),
+and ``make reimplement`` runs the stages above to the end on the present
+RTL. ``make gds`` merges the final DEF with the kit's cell and SRAM layouts into
+``build/eco/final.gds`` (``merge_gds.py``). ``make views`` writes the
 hand-off views to ``build/views``: GDS, abstract LEF, the final netlist, DEF,
 SDC, and a Liberty and a SPEF file for each corner, each Liberty in a session
 with that corner alone and from a copy of the constraints without the
