@@ -640,3 +640,12 @@ every run.
      - 0
      - 0.581
      - :doc:`release`
+   * - lowload-3
+     - sign-off's power check on the 128-point run at 1.92 MS/s, patched layout of release 1.2, 6.84 mW as in lowload-2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_lowload`

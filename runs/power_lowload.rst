@@ -196,6 +196,16 @@ share of the clock, and the four gated units 1.86 mW.
 Release 1.1 has not been run here. ``make power-lowload`` on its layout,
 after ``make signoff``, gives the figures to set beside these.
 
+Release 1.2
+-----------
+
+Run lowload-3 is ``make power-lowload THREADS=8`` on the patched layout of
+release 1.2 in the working build at commit f43f30c, whose views equal
+release-4's. It gives
+6.840 mW in total, with the same split as lowload-2 (clock 3.000, sequential
+3.156, combinational 0.305 and SRAMs 0.379 mW), so the patch changes the
+low-load power by less than the table's last digit.
+
 Not covered
 -----------
 
