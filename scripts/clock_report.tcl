@@ -231,6 +231,113 @@ foreach macro $macros {
   }
 }
 
+# SINKS BY CLASS
+# Each clock pin is traced up through buffers to the first clock gate and to
+# its tap, and the earliest and latest pins of each class are listed. These
+# lines read the tree's structure and judge nothing.
+set block [ord::get_db_block]
+proc clock_parent {iterm} {
+  set net [$iterm getNet]
+  set gate ""
+  while {$net ne "NULL"} {
+    if {[string match clock_tap_* [$net getName]]} {
+      return [list [$net getName] $gate]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $gate]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[$inst findITerm A] ne "NULL" && [llength [$inst getITerms]] <= 4} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list [$net getName] $gate]
+    }
+  }
+  return [list none $gate]
+}
+
+proc class_line {class entries} {
+  set sorted [lsort -real -index 0 $entries]
+  lassign [lindex $sorted 0] early_value early_pin
+  lassign [lindex $sorted end] late_value late_pin
+  set total 0.0
+  foreach entry $entries {
+    set total [expr {$total + [lindex $entry 0]}]
+  }
+  puts [format "CLASS %-40s %5d pins, mean %.3f, spread %.3f, earliest %.3f at %s, latest %.3f at %s" \
+    $class [llength $entries] [expr {$total / [llength $entries]}] [expr {$late_value - $early_value}] \
+    $early_value $early_pin $late_value $late_pin]
+}
+
+set arrivals_file [setting_from_env CLOCK_ARRIVALS ""]
+set arrivals_channel [expr {$arrivals_file eq "" ? "" : [open $arrivals_file w]}]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[llength [get_property $clock sources]] == 0} {
+    continue
+  }
+  set classes {}
+  set gate_groups {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set value [arrival $pin]
+    set pin_name [get_full_name $pin]
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $cell_name]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[[$inst getMaster] isBlock]} {
+      set class "$name SRAM clock pins"
+    } else {
+      lassign [clock_parent $iterm] tap gate
+      if {$gate eq ""} {
+        set class "$name $tap, ungated"
+      } else {
+        set class "$name $tap, gated"
+        dict lappend gate_groups "$name $gate" [list $value $pin_name]
+      }
+    }
+    dict lappend classes $class [list $value $pin_name]
+    if {$arrivals_channel ne ""} {
+      puts $arrivals_channel [format "%.4f %s %s" $value $pin_name [string map {" " _} $class]]
+    }
+  }
+  foreach class [lsort [dict keys $classes]] {
+    class_line $class [dict get $classes $class]
+  }
+  # The gated leaf groups with the earliest and latest means.
+  set means {}
+  dict for {group entries} $gate_groups {
+    set total 0.0
+    foreach entry $entries {
+      set total [expr {$total + [lindex $entry 0]}]
+    }
+    lappend means [list [expr {$total / [llength $entries]}] $group]
+  }
+  set means [lsort -real -index 0 $means]
+  set count [llength $means]
+  foreach index [lsort -integer -unique [concat [list 0 1 2] [list [expr {$count - 3}] [expr {$count - 2}] [expr {$count - 1}]]]] {
+    if {$index >= 0 && $index < $count} {
+      set group [lindex $means $index 1]
+      class_line "gate [lindex $group 1]" [dict get $gate_groups $group]
+    }
+  }
+}
+if {$arrivals_channel ne ""} {
+  close $arrivals_channel
+}
+
 if {$failures > 0} {
   puts "FAIL clock report: $failures of $checks checks failed"
   exit 1
