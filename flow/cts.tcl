@@ -879,6 +879,45 @@ if {[llength $spare_distances] > 0} {
 }
 estimate_parasitics -placement
 
+# SPARE FLOPS ON TIME
+# A far spare hangs near the root of its gate's tree and sees the edge up to
+# 0.35 ns before the registers around it, which sets the clock's skew. Each
+# spare earlier than the mean of the clk registers by more than
+# spare_clock_early gets buffers in front of its clock pin, so that a fix
+# that uses it is also timed like its neighbours.
+set register_pins {}
+foreach pin [clock_sinks_below [$block findNet clock_trunk_0]] {
+  set inst [$block findInst [lindex [split $pin /] 0]]
+  if {![[$inst getMaster] isBlock] && ![string match $clock_spare_flops [$inst getName]]} {
+    lappend register_pins $pin
+  }
+}
+set register_mean [mean_arrival $register_pins]
+set spare_pads 0
+set spare_padded 0
+foreach entry $spare_flops {
+  set iterm [lindex $entry 0]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set before [arrival $pin]
+  set count 0
+  while {[arrival $pin] < $register_mean - $spare_clock_early && $count < $spare_pad_limit} {
+    set pad [insert_buffer -load_pins [get_pins $pin] -buffer_cell $spare_pad_buffer \
+      -buffer_name clock_spare_pad_$spare_pads -net_name clock_spare_pad_$spare_pads]
+    set_dont_touch $pad
+    incr spare_pads
+    incr count
+    estimate_parasitics -placement
+  }
+  if {$count > 0} {
+    incr spare_padded
+    puts [format "Spare %-24s %.3f ns, %.3f ns after %d buffers" [[$iterm getInst] getName] $before [arrival $pin] $count]
+  }
+}
+puts [format "Spare flops %d of %d padded with %d buffers, register mean %.3f ns" \
+  $spare_padded [llength $spare_flops] $spare_pads $register_mean]
+detailed_placement
+estimate_parasitics -placement
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean arrival of the built tree.
 read_constraints
@@ -890,7 +929,7 @@ report_worst_slack -min
 # Setup at the slow corner, hold at both. scan_en and test_mode are free
 # here, so shift paths get their hold repair too.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/cts_placement.rpt
 estimate_parasitics -placement

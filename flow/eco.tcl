@@ -163,7 +163,7 @@ set snapshot [placement_snapshot]
 # spends setup slack that the routed wires still need.
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold
 
 # PIN BANDS
 # A piece of a band fuller than the placer's density target, once the repair

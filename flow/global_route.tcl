@@ -24,7 +24,7 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congesti
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold
 detailed_placement
 
 # The router writes the congestion report only when edges overflow, so a

@@ -63,6 +63,26 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# Hold repair with a wider margin into the SRAM inputs, where sign-off's
+# fast corner reads up to 35 ps below the flow. The extra margin stands as a
+# hold uncertainty on the SRAM clock pins while the repair runs, and the
+# clocks' own uncertainty holds again after it.
+proc repair_hold {} {
+  global hold_margin sram_hold_uncertainty setup_margin macro_masters
+  set clock_pins {}
+  foreach master $macro_masters {
+    foreach sram [get_cells -quiet -hierarchical * -filter "ref_name==$master"] {
+      lappend clock_pins {*}[get_pins -of_objects $sram -filter "is_register_clock==1"]
+    }
+  }
+  if {[llength $clock_pins] == 0} {
+    error "no SRAM clock pins for the hold repair"
+  }
+  set_clock_uncertainty -hold $sram_hold_uncertainty $clock_pins
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  unset_clock_uncertainty -hold $clock_pins
+}
+
 proc load_stage {name {corners slow}} {
   global results_dir
   if {$corners eq "both"} {

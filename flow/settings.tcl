@@ -144,6 +144,9 @@ set clock_tap_sinks 600                       ;# ungated sinks for each tap
 set clock_gate_tap_sinks 200                  ;# registers behind a gate on clk that earn it a tap of its own
 set clock_spare_flops spare_*                 ;# spare cells, whose flops join the gated trees after they are built
 set spare_clock_reach 100.0                   ;# um to a gated register, within which a spare flop joins a leaf net
+set spare_clock_early 0.1                     ;# ns before the mean of the clk registers, past which a spare flop is padded
+set spare_pad_buffer sg13g2_buf_2
+set spare_pad_limit 8
 set clock_sink_slew 0.2                       ;# ns at the slow corner, 150 ps at typical times 1.54 less margin
 set gate_enable_paths 10
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -154,14 +157,15 @@ set clock_pad_buffer sg13g2_buf_8             ;# delays the early taps
 set clock_balance_tolerance 0.05              ;# ns
 set clock_fanout_limit 8
 set sram_clock_lead_min 0.1                   ;# ns before the mean of the SRAM's interface registers
-set sram_clock_lead_max 0.35                  ;# design review R8 allows 0.4
+set sram_clock_lead_max 0.3                   ;# design review R8 allows 0.4
 set sram_clock_driver sg13g2_buf_16           ;# least drive of a net that an SRAM clock pin joins
 set clock_insertion_target 3.0                ;# ns at the slow corner, the specification's
 set clock_skew_target 0.6
 
 # TIMING REPAIR
 set setup_margin 0.1                          ;# ns, global routing reads worse than the placement
-set hold_margin 0.1                           ;# ns, needed into the SRAMs
+set hold_margin 0.05                          ;# ns, sign-off reads above the flow here
+set sram_hold_uncertainty 0.1                 ;# ns at the SRAM clock pins during hold repair, the constraints' 0.05 and 0.05 more
 set electrical_margin 10                      ;# percent under the slew and capacitance limits, since extraction reads above the estimate
 
 # ROUTING
