@@ -20,6 +20,12 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl \
 layout = NETLIST=$(abspath $(SYNTH_NET)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(THREADS) \
 	laypnr -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# The pin stage alone on the floorplan database, with the pin table $(1)
+# and the log $(2). It keeps the stage's exit code. $(1) is passed as given,
+# so that it may be a shell variable.
+pin_stage = PIN_TABLE=$(1) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(THREADS) \
+	laypnr -exit scripts/pin_stage.tcl > $(2) 2>&1
+
 # A stage of the metal-only change; $(1) is its script, $(2) its log, $(3)
 # the start database and $(4) the folder of the patched layout. It runs on
 # PATCH_THREADS threads whatever THREADS says, since the router's result
