@@ -18,6 +18,7 @@ BENCH_FILES := $(call design,["bench"]["files"])
 include tools/tools.mk
 
 .PHONY: all ci model-test synth ci-flow early bench gate-activity equivalence check-floorplan picture routed-picture \
+	pin-table pin-compare \
 	patch-picture signoff signoff-timing sim clean start-views reimplement FORCE
 .DELETE_ON_ERROR:
 
@@ -44,6 +45,7 @@ synth: $(SYNTH_NET)
 # Each stage script reads the database of the stage before and writes its own.
 # $(1) script in flow/, $(2) database it writes, $(3) file it reads.
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc tools/tools.mk
+PIN_TABLE := constraints/pins.tsv
 
 define layout_stage
 $(STAMPS)/$(1): $(3) FORCE
@@ -190,6 +192,21 @@ equivalence: $(PLACED).odb
 check-floorplan: $(PLACED).odb
 	python3 scripts/check_floorplan.py --selftest --def $(PLACED).def
 	python3 scripts/check_floorplan.py --def $(PLACED).def
+
+# PINS
+# The pin table is taken from a released layout's DEF. PIN_SOURCE names that
+# layout in the table's header.
+PIN_SOURCE_DEF := $(ECO_DIR)/final.def
+PIN_SOURCE := the final layout of release 1.2
+
+pin-table:
+	python3 scripts/pin_table.py --selftest
+	python3 scripts/pin_table.py --def $(PIN_SOURCE_DEF) --layout "$(PIN_SOURCE)" --out $(PIN_TABLE)
+
+# The pins of this build's macro stage against those of the table's layout.
+pin-compare: $(PNR_DIR)/2_macros.odb
+	python3 scripts/pin_table.py --selftest
+	python3 scripts/pin_table.py --compare $(PNR_DIR)/2_macros.def $(PIN_SOURCE_DEF)
 
 picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
