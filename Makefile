@@ -18,7 +18,7 @@ BENCH_FILES := $(call design,["bench"]["files"])
 include tools/tools.mk
 
 .PHONY: all ci model-test synth ci-flow early bench gate-activity equivalence check-floorplan picture routed-picture \
-	pin-table pin-compare \
+	pin-table pin-compare pin-stage-selftest \
 	patch-picture signoff signoff-timing sim clean start-views reimplement FORCE
 .DELETE_ON_ERROR:
 
@@ -60,7 +60,7 @@ $(1): $(PNR_DIR)/$(2).odb
 endef
 
 $(eval $(call layout_stage,floorplan,1_floorplan,$(SYNTH_NET)))
-$(eval $(call layout_stage,macros,2_macros,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,macros,2_macros,$(PNR_DIR)/1_floorplan.odb flow/pins.tcl $(PIN_TABLE)))
 $(eval $(call layout_stage,scan_swap,3_scan_swap,$(PNR_DIR)/2_macros.odb))
 $(eval $(call layout_stage,pdn,4_grid,$(PNR_DIR)/3_scan_swap.odb))
 $(eval $(call layout_stage,place,5_global_place,$(PNR_DIR)/4_grid.odb))
@@ -184,7 +184,7 @@ model-test:
 	python3 model/test_model.py
 
 # Everything that runs on each landing, in order of cost.
-ci: model-test bench gate-activity ci-flow equivalence
+ci: model-test pin-stage-selftest bench gate-activity ci-flow equivalence
 
 equivalence: $(PLACED).odb
 	$(call equivalence,$(BUILD)/equivalence,$(PLACED).v,$(RTL_FILES),$(SYNTH_DIR)/stages)
@@ -194,10 +194,12 @@ check-floorplan: $(PLACED).odb
 	python3 scripts/check_floorplan.py --def $(PLACED).def
 
 # PINS
-# The pin table is taken from a released layout's DEF. PIN_SOURCE names that
-# layout in the table's header.
+# Every build places its pins from the committed table, which is taken from
+# a released layout's DEF. PIN_SOURCE names that layout in the table's header.
 PIN_SOURCE_DEF := $(ECO_DIR)/final.def
 PIN_SOURCE := the final layout of release 1.2
+PIN_CASES := tests/cases/pin_table
+PIN_STAGE_OUT := $(BUILD)/pin_stage
 
 pin-table:
 	python3 scripts/pin_table.py --selftest
@@ -207,6 +209,27 @@ pin-table:
 pin-compare: $(PNR_DIR)/2_macros.odb
 	python3 scripts/pin_table.py --selftest
 	python3 scripts/pin_table.py --compare $(PNR_DIR)/2_macros.def $(PIN_SOURCE_DEF)
+
+# The pin stage must place the committed table and refuse each bad table,
+# which the case's awk script makes from the committed one, with the message
+# that stage_faults.txt gives beside it.
+pin-stage-selftest: $(PNR_DIR)/1_floorplan.odb
+	@mkdir -p $(PIN_STAGE_OUT)
+	@python3 scripts/pin_table.py --selftest
+	@status=0; \
+	if $(call pin_stage,$(PIN_TABLE),$(PIN_STAGE_OUT)/committed.log); then \
+		echo "PASS the pin stage takes the committed table, $$(grep -m1 '^Placed' $(PIN_STAGE_OUT)/committed.log)"; \
+	else echo "FAIL the pin stage refuses the committed table, $$(grep -m1 -o 'pin table .*' $(PIN_STAGE_OUT)/committed.log)"; \
+		status=1; fi; \
+	while IFS='|' read -r script message; do \
+		table=$(PIN_STAGE_OUT)/$${script%.awk}.tsv; log=$(PIN_STAGE_OUT)/$${script%.awk}.log; \
+		awk -f $(PIN_CASES)/$$script $(PIN_TABLE) > $$table; \
+		if cmp -s $$table $(PIN_TABLE); then echo "FAIL self-test: $$script left the table as it was"; status=1; \
+		elif $(call pin_stage,$$table,$$log); then echo "FAIL self-test: the pin stage took the table of $$script"; status=1; \
+		elif grep -qF "$$message" $$log; then echo "PASS self-test: the table of $$script fails, $$(grep -m1 -o 'pin table .*' $$log)"; \
+		else echo "FAIL self-test: the table of $$script fails on another fault, $$(tail -1 $$log)"; status=1; fi; \
+	done < $(PIN_CASES)/stage_faults.txt; \
+	exit $$status
 
 picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1

@@ -1,59 +1,98 @@
-# Pin regions follow the macros placed before, so this file is sourced by macros.tcl.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
-set die_middle_x [expr {$die_width / 2.0}]
-lassign [macro_box $macro(u_state0)] - - state_urx -
-lassign [macro_box $macro(u_est0)] est_llx - - -
-lassign [macro_box $macro(u_est1)] - - - est_ury
-lassign [macro_box $macro(u_inbuf0)] - inbuf_lly - -
-lassign [macro_box $macro(u_inbuf1)] - - inbuf_urx -
-lassign [macro_box $macro(u_outbuf0)] outbuf_llx outbuf_lly - -
 
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
+# READ THE TABLE
+set stream [open $pin_table]
+set table_lines [split [read -nonewline $stream] \n]
+close $stream
+
+set edge_layers [dict create left $pin_layer_horizontal right $pin_layer_horizontal \
+  bottom $pin_layer_vertical top $pin_layer_vertical]
+set faults {}
+set rows [dict create]
+set line_number 0
+foreach line $table_lines {
+  incr line_number
+  set fields [split $line \t]
+  switch -glob -- $line {
+    "" - "#*" {}
+    "units\t*" { set table_units [lindex $fields 1] }
+    "die\t*" { set table_die [lrange $fields 1 end] }
+    "port\t*" {
+      if {$fields ne {port direction edge layer x y orient llx lly urx ury}} {
+        lappend faults "line $line_number has columns $fields"
+      }
+    }
+    default {
+      lassign $fields port direction edge layer point_x point_y pin_orient llx lly urx ury
+      if {[llength $fields] != 11 || $direction ni {INPUT OUTPUT INOUT} || ![dict exists $edge_layers $edge]
+          || $pin_orient ne "N" || [lsearch -not -regexp [list $point_x $point_y $llx $lly $urx $ury] {^-?[0-9]+$}] >= 0} {
+        lappend faults "line $line_number is malformed: $line"
+        continue
+      }
+      set on_edge [dict create left [expr {$llx == [$die xMin]}] right [expr {$urx == [$die xMax]}] \
+        bottom [expr {$lly == [$die yMin]}] top [expr {$ury == [$die yMax]}]]
+      if {$layer ne [dict get $edge_layers $edge] || ![dict get $on_edge $edge] || $llx >= $urx || $lly >= $ury
+          || 2 * $point_x != $llx + $urx || 2 * $point_y != $lly + $ury} {
+        lappend faults "line $line_number gives no pin on the $edge edge: $line"
+      } elseif {[dict exists $rows $port]} {
+        lappend faults "line $line_number repeats port $port"
+      } elseif {[$block findBTerm $port] eq "NULL"} {
+        lappend faults "line $line_number names no port: $port"
+      } elseif {[[$block findBTerm $port] getIoType] ne $direction} {
+        lappend faults "line $line_number gives $port as $direction, the netlist as [[$block findBTerm $port] getIoType]"
+      } else {
+        dict set rows $port $fields
       }
     }
   }
-  if {$names eq ""} {
-    error "no port matches $patterns"
+}
+
+# The coordinates are only good on the outline that they were taken from.
+if {![info exists table_units] || $table_units ne $dbu} {
+  lappend faults "units per micron are [expr {[info exists table_units] ? $table_units : {missing}}], the database's $dbu"
+}
+set database_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if {![info exists table_die] || $table_die ne $database_die} {
+  lappend faults "die is [expr {[info exists table_die] ? $table_die : {missing}}], the database's $database_die"
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $rows [$bterm getName]]} {
+    lappend faults "port [$bterm getName] has no row"
   }
-  return $names
 }
 
-proc edge_span {from to} {
-  return [format "%.2f-%.2f" $from $to]
+if {$faults ne ""} {
+  error "pin table $pin_table has faults: [join [lrange $faults 0 19] {; }]"
 }
 
-# CLOCK AND RESET
-# The clock generator sits at the south-west corner, at the foot of the trunk channel.
-set_io_pin_constraint -pin_names [ports_matching {clk rst_n}] \
-  -region bottom:[edge_span [expr {$core_llx + $macro_halo}] [expr {$core_llx + $trunk_channel - $macro_halo}]]
+# PLACE
+# Pins keep the placed status that they have in the released layout, so its
+# DEF and this stage's agree word for word.
+dict for {port fields} $rows {
+  lassign $fields port direction edge layer point_x point_y pin_orient llx lly urx ury
+  place_pin -pin_name $port -layer $layer -placed_status \
+    -location [list [expr {$point_x / double($dbu)}] [expr {$point_y / double($dbu)}]] \
+    -pin_size [list [expr {($urx - $llx) / double($dbu)}] [expr {($ury - $lly) / double($dbu)}]]
+}
 
-# SAMPLES
-set_io_pin_constraint -pin_names [ports_matching {s_axis_*}] \
-  -region left:[edge_span $core_middle_y [expr {$inbuf_lly - $macro_halo}]]
+# SHAPES AS PLACED
+dict for {port fields} $rows {
+  lassign $fields port direction edge layer point_x point_y pin_orient llx lly urx ury
+  set shapes {}
+  foreach bpin [[$block findBTerm $port] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$shapes ne [list [list $layer $llx $lly $urx $ury]]} {
+    lappend faults "$port is placed as {$shapes}, its row gives {$layer $llx $lly $urx $ury}"
+  }
+}
 
-# HOP COMMANDS
-set_io_pin_constraint -pin_names [ports_matching {hop_*}] \
-  -region bottom:[edge_span [expr {$state_urx + 2 * $macro_halo}] $die_middle_x]
-
-# REGISTER PORT
-set_io_pin_constraint -pin_names [ports_matching {reg_*}] \
-  -region bottom:[edge_span $die_middle_x [expr {$est_llx - 2 * $macro_halo}]]
-
-# OUTPUT STREAM
-set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] \
-  -region right:[edge_span [expr {$est_ury + 2 * $macro_halo}] [expr {$outbuf_lly - $macro_halo}]]
-
-# TEST
-set_io_pin_constraint -pin_names [ports_matching {scan_en test_mode scan_in* scan_out*}] \
-  -region top:[edge_span [expr {$inbuf_urx + 2 * $macro_halo}] [expr {$outbuf_llx - 2 * $macro_halo}]]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_avoidance -min_distance $pin_min_distance -min_distance_in_tracks
+if {$faults ne ""} {
+  error "pin table $pin_table: placed pins differ from their rows: [join [lrange $faults 0 19] {; }]"
+}
+puts "Placed [dict size $rows] pins from $pin_table"

@@ -66,10 +66,9 @@ set front_end_column 360.0                    ;# west column for NCO, rotator, g
 set fft_band 220.0                            ;# between the bank rows
 
 # PINS
+set pin_table [setting_from_env PIN_TABLE $root_dir/constraints/pins.tsv]
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-set pin_corner_avoidance 20.0
-set pin_min_distance 2                        ;# tracks
 
 # ROUTING
 set signal_layers Metal2-Metal5

@@ -1,0 +1,3 @@
+BEGIN { FS = OFS = "\t" }
+{ print }
+$1 == "hop_valid" { $1 = "hop_spare"; print }

@@ -1,0 +1,2 @@
+BEGIN { FS = OFS = "\t" }
+$1 != "hop_valid"

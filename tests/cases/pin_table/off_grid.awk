@@ -1,0 +1,3 @@
+BEGIN { FS = OFS = "\t" }
+$1 == "hop_valid" { $8 -= 1; $10 += 1 }
+{ print }
