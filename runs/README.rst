@@ -649,3 +649,12 @@ every run.
      - -
      - -
      - :doc:`power_lowload`
+   * - pins-1
+     - detailed placement of fa38afc with every pin placed from the table of release 1.2's final layout, all 234 signal pins equal to 1.2's at the macro stage and after detailed placement (190 differed with the regions)
+     - +0.51
+     - 0.00
+     - -
+     - -
+     - -
+     - 0.533
+     - :doc:`pin_table`
