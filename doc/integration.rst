@@ -175,11 +175,12 @@ corner (x on the south and north edges, y on the west and east edges).
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``, ``scan_en``
      - 933.60 to 1123.68
 
-The positions are those of the LEF of 1.1. The pins are placed again with
-each layout, so 196 of the 234 signal pins stand elsewhere in their regions
-than in release 1.0, and the ``m_axis`` and north ranges and the place of
-``reg_clk`` changed. The LEF gives each pin's exact shape and its antenna
-figures.
+The positions are those of the LEF of 1.1, which 1.2 keeps. Up to 1.1 the
+pins were placed again with each layout, so 196 of the 234 signal pins stand
+elsewhere in their regions than in release 1.0, and the ``m_axis`` and north
+ranges and the place of ``reg_clk`` changed. Builds after 1.2 place every
+pin from a table taken from 1.2's final layout, so they keep these
+positions. The LEF gives each pin's exact shape and its antenna figures.
 
 Supply
 ------

@@ -314,9 +314,17 @@ behind them stood at 0.76 to 1.03 (ten pieces at 0.75 to 0.97 in signoff-4,
 Pins
 ----
 
-Pin regions are taken from the placed macros, so they follow the outline.
-Horizontal pins are on Metal3 and vertical pins on Metal4, with 2 tracks
-between pins and none within 20 um of a corner.
+The macro stage places every signal pin from ``constraints/pins.tsv``, a
+table taken from release 1.2's final DEF by ``make pin-table``, so every
+build keeps the pins of release 1.2. Each row gives the port's edge, layer,
+point and rectangle in DEF units. The stage stops if a signal port has no
+row, a row names no port or is malformed, or a placed pin differs from its
+row (``pins-1``, :doc:`../runs/pin_table`). Horizontal pins are on Metal3 and
+vertical pins on Metal4. Supply pins are not in the table.
+
+Up to release 1.2 the pins were placed again with each layout, from regions
+taken from the placed macros, with 2 tracks between pins and none within
+20 um of a corner. The table's pins lie in those regions.
 
 .. list-table:: Pin regions, die coordinates in um along the edge (macro stage of signoff-4 and of signoff-6)
    :header-rows: 1
