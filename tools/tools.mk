@@ -16,8 +16,9 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl \
 
 # LAYOUT
 # $(1) is a stage script, $(2) its log. The scripts read their settings from
-# the environment.
-layout = NETLIST=$(abspath $(SYNTH_NET)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(THREADS) \
+# the environment. The router's result depends on the thread count, so the
+# stages run on LAYOUT_THREADS whatever THREADS says.
+layout = NETLIST=$(abspath $(SYNTH_NET)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(LAYOUT_THREADS) \
 	laypnr -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # The pin stage alone on the floorplan database, with the pin table $(1)
@@ -26,17 +27,10 @@ layout = NETLIST=$(abspath $(SYNTH_NET)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_C
 pin_stage = PIN_TABLE=$(1) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(THREADS) \
 	laypnr -exit scripts/pin_stage.tcl > $(2) 2>&1
 
-# A stage of the metal-only change; $(1) is its script, $(2) its log, $(3)
-# the start database and $(4) the folder of the patched layout. It runs on
-# PATCH_THREADS threads whatever THREADS says, since the router's result
-# depends on the thread count.
-layout_patch = START_DB=$(abspath $(3)) RESULTS_DIR=$(abspath $(4)) NUM_CORES=$(PATCH_THREADS) \
-	laypnr -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
-
 # $(1) is the session (a corner or a mode), $(2) the folder of the hand-off
 # views, $(3) the final database, whose folder also holds taps.txt.
 layout_views = VIEW=$(1) VIEWS_DIR=$(abspath $(2)) FINAL_DB=$(abspath $(3)) RESULTS_DIR=$(abspath $(dir $(3))) \
-	NUM_CORES=$(THREADS) laypnr -exit flow/views.tcl > $(2)/views_$(1).log 2>&1 || { tail -40 $(2)/views_$(1).log; exit 1; }
+	NUM_CORES=$(LAYOUT_THREADS) laypnr -exit flow/views.tcl > $(2)/views_$(1).log 2>&1 || { tail -40 $(2)/views_$(1).log; exit 1; }
 
 # GDS MERGE
 # $(1) is the routed DEF, $(2) the GDS, $(3) the log.
