@@ -1,6 +1,7 @@
 TOP := tobago_dfe
 CONFIG := signoff/$(TOP).toml
 THREADS := 4
+LAYOUT_THREADS := 8
 BUTTERFLIES :=
 
 BUILD := build
@@ -19,7 +20,7 @@ include tools/tools.mk
 
 .PHONY: all ci model-test synth ci-flow early bench gate-activity equivalence check-floorplan picture routed-picture \
 	pin-table pin-compare pin-stage-selftest \
-	patch-picture signoff signoff-timing sim clean start-views reimplement FORCE
+	signoff signoff-timing sim clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -76,85 +77,76 @@ $(eval $(call layout_stage,finish,11_final,$(PNR_DIR)/10_1_eco.odb))
 
 PLACED := $(PNR_DIR)/7_detail_place
 
-# REIMPLEMENTATION
-# The stages above, run to the end, lay the present RTL out afresh. Release
-# 1.2 is not built this way: it is release 1.1's layout with a metal-only
-# patch, below.
-$(PNR_DIR)/final.gds: $(PNR_DIR)/11_final.odb flow/merge_gds.py
-	$(call merge_gds,$(PNR_DIR)/final.def,$@,$(PNR_DIR)/gds.log)
+# Lists that the stages write beside their databases.
+$(PNR_DIR)/taps.txt: $(PNR_DIR)/4_grid.odb ;
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/6_scan_stitch.odb ;
+$(PNR_DIR)/spares.txt: $(PNR_DIR)/6_1_spares.odb ;
 
-reimplement: $(PNR_DIR)/final.gds
+# RELEASE LAYOUT
+# Every stage from synthesis to the ECO stage and finish, on the present RTL.
+FINAL := $(PNR_DIR)/11_final
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_GDS := $(PNR_DIR)/final.gds
 
-# RELEASE 1.1
-# The start of the patch is release 1.1's routed database, built by that
-# release's own make file from its commit, on the thread count of its
-# release run. Its abstract and timing models must equal the ones committed
-# with it before the database is taken as the start.
-RELEASE_1_1 := 7357cdf
-RELEASE_1_1_DIR := $(BUILD)/release_1_1
+$(FINAL_GDS): $(FINAL).odb flow/merge_gds.py
+	$(call merge_gds,$(FINAL_DEF),$@,$(PNR_DIR)/gds.log)
+
+.PHONY: layout gds views route
+layout: $(FINAL_GDS)
+gds: $(FINAL_GDS)
+route: detail_route
+
+# RELEASE 1.2
+# The slot that release 1.3 takes: release 1.2's final layout, rebuilt by that
+# release's own make file from its commit, which builds release 1.1 from its
+# commit in turn and patches it. Its abstract and timing models must equal
+# the ones committed with release 1.2 before its DEF serves as the start of
+# the frozen check and as the source of the pin table.
+RELEASE_1_2 := 172f034
+RELEASE_1_2_DIR := $(BUILD)/release_1_2
 START_THREADS := 8
-ECO_DIR := $(BUILD)/eco
+START_DIR := $(BUILD)/start
+START_DEF := $(START_DIR)/start.def
 START_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib
+GIT_DIR_PATH := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
-$(RELEASE_1_1_DIR)/build/pnr/11_final.odb:
-	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)
-	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
-	$(MAKE) -C $(RELEASE_1_1_DIR) views THREADS=$(START_THREADS) > $(RELEASE_1_1_DIR)/make.log 2>&1 || \
-		{ tail -20 $(RELEASE_1_1_DIR)/make.log; exit 1; }
+$(RELEASE_1_2_DIR)/build/eco/final.def:
+	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)
+	GIT_DIR=$(GIT_DIR_PATH) $(MAKE) -j1 -C $(RELEASE_1_2_DIR) views THREADS=$(START_THREADS) \
+		> $(RELEASE_1_2_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_2_DIR)/make.log; exit 1; }
 
 # The self-test moves one pin of the committed abstract by a grid step.
-$(ECO_DIR)/start_views.txt: $(RELEASE_1_1_DIR)/build/pnr/11_final.odb
-	@mkdir -p $(ECO_DIR)
+$(START_DIR)/start_views.txt: $(RELEASE_1_2_DIR)/build/eco/final.def
+	@mkdir -p $(START_DIR)
 	@awk '{ if (!done && $$1 == "RECT") { $$3 = $$3 + 0.005; done = 1 } print }' \
-		$(RELEASE_1_1_DIR)/views/$(TOP).lef > $(ECO_DIR)/moved_pin.lef
-	@if cmp -s $(ECO_DIR)/moved_pin.lef $(RELEASE_1_1_DIR)/build/views/$(TOP).lef; then \
+		$(RELEASE_1_2_DIR)/views/$(TOP).lef > $(START_DIR)/moved_pin.lef
+	@if cmp -s $(START_DIR)/moved_pin.lef $(RELEASE_1_2_DIR)/build/views/$(TOP).lef; then \
 		echo "FAIL self-test: an abstract with a moved pin equals the rebuilt one"; exit 1; \
 	else echo "PASS self-test: an abstract with a moved pin differs from the rebuilt one"; fi
 	@status=0; for view in $(START_VIEWS); do \
-		if [ -f $(RELEASE_1_1_DIR)/views/$$view ] && cmp -s $(RELEASE_1_1_DIR)/views/$$view $(RELEASE_1_1_DIR)/build/views/$$view; \
-		then echo "PASS $$view rebuilt from release 1.1 equals the one committed with it"; \
-		else echo "FAIL $$view rebuilt from release 1.1 differs from the one committed with it"; status=1; fi; \
+		if [ -f $(RELEASE_1_2_DIR)/views/$$view ] && cmp -s $(RELEASE_1_2_DIR)/views/$$view $(RELEASE_1_2_DIR)/build/views/$$view; \
+		then echo "PASS $$view rebuilt from release 1.2 equals the one committed with it"; \
+		else echo "FAIL $$view rebuilt from release 1.2 differs from the one committed with it"; status=1; fi; \
 	done; exit $$status
-	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_1_DIR)/views/$$view; done > $@
+	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_2_DIR)/views/$$view; done > $@
 
-start-views: $(ECO_DIR)/start_views.txt
+$(START_DEF): $(START_DIR)/start_views.txt
+	cp $(RELEASE_1_2_DIR)/build/eco/final.def $@
 
-$(ECO_DIR)/start.odb: $(ECO_DIR)/start_views.txt
-	cp $(RELEASE_1_1_DIR)/build/pnr/11_final.odb $@
-	cp $(RELEASE_1_1_DIR)/build/pnr/final.def $(ECO_DIR)/start.def
-	cp $(addprefix $(RELEASE_1_1_DIR)/build/pnr/,taps.txt scan_chains.txt spares.txt) $(ECO_DIR)/
-
-# METAL-ONLY PATCH
-# The router's result depends on the thread count, so the patch is pinned.
-PATCH_THREADS := 8
-FINAL := $(ECO_DIR)/12_patch
-
-$(STAMPS)/patch: $(ECO_DIR)/start.odb FORCE
-	$(call stamp,$(ECO_DIR)/start.def flow/patch.tcl $(LAYOUT_COMMON),threads=$(PATCH_THREADS))
-
-$(FINAL).odb: $(STAMPS)/patch
-	$(call layout_patch,flow/patch.tcl,$(ECO_DIR)/patch.log,$(ECO_DIR)/start.odb,$(ECO_DIR))
-
-patch: $(FINAL).odb
+.PHONY: start start-views
+start: $(START_DEF)
+start-views: $(START_DIR)/start_views.txt
 
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: route gds views patch
-route: detail_route
-
-# GDS
-# The patched DEF with the kit's cell and SRAM layouts, merged into one file.
-$(ECO_DIR)/final.gds: $(FINAL).odb flow/merge_gds.py
-	$(call merge_gds,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/gds.log)
-
-gds: $(ECO_DIR)/final.gds
 
 # HAND-OFF VIEWS
 # Each corner's timing model and each mode's constraints are written in a
 # session of their own, all from the final database. The slow session comes
 # first, since it writes the parasitics that the constraint sessions read, the
 # netlist, the DEF and the abstract. The GDS is merged from that DEF.
-VIEW_INPUTS := $(FINAL).odb $(ECO_DIR)/taps.txt flow/views.tcl flow/settings.tcl flow/load.tcl \
+VIEW_INPUTS := $(FINAL).odb $(PNR_DIR)/taps.txt flow/views.tcl flow/settings.tcl flow/load.tcl \
 	constraints/func.sdc constraints/shift.sdc
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS)
@@ -196,7 +188,7 @@ check-floorplan: $(PLACED).odb
 # PINS
 # Every build places its pins from the committed table, which is taken from
 # a released layout's DEF. PIN_SOURCE names that layout in the table's header.
-PIN_SOURCE_DEF := $(ECO_DIR)/final.def
+PIN_SOURCE_DEF := $(START_DEF)
 PIN_SOURCE := the final layout of release 1.2
 PIN_CASES := tests/cases/pin_table
 PIN_STAGE_OUT := $(BUILD)/pin_stage
@@ -235,14 +227,8 @@ picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 routed-picture: $(FINAL).odb
-	PICTURE_DEF=$(abspath $(ECO_DIR)/final.def) PICTURE=$(abspath runs/routed.png) QT_QPA_PLATFORM=offscreen \
-		openroad -exit flow/picture.tcl > $(ECO_DIR)/routed_picture.log 2>&1
-
-# The patch's nets and spare sites over the cells. Selection needs the
-# GUI build, which runs offscreen.
-patch-picture: $(FINAL).odb
-	PICTURE_DEF=$(abspath $(ECO_DIR)/final.def) PICTURE=$(abspath runs/patch.png) QT_QPA_PLATFORM=offscreen \
-		openroad -gui flow/patch_picture.tcl > $(ECO_DIR)/patch_picture.log 2>&1
+	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE=$(abspath runs/routed.png) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1
 
 sim:
 	$(call simulate,+test=workload)
@@ -286,12 +272,11 @@ SIGNOFF_OUT := $(BUILD)/signoff_full
 SCRIPTS_OUT := $(BUILD)/signoff_scripts
 SCRIPT_CASES := tests/cases/signoff_scripts
 FINAL_NETLIST := $(FINAL).v
-FINAL_DEF := $(ECO_DIR)/final.def
 CLOCK_DB := $(FINAL).odb
-CLOCK_SPEF := $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef $(ECO_DIR)/final_slow.spef))
-SCAN_CHAINS := $(ECO_DIR)/scan_chains.txt
-SPARES := $(ECO_DIR)/spares.txt
-TAPS := $(ECO_DIR)/taps.txt
+CLOCK_SPEF := $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef $(PNR_DIR)/final_slow.spef))
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+SPARES := $(PNR_DIR)/spares.txt
+TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 scan-shift reset-sim random-start clock-report \
@@ -305,7 +290,7 @@ SIGNOFF_FLAGS :=
 # beside it and its lines follow the other scripts'. Synthesis comes first,
 # since the sign-off command reads its netlist and the proof would otherwise
 # write it while the command runs.
-signoff: $(ECO_DIR)/final.gds views $(SYNTH_NET)
+signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 	@mkdir -p $(SCRIPTS_OUT)
 	status=0; \
 	{ $(MAKE) --no-print-directory equivalence-release > $(SCRIPTS_OUT)/equivalence_release.txt 2>&1; \
@@ -345,6 +330,7 @@ equivalence-release: $(SYNTH_NET)
 # the expected file and leave none open. The self-test takes the reset off
 # u_nco.acc[0] in a copy of the netlist, which must then differ at a point
 # outside that list.
+RELEASE_1_1 := 7357cdf
 RELEASE_1_1_RTL_DIR := $(BUILD)/release_1_1_rtl
 RELEASE_1_1_RTL = $(addprefix $(RELEASE_1_1_RTL_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_1_RTL_DIR)/design.json"))["files"]))'))
 EXPECTED_1_1 := tests/cases/equivalence_1_1/expected_points.txt
@@ -482,23 +468,23 @@ sram-rates:
 	python3 scripts/sram_rates.py --signoff-out $(SIGNOFF_OUT)
 
 final-floorplan:
-	python3 scripts/check_floorplan.py --selftest --def $(FINAL_DEF) --used-spares $(ECO_DIR)/spares_used.txt
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --used-spares $(ECO_DIR)/spares_used.txt
+	python3 scripts/check_floorplan.py --selftest --def $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF)
 
 # The worst enable paths into the clock gates on the final layout, in each
 # mode under its own constraints.
 gate-enables: $(FINAL).odb
 	for mode in func shift; do \
-		GATE_MODE=$$mode GATE_DB=$(abspath $(FINAL).odb) GATE_SPEF=$(abspath $(ECO_DIR)/final_slow.spef) \
-		$(call layout,scripts/gate_enables.tcl,$(ECO_DIR)/gate_enables_$$mode.log) && \
-		grep -A24 '^Mode' $(ECO_DIR)/gate_enables_$$mode.log || exit 1; \
+		GATE_MODE=$$mode GATE_DB=$(abspath $(FINAL).odb) GATE_SPEF=$(abspath $(PNR_DIR)/final_slow.spef) \
+		$(call layout,scripts/gate_enables.tcl,$(PNR_DIR)/gate_enables_$$mode.log) && \
+		grep -A24 '^Mode' $(PNR_DIR)/gate_enables_$$mode.log || exit 1; \
 	done
 
-# What a chip team takes from the patch: release 1.1's committed abstract and
-# timing models against the ones just built, arc by arc.
-view-changes: $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/start_views.txt
+# What a chip team takes from this release: release 1.2's committed abstract
+# and timing models against the ones just built, arc by arc.
+view-changes: $(VIEWS_DIR)/$(TOP).lef $(START_DIR)/start_views.txt
 	python3 scripts/view_changes.py --selftest
-	python3 scripts/view_changes.py --old $(RELEASE_1_1_DIR)/views --new $(VIEWS_DIR) --views $(START_VIEWS)
+	python3 scripts/view_changes.py --old $(RELEASE_1_2_DIR)/views --new $(VIEWS_DIR) --views $(START_VIEWS)
 
 # POWER FIGURES
 # These read synthesis and a finished sign-off run, and never start the
@@ -516,7 +502,7 @@ clock-power:
 # window, and the clock power by tap and unit from that run.
 LOWLOAD_OUT := $(BUILD)/signoff_lowload
 
-power-lowload: $(ECO_DIR)/final.gds
+power-lowload: $(FINAL_GDS)
 	signoff run $(CONFIG) -D power_window=lowload --only power -j $(THREADS) --out $(LOWLOAD_OUT)
 	python3 scripts/clock_power.py --selftest --out $(BUILD)/clock_power_lowload
 	python3 scripts/clock_power.py --signoff-out $(LOWLOAD_OUT) --def $(FINAL_DEF) --out $(BUILD)/clock_power_lowload
@@ -528,7 +514,7 @@ spare-table: $(FINAL).odb
 	python3 scripts/spare_table.py --def $(FINAL_DEF) --run "$(RUN)" --doc doc/integration.rst
 
 # Slack and limits alone, between layouts.
-signoff-timing: $(ECO_DIR)/final.gds
+signoff-timing: $(FINAL_GDS)
 	signoff run $(CONFIG) --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff_timing
 
 clean:

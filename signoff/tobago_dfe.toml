@@ -6,20 +6,20 @@ power_window = "peak"  # or lowload, for the 1.92 MS/s run
 
 [files]
 synth = "build/synth/tobago_dfe.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
-# METAL-ONLY CHANGE
-# Release 1.2 is release 1.1's layout with the read-data fix made from spare
-# cells in the signal metals, Metal1 to Metal5 and the vias between them.
-# The check holds the layers that it names unchanged, so it names the grid's
-# layers above Metal5. Cells, and with them every layer below Metal1, are
-# held by base_layers and placement.
+# RELEASED SLOT
+# Release 1.3 is laid out afresh from the RTL into release 1.2's slot. The
+# start is release 1.2's final layout, rebuilt from its commit. The check
+# holds the ports, the pins with their shapes and order, the outline, and
+# the grid's layers above Metal5, which carry the straps and taps that the
+# chip connects to.
 [frozen]
-start = "build/eco/start.def"
-keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/start/start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 is handed off, so its base layers, pins, clock tree and supply grid stay as released and only the signal metals change"
+reason = "release 1.3 must drop into the chip in place of release 1.2, so its pins, outline and supply taps stay as released while cells and signal wires are new"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
