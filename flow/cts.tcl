@@ -928,7 +928,7 @@ report_worst_slack -min
 # TIMING REPAIR
 # Setup at the slow corner, hold at both. scan_en and test_mode are free
 # here, so shift paths get their hold repair too.
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_repair_margin -skip_pin_swap
 repair_hold
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/cts_placement.rpt

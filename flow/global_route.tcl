@@ -23,7 +23,7 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congesti
 # Detours round the macros load the SRAM outputs past their capacitance limit.
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_repair_margin -skip_pin_swap
 repair_hold
 detailed_placement
 

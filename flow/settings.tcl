@@ -162,7 +162,8 @@ set clock_insertion_target 3.0                ;# ns at the slow corner, the spec
 set clock_skew_target 0.6
 
 # TIMING REPAIR
-set setup_margin 0.1                          ;# ns, global routing reads worse than the placement
+set setup_margin 0.1                          ;# ns, kept by hold repair, global routing reads worse than the placement
+set setup_repair_margin 0.5                   ;# ns, sign-off reads the multiplier paths 0.1 ns below the flow
 set hold_margin 0.05                          ;# ns, sign-off reads above the flow here
 set sram_hold_uncertainty 0.1                 ;# ns at the SRAM clock pins during hold repair, the constraints' 0.05 and 0.05 more
 set electrical_margin 10                      ;# percent under the slew and capacitance limits, since extraction reads above the estimate
