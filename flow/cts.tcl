@@ -337,6 +337,7 @@ detailed_placement
 # Vertical runs are on Metal4 and horizontal ones on Metal3 at the height of
 # the input pins, inside a row and clear of the rails, which carry the grid's
 # via stacks.
+set trunk_metal2 {}
 if {$trunk_wires} {
   set tech [ord::get_db_tech]
   set trunk_rule [$block findNonDefaultRule clock_trunk]
@@ -444,6 +445,7 @@ if {$trunk_wires} {
     $encoder addPoint $x $y
     $encoder addTechVia [$tech findVia $via1]
     draw_segment $encoder Metal2 $x $y $x $y3
+    lappend ::trunk_metal2 [list $x $y $y3]
     $encoder addTechVia [$tech findVia Via2_s]
     if {$top_layer eq "Metal3"} {
       return [list $x $y3]
@@ -537,6 +539,30 @@ if {$trunk_wires} {
     $encoder end
     puts [format "Trunk wire %-14s %d loads, drawn at the rule's width" [$net getName] [llength $loads]]
   }
+
+  # The Metal2 of a via stack stands on a track, and the router keeps only
+  # the LEF's spacing from it, so a wire on the next track would pass within
+  # the rule's spacing. A ring from the LEF's spacing out to the rule's
+  # spacing round each stack is written out for the detailed router, which
+  # routes round it as an obstruction. The global router never sees it, so
+  # it costs no capacity.
+  set half_width [expr {[[layer_rule Metal2] getWidth] / 2}]
+  set inner [[$tech findLayer Metal2] getSpacing]
+  set outer [[layer_rule Metal2] getSpacing]
+  set ring_file [open $results_dir/trunk_rings.txt w]
+  foreach stack $::trunk_metal2 {
+    lassign $stack x y y3
+    set xl [expr {$x - $half_width}]
+    set xh [expr {$x + $half_width}]
+    set yl [expr {min($y, $y3) - $half_width}]
+    set yh [expr {max($y, $y3) + $half_width}]
+    puts $ring_file "Metal2 [expr {$xl - $outer}] [expr {$yl - $outer}] [expr {$xl - $inner}] [expr {$yh + $outer}]"
+    puts $ring_file "Metal2 [expr {$xh + $inner}] [expr {$yl - $outer}] [expr {$xh + $outer}] [expr {$yh + $outer}]"
+    puts $ring_file "Metal2 [expr {$xl - $inner}] [expr {$yl - $outer}] [expr {$xh + $inner}] [expr {$yl - $inner}]"
+    puts $ring_file "Metal2 [expr {$xl - $inner}] [expr {$yh + $inner}] [expr {$xh + $inner}] [expr {$yh + $outer}]"
+  }
+  close $ring_file
+  puts "Trunk stacks [llength $::trunk_metal2] on Metal2, each ringed from [expr {$inner / double($dbu)}] to [expr {$outer / double($dbu)}] um out for the detailed router"
 }
 
 # FAR SPARE FLOPS BACK ON THEIR GATES

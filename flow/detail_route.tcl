@@ -7,6 +7,25 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# TRUNK RINGS
+# Obstructions round the trunk's via stacks on Metal2, which the clock stage
+# wrote, keep other wires at the rule's spacing. The finish stage removes them.
+if {$trunk_wires} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set ring_file [open $results_dir/trunk_rings.txt]
+  set rings 0
+  foreach line [split [string trim [read $ring_file]] "\n"] {
+    lassign $line layer xl yl xh yh
+    odb::dbObstruction_create $block [$tech findLayer $layer] $xl $yl $xh $yh
+    incr rings
+  }
+  close $ring_file
+  if {$rings == 0} {
+    error "no trunk rings in $results_dir/trunk_rings.txt"
+  }
+}
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports_dir/route_drc.rpt -droute_end_iter $route_iterations \
   -droute_time_limit $route_time_limit -verbose 1

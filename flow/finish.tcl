@@ -4,6 +4,15 @@ set ::clock_tree_built 1
 load_stage 10_1_eco both
 set block [ord::get_db_block]
 
+# TRUNK OBSTRUCTIONS
+# The clock stage's obstructions beside the trunk's via stacks have served
+# the router and go before the final database is written.
+set obstructions [$block getObstructions]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "Removed [llength $obstructions] routing obstructions"
+
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.
 filler_placement $fill_cells
