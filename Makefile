@@ -281,7 +281,7 @@ RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 scan-shift reset-sim random-start clock-report \
 	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power power-lowload spare-table \
-	gate-enables view-changes
+	gate-enables view-changes hold-cells
 
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
@@ -407,6 +407,11 @@ reset-sim:
 # of the netlist, and the registers run must then read back its random start.
 RANDOM_TESTS := workload registers core_reset reg_reset hops test_mode
 RANDOM_SEEDS := 1 2 3
+# The runs go side by side, RANDOM_JOBS at a time on two threads each, since
+# the two-state part runs on one thread.
+RANDOM_JOBS := 6
+random-start: THREADS := 2
+random-start: SHELL := /bin/bash
 FLOP_CELLS = $(sort $(shell grep -o '^ *sg13g2_s\?df[a-z0-9_]*' $(FINAL_NETLIST) 2>/dev/null))
 
 random-start:
@@ -424,13 +429,21 @@ random-start:
 			echo "PASS self-test, $$form: the copy with $$cut counter flops out of reset fails, $$(grep -m1 '^ERROR' $$log)"; \
 		else echo "FAIL self-test, $$form: the copy with $$cut counter flops out of reset was not caught"; status=1; fi; \
 	done; \
+	rm -f $$out/verdict_*.txt; \
 	for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do \
-		log=$$out/four_state_$${test}_$$seed.log; \
+		while [ $$(jobs -r | wc -l) -ge $(RANDOM_JOBS) ]; do sleep 1; done; \
+		{ log=$$out/four_state_$${test}_$$seed.log; \
 		$(call random_start_four_state,$(FINAL_NETLIST),+test=$$test,$$seed) > $$log 2>&1; code=$$?; \
 		$(call judge_bench,$$log,four states from random start $$seed test=$$test); \
 		log=$$out/unknown_latches_$${test}_$$seed.log; \
 		$(call random_start_unknown_latches,$(FINAL_NETLIST),+test=$$test,$$seed,$(FLOP_CELLS)) > $$log 2>&1; code=$$?; \
 		$(call judge_bench,$$log,latches unknown from random start $$seed test=$$test); \
+		} > $$out/verdict_$${test}_$$seed.txt 2>&1 & \
+	done; done; wait; \
+	for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do \
+		verdict=$$out/verdict_$${test}_$$seed.txt; \
+		if [ $$(grep -c '^PASS' $$verdict 2>/dev/null) -ne 2 ]; then status=1; fi; \
+		cat $$verdict 2>/dev/null || echo "FAIL random start $$seed test=$$test: no verdict"; \
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "PASS random starts"; else echo "FAIL random starts"; fi; exit $$status
 
@@ -479,6 +492,15 @@ gate-enables: $(FINAL).odb
 		$(call layout,scripts/gate_enables.tcl,$(PNR_DIR)/gate_enables_$$mode.log) && \
 		grep -A24 '^Mode' $(PNR_DIR)/gate_enables_$$mode.log || exit 1; \
 	done
+
+# Hold cells of the final layout by the class of the endpoints that they
+# serve, at the fast corner on sign-off's parasitics where a run left them.
+HOLD_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast*.spef $(PNR_DIR)/final_fast.spef))
+
+hold-cells: $(FINAL).odb
+	HOLD_DB=$(abspath $(FINAL).odb) HOLD_SPEF=$(abspath $(HOLD_SPEF)) \
+		$(call layout,scripts/hold_cells.tcl,$(PNR_DIR)/hold_cells.log)
+	@sed -n '/^Class/,/^Total/p' $(PNR_DIR)/hold_cells.log
 
 # What a chip team takes from this release: release 1.2's committed abstract
 # and timing models against the ones just built, arc by arc.
