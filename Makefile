@@ -431,7 +431,7 @@ random-start:
 	done; \
 	rm -f $$out/verdict_*.txt; \
 	for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do \
-		while [ $$(jobs -r | wc -l) -ge $(RANDOM_JOBS) ]; do sleep 1; done; \
+		while [ $$(jobs -rp | wc -l) -ge $(RANDOM_JOBS) ]; do sleep 1; done; \
 		{ log=$$out/four_state_$${test}_$$seed.log; \
 		$(call random_start_four_state,$(FINAL_NETLIST),+test=$$test,$$seed) > $$log 2>&1; code=$$?; \
 		$(call judge_bench,$$log,four states from random start $$seed test=$$test); \
