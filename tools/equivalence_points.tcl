@@ -61,7 +61,19 @@ switch -- [dict get $report verdict] {
 }
 puts "verdict $verdict"
 
+# A job that ran out of its wall, steps or memory budget has no verdict.
+if {[dict exists $report budget] && [dict get $report budget] ne "null"} {
+  puts stderr "equivalence_points: the job ran out of its [dict get $report budget] budget: [dict get $report why]"
+  exit 1
+}
+
+# Exit code 2 marks a diagnosis that did not finish, which a second run of the
+# same job can complete.
 if {![dict exists $report diagnosis]} {
+  if {$verdict eq "different"} {
+    puts stderr "equivalence_points: the job found a difference, but its report has no diagnosis: [dict get $report why]"
+    exit 2
+  }
   puts "named 0 of 0"
   exit 0
 }
@@ -103,4 +115,13 @@ foreach register [dict get $diagnosis unmatched] {
 }
 foreach register [lsort -dictionary $unpaired] {
   puts "unpaired $register"
+}
+
+# The diagnosis decides the points that the search left open within about
+# three seconds of wall time, whatever the job's budget, and a loaded machine
+# can leave all of them undecided.
+set undecided [dict get $diagnosis undecided]
+if {$undecided > 0} {
+  puts stderr "equivalence_points: the diagnosis left $undecided points undecided: it decides them within about 3 s of wall time, which other work on the machine can use up"
+  exit 2
 }

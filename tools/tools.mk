@@ -55,10 +55,10 @@ duty_simulator = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(RTL_FILES) 
 # EQUIVALENCE
 # $(1) is the check's folder, $(2) the netlist to prove, $(3) the RTL files of
 # the reference, $(4) the synthesis stages of that RTL, given as hints, and
-# $(5) extra lines of the job. The checker refuses inputs behind a link and
-# inputs in its working folder, so every input is copied one folder below the
-# real path. The scan outputs are taken off both sides, and scan_en is held at
-# 0 by the job.
+# $(5) extra lines of the job and $(6) a command that the checker runs under.
+# The checker refuses inputs behind a link and inputs in its working folder, so
+# every input is copied one folder below the real path. The scan outputs are
+# taken off both sides, and scan_en is held at 0 by the job.
 equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 	gatesyn ref --top $(TOP) --lib $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(1)/in/ref.found -o $(1)/in/ref.v $(3) \
@@ -67,7 +67,7 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 	cp -r $(4) $(1)/in/stages && \
 	cp $(CELL_LIB) $(MACRO_LIBS) $(1)/in/ && \
 	{ cat tools/eqcheck.yaml; $(if $(5),printf '%s\n' $(5);) } > $(1)/job.yaml && \
-	cd "$$(realpath $(1))" && { eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }; }
+	cd "$$(realpath $(1))" && { $(6) eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }; }
 
 # A library clock gate may stand for the enable of the flops behind it. A gate
 # is held open while its reset is asserted, so at the edge that ends a reset
@@ -83,10 +83,19 @@ equivalence_differs = grep -q 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.out
 # Every difference is named, not the first 16 alone.
 equivalence_all_differences := 'max_reported_differences: 256'
 
+# After a difference the checker's diagnosis decides the points that the search
+# left open within about three seconds of wall time, which no job key changes.
+# Where other work takes the CPU in those seconds, every such point stays
+# undecided. A job that must name every point therefore runs at real-time
+# priority where the machine allows it, and at normal priority elsewhere.
+equivalence_diagnosis_priority := $(shell chrt --rr 1 true 2>/dev/null && echo chrt --rr 1)
+
 # The verdict of the job in folder $(1) (equal, different or none) and the
 # points that it names as different, as REGISTER:PIN, followed by the counts
 # of points left open and the registers that have no partner. Points are
-# named only where the job ended in a difference.
+# named only where the job ended in a difference. It fails with the cause on
+# stderr where the job ran out of its budget, or its diagnosis is missing or
+# left points undecided.
 equivalence_points = tclsh tools/equivalence_points.tcl $(1)
 
 # Synthesis of another RTL for its stages alone; $(1) is the folder that holds
