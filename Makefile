@@ -317,11 +317,29 @@ $(RELEASE_1_1_RTL_DIR)/synth/stages:
 
 # $(1) is the job's folder, $(2) the netlist. The points found go to
 # $(1)/points.txt and their difference from the expected list to
-# $(1)/points.diff.
-compare_1_1 = ( $(call equivalence,$(1),$(2),$(RELEASE_1_1_RTL),$(RELEASE_1_1_RTL_DIR)/synth/stages,$(equivalence_all_differences)) ) \
-		> $(1).log 2>&1; \
-	$(call equivalence_points,$(1)) > $(1)/points.txt && \
+# $(1)/points.diff. Where the job has no complete answer, because it ran out of
+# its budget or left points undecided, the cause goes to $(1)/points.err. The
+# checker's diagnosis has a fixed wall time, so a job whose diagnosis did not
+# finish is run again, up to EQUIVALENCE_1_1_RUNS times in all, and
+# $(1).runs keeps a line for each run. The run that counts must still name
+# every point and leave none undecided.
+EQUIVALENCE_1_1_RUNS := 3
+compare_1_1 = rm -f $(1).runs; \
+	for run in $$(seq $(EQUIVALENCE_1_1_RUNS)); do \
+		( $(call equivalence,$(1),$(2),$(RELEASE_1_1_RTL),$(RELEASE_1_1_RTL_DIR)/synth/stages,$(equivalence_all_differences),$(equivalence_diagnosis_priority)) ) \
+			> $(1).log 2>&1; \
+		$(call equivalence_points,$(1)) > $(1)/points.txt 2> $(1)/points.err; \
+		points_status=$$?; \
+		echo "run $$run: exit $$points_status $$(head -1 $(1)/points.err)" >> $(1).runs; \
+		[ $$points_status -eq 2 ] || break; \
+	done; \
 	grep -v '^\#' $(EXPECTED_1_1) | diff - $(1)/points.txt > $(1)/points.diff
+
+# The first line of the cause in $(1)/points.err, if any.
+incomplete_1_1 = [ -s $(1)/points.err ] && echo "$$(head -1 $(1)/points.err) (job runs $$(wc -l < $(1).runs), log $(1).log)"
+
+# How many runs of the job the answer took, where more than one.
+runs_1_1 = $$([ $$(wc -l < $(1).runs) -gt 1 ] && echo ", at run $$(wc -l < $(1).runs) of the job")
 
 equivalence-1-1: $(RELEASE_1_1_RTL_DIR)/synth/stages
 	@mkdir -p $(EQUIVALENCE_1_1_OUT)
@@ -330,14 +348,19 @@ equivalence-1-1: $(RELEASE_1_1_RTL_DIR)/synth/stages
 	if cmp -s $(FINAL_NETLIST) $(EQUIVALENCE_1_1_OUT)/acc_without_reset.v; then \
 		echo "FAIL self-test: no reset of u_nco.acc[0] in $(FINAL_NETLIST)"; exit 1; fi; \
 	$(call compare_1_1,$(EQUIVALENCE_1_1_OUT)/selftest,$(EQUIVALENCE_1_1_OUT)/acc_without_reset.v); \
-	if [ -s $(EQUIVALENCE_1_1_OUT)/selftest/points.diff ] && \
+	if cause="$$($(call incomplete_1_1,$(EQUIVALENCE_1_1_OUT)/selftest))"; then \
+		echo "FAIL self-test: no complete answer on the copy with u_nco.acc[0] out of reset: $$cause"; exit 1; \
+	elif [ -s $(EQUIVALENCE_1_1_OUT)/selftest/points.diff ] && \
 		grep -qx '> differs u_nco.acc\[0\]:clear' $(EQUIVALENCE_1_1_OUT)/selftest/points.diff; then \
-		echo "PASS self-test: the copy with u_nco.acc[0] out of reset differs at a point outside the list"; \
+		echo "PASS self-test: the copy with u_nco.acc[0] out of reset differs at a point outside the list$(call runs_1_1,$(EQUIVALENCE_1_1_OUT)/selftest)"; \
 	else echo "FAIL self-test: the copy with u_nco.acc[0] out of reset was not named at u_nco.acc[0]"; exit 1; fi
-	@$(call compare_1_1,$(EQUIVALENCE_1_1_OUT)/final,$(FINAL_NETLIST)) && \
-		echo "PASS the final netlist differs from release 1.1's RTL at exactly the $$(grep -c '^differs' $(EXPECTED_1_1)) listed points" || \
-		{ echo "FAIL the final netlist against release 1.1's RTL: $$(head -c 300 $(EQUIVALENCE_1_1_OUT)/final/points.diff 2>/dev/null | tr '\n' ' ')"; \
-		exit 1; }
+	@$(call compare_1_1,$(EQUIVALENCE_1_1_OUT)/final,$(FINAL_NETLIST)); \
+	if cause="$$($(call incomplete_1_1,$(EQUIVALENCE_1_1_OUT)/final))"; then \
+		echo "FAIL the final netlist against release 1.1's RTL: no complete answer: $$cause"; exit 1; \
+	elif [ -f $(EQUIVALENCE_1_1_OUT)/final/points.diff ] && [ ! -s $(EQUIVALENCE_1_1_OUT)/final/points.diff ]; then \
+		echo "PASS the final netlist differs from release 1.1's RTL at exactly the $$(grep -c '^differs' $(EXPECTED_1_1)) listed points$(call runs_1_1,$(EQUIVALENCE_1_1_OUT)/final)"; \
+	else echo "FAIL the final netlist against release 1.1's RTL: $$(head -c 300 $(EQUIVALENCE_1_1_OUT)/final/points.diff 2>/dev/null | tr '\n' ' ')"; \
+		exit 1; fi
 
 # Every chain shifts with scan_en high, through the clock gates in front of its
 # flops, and every flop behind a gate must be on a chain (spares aside).
