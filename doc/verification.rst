@@ -537,6 +537,16 @@ register, output, clock, reset and SRAM input, with no point left to random
 cycles. Not run: eq-4 with the 43 bits removed from the reference, which the
 reference writer does not offer.
 
+The checker's diagnosis, which names the points after a difference, decides
+the points that the search left open within about 3 s of wall time, and no
+setting of the job changes that. In release-5a other work on the machine
+took those seconds, and the proof against release 1.1 failed with 15,342
+points undecided. The target now runs that job at real-time priority where
+the machine allows it, and runs a job whose diagnosis did not finish again,
+up to three runs. Each run must still name exactly the listed points and
+leave none undecided (eq11-1 to eq11-14, Proof against release 1.1 under
+load).
+
 Clock gates
 -----------
 

@@ -649,3 +649,21 @@ every run.
      - -
      - -
      - :doc:`power_lowload`
+   * - release-5a
+     - clean checkout of 5e7904c, ``make signoff SIGNOFF_FLAGS=--release THREADS=8``, SIGNOFF PASS with 33 checks, every project script but the proof against release 1.1, whose diagnosis left 15,342 points undecided beside other work on the machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`equivalence_1_1_verdict`
+   * - eq11-1 to eq11-14
+     - proof against release 1.1 on release 1.2's final netlist, alone and under CPU load, before and after real-time priority and reruns (01c31a5, 35419aa). Every run of 35419aa at real-time priority passed, and every run at normal priority under load failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`equivalence_1_1_verdict`
