@@ -539,7 +539,7 @@ reference writer does not offer.
 
 The checker's diagnosis, which names the points after a difference, decides
 the points that the search left open within about 3 s of wall time, and no
-setting of the job changes that. In release-5a other work on the machine
+setting of the job changes that. In release-4b other work on the machine
 took those seconds, and the proof against release 1.1 failed with 15,342
 points undecided. The target now runs that job at real-time priority where
 the machine allows it, and runs a job whose diagnosis did not finish again,

@@ -658,7 +658,7 @@ every run.
      - -
      - 0.533
      - :doc:`pin_table`
-   * - release-5a
+   * - release-4b
      - clean checkout of 5e7904c, ``make signoff SIGNOFF_FLAGS=--release THREADS=8``, SIGNOFF PASS with 33 checks, every project script but the proof against release 1.1, whose diagnosis left 15,342 points undecided beside other work on the machine
      - -
      - -

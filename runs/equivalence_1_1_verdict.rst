@@ -3,7 +3,7 @@ Proof against release 1.1 under load
 
 The proof against release 1.1 (``make equivalence-1-1``) compares release
 1.2's final netlist with the RTL of release 1.1 and must name exactly the 35
-points of the read-data fix and leave no point undecided. Run release-5a, a
+points of the read-data fix and leave no point undecided. Run release-4b, a
 clean checkout of 5e7904c with ``make signoff SIGNOFF_FLAGS=--release
 THREADS=8``, took 96 minutes with the sign-off command and other work on the
 machine. It gave SIGNOFF PASS with 33 checks, and every project script passed
@@ -17,7 +17,7 @@ Its job had named the 35 expected points, but the diagnosis in the checker's
 report counted 15,342 points undecided in the final job and 15,341 in the self-test.
 The final job ran for 120 s of its 1,800 s budget at four threads. The same
 target on the same build, run alone, passed in 3 min 21 s with none
-undecided. We did not read release-5a's other reports for this record.
+undecided. We did not read release-4b's other reports for this record.
 
 Cause
 -----
@@ -29,7 +29,7 @@ search left open. Here that is 19,729 points, because the search guided by
 the synthesis stages of 1.1 stops at the first stage that differs. The
 diagnosis stops about 3 s after it starts, and where it has not finished by
 then it reports 15,342 points undecided in the final job and 15,341 in the
-self-test. Those are release-5a's figures, and its 120 s are simply how long
+self-test. Those are release-4b's figures, and its 120 s are simply how long
 that job ran.
 
 We ran the final job of eq11-1 by hand in copies of its folder. In each of
@@ -302,7 +302,7 @@ Open and unchecked
   three runs make a failure from load unlikely, not impossible. Where the
   machine gives no real-time rights (no root, no ``CAP_SYS_NICE``, no
   ``rtprio`` limit) the job runs at normal priority and can fail as
-  release-5a did, now with the cause in its FAIL line.
+  release-4b did, now with the cause in its FAIL line.
 - Only CPU load was tried. A load on memory bandwidth was not, and the two
   loaded runs that failed at real-time priority may have met one, since other
   sessions ran a DRC at the time.
