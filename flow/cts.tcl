@@ -306,8 +306,8 @@ foreach group $tap_groups {
 }
 
 # The trunk buffers stand in the channel's placement blockage, which the
-# placement check does not allow: the blockage turns soft, and the channel
-# stays free of logic since no placer runs again.
+# placement check does not allow, so the blockage turns soft while the tree
+# is built and hard again, cut round the buffers, before the last repair.
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box xMin] == [to_dbu $core_llx] && [$box yMin] == [to_dbu $core_lly]} {
@@ -950,6 +950,49 @@ read_constraints
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# TRUNK CHANNEL
+# The legalizer ignores a soft blockage, and earlier runs of it moved logic
+# into the channel beside the trunk. The channel's blockage is cut round the
+# trunk buffers and made hard, so that every later legalization keeps logic
+# out of it and moves out what stands there.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] || [$box xMin] != [to_dbu $core_llx] || [$box yMin] != [to_dbu $core_lly]} {
+    continue
+  }
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] channel_xl channel_yl channel_xh channel_yh
+  odb::dbBlockage_destroy $blockage
+  set standing {}
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[string match clock_trunk_buffer_* [$inst getName]] &&
+        [$inst_box xMin] < $channel_xh && [$inst_box xMax] > $channel_xl &&
+        [$inst_box yMin] < $channel_yh && [$inst_box yMax] > $channel_yl} {
+      lappend standing [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+    }
+  }
+  set y $channel_yl
+  foreach buffer [lsort -integer -index 1 $standing] {
+    lassign $buffer xl yl xh yh
+    if {$yl > $y} {
+      odb::dbBlockage_create $block $channel_xl $y $channel_xh $yl
+    }
+    if {$xl > $channel_xl} {
+      odb::dbBlockage_create $block $channel_xl $yl $xl $yh
+    }
+    if {$xh < $channel_xh} {
+      odb::dbBlockage_create $block $xh $yl $channel_xh $yh
+    }
+    set y [expr {max($y, $yh)}]
+  }
+  if {$y < $channel_yh} {
+    odb::dbBlockage_create $block $channel_xl $y $channel_xh $channel_yh
+  }
+  puts "Trunk channel blockage cut round [llength $standing] trunk buffers and made hard"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # Setup at the slow corner, hold at both. scan_en and test_mode are free

@@ -676,3 +676,66 @@ every run.
      - -
      - -
      - :doc:`equivalence_1_1_verdict`
+   * - clk-1
+     - full layout of the present RTL with the flow of release 1.2, pins by region; skew 0.525 ns and 1,612 hold cells on the flow's extraction
+     - -
+     - -
+     - -
+     - 0 edges
+     - 0
+     - -
+     - :doc:`clock_hold`
+   * - clk-2
+     - clk-1 with early spare flops padded and a hold margin of 0.05 ns, 0.1 ns into the SRAMs; skew 0.504 ns, 1,027 hold cells
+     - -
+     - -
+     - -
+     - 0 edges
+     - 0
+     - -
+     - :doc:`clock_hold`
+   * - clk-3
+     - clk-2 with the SRAM lead at most 0.3 ns (6c5394f); skew 0.388 ns, 1,136 hold cells
+     - -
+     - -
+     - -
+     - 0 edges
+     - 0
+     - -
+     - :doc:`clock_hold`
+   * - clk-4
+     - clk-3 with every pin from the table (f6a54a1); skew 0.379 ns, 1,070 hold cells
+     - -
+     - -
+     - -
+     - 0 edges
+     - 0
+     - -
+     - :doc:`clock_hold`
+   * - clk-5
+     - clk-4 with setup repaired to 0.5 ns (9bb13d3); skew 0.393 ns, 1,123 hold cells
+     - -
+     - -
+     - -
+     - 0 edges
+     - 0
+     - -
+     - :doc:`clock_hold`
+   * - start-2
+     - release 1.2 rebuilt from 172f034 by its own make file (which rebuilds 1.1), abstract and timing models equal to the committed ones, final DEF equal to release-4's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`signoff_respin`
+   * - signoff-8
+     - ``make signoff`` on 5aeb083, full layout in release 1.2's slot, 32 checks passed with the frozen check, record failed (new layout), trunk check failed on Metal2 spacing
+     - +0.66
+     - 0.00
+     - +0.077 (fast)
+     - 0 edges
+     - 0
+     - 0.579
+     - :doc:`signoff_respin`
