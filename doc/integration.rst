@@ -12,60 +12,113 @@ made from that layout. Release 1.0's figures, where they are given, come from
 ``signoff-4`` (commit ba93938, rebuilt by the release run release-1 on
 9c25473) and ``views-2``, the ``make views`` step of that build. Release 1.2
 is 1.1's layout with a metal-only patch, signed off in ``signoff-7``, whose
-figures equal ``signoff-6``'s. Its hand-off views are those committed for 1.2,
-and the next section says what changed.
+figures equal ``signoff-6``'s. Release 1.3 is a full implementation in 1.2's
+slot, signed off in the release run ``release-5``. Its hand-off views are those committed for
+1.3, and the next section says what changed. Figures of 1.1 below stand for
+1.3 only where a section says so.
 
-Taking release 1.2
+Taking release 1.3
 ------------------
 
-Release 1.2 is a metal-only change of release 1.1: it keeps an answered
-register read through a core reset, wired from spare cells in the signal
-metals (:doc:`physical`, metal-only patch). A chip built on release 1.1 takes
-1.2 as follows.
+Release 1.3 is a full implementation of release 1.2's RTL in 1.2's slot
+(:doc:`physical`, release 1.2's slot). A chip built on release 1.2 takes 1.3
+as follows.
 
-- The pins are unchanged. Sign-off's ``frozen`` check finds the ports, the
-  pin shapes, their order on each edge and the outline equal to 1.1's, and the
-  abstract ``tobago_dfe.lef`` of 1.2 equals 1.1's byte for byte (patch-1,
-  ``make view-changes``). The abstract blocks Metal1 to TopMetal1 over the
-  whole die, so the rerouted wires change none of its obstructions.
-- The GDS changes only on Metal1 to Metal5 and Via1 to Via4, inside the die.
-  Cells, fill and the grid on TopMetal1 are as in 1.1, and nothing is on
-  TopMetal2.
-- The timing models change, and the chip must take 1.2's. The table gives
-  every arc that moved by more than 1 ps. The reset recovery arc moves most,
-  because 33 reset pins left the reset tree. The register port's arcs move
-  by a few picoseconds, because their input wires and the ``reg_clk`` leaf
-  beside the register bridge pass the rerouted nets. The other arcs that
-  moved (115 in each model) moved by under 1 ps, and every other arc is
-  unchanged.
+- The pins and the supply taps are unchanged. Sign-off's ``frozen`` check
+  against 1.2's final layout, rebuilt from its commit, finds the ports, the
+  pin shapes, their order on each edge and the outline equal, and the layers
+  TopVia1, TopMetal1, TopVia2 and TopMetal2 equal, which carry the straps and
+  the ten taps (release-5). The pin positions below and the taps under
+  Supply are therefore those of 1.2.
+- The abstract ``tobago_dfe.lef`` has the same pins, size and obstructions as
+  1.2's, shape for shape. Only the antenna figures of 220 of its 236 pins
+  differ, since the cells and wires behind the pins are new
+  (``make view-changes``).
+- The GDS is new below TopVia1: cells, fill, clock tree, signal wires and the
+  spare sites. Nothing is on TopMetal2.
+- The timing models are new, and the chip must take 1.3's and time its paths
+  to the block again. The table gives the largest move of each port group at
+  a reference point of 0.1 ns transition and 0.01 pF load, from
+  ``make view-changes`` on the committed views of release 1.3 (release-5),
+  which also lists every arc. Of 491 timing groups in each model, 489
+  (slow), 483 (typical) and 475 (fast) moved by more than 1 ps, none was
+  added or removed, and 229 pins changed capacitance by more than 1%.
 
-.. list-table:: Arcs that moved by more than 1 ps, release 1.2 against 1.1 (patch-1, ps)
+.. list-table:: Largest move of each port group, release 1.3 against 1.2 (ps, a positive figure is later or longer)
    :header-rows: 1
 
    * - Arc
      - Slow
      - Typical
      - Fast
-   * - ``rst_n`` recovery to ``clk``
-     - -26.5
-     - -16.8
-     - -11.3
-   * - ``reg_wdata[5]`` setup, hold to ``reg_clk``
-     - +6.3, -5.7
-     - +4.4, -3.9
-     - +3.1, -2.8
-   * - ``reg_we`` setup, hold to ``reg_clk``
-     - +4.2, -3.8
-     - +3.1, -2.7
-     - +2.1, -1.9
-   * - ``reg_clk`` latest clock tree path
-     - +1.1
-     - under 1
-     - under 1
+   * - ``hop_valid`` setup, hold to ``clk``
+     - -1290, +697
+     - -764, +439
+     - -484, +308
+   * - ``hop_data`` setup, hold to ``clk``
+     - -204, +165
+     - -134, +110
+     - -103, +86
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid`` from ``clk``
+     - -322
+     - -197
+     - -118
+   * - ``m_axis_tlast`` from ``clk``
+     - -178
+     - -111
+     - -69
+   * - ``m_axis_tready`` setup to ``clk``
+     - +230
+     - +148
+     - +94
+   * - ``s_axis_tdata``, ``s_axis_tvalid`` setup, hold to ``clk``
+     - +99, -92
+     - +53, -44
+     - +29, -21
+   * - ``rst_n`` setup to ``clk``
+     - +172
+     - +112
+     - +77
+   * - ``reg_rst_n`` setup to ``clk``
+     - +210
+     - +133
+     - +82
+   * - ``reg_wdata`` setup, hold to ``reg_clk``
+     - -171, +149
+     - -107, +93
+     - -68, +60
+   * - ``reg_req``, ``reg_addr`` setup, hold to ``reg_clk``
+     - -109, +98
+     - -68, +61
+     - -45, +41
+   * - ``reg_clk`` minimum period
+     - +141
+     - +111
+     - +118
+   * - ``scan_out`` from ``clk``
+     - +705
+     - +433
+     - +260
+   * - ``scan_en``, ``test_mode`` setup, hold to ``clk``
+     - -250, +308
+     - -151, +198
+     - -110, +134
+   * - ``scan_in`` setup, hold to ``clk``
+     - -190, +172
+     - -129, +117
+     - -78, +70
 
-The larger setup figures are the earlier arrival that the chip must give
-those two inputs. Against their 10 ns budget, 6 ps does not matter, but a
-chip timed on 1.1's models with no margin must be timed again.
+The hop inputs and the output stream move most, because release 1.2 padded
+their paths with hold cells at a margin of 0.1 ns and release 1.3 repairs
+hold at 0.05 ns outside the SRAMs, and their registers now sit elsewhere.
+``hop_valid`` may now arrive up to 0.76 ns after the clock edge at the pin at
+the slow corner, and must hold for 1.48 ns. Every port still meets its budget
+against the block's mean clock arrival in both modes at every corner
+(release-5). The ``scan_en`` input capacitance rose from 5.4 to 44.1 fF at
+the slow corner. The flow times ``scan_en`` against ``clk`` with its port
+budget, and its setup repair gave the port buffer a larger cell, although
+sign-off holds ``scan_en`` still in functional mode and gives it 10 ns while
+shifting. The chip's scan driver must drive that load.
 
 Hand-off views
 --------------
@@ -175,12 +228,12 @@ corner (x on the south and north edges, y on the west and east edges).
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``, ``scan_en``
      - 933.60 to 1123.68
 
-The positions are those of the LEF of 1.1, which 1.2 keeps. Up to 1.1 the
+The positions are those of the LEF of 1.1, which 1.2 and 1.3 keep. Up to 1.1 the
 pins were placed again with each layout, so 196 of the 234 signal pins stand
 elsewhere in their regions than in release 1.0, and the ``m_axis`` and north
-ranges and the place of ``reg_clk`` changed. Builds after 1.2 place every
-pin from a table taken from 1.2's final layout, so they keep these
-positions. The LEF gives each pin's exact shape and its antenna figures.
+ranges and the place of ``reg_clk`` changed. Release 1.3 and every later
+build place every pin from a table taken from 1.2's final layout, so they
+keep these positions, and sign-off's frozen check holds them. The LEF gives each pin's exact shape and its antenna figures.
 
 Supply
 ------
@@ -584,14 +637,15 @@ so that the idle flop costs no clock power. That gate passes an edge only when
 its own registers load, so a fix that needs the flop every cycle, or on
 another gate's edges, moves its clock pin by metal onto a leaf net of the
 right clock and times the change again.
-Release 1.2 uses ten spare cells: ``nor2_0``, ``a21oi_0``, ``inv_0`` and
-``nand2_0`` of site 8, 0, and every gate of site 7, 0 but the buffer and the
-MUX2 (:doc:`physical`, metal-only patch). The used gates keep their
-unused inputs on the tie nets, and no spare flop is used. The table below
-still lists both sites, with their free cells.
+Release 1.2 used ten spare cells of sites 8, 0 and 7, 0. Release 1.3 lays
+every site in again, and all 95 are free. A spare flop that hangs near the
+root of its gate's tree sees the edge early, so the clock stage puts one to
+four ``sg13g2_buf_2`` (``clock_spare_pad_*``) in front of its clock pin until
+it is within 0.1 ns of the mean of the ``clk`` registers. A fix that moves
+such a flop's clock pin drops those buffers.
 
 Instances are named ``spare_COLUMN_ROW_CELL`` after their site (for example
-``spare_7_0_mux2_0``), and ``build/eco/spares.txt`` lists each instance with
+``spare_7_0_mux2_0``), and ``build/pnr/spares.txt`` lists each instance with
 its master and lower-left corner as the spare stage placed it. Later stages
 can move a spare by a few microns, so the table below gives the sites as in
 the final DEF. It is written by ``scripts/spare_table.py``
@@ -600,7 +654,7 @@ grid cell, and the last two columns give the box that holds its twelve cells.
 
 .. spare sites begin
 
-.. list-table:: Spare sites, die coordinates in um (signoff-6)
+.. list-table:: Spare sites, die coordinates in um (release-5)
    :header-rows: 1
 
    * - Site (column, row)
@@ -610,13 +664,13 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - Flop's clock gate
    * - 7, 0
      - 985.08, 66.34
-     - 967.20, 64.26
-     - 997.92, 71.82
+     - 974.88, 60.48
+     - 996.96, 75.60
      - ``u_regs.u_gate_read_data``
    * - 8, 0
      - 1115.08, 66.34
-     - 1102.08, 60.48
-     - 1127.04, 71.82
+     - 1099.68, 60.48
+     - 1125.12, 71.82
      - ``u_reg_bridge.u_gate_access``
    * - 9, 0
      - 1245.08, 66.34
@@ -632,17 +686,17 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - 205.08, 176.34
      - 195.36, 173.88
      - 214.08, 181.44
-     - ``u_loops.u_gate_current``
+     - ``u_loops.u_gate_previous``
    * - 2, 1
      - 335.08, 176.34
      - 325.44, 173.88
      - 344.16, 181.44
-     - ``u_nco.u_gate_increment``
+     - ``u_nco.u_gate_accumulator``
    * - 9, 1
      - 1245.08, 176.34
      - 1235.52, 173.88
      - 1254.24, 181.44
-     - ``u_reg_bridge.u_gate_access``
+     - ``u_demapper.u_gold.u_gate_product``
    * - 10, 1
      - 1375.08, 176.34
      - 1365.60, 173.88
@@ -652,7 +706,7 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - 1505.08, 176.34
      - 1495.68, 173.88
      - 1514.40, 181.44
-     - ``u_demapper.u_gate_stored_estimate``
+     - ``u_demapper.u_gate_launch``
    * - 12, 1
      - 1635.08, 176.34
      - 1625.28, 173.88
@@ -672,46 +726,46 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - 205.08, 286.34
      - 194.88, 283.50
      - 214.56, 291.06
-     - ``u_loops.u_gate_current``
+     - ``u_loops.u_gate_previous``
    * - 2, 2
      - 335.08, 286.34
-     - 322.08, 279.72
-     - 354.24, 294.84
-     - ``u_nco.u_gate_phase``
+     - 324.96, 283.50
+     - 344.64, 291.06
+     - ``u_gain.u_gate_gain``
    * - 3, 2
      - 465.08, 286.34
-     - 453.12, 279.72
-     - 475.68, 294.84
-     - ``u_nco.u_gate_accumulator``
+     - 455.04, 279.72
+     - 477.12, 294.84
+     - ``u_nco.u_gate_increment``
    * - 4, 2
      - 595.08, 286.34
      - 581.76, 279.72
-     - 609.12, 291.06
-     - ``u_loops.u_gate_timing_rate``
+     - 606.72, 294.84
+     - ``u_loops.u_gate_timing_accumulator``
    * - 5, 2
      - 725.08, 286.34
-     - 712.80, 283.50
-     - 739.68, 294.84
+     - 714.24, 279.72
+     - 737.76, 294.84
      - ``u_loops.u_gate_timing_rate``
    * - 6, 2
      - 855.08, 286.34
-     - 840.48, 275.94
-     - 865.92, 291.06
-     - ``u_regs.u_gate_state_request``
+     - 844.32, 279.72
+     - 865.44, 291.06
+     - ``u_hop_ctrl.u_gate_answer``
    * - 7, 2
      - 985.08, 286.34
-     - 972.00, 283.50
-     - 995.04, 291.06
+     - 974.88, 283.50
+     - 995.52, 291.06
      - ``u_regs.u_gate_configuration``
    * - 8, 2
      - 1115.08, 286.34
-     - 1102.56, 279.72
-     - 1125.12, 294.84
+     - 1104.96, 279.72
+     - 1127.04, 291.06
      - ``u_regs.u_gate_configuration``
    * - 9, 2
      - 1245.08, 286.34
-     - 1235.04, 279.72
-     - 1256.16, 294.84
+     - 1231.68, 283.50
+     - 1255.20, 291.06
      - ``u_demapper.u_gold.u_gate_product``
    * - 10, 2
      - 1375.08, 286.34
@@ -720,93 +774,93 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - ``u_demapper.u_gold.u_gate_sequence``
    * - 1, 3
      - 205.08, 396.34
-     - 195.36, 393.12
+     - 195.36, 389.34
      - 214.08, 400.68
      - ``u_loops.u_gate_current``
    * - 2, 3
      - 335.08, 396.34
-     - 321.60, 389.34
-     - 345.12, 404.46
+     - 323.52, 393.12
+     - 347.52, 404.46
      - ``u_loops.u_gate_product``
    * - 3, 3
      - 465.08, 396.34
-     - 455.52, 389.34
-     - 474.24, 400.68
+     - 453.12, 389.34
+     - 474.72, 400.68
      - ``u_loops.u_gate_magnitude``
    * - 4, 3
      - 595.08, 396.34
-     - 583.68, 389.34
-     - 609.12, 408.24
-     - ``u_loops.u_gate_timing_accumulator``
+     - 579.84, 389.34
+     - 606.24, 400.68
+     - ``u_regs.u_gate_configuration``
    * - 5, 3
      - 725.08, 396.34
-     - 714.72, 393.12
-     - 738.24, 400.68
+     - 715.68, 393.12
+     - 734.40, 400.68
      - ``u_in_buffer.u_gate_context1``
    * - 6, 3
      - 855.08, 396.34
-     - 842.40, 389.34
-     - 872.16, 400.68
+     - 844.32, 389.34
+     - 866.40, 404.46
      - ``u_fft.u_gate_issue``
    * - 7, 3
      - 985.08, 396.34
-     - 973.44, 389.34
-     - 994.56, 404.46
-     - ``u_fft.u_gate_context``
+     - 972.48, 389.34
+     - 996.96, 404.46
+     - ``u_regs.u_gate_configuration``
    * - 8, 3
      - 1115.08, 396.34
-     - 1097.28, 389.34
-     - 1126.56, 400.68
+     - 1104.96, 393.12
+     - 1126.56, 404.46
      - ``u_demapper.u_gate_context``
    * - 9, 3
      - 1245.08, 396.34
-     - 1232.16, 389.34
-     - 1256.64, 404.46
+     - 1230.72, 389.34
+     - 1255.20, 404.46
      - ``u_demapper.u_gold.u_gate_remaining``
    * - 10, 3
      - 1375.08, 396.34
-     - 1364.64, 393.12
-     - 1387.20, 400.68
+     - 1365.60, 393.12
+     - 1384.32, 400.68
      - ``u_demapper.u_gold.u_gate_sequence``
    * - 11, 3
      - 1505.08, 396.34
-     - 1491.84, 393.12
-     - 1516.32, 404.46
-     - ``u_demapper.u_gate_context``
+     - 1495.68, 393.12
+     - 1516.32, 400.68
+     - ``u_demapper.u_gate_launch``
    * - 12, 3
      - 1635.08, 396.34
-     - 1618.56, 393.12
-     - 1646.88, 400.68
-     - ``u_demapper.u_gate_context``
+     - 1619.04, 389.34
+     - 1645.92, 404.46
+     - ``u_demapper.u_gate_stored_estimate``
    * - 13, 3
      - 1765.08, 396.34
-     - 1751.52, 389.34
-     - 1775.52, 400.68
-     - ``u_demapper.u_gate_stored_estimate``
+     - 1754.40, 389.34
+     - 1776.96, 404.46
+     - ``u_demapper.u_gate_context``
    * - 14, 3
      - 1895.08, 396.34
-     - 1884.00, 393.12
-     - 1908.96, 404.46
+     - 1882.08, 385.56
+     - 1906.08, 400.68
      - ``u_demapper.u_gate_stored_estimate``
    * - 1, 4
      - 205.08, 506.34
-     - 192.96, 502.74
-     - 215.04, 510.30
+     - 190.56, 498.96
+     - 216.48, 510.30
      - ``u_nco.u_gate_sine_cosine``
    * - 2, 4
      - 335.08, 506.34
-     - 323.52, 498.96
-     - 353.76, 514.08
+     - 321.60, 502.74
+     - 347.04, 510.30
      - ``u_gain.u_gate_product``
    * - 14, 4
      - 1895.08, 506.34
-     - 1881.60, 502.74
-     - 1906.56, 510.30
+     - 1883.52, 502.74
+     - 1906.08, 514.08
      - ``u_demapper.u_gate_stored_estimate``
    * - 1, 5
      - 205.08, 616.34
-     - 192.48, 612.36
-     - 216.00, 623.70
+     - 182.40, 612.36
+     - 214.08, 627.48
      - ``u_rotator.u_gate_product``
    * - 2, 5
      - 335.08, 616.34
@@ -820,58 +874,58 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - ``u_gain.u_gate_scaled``
    * - 4, 5
      - 595.08, 616.34
-     - 584.64, 616.14
-     - 606.24, 623.70
-     - ``u_in_buffer.u_gate_context0``
+     - 578.88, 616.14
+     - 605.28, 627.48
+     - ``u_framing.u_gate_store``
    * - 5, 5
      - 725.08, 616.34
-     - 714.72, 608.58
-     - 735.36, 627.48
+     - 714.72, 616.14
+     - 735.36, 623.70
      - ``u_realigner.u_gate_context``
    * - 6, 5
      - 855.08, 616.34
-     - 843.36, 612.36
-     - 865.44, 627.48
-     - ``u_fft.u_gate_context``
+     - 843.84, 612.36
+     - 868.32, 623.70
+     - ``u_fft.u_gate_issue``
    * - 7, 5
      - 985.08, 616.34
-     - 970.08, 612.36
-     - 998.40, 627.48
+     - 967.20, 608.58
+     - 996.96, 623.70
      - ``u_demapper.u_gate_context``
    * - 8, 5
      - 1115.08, 616.34
      - 1104.00, 616.14
-     - 1125.12, 627.48
-     - ``u_fft.u_gate_cycles``
+     - 1125.60, 623.70
+     - ``u_demapper.u_gold.u_gate_factors``
    * - 9, 5
      - 1245.08, 616.34
-     - 1233.12, 612.36
-     - 1255.20, 627.48
-     - ``u_demapper.u_gold.u_gate_remaining``
+     - 1234.08, 616.14
+     - 1255.20, 623.70
+     - ``u_demapper.u_gold.u_gate_product``
    * - 10, 5
      - 1375.08, 616.34
-     - 1362.72, 612.36
-     - 1389.12, 623.70
-     - ``u_demapper.u_gate_context``
+     - 1364.64, 612.36
+     - 1385.28, 623.70
+     - ``u_demapper.u_gate_setup``
    * - 11, 5
      - 1505.08, 616.34
-     - 1495.68, 612.36
-     - 1517.76, 623.70
+     - 1492.80, 612.36
+     - 1516.32, 627.48
      - ``u_demapper.u_gate_launch``
    * - 12, 5
      - 1635.08, 616.34
-     - 1623.36, 612.36
-     - 1645.92, 627.48
+     - 1622.88, 612.36
+     - 1645.44, 623.70
      - ``u_demapper.u_gate_stored_estimate``
    * - 13, 5
      - 1765.08, 616.34
-     - 1748.64, 612.36
-     - 1775.52, 627.48
+     - 1752.48, 612.36
+     - 1777.44, 623.70
      - ``u_demapper.u_gate_stored_estimate``
    * - 14, 5
      - 1895.08, 616.34
-     - 1885.44, 616.14
-     - 1905.60, 623.70
+     - 1884.00, 616.14
+     - 1906.08, 623.70
      - ``u_out_buffer.u_gate_packet``
    * - 0, 6
      - 75.08, 726.34
@@ -880,73 +934,73 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - ``u_sample_in.u_gate_sample``
    * - 1, 6
      - 205.08, 726.34
-     - 193.44, 725.76
-     - 215.04, 733.32
-     - ``u_rotator.u_gate_product``
+     - 195.36, 725.76
+     - 214.08, 733.32
+     - ``u_sample_in.u_gate_sample``
    * - 2, 6
      - 335.08, 726.34
      - 325.44, 725.76
      - 344.16, 733.32
-     - ``u_rotator.u_gate_product``
+     - ``u_gain.u_gate_product``
    * - 3, 6
      - 465.08, 726.34
-     - 448.32, 721.98
-     - 477.12, 733.32
+     - 452.64, 725.76
+     - 476.16, 737.10
      - ``u_in_buffer.u_gate_previous``
    * - 4, 6
      - 595.08, 726.34
-     - 584.64, 721.98
-     - 606.24, 733.32
+     - 584.64, 725.76
+     - 605.28, 737.10
      - ``u_in_buffer.u_gate_previous``
    * - 5, 6
      - 725.08, 726.34
-     - 715.20, 721.98
-     - 736.32, 737.10
+     - 713.28, 721.98
+     - 735.36, 733.32
      - ``u_realigner.u_gate_context``
    * - 6, 6
      - 855.08, 726.34
-     - 842.40, 725.76
-     - 865.44, 733.32
+     - 834.72, 725.76
+     - 868.32, 733.32
      - ``u_fft.u_gate_issue``
    * - 7, 6
      - 985.08, 726.34
-     - 972.96, 721.98
-     - 998.40, 733.32
+     - 973.92, 721.98
+     - 998.88, 733.32
      - ``u_fft.u_gate_issue``
    * - 8, 6
      - 1115.08, 726.34
-     - 1104.00, 721.98
-     - 1130.40, 737.10
+     - 1096.32, 721.98
+     - 1127.52, 737.10
      - ``u_fft.u_gate_issue``
    * - 9, 6
      - 1245.08, 726.34
-     - 1234.08, 725.76
-     - 1260.00, 740.88
-     - ``u_demapper.u_gold.u_gate_remaining``
+     - 1235.52, 721.98
+     - 1254.24, 737.10
+     - ``u_demapper.u_gold.u_gate_product``
    * - 10, 6
      - 1375.08, 726.34
-     - 1364.64, 721.98
-     - 1388.64, 733.32
-     - ``u_demapper.u_gate_context``
+     - 1364.16, 725.76
+     - 1385.76, 737.10
+     - ``u_demapper.u_gate_setup``
    * - 11, 6
      - 1505.08, 726.34
      - 1493.28, 721.98
-     - 1515.84, 733.32
+     - 1517.28, 737.10
      - ``u_demapper.u_gate_launch``
    * - 12, 6
      - 1635.08, 726.34
-     - 1620.00, 721.98
-     - 1648.80, 737.10
-     - ``u_out_buffer.u_gate_packet``
+     - 1621.44, 725.76
+     - 1645.92, 733.32
+     - ``u_demapper.u_gate_stored_estimate``
    * - 13, 6
      - 1765.08, 726.34
-     - 1752.96, 721.98
-     - 1776.96, 737.10
+     - 1753.92, 721.98
+     - 1777.44, 737.10
      - ``u_out_buffer.u_gate_packet``
    * - 14, 6
      - 1895.08, 726.34
      - 1885.44, 721.98
-     - 1909.44, 733.32
+     - 1904.16, 733.32
      - ``u_out_buffer.u_gate_packet``
    * - 0, 7
      - 75.08, 836.34
@@ -962,11 +1016,11 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - 335.08, 836.34
      - 324.96, 835.38
      - 344.64, 842.94
-     - ``u_rotator.u_gate_product``
+     - ``u_gain.u_gate_product``
    * - 14, 7
      - 1895.08, 836.34
-     - 1884.00, 831.60
-     - 1905.60, 842.94
+     - 1883.52, 835.38
+     - 1908.96, 842.94
      - ``u_out_buffer.u_gate_packet``
    * - 0, 8
      - 75.08, 946.34
@@ -982,12 +1036,12 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - 335.08, 946.34
      - 325.44, 945.00
      - 344.16, 952.56
-     - ``u_rotator.u_gate_product``
+     - ``u_gain.u_gate_product``
    * - 14, 8
      - 1895.08, 946.34
-     - 1883.04, 937.44
-     - 1906.56, 952.56
-     - ``u_out_buffer.u_gate_beat``
+     - 1883.04, 945.00
+     - 1907.04, 956.34
+     - ``u_out_buffer.u_gate_bounds``
    * - 0, 9
      - 75.08, 1056.34
      - 65.28, 1054.62
@@ -1002,77 +1056,77 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - 335.08, 1056.34
      - 324.96, 1054.62
      - 344.64, 1062.18
-     - ``u_rotator.u_gate_product``
+     - ``u_gain.u_gate_product``
    * - 3, 9
      - 465.08, 1056.34
-     - 454.56, 1054.62
-     - 475.20, 1062.18
+     - 454.56, 1050.84
+     - 477.60, 1062.18
      - ``u_in_buffer.u_gate_previous``
    * - 4, 9
      - 595.08, 1056.34
-     - 584.64, 1050.84
-     - 605.76, 1065.96
+     - 584.16, 1050.84
+     - 605.28, 1065.96
      - ``u_realigner.u_gate_context``
    * - 5, 9
      - 725.08, 1056.34
-     - 714.72, 1054.62
-     - 738.24, 1065.96
+     - 715.20, 1050.84
+     - 735.84, 1062.18
      - ``u_realigner.u_gate_context``
    * - 6, 9
      - 855.08, 1056.34
-     - 840.96, 1054.62
-     - 866.40, 1065.96
+     - 843.36, 1054.62
+     - 865.44, 1062.18
      - ``u_fft.u_gate_issue``
    * - 7, 9
      - 985.08, 1056.34
-     - 971.52, 1054.62
-     - 994.08, 1065.96
+     - 970.56, 1054.62
+     - 999.36, 1062.18
      - ``u_fft.u_gate_issue``
    * - 8, 9
      - 1115.08, 1056.34
-     - 1104.96, 1054.62
-     - 1124.64, 1062.18
-     - ``u_fft.u_gate_issue``
+     - 1103.52, 1050.84
+     - 1127.04, 1062.18
+     - ``u_out_buffer.u_gate_bounds``
    * - 9, 9
      - 1245.08, 1056.34
      - 1235.52, 1054.62
      - 1254.24, 1062.18
-     - ``u_demapper.u_gold.u_gate_remaining``
+     - ``u_out_buffer.u_gate_bounds``
    * - 10, 9
      - 1375.08, 1056.34
      - 1365.60, 1054.62
      - 1384.32, 1062.18
-     - ``u_out_buffer.u_gate_beat``
+     - ``u_out_buffer.u_gate_bounds``
    * - 11, 9
      - 1505.08, 1056.34
      - 1495.20, 1054.62
      - 1514.88, 1062.18
-     - ``u_out_buffer.u_gate_beat``
+     - ``u_out_buffer.u_gate_bounds``
    * - 12, 9
      - 1635.08, 1056.34
      - 1624.80, 1054.62
      - 1644.48, 1062.18
-     - ``u_out_buffer.u_gate_beat``
+     - ``u_out_buffer.u_gate_bounds``
    * - 13, 9
      - 1765.08, 1056.34
      - 1754.88, 1054.62
      - 1774.56, 1062.18
-     - ``u_out_buffer.u_gate_beat``
+     - ``u_out_buffer.u_gate_bounds``
    * - 14, 9
      - 1895.08, 1056.34
-     - 1885.44, 1054.62
-     - 1904.16, 1062.18
+     - 1884.48, 1054.62
+     - 1907.04, 1062.18
      - ``u_out_buffer.u_gate_skid``
    * - 7, 10
      - 985.08, 1166.34
-     - 975.36, 1160.46
-     - 996.96, 1175.58
+     - 972.96, 1160.46
+     - 994.56, 1175.58
      - ``u_fft.u_gate_issue``
    * - 8, 10
      - 1115.08, 1166.34
-     - 1103.52, 1164.24
+     - 1105.44, 1164.24
      - 1124.16, 1171.80
-     - ``u_fft.u_gate_issue``
+     - ``u_out_buffer.u_gate_bounds``
    * - 7, 11
      - 985.08, 1276.34
      - 974.88, 1273.86
@@ -1082,7 +1136,7 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - 1115.08, 1276.34
      - 1104.96, 1273.86
      - 1124.64, 1281.42
-     - ``u_fft.u_gate_issue``
+     - ``u_out_buffer.u_gate_bounds``
 
 .. spare sites end
 

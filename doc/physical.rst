@@ -16,8 +16,12 @@ fine clock gates and the spare cells. Release 1.0's final layout is that of
 ``signoff-4``, the full sign-off run on commit ba93938 built from a clean
 checkout, which the release run release-1 on commit 9c25473 rebuilt. Its
 figures stay beside those of signoff-6 where the two differ. Release 1.2 is
-the layout of 1.1 with a metal-only patch (the last section), signed off in
-signoff-7, whose figures equal signoff-6's unless the patch is named.
+the layout of 1.1 with a metal-only patch, signed off in signoff-7, whose
+figures equal signoff-6's. Release 1.3 is a full implementation of 1.2's RTL
+in 1.2's slot, signed off in the release run ``release-5`` on commit
+6012759. Its figures are named with it, and the changes of the flow
+that it brought are in the sections on the clock tree, hold repair and the
+slot below.
 
 Flow stages
 -----------
@@ -74,12 +78,10 @@ writes its own (``.odb`` and ``.def``) to ``build/pnr/``:
      - ``finish.tcl``
      - ``11_final`` (also ``final.def``)
 
-Release 1.2 runs these stages only inside the rebuild of release 1.1 and
-for CI. Its final layout comes from the patch stage (``patch.tcl``), which
-writes ``12_patch`` and ``final.def`` to ``build/eco/`` (the last section),
-and ``make reimplement`` runs the stages above to the end on the present
-RTL. ``make gds`` merges the final DEF with the kit's cell and SRAM layouts into
-``build/eco/final.gds`` (``merge_gds.py``). ``make views`` writes the
+``make layout`` runs them all on the present RTL, on eight threads whatever
+``THREADS`` says, since the router's result depends on the thread count.
+``make gds`` merges the final DEF with the kit's cell and SRAM layouts into
+``build/pnr/final.gds`` (``merge_gds.py``). ``make views`` writes the
 hand-off views to ``build/views``: GDS, abstract LEF, the final netlist, DEF,
 SDC, and a Liberty and a SPEF file for each corner, each Liberty in a session
 with that corner alone and from a copy of the constraints without the
@@ -645,7 +647,8 @@ stay shut while shifting.
 The SRAM clock pins are taken off before the tree is built. Each
 then joins the net of its own root that lies above most of its interface
 registers (the registers that its outputs reach and that feed its inputs) and
-leads their mean arrival by 0.1 to 0.35 ns. The root is the nearest gate above
+leads their mean arrival by 0.1 to 0.3 ns (0.35 ns up to release 1.2,
+:doc:`../runs/clock_hold`). The root is the nearest gate above
 the SRAM's clock in the netlist, or the ungated taps. An interface register
 behind a finer gate under that root counts from the net that feeds the finer
 gate, and one under another root does not count, so an SRAM never joins a
@@ -738,12 +741,26 @@ demapper's tree or advances the output buffers' clock pins can use up the
 margin. ``reg_clk`` now reaches its registers through the register bridge's
 two gates, at 0.66 ns.
 
-Repair after the tree fixes setup at the slow corner and hold at both corners
-with a margin of 0.1 ns, with ``scan_en`` and ``test_mode`` free so that shift
-paths are repaired too. In signoff-4 the clock stage added 658 hold cells,
+Release 1.3 spreads the tree less. The far spare flops get buffers at their
+clock pins until they are within 0.1 ns of the mean of the ``clk`` registers,
+and the SRAM leads are at most 0.3 ns. In release-5 the project's clock report
+gives 2.073 to 2.525 ns for ``clk``, a skew of 0.452 ns, with the earliest
+pin an SRAM clock and the latest a register (:doc:`../runs/clock_hold`).
+
+Repair after the tree fixes setup at the slow corner and hold at both
+corners, with ``scan_en`` and ``test_mode`` free so that shift paths are
+repaired too. Up to release 1.2 both margins were 0.1 ns. Release 1.3 repairs
+setup to 0.5 ns, because sign-off reads the FFT multiplier paths about
+0.1 ns below the flow, and repairs hold with a margin of 0.05 ns, except into
+the SRAM inputs, where sign-off reads up to 35 ps below the flow. There the
+SRAM clock pins carry 0.05 ns more hold uncertainty while the repair runs,
+so the margin stays 0.1 ns. Hold repair keeps 0.1 ns of setup. The figures
+below are those of releases 1.0 to 1.2. In signoff-4 the clock stage added 658 hold cells,
 global routing 63 and the ECO stage 708, so that layout holds 1,429. In
 signoff-6 the three stages added 709, 101 and 955, so the final layout holds
 1,765, more than 1.0 and more than the plan's estimate of about 1,300.
+Release 1.3 holds 1,082 (release-5), and ``make hold-cells`` splits them by
+the endpoints that they serve (:doc:`../runs/clock_hold`).
 
 By the cell sizes of the kit's LEF the 1,765 cells take 15,983 um2:
 
@@ -904,6 +921,13 @@ it times this port-to-port path through the AND gate that holds
 ``scan_out[7]`` low. ``test_mode`` is static in use and held by case analysis
 in both signed-off modes (0 in ``func``, 1 in ``shift``), so sign-off times
 no path from it, and the miss is left.
+
+In release 1.3 the flow's worst setup path from ``test_mode`` runs through
+the reset synchronizers' bypass multiplexer into the reset tree, a recovery
+check that the flow reads at -0.25 ns. Setup repair, which aims at 0.5 ns
+there, strings some twenty buffers along that tree. Sign-off never times the
+path, but its shift-mode recovery from ``rst_n`` runs along the same chain
+and reads +2.77 ns in release-5, against +3.01 ns in release 1.2.
 
 Fill is plain ``sg13g2_fill_*``, because the kit's decap cells break rule
 M1.b.
@@ -1414,61 +1438,31 @@ copy fails. CI runs it on
 the placed DEF, and ``make signoff`` also on the final DEF, where in
 signoff-6 every check passed.
 
-Metal-only patch
-----------------
+Release 1.2's slot
+------------------
 
-Release 1.2 is release 1.1's routed layout with the register-read fix of
-design review item G6 wired from spare cells. No cell is added, removed,
-moved or resized, so every layer below Metal1 and the grid on TopMetal1 stay
-as released, and so do the pins, the outline and the clock tree. Only the
-signal metals Metal1 to Metal5 and their vias change.
+Release 1.3 is laid out afresh from the present RTL, but the chip takes it in
+place of release 1.2. So the pins, the outline and the supply taps must be
+1.2's, while every cell and signal wire may be new.
 
-The start is rebuilt, not copied. ``make`` checks out release 1.1's commit
-(7357cdf) into ``build/release_1_1`` with ``git archive``, builds it there with
-that release's own make file on eight threads, as its release run did, and
-holds the abstract and the three timing models built there to those committed
-with the release. Only when all four are equal byte for byte does the routed
-database become ``build/eco/start.odb``. Sign-off's ``frozen`` check compares
-the final layout with ``start.def`` from the same build.
+The start is rebuilt, not copied. ``make start`` checks out release 1.2's
+commit (172f034) into ``build/release_1_2`` with ``git archive`` and runs that
+release's own ``make views`` there on eight threads. That make file rebuilds
+release 1.1 from its commit and patches it with 1.2's patch stage, which
+lives in that commit. The abstract and the three timing models built there
+must equal those committed with release 1.2 byte for byte, and a copy of the
+abstract with one pin moved by 5 nm must differ. Only then does the final DEF
+become ``build/start/start.def``, which is both the start of sign-off's
+``frozen`` check and the source of the pin table. In release-5 all four views
+were equal, and the rebuilt DEF equalled release-4's.
 
-The patch stage (``flow/patch.tcl``) takes only cells of two spare sites, each
-after checking that its inputs are still on the site's tie net and its output
-drives nothing:
+The macro placement, the outline and the grid are as released, since the
+stages that make them did not change and no report gave a reason to change
+them. The frozen check holds the ports, pins, pin order and outline, and the
+layers TopVia1 to TopMetal2. Every layer below TopVia1, and with it the
+cells, the clock tree and the spare sites, is new. Its cell and net figures
+are in the README.
 
-.. list-table:: Spare cells used (patch-1)
-   :header-rows: 1
-
-   * - Site
-     - Cells
-     - Use
-   * - 8, 0 (1123, 64 um), 35 um from ``u_reg_bridge.core_ack``
-     - ``nor2_0``, ``a21oi_0``, ``inv_0``, ``nand2_0``
-     - ``request_seen`` from the request synchronizer (the NOR2's other input
-       stays tied low), the AOI21 and inverter that OR the hold term into the
-       old next-state net, and a constant high on the flop's reset
-   * - 7, 0 (993, 64 um), beside the read-data registers
-     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``,
-       ``a21oi_0``
-     - six constant highs, with their inputs left tied low, for the reset pins
-       of the 32 ``access_read_data`` registers and the reset input of the
-       read-data gate's enable cell, six pins a net at most
-
-The old next-state cell of ``core_ack`` stays and now drives the AOI21. The
-reset buffers keep their other loads. The stage strips the wires of the 27
-nets whose pins changed (10 new nets, 11 reset-tree nets, the acknowledge,
-its old next-state net, the request synchronizer's output and the three tie
-nets of site 8, 0) and routes them again incrementally. In patch-1 the router left no
-marker, antenna or wiring fault, and sign-off's ``frozen`` check counts 0
-cells added, removed, resized or moved and 27 nets rerouted. The router
-touched no other net.
-
-On the flow's extraction the new paths have ample margin: setup into
-``core_ack`` +6.37 ns at the slow corner and hold +0.280 ns at the fast one
-(``build/eco/reports/patch_setup.rpt`` and ``patch_hold.rpt``). The reset pins
-now on constants are no longer timed. Every other group's slack equals
-release 1.1's to the picosecond. No timing fix was needed, so no spare cell
-serves timing.
-
-No spare flop is used, so the scan chains and the clock tree are as in 1.1,
-the two sites keep eight free cells (two buffers, two MUX2, two flops, a
-NAND2 and a NOR2), and the other 93 sites are untouched.
+The frozen check names TopVia1 too. It joins the Metal5 straps to the
+TopMetal1 straps and taps, and the grid stage draws it from the same
+settings as in 1.2, so it came out equal.

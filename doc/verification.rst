@@ -409,7 +409,7 @@ netlist in the same run. No spare flop is used, so the chains are those of
 1.1 and nothing is left unscanned.
 
 Release 1.3 is a full implementation of the same RTL, with the same bench
-and vectors. In signoff-9 sign-off's gate-level runs pass all twelve runs on
+and vectors. In release-5 sign-off's gate-level runs pass all twelve runs on
 the synthesized and on the final netlist from three random starts and from
 all ones. The scan shift simulation passes through all eight chains and the
 63 gates, with the 95 spare flops on no chain, and the four-state reset run
@@ -554,14 +554,15 @@ up to three runs. Each run must still name exactly the listed points and
 leave none undecided (eq11-1 to eq11-14, Proof against release 1.1 under
 load).
 
-In signoff-8 and signoff-9 (release 1.3) the same two targets ran on the
+In signoff-8, signoff-9 and release-5 (release 1.3) the same two targets ran on the
 re-implemented netlist. The release proof found it equal to the RTL with the
 gates as enables, and the proof against release 1.1's RTL named exactly the
 same 35 points, although every register of the netlist is new. Sign-off's
 ``equiv`` check proved the final netlist equal to the synthesized one, and
 its ``rtl`` check left 405 of 15,219 points to random cycles (398 in 1.2),
 which were not matched by hand as above. The verdict of the proof against
-1.1 depends much less on the machine's load than in release-4b, but it still can (:doc:`../runs/equivalence_1_1_verdict`).
+1.1 depends much less on the machine's load than in release-4b, but it
+still can (:doc:`../runs/equivalence_1_1_verdict`).
 
 Clock gates
 -----------

@@ -739,3 +739,30 @@ every run.
      - 0
      - 0.579
      - :doc:`signoff_respin`
+   * - signoff-9
+     - ``make signoff --record`` on 1b85a8b, SIGNOFF PASS with 32 checks and the frozen check, every project script but the final floorplan check (a flop in the trunk channel, fixed in b6ceca6)
+     - +0.66
+     - 0.00
+     - +0.077 (fast)
+     - 0 edges
+     - 0
+     - 0.579
+     - :doc:`signoff_respin`
+   * - lowload-4
+     - sign-off's power check on the 128-point run at 1.92 MS/s, layout of signoff-9, 6.94 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_lowload`
+   * - release-5
+     - clean checkout of 6012759 beside the locked limits, release bars, SIGNOFF PASS with 33 checks, lock, frozen and record included, and every project script; release 1.3
+     - +0.66
+     - 0.00
+     - +0.078 (fast)
+     - 0 edges
+     - 0
+     - 0.582
+     - :doc:`release`

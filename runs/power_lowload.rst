@@ -206,6 +206,15 @@ release-4's. It gives
 3.156, combinational 0.305 and SRAMs 0.379 mW), so the patch changes the
 low-load power by less than the table's last digit.
 
+Release 1.3
+-----------
+
+Run lowload-4 is ``make power-lowload THREADS=4`` on the full layout of
+release 1.3 in the build of signoff-9 (commit 1b85a8b). It gives 6.939 mW in
+total: sequential 3.167, clock 3.086, combinational 0.307 and SRAMs
+0.378 mW. That is 0.10 mW over lowload-3, most of it in the clock network,
+whose tree is new.
+
 Not covered
 -----------
 

@@ -8,7 +8,77 @@ Run rebuild-1 archived release 1.0's commit 9c25473 into a scratch folder and
 ran its own ``make views`` at eight threads, from synthesis to the hand-off
 views, in 2 minutes 39 seconds. The abstract and the three timing models
 equal those committed in 9c25473 byte for byte. Release 1.1 is rebuilt the
-same way by every ``make`` of release 1.2 (start-1, :doc:`metal_patch`).
+same way by every ``make`` of release 1.2 (start-1, :doc:`metal_patch`), and
+release 1.2 by every ``make signoff`` of release 1.3 (start-2,
+:doc:`signoff_respin`).
+
+Release 1.3
+-----------
+
+Run release-5 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
+fresh clone of commit 6012759 beside the locked limits, with an empty
+``build/``. It synthesized the RTL, ran every layout stage to the GDS and
+the views, rebuilt release 1.2 from 172f034 with that commit's make file
+(which rebuilt 1.1 in turn) and held its views to the committed ones, ran the
+sign-off command under the release bars with the ``frozen`` check against
+1.2's rebuilt final layout and, beside it, the release proof, and then every
+project script. It ended in SIGNOFF PASS with 33 checks, ``lock``,
+``frozen`` and ``record`` included, and every script passed. It took 24
+minutes, with the runs from random starts six at a time.
+
+::
+
+   PASS tobago_dfe.lef rebuilt from release 1.2 equals the one committed with it
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 26 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  slack        39 of 39 items passed, 110 s
+   PASS  frozen       8 of 8 items passed, 157 s
+   PASS  gatesim      24 of 24 items passed, 187 s
+   PASS  mutants      2 of 2 items passed, 354 s
+   PASS  lvs          13 of 13 items passed, 498 s
+   PASS  drc          3 of 3 items passed, 546 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tobago_dfe: 33 passed; not applicable: levels
+
+Its figures: setup +0.657 ns, hold +0.078 ns (fast), power 27.960 mW, drop
+0.190%, and the frozen check's ports, pins, pin order, outline and the
+layers TopVia1 to TopMetal2 unchanged, with 5,308 cells added, 5,862
+removed, 21,275 resized, 30,750 moved and 39,475 nets rerouted.
+
+The project's scripts, each after its self-test on bad inputs:
+
+::
+
+   PASS equivalence of the final netlist to the RTL, clock gates as enables
+   PASS the final netlist differs from release 1.1's RTL at exactly the 35 listed points
+   PASS gate activity +test=core_reset, 63 clock gates, 1583936 rising edges, 0 after a low phase with every term low
+   PASS scan shift simulation: 10 checks
+   PASS reset simulation
+   PASS random starts
+   PASS clk skew: 0.452 ns (limit 0.6), 2.073 ns at u_out_buffer.u_outbuf1.u_macro/A_CLK to 2.525 ns at u_hop_ctrl.write_data1[10]$_DFFE_PP_/CLK
+   PASS trunk check: 11 checks
+   PASS current density: 45 checks, every figure within 70% of 60% of the LEF figure at 1.25 times the workload's power
+   PASS IR sources: 10 checks
+   PASS SRAM rates: 16 ports at their busy count, the power run of 12 SRAMs rebuilt by hand
+   floorplan checks passes
+
+The run shared the machine with CI (``.ci/run`` in another clone, 3.6
+minutes) at its start.
+
+Release 1.2, again
+------------------
+
+Run release-4b repeated release-4's command on a clean checkout of 5e7904c,
+whose commits after 172f034 are records only. The sign-off command again
+ended in SIGNOFF PASS with 33 checks, but the proof against release 1.1 left
+15,342 points undecided while other work loaded the machine, and passed when
+run again alone. The cause, a diagnosis step of the equivalence checker with
+a fixed wall time, and the change to the target are in
+:doc:`equivalence_1_1_verdict`. Release 1.2's layout and sign-off result
+are unaffected.
 
 Release 1.2
 -----------
