@@ -549,6 +549,99 @@ two ``reg_clk`` periods while a register access is in progress. A shorter
 pulse can reset the core unseen by the port, and the access is then left
 unanswered until ``reg_rst_n``.
 
+Clock gates
+-----------
+
+Registers that load the same value on most edges sit behind a clock gate,
+``dfe_clock_gate``, whose enable is exactly the condition under which the
+registers load. A gated register therefore takes the same value on the same
+edges as it would with that condition as a load enable, and the gate changes
+power only. The gate samples its enable while the clock is low and passes the
+next rising edge, so the enable is the one that the register's own load
+condition had in the cycle before that edge. ``scan_en`` opens every gate, so
+that every register behind one shifts in scan test. A gate in front of
+registers with a reset also opens while ``rst_n`` is low. A gate in front of
+registers without a reset stays closed in reset unless its enable is high, so
+those registers keep their value through a core reset, as they would with
+the enable as a load enable.
+
+The four back-end units (realigner, FFT, demapper, output) each have a unit
+gate that is open while the unit works, and finer gates stand in most units,
+behind the unit gate or on ``clk``. Release 1.4 adds the gates below, for
+the registers that loaded on every edge at low load. Each SRAM's macro clock
+pin stays on its unit's clock, above these gates, because the memory must
+see the edge of every access and every read.
+
+.. list-table:: Gates added in release 1.4
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable (high in the cycle before the loading edge)
+     - Reset
+   * - ``u_hop_ctrl.u_gate_write_data``
+     - ``write_data0``, ``write_data1`` (128 bits), the state memories' data
+       inputs
+     - the hop's write-back step (``hop_step`` = 1, so the edge is E1), or a
+       register access to the state memories that is taken
+       (``st_req`` and not refused)
+     - none, stays closed
+   * - ``u_hop_ctrl.u_gate_request``
+     - ``memory_address`` (6 bits), ``mask_low``, ``mask_high``
+     - ``hop_step`` = 1 or 2 (edges E1 and E2), or a register access that is
+       taken
+     - opens
+   * - ``u_gate_read`` in each SRAM wrapper (12 instances)
+     - the memory's output register (64 bits for a state memory, 32 for a
+       symbol buffer or FFT bank, 48 for an estimate memory)
+     - ``read_pending``, the wrapper's register of a read at the last edge,
+       so the edge is the one after the read
+     - none, stays closed
+   * - ``u_in_buffer.u_gate_write_data``
+     - ``write_data`` (the input buffers' data input)
+     - a sample write (``write_request``) or the second write of a shortened
+       symbol (``second_write``)
+     - opens
+   * - ``u_in_buffer.u_gate_address0``, ``u_gate_address1``
+     - ``address0``, ``address1`` (9 bits each)
+     - a write to that buffer, or a realigner read of it (``ib_rd_en`` with
+       that buffer selected)
+     - opens
+
+In a hop the new gates open on these edges, and every other edge leaves their
+registers unchanged:
+
+.. list-table:: Gated registers in the hop timeline
+   :header-rows: 1
+
+   * - Edge
+     - Gate open
+     - Registers loaded
+   * - E1
+     - ``u_gate_write_data``, ``u_gate_request``
+     - live state into ``write_data0`` and ``write_data1``, the live entry
+       into ``memory_address``, both masks set
+   * - E2
+     - ``u_gate_request``
+     - the new entry into ``memory_address``. ``write_data0`` and
+       ``write_data1`` hold the live state through the memories' write at E2.
+   * - E3
+     - none
+     - the memories read, ``read_pending`` is set
+   * - E4
+     - ``u_gate_read`` of both state memories
+     - the read data into the state memories' output registers
+   * - E5
+     - none
+     - the live registers load from the output registers, which hold since E4
+
+A register access to the state memories takes the same path. The edge that
+takes the request loads ``write_data0``, ``write_data1``, the address and the
+masks, the memory works at the next edge, and ``u_gate_read`` loads the read
+data one edge later, as in the access steps of the hop controller. The
+other registers of the hop controller, the NCO, rotator, gain and loops keep
+the gates that they had.
+
 Physical plan
 -------------
 
