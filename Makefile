@@ -96,43 +96,45 @@ layout: $(FINAL_GDS)
 gds: $(FINAL_GDS)
 route: detail_route
 
-# RELEASE 1.2
-# The slot that release 1.3 takes: release 1.2's final layout, rebuilt by that
-# release's own make file from its commit, which builds release 1.1 from its
-# commit in turn and patches it. Its abstract and timing models must equal
-# the ones committed with release 1.2 before its DEF serves as the start of
-# the frozen check and as the source of the pin table.
-RELEASE_1_2 := 172f034
-RELEASE_1_2_DIR := $(BUILD)/release_1_2
+# RELEASE 1.3
+# The slot that release 1.4 takes: release 1.3's final layout, rebuilt by that
+# release's own make file from its commit. Its abstract and timing models must
+# equal the ones committed with release 1.3 before its DEF serves as the start
+# of the frozen check and as the source of the pin table.
+RELEASE_1_3 := 6012759
+RELEASE_1_3_DIR := $(BUILD)/release_1_3
 START_THREADS := 8
 START_DIR := $(BUILD)/start
 START_DEF := $(START_DIR)/start.def
 START_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib
-GIT_DIR_PATH := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
-$(RELEASE_1_2_DIR)/build/eco/final.def:
-	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)
-	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)
-	GIT_DIR=$(GIT_DIR_PATH) $(MAKE) -j1 -C $(RELEASE_1_2_DIR) views THREADS=$(START_THREADS) \
-		> $(RELEASE_1_2_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_2_DIR)/make.log; exit 1; }
+# Release 1.3's views need its synthesis and layout alone, which take their
+# pins from its committed table and read no history, so that build gets no
+# GIT_DIR. MAKEFLAGS is cleared so that no variable from this command line,
+# such as BUILD or LAYOUT_THREADS, reaches it.
+$(RELEASE_1_3_DIR)/build/pnr/final.def:
+	rm -rf $(RELEASE_1_3_DIR) && mkdir -p $(RELEASE_1_3_DIR)
+	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_DIR)
+	MAKEFLAGS= $(MAKE) -j1 -C $(RELEASE_1_3_DIR) views THREADS=$(START_THREADS) LAYOUT_THREADS=$(START_THREADS) \
+		> $(RELEASE_1_3_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_3_DIR)/make.log; exit 1; }
 
 # The self-test moves one pin of the committed abstract by a grid step.
-$(START_DIR)/start_views.txt: $(RELEASE_1_2_DIR)/build/eco/final.def
+$(START_DIR)/start_views.txt: $(RELEASE_1_3_DIR)/build/pnr/final.def
 	@mkdir -p $(START_DIR)
 	@awk '{ if (!done && $$1 == "RECT") { $$3 = $$3 + 0.005; done = 1 } print }' \
-		$(RELEASE_1_2_DIR)/views/$(TOP).lef > $(START_DIR)/moved_pin.lef
-	@if cmp -s $(START_DIR)/moved_pin.lef $(RELEASE_1_2_DIR)/build/views/$(TOP).lef; then \
+		$(RELEASE_1_3_DIR)/views/$(TOP).lef > $(START_DIR)/moved_pin.lef
+	@if cmp -s $(START_DIR)/moved_pin.lef $(RELEASE_1_3_DIR)/build/views/$(TOP).lef; then \
 		echo "FAIL self-test: an abstract with a moved pin equals the rebuilt one"; exit 1; \
 	else echo "PASS self-test: an abstract with a moved pin differs from the rebuilt one"; fi
 	@status=0; for view in $(START_VIEWS); do \
-		if [ -f $(RELEASE_1_2_DIR)/views/$$view ] && cmp -s $(RELEASE_1_2_DIR)/views/$$view $(RELEASE_1_2_DIR)/build/views/$$view; \
-		then echo "PASS $$view rebuilt from release 1.2 equals the one committed with it"; \
-		else echo "FAIL $$view rebuilt from release 1.2 differs from the one committed with it"; status=1; fi; \
+		if [ -f $(RELEASE_1_3_DIR)/views/$$view ] && cmp -s $(RELEASE_1_3_DIR)/views/$$view $(RELEASE_1_3_DIR)/build/views/$$view; \
+		then echo "PASS $$view rebuilt from release 1.3 equals the one committed with it"; \
+		else echo "FAIL $$view rebuilt from release 1.3 differs from the one committed with it"; status=1; fi; \
 	done; exit $$status
-	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_2_DIR)/views/$$view; done > $@
+	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_3_DIR)/views/$$view; done > $@
 
 $(START_DEF): $(START_DIR)/start_views.txt
-	cp $(RELEASE_1_2_DIR)/build/eco/final.def $@
+	cp $(RELEASE_1_3_DIR)/build/pnr/final.def $@
 
 .PHONY: start start-views
 start: $(START_DEF)
@@ -189,16 +191,16 @@ check-floorplan: $(PLACED).odb
 # Every build places its pins from the committed table, which is taken from
 # a released layout's DEF. PIN_SOURCE names that layout in the table's header.
 PIN_SOURCE_DEF := $(START_DEF)
-PIN_SOURCE := the final layout of release 1.2
+PIN_SOURCE := the final layout of release 1.3
 PIN_CASES := tests/cases/pin_table
 PIN_STAGE_OUT := $(BUILD)/pin_stage
 
-pin-table:
+pin-table: $(PIN_SOURCE_DEF)
 	python3 scripts/pin_table.py --selftest
 	python3 scripts/pin_table.py --def $(PIN_SOURCE_DEF) --layout "$(PIN_SOURCE)" --out $(PIN_TABLE)
 
 # The pins of this build's macro stage against those of the table's layout.
-pin-compare: $(PNR_DIR)/2_macros.odb
+pin-compare: $(PNR_DIR)/2_macros.odb $(PIN_SOURCE_DEF)
 	python3 scripts/pin_table.py --selftest
 	python3 scripts/pin_table.py --compare $(PNR_DIR)/2_macros.def $(PIN_SOURCE_DEF)
 
@@ -525,11 +527,11 @@ hold-cells: $(FINAL).odb
 		$(call layout,scripts/hold_cells.tcl,$(PNR_DIR)/hold_cells.log)
 	@sed -n '/^Class/,/^Total/p' $(PNR_DIR)/hold_cells.log
 
-# What a chip team takes from this release: release 1.2's committed abstract
+# What a chip team takes from this release: release 1.3's committed abstract
 # and timing models against the ones just built, arc by arc.
 view-changes: $(VIEWS_DIR)/$(TOP).lef $(START_DIR)/start_views.txt
 	python3 scripts/view_changes.py --selftest
-	python3 scripts/view_changes.py --old $(RELEASE_1_2_DIR)/views --new $(VIEWS_DIR) --views $(START_VIEWS)
+	python3 scripts/view_changes.py --old $(RELEASE_1_3_DIR)/views --new $(VIEWS_DIR) --views $(START_VIEWS)
 
 # POWER FIGURES
 # These read synthesis and a finished sign-off run, and never start the
