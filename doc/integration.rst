@@ -21,7 +21,7 @@ Taking release 1.3
 ------------------
 
 Release 1.3 is a full implementation of release 1.2's RTL in 1.2's slot
-(:doc:`physical`, release 1.2's slot). A chip built on release 1.2 takes 1.3
+(:doc:`physical`, released slot). A chip built on release 1.2 takes 1.3
 as follows.
 
 - The pins and the supply taps are unchanged. Sign-off's ``frozen`` check
@@ -33,16 +33,16 @@ as follows.
 - The abstract ``tobago_dfe.lef`` has the same pins, size and obstructions as
   1.2's, shape for shape. Only the antenna figures of 220 of its 236 pins
   differ, since the cells and wires behind the pins are new
-  (``make view-changes``).
+  (``make view-changes`` at 6012759, against 1.2's views).
 - The GDS is new below TopVia1: cells, fill, clock tree, signal wires and the
   spare sites. Nothing is on TopMetal2.
 - The timing models are new, and the chip must take 1.3's and time its paths
-  to the block again. The table gives the largest move of each port group at
-  a reference point of 0.1 ns transition and 0.01 pF load, from
-  ``make view-changes`` on the committed views of release 1.3 (release-5),
-  which also lists every arc. Of 491 timing groups in each model, 489
-  (slow), 483 (typical) and 475 (fast) moved by more than 1 ps, none was
-  added or removed, and 229 pins changed capacitance by more than 1%.
+  to the block again. The table gives the largest move of each port group at a
+  reference point of 0.1 ns transition and 0.01 pF load, from
+  ``make view-changes`` at 6012759 on the committed views of release 1.3
+  (release-5), which also lists every arc. Of 491 timing groups in each model, 489 (slow),
+  483 (typical) and 475 (fast) moved by more than 1 ps, none was added or
+  removed, and 229 pins changed capacitance by more than 1%.
 
 .. list-table:: Largest move of each port group, release 1.3 against 1.2 (ps, a positive figure is later or longer)
    :header-rows: 1

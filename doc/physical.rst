@@ -316,13 +316,14 @@ behind them stood at 0.76 to 1.03 (ten pieces at 0.75 to 0.97 in signoff-4,
 Pins
 ----
 
-The macro stage places every signal pin from ``constraints/pins.tsv``, a
-table taken from release 1.2's final DEF by ``make pin-table``, so every
-build keeps the pins of release 1.2. Each row gives the port's edge, layer,
-point and rectangle in DEF units. The stage stops if a signal port has no
-row, a row names no port or is malformed, or a placed pin differs from its
-row (``pins-1``, :doc:`../runs/pin_table`). Horizontal pins are on Metal3 and
-vertical pins on Metal4. Supply pins are not in the table.
+The macro stage places every signal pin from ``constraints/pins.tsv``, a table
+taken from the start's final DEF by ``make pin-table``, so every build keeps
+the released pins. The start is now release 1.3, whose pins are those of
+release 1.2. Each row gives the port's edge, layer, point and rectangle in DEF
+units. The stage stops if a signal port has no row, a row names no port or is
+malformed, or a placed pin differs from its row (``pins-1``,
+:doc:`../runs/pin_table`). Horizontal pins are on Metal3 and vertical pins on
+Metal4. Supply pins are not in the table.
 
 Up to release 1.2 the pins were placed again with each layout, from regions
 taken from the placed macros, with 2 tracks between pins and none within
@@ -1438,30 +1439,39 @@ copy fails. CI runs it on
 the placed DEF, and ``make signoff`` also on the final DEF, where in
 signoff-6 every check passed.
 
-Release 1.2's slot
-------------------
+Released slot
+-------------
 
 Release 1.3 is laid out afresh from the present RTL, but the chip takes it in
-place of release 1.2. So the pins, the outline and the supply taps must be
-1.2's, while every cell and signal wire may be new.
+place of release 1.2, and release 1.4 will take 1.3's place in the same way.
+So the pins, the outline and the supply taps must be those of the release
+before, while every cell and signal wire may be new.
 
-The start is rebuilt, not copied. ``make start`` checks out release 1.2's
-commit (172f034) into ``build/release_1_2`` with ``git archive`` and runs that
-release's own ``make views`` there on eight threads. That make file rebuilds
-release 1.1 from its commit and patches it with 1.2's patch stage, which
-lives in that commit. The abstract and the three timing models built there
-must equal those committed with release 1.2 byte for byte, and a copy of the
-abstract with one pin moved by 5 nm must differ. Only then does the final DEF
-become ``build/start/start.def``, which is both the start of sign-off's
-``frozen`` check and the source of the pin table. In release-5 all four views
-were equal, and the rebuilt DEF equalled release-4's.
+The start is rebuilt, not copied. ``make start`` checks out release 1.3's
+commit (6012759) into ``build/release_1_3`` with ``git archive`` and runs that
+release's own ``make views`` there, which builds synthesis, every layout
+stage and the hand-off views on eight threads. Release 1.3's layout takes its
+pins from its committed table and reads no start of its own, so that build
+gets no ``GIT_DIR``. The calling make's flags are cleared, so that a variable
+on its command line, such as ``BUILD``, cannot reach that build. The
+abstract and the three timing models built there must equal those committed
+with release 1.3 byte for byte, and a copy of the abstract with one pin moved
+by 5 nm must differ. Only then does the final DEF, ``build/pnr/final.def``
+of that build, become ``build/start/start.def``, which is both the start of
+sign-off's ``frozen`` check and the source of the pin table.
 
-The macro placement, the outline and the grid are as released, since the
-stages that make them did not change and no report gave a reason to change
-them. The frozen check holds the ports, pins, pin order and outline, and the
-layers TopVia1 to TopMetal2. Every layer below TopVia1, and with it the
-cells, the clock tree and the spare sites, is new. Its cell and net figures
-are in the README.
+For release 1.3 the start was release 1.2, rebuilt in the same way from
+172f034. That make file rebuilt release 1.1 from its commit and patched it
+with 1.2's patch stage, which lives in that commit, so it needed the
+repository's ``GIT_DIR``. In release-5 all four views were equal, and the
+rebuilt DEF equalled release-4's.
+
+In release 1.3 the macro placement, the outline and the grid are as released
+in 1.2, since the stages that make them did not change and no report gave a
+reason to change them. The frozen check holds the ports, pins, pin order and
+outline, and the layers TopVia1 to TopMetal2. Every layer below TopVia1, and
+with it the cells, the clock tree and the spare sites, is new. Its cell and
+net figures are in the README.
 
 The frozen check names TopVia1 too. It joins the Metal5 straps to the
 TopMetal1 straps and taps, and the grid stage draws it from the same
