@@ -52,6 +52,11 @@ simulate_with = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(1) $(MACRO_M
 duty_simulator = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(RTL_FILES) $(MACRO_MODELS) \
 	$(foreach model,$(CELL_MODELS),-v $(model)) $(BENCH_FILES)
 
+# The same for the register duty script, which adds a second probe. Poppy
+# leaves unpacked arrays out of a dump unless +vcd_arrays is given, and the
+# script needs every word of a register array.
+register_duty_simulator = $(duty_simulator) +vcd_arrays
+
 # EQUIVALENCE
 # $(1) is the check's folder, $(2) the netlist to prove, $(3) the RTL files of
 # the reference, $(4) the synthesis stages of that RTL, given as hints, and
