@@ -280,7 +280,7 @@ TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 scan-shift reset-sim random-start clock-report \
-	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power power-lowload spare-table \
+	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power register-duty power-lowload spare-table \
 	gate-enables view-changes hold-cells
 
 # The views come first, since sign-off holds the committed ones to them.
@@ -533,7 +533,8 @@ view-changes: $(VIEWS_DIR)/$(TOP).lef $(START_DIR)/start_views.txt
 
 # POWER FIGURES
 # These read synthesis and a finished sign-off run, and never start the
-# sign-off command. The duty table runs the bench twice on the RTL.
+# sign-off command. The enable duty table runs the bench twice on the RTL, the
+# register duty table once.
 enable-duty: $(SYNTH_NET)
 	python3 scripts/enable_duty.py --selftest --out $(BUILD)/enable_duty
 	python3 scripts/enable_duty.py --netlist $(SYNTH_NET) --simulator "$(duty_simulator)" --out $(BUILD)/enable_duty
@@ -541,6 +542,13 @@ enable-duty: $(SYNTH_NET)
 clock-power:
 	python3 scripts/clock_power.py --selftest --out $(BUILD)/clock_power
 	python3 scripts/clock_power.py --signoff-out $(SIGNOFF_OUT) --def $(FINAL_DEF) --out $(BUILD)/clock_power
+
+# Load duty and flop power of every RTL register in the 128-point run, from
+# the reset's release to the end, with the power of the low-load sign-off run.
+register-duty: $(SYNTH_NET)
+	python3 scripts/register_duty.py --selftest --out $(BUILD)/register_duty
+	python3 scripts/register_duty.py --netlist $(SYNTH_NET) --simulator "$(register_duty_simulator)" \
+		--test size128 --instances $(LOWLOAD_OUT)/power/instances.tsv --out $(BUILD)/register_duty
 
 # LOW-LOAD POWER
 # Sign-off's power check on the 128-point run at 1.92 MS/s instead of the peak
