@@ -503,3 +503,110 @@ We found these parts correct:
      - ``reg_reset``, ``cut_by_port_reset`` expects the write once the first
        ``clk`` edge after the take has passed (commit 02afd61, passes in
        g6-2)
+
+Review of the clock gates of release 1.4
+----------------------------------------
+
+Release 1.4 puts the state memories' data and request registers, every SRAM
+output register and the input buffers' data and address registers behind new
+gates (:doc:`specification`, "Clock gates"), which changes the clocking of the
+hop path. The plan was reviewed on commit 55a48c1 by a reviewer who had no
+part in it and was given the specification alone, before the RTL was written.
+The reviewer worked through a hop in the first cycle after reset and at each
+point of a dwell, back-to-back hops, state reads and writes with the engine
+stopped and refused while it runs, a write to the live entry, scan shift and
+the return from it, a core reset at each hop edge, mid-dwell and mid-access,
+and ``reg_rst_n`` alone. The hop still loads the live registers at E5. The
+faults below hold for the plan as first written, and the open points are
+places where it said too little to check. Each fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The masks share ``u_gate_request``, which passes E2, while the plan
+       said that the gate's enable is exactly the registers' load condition
+       and gave the masks no value at E2.
+     - low
+     - A shared gate's enable is the union of its registers' load
+       conditions. The masks keep their value at E2 by their own logic, as
+       the table now says.
+     - ``make equivalence-1-3``, the final netlist against release 1.3's
+       RTL with gates as enables, and ``+test=hops``
+   * - P2
+     - At 1.92 MS/s the realigner can read input buffer 0 through a whole
+       hop, so ``u_gate_address0`` and buffer 0's ``u_gate_read`` pass E3 and
+       E5, where the hop table said that no new gate opens.
+     - low
+     - The hop table is limited to the hop controller and the state
+       memories. The input buffers' gates and the other output gates follow
+       their own enables during a hop.
+     - the gate activity check on every bench run, ``hops`` and
+       ``size128`` included
+   * - P3
+     - The reset table said that the whole ``clk`` domain returns to its
+       reset state, but the state memories' write data and every SRAM output
+       register have no reset and keep their value through a core reset.
+     - low
+     - The reset table lists those data registers as kept, because every use
+       follows a load. They had no reset in release 1.3 either.
+     - ``+test=core_reset`` and ``make equivalence-1-3``
+   * - Q1
+     - Open point: the plan did not say which register holds the sample
+       before for a shortened symbol's second write. If it were
+       ``write_data``, the first symbol of a dwell would store a stale
+       sample.
+     - open point
+     - The table names ``previous_sample`` behind its own gate, which loads
+       at the second half of every sample out of the gain stage and does not
+       change in this release.
+     - ``make equivalence-1-3``, and ``+test=drift`` and ``dwells``
+   * - Q2
+     - Open point: the E1 row set both masks with no live-state condition,
+       so the plan did not show which register keeps a reset value from
+       being written back.
+     - open point
+     - The memory enables stay on ``clk`` and take the live-state valid flag
+       at E1, as the table now says.
+     - ``make equivalence-1-3`` and ``+test=registers``
+   * - Q3
+     - Open point: gating the SRAM output registers with ``read_pending`` is
+       exact only if they were never loaded on other edges.
+     - open point
+     - The output register loaded only on the edge after a read before this
+       release too. The specification says so.
+     - ``make equivalence-1-3``, with the SRAMs compared at their pins
+   * - Q4
+     - Open point: the plan did not say which reset opens a gate, nor whether
+       the registers behind it reset asynchronously. A synchronous reset
+       behind a gate opened by the pin would miss a short pulse.
+     - open point
+     - The term is the synchronized core reset (the pin under
+       ``test_mode``), and the registers reset asynchronously.
+     - ``+test=core_reset`` (resets of 3 ns included) and ``make scan-shift``
+   * - Q5
+     - Open point: the plan gave no edge numbers for a state access, which
+       the rules of a register access across a core reset rely on.
+     - open point
+     - The gates move no edge of an access, and the specification says so.
+     - the ``core_reset`` sweeps over state reads and writes
+   * - Q6
+     - Open point: the two gates named the taken access in two ways. If
+       ``st_req`` stayed high, ``write_data0`` and ``write_data1`` would
+       reload on every edge of an access.
+     - open point
+     - One signal, ``access_taken``, serves both gates, and ``st_req`` is a
+       one-cycle request.
+     - ``make equivalence-1-3`` and the gate activity check
+
+The reviewer also named what only the layout can show: the setup of each new
+gate's enable against the clock arriving earlier at the gate, hold from each
+SRAM output into its output register, now one gate deeper than the macro,
+and the insertion delay with the deeper branch. Sign-off's slack check and
+the clock report cover them on the final layout.

@@ -463,7 +463,9 @@ port of that domain accepts a transfer.
        access aside, see below), ``CTRL.run`` clears, buffers and FFT slots are
        emptied, the live-state valid flag and both estimate valid bits clear,
        and ``s_axis_tready``, ``hop_ready`` and ``m_axis_tvalid`` are low until
-       the reset is released. The SRAM contents are kept (for an entry
+       the reset is released. The data registers without a reset keep their
+       value, because every use follows a load: the state memories' write
+       data and every SRAM output register. The SRAM contents are kept (for an entry
        being written at the reset, see below). A packet in progress
        on ``m_axis`` is cut short without ``m_axis_tlast``. A register access
        in progress is completed on the register port, with read data zero
@@ -553,24 +555,29 @@ Clock gates
 -----------
 
 Registers that load the same value on most edges sit behind a clock gate,
-``dfe_clock_gate``, whose enable is exactly the condition under which the
-registers load. A gated register therefore takes the same value on the same
-edges as it would with that condition as a load enable, and the gate changes
-power only. The gate samples its enable while the clock is low and passes the
-next rising edge, so the enable is the one that the register's own load
-condition had in the cycle before that edge. ``scan_en`` opens every gate, so
-that every register behind one shifts in scan test. A gate in front of
-registers with a reset also opens while ``rst_n`` is low. A gate in front of
-registers without a reset stays closed in reset unless its enable is high, so
-those registers keep their value through a core reset, as they would with
-the enable as a load enable.
+``dfe_clock_gate``, whose enable is the condition under which they load. A
+gated register therefore takes the same value on the same edges as it would
+with that condition as a load enable, and the gate changes power only. Where
+registers share a gate, the enable is the union of their load conditions, and
+a register that does not load on an edge that the gate passes keeps its value
+by its own logic. The gate samples its enable while the clock is low and
+passes the next rising edge, so the enable is the one that the register's own
+load condition had in the cycle before that edge. ``scan_en`` opens every
+gate, so that every register behind one shifts in scan test. A gate in front
+of registers with a reset also opens while the core reset is asserted. That
+is the synchronized ``rst_n`` (the pin itself under ``test_mode``), and those
+registers reset asynchronously. A gate in front of registers without a reset
+stays closed in reset unless its enable is high, so those registers keep
+their value through a core reset, as they would with the enable as a load
+enable.
 
 The four back-end units (realigner, FFT, demapper, output) each have a unit
 gate that is open while the unit works, and finer gates stand in most units,
 behind the unit gate or on ``clk``. Release 1.4 adds the gates below, for
 the registers that loaded on every edge at low load. Each SRAM's macro clock
 pin stays on its unit's clock, above these gates, because the memory must
-see the edge of every access and every read.
+see the edge of every access and every read. The memory enables and write
+enables of every SRAM stay on that clock as well.
 
 .. list-table:: Gates added in release 1.4
    :header-rows: 1
@@ -584,34 +591,43 @@ see the edge of every access and every read.
        inputs
      - the hop's write-back step (``hop_step`` = 1, so the edge is E1), or a
        register access to the state memories that is taken
-       (``st_req`` and not refused)
+       (``access_taken``: ``st_req``, a one-cycle request, and not refused)
      - none, stays closed
    * - ``u_hop_ctrl.u_gate_request``
      - ``memory_address`` (6 bits), ``mask_low``, ``mask_high``
-     - ``hop_step`` = 1 or 2 (edges E1 and E2), or a register access that is
-       taken
+     - ``hop_step`` = 1 or 2 (edges E1 and E2), or ``access_taken``. The
+       masks load at E1 and at a taken access only, and keep their value at
+       E2.
      - opens
    * - ``u_gate_read`` in each SRAM wrapper (12 instances)
      - the memory's output register (64 bits for a state memory, 32 for a
        symbol buffer or FFT bank, 48 for an estimate memory)
      - ``read_pending``, the wrapper's register of a read at the last edge,
-       so the edge is the one after the read
+       so the edge is the one after the read. The output register loaded
+       only on that edge before this release as well, so what the macro's
+       output shows on other edges is never taken.
      - none, stays closed
    * - ``u_in_buffer.u_gate_write_data``
      - ``write_data`` (the input buffers' data input)
      - a sample write (``write_request``) or the second write of a shortened
-       symbol (``second_write``)
+       symbol (``second_write``). The second write takes the sample before
+       from ``previous_sample``, which stays behind its own gate
+       (``u_gate_previous``, the second half of every sample out of the gain
+       stage).
      - opens
    * - ``u_in_buffer.u_gate_address0``, ``u_gate_address1``
      - ``address0``, ``address1`` (9 bits each)
-     - a write to that buffer, or a realigner read of it (``ib_rd_en`` with
-       that buffer selected)
+     - a write to that buffer (``write_request`` or ``second_write`` while it
+       fills), or a realigner read of it (``ib_rd_en`` with that buffer
+       selected)
      - opens
 
-In a hop the new gates open on these edges, and every other edge leaves their
-registers unchanged:
+In a hop the gates of the hop controller and of the two state memories open
+on these edges, and every other edge leaves their registers unchanged. The
+input buffers' gates and the other memories' output gates follow their own
+enables during a hop, since the samples and the realigner go on.
 
-.. list-table:: Gated registers in the hop timeline
+.. list-table:: Gated registers of the hop controller in the hop timeline
    :header-rows: 1
 
    * - Edge
@@ -620,11 +636,14 @@ registers unchanged:
    * - E1
      - ``u_gate_write_data``, ``u_gate_request``
      - live state into ``write_data0`` and ``write_data1``, the live entry
-       into ``memory_address``, both masks set
+       into ``memory_address``, both masks set. The memory enables (on
+       ``clk``) take the live-state valid flag, so the write at E2 happens
+       only while the flag is set.
    * - E2
      - ``u_gate_request``
-     - the new entry into ``memory_address``. ``write_data0`` and
-       ``write_data1`` hold the live state through the memories' write at E2.
+     - the new entry into ``memory_address``. The masks keep their value.
+       ``write_data0`` and ``write_data1`` hold the live state through the
+       memories' write at E2.
    * - E3
      - none
      - the memories read, ``read_pending`` is set
@@ -638,9 +657,11 @@ registers unchanged:
 A register access to the state memories takes the same path. The edge that
 takes the request loads ``write_data0``, ``write_data1``, the address and the
 masks, the memory works at the next edge, and ``u_gate_read`` loads the read
-data one edge later, as in the access steps of the hop controller. The
-other registers of the hop controller, the NCO, rotator, gain and loops keep
-the gates that they had.
+data one edge later, as in the access steps of the hop controller. The gates
+move none of these edges, so the edges of a register access and the rules of
+"Register access across a core reset" stay as they are. The other registers
+of the hop controller, the NCO, rotator, gain and loops keep the gates that
+they had.
 
 Physical plan
 -------------
