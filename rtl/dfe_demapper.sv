@@ -499,23 +499,25 @@ module dfe_demapper
   end
 
   dfe_sram_1p256x48 u_est0 (
-    .clk  (clk_gated),
-    .men  (est0_men),
-    .wen  (est0_wen),
-    .ren  (est0_ren),
-    .addr (est_addr),
-    .din  (est_din),
-    .dout (est0_dout)
+    .clk     (clk_gated),
+    .scan_en (scan_en),
+    .men     (est0_men),
+    .wen     (est0_wen),
+    .ren     (est0_ren),
+    .addr    (est_addr),
+    .din     (est_din),
+    .dout    (est0_dout)
   );
 
   dfe_sram_1p256x48 u_est1 (
-    .clk  (clk_gated),
-    .men  (est1_men),
-    .wen  (est1_wen),
-    .ren  (est1_ren),
-    .addr (est_addr),
-    .din  (est_din),
-    .dout (est1_dout)
+    .clk     (clk_gated),
+    .scan_en (scan_en),
+    .men     (est1_men),
+    .wen     (est1_wen),
+    .ren     (est1_ren),
+    .addr    (est_addr),
+    .din     (est_din),
+    .dout    (est1_dout)
   );
 
   // PACKET WORDS

@@ -419,6 +419,7 @@ module dfe_fft
   dfe_fft_banks u_banks (
     .clk                     (gated_clk),
     .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
     .transform_read          (transform_read),
     .transform_read_address  (transform_read_address),
     .transform_write         (transform_write),

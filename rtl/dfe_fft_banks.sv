@@ -2,6 +2,7 @@
 module dfe_fft_banks (
   input  logic             clk,                      // gated FFT clock
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // TRANSFORM
   input  logic [3:0]       transform_read,           // per bank
@@ -84,43 +85,47 @@ module dfe_fft_banks (
 
   // MACROS
   dfe_sram_2p256x32 u_bank0 (
-    .clk    (clk),
-    .a_men  (read_enable[0]),
-    .a_addr (read_address[0]),
-    .a_dout (bank_data[0]),
-    .b_men  (write_enable[0]),
-    .b_addr (write_address[0]),
-    .b_din  (write_data[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .a_men   (read_enable[0]),
+    .a_addr  (read_address[0]),
+    .a_dout  (bank_data[0]),
+    .b_men   (write_enable[0]),
+    .b_addr  (write_address[0]),
+    .b_din   (write_data[0])
   );
 
   dfe_sram_2p256x32 u_bank1 (
-    .clk    (clk),
-    .a_men  (read_enable[1]),
-    .a_addr (read_address[1]),
-    .a_dout (bank_data[1]),
-    .b_men  (write_enable[1]),
-    .b_addr (write_address[1]),
-    .b_din  (write_data[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .a_men   (read_enable[1]),
+    .a_addr  (read_address[1]),
+    .a_dout  (bank_data[1]),
+    .b_men   (write_enable[1]),
+    .b_addr  (write_address[1]),
+    .b_din   (write_data[1])
   );
 
   dfe_sram_2p256x32 u_bank2 (
-    .clk    (clk),
-    .a_men  (read_enable[2]),
-    .a_addr (read_address[2]),
-    .a_dout (bank_data[2]),
-    .b_men  (write_enable[2]),
-    .b_addr (write_address[2]),
-    .b_din  (write_data[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .a_men   (read_enable[2]),
+    .a_addr  (read_address[2]),
+    .a_dout  (bank_data[2]),
+    .b_men   (write_enable[2]),
+    .b_addr  (write_address[2]),
+    .b_din   (write_data[2])
   );
 
   dfe_sram_2p256x32 u_bank3 (
-    .clk    (clk),
-    .a_men  (read_enable[3]),
-    .a_addr (read_address[3]),
-    .a_dout (bank_data[3]),
-    .b_men  (write_enable[3]),
-    .b_addr (write_address[3]),
-    .b_din  (write_data[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .a_men   (read_enable[3]),
+    .a_addr  (read_address[3]),
+    .a_dout  (bank_data[3]),
+    .b_men   (write_enable[3]),
+    .b_addr  (write_address[3]),
+    .b_din   (write_data[3])
   );
 
   // UNLOAD DATA

@@ -78,10 +78,16 @@ module dfe_hop_ctrl (
   logic [63:0] read_data0;
   logic [63:0] read_data1;
 
+  logic        access_taken;
+  logic        request_load;
+  logic        write_data_load;
+
   // gated clocks
   logic        command_clk;
   logic        live_entry_clk;
   logic        answer_clk;
+  logic        request_clk;
+  logic        write_data_clk;
 
   assign accept = hop_valid & hop_ready;
   assign hop_active = hop_step != 3'd0;
@@ -161,7 +167,7 @@ module dfe_hop_ctrl (
       live_valid <= 1'b0;
     end else if (live_load) begin
       live_valid <= 1'b1;
-    end else if (st_req & ~access_refused & st_we & st_entry == live_entry) begin
+    end else if (access_taken & st_we & st_entry == live_entry) begin
       live_valid <= 1'b0;
     end
   end
@@ -170,48 +176,78 @@ module dfe_hop_ctrl (
   // E1 registers the write-back, E2 the read of the new entry, E3 ends the
   // access. A register access takes the same registers while the engine is
   // stopped and no hop is in progress.
+  assign access_taken = st_req & ~access_refused;
+  assign request_load = hop_step == 3'd1 | hop_step == 3'd2 | access_taken;
+  assign write_data_load = hop_step == 3'd1 | access_taken;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable0 <= 1'b0;
       memory_enable1 <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
-      memory_address <= '0;
-      mask_low <= 1'b0;
-      mask_high <= 1'b0;
     end else if (hop_step == 3'd1) begin
       memory_enable0 <= live_valid;
       memory_enable1 <= live_valid;
       write_enable <= 1'b1;
       read_enable <= 1'b0;
-      memory_address <= live_entry;
-      mask_low <= 1'b1;
-      mask_high <= 1'b1;
     end else if (hop_step == 3'd2) begin
       memory_enable0 <= 1'b1;
       memory_enable1 <= 1'b1;
       write_enable <= 1'b0;
       read_enable <= 1'b1;
-      memory_address <= {hop_cell, hop_narrowband};
-    end else if (st_req & ~access_refused) begin
+    end else if (access_taken) begin
       memory_enable0 <= ~st_mem;
       memory_enable1 <= st_mem;
       write_enable <= st_we;
       read_enable <= ~st_we;
-      memory_address <= st_entry;
-      mask_low <= ~st_half;
-      mask_high <= st_half;
     end else begin
       memory_enable0 <= 1'b0;
       memory_enable1 <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  dfe_clock_gate u_gate_request (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (request_load),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  // The masks keep the write-back's value at E2.
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_address <= '0;
+      mask_low <= 1'b0;
+      mask_high <= 1'b0;
+    end else if (hop_step == 3'd1) begin
+      memory_address <= live_entry;
+      mask_low <= 1'b1;
+      mask_high <= 1'b1;
+    end else if (hop_step == 3'd2) begin
+      memory_address <= {hop_cell, hop_narrowband};
+    end else begin
+      memory_address <= st_entry;
+      mask_low <= ~st_half;
+      mask_high <= st_half;
+    end
+  end
+
+  // The gate stays closed in reset, since the registers have none.
+  dfe_clock_gate u_gate_write_data (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .enable  (write_data_load),
+    .scan_en (scan_en),
+    .gclk    (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
     if (hop_step == 3'd1) begin
       write_data0 <= {1'b0, live_dk, live_gain_acc, live_inc};
       write_data1 <= {live_freq, live_trate, live_tacc};
-    end else if (st_req & ~access_refused) begin
+    end else begin
       write_data0 <= {st_wdata, st_wdata};
       write_data1 <= {st_wdata, st_wdata};
     end
@@ -219,25 +255,27 @@ module dfe_hop_ctrl (
 
   // STATE MEMORIES
   dfe_sram_1p64x64 u_state0 (
-    .clk  (clk),
-    .men  (memory_enable0),
-    .wen  (write_enable),
-    .ren  (read_enable),
-    .addr (memory_address),
-    .din  (write_data0),
-    .bm   ({{32{mask_high}}, {32{mask_low}}}),
-    .dout (read_data0)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (memory_enable0),
+    .wen     (write_enable),
+    .ren     (read_enable),
+    .addr    (memory_address),
+    .din     (write_data0),
+    .bm      ({{32{mask_high}}, {32{mask_low}}}),
+    .dout    (read_data0)
   );
 
   dfe_sram_1p64x64 u_state1 (
-    .clk  (clk),
-    .men  (memory_enable1),
-    .wen  (write_enable),
-    .ren  (read_enable),
-    .addr (memory_address),
-    .din  (write_data1),
-    .bm   ({{32{mask_high}}, {32{mask_low}}}),
-    .dout (read_data1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (memory_enable1),
+    .wen     (write_enable),
+    .ren     (read_enable),
+    .addr    (memory_address),
+    .din     (write_data1),
+    .bm      ({{32{mask_high}}, {32{mask_low}}}),
+    .dout    (read_data1)
   );
 
   // RESTORE FIELDS

@@ -70,11 +70,18 @@ module dfe_in_buffer (
   logic              read_buffer_access;
   logic              read_buffer_data;
 
+  logic              write_data_load;
+  logic              address0_load;
+  logic              address1_load;
+
   // gated clocks
   logic              context0_clk;
   logic              context1_clk;
   logic              scaled_clk;
   logic              previous_clk;
+  logic              write_data_clk;
+  logic              address0_clk;
+  logic              address1_clk;
 
   // ALLOCATION AND DROP
   assign symbol_dropped = symbol_start & (&busy);
@@ -219,19 +226,34 @@ module dfe_in_buffer (
   // A shortened symbol writes the sample before at address 0, then this one
   // at address 1 in the next cycle, when previous_sample already holds it.
   // The realigner reads only a full buffer, which is never the one being
-  // written. These registers stay ungated with the SRAMs, because each SRAM
-  // is clocked a little ahead of its own input registers for hold.
+  // written.
+  assign write_data_load = write_request | second_write;
+  assign address0_load = (write_data_load & ~fill_buffer) | (ib_rd_en & ~read_select);
+  assign address1_load = (write_data_load & fill_buffer) | (ib_rd_en & read_select);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_write <= 1'b0;
-      write_data <= '0;
     end else begin
       second_write <= write_request & store_shortened;
-      if (write_request) begin
-        write_data <= {8'd0, store_shortened ? previous_sample : current_sample};
-      end else if (second_write) begin
-        write_data <= {8'd0, previous_sample};
-      end
+    end
+  end
+
+  dfe_clock_gate u_gate_write_data (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (write_data_load),
+    .scan_en (scan_en),
+    .gclk    (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else if (write_request) begin
+      write_data <= {8'd0, store_shortened ? previous_sample : current_sample};
+    end else begin
+      write_data <= {8'd0, previous_sample};
     end
   end
 
@@ -240,11 +262,9 @@ module dfe_in_buffer (
       memory_enable <= '0;
       write_enable <= '0;
       read_enable <= '0;
-      address0 <= '0;
-      address1 <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if ((write_request | second_write) & fill_buffer == 1'(b)) begin
+        if (write_data_load & fill_buffer == 1'(b)) begin
           memory_enable[b] <= 1'b1;
           write_enable[b] <= 1'b1;
           read_enable[b] <= 1'b0;
@@ -254,38 +274,66 @@ module dfe_in_buffer (
           read_enable[b] <= 1'b1;
         end
       end
-      if ((write_request | second_write) & ~fill_buffer) begin
-        address0 <= write_request ? (store_shortened ? 9'd0 : store_index) : 9'd1;
-      end else if (ib_rd_en & ~read_select) begin
-        address0 <= ib_rd_addr;
-      end
-      if ((write_request | second_write) & fill_buffer) begin
-        address1 <= write_request ? (store_shortened ? 9'd0 : store_index) : 9'd1;
-      end else if (ib_rd_en & read_select) begin
-        address1 <= ib_rd_addr;
-      end
+    end
+  end
+
+  dfe_clock_gate u_gate_address0 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (address0_load),
+    .scan_en (scan_en),
+    .gclk    (address0_clk)
+  );
+
+  always_ff @(posedge address0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address0 <= '0;
+    end else if (write_data_load & ~fill_buffer) begin
+      address0 <= write_request ? (store_shortened ? 9'd0 : store_index) : 9'd1;
+    end else begin
+      address0 <= ib_rd_addr;
+    end
+  end
+
+  dfe_clock_gate u_gate_address1 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (address1_load),
+    .scan_en (scan_en),
+    .gclk    (address1_clk)
+  );
+
+  always_ff @(posedge address1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address1 <= '0;
+    end else if (write_data_load & fill_buffer) begin
+      address1 <= write_request ? (store_shortened ? 9'd0 : store_index) : 9'd1;
+    end else begin
+      address1 <= ib_rd_addr;
     end
   end
 
   // SYMBOL BUFFERS
   dfe_sram_1p512x32 u_inbuf0 (
-    .clk  (clk),
-    .men  (memory_enable[0]),
-    .wen  (write_enable[0]),
-    .ren  (read_enable[0]),
-    .addr (address0),
-    .din  (write_data),
-    .dout (read_data0)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (memory_enable[0]),
+    .wen     (write_enable[0]),
+    .ren     (read_enable[0]),
+    .addr    (address0),
+    .din     (write_data),
+    .dout    (read_data0)
   );
 
   dfe_sram_1p512x32 u_inbuf1 (
-    .clk  (clk),
-    .men  (memory_enable[1]),
-    .wen  (write_enable[1]),
-    .ren  (read_enable[1]),
-    .addr (address1),
-    .din  (write_data),
-    .dout (read_data1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (memory_enable[1]),
+    .wen     (write_enable[1]),
+    .ren     (read_enable[1]),
+    .addr    (address1),
+    .din     (write_data),
+    .dout    (read_data1)
   );
 
   // READ DATA

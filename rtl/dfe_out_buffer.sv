@@ -279,23 +279,25 @@ module dfe_out_buffer (
   end
 
   dfe_sram_1p512x32 u_outbuf0 (
-    .clk  (clk_gated),
-    .men  (buffer_men[0]),
-    .wen  (buffer_wen[0]),
-    .ren  (buffer_ren[0]),
-    .addr (buffer_addr[0]),
-    .din  (buffer_din),
-    .dout (buffer_dout[0])
+    .clk     (clk_gated),
+    .scan_en (scan_en),
+    .men     (buffer_men[0]),
+    .wen     (buffer_wen[0]),
+    .ren     (buffer_ren[0]),
+    .addr    (buffer_addr[0]),
+    .din     (buffer_din),
+    .dout    (buffer_dout[0])
   );
 
   dfe_sram_1p512x32 u_outbuf1 (
-    .clk  (clk_gated),
-    .men  (buffer_men[1]),
-    .wen  (buffer_wen[1]),
-    .ren  (buffer_ren[1]),
-    .addr (buffer_addr[1]),
-    .din  (buffer_din),
-    .dout (buffer_dout[1])
+    .clk     (clk_gated),
+    .scan_en (scan_en),
+    .men     (buffer_men[1]),
+    .wen     (buffer_wen[1]),
+    .ren     (buffer_ren[1]),
+    .addr    (buffer_addr[1]),
+    .din     (buffer_din),
+    .dout    (buffer_dout[1])
   );
 
   // READ RETURNS

@@ -1,6 +1,7 @@
 // State memory wrapper with a registered read port.
 module dfe_sram_1p64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -12,6 +13,7 @@ module dfe_sram_1p64x64 (
 
   logic [63:0] macro_dout;
   logic        read_pending;
+  logic        read_clk;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -38,10 +40,17 @@ module dfe_sram_1p64x64 (
     read_pending <= men & ren & ~wen;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      dout <= macro_dout;
-    end
+  // The gate stays closed in reset, since the register has none.
+  dfe_clock_gate u_gate_read (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    dout <= macro_dout;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // FFT bank wrapper: port A reads, port B writes.
 module dfe_sram_2p256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        a_men,
   input  logic [7:0]  a_addr,
   output logic [31:0] a_dout,
@@ -12,6 +13,7 @@ module dfe_sram_2p256x32 (
   logic [31:0] macro_a_dout;
   logic [31:0] macro_b_dout;
   logic        read_pending;
+  logic        read_clk;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -55,10 +57,17 @@ module dfe_sram_2p256x32 (
     read_pending <= a_men;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      a_dout <= macro_a_dout;
-    end
+  // The gate stays closed in reset, since the register has none.
+  dfe_clock_gate u_gate_read (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    a_dout <= macro_a_dout;
   end
 
 endmodule
