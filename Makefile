@@ -281,7 +281,7 @@ SPARES := $(PNR_DIR)/spares.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 scan-shift reset-sim random-start clock-report \
+.PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 equivalence-1-3 scan-shift reset-sim random-start clock-report \
 	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power register-duty power-lowload spare-table \
 	gate-enables view-changes hold-cells
 
@@ -289,7 +289,8 @@ RESET_TESTS := registers size128
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS :=
 # The release proof can take as long as the sign-off command, so it runs
-# beside it and its lines follow the other scripts'. Synthesis comes first,
+# beside it and its lines follow the other scripts'. The low-load window's
+# power and goals follow the command's own run. Synthesis comes first,
 # since the sign-off command reads its netlist and the proof would otherwise
 # write it while the command runs.
 signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
@@ -298,12 +299,13 @@ signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 	{ $(MAKE) --no-print-directory equivalence-release > $(SCRIPTS_OUT)/equivalence_release.txt 2>&1; \
 		echo $$? > $(SCRIPTS_OUT)/equivalence_release.status; } & \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory power-lowload || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts-beside || status=1; \
 	wait; grep -E '^(PASS|FAIL)' $(SCRIPTS_OUT)/equivalence_release.txt; \
 	[ "$$(cat $(SCRIPTS_OUT)/equivalence_release.status)" = 0 ] || { echo "FAIL equivalence-release"; status=1; }; \
 	exit $$status
 
-SCRIPTS_BESIDE := equivalence-1-1 gate-activity scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources \
+SCRIPTS_BESIDE := equivalence-1-1 equivalence-1-3 gate-activity scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources \
 	sram-rates final-floorplan
 signoff-scripts: equivalence-release $(SCRIPTS_BESIDE)
 signoff-scripts-beside: $(SCRIPTS_BESIDE)
@@ -389,6 +391,29 @@ equivalence-1-1: $(RELEASE_1_1_RTL_DIR)/synth/stages
 		echo "PASS the final netlist differs from release 1.1's RTL at exactly the $$(grep -c '^differs' $(EXPECTED_1_1)) listed points$(call runs_1_1,$(EQUIVALENCE_1_1_OUT)/final)"; \
 	else echo "FAIL the final netlist against release 1.1's RTL: $$(head -c 300 $(EQUIVALENCE_1_1_OUT)/final/points.diff 2>/dev/null | tr '\n' ' ')"; \
 		exit 1; fi
+
+# The final netlist against the RTL of release 1.3, with clock gates as
+# enables. Release 1.4 adds clock gates alone, so the two must be equal. The
+# reference and its synthesis stages come from the rebuilt start. The
+# self-test holds the hop controller's write-data gate open in a copy of the
+# netlist, which then reloads the state memories' data inputs between
+# accesses, and must be found different.
+EQUIVALENCE_1_3_OUT := $(SCRIPTS_OUT)/equivalence_1_3
+RELEASE_1_3_RTL = $(addprefix $(RELEASE_1_3_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_3_DIR)/design.json"))["files"]))' 2>/dev/null))
+
+equivalence-1-3: $(START_DEF)
+	@mkdir -p $(EQUIVALENCE_1_3_OUT)
+	@awk 'BEGIN {done = 0} /sg13g2_slgcp_1 .*u_hop_ctrl\.u_gate_write_data/ {open_gate = !done} \
+		open_gate && /\.GATE\(/ {sub(/\.GATE\([^)]*\)/, ".GATE(1\x27b1)"); open_gate = 0; done = 1} {print} \
+		END {if (!done) exit 1}' $(FINAL_NETLIST) > $(EQUIVALENCE_1_3_OUT)/open_gate.v || \
+		{ echo "FAIL self-test: no gate u_hop_ctrl.u_gate_write_data in $(FINAL_NETLIST)"; exit 1; }
+	@( $(call equivalence,$(EQUIVALENCE_1_3_OUT)/selftest,$(EQUIVALENCE_1_3_OUT)/open_gate.v,$(RELEASE_1_3_RTL),$(RELEASE_1_3_DIR)/build/synth/stages,$(equivalence_gates_as_enables)) ) > /dev/null 2>&1; \
+	if $(call equivalence_differs,$(EQUIVALENCE_1_3_OUT)/selftest); \
+	then echo "PASS self-test: the netlist with the hop controller's write-data gate held open differs from release 1.3's RTL"; \
+	else echo "FAIL self-test: the netlist with the hop controller's write-data gate held open was not found different"; exit 1; fi
+	@( $(call equivalence,$(EQUIVALENCE_1_3_OUT)/final,$(FINAL_NETLIST),$(RELEASE_1_3_RTL),$(RELEASE_1_3_DIR)/build/synth/stages,$(equivalence_gates_as_enables)) ) && \
+		echo "PASS equivalence of the final netlist to release 1.3's RTL, clock gates as enables" || \
+		{ echo "FAIL equivalence of the final netlist to release 1.3's RTL"; exit 1; }
 
 # Every chain shifts with scan_en high, through the clock gates in front of its
 # flops, and every flop behind a gate must be on a chain (spares aside).
@@ -554,11 +579,13 @@ register-duty: $(SYNTH_NET)
 
 # LOW-LOAD POWER
 # Sign-off's power check on the 128-point run at 1.92 MS/s instead of the peak
-# window, and the clock power by tap and unit from that run.
+# window, with the goals of that window, and the clock power by tap and unit
+# from that run. The bench and placement checks run too, because they give the
+# other goals their figures.
 LOWLOAD_OUT := $(BUILD)/signoff_lowload
 
 power-lowload: $(FINAL_GDS)
-	signoff run $(CONFIG) -D power_window=lowload --only power -j $(THREADS) --out $(LOWLOAD_OUT)
+	signoff run $(CONFIG) -D power_window=lowload --only bench,placement,power,goals -j $(THREADS) --out $(LOWLOAD_OUT)
 	python3 scripts/clock_power.py --selftest --out $(BUILD)/clock_power_lowload
 	python3 scripts/clock_power.py --signoff-out $(LOWLOAD_OUT) --def $(FINAL_DEF) --out $(BUILD)/clock_power_lowload
 

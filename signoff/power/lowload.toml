@@ -5,3 +5,9 @@
 [power]
 workload = "test=size128"
 from_ns = 95.947
+
+# Release 1.4 brings the 1.92 MS/s run from 6.94 mW (release 1.3) to at most
+# 5.0 mW by clock gating, in release 1.3's slot.
+[[goal]]
+figure = "power_mw"
+max = 5.0
