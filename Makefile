@@ -45,7 +45,7 @@ synth: $(SYNTH_NET)
 # LAYOUT
 # Each stage script reads the database of the stage before and writes its own.
 # $(1) script in flow/, $(2) database it writes, $(3) file it reads.
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
 PIN_TABLE := constraints/pins.tsv
 
 define layout_stage

@@ -17,8 +17,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Layout sets scan_paths_timed to leave both controls free, so that shift
-# paths get hold repair under this file as well.
+# The timing models set scan_paths_timed to leave both controls free, so that
+# each model holds the shift arcs as well.
 if {![info exists scan_paths_timed] || !$scan_paths_timed} {
   # Functional mode: flops take their D input, not the chain.
   set_case_analysis 0 [get_ports scan_en]

@@ -634,7 +634,7 @@ buffer's gates with 1.958 ns.
 Both modes time these arcs. ``shift.sdc`` holds ``scan_en`` at 1, which
 opens every gate through SCE, but the GATE arcs stay, so sign-off's
 ``slack`` check covers them in ``func`` and ``shift`` at every corner. The
-layout flow leaves ``scan_en`` and ``test_mode`` free, so it times them too.
+layout flow times them in ``func``, and its hold repair in ``shift`` too.
 The clock stage prints the ten worst enable paths at both corners, and
 ``make gate-enables`` prints them for the final layout in each mode under its
 own constraints, with the clock arrival at the launching register and at the
@@ -748,8 +748,13 @@ gives 2.073 to 2.525 ns for ``clk``, a skew of 0.452 ns, with the earliest
 pin an SRAM clock and the latest a register (:doc:`../runs/clock_hold`).
 
 Repair after the tree fixes setup at the slow corner and hold at both
-corners, with ``scan_en`` and ``test_mode`` free so that shift paths are
-repaired too. Up to release 1.2 both margins were 0.1 ns. Release 1.3 repairs
+corners. Each stage reads ``func.sdc`` as sign-off does, with ``scan_en`` and
+``test_mode`` held at 0, and setup repair works in that mode alone. Hold
+repair then meets ``shift.sdc`` as well, as a second mode with a scene at
+each corner (``shift_slow``, ``shift_fast``), so that the scan chains get
+their hold cells. Up to release 1.3 the flow left both test controls free
+instead, and so repaired paths from them that sign-off never times. Up to
+release 1.2 both margins were 0.1 ns. Release 1.3 repairs
 setup to 0.5 ns, because sign-off reads the FFT multiplier paths about
 0.1 ns below the flow, and repairs hold with a margin of 0.05 ns, except into
 the SRAM inputs, where sign-off reads up to 35 ps below the flow. There the
@@ -799,9 +804,18 @@ to mostly ``sg13g2_buf_1``. The SRAM pin bands hold 531 of the cells against
 496 in signoff-4, so most of the extra cells stand elsewhere. Where, and why
 the gated trees need them, was not traced.
 
-Every input and output port except the clocks gets a buffer in the clock
-stage (``buffer_ports``, 114 inputs and 117 outputs), since sign-off wants a
-buffer at each port that switches.
+Every input and output port except the clocks gets a buffer, since
+sign-off wants a buffer at each port that switches. The clock stage puts them
+on with ``buffer_ports``. The reset and test ports (``rst_n``, ``reg_rst_n``,
+``scan_en``, ``test_mode`` and ``scan_out``) get theirs in the placement
+stage instead: an ``sg13g2_buf_1`` next to the pin, which no repair may size,
+remove or move. Sign-off holds the test controls in both modes, gives the
+scan outputs a fifth of the 50 ns shift period and bounds the resets by one
+core period, so no repair needs a stronger cell there, while the chip's
+drivers see the load. Without them the repairs sized or removed these
+buffers and the chip saw a larger cell or a long wire at the pin.
+``buffer_ports`` would also pass over the scan outputs, which ``func`` holds
+low.
 
 Routing
 -------
@@ -915,19 +929,21 @@ margin, about 50 for each, against 708 for 14 in signoff-4.
 
 The flow reads -0.18 ns (signoff-4) and -0.22 ns (signoff-6) of setup on one
 path before and after the stage,
-from ``test_mode`` to ``scan_out[7]`` under its 8.138 ns bound. The flow
-leaves both test controls free, so that shift paths get hold repair, and so
-it times this port-to-port path through the AND gate that holds
+from ``test_mode`` to ``scan_out[7]`` under its 8.138 ns bound. The flow then
+left both test controls free, so that shift paths got hold repair, and so
+it timed this port-to-port path through the AND gate that holds
 ``scan_out[7]`` low. ``test_mode`` is static in use and held by case analysis
 in both signed-off modes (0 in ``func``, 1 in ``shift``), so sign-off times
 no path from it, and the miss is left.
 
-In release 1.3 the flow's worst setup path from ``test_mode`` runs through
+In release 1.3 the flow's worst setup path from ``test_mode`` ran through
 the reset synchronizers' bypass multiplexer into the reset tree, a recovery
-check that the flow reads at -0.25 ns. Setup repair, which aims at 0.5 ns
-there, strings some twenty buffers along that tree. Sign-off never times the
+check that the flow read at -0.25 ns. Setup repair, which aims at 0.5 ns
+there, strung some twenty buffers along that tree. Sign-off never times the
 path, but its shift-mode recovery from ``rst_n`` runs along the same chain
-and reads +2.77 ns in release-5, against +3.01 ns in release 1.2.
+and reads +2.77 ns in release-5, against +3.01 ns in release 1.2. The flow
+now holds both test controls in every repair, as sign-off does, so it times
+neither path.
 
 Fill is plain ``sg13g2_fill_*``, because the kit's decap cells break rule
 M1.b.
@@ -1245,7 +1261,9 @@ the end of its chain. The stitch stage writes the chains to
 ``build/pnr/scan_chains.txt``.
 
 ``scan_en`` reaches every flop, so it gets a buffer tree from the repair after
-global placement. The clock stage must keep that tree balanced enough for the
+global placement. The repair leaves the net of a port under case analysis
+alone, so the tree starts behind the buffer that the placement stage puts at
+the pin. The clock stage must keep that tree balanced enough for the
 20 MHz shift.
 
 The spare flops come after the stitch and stay plain flops on no chain. Each

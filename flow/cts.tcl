@@ -71,7 +71,8 @@ proc add_clock_buffer {name master_name x y input_net output_net} {
 
 # PORT BUFFERS
 # Every port that switches meets a buffer first. The clock ports are left out
-# here: clk feeds the trunk and reg_clk its own tree.
+# here: clk feeds the trunk and reg_clk its own tree, and the reset and test
+# ports have theirs from the placement stage.
 buffer_ports -inputs -outputs
 
 # SPARE FLOPS OFF THE TREE
@@ -995,9 +996,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup at the slow corner, hold at both. scan_en and test_mode are free
-# here, so shift paths get their hold repair too.
+# Setup at the slow corner in the functional mode, hold at both corners in
+# both modes.
 repair_timing -setup -setup_margin $setup_repair_margin -skip_pin_swap
+read_hold_modes
+estimate_parasitics -placement
 repair_hold
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/cts_placement.rpt

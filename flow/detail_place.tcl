@@ -6,11 +6,38 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # REPAIR AND LEGALIZE
-# repair_design also gives scan_en and the resets their first buffer trees.
+# The reset and test ports get the smallest buffer at the pin, which no later
+# repair may size or remove. Sign-off holds the test controls in both modes,
+# gives the scan outputs a fifth of the 50 ns shift period and bounds the
+# resets by one core period, so none of their paths needs a stronger cell,
+# while a larger one, or a long wire to a buffer far from the pin, loads the
+# chip's driver. buffer_ports would pass over the scan outputs, which the
+# functional mode holds low. Behind these buffers, repair_design builds the
+# trees of scan_en and test_mode, whose port nets it leaves alone under case
+# analysis.
+set port_buffers {}
+foreach pattern $control_ports {
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports] == 0} {
+    error "no port $pattern"
+  }
+  foreach port $ports {
+    set name [string map {[ _ ] {}} [get_name $port]]
+    set buffer [insert_buffer -net [get_name [get_nets -of_objects $port]] -buffer_cell $control_port_buffer \
+      -buffer_name port_buffer_$name -net_name port_net_$name]
+    set_dont_touch $buffer
+    lappend port_buffers [get_full_name $buffer]
+  }
+}
 estimate_parasitics -placement
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/placement.rpt
+
+# Later legalizations would push these buffers away from their pins.
+foreach name $port_buffers {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 
 # CHECKS
 set faults {}

@@ -2,6 +2,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set ::clock_tree_built 1
 load_stage 10_detail_route both
+read_hold_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -9,22 +10,23 @@ foreach {layer adjustment} $route_layer_adjustments {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The extraction rules hold one process corner, so both corners read the
+# The extraction rules hold one process corner, so every scene reads the
 # same file.
 proc read_extraction {name} {
   global platform_dir results_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/$name.spef
+  foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $results_dir/$name.spef
   }
 }
 
 proc timing_figures {} {
   set figures {}
-  foreach corner {slow fast} {
-    dict set figures "setup $corner" [format %.3f [worst_slack -max -corner $corner]]
-    dict set figures "hold $corner" [format %.3f [worst_slack -min -corner $corner]]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    dict set figures "setup $name" [format %.3f [worst_slack -max -scene $name]]
+    dict set figures "hold $name" [format %.3f [worst_slack -min -scene $name]]
   }
   dict set figures "slew faults" [sta::max_slew_violation_count]
   dict set figures "capacitance faults" [sta::max_capacitance_violation_count]
@@ -345,9 +347,10 @@ close $drc_report
 if {$markers > 0 || $antenna_faults > 0 || $wiring_faults > 0} {
   lappend faults "routing is not clean: $markers router markers, $antenna_faults antenna faults, $wiring_faults wiring faults"
 }
-foreach corner {slow fast} {
-  if {[dict get $timing_after "hold $corner"] < 0} {
-    lappend faults "hold misses at the $corner corner"
+foreach scene [get_scenes] {
+  set name [get_name $scene]
+  if {[dict get $timing_after "hold $name"] < 0} {
+    lappend faults "hold misses in scene $name"
   }
 }
 foreach figure {"slew faults" "capacitance faults" "fanout faults"} {

@@ -24,6 +24,8 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congesti
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_repair_margin -skip_pin_swap
+read_hold_modes
+estimate_parasitics -global_routing
 repair_hold
 detailed_placement
 

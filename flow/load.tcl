@@ -3,26 +3,34 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 set_thread_count $thread_count
 file mkdir $results_dir $reports_dir
 
-proc read_timing_libraries {{corner slow}} {
+# The SRAMs' fast view is at -55 C, the cells' at -40 C.
+proc corner_libraries {corner} {
   global platform_dir sram_dir macro_masters slow_corner fast_corner fast_macro_corner
   set cell_corner [expr {$corner eq "fast" ? $fast_corner : $slow_corner}]
   set macro_corner [expr {$corner eq "fast" ? $fast_macro_corner : $slow_corner}]
-  read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+  set files [list $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib]
   foreach master $macro_masters {
-    read_liberty $sram_dir/lib/${master}_$macro_corner.lib
+    lappend files $sram_dir/lib/${master}_$macro_corner.lib
+  }
+  return $files
+}
+
+# The one corner is named as well, since the functional mode takes the named
+# corners as its scenes.
+proc read_timing_libraries {{corner slow}} {
+  define_corners $corner
+  foreach file [corner_libraries $corner] {
+    read_liberty -corner $corner $file
   }
 }
 
 # Stages from the clock tree on repair setup at the slow corner and hold at
-# both. The SRAMs' fast view is at -55 C, the cells' at -40 C.
+# both.
 proc read_corner_libraries {} {
-  global platform_dir sram_dir macro_masters slow_corner fast_corner fast_macro_corner
   define_corners slow fast
-  foreach corner {slow fast} cell_corner [list $slow_corner $fast_corner] \
-      macro_corner [list $slow_corner $fast_macro_corner] {
-    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
-    foreach master $macro_masters {
-      read_liberty -corner $corner $sram_dir/lib/${master}_$macro_corner.lib
+  foreach corner {slow fast} {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
     }
   }
 }
@@ -37,10 +45,7 @@ proc read_physical_libraries {} {
 }
 
 # Every object that a constraint names must exist; read_sdc only warns.
-proc read_constraints {} {
-  global sdc_files platform_dir dont_use_cells
-  set ::scan_paths_timed 1
-  set ::unmatched_constraints {}
+proc read_mode_constraints {mode files} {
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command ::${command}_unchecked
     proc ::$command args [string map [list COMMAND $command] {
@@ -51,22 +56,53 @@ proc read_constraints {} {
       return $found
     }]
   }
-  foreach sdc $sdc_files {
-    read_sdc $sdc
+  foreach sdc $files {
+    read_sdc -mode $mode $sdc
   }
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command {}
     rename ::${command}_unchecked ::$command
   }
+}
+
+# The functional mode as sign-off reads it, with scan_en and test_mode held
+# at 0, at the corners of the stage.
+proc read_constraints {} {
+  global sdc_files platform_dir dont_use_cells
+  set ::unmatched_constraints {}
+  read_mode_constraints func $sdc_files
   source $platform_dir/setRC.tcl
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   set_dont_use $dont_use_cells
 }
 
+# Hold repair also meets the shift mode, with a scene at each corner of the
+# stage (shift_slow, shift_fast), so that the scan chains get their hold
+# cells. Setup repair runs before it, in the functional mode alone: the
+# shift clocks leave every path nanoseconds of setup slack, and with both
+# modes loaded its sizing changed twice as many cells for less slack. The
+# stage estimates or reads the parasitics again after this, since the new
+# scenes have none.
+proc read_hold_modes {} {
+  global hold_mode_sdc_files
+  set corners [lmap scene [get_scenes -modes func] {get_name $scene}]
+  set unmatched [llength $::unmatched_constraints]
+  dict for {mode files} $hold_mode_sdc_files {
+    read_mode_constraints $mode $files
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  if {[llength $::unmatched_constraints] > $unmatched} {
+    error "constraints that match nothing: [lrange $::unmatched_constraints $unmatched end]"
+  }
+  set_mode func
+}
+
 # Hold repair with a wider margin into the SRAM inputs, where sign-off's
 # fast corner reads up to 35 ps below the flow. The extra margin stands as a
-# hold uncertainty on the SRAM clock pins while the repair runs, and the
-# clocks' own uncertainty holds again after it.
+# hold uncertainty on the SRAM clock pins of every mode while the repair runs,
+# and the clocks' own uncertainty holds again after it.
 proc repair_hold {} {
   global hold_margin sram_hold_uncertainty setup_margin macro_masters
   set clock_pins {}
@@ -78,9 +114,17 @@ proc repair_hold {} {
   if {[llength $clock_pins] == 0} {
     error "no SRAM clock pins for the hold repair"
   }
-  set_clock_uncertainty -hold $sram_hold_uncertainty $clock_pins
+  set modes [lmap mode [get_modes] {get_name $mode}]
+  foreach mode $modes {
+    set_mode $mode
+    set_clock_uncertainty -hold $sram_hold_uncertainty $clock_pins
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  unset_clock_uncertainty -hold $clock_pins
+  foreach mode $modes {
+    set_mode $mode
+    unset_clock_uncertainty -hold $clock_pins
+  }
+  set_mode func
 }
 
 proc load_stage {name {corners slow}} {

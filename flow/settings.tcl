@@ -13,6 +13,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set design_top tobago_dfe
 set netlist [setting_from_env NETLIST $root_dir/build/synth/tobago_dfe.v]
 set sdc_files [setting_from_env SDC_FILES [list $root_dir/constraints/func.sdc]]
+set hold_mode_sdc_files [dict create shift [list $root_dir/constraints/shift.sdc]]
 set results_dir [setting_from_env RESULTS_DIR $root_dir/build/pnr]
 set reports_dir $results_dir/reports
 set thread_count [setting_from_env NUM_CORES 8]
@@ -126,6 +127,8 @@ set spare_clock_pin CLK
 set spare_site_count 95
 
 # PLACEMENT
+set control_ports {rst_n reg_rst_n scan_en test_mode scan_out[*]}
+set control_port_buffer sg13g2_buf_1          ;# at each control port, kept by every repair
 set place_density 0.60
 set setup_derate_late 1.05
 set setup_derate_early 0.95

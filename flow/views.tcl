@@ -74,9 +74,10 @@ proc die_less_holes {die_box holes} {
 # Sessions hold one corner each: with two loaded, the fast model takes the
 # slow clock-to-output.
 if {$view eq "typ"} {
-  read_liberty $platform_dir/lib/sg13g2_stdcell_$typical_corner.lib
+  define_corners typ
+  read_liberty -corner typ $platform_dir/lib/sg13g2_stdcell_$typical_corner.lib
   foreach master $macro_masters {
-    read_liberty $sram_dir/lib/${master}_$typical_corner.lib
+    read_liberty -corner typ $sram_dir/lib/${master}_$typical_corner.lib
   }
 } elseif {$view eq "fast"} {
   read_timing_libraries fast
@@ -99,7 +100,8 @@ if {$view in {func shift}} {
   # CONSTRAINTS WITHOUT DRIVERS
   # The model would count the input ports' driving cell into every arc, so it
   # is written from a copy of the functional constraints without it. Both test
-  # controls stay free, so the model holds the shift arcs as well.
+  # controls stay free (scan_paths_timed), so the model holds the shift arcs
+  # as well.
   set sdc_copies {}
   foreach sdc $sdc_files {
     set source [open $sdc]
@@ -115,6 +117,7 @@ if {$view in {func shift}} {
     lappend sdc_copies $copy_name
   }
   set sdc_files $sdc_copies
+  set scan_paths_timed 1
   read_constraints
   if {[llength $unmatched_constraints] > 0} {
     error "constraints that match nothing: $unmatched_constraints"
