@@ -13,43 +13,6 @@ proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# CLOCK NETWORK WALKS
-proc is_clock_buffer {inst} {
-  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
-}
-
-proc is_clock_gate {inst} {
-  return [string match {*lgcp*} [[$inst getMaster] getName]]
-}
-
-# Register and macro clock pins below a net, through buffers and gates.
-proc clock_sinks_below {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_clock_buffer $inst]} {
-      set sinks [concat $sinks [clock_sinks_below [[$inst findITerm X] getNet]]]
-    } elseif {[is_clock_gate $inst]} {
-      set sinks [concat $sinks [clock_sinks_below [[$inst findITerm GCLK] getNet]]]
-    } else {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $sinks
-}
-
 # Places a fixed buffer on the row and site grid at (x, y) um, between two nets.
 # It is flipped so that its input lies on the west side, facing the driver
 # of the eastward trunk.
@@ -673,45 +636,9 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-proc arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-proc mean_arrival {pin_names} {
-  set total 0.0
-  foreach pin $pin_names {
-    set total [expr {$total + [arrival $pin]}]
-  }
-  return [expr {$total / max(1, [llength $pin_names])}]
-}
-
 # BALANCE THE BRANCHES
-# The builder balances each tap's tree alone. Taps whose registers see the
-# edge early get buffers at their root until they are within reach of the
-# latest tap.
-set tap_sinks {}
-foreach net $tap_nets {
-  dict set tap_sinks [$net getName] [clock_sinks_below $net]
-}
-set latest 0.0
-dict for {name sinks} $tap_sinks {
-  set latest [expr {max($latest, [mean_arrival $sinks])}]
-}
-set pad_count 0
-set pads {}
-dict for {name sinks} $tap_sinks {
-  set before [mean_arrival $sinks]
-  set net [$block findNet $name]
-  while {[mean_arrival $sinks] < $latest - $clock_balance_tolerance && $pad_count < 200} {
-    set pad [insert_buffer -net [$net getName] -buffer_cell $clock_pad_buffer \
-      -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count]
-    lappend pads $pad
-    incr pad_count
-    estimate_parasitics -placement
-  }
-  puts [format "Tap %-28s %4d sinks, mean arrival %.3f ns, %.3f ns after padding" \
-    $name [llength $sinks] $before [mean_arrival $sinks]]
-}
+# The builder balances each tap's tree alone, so early taps get pads.
+set pads [pad_early_taps $tap_nets clock_pad {estimate_parasitics -placement}]
 # The taps' input pins carry the drawn trunk wire, so no repair may resize
 # them from here on.
 foreach pad $pads {
@@ -777,9 +704,6 @@ dict for {sram_name pins} $sram_pins {
   } else {
     set wanted_root ungated
   }
-  set sram [$block findInst $sram_name]
-  set sram_x [lindex [$sram getLocation] 0]
-  set sram_y [lindex [$sram getLocation] 1]
   set register_pins {}
   set cover {}
   foreach register [interface_registers $sram_name] {
@@ -810,7 +734,10 @@ dict for {sram_name pins} $sram_pins {
     error "$sram_name: no interface registers on its own clock root $wanted_root"
   }
   set register_arrival [mean_arrival $register_pins]
-  set best ""
+  set pin_box [[lindex $pins 0 0] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set candidates {}
   dict for {name count} $cover {
     set net [$block findNet $name]
     set lead [expr {$register_arrival - [net_arrival $net]}]
@@ -818,27 +745,53 @@ dict for {sram_name pins} $sram_pins {
         [llength [$net getITerms]] - 1 + [llength $pins] > $clock_fanout_limit} {
       continue
     }
-    lassign [[driver_of $net] getInst] driver_inst
-    lassign [$driver_inst getLocation] x y
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$best eq "" || $count > $best_count || ($count == $best_count && $distance < $best_distance)} {
-      set best $net
-      set best_count $count
-      set best_distance $distance
-    }
+    lassign [[[driver_of $net] getInst] getLocation] x y
+    lappend candidates [list $net $count [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
   }
-  if {$best eq ""} {
+  if {[llength $candidates] == 0} {
     error "$sram_name: no net on its root leads its [llength $register_pins] interface registers by $sram_clock_lead_min to $sram_clock_lead_max ns with room"
   }
-  foreach pin $pins {
-    [lindex $pin 0] connect $best
+
+  # Most registers below first, then the nearest driver. With most interface
+  # registers behind gates, the nets in the window can lie far from the
+  # macro edge, so a net on which any sink would see a slow edge is passed
+  # over.
+  set best ""
+  foreach candidate [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $candidates]] {
+    lassign $candidate net count distance
+    foreach pin $pins {
+      [lindex $pin 0] connect $net
+    }
+    # The SRAM clock pins lie at the macro edge, often far from the leaf
+    # buffer, so a weak driver gets upsized to keep their slew.
+    set driver [[driver_of $net] getInst]
+    set driver_master [$driver getMaster]
+    if {[is_clock_buffer $driver] &&
+        [lsearch $clock_buffers [$driver_master getName]] < [lsearch $clock_buffers $sram_clock_driver]} {
+      $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
+    }
+    estimate_parasitics -placement
+    set net_slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin_object [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set net_slew [expr {max($net_slew, [get_property $pin_object slew_max_rise], [get_property $pin_object slew_max_fall])}]
+    }
+    if {$net_slew <= $clock_sink_slew} {
+      set best $net
+      set best_count $count
+      break
+    }
+    puts [format "SRAM %s passes over %s: slew %.3f ns at its sinks" $sram_name [$net getName] $net_slew]
+    foreach pin $pins {
+      [lindex $pin 0] disconnect
+    }
+    $driver swapMaster $driver_master
   }
-  # The SRAM clock pins lie at the macro edge, often far from the leaf
-  # buffer, so a weak driver gets upsized to keep their slew.
-  set driver [[driver_of $best] getInst]
-  if {[is_clock_buffer $driver] &&
-      [lsearch $clock_buffers [[$driver getMaster] getName]] < [lsearch $clock_buffers $sram_clock_driver]} {
-    $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
+  if {$best eq ""} {
+    error "$sram_name: every net that leads its interface registers by $sram_clock_lead_min to $sram_clock_lead_max ns gives a clock slew over $clock_sink_slew ns"
   }
   lappend sram_report [list $sram_name [$best getName] $best_count [llength $register_pins] $register_arrival]
 }

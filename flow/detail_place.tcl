@@ -16,6 +16,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # trees of scan_en and test_mode, whose port nets it leaves alone under case
 # analysis.
 set port_buffers {}
+foreach net [reset_tree_nets] {
+  unset_dont_touch [get_nets [$net getName]]
+}
 foreach pattern $control_ports {
   set ports [get_ports -quiet $pattern]
   if {[llength $ports] == 0} {
@@ -38,6 +41,21 @@ check_placement -verbose -report_file_name $reports_dir/placement.rpt
 foreach name $port_buffers {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# RESET TREES
+# repair_design has just built each reset's buffer tree by fanout. Timing
+# repair would rebuffer it into chains by slack, so the trees from the reset
+# ports and from the synchronizers' outputs are kept from every later repair.
+set reset_nets [reset_tree_nets]
+foreach net $reset_nets {
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+puts "Reset trees: [llength $reset_nets] nets kept from repair"
 
 # CHECKS
 set faults {}

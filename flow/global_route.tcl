@@ -19,6 +19,25 @@ foreach {layer adjustment} $route_layer_adjustments {
 # to the corners of the state memories and left an edge a track over there.
 global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -verbose -critical_nets_percentage 0
 
+# TAPS ON GLOBAL ROUTES
+# The clock stage balances the taps on placement estimates, which read the
+# group tap's long wires about 0.18 ns faster against the unit gates' taps
+# than the routes do. The early taps get more pads here, before hold repair.
+estimate_parasitics -global_routing
+set tap_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^clock_tap_(group|gate)_[0-9]+$} [$net getName]]} {
+    lappend tap_nets $net
+  }
+}
+if {[llength $tap_nets] == 0} {
+  error "no clock taps"
+}
+foreach pad [pad_early_taps $tap_nets clock_route_pad {estimate_parasitics -global_routing}] {
+  set_dont_touch $pad
+}
+detailed_placement
+
 # REPAIR ON GLOBAL ROUTES
 # Detours round the macros load the SRAM outputs past their capacitance limit.
 estimate_parasitics -global_routing

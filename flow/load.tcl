@@ -127,6 +127,122 @@ proc repair_hold {} {
   set_mode func
 }
 
+# The nets of the reset trees: from the ports and pins named in
+# reset_tree_roots through every buffer behind them.
+proc reset_tree_nets {} {
+  global reset_tree_roots
+  set block [ord::get_db_block]
+  set pending [lmap root $reset_tree_roots {
+    set term [expr {[string first / $root] < 0 ? [$block findBTerm $root] : [$block findITerm $root]}]
+    if {$term eq "NULL"} {
+      error "no reset tree root $root"
+    }
+    $term getNet
+  }]
+  set nets {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# CLOCK NETWORK WALKS
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_clock_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match {*lgcp*} [[$inst getMaster] getName]]
+}
+
+# Register and macro clock pins below a net, through buffers and gates.
+proc clock_sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      set sinks [concat $sinks [clock_sinks_below [[$inst findITerm X] getNet]]]
+    } elseif {[is_clock_gate $inst]} {
+      set sinks [concat $sinks [clock_sinks_below [[$inst findITerm GCLK] getNet]]]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc mean_arrival {pin_names} {
+  set total 0.0
+  foreach pin $pin_names {
+    set total [expr {$total + [arrival $pin]}]
+  }
+  return [expr {$total / max(1, [llength $pin_names])}]
+}
+
+# Taps whose registers see the edge early get pads at their root, named
+# PREFIX_N, until each is within clock_balance_tolerance of the latest tap.
+# The newest pad drives the tree's root, which can reach a gate far from the
+# branch, so it has the tap buffer's size and the pads before it the smaller
+# one. ESTIMATE reads the parasitics again after each pad.
+proc pad_early_taps {tap_nets prefix estimate} {
+  global clock_balance_tolerance clock_pad_buffer clock_root_pad_buffer
+  set block [ord::get_db_block]
+  set tap_sinks {}
+  foreach net $tap_nets {
+    dict set tap_sinks [$net getName] [clock_sinks_below $net]
+  }
+  set latest 0.0
+  dict for {name sinks} $tap_sinks {
+    set latest [expr {max($latest, [mean_arrival $sinks])}]
+  }
+  set pads {}
+  dict for {name sinks} $tap_sinks {
+    set before [mean_arrival $sinks]
+    set root_pad [[[driver_of [$block findNet $name]] getInst] getName]
+    while {[mean_arrival $sinks] < $latest - $clock_balance_tolerance && [llength $pads] < 200} {
+      # A kept driver refuses a buffer behind it, and is kept again after.
+      set driver [$block findInst $root_pad]
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      set pad [insert_buffer -net $name -buffer_cell $clock_root_pad_buffer \
+        -buffer_name ${prefix}_[llength $pads] -net_name ${prefix}_[llength $pads]]
+      if {[string match clock_*pad_* $root_pad]} {
+        $driver swapMaster [[ord::get_db] findMaster $clock_pad_buffer]
+      }
+      $driver setDoNotTouch $kept
+      set root_pad [get_full_name $pad]
+      lappend pads $pad
+      {*}$estimate
+    }
+    puts [format "Tap %-28s %4d sinks, mean arrival %.3f ns, %.3f ns after padding" \
+      $name [llength $sinks] $before [mean_arrival $sinks]]
+  }
+  return $pads
+}
+
 proc load_stage {name {corners slow}} {
   global results_dir
   if {$corners eq "both"} {

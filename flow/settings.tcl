@@ -129,6 +129,7 @@ set spare_site_count 95
 # PLACEMENT
 set control_ports {rst_n reg_rst_n scan_en test_mode scan_out[*]}
 set control_port_buffer sg13g2_buf_1          ;# at each control port, kept by every repair
+set reset_tree_roots {rst_n reg_rst_n u_core_reset_sync.u_bypass/X u_port_reset_sync.u_bypass/X}   ;# ports and pins
 set place_density 0.60
 set setup_derate_late 1.05
 set setup_derate_early 0.95
@@ -156,6 +157,7 @@ set clock_leaf_size 8                         ;# the kit's fanout limit
 set clock_max_skew 0.25                       ;# ns, the builder's own share of the 0.6 ns target
 set clock_build_fanout 6                      ;# while the tree is built, room for SRAM pins
 set clock_pad_buffer sg13g2_buf_8             ;# delays the early taps
+set clock_root_pad_buffer sg13g2_buf_16       ;# the pad that drives a padded tap's tree
 set clock_balance_tolerance 0.05              ;# ns
 set clock_fanout_limit 8
 set sram_clock_lead_min 0.1                   ;# ns before the mean of the SRAM's interface registers
