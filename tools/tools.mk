@@ -138,3 +138,20 @@ scan_simulator = poppy sim --threads $(THREADS) -nospecify $(MACRO_MODELS) $(for
 clock_report = CLOCK_DB=$(abspath $(1)) CLOCK_SDC="$(abspath $(2))" CLOCK_SPEF="$(if $(3),$(abspath $(3)))" \
 	RESULTS_DIR=$(abspath $(dir $(4))) NUM_CORES=$(THREADS) laypnr -exit scripts/clock_report.tcl > $(4) 2>&1; \
 	code=$$?; grep -E '^(PASS|FAIL)' $(4); [ $$code -eq 0 ] && grep -q '^PASS clock report' $(4)
+
+# ROUTE MARGIN
+# $(1) is the global-route database, $(2) the output folder and $(3) the log;
+# the exit code is the probe's. The probe routes on the stages' thread count,
+# since the route is to be the stage's own.
+route_margin = MARGIN_DB=$(abspath $(1)) MARGIN_OUT=$(abspath $(2)) RESULTS_DIR=$(abspath $(PNR_DIR)) \
+	NUM_CORES=$(LAYOUT_THREADS) laypnr -exit scripts/route_margin.tcl > $(3) 2>&1
+
+# The probe's reading of the congestion report $(1) alone, with the log $(2).
+route_margin_report = MARGIN_REPORT=$(abspath $(1)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=1 \
+	laypnr -exit scripts/route_margin.tcl > $(2) 2>&1
+
+# The router's line on the tightest area of each route (GRT-9011) in the
+# probe's log $(1), the flow's capacity first. Any count but two fails.
+route_margin_tightest = awk '/^\[INFO GRT-9011\] / { sub(/^\[INFO GRT-9011\] /, ""); line[++count] = $$0 } \
+	END { if (count != 2) { print "FAIL route margin: " count + 0 " tightest-area lines from the router, not 2"; exit 1 } \
+	print "Router, flow capacity:  " line[1]; print "Router, one track less: " line[2] }' $(1)
