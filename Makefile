@@ -563,6 +563,39 @@ hold-cells: $(FINAL).odb
 		$(call layout,scripts/hold_cells.tcl,$(PNR_DIR)/hold_cells.log)
 	@sed -n '/^Class/,/^Total/p' $(PNR_DIR)/hold_cells.log
 
+# ROUTE MARGIN
+# The final placement of the global-route stage is routed as the stage routes
+# it, which must leave no edge over, and again with one track less on every
+# layer. An edge over capacity in the second route had no spare track in the
+# route found there. MARGIN_DB may name another layout, such as release 1.3's
+# rebuilt one (make route-margin MARGIN_DB=$(RELEASE_1_3_DIR)/build/pnr/9_global_route.odb
+# MARGIN_OUT=$(BUILD)/route_margin_1_3). The self-test gives the probe a
+# missing database and a report with a cut line, and each must fail.
+MARGIN_DB := $(PNR_DIR)/9_global_route.odb
+MARGIN_OUT := $(BUILD)/route_margin
+MARGIN_CASES := tests/cases/route_margin
+
+.PHONY: route-margin
+route-margin:
+	@mkdir -p $(MARGIN_OUT)/selftest
+	@! { $(call route_margin,$(MARGIN_CASES)/missing.odb,$(MARGIN_OUT)/selftest,$(MARGIN_OUT)/selftest/missing.log); } && \
+		grep -q '^FAIL route margin: no database' $(MARGIN_OUT)/selftest/missing.log && \
+		echo "PASS self-test: $$(grep -m1 '^FAIL' $(MARGIN_OUT)/selftest/missing.log)" || \
+		{ echo "FAIL self-test: the probe took a missing database"; exit 1; }
+	@! { $(call route_margin_report,$(MARGIN_CASES)/cut_line.rpt,$(MARGIN_OUT)/selftest/cut_line.log); } && \
+		grep -q '^FAIL route margin: unparsed line' $(MARGIN_OUT)/selftest/cut_line.log && \
+		echo "PASS self-test: $$(grep -m1 '^FAIL' $(MARGIN_OUT)/selftest/cut_line.log)" || \
+		{ echo "FAIL self-test: the probe took a report with a cut line"; exit 1; }
+	@$(call route_margin_report,$(MARGIN_CASES)/two_edges.rpt,$(MARGIN_OUT)/selftest/two_edges.log) && \
+		grep -q '^Read 2 edges' $(MARGIN_OUT)/selftest/two_edges.log && \
+		echo "PASS self-test: the probe reads both edges of a whole report" || \
+		{ echo "FAIL self-test: the probe misread a whole report"; exit 1; }
+	@$(call route_margin,$(MARGIN_DB),$(MARGIN_OUT),$(MARGIN_OUT)/route_margin.log) || \
+		{ grep -m1 '^FAIL' $(MARGIN_OUT)/route_margin.log || tail -20 $(MARGIN_OUT)/route_margin.log; exit 1; }
+	@cat $(MARGIN_OUT)/route_margin.txt
+	@$(call route_margin_tightest,$(MARGIN_OUT)/route_margin.log)
+	@grep '^PASS route margin' $(MARGIN_OUT)/route_margin.log
+
 # What a chip team takes from this release: release 1.3's committed abstract
 # and timing models against the ones just built, arc by arc.
 view-changes: $(VIEWS_DIR)/$(TOP).lef $(START_DIR)/start_views.txt
