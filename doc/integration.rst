@@ -17,6 +17,153 @@ slot, signed off in the release run ``release-5``. Its hand-off views are those 
 1.3, and the next section says what changed. Figures of 1.1 below stand for
 1.3 only where a section says so.
 
+Taking release 1.4
+------------------
+
+Release 1.4 is a power release of release 1.3 in 1.3's slot: new clock
+gates in the hop controller, the SRAM wrappers and the input buffers, and a
+flow that reads its constraints by mode. The function is 1.3's, proved equal
+with the gates standing for enables (:doc:`verification`). A chip built on
+release 1.3 takes 1.4 as follows.
+
+- The pins and the supply taps are unchanged. Sign-off's ``frozen`` check
+  against release 1.3's final layout, rebuilt from commit 6012759, finds the
+  ports, the pin shapes, their order on each edge and the outline equal, and
+  the layers TopVia1, TopMetal1, TopVia2 and TopMetal2 equal, which carry the
+  straps and the ten taps (signoff-11 and the release run). The pin
+  positions below and the taps under Supply are those of 1.2 and 1.3.
+- The abstract ``tobago_dfe.lef`` has the same pins, size and obstructions as
+  1.3's, shape for shape. Only antenna figures differ.
+- The GDS is new below TopVia1.
+- The timing models are new, and the chip must take 1.4's and time its paths
+  to the block again. Of 491 timing groups in each model, 490 (slow), 486
+  (typical) and 483 (fast) moved by more than 1 ps, none was added or
+  removed, and 224 pins changed capacitance by more than 1%
+  (``make view-changes`` at 753b0be, on the views committed for 1.4, which
+  also lists every arc). The table gives the largest move of each port group
+  at the reference point of 0.1 ns transition and 0.01 pF load.
+
+.. list-table:: Largest move of each port group, release 1.4 against 1.3 (ps, a positive figure is later or longer)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``hop_valid`` setup, hold to ``clk``
+     - +1053, -411
+     - +630, -217
+     - +410, -130
+   * - ``hop_data`` setup, hold to ``clk``
+     - +218, -183
+     - +118, -98
+     - -103, +107
+   * - ``hop_ready`` from ``clk``
+     - +197
+     - +156
+     - +128
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid`` from ``clk``
+     - +732
+     - +453
+     - +290
+   * - ``m_axis_tlast`` from ``clk``
+     - +312
+     - +197
+     - +134
+   * - ``m_axis_tready`` setup, hold to ``clk``
+     - -194, +143
+     - -124, +92
+     - -87, +62
+   * - ``s_axis_tdata``, ``s_axis_tvalid`` setup, hold to ``clk``
+     - +209, +147
+     - -159, +144
+     - -141, +141
+   * - ``s_axis_tready`` from ``clk``
+     - +44
+     - +72
+     - +82
+   * - ``rst_n`` setup to ``clk``
+     - +280
+     - +154
+     - +108
+   * - ``reg_rst_n`` setup to ``clk``
+     - +279
+     - +177
+     - +109
+   * - ``reg_wdata`` setup, hold to ``reg_clk``
+     - +214, -196
+     - +135, -122
+     - +86, -76
+   * - ``reg_req``, ``reg_we``, ``reg_addr`` setup, hold to ``reg_clk``
+     - +47, -42
+     - +31, -28
+     - +19, -17
+   * - ``reg_rdata``, ``reg_ack`` from ``reg_clk``
+     - +56
+     - +38
+     - +24
+   * - ``reg_clk`` minimum period
+     - -435
+     - -294
+     - -222
+   * - ``scan_out`` from ``clk``, and from ``test_mode``
+     - -618, +368
+     - -377, +234
+     - -221, +150
+   * - ``scan_en``, ``test_mode`` setup, hold to ``clk`` and ``reg_clk``
+     - +4852, -3017
+     - +3022, -1879
+     - +1928, -1202
+   * - ``scan_in`` setup, hold to ``clk``
+     - -338, +367
+     - -227, +244
+     - -137, +150
+
+The test controls move most. Release 1.3's flow timed ``scan_en`` against
+the functional port budget of ``clk`` and sped up its tree, although
+sign-off holds it still in the functional mode and gives it 10 ns while
+shifting. Release 1.4 repairs by mode, so the ``scan_en`` tree is built for
+slew and load alone: ``scan_en`` must now be stable 5.86 ns before a
+``reg_clk`` edge at the slow corner (1.01 ns in 1.3), which the 10 ns of the
+shift budget covers. The hop inputs move back towards release 1.2's
+figures, and the output stream's clock-to-output grows by up to 0.73 ns at
+the slow corner. Every port still meets its budget against the block's mean
+clock arrival in both modes at every corner (signoff-11).
+
+The reset and test inputs now meet a fixed ``sg13g2_buf_1`` at the pin, and
+the scan outputs are driven by one, so their loads fell and the scan outputs'
+``max_capacitance`` is that cell's 0.3 pF (``scan_out[7]`` had 1.2 pF in
+1.3). Input capacitance at the slow corner:
+
+.. list-table:: Input capacitance of the reset and test ports, slow corner (fF)
+   :header-rows: 1
+
+   * - Port
+     - Release 1.2
+     - Release 1.3
+     - Release 1.4
+   * - ``scan_en``
+     - 5.4
+     - 44.1
+     - 3.6
+   * - ``test_mode``
+     - 11.6
+     - 22.8
+     - 3.5
+   * - ``reg_rst_n``
+     - 4.4
+     - 4.4
+     - 3.7
+   * - ``rst_n``
+     - 4.7
+     - 13.7
+     - 11.9
+
+``rst_n`` keeps a wire of about 110 um to its buffer, because its pin lies
+under the clock trunk's channel, which holds no logic, and beside
+``u_state0``'s halo (:doc:`../runs/flow_modes`). The chip's reset driver
+must drive 12.2 fF at the fast corner.
+
 Taking release 1.3
 ------------------
 

@@ -404,9 +404,13 @@ of at most 8 sinks, which is the kit's fanout limit. The targets are an
 insertion delay of at most 3.0 ns and a skew of at most 0.6 ns over every
 register and macro clock pin at the slow corner.
 
-Each SRAM clock pin hangs on the leaf subtree, and behind the clock gate if
-any, of its own interface registers, and is clocked ahead of them by up to
-0.4 ns. The offset follows from the read and hold budgets at the slow corner:
+Each SRAM clock pin hangs on its unit's tree, behind the unit gate if any,
+and is clocked ahead of its interface registers by up to 0.4 ns. Up to
+release 1.3 it shared their leaf subtree. Release 1.4 puts most of those
+registers behind gates of their own, so the SRAM now hangs on a net of the
+tree above those gates that leads the registers' mean by 0.1 to 0.3 ns, and
+the clock stage passes over a net whose sinks would then see a slow edge.
+The offset follows from the read and hold budgets at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -742,6 +746,16 @@ demapper's tree or advances the output buffers' clock pins can use up the
 margin. ``reg_clk`` now reaches its registers through the register bridge's
 two gates, at 0.66 ns.
 
+The clock stage balances the taps on placement estimates. On global routes
+the group tap's long wires read about 0.18 ns slower against the unit gates'
+compact trees, so the global-route stage pads the early taps again, with the
+same rule, before its hold repair. The pad that drives a tap's tree is an
+``sg13g2_buf_16`` and the pads before it ``sg13g2_buf_8``, because a gate
+with registers along the state memories can hang on the tree's root 900 um
+from the branch. Release 1.4's layout reads a skew of 0.382 ns by the
+project's clock report (signoff-11), and 0.589 ns without the second
+balance (:doc:`../runs/flow_modes`).
+
 Release 1.3 spreads the tree less. The far spare flops get buffers at their
 clock pins until they are within 0.1 ns of the mean of the ``clk`` registers,
 and the SRAM leads are at most 0.3 ns. In release-5 the project's clock report
@@ -820,6 +834,11 @@ low.
 
 Routing
 -------
+
+Global placement is routability-driven since release 1.4, with the router's
+own layer adjustments, because the FFT band's multiplier logic fills its
+gcells up to the router's capacity and the new gates of 1.4 left one
+vertical edge there a track over (:doc:`../runs/flow_modes`).
 
 Global routing gives up capacity by layer: 0.5 on Metal2, 0.45 on Metal3,
 0.1 on Metal4 and none on Metal5, whose straps already take their tracks. It
@@ -945,6 +964,19 @@ path, but its shift-mode recovery from ``rst_n`` runs along the same chain
 and reads +2.77 ns in release-5, against +3.01 ns in release 1.2. The flow
 now holds both test controls in every repair, as sign-off does, so it times
 neither path.
+
+That alone brought the shift-mode recovery down to +1.08 ns in the first
+layout of release 1.4, because the chain came from elsewhere as well. The
+placer's timing mode rebuffers high-fanout nets by the slack that it sees
+with ideal clocks, and it had strung about 30 ``rebuffer`` cells of
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` behind the core reset's synchronizer,
+which setup repair then left in place while their paths met 0.5 ns. The
+reset trees (from ``rst_n`` and ``reg_rst_n`` and from both synchronizers'
+bypass multiplexers, through every buffer behind them) are now kept from the
+placer's timing mode and from every repair. The placement stage lets
+``repair_design`` build them by fanout and then keeps them. The shift-mode
+recovery from ``rst_n`` is +3.74 ns and the functional one from the
+synchronizer +3.99 ns (signoff-11, :doc:`../runs/flow_modes`).
 
 Fill is plain ``sg13g2_fill_*``, because the kit's decap cells break rule
 M1.b.
