@@ -13,9 +13,10 @@ made from that layout. Release 1.0's figures, where they are given, come from
 9c25473) and ``views-2``, the ``make views`` step of that build. Release 1.2
 is 1.1's layout with a metal-only patch, signed off in ``signoff-7``, whose
 figures equal ``signoff-6``'s. Release 1.3 is a full implementation in 1.2's
-slot, signed off in the release run ``release-5``. Its hand-off views are those committed for
-1.3, and the next section says what changed. Figures of 1.1 below stand for
-1.3 only where a section says so.
+slot, signed off in the release run ``release-5``. Release 1.4 adds clock
+gates to 1.3 in 1.3's slot, signed off in the release run ``release-6``. Its
+hand-off views are those committed for 1.4, and the next section says what
+changed. Figures of 1.1 below stand for 1.4 only where a section says so.
 
 Taking release 1.4
 ------------------
@@ -537,6 +538,12 @@ Against release 1.0 (1.760 to 2.189 ns for ``clk`` and 0.203 to 0.205 ns for
 ``signoff-6`` gives 2.042 to 2.611 ns for ``clk`` and 0.644 to 0.663 ns for
 ``reg_clk``, because it also counts the ``sg13g2_buf_4`` that drives the pin,
 and sign-off's extraction reads the tree slower than the flow's.
+The same report gives 2.281 to 2.814 ns for ``clk`` and 0.658 to 0.678 ns
+for ``reg_clk`` in release 1.4 (release-6), against 2.073 to 2.525 ns for
+``clk`` in release 1.3. The group tap's sinks now sit mostly behind fine
+gates and see the edge later, and the global-route stage delays the unit
+gates' taps to meet them (:doc:`../runs/flow_modes`). The chip must take the
+clock paths of 1.4's timing models.
 
 What the block expects of the clock source:
 

@@ -21,7 +21,11 @@ figures equal signoff-6's. Release 1.3 is a full implementation of 1.2's RTL
 in 1.2's slot, signed off in the release run ``release-5`` on commit
 6012759. Its figures are named with it, and the changes of the flow
 that it brought are in the sections on the clock tree, hold repair and the
-slot below.
+slot below. Release 1.4 adds 17 clock gates to 1.3's RTL and lays it out
+afresh in 1.3's slot, with the flow's constraints read by mode, the reset
+trees kept from repair and the taps balanced again on global routes. It is
+signed off in the release run ``release-6`` on commit a5e95c4, whose layout
+equals that of ``signoff-11``, and its figures are named with those runs.
 
 Flow stages
 -----------
@@ -752,9 +756,9 @@ compact trees, so the global-route stage pads the early taps again, with the
 same rule, before its hold repair. The pad that drives a tap's tree is an
 ``sg13g2_buf_16`` and the pads before it ``sg13g2_buf_8``, because a gate
 with registers along the state memories can hang on the tree's root 900 um
-from the branch. Release 1.4's layout reads a skew of 0.382 ns by the
-project's clock report (signoff-11), and 0.589 ns without the second
-balance (:doc:`../runs/flow_modes`).
+from the branch. Release 1.4's layout reads a skew of 0.533 ns by the
+project's clock report on sign-off's parasitics (release-6), and 0.753 ns,
+over the limit, without the second balance (:doc:`../runs/flow_modes`).
 
 Release 1.3 spreads the tree less. The far spare flops get buffers at their
 clock pins until they are within 0.1 ns of the mean of the ``clk`` registers,
@@ -780,7 +784,9 @@ global routing 63 and the ECO stage 708, so that layout holds 1,429. In
 signoff-6 the three stages added 709, 101 and 955, so the final layout holds
 1,765, more than 1.0 and more than the plan's estimate of about 1,300.
 Release 1.3 holds 1,082 (release-5), and ``make hold-cells`` splits them by
-the endpoints that they serve (:doc:`../runs/clock_hold`).
+the endpoints that they serve (:doc:`../runs/clock_hold`). Release 1.4
+holds 1,528, 391 of them on scan shift paths (signoff-11,
+:doc:`../runs/flow_modes`).
 
 By the cell sizes of the kit's LEF the 1,765 cells take 15,983 um2:
 

@@ -20,6 +20,114 @@ power (27.799 mW against 27.798), drop and current density to the digits
 below (:doc:`../runs/signoff_patched`), so 1.1's figures stand for it. Power is taken at the typical corner
 (1.20 V, 25 C) with the extracted parasitics and the workload's activity.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with 17 more clock gates, for registers that
+loaded the same value on almost every edge at low load
+(:doc:`../runs/low_load_gating`). The layout is new, on the same outline,
+macros, grid and taps. Its peak figures come from signoff-11, ``make signoff
+SIGNOFF_FLAGS=--record`` on the layout of commit 753b0be, and the release
+run release-6 on a5e95c4 gives the same layout. The 1.92 MS/s figures come
+from lowload-5, the low-load run that ``make signoff`` makes after the
+sign-off command on that layout, with the window's goal of 5.0 mW. Release
+1.3's come from release-5 and lowload-4.
+
+.. list-table:: Release 1.4 against 1.3, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.3 peak (release-5)
+     - 1.4 peak (signoff-11)
+     - 1.3 at 1.92 MS/s (lowload-4)
+     - 1.4 at 1.92 MS/s (lowload-5)
+   * - SRAMs (estimate)
+     - 9.14
+     - 9.14
+     - 0.38
+     - 0.38
+   * - Clock network
+     - 5.72
+     - 4.80
+     - 3.09
+     - 2.28
+   * - Sequential cells
+     - 9.85
+     - 7.51
+     - 3.17
+     - 1.29
+   * - Combinational cells
+     - 3.24
+     - 3.16
+     - 0.31
+     - 0.31
+   * - Total
+     - 27.96
+     - 24.61
+     - 6.94
+     - 4.26
+   * - Energy over the window (nJ)
+     - 431.0
+     - 379.4
+     - 1,166.4
+     - 716.3
+
+At 1.92 MS/s the 362 newly gated flops drew 1.84 mW in release 1.3 and draw
+0.01 mW, and the group tap's tree falls from 2.28 to 1.32 mW because most
+of its leaves now sit behind the new gates. At peak the SRAM output
+registers of the FFT banks, which load in under a third of the window's
+edges, are gated too, and the sequential cells fall by 2.34 mW.
+
+.. list-table:: Power at 1.92 MS/s by unit, clock shared by clock pins (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 1.3 (lowload-4)
+     - 1.4 (lowload-5)
+   * - ``u_hop_ctrl``
+     - 2.621
+     - 0.431
+   * - ``u_in_buffer``
+     - 1.331
+     - 0.595
+   * - ``u_fft``
+     - 0.985
+     - 0.999
+   * - ``u_demapper``
+     - 0.268
+     - 0.281
+   * - ``u_loops``
+     - 0.213
+     - 0.243
+   * - ``u_realigner``
+     - 0.173
+     - 0.208
+   * - ``u_regs``
+     - 0.143
+     - 0.202
+   * - the seven other units and both synchronizers
+     - 0.850
+     - 0.937
+   * - no unit (logic, repair buffers, spare flops)
+     - 0.354
+     - 0.364
+   * - Total
+     - 6.939
+     - 4.261
+
+The units that gained no gate draw 0.02 to 0.06 mW more than in 1.3, in
+their share of the clock. The global-route stage adds a pad above each unit
+gate's tap so that the unit gates' trees meet the group tap on the routes
+(:doc:`../runs/flow_modes`), and every tap's pads switch on every edge. The
+11 pads above the four unit gates draw 0.22 mW at 1.92 MS/s.
+
+The static drop at peak power is 1.74 mV (0.145%) on VDD and 1.95 mV
+(0.163%) on VSS (signoff-11), and the worst current density is 61% of the
+limit, on the VDD Metal1 rail at (994.14, 695.52), 34 um west of the centre
+tap. The centre taps carry 9.66 mA (VDD) and 8.52 mA (VSS) of the rails'
+20.5 mA. The sections below give release 1.1's figures and those of earlier
+releases.
+
 Peak window
 -----------
 

@@ -267,6 +267,17 @@ register access completes with both resets released.
 Survivors
 ---------
 
+Release 1.4's RTL moved the numbers of sign-off's draw. In signoff-11 the
+draw catches 29 of 30 mutants and 17 of 20 in control logic, and the
+survivors are the four faults that survive the first draw of releases 1.1
+to 1.3, under new numbers: 19 is ``read_pending`` of FFT bank 2 stuck at 1,
+which now holds the bank's output gate open (first, 19 below), 90 is
+``u_reg_bridge.access`` without reset (first, 90), 96 is
+``u_rotator.rotated_valid`` without reset (first, 97) and 100 is the
+realigner's unit gate held open by its ``~rst_n`` term (first, 95), which
+the gate activity check catches. The testbench is locked for this release,
+so no test was added. The table keeps the numbers of bench-15.
+
 Every survivor of bench-13 is listed with the test that it needs, the test
 that covers it and its verdict in bench-15, whose draws hold the same
 mutants by number. A survivor marked as needing no port test changes no
@@ -564,6 +575,31 @@ which were not matched by hand as above. The verdict of the proof against
 1.1 depends much less on the machine's load than in release-4b, but it
 still can (:doc:`../runs/equivalence_1_1_verdict`).
 
+Release 1.4 adds clock gates alone, so the proof of its change is the final
+netlist against release 1.3's RTL with the gates standing for enables
+(``make equivalence-1-3``). The reference is the RTL of the start that ``make
+start`` rebuilds from 6012759, with that build's synthesis stages as hints.
+The job finds the two equal, registers free, ``scan_en`` held at 0 and the
+twelve SRAMs compared at their pins, so every output and every SRAM input
+behaves as in 1.3 on every cycle. Its self-test holds the hop controller's
+new write-data gate open in a copy of the netlist, which then reloads the
+state memories' data inputs between accesses, and the checker finds that
+copy different. The synthesized netlist of the new RTL was also found equal
+to 1.3's RTL before any layout. The release proof finds the final netlist
+equal to the present RTL, and sign-off's ``rtl`` check leaves 400 of 15,219
+points to random cycles.
+
+The proof against release 1.1's RTL is retired with this release and no
+longer runs in ``make signoff``. It pairs registers one to one and compares
+each register's data input. Behind a new gate a register takes another data
+input while the gate is closed (the write data of the input buffers takes
+the sample before, not its own value), so the job names 124 points against
+its list of 35 (signoff-10). 58 of them are data inputs of registers behind
+the new gates, the 17 gates stand unpaired, and the read-data fix now shows
+at the 32 data inputs of ``u_regs.access_read_data`` instead of its gate's
+input. The list is not widened to pass, and the target stays so that the
+points can be shown.
+
 Clock gates
 -----------
 
@@ -575,6 +611,16 @@ enable and is held open while its reset is asserted. A gate can fail in
 three ways: it closes when its registers should load, it opens when they
 should hold, or it does not pass the shift clock. The checks below divide
 these among them.
+
+Release 1.4 has 80, with 17 new fine gates: nine on ``clk`` (the hop
+controller's two, the input buffers' three and the output gates of the
+state memories and input buffers) and eight behind a unit gate (the output
+gates of the FFT banks, the estimate memories and the output buffers). The
+twelve SRAM output gates and the hop controller's write-data gate, like the
+register bridge's read-data gate of 1.2, stay closed in reset, because
+their registers have none. In signoff-11 the gate activity check found no
+gate rising with every term low in any of the twelve bench runs, and the
+scan shift simulation shifted every chain through all 80 gates.
 
 .. list-table::
    :header-rows: 1

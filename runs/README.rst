@@ -766,3 +766,138 @@ every run.
      - 0
      - 0.582
      - :doc:`release`
+   * - regduty-1
+     - ``make register-duty`` at 3ce8dd1 (release 1.3's RTL) with lowload-4's instance table: load duty and flop power of every register at 1.92 MS/s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`low_load_gating`
+   * - gates-1
+     - first layout of the gated RTL (cddb89b) with release 1.3's flow, 80 clock gates, 1.92 MS/s run 4.04 mW
+     - -
+     - -
+     - -
+     - 0 edges
+     - -
+     - -
+     - :doc:`flow_modes`
+   * - signoff-10
+     - ``make signoff`` on the gated RTL with release 1.3's flow: 31 passed, rebuilt (old views) and record failed, proof against 1.1 named 124 points
+     - -
+     - -
+     - -
+     - 0 edges
+     - 0
+     - -
+     - :doc:`flow_modes`
+   * - modes-1
+     - constraints by mode on release 1.3's RTL (6df7ac0): ``scan_en`` 3.5 fF, ``rst_n`` 11.9 fF, shift recovery +2.06 ns, 1,309 hold cells, skew 0.505 ns
+     - +0.674
+     - -
+     - +0.094 (fast)
+     - 0 edges
+     - -
+     - -
+     - :doc:`flow_modes`
+   * - modes-2
+     - gated RTL with the constraints by mode: global route over by a track in the FFT band
+     - -
+     - -
+     - -
+     - 1 edge
+     - -
+     - -
+     - :doc:`flow_modes`
+   * - modes-3
+     - routability-driven placement: clock stage failed, 0.278 ns clock slew at the state memories' write-data gate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`flow_modes`
+   * - modes-4
+     - root pad of each tap an sg13g2_buf_16: shift recovery +1.08 ns through a rebuffer chain, skew 0.429 ns, 1.92 MS/s run 3.97 mW
+     - +0.746
+     - -
+     - +0.057 (fast)
+     - 0 edges
+     - -
+     - -
+     - :doc:`flow_modes`
+   * - modes-5
+     - reset trees kept from repair after placement: recovery +2.20 ns (shift)
+     - +0.736
+     - -
+     - +0.053 (fast)
+     - 0 edges
+     - -
+     - -
+     - :doc:`flow_modes`
+   * - modes-6
+     - reset root nets kept from the placer: recovery +1.55 ns (shift)
+     - +0.836
+     - -
+     - +0.087 (fast)
+     - 0 edges
+     - -
+     - -
+     - :doc:`flow_modes`
+   * - modes-7
+     - whole reset trees kept from the placer: recovery +3.75 ns (shift), skew 0.753 ns on sign-off's parasitics (over the limit), 1,583 hold cells
+     - +0.651
+     - -
+     - +0.076 (fast)
+     - 0 edges
+     - -
+     - -
+     - :doc:`flow_modes`
+   * - modes-8
+     - taps balanced again on global routes (72a3499): skew 0.533 ns on sign-off's parasitics, 1,528 hold cells
+     - +0.667
+     - -
+     - +0.071 (fast)
+     - 0 edges
+     - -
+     - -
+     - :doc:`flow_modes`
+   * - signoff-11
+     - ``make signoff --record`` on 753b0be, SIGNOFF PASS with 32 checks and the frozen check against release 1.3, every project script, low-load goal met; its clock report read the flow's own extraction
+     - +0.67
+     - 0.00
+     - +0.071 (fast)
+     - 0 edges
+     - 0
+     - 0.582
+     - :doc:`flow_modes`
+   * - lowload-5
+     - sign-off's power check on the 128-point run at 1.92 MS/s with the 5.0 mW goal, layout of signoff-11, 4.26 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`low_load_gating`
+   * - margin-1, margin-2
+     - ``make route-margin`` on the layouts of signoff-11 and release 1.3: 282 and 270 gcell edges at capacity, 2 and 1 over with one track less
+     - -
+     - -
+     - -
+     - 0 edges
+     - -
+     - -
+     - :doc:`route_margin`
+   * - release-6
+     - clean checkout of a5e95c4 beside the locked limits, release bars, SIGNOFF PASS with 33 checks, lock, frozen and record included, low-load goal met at 4.26 mW, every project script; release 1.4
+     - +0.67
+     - 0.00
+     - +0.071 (fast)
+     - 0 edges
+     - 0
+     - 0.582
+     - :doc:`release`

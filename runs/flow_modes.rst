@@ -124,13 +124,15 @@ The later repairs left the chain alone, since its paths met 0.5 ns.
 Tap balance on global routes
 ----------------------------
 
-modes-7 read a skew of 0.589 ns by the clock report, against 0.452 in
-release 1.3, and 1,583 hold cells. The group tap's sinks saw the edge at
-2.47 to 2.50 ns on average and the unit gates' at 2.30 to 2.33 ns, while the
-clock stage had balanced them within 50 ps on placement estimates. The same
-gap shows on global routes (2.620 ns against 2.42 to 2.45 ns), so the
-global-route stage now pads the early taps again with the clock stage's own
-rule before it repairs hold. In modes-8 each unit gate's tap took one pad:
+modes-7 read a skew of 0.753 ns by the clock report on sign-off's
+parasitics, over the limit of 0.6 ns (0.452 in release 1.3). On those
+parasitics the group tap's sinks saw the edge at 2.63 to 2.69 ns on average
+and the unit gates' at 2.37 to 2.44 ns, while the clock stage had balanced
+them within 50 ps on placement estimates. Most of the group tap's sinks now
+sit behind fine gates, and its tree spans the die. The gap already shows on
+global routes (2.620 ns against 2.42 to 2.45 ns), so the global-route stage
+now pads the early taps again with the clock stage's own rule before it
+repairs hold. In modes-8 each unit gate's tap took one pad:
 
 ::
 
@@ -139,6 +141,25 @@ rule before it repairs hold. In modes-8 each unit gate's tap took one pad:
    Tap clock_tap_gate_2              421 sinks, mean arrival 2.442 ns, 2.649 ns after padding
    Tap clock_tap_gate_3              943 sinks, mean arrival 2.418 ns, 2.621 ns after padding
    Tap clock_tap_gate_4              634 sinks, mean arrival 2.442 ns, 2.649 ns after padding
+
+On sign-off's parasitics the unit gates' taps then see the edge at 2.56 to
+2.63 ns and the group tap at 2.64 to 2.69 ns, and the skew is 0.533 ns,
+from an SRAM clock pin at 2.281 ns (its planned lead) to an FFT control
+register at 2.814 ns. The whole clock comes about 0.29 ns later than in
+release 1.3.
+
+The skew of modes-7 was first read as 0.589 ns and that of modes-8 as
+0.382 ns, which is what the commit message of 72a3499 gives. Those readings
+took the flow's own extraction of the final layout, because the clock
+report falls back to it where sign-off's extraction is older than the final
+DEF. modes-7 was laid out again in a scratch build with the global-route
+balance taken out, and it gave the same slack to the picosecond and the
+0.753 ns above. modes-8's figures on sign-off's parasitics are those of
+release-6, whose layout equals it byte for byte. In signoff-11 the clock
+report also read the flow's extraction: a merge into the working tree
+during that run changed ``tools/tools.mk``, so the layout stages ran again
+(to the same result) and the final DEF came out newer than sign-off's
+extraction.
 
 Results
 -------
@@ -162,7 +183,7 @@ Results
      - +0.674
      - +0.094
      - +2.06 / +1.91
-     - 0.505
+     - 0.505, on the flow's extraction
      - 1,309
    * - modes-4
      - +0.746
@@ -174,16 +195,17 @@ Results
      - +0.651
      - +0.076
      - +3.75 / +3.98
-     - 0.589
+     - 0.753
      - 1,583
    * - modes-8
      - +0.667
      - +0.071
      - +3.74 / +3.99
-     - 0.382
+     - 0.533
      - 1,528
 
-modes-8 is the layout of commit 72a3499, which signoff-11 signed off.
+modes-8 is the layout of commit 72a3499, which signoff-11 and release-6
+signed off. Skew is by the project's clock report on sign-off's parasitics.
 
 .. list-table:: Hold cells by class at the fast corner (make hold-cells)
    :header-rows: 1

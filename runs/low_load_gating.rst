@@ -199,3 +199,65 @@ Left as they are:
 The registers taken draw 1.84 mW in their flops. Behind gates they would
 draw little, and we expect the 362 flops that leave the ungated tap to take
 about three quarters of its leaf buffers with them.
+
+After the change
+----------------
+
+The plan went into the specification ("Clock gates") and was reviewed before
+the RTL (:doc:`../doc/design_review`, release 1.4). Commit cddb89b adds the
+17 gates. Its synthesized netlist has 80 gates and 1,313 fewer cells than
+release 1.3's, since the enable multiplexers of the gated registers go, and
+the checker finds it equal to release 1.3's RTL with the gates as enables.
+
+- gates-1 laid the new RTL out with release 1.3's flow in a scratch build.
+  Global routing left no overflow, and the 1.92 MS/s run drew 4.04 mW.
+- signoff-10 was ``make signoff`` on that RTL with 1.3's flow. 31 checks
+  passed. ``rebuilt`` failed on the views of 1.3 and ``record`` on 1.3's
+  figures, as expected, and the proof against release 1.1's RTL named 124
+  points against its 35, which retired it (:doc:`../doc/verification`). The
+  low-load goal passed.
+- The flow changes of :doc:`flow_modes` followed. lowload-5 is the low-load
+  run of ``make signoff`` on the layout of signoff-11 (commit 753b0be).
+
+.. list-table:: 1.92 MS/s run, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3 (lowload-4)
+     - Release 1.4 (lowload-5)
+   * - Clock network
+     - 3.086
+     - 2.284
+   * - Sequential cells
+     - 3.167
+     - 1.288
+   * - Combinational cells
+     - 0.307
+     - 0.310
+   * - SRAMs (estimate)
+     - 0.378
+     - 0.379
+   * - Total
+     - 6.939
+     - 4.261
+
+::
+
+   PASS  power        4 of 4 items passed
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=4.2607
+
+The 362 flops behind the new gates drew 1.842 mW in lowload-4 and draw
+0.010 mW in lowload-5. The tree of the group tap falls from 2.275 to
+1.319 mW. It still reaches 119 flops that see every edge and 49 gates, all
+over the die, so its upper levels switch on every edge. The unit gates'
+taps carry 11 pads (0.22 mW), four of them added by the global-route
+stage to meet the group tap. gates-1 read 0.22 mW less than lowload-5. It
+had neither those four pads nor the kept reset trees, and the difference
+was not split between them.
+
+The goal was first seen to fail on release 1.3's layout. ``signoff run
+signoff/tobago_dfe.toml -D power_window=lowload --only power,goals`` read
+6.9408 mW there against at most 5 and ended in SIGNOFF FAIL on ``goals``,
+where the two other goals also lacked their figures. ``make power-lowload``
+therefore runs the bench and placement checks too, which give them.

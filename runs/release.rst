@@ -12,6 +12,66 @@ same way by every ``make`` of release 1.2 (start-1, :doc:`metal_patch`), and
 release 1.2 by every ``make signoff`` of release 1.3 (start-2,
 :doc:`signoff_respin`).
 
+Release 1.4
+-----------
+
+Run release-6 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
+fresh clone of commit a5e95c4 beside the locked limits, with an empty
+``build/``. It synthesized the RTL, ran every layout stage to the GDS and the
+views, rebuilt release 1.3 from 6012759 with that commit's ``make views``
+and held its views to the committed ones, ran the sign-off command under the
+release bars with the ``frozen`` check against 1.3's rebuilt final layout
+and, beside it, the release proof, then sign-off's power check on the
+1.92 MS/s run with its goal of 5.0 mW, and then every project script. The
+command ended in SIGNOFF PASS with 33 checks, ``lock``, ``frozen`` and
+``record`` included, the low-load run passed its goals at 4.26 mW, and every
+script passed. It took 23 minutes. Its final DEF and views equal those of
+the working build (signoff-11) byte for byte.
+
+::
+
+   PASS tobago_dfe.lef rebuilt from release 1.3 equals the one committed with it
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 28 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  slack        39 of 39 items passed, 113 s
+   PASS  frozen       8 of 8 items passed, 172 s
+   PASS  gatesim      24 of 24 items passed, 201 s
+   PASS  mutants      2 of 2 items passed, 400 s
+   PASS  lvs          13 of 13 items passed, 549 s
+   PASS  drc          3 of 3 items passed, 603 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tobago_dfe: 33 passed; not applicable: levels
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=4.2607
+
+Its figures: setup +0.667 ns, hold +0.071 ns (fast), power 24.612 mW over
+the peak window and 4.261 mW at 1.92 MS/s, drop 0.163%, and the frozen
+check's ports, pins, pin order, outline and the layers TopVia1 to TopMetal2
+unchanged against release 1.3, with 8,965 cells added, 9,591 removed, 19,140
+resized, 26,476 moved and 39,492 nets rerouted.
+
+The project's scripts, each after its self-test on bad inputs:
+
+::
+
+   PASS equivalence of the final netlist to release 1.3's RTL, clock gates as enables
+   PASS gate activity +test=core_reset, 80 clock gates, 1698370 rising edges, 0 after a low phase with every term low
+   PASS scan shift simulation: 10 checks
+   PASS reset simulation
+   PASS random starts
+   PASS clk skew: 0.533 ns (limit 0.6), 2.281 ns at u_out_buffer.u_outbuf0.u_macro/A_CLK to 2.814 ns at u_fft.drain_count[1]$_DFFE_PN0P_/CLK
+   PASS trunk check: 11 checks
+   PASS current density: 45 checks, every figure within 70% of 60% of the LEF figure at 1.25 times the workload's power
+   PASS SRAM rates: 16 ports at their busy count, the power run of 12 SRAMs rebuilt by hand
+   PASS equivalence of the final netlist to the RTL, clock gates as enables
+
+The proof against release 1.1's RTL no longer runs in ``make signoff``
+(:doc:`../doc/verification`). CI (``.ci/run`` with an empty ``HOME``) passed
+on a clean clone of a5e95c4 in 3 minutes 50 seconds.
+
 Release 1.3
 -----------
 
