@@ -563,6 +563,24 @@ hold-cells: $(FINAL).odb
 		$(call layout,scripts/hold_cells.tcl,$(PNR_DIR)/hold_cells.log)
 	@sed -n '/^Class/,/^Total/p' $(PNR_DIR)/hold_cells.log
 
+# CLOCK CAUSES
+# Where the clock's time goes on a layout: each tap's sinks, gate levels,
+# span and arrivals, the delay from the branch by kind of stage, the path to
+# each tap's latest sink, the scan-shift hold cells by launching and capturing
+# tap, and each SRAM's hold cells, lead and read slack. It reads the final
+# database and sign-off's extraction by default; CAUSES_DB and the two
+# CAUSES_*_SPEF name another layout. It judges nothing.
+CAUSES_DB := $(FINAL).odb
+CAUSES_SLOW_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef))
+CAUSES_FAST_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast*.spef))
+
+.PHONY: clock-causes
+clock-causes:
+	CAUSES_DB=$(abspath $(CAUSES_DB)) CAUSES_SLOW_SPEF=$(abspath $(CAUSES_SLOW_SPEF)) \
+		CAUSES_FAST_SPEF=$(abspath $(CAUSES_FAST_SPEF)) \
+		$(call layout,scripts/clock_causes.tcl,$(BUILD)/clock_causes.log)
+	@sed -n '/^TAPS/,$$p' $(BUILD)/clock_causes.log
+
 # ROUTE MARGIN
 # The final placement of the global-route stage is routed as the stage routes
 # it, which must leave no edge over, and again with one track less on every
