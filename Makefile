@@ -96,45 +96,45 @@ layout: $(FINAL_GDS)
 gds: $(FINAL_GDS)
 route: detail_route
 
-# RELEASE 1.3
-# The slot that release 1.4 takes: release 1.3's final layout, rebuilt by that
-# release's own make file from its commit. Its abstract and timing models must
-# equal the ones committed with release 1.3 before its DEF serves as the start
-# of the frozen check and as the source of the pin table.
-RELEASE_1_3 := 6012759
-RELEASE_1_3_DIR := $(BUILD)/release_1_3
+# RELEASE 1.4
+# The slot that this release takes: release 1.4's final layout, rebuilt by
+# that release's own make file from its commit. Its abstract and timing models
+# must equal the ones committed with release 1.4 before its DEF serves as the
+# start of the frozen check and as the source of the pin table.
+RELEASE_1_4 := a5e95c4
+RELEASE_1_4_DIR := $(BUILD)/release_1_4
 START_THREADS := 8
 START_DIR := $(BUILD)/start
 START_DEF := $(START_DIR)/start.def
 START_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib
 
-# Release 1.3's views need its synthesis and layout alone, which take their
+# Release 1.4's views need its synthesis and layout alone, which take their
 # pins from its committed table and read no history, so that build gets no
-# GIT_DIR. MAKEFLAGS is cleared so that no variable from this command line,
-# such as BUILD or LAYOUT_THREADS, reaches it.
-$(RELEASE_1_3_DIR)/build/pnr/final.def:
-	rm -rf $(RELEASE_1_3_DIR) && mkdir -p $(RELEASE_1_3_DIR)
-	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_DIR)
-	MAKEFLAGS= $(MAKE) -j1 -C $(RELEASE_1_3_DIR) views THREADS=$(START_THREADS) LAYOUT_THREADS=$(START_THREADS) \
-		> $(RELEASE_1_3_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_3_DIR)/make.log; exit 1; }
+# GIT_DIR and does not rebuild release 1.3. MAKEFLAGS is cleared so that no
+# variable from this command line, such as BUILD or LAYOUT_THREADS, reaches it.
+$(RELEASE_1_4_DIR)/build/pnr/final.def:
+	rm -rf $(RELEASE_1_4_DIR) && mkdir -p $(RELEASE_1_4_DIR)
+	git archive $(RELEASE_1_4) | tar -x -C $(RELEASE_1_4_DIR)
+	MAKEFLAGS= $(MAKE) -j1 -C $(RELEASE_1_4_DIR) views THREADS=$(START_THREADS) LAYOUT_THREADS=$(START_THREADS) \
+		> $(RELEASE_1_4_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_4_DIR)/make.log; exit 1; }
 
 # The self-test moves one pin of the committed abstract by a grid step.
-$(START_DIR)/start_views.txt: $(RELEASE_1_3_DIR)/build/pnr/final.def
+$(START_DIR)/start_views.txt: $(RELEASE_1_4_DIR)/build/pnr/final.def
 	@mkdir -p $(START_DIR)
 	@awk '{ if (!done && $$1 == "RECT") { $$3 = $$3 + 0.005; done = 1 } print }' \
-		$(RELEASE_1_3_DIR)/views/$(TOP).lef > $(START_DIR)/moved_pin.lef
-	@if cmp -s $(START_DIR)/moved_pin.lef $(RELEASE_1_3_DIR)/build/views/$(TOP).lef; then \
+		$(RELEASE_1_4_DIR)/views/$(TOP).lef > $(START_DIR)/moved_pin.lef
+	@if cmp -s $(START_DIR)/moved_pin.lef $(RELEASE_1_4_DIR)/build/views/$(TOP).lef; then \
 		echo "FAIL self-test: an abstract with a moved pin equals the rebuilt one"; exit 1; \
 	else echo "PASS self-test: an abstract with a moved pin differs from the rebuilt one"; fi
 	@status=0; for view in $(START_VIEWS); do \
-		if [ -f $(RELEASE_1_3_DIR)/views/$$view ] && cmp -s $(RELEASE_1_3_DIR)/views/$$view $(RELEASE_1_3_DIR)/build/views/$$view; \
-		then echo "PASS $$view rebuilt from release 1.3 equals the one committed with it"; \
-		else echo "FAIL $$view rebuilt from release 1.3 differs from the one committed with it"; status=1; fi; \
+		if [ -f $(RELEASE_1_4_DIR)/views/$$view ] && cmp -s $(RELEASE_1_4_DIR)/views/$$view $(RELEASE_1_4_DIR)/build/views/$$view; \
+		then echo "PASS $$view rebuilt from release 1.4 equals the one committed with it"; \
+		else echo "FAIL $$view rebuilt from release 1.4 differs from the one committed with it"; status=1; fi; \
 	done; exit $$status
-	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_3_DIR)/views/$$view; done > $@
+	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_4_DIR)/views/$$view; done > $@
 
 $(START_DEF): $(START_DIR)/start_views.txt
-	cp $(RELEASE_1_3_DIR)/build/pnr/final.def $@
+	cp $(RELEASE_1_4_DIR)/build/pnr/final.def $@
 
 .PHONY: start start-views
 start: $(START_DEF)
@@ -191,7 +191,7 @@ check-floorplan: $(PLACED).odb
 # Every build places its pins from the committed table, which is taken from
 # a released layout's DEF. PIN_SOURCE names that layout in the table's header.
 PIN_SOURCE_DEF := $(START_DEF)
-PIN_SOURCE := the final layout of release 1.3
+PIN_SOURCE := the final layout of release 1.4
 PIN_CASES := tests/cases/pin_table
 PIN_STAGE_OUT := $(BUILD)/pin_stage
 
@@ -285,7 +285,7 @@ SPARES := $(PNR_DIR)/spares.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 equivalence-1-3 scan-shift reset-sim random-start clock-report \
+.PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 equivalence-1-4 scan-shift reset-sim random-start clock-report \
 	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power register-duty power-lowload spare-table \
 	gate-enables view-changes hold-cells
 
@@ -309,7 +309,7 @@ signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 	[ "$$(cat $(SCRIPTS_OUT)/equivalence_release.status)" = 0 ] || { echo "FAIL equivalence-release"; status=1; }; \
 	exit $$status
 
-SCRIPTS_BESIDE := equivalence-1-3 gate-activity scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources \
+SCRIPTS_BESIDE := equivalence-1-4 gate-activity scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources \
 	sram-rates final-floorplan
 signoff-scripts: equivalence-release $(SCRIPTS_BESIDE)
 signoff-scripts-beside: $(SCRIPTS_BESIDE)
@@ -337,8 +337,8 @@ equivalence-release: $(SYNTH_NET)
 # one and compares their data inputs. A register behind one of 1.4's gates
 # takes another data input while its gate is closed, so the job names 124
 # points against the list's 35, 58 of them at those registers. The proof
-# against release 1.3's RTL, with gates as enables, takes its place. The
-# target stays so that the 124 points can be shown.
+# against the previous release's RTL, with gates as enables, takes its place.
+# The target stays so that the 124 points can be shown.
 #
 # The final netlist against the RTL of release 1.1, from which it differs by
 # the read-data fix alone. The checker must name exactly the points listed in
@@ -403,28 +403,28 @@ equivalence-1-1: $(RELEASE_1_1_RTL_DIR)/synth/stages
 	else echo "FAIL the final netlist against release 1.1's RTL: $$(head -c 300 $(EQUIVALENCE_1_1_OUT)/final/points.diff 2>/dev/null | tr '\n' ' ')"; \
 		exit 1; fi
 
-# The final netlist against the RTL of release 1.3, with clock gates as
-# enables. Release 1.4 adds clock gates alone, so the two must be equal. The
-# reference and its synthesis stages come from the rebuilt start. The
-# self-test holds the hop controller's write-data gate open in a copy of the
-# netlist, which then reloads the state memories' data inputs between
-# accesses, and must be found different.
-EQUIVALENCE_1_3_OUT := $(SCRIPTS_OUT)/equivalence_1_3
-RELEASE_1_3_RTL = $(addprefix $(RELEASE_1_3_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_3_DIR)/design.json"))["files"]))' 2>/dev/null))
+# The final netlist against the RTL of release 1.4, with clock gates as
+# enables. This release keeps 1.4's RTL and is laid out afresh, so the two must
+# be equal. The reference and its synthesis stages come from the rebuilt
+# start. The self-test holds the hop controller's write-data gate open in a
+# copy of the netlist, which then reloads the state memories' data inputs
+# between accesses, and must be found different.
+EQUIVALENCE_1_4_OUT := $(SCRIPTS_OUT)/equivalence_1_4
+RELEASE_1_4_RTL = $(addprefix $(RELEASE_1_4_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_4_DIR)/design.json"))["files"]))' 2>/dev/null))
 
-equivalence-1-3: $(START_DEF)
-	@mkdir -p $(EQUIVALENCE_1_3_OUT)
+equivalence-1-4: $(START_DEF)
+	@mkdir -p $(EQUIVALENCE_1_4_OUT)
 	@awk 'BEGIN {done = 0} /sg13g2_slgcp_1 .*u_hop_ctrl\.u_gate_write_data/ {open_gate = !done} \
 		open_gate && /\.GATE\(/ {sub(/\.GATE\([^)]*\)/, ".GATE(1\x27b1)"); open_gate = 0; done = 1} {print} \
-		END {if (!done) exit 1}' $(FINAL_NETLIST) > $(EQUIVALENCE_1_3_OUT)/open_gate.v || \
+		END {if (!done) exit 1}' $(FINAL_NETLIST) > $(EQUIVALENCE_1_4_OUT)/open_gate.v || \
 		{ echo "FAIL self-test: no gate u_hop_ctrl.u_gate_write_data in $(FINAL_NETLIST)"; exit 1; }
-	@( $(call equivalence,$(EQUIVALENCE_1_3_OUT)/selftest,$(EQUIVALENCE_1_3_OUT)/open_gate.v,$(RELEASE_1_3_RTL),$(RELEASE_1_3_DIR)/build/synth/stages,$(equivalence_gates_as_enables)) ) > /dev/null 2>&1; \
-	if $(call equivalence_differs,$(EQUIVALENCE_1_3_OUT)/selftest); \
-	then echo "PASS self-test: the netlist with the hop controller's write-data gate held open differs from release 1.3's RTL"; \
+	@( $(call equivalence,$(EQUIVALENCE_1_4_OUT)/selftest,$(EQUIVALENCE_1_4_OUT)/open_gate.v,$(RELEASE_1_4_RTL),$(RELEASE_1_4_DIR)/build/synth/stages,$(equivalence_gates_as_enables)) ) > /dev/null 2>&1; \
+	if $(call equivalence_differs,$(EQUIVALENCE_1_4_OUT)/selftest); \
+	then echo "PASS self-test: the netlist with the hop controller's write-data gate held open differs from release 1.4's RTL"; \
 	else echo "FAIL self-test: the netlist with the hop controller's write-data gate held open was not found different"; exit 1; fi
-	@( $(call equivalence,$(EQUIVALENCE_1_3_OUT)/final,$(FINAL_NETLIST),$(RELEASE_1_3_RTL),$(RELEASE_1_3_DIR)/build/synth/stages,$(equivalence_gates_as_enables)) ) && \
-		echo "PASS equivalence of the final netlist to release 1.3's RTL, clock gates as enables" || \
-		{ echo "FAIL equivalence of the final netlist to release 1.3's RTL"; exit 1; }
+	@( $(call equivalence,$(EQUIVALENCE_1_4_OUT)/final,$(FINAL_NETLIST),$(RELEASE_1_4_RTL),$(RELEASE_1_4_DIR)/build/synth/stages,$(equivalence_gates_as_enables)) ) && \
+		echo "PASS equivalence of the final netlist to release 1.4's RTL, clock gates as enables" || \
+		{ echo "FAIL equivalence of the final netlist to release 1.4's RTL"; exit 1; }
 
 # Every chain shifts with scan_en high, through the clock gates in front of its
 # flops, and every flop behind a gate must be on a chain (spares aside).
@@ -567,9 +567,9 @@ hold-cells: $(FINAL).odb
 # The final placement of the global-route stage is routed as the stage routes
 # it, which must leave no edge over, and again with one track less on every
 # layer. An edge over capacity in the second route had no spare track in the
-# route found there. MARGIN_DB may name another layout, such as release 1.3's
-# rebuilt one (make route-margin MARGIN_DB=$(RELEASE_1_3_DIR)/build/pnr/9_global_route.odb
-# MARGIN_OUT=$(BUILD)/route_margin_1_3). The self-test gives the probe a
+# route found there. MARGIN_DB may name another layout, such as release 1.4's
+# rebuilt one (make route-margin MARGIN_DB=$(RELEASE_1_4_DIR)/build/pnr/9_global_route.odb
+# MARGIN_OUT=$(BUILD)/route_margin_1_4). The self-test gives the probe a
 # missing database and a report with a cut line, and each must fail.
 MARGIN_DB := $(PNR_DIR)/9_global_route.odb
 MARGIN_OUT := $(BUILD)/route_margin
@@ -596,11 +596,11 @@ route-margin:
 	@$(call route_margin_tightest,$(MARGIN_OUT)/route_margin.log)
 	@grep '^PASS route margin' $(MARGIN_OUT)/route_margin.log
 
-# What a chip team takes from this release: release 1.3's committed abstract
+# What a chip team takes from this release: release 1.4's committed abstract
 # and timing models against the ones just built, arc by arc.
 view-changes: $(VIEWS_DIR)/$(TOP).lef $(START_DIR)/start_views.txt
 	python3 scripts/view_changes.py --selftest
-	python3 scripts/view_changes.py --old $(RELEASE_1_3_DIR)/views --new $(VIEWS_DIR) --views $(START_VIEWS)
+	python3 scripts/view_changes.py --old $(RELEASE_1_4_DIR)/views --new $(VIEWS_DIR) --views $(START_VIEWS)
 
 # POWER FIGURES
 # These read synthesis and a finished sign-off run, and never start the

@@ -10,8 +10,8 @@ def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
 # RELEASED SLOT
-# Release 1.4 is laid out afresh from the RTL into release 1.3's slot. The
-# start is release 1.3's final layout, rebuilt from its commit. The check
+# Release 1.5 keeps 1.4's RTL and is laid out afresh into release 1.4's slot.
+# The start is release 1.4's final layout, rebuilt from its commit. The check
 # holds the ports, the pins with their shapes and order, the outline, and
 # the grid's layers above Metal5, which carry the straps and taps that the
 # chip connects to.
@@ -19,7 +19,7 @@ gds = "build/pnr/final.gds"
 start = "build/start/start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.4 must drop into the chip in place of release 1.3, so its pins, outline and supply taps stay as released while cells and signal wires are new"
+reason = "release 1.5 is laid out afresh into release 1.4's slot and must drop into the chip in its place, so its pins, outline and supply taps stay as released while cells and signal wires are new"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
