@@ -322,12 +322,12 @@ Pins
 
 The macro stage places every signal pin from ``constraints/pins.tsv``, a table
 taken from the start's final DEF by ``make pin-table``, so every build keeps
-the released pins. The start is now release 1.3, whose pins are those of
-release 1.2. Each row gives the port's edge, layer, point and rectangle in DEF
-units. The stage stops if a signal port has no row, a row names no port or is
-malformed, or a placed pin differs from its row (``pins-1``,
-:doc:`../runs/pin_table`). Horizontal pins are on Metal3 and vertical pins on
-Metal4. Supply pins are not in the table.
+the released pins. The start is now release 1.4, whose pins are those of
+releases 1.3 and 1.2. Each row gives the port's edge, layer, point and
+rectangle in DEF units. The stage stops if a signal port has no row, a row
+names no port or is malformed, or a placed pin differs from its row
+(``pins-1``, :doc:`../runs/pin_table`). Horizontal pins are on Metal3 and
+vertical pins on Metal4. Supply pins are not in the table.
 
 Up to release 1.2 the pins were placed again with each layout, from regions
 taken from the placed macros, with 2 tracks between pins and none within
@@ -1499,28 +1499,32 @@ Released slot
 -------------
 
 Release 1.3 is laid out afresh from the present RTL, but the chip takes it in
-place of release 1.2, and release 1.4 will take 1.3's place in the same way.
-So the pins, the outline and the supply taps must be those of the release
-before, while every cell and signal wire may be new.
+place of release 1.2. Release 1.4 took 1.3's place in the same way, and
+release 1.5, which keeps 1.4's RTL, is laid out afresh into 1.4's slot. So the
+pins, the outline and the supply taps must be those of the release before,
+while every cell and signal wire may be new.
 
-The start is rebuilt, not copied. ``make start`` checks out release 1.3's
-commit (6012759) into ``build/release_1_3`` with ``git archive`` and runs that
+The start is rebuilt, not copied. ``make start`` checks out release 1.4's
+commit (a5e95c4) into ``build/release_1_4`` with ``git archive`` and runs that
 release's own ``make views`` there, which builds synthesis, every layout
-stage and the hand-off views on eight threads. Release 1.3's layout takes its
+stage and the hand-off views on eight threads. Release 1.4's layout takes its
 pins from its committed table and reads no start of its own, so that build
-gets no ``GIT_DIR``. The calling make's flags are cleared, so that a variable
-on its command line, such as ``BUILD``, cannot reach that build. The
-abstract and the three timing models built there must equal those committed
-with release 1.3 byte for byte, and a copy of the abstract with one pin moved
-by 5 nm must differ. Only then does the final DEF, ``build/pnr/final.def``
-of that build, become ``build/start/start.def``, which is both the start of
-sign-off's ``frozen`` check and the source of the pin table.
+gets no ``GIT_DIR``. Its ``make views`` does not rebuild release 1.3, which
+only 1.4's ``make signoff`` does. The calling make's flags are cleared, so
+that a variable on its command line, such as ``BUILD``, cannot reach that
+build. The abstract and the three timing models built there must equal those
+committed with release 1.4 byte for byte, and a copy of the abstract with one
+pin moved by 5 nm must differ. Only then does the final DEF,
+``build/pnr/final.def`` of that build, become ``build/start/start.def``,
+which is both the start of sign-off's ``frozen`` check and the source of the
+pin table.
 
-For release 1.3 the start was release 1.2, rebuilt in the same way from
-172f034. That make file rebuilt release 1.1 from its commit and patched it
-with 1.2's patch stage, which lives in that commit, so it needed the
-repository's ``GIT_DIR``. In release-5 all four views were equal, and the
-rebuilt DEF equalled release-4's.
+For release 1.4 the start was release 1.3, rebuilt in the same way from
+6012759. For release 1.3 it was release 1.2, rebuilt from 172f034. That make
+file rebuilt release 1.1 from its commit and patched it with 1.2's patch
+stage, which lives in that commit, so it needed the repository's ``GIT_DIR``.
+In release-5 all four views were equal, and the rebuilt DEF equalled
+release-4's.
 
 In release 1.3 the macro placement, the outline and the grid are as released
 in 1.2, since the stages that make them did not change and no report gave a

@@ -577,8 +577,9 @@ still can (:doc:`../runs/equivalence_1_1_verdict`).
 
 Release 1.4 adds clock gates alone, so the proof of its change is the final
 netlist against release 1.3's RTL with the gates standing for enables
-(``make equivalence-1-3``). The reference is the RTL of the start that ``make
-start`` rebuilds from 6012759, with that build's synthesis stages as hints.
+(``make equivalence-1-3`` at a5e95c4). The reference is the RTL of the start
+that ``make start`` rebuilt from 6012759 in that commit, with that build's
+synthesis stages as hints.
 The job finds the two equal, registers free, ``scan_en`` held at 0 and the
 twelve SRAMs compared at their pins, so every output and every SRAM input
 behaves as in 1.3 on every cycle. Its self-test holds the hop controller's
@@ -588,6 +589,12 @@ copy different. The synthesized netlist of the new RTL was also found equal
 to 1.3's RTL before any layout. The release proof finds the final netlist
 equal to the present RTL, and sign-off's ``rtl`` check leaves 400 of 15,219
 points to random cycles.
+
+Release 1.5 keeps 1.4's RTL and is laid out afresh in 1.4's slot, so
+``make equivalence-1-4`` proves its final netlist against release 1.4's RTL
+in the same way. The reference is the RTL of the start that ``make start``
+now rebuilds from a5e95c4, with that build's synthesis stages as hints, and
+the self-test holds the same write-data gate open.
 
 The proof against release 1.1's RTL is retired with this release and no
 longer runs in ``make signoff``. It pairs registers one to one and compares
