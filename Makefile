@@ -275,11 +275,7 @@ SCRIPTS_OUT := $(BUILD)/signoff_scripts
 SCRIPT_CASES := tests/cases/signoff_scripts
 FINAL_NETLIST := $(FINAL).v
 CLOCK_DB := $(FINAL).odb
-# Sign-off's extraction of the final layout where one is newer than its DEF,
-# else the flow's own. A sign-off folder left from an earlier layout holds
-# nets that no longer exist.
-CLOCK_SPEF = $(firstword $(shell find $(SIGNOFF_OUT)/parasitics -name 'slow*.spef' -newer $(FINAL_DEF) 2>/dev/null) \
-	$(wildcard $(PNR_DIR)/final_slow.spef))
+SIGNOFF_SLOW_SPEF := $(SIGNOFF_OUT)/parasitics/slow*.spef
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 SPARES := $(PNR_DIR)/spares.txt
 TAPS := $(PNR_DIR)/taps.txt
@@ -289,6 +285,17 @@ RESET_TESTS := registers size128
 	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power register-duty power-lowload spare-table \
 	gate-enables view-changes hold-cells
 
+# The clock report reads sign-off's extraction, which must be one file,
+# newer than the final DEF, because a sign-off folder left from an earlier
+# layout holds nets that no longer exist. $(1) is the file or a pattern for
+# it, $(2) the DEF and $(3) the script's name for the FAIL line.
+fresh_extraction = { set -- $(1); \
+	if [ ! -f $(2) ]; then echo "FAIL $(3): no DEF at $(2)"; false; \
+	elif [ ! -f "$$1" ]; then echo "FAIL $(3): no extraction matches $(1)"; false; \
+	elif [ -n "$$2" ]; then echo "FAIL $(3): more than one extraction matches $(1)"; false; \
+	elif [ -z "$$(find "$$1" -newer $(2))" ]; then echo "FAIL $(3): the extraction $$1 is older than $(2)"; false; \
+	fi; }
+
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS :=
@@ -296,7 +303,8 @@ SIGNOFF_FLAGS :=
 # beside it and its lines follow the other scripts'. The low-load window's
 # power and goals follow the command's own run. Synthesis comes first,
 # since the sign-off command reads its netlist and the proof would otherwise
-# write it while the command runs.
+# write it while the command runs. The scripts get sign-off's own extraction
+# whatever the command line says.
 signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 	@mkdir -p $(SCRIPTS_OUT)
 	status=0; \
@@ -304,7 +312,7 @@ signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 		echo $$? > $(SCRIPTS_OUT)/equivalence_release.status; } & \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory power-lowload || status=1; \
-	$(MAKE) --no-print-directory -k signoff-scripts-beside || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts-beside CLOCK_SPEF='$(SIGNOFF_SLOW_SPEF)' || status=1; \
 	wait; grep -E '^(PASS|FAIL)' $(SCRIPTS_OUT)/equivalence_release.txt; \
 	[ "$$(cat $(SCRIPTS_OUT)/equivalence_release.status)" = 0 ] || { echo "FAIL equivalence-release"; status=1; }; \
 	exit $$status
@@ -508,14 +516,34 @@ random-start:
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "PASS random starts"; else echo "FAIL random starts"; fi; exit $$status
 
-# The self-test takes a two-flop clock that passes, a copy whose second flop
-# is clocked through twelve more buffers, which must fail on skew, and a
-# trunk whose branch is reached too slowly.
+# The clock report reads sign-off's slow extraction of the final layout.
+# Outside make signoff CLOCK_SPEF may name other parasitics, such as the
+# flow's build/pnr/final_slow.spef, which must also be newer than the final
+# DEF. The self-test takes a two-flop clock that passes on its own extraction
+# and fails where that extraction is older than its DEF or missing, a copy
+# whose second flop is clocked through twelve more buffers, which must fail on
+# skew, and a trunk whose branch is reached too slowly.
+CLOCK_SPEF := $(SIGNOFF_SLOW_SPEF)
+CLOCK_CASE := $(SCRIPTS_OUT)/clock/extraction
+
 clock-report:
-	@mkdir -p $(SCRIPTS_OUT)/clock
-	@{ $(call clock_report,$(SCRIPT_CASES)/trunk/good.def,$(SCRIPT_CASES)/clock/clock.sdc,,$(SCRIPTS_OUT)/clock/good.log); } \
-		> /dev/null && echo "PASS self-test: the balanced clock passes" || \
-		{ echo "FAIL self-test: the balanced clock fails"; exit 1; }
+	@rm -rf $(CLOCK_CASE) && mkdir -p $(CLOCK_CASE)/fresh $(CLOCK_CASE)/stale $(CLOCK_CASE)/missing
+	@for case in fresh stale missing; do cp $(SCRIPT_CASES)/trunk/good.def $(CLOCK_CASE)/$$case/good.def; done
+	@for case in fresh stale; do cp $(SCRIPT_CASES)/clock/trunk_good.spef $(CLOCK_CASE)/$$case/slow_case.spef; done
+	@touch -d '1 minute ago' $(CLOCK_CASE)/fresh/good.def $(CLOCK_CASE)/stale/slow_case.spef
+	@$(call fresh_extraction,$(CLOCK_CASE)/fresh/slow*.spef,$(CLOCK_CASE)/fresh/good.def,clock report) > /dev/null && \
+		{ $(call clock_report,$(CLOCK_CASE)/fresh/good.def,$(SCRIPT_CASES)/clock/clock.sdc,$(CLOCK_CASE)/fresh/slow_case.spef,$(SCRIPTS_OUT)/clock/good.log); } \
+		> /dev/null && grep -q '^Slow corner .*extracted (slow_case.spef)' $(SCRIPTS_OUT)/clock/good.log && \
+		echo "PASS self-test: the balanced clock passes on its own extraction" || \
+		{ echo "FAIL self-test: the balanced clock fails on its own extraction"; exit 1; }
+	@! $(call fresh_extraction,$(CLOCK_CASE)/stale/slow*.spef,$(CLOCK_CASE)/stale/good.def,clock report) > $(CLOCK_CASE)/stale.txt && \
+		grep -q '^FAIL clock report: the extraction .* is older than' $(CLOCK_CASE)/stale.txt && \
+		echo "PASS self-test: the extraction older than its DEF fails, $$(cat $(CLOCK_CASE)/stale.txt)" || \
+		{ echo "FAIL self-test: the extraction older than its DEF was taken"; exit 1; }
+	@! $(call fresh_extraction,$(CLOCK_CASE)/missing/slow*.spef,$(CLOCK_CASE)/missing/good.def,clock report) > $(CLOCK_CASE)/missing.txt && \
+		grep -q '^FAIL clock report: no extraction matches' $(CLOCK_CASE)/missing.txt && \
+		echo "PASS self-test: the missing extraction fails, $$(cat $(CLOCK_CASE)/missing.txt)" || \
+		{ echo "FAIL self-test: the report ran without an extraction"; exit 1; }
 	@! { $(call clock_report,$(SCRIPT_CASES)/clock/detour.def,$(SCRIPT_CASES)/clock/clock.sdc,,$(SCRIPTS_OUT)/clock/detour.log); } \
 		> /dev/null && echo "PASS self-test: the detour fails, $$(grep -m1 '^FAIL clk skew' $(SCRIPTS_OUT)/clock/detour.log)" || \
 		{ echo "FAIL self-test: the detour was not caught"; exit 1; }
@@ -523,7 +551,8 @@ clock-report:
 		> /dev/null && grep -q '^FAIL clk trunk' $(SCRIPTS_OUT)/clock/slow_branch.log && \
 		echo "PASS self-test: the slow branch fails, $$(grep -m1 '^FAIL clk trunk' $(SCRIPTS_OUT)/clock/slow_branch.log)" || \
 		{ echo "FAIL self-test: the slow branch was not caught"; exit 1; }
-	@$(call clock_report,$(CLOCK_DB),constraints/func.sdc,$(CLOCK_SPEF),$(SCRIPTS_OUT)/clock/clock_report.log)
+	@$(call fresh_extraction,$(CLOCK_SPEF),$(FINAL_DEF),clock report) || exit 1; \
+	$(call clock_report,$(CLOCK_DB),constraints/func.sdc,$(wildcard $(CLOCK_SPEF)),$(SCRIPTS_OUT)/clock/clock_report.log)
 
 trunk-check:
 	python3 scripts/trunk_check.py --selftest
