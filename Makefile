@@ -276,6 +276,7 @@ SCRIPT_CASES := tests/cases/signoff_scripts
 FINAL_NETLIST := $(FINAL).v
 CLOCK_DB := $(FINAL).odb
 SIGNOFF_SLOW_SPEF := $(SIGNOFF_OUT)/parasitics/slow*.spef
+SIGNOFF_FAST_SPEF := $(SIGNOFF_OUT)/parasitics/fast*.spef
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 SPARES := $(PNR_DIR)/spares.txt
 TAPS := $(PNR_DIR)/taps.txt
@@ -285,10 +286,10 @@ RESET_TESTS := registers size128
 	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power register-duty power-lowload spare-table \
 	gate-enables view-changes hold-cells
 
-# The clock report reads sign-off's extraction, which must be one file,
-# newer than the final DEF, because a sign-off folder left from an earlier
-# layout holds nets that no longer exist. $(1) is the file or a pattern for
-# it, $(2) the DEF and $(3) the script's name for the FAIL line.
+# The clock report and the hold cell count read sign-off's extractions. Each
+# must be one file, newer than the final DEF, because a sign-off folder left
+# from an earlier layout holds nets that no longer exist. $(1) is the file or
+# a pattern for it, $(2) the DEF and $(3) the script's name for the FAIL line.
 fresh_extraction = { set -- $(1); \
 	if [ ! -f $(2) ]; then echo "FAIL $(3): no DEF at $(2)"; false; \
 	elif [ ! -f "$$1" ]; then echo "FAIL $(3): no extraction matches $(1)"; false; \
@@ -303,7 +304,7 @@ SIGNOFF_FLAGS :=
 # beside it and its lines follow the other scripts'. The low-load window's
 # power and goals follow the command's own run. Synthesis comes first,
 # since the sign-off command reads its netlist and the proof would otherwise
-# write it while the command runs. The scripts get sign-off's own extraction
+# write it while the command runs. The scripts get sign-off's own extractions
 # whatever the command line says.
 signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 	@mkdir -p $(SCRIPTS_OUT)
@@ -312,13 +313,14 @@ signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 		echo $$? > $(SCRIPTS_OUT)/equivalence_release.status; } & \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory power-lowload || status=1; \
-	$(MAKE) --no-print-directory -k signoff-scripts-beside CLOCK_SPEF='$(SIGNOFF_SLOW_SPEF)' || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts-beside CLOCK_SPEF='$(SIGNOFF_SLOW_SPEF)' \
+		HOLD_SPEF='$(SIGNOFF_FAST_SPEF)' || status=1; \
 	wait; grep -E '^(PASS|FAIL)' $(SCRIPTS_OUT)/equivalence_release.txt; \
 	[ "$$(cat $(SCRIPTS_OUT)/equivalence_release.status)" = 0 ] || { echo "FAIL equivalence-release"; status=1; }; \
 	exit $$status
 
-SCRIPTS_BESIDE := equivalence-1-3 gate-activity scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources \
-	sram-rates final-floorplan
+SCRIPTS_BESIDE := equivalence-1-3 gate-activity scan-shift reset-sim random-start clock-report hold-cells trunk-check \
+	current-density ir-sources sram-rates final-floorplan
 signoff-scripts: equivalence-release $(SCRIPTS_BESIDE)
 signoff-scripts-beside: $(SCRIPTS_BESIDE)
 
@@ -583,14 +585,38 @@ gate-enables: $(FINAL).odb
 		grep -A24 '^Mode' $(PNR_DIR)/gate_enables_$$mode.log || exit 1; \
 	done
 
+# HOLD CELLS
 # Hold cells of the final layout by the class of the endpoints that they
-# serve, at the fast corner on sign-off's parasitics where a run left them.
-HOLD_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast*.spef $(PNR_DIR)/final_fast.spef))
+# serve, at the fast corner on sign-off's fast extraction, which must be
+# newer than the final DEF as the clock report's must. HOLD_SPEF may name
+# other parasitics outside make signoff. The self-test gives the judgement a table
+# over the bar and one without its Total line, which must fail, and one at
+# the bar, which must pass.
+
+# Release 1.3's count in release-5, which is the bar of release 1.5.
+HOLD_CELL_LIMIT := 1082
+HOLD_SPEF := $(SIGNOFF_FAST_SPEF)
+HOLD_OUT := $(SCRIPTS_OUT)/hold_cells
+HOLD_CASES := $(SCRIPT_CASES)/hold_cells
+hold_cell_bar = awk -v limit=$(HOLD_CELL_LIMIT) -f scripts/hold_cell_bar.awk $(1)
 
 hold-cells: $(FINAL).odb
-	HOLD_DB=$(abspath $(FINAL).odb) HOLD_SPEF=$(abspath $(HOLD_SPEF)) \
-		$(call layout,scripts/hold_cells.tcl,$(PNR_DIR)/hold_cells.log)
-	@sed -n '/^Class/,/^Total/p' $(PNR_DIR)/hold_cells.log
+	@mkdir -p $(HOLD_OUT)
+	@! $(call hold_cell_bar,$(HOLD_CASES)/over.log) > $(HOLD_OUT)/over.txt && \
+		grep -q '^FAIL hold cells: .* above the bar' $(HOLD_OUT)/over.txt && \
+		echo "PASS self-test: the table over the bar fails, $$(grep '^FAIL' $(HOLD_OUT)/over.txt)" || \
+		{ echo "FAIL self-test: the table over the bar was not caught"; exit 1; }
+	@! $(call hold_cell_bar,$(HOLD_CASES)/no_total.log) > $(HOLD_OUT)/no_total.txt && \
+		grep -q '^FAIL hold cells: no Total line' $(HOLD_OUT)/no_total.txt && \
+		echo "PASS self-test: the table without its total fails, $$(grep '^FAIL' $(HOLD_OUT)/no_total.txt)" || \
+		{ echo "FAIL self-test: the table without its total was not caught"; exit 1; }
+	@$(call hold_cell_bar,$(HOLD_CASES)/at_bar.log) > $(HOLD_OUT)/at_bar.txt && \
+		echo "PASS self-test: the table at the bar passes, $$(grep '^PASS' $(HOLD_OUT)/at_bar.txt)" || \
+		{ echo "FAIL self-test: the table at the bar fails, $$(grep '^FAIL' $(HOLD_OUT)/at_bar.txt)"; exit 1; }
+	@$(call fresh_extraction,$(HOLD_SPEF),$(FINAL_DEF),hold cells) || exit 1; \
+	HOLD_DB=$(abspath $(FINAL).odb) HOLD_SPEF=$(abspath $(wildcard $(HOLD_SPEF))) \
+		$(call layout,scripts/hold_cells.tcl,$(HOLD_OUT)/hold_cells.log)
+	@$(call hold_cell_bar,$(HOLD_OUT)/hold_cells.log)
 
 # ROUTE MARGIN
 # The final placement of the global-route stage is routed as the stage routes
