@@ -688,6 +688,83 @@ scan shift simulation shifted every chain through all 80 gates.
      - It counts the enable, not the gate's output, so a gate held open is
        not seen there either.
 
+Sign-off scripts
+----------------
+
+``make signoff`` runs the sign-off command on the final layout and then the
+project's own scripts below, each after its self-test on inputs made to
+fail. Every script runs even where the command or another script fails, and
+each ends in a PASS or FAIL line. The proof of the final netlist against the
+present RTL (``make equivalence-release``) runs beside the command.
+
+The clock report and the hold cell count read sign-off's own extractions of
+the final layout. Each fails where its extraction is missing or older than
+the final DEF, because a sign-off folder left from an earlier layout holds
+nets that no longer exist. Outside ``make signoff``, ``CLOCK_SPEF`` and
+``HOLD_SPEF`` may name other parasitics, such as the flow's own, which are
+held to the same rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script (``make`` target)
+     - What it judges
+     - Its self-test must see
+   * - ``equivalence-1-3``
+     - The final netlist against release 1.3's RTL, clock gates as enables
+     - The hop controller's write-data gate held open differ
+   * - ``gate-activity``
+     - No clock gate opens with its enable, reset and ``scan_en`` low, in
+       every bench run on the RTL
+     - Every gate held open flagged
+   * - ``scan-shift``
+     - Every chain shifts with ``scan_en`` high, and every flop behind a
+       gate is on a chain
+     - A gate whose test enable is tied low fail
+   * - ``reset-sim``
+     - No control output unknown after reset, on the RTL and on the final
+       netlist
+     - A netlist with ``hop_ready`` undriven fail
+   * - ``random-start``
+     - The final netlist from three random starts, in four states and with
+       the gate latches unknown
+     - The stored-symbol counter without its reset fail
+   * - ``clock-report``
+     - Insertion delay, skew, trunk slew and SRAM clock leads at the slow
+       corner on sign-off's slow extraction
+     - A balanced clock pass on its own extraction, and fail where that
+       extraction is older than its DEF or missing. A detour of twelve
+       buffers and a slow branch fail.
+   * - ``hold-cells``
+     - Hold cells by class at the fast corner on sign-off's fast
+       extraction, no more in total than the bar below
+     - A table over the bar and one without its Total line fail, and one at
+       the bar pass
+   * - ``trunk-check``
+     - The clock trunk from the pin to its first branch at twice the
+       minimum width and spacing
+     - A narrow, a tapered, a crowded trunk and one without its rule fail
+   * - ``current-density``
+     - Supply current density at 1.25 times peak power against the
+       specification's derated limit
+     - A strap and a rail over the limit, unbalanced taps and a missing or
+       unparsed table fail
+   * - ``ir-sources``
+     - Sign-off's IR run takes its sources at the five taps of each rail
+     - Four faulty configurations or runs fail, among them a moved tap and
+       a rail with four taps
+   * - ``sram-rates``
+     - Each SRAM port busy in sign-off's power run as the peak window needs
+     - An idle port, an unreadable line, a missing pin or report and a
+       stale power run fail
+   * - ``final-floorplan``
+     - The floorplan and scan targets on the final DEF
+     - Faults written into a copy of the DEF fail
+
+The hold cell bar of 1,082 is release 1.3's count (release-5) and applies
+from release 1.5. Release 1.4 holds 1,528 (signoff-11), so its layout fails
+the bar.
+
 Not covered
 -----------
 
