@@ -275,11 +275,8 @@ SCRIPTS_OUT := $(BUILD)/signoff_scripts
 SCRIPT_CASES := tests/cases/signoff_scripts
 FINAL_NETLIST := $(FINAL).v
 CLOCK_DB := $(FINAL).odb
-# Sign-off's extraction of the final layout where one is newer than its DEF,
-# else the flow's own. A sign-off folder left from an earlier layout holds
-# nets that no longer exist.
-CLOCK_SPEF = $(firstword $(shell find $(SIGNOFF_OUT)/parasitics -name 'slow*.spef' -newer $(FINAL_DEF) 2>/dev/null) \
-	$(wildcard $(PNR_DIR)/final_slow.spef))
+SIGNOFF_SLOW_SPEF := $(SIGNOFF_OUT)/parasitics/slow*.spef
+SIGNOFF_FAST_SPEF := $(SIGNOFF_OUT)/parasitics/fast*.spef
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 SPARES := $(PNR_DIR)/spares.txt
 TAPS := $(PNR_DIR)/taps.txt
@@ -289,6 +286,17 @@ RESET_TESTS := registers size128
 	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power register-duty power-lowload spare-table \
 	gate-enables view-changes hold-cells
 
+# The clock report and the hold cell count read sign-off's extractions. Each
+# must be one file, newer than the final DEF, because a sign-off folder left
+# from an earlier layout holds nets that no longer exist. $(1) is the file or
+# a pattern for it, $(2) the DEF and $(3) the script's name for the FAIL line.
+fresh_extraction = { set -- $(1); \
+	if [ ! -f $(2) ]; then echo "FAIL $(3): no DEF at $(2)"; false; \
+	elif [ ! -f "$$1" ]; then echo "FAIL $(3): no extraction matches $(1)"; false; \
+	elif [ -n "$$2" ]; then echo "FAIL $(3): more than one extraction matches $(1)"; false; \
+	elif [ -z "$$(find "$$1" -newer $(2))" ]; then echo "FAIL $(3): the extraction $$1 is older than $(2)"; false; \
+	fi; }
+
 # The views come first, since sign-off holds the committed ones to them.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS :=
@@ -296,7 +304,8 @@ SIGNOFF_FLAGS :=
 # beside it and its lines follow the other scripts'. The low-load window's
 # power and goals follow the command's own run. Synthesis comes first,
 # since the sign-off command reads its netlist and the proof would otherwise
-# write it while the command runs.
+# write it while the command runs. The scripts get sign-off's own extractions
+# whatever the command line says.
 signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 	@mkdir -p $(SCRIPTS_OUT)
 	status=0; \
@@ -304,13 +313,14 @@ signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 		echo $$? > $(SCRIPTS_OUT)/equivalence_release.status; } & \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory power-lowload || status=1; \
-	$(MAKE) --no-print-directory -k signoff-scripts-beside || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts-beside CLOCK_SPEF='$(SIGNOFF_SLOW_SPEF)' \
+		HOLD_SPEF='$(SIGNOFF_FAST_SPEF)' || status=1; \
 	wait; grep -E '^(PASS|FAIL)' $(SCRIPTS_OUT)/equivalence_release.txt; \
 	[ "$$(cat $(SCRIPTS_OUT)/equivalence_release.status)" = 0 ] || { echo "FAIL equivalence-release"; status=1; }; \
 	exit $$status
 
-SCRIPTS_BESIDE := equivalence-1-4 gate-activity scan-shift reset-sim random-start clock-report trunk-check current-density ir-sources \
-	sram-rates final-floorplan
+SCRIPTS_BESIDE := equivalence-1-4 gate-activity scan-shift reset-sim random-start clock-report hold-cells trunk-check \
+	current-density ir-sources sram-rates final-floorplan
 signoff-scripts: equivalence-release $(SCRIPTS_BESIDE)
 signoff-scripts-beside: $(SCRIPTS_BESIDE)
 
@@ -508,14 +518,34 @@ random-start:
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "PASS random starts"; else echo "FAIL random starts"; fi; exit $$status
 
-# The self-test takes a two-flop clock that passes, a copy whose second flop
-# is clocked through twelve more buffers, which must fail on skew, and a
-# trunk whose branch is reached too slowly.
+# The clock report reads sign-off's slow extraction of the final layout.
+# Outside make signoff CLOCK_SPEF may name other parasitics, such as the
+# flow's build/pnr/final_slow.spef, which must also be newer than the final
+# DEF. The self-test takes a two-flop clock that passes on its own extraction
+# and fails where that extraction is older than its DEF or missing, a copy
+# whose second flop is clocked through twelve more buffers, which must fail on
+# skew, and a trunk whose branch is reached too slowly.
+CLOCK_SPEF := $(SIGNOFF_SLOW_SPEF)
+CLOCK_CASE := $(SCRIPTS_OUT)/clock/extraction
+
 clock-report:
-	@mkdir -p $(SCRIPTS_OUT)/clock
-	@{ $(call clock_report,$(SCRIPT_CASES)/trunk/good.def,$(SCRIPT_CASES)/clock/clock.sdc,,$(SCRIPTS_OUT)/clock/good.log); } \
-		> /dev/null && echo "PASS self-test: the balanced clock passes" || \
-		{ echo "FAIL self-test: the balanced clock fails"; exit 1; }
+	@rm -rf $(CLOCK_CASE) && mkdir -p $(CLOCK_CASE)/fresh $(CLOCK_CASE)/stale $(CLOCK_CASE)/missing
+	@for case in fresh stale missing; do cp $(SCRIPT_CASES)/trunk/good.def $(CLOCK_CASE)/$$case/good.def; done
+	@for case in fresh stale; do cp $(SCRIPT_CASES)/clock/trunk_good.spef $(CLOCK_CASE)/$$case/slow_case.spef; done
+	@touch -d '1 minute ago' $(CLOCK_CASE)/fresh/good.def $(CLOCK_CASE)/stale/slow_case.spef
+	@$(call fresh_extraction,$(CLOCK_CASE)/fresh/slow*.spef,$(CLOCK_CASE)/fresh/good.def,clock report) > /dev/null && \
+		{ $(call clock_report,$(CLOCK_CASE)/fresh/good.def,$(SCRIPT_CASES)/clock/clock.sdc,$(CLOCK_CASE)/fresh/slow_case.spef,$(SCRIPTS_OUT)/clock/good.log); } \
+		> /dev/null && grep -q '^Slow corner .*extracted (slow_case.spef)' $(SCRIPTS_OUT)/clock/good.log && \
+		echo "PASS self-test: the balanced clock passes on its own extraction" || \
+		{ echo "FAIL self-test: the balanced clock fails on its own extraction"; exit 1; }
+	@! $(call fresh_extraction,$(CLOCK_CASE)/stale/slow*.spef,$(CLOCK_CASE)/stale/good.def,clock report) > $(CLOCK_CASE)/stale.txt && \
+		grep -q '^FAIL clock report: the extraction .* is older than' $(CLOCK_CASE)/stale.txt && \
+		echo "PASS self-test: the extraction older than its DEF fails, $$(cat $(CLOCK_CASE)/stale.txt)" || \
+		{ echo "FAIL self-test: the extraction older than its DEF was taken"; exit 1; }
+	@! $(call fresh_extraction,$(CLOCK_CASE)/missing/slow*.spef,$(CLOCK_CASE)/missing/good.def,clock report) > $(CLOCK_CASE)/missing.txt && \
+		grep -q '^FAIL clock report: no extraction matches' $(CLOCK_CASE)/missing.txt && \
+		echo "PASS self-test: the missing extraction fails, $$(cat $(CLOCK_CASE)/missing.txt)" || \
+		{ echo "FAIL self-test: the report ran without an extraction"; exit 1; }
 	@! { $(call clock_report,$(SCRIPT_CASES)/clock/detour.def,$(SCRIPT_CASES)/clock/clock.sdc,,$(SCRIPTS_OUT)/clock/detour.log); } \
 		> /dev/null && echo "PASS self-test: the detour fails, $$(grep -m1 '^FAIL clk skew' $(SCRIPTS_OUT)/clock/detour.log)" || \
 		{ echo "FAIL self-test: the detour was not caught"; exit 1; }
@@ -523,7 +553,8 @@ clock-report:
 		> /dev/null && grep -q '^FAIL clk trunk' $(SCRIPTS_OUT)/clock/slow_branch.log && \
 		echo "PASS self-test: the slow branch fails, $$(grep -m1 '^FAIL clk trunk' $(SCRIPTS_OUT)/clock/slow_branch.log)" || \
 		{ echo "FAIL self-test: the slow branch was not caught"; exit 1; }
-	@$(call clock_report,$(CLOCK_DB),constraints/func.sdc,$(CLOCK_SPEF),$(SCRIPTS_OUT)/clock/clock_report.log)
+	@$(call fresh_extraction,$(CLOCK_SPEF),$(FINAL_DEF),clock report) || exit 1; \
+	$(call clock_report,$(CLOCK_DB),constraints/func.sdc,$(wildcard $(CLOCK_SPEF)),$(SCRIPTS_OUT)/clock/clock_report.log)
 
 trunk-check:
 	python3 scripts/trunk_check.py --selftest
@@ -554,14 +585,38 @@ gate-enables: $(FINAL).odb
 		grep -A24 '^Mode' $(PNR_DIR)/gate_enables_$$mode.log || exit 1; \
 	done
 
+# HOLD CELLS
 # Hold cells of the final layout by the class of the endpoints that they
-# serve, at the fast corner on sign-off's parasitics where a run left them.
-HOLD_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast*.spef $(PNR_DIR)/final_fast.spef))
+# serve, at the fast corner on sign-off's fast extraction, which must be
+# newer than the final DEF as the clock report's must. HOLD_SPEF may name
+# other parasitics outside make signoff. The self-test gives the judgement a table
+# over the bar and one without its Total line, which must fail, and one at
+# the bar, which must pass.
+
+# Release 1.3's count in release-5, which is the bar of release 1.5.
+HOLD_CELL_LIMIT := 1082
+HOLD_SPEF := $(SIGNOFF_FAST_SPEF)
+HOLD_OUT := $(SCRIPTS_OUT)/hold_cells
+HOLD_CASES := $(SCRIPT_CASES)/hold_cells
+hold_cell_bar = awk -v limit=$(HOLD_CELL_LIMIT) -f scripts/hold_cell_bar.awk $(1)
 
 hold-cells: $(FINAL).odb
-	HOLD_DB=$(abspath $(FINAL).odb) HOLD_SPEF=$(abspath $(HOLD_SPEF)) \
-		$(call layout,scripts/hold_cells.tcl,$(PNR_DIR)/hold_cells.log)
-	@sed -n '/^Class/,/^Total/p' $(PNR_DIR)/hold_cells.log
+	@mkdir -p $(HOLD_OUT)
+	@! $(call hold_cell_bar,$(HOLD_CASES)/over.log) > $(HOLD_OUT)/over.txt && \
+		grep -q '^FAIL hold cells: .* above the bar' $(HOLD_OUT)/over.txt && \
+		echo "PASS self-test: the table over the bar fails, $$(grep '^FAIL' $(HOLD_OUT)/over.txt)" || \
+		{ echo "FAIL self-test: the table over the bar was not caught"; exit 1; }
+	@! $(call hold_cell_bar,$(HOLD_CASES)/no_total.log) > $(HOLD_OUT)/no_total.txt && \
+		grep -q '^FAIL hold cells: no Total line' $(HOLD_OUT)/no_total.txt && \
+		echo "PASS self-test: the table without its total fails, $$(grep '^FAIL' $(HOLD_OUT)/no_total.txt)" || \
+		{ echo "FAIL self-test: the table without its total was not caught"; exit 1; }
+	@$(call hold_cell_bar,$(HOLD_CASES)/at_bar.log) > $(HOLD_OUT)/at_bar.txt && \
+		echo "PASS self-test: the table at the bar passes, $$(grep '^PASS' $(HOLD_OUT)/at_bar.txt)" || \
+		{ echo "FAIL self-test: the table at the bar fails, $$(grep '^FAIL' $(HOLD_OUT)/at_bar.txt)"; exit 1; }
+	@$(call fresh_extraction,$(HOLD_SPEF),$(FINAL_DEF),hold cells) || exit 1; \
+	HOLD_DB=$(abspath $(FINAL).odb) HOLD_SPEF=$(abspath $(wildcard $(HOLD_SPEF))) \
+		$(call layout,scripts/hold_cells.tcl,$(HOLD_OUT)/hold_cells.log)
+	@$(call hold_cell_bar,$(HOLD_OUT)/hold_cells.log)
 
 # CLOCK CAUSES
 # Where the clock's time goes on a layout: each tap's sinks, gate levels,
