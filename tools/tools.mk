@@ -57,6 +57,10 @@ duty_simulator = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(RTL_FILES) 
 # script needs every word of a register array.
 register_duty_simulator = $(duty_simulator) +vcd_arrays
 
+# The same for the SRAM access script, whose probe binds into the kit's macro
+# models.
+sram_access_simulator = $(duty_simulator)
+
 # EQUIVALENCE
 # $(1) is the check's folder, $(2) the netlist to prove, $(3) the RTL files of
 # the reference, $(4) the synthesis stages of that RTL, given as hints, and
