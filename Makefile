@@ -286,7 +286,8 @@ TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 equivalence-1-3 scan-shift reset-sim random-start clock-report \
-	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power register-duty power-lowload spare-table \
+	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power register-duty power-lowload \
+	sram-rates-lowload spare-table \
 	gate-enables view-changes hold-cells
 
 # The views come first, since sign-off holds the committed ones to them.
@@ -632,6 +633,17 @@ power-lowload: $(FINAL_GDS)
 	signoff run $(CONFIG) -D power_window=lowload --only bench,placement,power,goals -j $(THREADS) --out $(LOWLOAD_OUT)
 	python3 scripts/clock_power.py --selftest --out $(BUILD)/clock_power_lowload
 	python3 scripts/clock_power.py --signoff-out $(LOWLOAD_OUT) --def $(FINAL_DEF) --out $(BUILD)/clock_power_lowload
+	$(MAKE) --no-print-directory sram-rates-lowload
+
+# Each SRAM's figure in that run beside the one from the accesses that the
+# simulator counts at every edge of its clock pins in the same test on the
+# RTL, and the run's total on that basis. The goal stays on sign-off's figure.
+sram-rates-lowload:
+	python3 scripts/sram_accesses.py --selftest --out $(BUILD)/sram_accesses
+	python3 scripts/sram_accesses.py --simulator "$(sram_access_simulator)" --test size128 --out $(BUILD)/sram_accesses
+	python3 scripts/sram_rates.py --selftest
+	python3 scripts/sram_rates.py --signoff-out $(LOWLOAD_OUT) --counts $(BUILD)/sram_accesses/size128.json \
+		--goal signoff/power/lowload.toml
 
 # The spare sites of the final layout, into the integration notes. RUN names
 # the run that built it, for the table's caption (make spare-table RUN=spare-1).

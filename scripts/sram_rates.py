@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "signoff_scripts", "sram_rates")
@@ -102,6 +103,43 @@ def read_instances(path):
                     raise Failed(f"{path}:{number}: unreadable line: {line.strip()}")
                 instances[words[0][:-len(".u_macro")]] = (words[1], internal, total)
     return instances
+
+
+def read_counts(path):
+    if not os.path.exists(path):
+        raise Failed(f"no SRAM access counts at {path}")
+    try:
+        with open(path) as stream:
+            found = json.load(stream)
+        counts = {}
+        for entry in found["ports"]:
+            states = {state: int(edges) for state, edges in entry["states"].items()}
+            if any(len(state) != 3 or set(state) - set("01") or edges < 0 for state, edges in states.items()):
+                raise ValueError(f"a state of {entry['instance']} port {entry['port']}")
+            counts[(entry["instance"], entry["port"])] = states
+        window = (float(found["from_ns"]), float(found["to_ns"]))
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        raise Failed(f"{path}: unreadable counts ({type(error).__name__}: {error})")
+    if found.get("state_order") != "men wen ren":
+        raise Failed(f"{path}: states not given as men wen ren")
+    return counts, window, found.get("test", "?")
+
+
+# The goal on sign-off's power figure and the window start of a load, from
+# its file in signoff/power/.
+def read_goal(path):
+    if not os.path.exists(path):
+        raise Failed(f"no power window file at {path}")
+    with open(path, "rb") as stream:
+        try:
+            window = tomllib.load(stream)
+        except tomllib.TOMLDecodeError as error:
+            raise Failed(f"{path}: {error}")
+    goals = [goal["max"] for goal in window.get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal]
+    start = window.get("power", {}).get("from_ns")
+    if len(goals) != 1 or not isinstance(start, (int, float)):
+        raise Failed(f"{path}: expected one power_mw goal with a max and a fixed from_ns")
+    return float(goals[0]), float(start)
 
 
 # LIBERTY
@@ -280,6 +318,8 @@ def run(args):
     instances = read_instances(os.path.join(args.signoff_out, "power", "instances.tsv"))
     cells = read_liberty(os.path.join(args.signoff_out, "power"))
     period = args.period_ns or clock_period(os.path.join(ROOT, "design.json"))
+    if args.counts:
+        return run_counted(args, activity, figures, instances, cells, period)
     window_ns = figures["workload_ns"]
     cycles = window_ns / period
     fill = int(FILL_SHARE * cycles / SAMPLE_CYCLES)
@@ -350,19 +390,135 @@ def run(args):
     return faults, f"{len(BUSY)} ports at their busy count, the power run of {len(counted)} SRAMs rebuilt by hand"
 
 
+# COUNTED ACCESSES
+# The same rebuild for a run whose accesses the simulator counted at every
+# edge of each SRAM clock pin, by the state of the enables. Each clock pin's
+# energy is then the sum over those states, idle edges included. The counts
+# must come from the run that sign-off measured: over the same window, with
+# each pin's edges and memory enable high time as in its activity.
+
+# A state that the Liberty leaves out costs nothing, as in the power engine.
+# The read and write states are always there (read_liberty).
+def edge_energy(pins, port, state):
+    return clock_energy(pins, port, *(bit == "1" for bit in state)) or 0.0
+
+
+def run_counted(args, activity, figures, instances, cells, period):
+    counts, counted_window, test = read_counts(args.counts)
+    goal, goal_from = read_goal(args.goal)
+    window_ns = figures["workload_ns"]
+    cycles = window_ns / period
+    span = counted_window[1] - counted_window[0]
+    print(f"window {window_ns:.1f} ns, {cycles:.0f} clk cycles at {period} ns; "
+          f"counts of test={test} from {counted_window[0]:.3f} to {counted_window[1]:.3f} ns")
+    if abs(span - window_ns) > period or abs(counted_window[0] - goal_from) > period:
+        raise Failed(f"the counts cover {counted_window[0]:.3f} to {counted_window[1]:.3f} ns, but the power run "
+                     f"{window_ns:.3f} ns from {goal_from:.3f} ns")
+    extra = sorted(f"{instance} port {port}" for instance, port in counts if instance not in instances)
+    if extra:
+        raise Failed(f"counts for SRAMs that the power run does not hold: {', '.join(extra)}")
+
+    # EACH PORT
+    other_run = []
+    stale = []
+    run_sum = fixed_sum = access_sum = 0.0
+    for instance in sorted(instances):
+        cell, internal, total = instances[instance]
+        if cell not in cells:
+            raise Failed(f"no Liberty for {instance} ({cell})")
+        pins = cells[cell]
+        counted_clock = 0.0
+        for port in (port for port in "AB" if f"{port}_CLK" in pins):
+            if (instance, port) not in counts:
+                raise Failed(f"no count for {instance} port {port}")
+            states = counts[(instance, port)]
+            edges = sum(states.values())
+            reads = states.get("101", 0)
+            writes = states.get("110", 0) + states.get("111", 0)
+            accesses = sum(number for state, number in states.items() if state[0] == "1")
+            activity_edges = pin(activity, instance, f"{port}_CLK")[0] * window_ns * 1e-9 / 2
+            enable_high = pin(activity, instance, f"{port}_MEN")[1] * cycles
+            same = abs(edges - activity_edges) <= 2 * ROUNDING and abs(accesses - enable_high) <= 2 * ROUNDING
+            if not same:
+                other_run.append(f"{instance} port {port}")
+            energy = sum(number * edge_energy(pins, port, state) for state, number in states.items())
+            counted_clock += energy / window_ns
+            access_sum += (reads * edge_energy(pins, port, "101") + writes * edge_energy(pins, port, "110")) / window_ns
+            engine_reads = weighted(activity, instance, port, (True, False, True), activity_edges)
+            engine_writes = weighted(activity, instance, port, (True, True, False), activity_edges)
+            print(f"{'PASS' if same else 'FAIL'} {instance} port {port}: reads {reads}, writes {writes} on {edges} "
+                  f"clock edges, {accesses} with the memory enable; the activity gives {activity_edges:.1f} edges "
+                  f"and the memory enable high for {enable_high:.1f} cycles, and the power run weights "
+                  f"{engine_reads:.1f} reads and {engine_writes:.1f} writes")
+
+        # EACH SRAM
+        by_pin = combined_mw(pins, activity, instance)
+        by_hand = sum(by_pin.values())
+        clock = sum(power for name, power in by_pin.items() if name.endswith("_CLK"))
+        fixed = total - clock + counted_clock
+        run_sum += total
+        fixed_sum += fixed
+        rebuilt = abs(by_hand - internal) <= max(REPRODUCED * internal, 1e-6)
+        if not rebuilt:
+            stale.append(instance)
+        print(f"{'PASS' if rebuilt else 'FAIL'} {instance}: sign-off {total:.3f} mW, internal {internal:.4f} mW and "
+              f"{by_hand:.4f} mW by hand, clock pins {clock:.4f} mW; with the clock pins' energy from the counted "
+              f"edges {fixed:.3f} mW")
+
+    # TOTALS
+    total = figures["power_mw"]
+    counted_total = total - run_sum + fixed_sum
+    print(f"SRAM accesses at the Liberty access energies: {access_sum:.3f} mW, "
+          f"against the power run's {figures['macro_power_mw']:.3f} mW for the SRAMs")
+    print(f"SRAMs with the counted edges: {fixed_sum:.3f} mW against sign-off's {run_sum:.3f} mW")
+    print(f"total of test={test}: sign-off {total:.3f} mW, with the counted SRAM edges {counted_total:.3f} mW")
+    if counted_total > goal:
+        print(f"OVER GOAL: with the counted SRAM accesses the block draws {counted_total:.3f} mW, "
+              f"{counted_total - goal:.3f} mW over the {goal:.1f} mW goal, which is judged on sign-off's "
+              f"{total:.3f} mW")
+    else:
+        print(f"With the counted SRAM accesses the block draws {counted_total:.3f} mW, {goal - counted_total:.3f} mW "
+              f"under the {goal:.1f} mW goal, which is judged on sign-off's {total:.3f} mW")
+    faults = []
+    if other_run:
+        faults.append(f"the counts of {len(other_run)} ports differ from the power run's activity, so they "
+                      "come from another run")
+    if stale:
+        faults.append(f"the power run's internal power is not the Liberty and activity combined by hand for "
+                      f"{len(stale)} of {len(instances)} SRAMs, so the counted figures do not correct it")
+    return faults, f"{len(counts)} counted ports, the power run of {len(instances)} SRAMs rebuilt by hand"
+
+
 # SELF-TEST
 # A window with every port at its busy count passes. Copies with an idle input
 # buffer, an unreadable activity line, a missing pin and a missing report must
 # fail, and so must one whose power run counts the accesses of u_outbuf1, as a
-# mended power engine would.
+# mended power engine would. With counts, the good window passes and must say
+# that it is over the case's goal, while counts that lack a port or differ
+# from the activity, a missing or unreadable counts file and the stale run
+# must fail.
 
 def selftest(args):
+    counts = os.path.join(CASES, "counts")
     expected = {"good": (0, "PASS SRAM rates"), "idle": (1, "FAIL u_in_buffer.u_inbuf1 port A"),
                 "unparsed": (1, "unreadable line"), "no_pin": (1, "no activity for"),
-                "no_report": (1, "no sign-off report"), "stale": (1, "FAIL u_out_buffer.u_outbuf1: power run")}
+                "no_report": (1, "no sign-off report"), "stale": (1, "FAIL u_out_buffer.u_outbuf1: power run"),
+                "counted": (0, "the block draws 38.401 mW, 2.401 mW over the 36.0 mW goal"),
+                "no_count": (1, "no count for u_fft.u_banks.u_bank0 port B"),
+                "other_run": (1, "FAIL u_in_buffer.u_inbuf0 port A"),
+                "no_counts": (1, "no SRAM access counts at"),
+                "unreadable_counts": (1, "unreadable counts"),
+                "counted_stale": (1, "FAIL u_out_buffer.u_outbuf1: sign-off")}
+    counted = {"counted": ("good", "good.json"), "no_count": ("good", "no_port.json"),
+               "other_run": ("good", "other_run.json"), "no_counts": ("good", "missing.json"),
+               "unreadable_counts": ("good", "unreadable.json"),
+               "counted_stale": ("stale", "good.json")}
     failures = 0
     for case, (code, text) in expected.items():
-        command = [sys.executable, os.path.abspath(__file__), "--signoff-out", os.path.join(CASES, case)]
+        folder, counts_file = counted.get(case, (case, None))
+        command = [sys.executable, os.path.abspath(__file__), "--signoff-out", os.path.join(CASES, folder)]
+        if counts_file:
+            command += ["--counts", os.path.join(counts, counts_file), "--goal", os.path.join(counts, "goal.toml")]
         result = subprocess.run(command, capture_output=True, text=True, timeout=60)
         hit = [line for line in result.stdout.splitlines() if text in line]
         right = (result.returncode != 0) == bool(code) and hit
@@ -376,6 +532,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff-out", help="a sign-off run's folder with activity/, power/ and report.json")
     parser.add_argument("--period-ns", type=float, help="clk period; default: design.json's")
+    parser.add_argument("--counts", help="the SRAM access script's counts of the run, instead of the busy counts")
+    parser.add_argument("--goal", default=os.path.join(ROOT, "signoff", "power", "lowload.toml"),
+                        help="the power window file with the goal and window start of the counted run")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     what = "SRAM rates self-test" if args.selftest else "SRAM rates"
