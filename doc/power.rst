@@ -121,6 +121,17 @@ gate's tap so that the unit gates' trees meet the group tap on the routes
 (:doc:`../runs/flow_modes`), and every tap's pads switch on every edge. The
 11 pads above the four unit gates draw 0.22 mW at 1.92 MS/s.
 
+The SRAM figures at 1.92 MS/s are the power run's, which loses most of the
+accesses behind a clock gate (see below). The FFT banks, the output buffers
+and the estimate memories sit behind unit gates that are open in under 8% of
+the cycles there. With each SRAM's clock energy taken from the accesses
+counted in the same run, the twelve SRAMs draw 1.12 mW instead of 0.38 mW,
+and the FFT banks account for 0.65 mW of the difference. The run then draws
+4.998 mW (lowload-6, :doc:`../runs/sram_power_lowload`). That is 0.002 mW
+under the goal, far less than the uncertainty of the SRAM model. The goal is
+judged on sign-off's figure, and ``make power-lowload`` prints the counted
+total beside it.
+
 The static drop at peak power is 1.74 mV (0.145%) on VDD and 1.95 mV
 (0.163%) on VSS (signoff-11), and the worst current density is 61% of the
 limit, on the VDD Metal1 rail at (994.14, 695.52), 34 um west of the centre

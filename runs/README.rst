@@ -901,3 +901,12 @@ every run.
      - 0
      - 0.582
      - :doc:`release`
+   * - lowload-6
+     - ``make power-lowload`` at f1f873f on the layout of signoff-11: sign-off 4.26 mW as in lowload-5, and 4.998 mW with every SRAM's clock energy from the accesses counted in the same run (SRAMs 1.12 mW, not 0.38)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`sram_power_lowload`
