@@ -444,6 +444,106 @@ An early SRAM clock gives the read path and the input hold the same margin,
 and costs 0.4 ns of the SRAM input setup, which has about 5 ns to spare.
 0.4 ns stays inside the 0.6 ns skew target.
 
+Clock plan of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 aims at an insertion of at most 2.6 ns and a skew of at most
+0.45 ns on sign-off's parasitics, against 2.814 and 0.533 ns in release 1.4.
+The causes are in :doc:`../runs/clock_causes`. The plan keeps the trunk's
+route, the branch at the core's centre and one tap for each unit gate, and
+changes the rest as follows.
+
+- **Trunk.** Four ``sg13g2_buf_16`` at most 700 um apart
+  (``trunk_step``) in place of seven at 340 um: one at the pin's end of the
+  channel, one where the trunk turns east, one along the band and the last
+  at the centre. A stage's wire at the rule's width adds about 0.03 ns at the
+  slow corner and keeps the edge well inside the slew limit, while each
+  buffer costs 0.11 ns, so the branch comes about 0.26 ns earlier
+  (0.59 against 0.85 ns).
+- **Group taps by register count.** The registers that no unit gate
+  clocks, 1,496 of them behind 49 small gates and 123 ungated, are cut by
+  location into groups of about 600 (``clock_tap_sinks``), where a small gate
+  now counts with the registers behind it. That gives two group taps in place
+  of one die-wide tap, so no group tree spans the core.
+- **No pads on placement estimates.** Placement estimates read a long tree
+  0.3 ns faster than its routes, so the clock stage no longer pads any tap,
+  and it no longer repairs hold, since the paths between taps are not yet
+  balanced there.
+- **Balance on routes, then on extracted wires.** The global-route stage
+  pads each early tap to within 50 ps of the latest tap's mean before its
+  hold repair. The ECO stage reads the routed wires as sign-off extracts them
+  and pads a tap again where it is still more than 50 ps early, before its
+  own hold repair. Every pad that is left is listed in the run record with the
+  reason for it.
+- **Extraction as sign-off's.** Every extraction of the flow (routing, ECO,
+  final figures and hand-off SPEF) takes each cut at the technology LEF's
+  resistance and the slow and fast corners at sign-off's capacitance scale
+  (1.12 and 0.88, ``corner_capacitance_scale``). On release-6's layout that
+  brought every clock pin within 4 to 36 ps of sign-off's arrival.
+- **Spare flops** are padded against the mean of their own tap's
+  registers, since the taps are balanced only later.
+- **SRAM leads.** No read path needs a lead: each memory's worst read path
+  had 1.08 ns of slack or more at its lead in release-6. The lead serves the
+  inputs' hold alone, which the kit's memories set at 0.34 to 0.40 ns at the
+  fast corner. The window stays at 0.1 to 0.3 ns ahead of the interface
+  registers' mean. The input registers stay on their own branches: on the
+  SRAM's branch they would see the edge with it, and each input would need
+  the memory's whole hold time in delay cells.
+- **Hold cells.** Hold repair takes delay cells only (``hold_dont_use``
+  keeps ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out), so an input that needs
+  0.2 ns takes one cell instead of several. The SRAM clock pins carry the
+  constraints' own 0.05 ns of hold uncertainty in repair, without the extra
+  0.05 ns of release 1.4, because the ECO stage repairs what is left on
+  sign-off's parasitics.
+- **Scan chains** are stitched after the clock tree, by tap, gate and leaf
+  net (see Scan below).
+
+.. list-table:: Taps planned for release 1.5, with the arrivals expected at
+   the slow corner on sign-off's parasitics (ns)
+   :header-rows: 1
+
+   * - Tap
+     - Sinks
+     - Region (um)
+     - Gate levels
+     - Expected mean
+   * - ``clock_tap_group_0``
+     - 817: front end, input buffers, hop controller, their small gates
+     - 72-1112 by 100-1280
+     - 0 or 1
+     - 2.30 to 2.40
+   * - ``clock_tap_group_1``
+     - 735: registers, framing, bridge's core side, FFT and demapper control
+     - 422-1794 by 48-1168
+     - 0 or 1
+     - 2.30 to 2.40
+   * - ``clock_tap_gate_2``, realigner
+     - 548
+     - 418-1155 by 388-1227
+     - 1 or 2
+     - 2.30 to 2.40
+   * - ``clock_tap_gate_3``, output buffer
+     - 421
+     - 1346-1965 by 731-1168
+     - 1 or 2
+     - 2.30 to 2.40
+   * - ``clock_tap_gate_4``, FFT
+     - 943
+     - 585-1827 by 373-1060
+     - 1 or 2
+     - 2.25 to 2.35
+   * - ``clock_tap_gate_5``, demapper
+     - 634
+     - 907-2000 by 70-822
+     - 1 or 2
+     - 2.30 to 2.40
+
+The SRAM clock pins are expected 0.1 to 0.3 ns ahead of their registers'
+means, the earliest near 2.03 ns, and the latest register near 2.46 ns.
+The unit taps need no pad where their trees are deepest, and the group taps,
+whose registers pass one gate at most and about five tree buffers, take the
+most pads.
+
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
