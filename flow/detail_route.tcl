@@ -42,7 +42,7 @@ set wiring_faults [check_wiring]
 save_stage 10_detail_route
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_signoff_extraction $results_dir/route
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 3 \
   > $reports_dir/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -fields {slew cap fanout} -digits 3 \

@@ -10,15 +10,9 @@ foreach {layer adjustment} $route_layer_adjustments {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The extraction rules hold one process corner, so every scene reads the
-# same file.
 proc read_extraction {name} {
-  global platform_dir results_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results_dir/$name.spef
-  foreach scene [get_scenes] {
-    read_spef -corner [get_name $scene] $results_dir/$name.spef
-  }
+  global results_dir
+  read_signoff_extraction $results_dir/$name
 }
 
 proc timing_figures {} {

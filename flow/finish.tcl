@@ -26,12 +26,8 @@ write_verilog -remove_cells $fill_cells $results_dir/11_final.v
 write_sdc $results_dir/final.sdc
 
 # PARASITICS
-# The platform's rules hold one process corner, so both corners' files come
-# from the same extraction.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final_slow.spef
-file copy -force $results_dir/final_slow.spef $results_dir/final_fast.spef
-read_spef $results_dir/final_slow.spef
+# At sign-off's max RC for the slow corner and min RC for the fast one.
+read_signoff_extraction $results_dir/final {slow fast}
 
 # FINAL TIMING
 foreach corner {slow fast} {

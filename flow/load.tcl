@@ -127,6 +127,44 @@ proc repair_hold {} {
   set_mode func
 }
 
+# Extraction of the routed database as sign-off extracts it, written to
+# PREFIX_CORNER.spef for each corner named and read into that corner's scenes.
+# The corners default to those of the loaded scenes.
+proc read_signoff_extraction {prefix {corners ""}} {
+  global platform_dir cut_resistance corner_capacitance_scale
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $prefix.spef
+  set source [open $prefix.spef]
+  set text [read $source]
+  close $source
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "no '*C_UNIT 1 PF' line in $prefix.spef"
+  }
+  if {$corners eq ""} {
+    set corners [lsort -unique [lmap scene [get_scenes] {lindex [split [get_name $scene] _] end}]]
+  }
+  set files {}
+  foreach corner $corners {
+    set scale [dict get $corner_capacitance_scale $corner]
+    set copy [open ${prefix}_$corner.spef w]
+    puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $copy
+    dict set files $corner ${prefix}_$corner.spef
+  }
+  file delete $prefix.spef
+  foreach scene [get_scenes] {
+    set corner [lindex [split [get_name $scene] _] end]
+    if {[dict exists $files $corner]} {
+      read_spef -corner [get_name $scene] [dict get $files $corner]
+    }
+  }
+  return $files
+}
+
 # The nets of the reset trees: from the ports and pins named in
 # reset_tree_roots through every buffer behind them.
 proc reset_tree_nets {} {

@@ -166,6 +166,15 @@ set sram_clock_driver sg13g2_buf_16           ;# least drive of a net that an SR
 set clock_insertion_target 3.0                ;# ns at the slow corner, the specification's
 set clock_skew_target 0.6
 
+# EXTRACTION
+# As sign-off extracts: each cut at the technology LEF's resistance (the
+# platform's estimate settings write a tenth of it into the database), and the
+# capacitance of the slow and fast corners at sign-off's max and min RC, which
+# it writes as the C_UNIT of its SPEF files. The typical corner takes the
+# nominal extraction.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohm
+set corner_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
 # TIMING REPAIR
 set setup_margin 0.1                          ;# ns, kept by hold repair, global routing reads worse than the placement
 set setup_repair_margin 0.5                   ;# ns, sign-off reads the multiplier paths 0.1 ns below the flow

@@ -124,12 +124,8 @@ if {$view in {func shift}} {
   }
 
   # PARASITICS
-  # The platform's rules hold one process corner, so every corner's file is
-  # the same extraction.
-  set spef $views_dir/${design_top}_$view.spef
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  # At the corner's RC, as sign-off extracts it.
+  read_signoff_extraction $views_dir/${design_top} [list $view]
 
   # TIMING MODEL
   set model $views_dir/${design_top}_$view.lib
