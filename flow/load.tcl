@@ -104,7 +104,7 @@ proc read_hold_modes {} {
 # hold uncertainty on the SRAM clock pins of every mode while the repair runs,
 # and the clocks' own uncertainty holds again after it.
 proc repair_hold {} {
-  global hold_margin sram_hold_uncertainty setup_margin macro_masters
+  global hold_margin sram_hold_uncertainty setup_margin macro_masters hold_dont_use
   set clock_pins {}
   foreach master $macro_masters {
     foreach sram [get_cells -quiet -hierarchical * -filter "ref_name==$master"] {
@@ -119,7 +119,11 @@ proc repair_hold {} {
     set_mode $mode
     set_clock_uncertainty -hold $sram_hold_uncertainty $clock_pins
   }
+  # Delay cells only, so that each end needing hold gets one cell where a
+  # chain of the smallest buffers would take several.
+  set_dont_use $hold_dont_use
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  unset_dont_use $hold_dont_use
   foreach mode $modes {
     set_mode $mode
     unset_clock_uncertainty -hold $clock_pins

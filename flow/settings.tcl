@@ -179,7 +179,8 @@ set corner_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
 set setup_margin 0.1                          ;# ns, kept by hold repair, global routing reads worse than the placement
 set setup_repair_margin 0.5                   ;# ns, sign-off reads the multiplier paths 0.1 ns below the flow
 set hold_margin 0.05                          ;# ns, sign-off reads above the flow here
-set sram_hold_uncertainty 0.1                 ;# ns at the SRAM clock pins during hold repair, the constraints' 0.05 and 0.05 more
+set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2}  ;# left to the delay cells in hold repair
+set sram_hold_uncertainty 0.05                ;# ns at the SRAM clock pins during hold repair, the constraints' own, since the ECO stage mends the rest on sign-off's parasitics
 set electrical_margin 10                      ;# percent under the slew and capacitance limits, since extraction reads above the estimate
 
 # ROUTING
