@@ -201,21 +201,28 @@ foreach iterm $clock_sinks {
   if {$registers > $clock_gate_tap_sinks} {
     lappend gate_sinks [list $registers $x $y $iterm]
   } else {
-    lappend ungated_sinks [list $x $y $iterm]
+    lappend ungated_sinks [list $x $y $iterm [expr {max(1, $registers)}]]
   }
 }
 
 # The branch drives at most clock_fanout_limit taps, so past that the
 # smallest of the large gates join the groups.
+# A small gate counts with the registers behind it, since its tree hangs on
+# the group's tap.
+proc sink_weight {sinks} {
+  return [tcl::mathop::+ 0 {*}[lmap sink $sinks {lindex $sink 3}]]
+}
+
 while {[llength $gate_sinks] > 0 && [llength $gate_sinks] +
-       max(1, int(round([llength $ungated_sinks] / double($clock_tap_sinks)))) > $clock_fanout_limit} {
+       max(1, int(round([sink_weight $ungated_sinks] / double($clock_tap_sinks)))) > $clock_fanout_limit} {
   set smallest [lindex [lsort -integer -index 0 $gate_sinks] 0]
-  lappend ungated_sinks [lrange $smallest 1 end]
+  lassign $smallest registers x y iterm
+  lappend ungated_sinks [list $x $y $iterm $registers]
   set gate_sinks [lsearch -all -inline -not -exact $gate_sinks $smallest]
 }
-set gate_sinks [lmap sink $gate_sinks {lrange $sink 1 end}]
+set gate_sinks [lmap sink $gate_sinks {lassign $sink registers x y iterm; list $x $y $iterm $registers}]
 
-# Cuts the sinks at a quantile of the longer side of their box, in
+# Cuts the sinks at a weighted quantile of the longer side of their box, in
 # proportion to the groups on each side.
 proc split_by_location {sinks groups} {
   if {$groups <= 1 || [llength $sinks] < 2} {
@@ -227,12 +234,22 @@ proc split_by_location {sinks groups} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
   set first [expr {$groups / 2}]
-  set cut [expr {int(round([llength $sorted] * double($first) / $groups))}]
+  set wanted [expr {[sink_weight $sorted] * double($first) / $groups}]
+  set cut 0
+  set weight 0
+  foreach sink $sorted {
+    if {$cut > 0 && $weight + [lindex $sink 3] / 2.0 > $wanted} {
+      break
+    }
+    set weight [expr {$weight + [lindex $sink 3]}]
+    incr cut
+  }
+  set cut [expr {min($cut, [llength $sorted] - 1)}]
   return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $first] \
                  [split_by_location [lrange $sorted $cut end] [expr {$groups - $first}]]]
 }
 
-set group_count [expr {max(1, int(round([llength $ungated_sinks] / double($clock_tap_sinks))))}]
+set group_count [expr {max(1, int(round([sink_weight $ungated_sinks] / double($clock_tap_sinks))))}]
 set tap_groups [split_by_location $ungated_sinks $group_count]
 foreach gate $gate_sinks {
   lappend tap_groups [list $gate]
@@ -261,8 +278,8 @@ foreach group $tap_groups {
   set xs [lmap sink $group {lindex $sink 0}]
   set ys [lmap sink $group {lindex $sink 1}]
   set gate_count [llength [lmap sink $group {expr {[is_clock_gate [[lindex $sink 2] getInst]] ? 1 : [continue]}}]]
-  puts [format "Tap %-24s %4d sinks, %3d of them clock gates, about (%.0f, %.0f) um" $name [llength $group] \
-    $gate_count \
+  puts [format "Tap %-24s %4d sinks, %3d of them clock gates, %4d registers, about (%.0f, %.0f) um" $name \
+    [llength $group] $gate_count [expr {$gated ? [lindex $group 0 3] : [sink_weight $group]}] \
     [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
     [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
   lappend tap_nets $net
@@ -636,14 +653,11 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# BALANCE THE BRANCHES
-# The builder balances each tap's tree alone, so early taps get pads.
-set pads [pad_early_taps $tap_nets clock_pad {estimate_parasitics -placement}]
+# TAP DRIVERS
 # The taps' input pins carry the drawn trunk wire, so no repair may resize
-# them from here on.
-foreach pad $pads {
-  set_dont_touch $pad
-}
+# them from here on. The taps are balanced in the ECO stage, on the routed
+# wires as sign-off extracts them: placement estimates read the long wires of
+# a die-wide tree 0.3 ns faster than the routes do.
 foreach net $tap_nets {
   set_dont_touch [get_cells [[[driver_of $net] getInst] getName]]
 }
@@ -862,22 +876,43 @@ estimate_parasitics -placement
 # SPARE FLOPS ON TIME
 # A far spare hangs near the root of its gate's tree and sees the edge up to
 # 0.35 ns before the registers around it, which sets the clock's skew. Each
-# spare earlier than the mean of the clk registers by more than
+# spare earlier than the mean of its own tap's registers by more than
 # spare_clock_early gets buffers in front of its clock pin, so that a fix
-# that uses it is also timed like its neighbours.
-set register_pins {}
-foreach pin [clock_sinks_below [$block findNet clock_trunk_0]] {
-  set inst [$block findInst [lindex [split $pin /] 0]]
-  if {![[$inst getMaster] isBlock] && ![string match $clock_spare_flops [$inst getName]]} {
-    lappend register_pins $pin
+# that uses it is also timed like its neighbours. The own tap's mean is the
+# reference, since the taps are balanced against each other only later.
+proc tap_of {net} {
+  while {![string match clock_tap_* [$net getName]]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
   }
+  return [$net getName]
 }
-set register_mean [mean_arrival $register_pins]
+
+set tap_means {}
+foreach net $tap_nets {
+  set register_pins {}
+  foreach pin [clock_sinks_below $net] {
+    set inst [$block findInst [lindex [split $pin /] 0]]
+    if {![[$inst getMaster] isBlock] && ![string match $clock_spare_flops [$inst getName]]} {
+      lappend register_pins $pin
+    }
+  }
+  dict set tap_means [$net getName] [mean_arrival $register_pins]
+}
 set spare_pads 0
 set spare_padded 0
 foreach entry $spare_flops {
   set iterm [lindex $entry 0]
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set tap [tap_of [$iterm getNet]]
+  if {$tap eq ""} {
+    error "spare $pin hangs on no tap"
+  }
+  set register_mean [dict get $tap_means $tap]
   set before [arrival $pin]
   set count 0
   while {[arrival $pin] < $register_mean - $spare_clock_early && $count < $spare_pad_limit} {
@@ -890,11 +925,11 @@ foreach entry $spare_flops {
   }
   if {$count > 0} {
     incr spare_padded
-    puts [format "Spare %-24s %.3f ns, %.3f ns after %d buffers" [[$iterm getInst] getName] $before [arrival $pin] $count]
+    puts [format "Spare %-24s %.3f ns, %.3f ns after %d buffers, %s mean %.3f ns" [[$iterm getInst] getName] $before \
+      [arrival $pin] $count $tap $register_mean]
   }
 }
-puts [format "Spare flops %d of %d padded with %d buffers, register mean %.3f ns" \
-  $spare_padded [llength $spare_flops] $spare_pads $register_mean]
+puts [format "Spare flops %d of %d padded with %d buffers" $spare_padded [llength $spare_flops] $spare_pads]
 detailed_placement
 estimate_parasitics -placement
 
@@ -949,19 +984,18 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup at the slow corner in the functional mode, hold at both corners in
-# both modes.
+# Setup at the slow corner in the functional mode. Hold waits for the global
+# routes, where the taps are balanced: a path between two taps that still
+# differ here would get hold cells that the balance makes useless.
 repair_timing -setup -setup_margin $setup_repair_margin -skip_pin_swap
-read_hold_modes
-estimate_parasitics -placement
-repair_hold
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/cts_placement.rpt
 estimate_parasitics -placement
 
 # CLOCK FIGURES
 # Insertion and skew at the slow corner over every register and macro clock
-# pin, the SRAM offsets included.
+# pin, the SRAM offsets included. Skew is judged after the taps are balanced
+# in the ECO stage.
 set faults {}
 foreach root [list [$block findNet clock_trunk_0] [$block findNet reg_clk]] clock {clk reg_clk} {
   set sinks [clock_sinks_below $root]
@@ -975,8 +1009,8 @@ foreach root [list [$block findNet clock_trunk_0] [$block findNet reg_clk]] cloc
   set skew [expr {$latest - $earliest}]
   puts [format "Clock %-8s %5d sinks, insertion %.3f to %.3f ns, skew %.3f ns (targets %.1f and %.1f)" \
     $clock [llength $sinks] $earliest $latest $skew $clock_insertion_target $clock_skew_target]
-  if {$latest > $clock_insertion_target || $skew > $clock_skew_target} {
-    lappend faults "$clock misses its insertion or skew target"
+  if {$latest > $clock_insertion_target} {
+    lappend faults "$clock misses its insertion target"
   }
 }
 

@@ -158,6 +158,26 @@ set snapshot [placement_snapshot]
 # Hold repair keeps the setup margin of the earlier stages, so it never
 # spends setup slack that the routed wires still need.
 global_route -start_incremental
+
+# TAP BALANCE
+# The taps were balanced on global routes, which read them up to 0.14 ns
+# apart from the routed wires. On the routed wires, as sign-off extracts
+# them, an early tap gets pads at its root here, before hold repair. The new
+# nets between pads are a few microns long and count as ideal until the
+# extraction after routing.
+set tap_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^clock_tap_(group|gate)_[0-9]+$} [$net getName]]} {
+    lappend tap_nets $net
+  }
+}
+if {[llength $tap_nets] == 0} {
+  error "no clock taps"
+}
+foreach pad [pad_early_taps $tap_nets clock_eco_pad {}] {
+  set_dont_touch $pad
+}
+
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_hold
 

@@ -20,9 +20,11 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -verbose -critical_nets_percentage 0
 
 # TAPS ON GLOBAL ROUTES
-# The clock stage balances the taps on placement estimates, which read the
-# group tap's long wires about 0.18 ns faster against the unit gates' taps
-# than the routes do. The early taps get more pads here, before hold repair.
+# Each tap's tree is built alone, so the taps are balanced here, on the
+# routes, before hold repair sees the paths between them. Placement
+# estimates read a die-wide tree's long wires 0.3 ns faster than the routes
+# do, so no tap is padded before this. The ECO stage trims the balance on the
+# routed wires.
 estimate_parasitics -global_routing
 set tap_nets {}
 foreach net [$block getNets] {

@@ -137,7 +137,7 @@ set placed_setup_target -0.41                 ;# ns, 5% of the clk period
 
 # CLOCK TREE
 set trunk_buffer sg13g2_buf_16
-set trunk_step 340.0                          ;# um between trunk buffers
+set trunk_step 700.0                          ;# um between trunk buffers, each stage's wire at the rule's width well within the slew limit
 set trunk_layers Metal3:Metal4
 set trunk_rule_layers Metal2:Metal4           ;# the via pads on Metal2 too
 set trunk_rule_scale 2                        ;# width and spacing over the layers' minimum
