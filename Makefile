@@ -65,21 +65,21 @@ $(eval $(call layout_stage,macros,2_macros,$(PNR_DIR)/1_floorplan.odb flow/pins.
 $(eval $(call layout_stage,scan_swap,3_scan_swap,$(PNR_DIR)/2_macros.odb))
 $(eval $(call layout_stage,pdn,4_grid,$(PNR_DIR)/3_scan_swap.odb))
 $(eval $(call layout_stage,place,5_global_place,$(PNR_DIR)/4_grid.odb))
-$(eval $(call layout_stage,scan_stitch,6_scan_stitch,$(PNR_DIR)/5_global_place.odb))
-$(eval $(call layout_stage,spares,6_1_spares,$(PNR_DIR)/6_scan_stitch.odb))
+$(eval $(call layout_stage,spares,6_1_spares,$(PNR_DIR)/5_global_place.odb))
 $(eval $(call layout_stage,detail_place,7_detail_place,$(PNR_DIR)/6_1_spares.odb))
-
 $(eval $(call layout_stage,cts,8_cts,$(PNR_DIR)/7_detail_place.odb))
-$(eval $(call layout_stage,global_route,9_global_route,$(PNR_DIR)/8_cts.odb))
+$(eval $(call layout_stage,scan_stitch,8_1_scan_stitch,$(PNR_DIR)/8_cts.odb))
+$(eval $(call layout_stage,global_route,9_global_route,$(PNR_DIR)/8_1_scan_stitch.odb))
 $(eval $(call layout_stage,detail_route,10_detail_route,$(PNR_DIR)/9_global_route.odb))
 $(eval $(call layout_stage,eco,10_1_eco,$(PNR_DIR)/10_detail_route.odb))
 $(eval $(call layout_stage,finish,11_final,$(PNR_DIR)/10_1_eco.odb))
 
-PLACED := $(PNR_DIR)/7_detail_place
+# The continuous flow ends at the scan stitch, the first stage with chains.
+PLACED := $(PNR_DIR)/8_1_scan_stitch
 
 # Lists that the stages write beside their databases.
 $(PNR_DIR)/taps.txt: $(PNR_DIR)/4_grid.odb ;
-$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/6_scan_stitch.odb ;
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/8_1_scan_stitch.odb ;
 $(PNR_DIR)/spares.txt: $(PNR_DIR)/6_1_spares.odb ;
 
 # RELEASE LAYOUT
@@ -163,9 +163,11 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS)
 views: $(VIEWS_DIR)/$(TOP).lef
 
 # CHECKS
-# The continuous flow runs synthesis through global placement and the checks
-# of the placement stage (unconstrained endpoints, constraints that match
-# nothing, macros, supplies), then the early sign-off run on the placed design.
+# The continuous flow runs synthesis through the clock tree and the scan
+# stitch, with the checks of the placement stage (unconstrained endpoints,
+# constraints that match nothing, macros, supplies) and the stitch stage's
+# own, then the early sign-off run and the floorplan check, chains included,
+# on the stitched design.
 ci-flow: $(PLACED).odb early check-floorplan
 
 early: $(PLACED).odb
@@ -225,7 +227,7 @@ pin-stage-selftest: $(PNR_DIR)/1_floorplan.odb
 	done < $(PIN_CASES)/stage_faults.txt; \
 	exit $$status
 
-picture: $(PLACED).odb
+picture: $(PNR_DIR)/7_detail_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 routed-picture: $(FINAL).odb

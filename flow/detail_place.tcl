@@ -67,13 +67,13 @@ if {[llength $unmatched_constraints] > 0} {
   lappend faults "[llength $unmatched_constraints] constraints match nothing"
 }
 
-check_setup -verbose -unconstrained_endpoints > $reports_dir/unconstrained.rpt
-set report [open $reports_dir/unconstrained.rpt]
-set unconstrained [string trim [read $report]]
-close $report
-if {$unconstrained ne ""} {
-  puts $unconstrained
-  lappend faults "unconstrained endpoints"
+# The scan inputs stay open until the chains are stitched after the clock
+# tree, and the stitch stage runs this check again with none passed over.
+lassign [unconstrained_endpoints $reports_dir/unconstrained.rpt] unconstrained open_scan_inputs
+puts "Unconstrained endpoints [llength $unconstrained], open scan inputs $open_scan_inputs passed over"
+if {[llength $unconstrained] > 0} {
+  puts [join $unconstrained \n]
+  lappend faults "[llength $unconstrained] unconstrained endpoints"
 }
 
 lassign [core_box] core_llx core_lly core_urx core_ury

@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set ::clock_tree_built 1
-load_stage 8_cts both
+load_stage 8_1_scan_stitch both
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 

@@ -127,6 +127,32 @@ proc repair_hold {} {
   set_mode func
 }
 
+# Endpoints that no constraint reaches, less the scan inputs that are still
+# open, and the count of those. The timer's report goes to REPORT_FILE.
+proc unconstrained_endpoints {report_file} {
+  set open_inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SCD]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      dict set open_inputs "[string map {\\ {}} [$inst getName]]/SCD" 1
+    }
+  }
+  check_setup -verbose -unconstrained_endpoints > $report_file
+  set report [open $report_file]
+  set lines [split [read $report] \n]
+  close $report
+  set endpoints {}
+  foreach line $lines {
+    set pin [string trim $line]
+    if {$pin eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $pin] ||
+        [dict exists $open_inputs $pin]} {
+      continue
+    }
+    lappend endpoints $pin
+  }
+  return [list $endpoints [dict size $open_inputs]]
+}
+
 # The nets of the reset trees: from the ports and pins named in
 # reset_tree_roots through every buffer behind them.
 proc reset_tree_nets {} {
@@ -169,6 +195,42 @@ proc is_clock_buffer {inst} {
 
 proc is_clock_gate {inst} {
   return [string match {*lgcp*} [[$inst getMaster] getName]]
+}
+
+# A flop's branch is the list of clock nets from its clock port down to the
+# leaf net on its clock pin, through clock gates (CLK) and buffers (their one
+# input). The port gives the flop's domain.
+proc clock_branch {iterm} {
+  set branch {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $branch] < 64} {
+    set branch [linsert $branch 0 [$net getName]]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $branch
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} {
+        lappend inputs $candidate
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "[[$iterm getInst] getName]: its clock reaches no clock port"
 }
 
 # Register and macro clock pins below a net, through buffers and gates.

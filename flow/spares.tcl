@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-load_stage 6_scan_stitch
+load_stage 5_global_place
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [core_box] core_llx core_lly core_urx core_ury
@@ -151,8 +151,8 @@ if {[llength $sites] != $spare_site_count} {
 # known from power-up. The timer reports a register with a tied clock as
 # unclocked, which sign-off fails, so the flop's clock pin goes on the gated
 # clock of the nearest fine clock gate of the core clock. It then sees an edge
-# only when that gate opens, and costs almost no clock power. The chains are
-# stitched already, so no spare is on a chain.
+# only when that gate opens, and costs almost no clock power. The spare flop
+# has no scan input, so the stitch after the clock tree passes it over.
 set spare_clock_gates {}
 foreach inst [$block getInsts] {
   if {![string match $spare_clock_gate [$inst getName]]} {

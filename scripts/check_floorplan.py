@@ -580,6 +580,10 @@ def mutate(text, what, used=()):
         match = re.search(r"(- s_axis_tvalid .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\w+)", text, re.S)
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         return text[:match.start(2)] + f"{int(die.group(3)) // 2} {die.group(4)}" + text[match.end(3):]
+    if what == "chains":
+        nets = text.index("\nNETS ")
+        pin = re.compile(r" \( \S+ SCD \)").search(text, nets)
+        return text[:pin.start()] + text[pin.end():]
     if what == "spares":
         site = re.search(r"^\s*- (spare_\d+_\d+_)", text, re.M).group(1)
         text = re.sub(rf"^\s*- {site}\S+ [^;]*;\n", "", text, flags=re.M)
@@ -598,8 +602,8 @@ def selftest(def_path, settings_path, used_path=None):
         text = f.read()
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for what, check in (("macros", "macros"), ("pins", "pins"), ("spares", "spares"),
-                            ("spare output", "spares")):
+        for what, check in (("macros", "macros"), ("pins", "pins"), ("chains", "scan chains"),
+                            ("spares", "spares"), ("spare output", "spares")):
             broken = os.path.join(folder, f"{what.replace(' ', '_')}.def")
             with open(broken, "w") as f:
                 f.write(mutate(text, what, read_used(used_path)))
@@ -619,7 +623,7 @@ def selftest(def_path, settings_path, used_path=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", default=os.path.join(ROOT, "build", "pnr", "7_detail_place.def"))
+    parser.add_argument("--def", dest="def_path", default=os.path.join(ROOT, "build", "pnr", "8_1_scan_stitch.def"))
     parser.add_argument("--settings", default=SETTINGS)
     parser.add_argument("--used-spares", help="spare cells that a metal-only patch uses, one a line")
     parser.add_argument("--selftest", action="store_true")
