@@ -147,9 +147,11 @@ VIEWS_DIR := $(BUILD)/views
 # Each corner's timing model and each mode's constraints are written in a
 # session of their own, all from the final database. The slow session comes
 # first, since it writes the parasitics that the constraint sessions read, the
-# netlist, the DEF and the abstract. The GDS is merged from that DEF.
-VIEW_INPUTS := $(FINAL).odb $(PNR_DIR)/taps.txt flow/views.tcl flow/settings.tcl flow/load.tcl \
-	constraints/func.sdc constraints/shift.sdc
+# netlist, the DEF and the abstract. The scan session traces the chains on the
+# final database and writes their order, which must equal the stitch stage's
+# list. The GDS is merged from that DEF.
+VIEW_INPUTS := $(FINAL).odb $(PNR_DIR)/taps.txt $(PNR_DIR)/scan_chains.txt flow/views.tcl flow/settings.tcl \
+	flow/load.tcl constraints/func.sdc constraints/shift.sdc
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
@@ -158,6 +160,8 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS)
 	$(call layout_views,fast,$(VIEWS_DIR),$(FINAL).odb)
 	$(call layout_views,func,$(VIEWS_DIR),$(FINAL).odb)
 	$(call layout_views,shift,$(VIEWS_DIR),$(FINAL).odb)
+	$(call layout_views,scan,$(VIEWS_DIR),$(FINAL).odb)
+	@grep -E '^(PASS|FAIL)' $(VIEWS_DIR)/views_scan.log
 	$(call merge_gds,$(VIEWS_DIR)/$(TOP).def,$(VIEWS_DIR)/$(TOP).gds,$(VIEWS_DIR)/gds.log)
 
 views: $(VIEWS_DIR)/$(TOP).lef

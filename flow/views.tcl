@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set view [setting_from_env VIEW slow]
-if {$view ni {slow typ fast func shift}} {
+if {$view ni {slow typ fast func shift scan}} {
   error "unknown view session $view"
 }
 set views_dir [setting_from_env VIEWS_DIR $root_dir/build/views]
@@ -81,7 +81,7 @@ if {$view eq "typ"} {
   }
 } elseif {$view eq "fast"} {
   read_timing_libraries fast
-} else {
+} elseif {$view ne "scan"} {
   read_timing_libraries slow
 }
 read_db $final_db
@@ -89,7 +89,171 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::clock_tree_built 1
 
-if {$view in {func shift}} {
+if {$view eq "scan"} {
+  # SCAN CHAINS
+  # Each chain is traced on the final database from scan_in[N], flop by flop
+  # from SCD to Q through the buffers and inverters that repair put between
+  # them, to the AND that drives scan_out[N]. A break, a fork, an inversion
+  # or a loop stops the session, and so does any difference from the stitch
+  # stage's list.
+  proc pass_on {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      return 0
+    }
+    if {[regexp {^sg13g2_inv} $master]} {
+      return 1
+    }
+    return ""
+  }
+
+  # Input pins and output ports behind NET and its buffers and inverters,
+  # each as {term inverted}.
+  proc scan_reach {net} {
+    set pins {}
+    set ports {}
+    set pending [list [list $net 0]]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending entry]
+      lassign $entry current inverted
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend ports [list $bterm $inverted]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set flip [pass_on $inst]
+        if {$flip eq ""} {
+          lappend pins [list $iterm $inverted]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {$inverted ^ $flip}]]
+          }
+        }
+      }
+    }
+    return [list $pins $ports]
+  }
+
+  proc trace_chain {chain} {
+    global block scan_in_port scan_out_port scan_out_gate
+    set port_name $scan_out_port\[$chain\]
+    set net [[$block findBTerm $scan_in_port\[$chain\]] getNet]
+    set flops {}
+    set seen {}
+    while {1} {
+      lassign [scan_reach $net] pins
+      set next {}
+      set ends 0
+      set end_inverted 0
+      foreach entry $pins {
+        lassign $entry iterm inverted
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend next [list $inst $inverted]
+        } elseif {[[$inst getMaster] getName] eq $scan_out_gate} {
+          foreach port [lindex [scan_reach [[$inst findITerm X] getNet]] 1] {
+            lassign $port bterm port_inverted
+            if {[$bterm getName] eq $port_name} {
+              incr ends
+              set end_inverted [expr {$end_inverted | ($inverted ^ $port_inverted)}]
+            }
+          }
+        }
+      }
+      set after [lindex [concat [list $scan_in_port\[$chain\]] $flops] end]
+      if {$ends > 0 && [llength $flops] > 0} {
+        if {[llength $next] > 0 || $ends > 1 || $end_inverted} {
+          error "chain $chain forks or is inverted after $after"
+        }
+        return $flops
+      }
+      if {[llength $next] != 1} {
+        error "chain $chain breaks after $after, [llength $next] scan inputs follow"
+      }
+      lassign [lindex $next 0] inst inverted
+      if {$inverted} {
+        error "chain $chain is inverted before [$inst getName]"
+      }
+      if {[dict exists $seen [$inst getName]]} {
+        error "chain $chain loops at [$inst getName]"
+      }
+      dict set seen [$inst getName] 1
+      lappend flops [$inst getName]
+      set net [[$inst findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        error "chain $chain breaks at the open output of [$inst getName]"
+      }
+    }
+  }
+
+  # Lines of the view, CHAIN CLOCK FLOP in shift order.
+  proc chain_lines {} {
+    global block scan_clock_chains
+    set lines {}
+    foreach {port chains} $scan_clock_chains {
+      foreach chain $chains {
+        foreach flop [trace_chain $chain] {
+          set clock [lindex [clock_branch [[$block findInst $flop] findITerm CLK]] 0]
+          if {$clock ne $port} {
+            error "chain $chain on $port holds $flop on $clock"
+          }
+          lappend lines "$chain $clock $flop"
+        }
+      }
+    }
+    return $lines
+  }
+
+  proc first_difference {lines expected} {
+    foreach line $lines other $expected {
+      if {$line ne $other} {
+        return "'$line' where the list has '$other'"
+      }
+    }
+    return ""
+  }
+
+  set list_file [open $results_dir/scan_chains.txt]
+  set listed [lsearch -all -inline -not [split [read $list_file] \n] {}]
+  close $list_file
+  set lines [chain_lines]
+
+  # Self-test: the view must refuse a chain cut at one flop's scan input,
+  # and the comparison must find two neighbours swapped.
+  set cut_flop [$block findInst [lindex [split [lindex $lines [expr {[llength $lines] / 2}]]] 2]]
+  set cut_iterm [$cut_flop findITerm SCD]
+  set cut_net [$cut_iterm getNet]
+  $cut_iterm disconnect
+  if {[catch chain_lines message] && [string match "chain * breaks after *" $message]} {
+    puts "PASS self-test: a chain cut before [$cut_flop getName] fails, $message"
+  } else {
+    error "self-test: a chain cut before [$cut_flop getName] was not refused"
+  }
+  $cut_iterm connect $cut_net
+  set swapped [lreplace $lines 1 2 [lindex $lines 2] [lindex $lines 1]]
+  if {[first_difference $swapped $lines] eq ""} {
+    error "self-test: two neighbours swapped were not found"
+  }
+  puts "PASS self-test: two neighbours swapped differ, [first_difference $swapped $lines]"
+
+  set difference [first_difference $lines $listed]
+  if {$difference ne ""} {
+    error "the final database's chains differ from the stitch stage's list: $difference"
+  }
+  set chain_file [open $views_dir/${design_top}_scan_chains.txt w]
+  puts $chain_file "# Written by make views (flow/views.tcl) from the final layout."
+  puts $chain_file "# Chain, clock and flop, one flop a line, each chain from scan_in to scan_out."
+  puts $chain_file [join $lines \n]
+  close $chain_file
+  puts "PASS scan chains: [llength $lines] flops on [llength [lsort -unique [lmap line $lines {lindex $line 0}]]] chains, traced on the final database, equal to the stitch stage's list"
+} elseif {$view in {func shift}} {
   # HAND-OFF CONSTRAINTS
   # Each mode as signed off, with test controls held and port budgets tied to
   # this layout's clock arrival at the slow corner.

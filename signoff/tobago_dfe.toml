@@ -133,8 +133,8 @@ figure = "power_mw"
 max = 30.0
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models, as make views writes them from
-# the final layout.
+# The committed abstract, timing models and scan chain order, as make views
+# writes them from the final layout.
 
 [[rebuilt]]
 committed = "views/tobago_dfe.lef"
@@ -143,6 +143,10 @@ built = "build/views/tobago_dfe.lef"
 [[rebuilt]]
 committed = "views/tobago_dfe_*.lib"
 built = "build/views/tobago_dfe_*.lib"
+
+[[rebuilt]]
+committed = "views/tobago_dfe_scan_chains.txt"
+built = "build/views/tobago_dfe_scan_chains.txt"
 
 # FAULTS
 [[fault]]
