@@ -272,8 +272,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final layout database into
-``build/views``. The abstract and the timing models are also committed under
-``views/``, and sign-off holds the committed copies equal to the rebuilt ones.
+``build/views``. The abstract, the timing models and the scan chain order
+are also committed under ``views/``, and sign-off holds the committed copies
+equal to the rebuilt ones.
 In ``signoff-6`` the committed LEF equals the rebuilt one byte for byte, and
 no entry of the three committed Liberty files differs from the rebuilt ones.
 
@@ -301,6 +302,9 @@ no entry of the three committed Liberty files differs from the rebuilt ones.
    * - Functional and shift constraints as signed off
      - ``tobago_dfe_func.sdc``, ``tobago_dfe_shift.sdc``
      - no
+   * - Scan chain order, traced on the final database (Test below)
+     - ``tobago_dfe_scan_chains.txt``
+     - yes
 
 The fast models use the SRAMs' fast view, which the kit gives at -55 C, with
 the cells at -40 C.
@@ -626,6 +630,14 @@ must hold them inactive while shifting. In functional use both are 0, and each
 ``scan_out`` is held low by an AND with ``test_mode``. A full load takes 570
 shift cycles, 28.5 us at 20 MHz. Chain 7 can shift together with the others,
 since the two clocks are never compared in a chain.
+
+``tobago_dfe_scan_chains.txt`` gives the order of every chain. After two
+comment lines that start with ``#``, each line names one flop by three
+fields separated by spaces: the chain number, the chain's clock port and
+the flop's instance name as in the DEF (brackets escaped with a
+backslash). Each chain's lines run in shift order, from the flop that
+``scan_in[i]`` feeds to the flop that drives ``scan_out[i]``, and chain 0
+comes first.
 
 Port budgets
 ------------

@@ -55,9 +55,6 @@ writes its own (``.odb`` and ``.def``) to ``build/pnr/``:
    * - Timing-driven global placement
      - ``place.tcl``
      - ``5_global_place``
-   * - Scan chains stitched by location
-     - ``scan_stitch.tcl``
-     - ``6_scan_stitch``
    * - Spare cells on a grid, inputs tied, legalized with the rest
      - ``spares.tcl``
      - ``6_1_spares``
@@ -68,6 +65,9 @@ writes its own (``.odb`` and ``.def``) to ``build/pnr/``:
        hold repair
      - ``cts.tcl``
      - ``8_cts``
+   * - Scan chains stitched in the order of the clock tree's branches
+     - ``scan_stitch.tcl``
+     - ``8_1_scan_stitch``
    * - Global route by congestion, repair on its wires, antennas
      - ``global_route.tcl``
      - ``9_global_route``
@@ -87,9 +87,9 @@ writes its own (``.odb`` and ``.def``) to ``build/pnr/``:
 ``make gds`` merges the final DEF with the kit's cell and SRAM layouts into
 ``build/pnr/final.gds`` (``merge_gds.py``). ``make views`` writes the
 hand-off views to ``build/views``: GDS, abstract LEF, the final netlist, DEF,
-SDC, and a Liberty and a SPEF file for each corner, each Liberty in a session
-with that corner alone and from a copy of the constraints without the
-input drivers.
+SDC, the scan chain order, and a Liberty and a SPEF file for each corner,
+each Liberty in a session with that corner alone and from a copy of the
+constraints without the input drivers.
 
 The swap runs before the grid is built, as the scan insertion of the flow
 crashes on IHP once a grid exists. Our own swap does not, but we keep the order.
@@ -786,7 +786,9 @@ signoff-6 the three stages added 709, 101 and 955, so the final layout holds
 Release 1.3 holds 1,082 (release-5), and ``make hold-cells`` splits them by
 the endpoints that they serve (:doc:`../runs/clock_hold`). Release 1.4
 holds 1,528, 391 of them on scan shift paths (signoff-11,
-:doc:`../runs/flow_modes`).
+:doc:`../runs/flow_modes`). With the chains stitched after the clock tree
+(Scan below), scan-1 holds 1,007, 3 of them on scan shift paths
+(:doc:`../runs/scan_stitch`).
 
 By the cell sizes of the kit's LEF the 1,765 cells take 15,983 um2:
 
@@ -1272,11 +1274,10 @@ Scan
 
 Every flop is swapped for its scan twin after the floorplan, by instance and
 under its own name, with SCE on ``scan_en``. Clock gates already carry
-``scan_en`` on their test enable. After global placement the flops are
-ordered by location (strips of 60 um, west to east and back) and cut into
-chains:
+``scan_en`` on their test enable. The chains are stitched after the clock
+tree, in the order of its branches, and cut into eight:
 
-.. list-table:: Scan chains (stitch stage of signoff-4 and of signoff-6)
+.. list-table:: Scan chains (stitch stage of scan-1)
    :header-rows: 1
 
    * - Chains
@@ -1289,15 +1290,58 @@ chains:
      - ``reg_clk``
      - 90
 
-A flop's clock is traced from its clock pin back to a port through clock gates
-and buffers, so no chain crosses a clock domain and no lockup latch is needed.
-``scan_in[i]`` feeds chain i and its last flop drives ``scan_out[i]`` through
-an AND with ``test_mode``, in place of the tie cell that held the port low in
-the netlist, so the port stays low in functional mode as in the RTL. A chain
-ends on the nearest flop that has a reset and is not a synchronizer's first
-stage (``stage1`` in ``dfe_sync`` and ``dfe_reset_sync``), which is moved to
-the end of its chain. The stitch stage writes the chains to
-``build/pnr/scan_chains.txt``.
+The stitch stage reads the clock stage's database and traces each flop's
+clock pin up through buffers and clock gates to its port, so no chain
+crosses a clock domain and no lockup latch is needed. The flops below each
+net of the tree stay together, from the tap through the gates down to the
+leaf net. The groups below a net are taken nearest first from the last flop
+taken, and so are the flops of one leaf net. Neighbours on a chain then
+share the deepest branch they can, and a shift path seldom launches on one
+branch and captures on another that sees the edge later. In scan-1 the
+4,069 neighbour pairs share:
+
+.. list-table:: Neighbour pairs by the deepest branch they share (scan-1)
+   :header-rows: 1
+
+   * - Branch
+     - Pairs
+   * - Leaf net
+     - 3,306
+   * - First clock gate, other leaf nets
+     - 654
+   * - Tap, other gates
+     - 99
+   * - Clock port only
+     - 10
+
+Releases 1.0 to 1.4 stitched by location after global placement, in
+strips of 60 um, and in release 1.4 those chains crossed between gated
+trees so often that hold repair put 391 cells on scan shift paths
+(signoff-11). The stitch after the tree leaves 3 (scan-1,
+:doc:`../runs/scan_stitch`). Hold repair for the shift mode runs in the
+global-route and ECO stages, which therefore give the chains their hold
+cells.
+
+``scan_in[i]`` feeds chain i through a buffer at its pin, and the last flop
+drives ``scan_out[i]`` through an AND with ``test_mode`` and the fixed port
+buffer of the placement stage, in place of the tie cell that held the port
+low in the netlist, so the port stays low in functional mode as in the RTL.
+A chain ends on the nearest flop that has a reset and is not a
+synchronizer's first stage (``stage1`` in ``dfe_sync`` and
+``dfe_reset_sync``), which is moved to the end of its chain. The stage
+legalizes the 16 cells that it adds and holds every other cell in place,
+and it fails if any other cell moves, so the clock tree stays as built. The
+placement stage passes over the scan inputs that are still open in its
+check for unconstrained endpoints, and the stitch stage repeats that check
+with none open.
+
+The stitch stage writes the chains to ``build/pnr/scan_chains.txt``.
+``make views`` traces them again on the final database, from each
+``scan_in`` pin through the buffers and inverters that repair put on the
+path to its ``scan_out`` pin, and writes ``tobago_dfe_scan_chains.txt``,
+whose format the Test section of :doc:`integration` gives. The session
+fails on a broken, forked, inverted or looped chain, on a chain with two
+clocks, and on any difference from the stitch stage's list.
 
 ``scan_en`` reaches every flop, so it gets a buffer tree from the repair after
 global placement. The repair leaves the net of a port under case analysis
@@ -1305,8 +1349,9 @@ alone, so the tree starts behind the buffer that the placement stage puts at
 the pin. The clock stage must keep that tree balanced enough for the
 20 MHz shift.
 
-The spare flops come after the stitch and stay plain flops on no chain. Each
-holds a constant and drives nothing, so the chains lose no coverage.
+The spare flops are plain flops, placed after the swap, and stay on no
+chain. Each holds a constant and drives nothing, so the chains lose no
+coverage.
 
 Spare cells
 -----------
@@ -1444,7 +1489,7 @@ Connections
   removes them. The flops are not, since the tree builder stops on a
   dont_touch sink when it moves the sink's clock pin onto a leaf net.
 
-The cells are created on legal sites after the scan stitch and legalized with
+The cells are created on legal sites after global placement and legalized with
 the rest of the design. Later legalization may still move them, and in
 spare-1 it moved 55 of the 1,140 cells by at most 3.8 um. Fixing them in place
 made global routing overflow two gcell edges by the east die edge

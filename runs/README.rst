@@ -901,3 +901,12 @@ every run.
      - 0
      - 0.582
      - :doc:`release`
+   * - scan-1
+     - chains stitched after the clock tree in the order of its branches (f5a9c62): 1,007 hold cells, 3 on scan shift paths; sign-off's slack, clocks and electrical checks pass
+     - +0.588
+     - -
+     - +0.105 (fast)
+     - 0 edges
+     - -
+     - -
+     - :doc:`scan_stitch`
