@@ -460,21 +460,25 @@ changes the rest as follows.
   slow corner and keeps the edge well inside the slew limit, while each
   buffer costs 0.11 ns, so the branch comes about 0.26 ns earlier
   (0.59 against 0.85 ns).
-- **Group taps by register count.** The registers that no unit gate
-  clocks, 1,496 of them behind 49 small gates and 123 ungated, are cut by
-  location into groups of about 600 (``clock_tap_sinks``), where a small gate
-  now counts with the registers behind it. That gives two group taps in place
-  of one die-wide tap, so no group tree spans the core.
+- **One group tap, without its pads.** The registers that no unit gate
+  clocks, 1,496 of them behind 49 small gates and 123 ungated, stay on one
+  tap. A small gate now counts with the registers behind it when taps are
+  sized (``clock_tap_sinks``, 1,600), so the group is sized by what it
+  clocks. Cut into two regional taps they overlapped and drew 0.2 mW more at
+  the 1.92 MS/s load, since each tap ran its own top tree across the core.
+  The group came late in release 1.4 only by its three pads.
 - **No pads on placement estimates.** Placement estimates read a long tree
   0.3 ns faster than its routes, so the clock stage no longer pads any tap,
   and it no longer repairs hold, since the paths between taps are not yet
   balanced there.
 - **Balance on routes, then on extracted wires.** The global-route stage
   pads each early tap to within 50 ps of the latest tap's mean before its
-  hold repair. The ECO stage reads the routed wires as sign-off extracts them
-  and pads a tap again where it is still more than 50 ps early, before its
-  own hold repair. Every pad that is left is listed in the run record with the
-  reason for it.
+  hold repair. Its estimate takes each cut at the LEF's resistance, not the
+  platform's tenth of it, which brings every tap's mean within 50 ps of the
+  routed wires. The ECO stage reads the routed wires as sign-off extracts
+  them and pads a tap again where it is still more than 50 ps early, before
+  its own hold repair. Every pad that is left is listed in the run record
+  with the reason for it.
 - **Extraction as sign-off's.** Every extraction of the flow (routing, ECO,
   final figures and hand-off SPEF) takes each cut at the technology LEF's
   resistance and the slow and fast corners at sign-off's capacitance scale
@@ -485,8 +489,9 @@ changes the rest as follows.
 - **SRAM leads.** No read path needs a lead: each memory's worst read path
   had 1.08 ns of slack or more at its lead in release-6. The lead serves the
   inputs' hold alone, which the kit's memories set at 0.34 to 0.40 ns at the
-  fast corner. The window stays at 0.1 to 0.3 ns ahead of the interface
-  registers' mean. The input registers stay on their own branches: on the
+  fast corner. The window stays at 0.08 to 0.3 ns ahead of the interface
+  registers' mean, and the clock stage takes the net with the smallest lead
+  in it. The input registers stay on their own branches: on the
   SRAM's branch they would see the edge with it, and each input would need
   the memory's whole hold time in delay cells.
 - **Hold cells.** Hold repair takes delay cells only (``hold_dont_use``
@@ -508,41 +513,36 @@ changes the rest as follows.
      - Gate levels
      - Expected mean
    * - ``clock_tap_group_0``
-     - 817: front end, input buffers, hop controller, their small gates
-     - 72-1112 by 100-1280
+     - 1,552: front end, input buffers, hop controller, registers, framing,
+       the bridge's core side, FFT and demapper control
+     - 72-1794 by 48-1280
      - 0 or 1
-     - 2.30 to 2.40
-   * - ``clock_tap_group_1``
-     - 735: registers, framing, bridge's core side, FFT and demapper control
-     - 422-1794 by 48-1168
-     - 0 or 1
-     - 2.30 to 2.40
-   * - ``clock_tap_gate_2``, realigner
+     - 2.25 to 2.35
+   * - ``clock_tap_gate_1``, realigner
      - 548
      - 418-1155 by 388-1227
      - 1 or 2
-     - 2.30 to 2.40
-   * - ``clock_tap_gate_3``, output buffer
+     - 2.25 to 2.35
+   * - ``clock_tap_gate_2``, output buffer
      - 421
      - 1346-1965 by 731-1168
      - 1 or 2
-     - 2.30 to 2.40
-   * - ``clock_tap_gate_4``, FFT
+     - 2.25 to 2.35
+   * - ``clock_tap_gate_3``, FFT
      - 943
      - 585-1827 by 373-1060
      - 1 or 2
      - 2.25 to 2.35
-   * - ``clock_tap_gate_5``, demapper
+   * - ``clock_tap_gate_4``, demapper
      - 634
      - 907-2000 by 70-822
      - 1 or 2
-     - 2.30 to 2.40
+     - 2.25 to 2.35
 
-The SRAM clock pins are expected 0.1 to 0.3 ns ahead of their registers'
-means, the earliest near 2.03 ns, and the latest register near 2.46 ns.
-The unit taps need no pad where their trees are deepest, and the group taps,
-whose registers pass one gate at most and about five tree buffers, take the
-most pads.
+The SRAM clock pins are expected 0.08 to 0.3 ns ahead of their registers'
+means, the earliest near 2.05 ns, and the latest register near 2.45 ns.
+The tap with the deepest tree needs no pad, and the FFT's tap, whose 943
+registers lie close together and mostly behind one gate, takes the most.
 
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
