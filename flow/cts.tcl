@@ -760,19 +760,20 @@ dict for {sram_name pins} $sram_pins {
       continue
     }
     lassign [[[driver_of $net] getInst] getLocation] x y
-    lappend candidates [list $net $count [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    lappend candidates [list $net $count [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $lead]
   }
   if {[llength $candidates] == 0} {
     error "$sram_name: no net on its root leads its [llength $register_pins] interface registers by $sram_clock_lead_min to $sram_clock_lead_max ns with room"
   }
 
-  # Most registers below first, then the nearest driver. With most interface
-  # registers behind gates, the nets in the window can lie far from the
-  # macro edge, so a net on which any sink would see a slow edge is passed
-  # over.
+  # The smallest lead first, since the lead adds to the clock's skew and no
+  # read path needs it, then the most registers below and the nearest
+  # driver. With most interface registers behind gates, the nets in the
+  # window can lie far from the macro edge, so a net on which any sink would
+  # see a slow edge is passed over.
   set best ""
-  foreach candidate [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $candidates]] {
-    lassign $candidate net count distance
+  foreach candidate [lsort -real -index 3 [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $candidates]]] {
+    lassign $candidate net count distance lead
     foreach pin $pins {
       [lindex $pin 0] connect $net
     }

@@ -68,10 +68,18 @@ proc read_mode_constraints {mode files} {
 # The functional mode as sign-off reads it, with scan_en and test_mode held
 # at 0, at the corners of the stage.
 proc read_constraints {} {
-  global sdc_files platform_dir dont_use_cells
+  global sdc_files platform_dir dont_use_cells cut_resistance
   set ::unmatched_constraints {}
   read_mode_constraints func $sdc_files
   source $platform_dir/setRC.tcl
+  # The platform gives each cut a tenth of the LEF's resistance, which
+  # sign-off extracts with. At the LEF's value the global routes read each
+  # tap within 70 ps of the routed wires, against 140 ps at the platform's.
+  dict for {layer ohms} $cut_resistance {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   set_dont_use $dont_use_cells
 }

@@ -143,7 +143,7 @@ set trunk_rule_layers Metal2:Metal4           ;# the via pads on Metal2 too
 set trunk_rule_scale 2                        ;# width and spacing over the layers' minimum
 set trunk_wires 1                             ;# drawn by the clock stage, not by the router
 set trunk_via_offset 100                      ;# dbu from Via1 to Via2 at least, in the trunk's via stacks
-set clock_tap_sinks 600                       ;# ungated sinks for each tap
+set clock_tap_sinks 1600                      ;# registers for each group tap; two regional taps cost 0.2 mW more at low load
 set clock_gate_tap_sinks 200                  ;# registers behind a gate on clk that earn it a tap of its own
 set clock_spare_flops spare_*                 ;# spare cells, whose flops join the gated trees after they are built
 set spare_clock_reach 100.0                   ;# um to a gated register, within which a spare flop joins a leaf net
@@ -160,7 +160,7 @@ set clock_pad_buffer sg13g2_buf_8             ;# delays the early taps
 set clock_root_pad_buffer sg13g2_buf_16       ;# the pad that drives a padded tap's tree
 set clock_balance_tolerance 0.05              ;# ns
 set clock_fanout_limit 8
-set sram_clock_lead_min 0.1                   ;# ns before the mean of the SRAM's interface registers
+set sram_clock_lead_min 0.08                  ;# ns before the mean of the SRAM's interface registers, the smallest taken
 set sram_clock_lead_max 0.3                   ;# design review R8 allows 0.4
 set sram_clock_driver sg13g2_buf_16           ;# least drive of a net that an SRAM clock pin joins
 set clock_insertion_target 3.0                ;# ns at the slow corner, the specification's
