@@ -361,10 +361,15 @@ close $drc_report
 if {$markers > 0 || $antenna_faults > 0 || $wiring_faults > 0} {
   lappend faults "routing is not clean: $markers router markers, $antenna_faults antenna faults, $wiring_faults wiring faults"
 }
+# The tap pads move whole taps after the earlier stages' setup repair, so
+# setup is held here too.
 foreach scene [get_scenes] {
   set name [get_name $scene]
   if {[dict get $timing_after "hold $name"] < 0} {
     lappend faults "hold misses in scene $name"
+  }
+  if {[dict get $timing_after "setup $name"] < 0} {
+    lappend faults "setup misses in scene $name"
   }
 }
 foreach figure {"slew faults" "capacitance faults" "fanout faults"} {
