@@ -12,7 +12,7 @@ from collections import Counter
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "signoff_scripts", "clock_power")
 TAP_BUFFER = re.compile(r"(clock_tap_\w+)_buffer$")
-PAD_BUFFER = re.compile(r"clock_(route_)?pad_\d+$")
+PAD_BUFFER = re.compile(r"clock_(route_|eco_)?pad_\d+$")
 TOLERANCE = 0.002                 # of a sign-off figure, for rounding in the table
 SPLIT = [("sequential", "sequential_power_mw"), ("clock", "clock_power_mw"),
          ("combinational", "combinational_power_mw"), ("SRAM", "macro_power_mw")]
