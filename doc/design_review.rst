@@ -610,3 +610,100 @@ gate's enable against the clock arriving earlier at the gate, hold from each
 SRAM output into its output register, now one gate deeper than the macro,
 and the insertion delay with the deeper branch. Sign-off's slack check and
 the clock report cover them on the final layout.
+
+Review of the clock plan of release 1.5
+---------------------------------------
+
+Release 1.5 rebuilds the clock below the branch and stitches the scan chains
+after the tree (:doc:`physical`, "Clock plan of release 1.5" and "Scan"). The
+plan was reviewed as committed in a3c4061, with two group taps, by a reviewer
+who had no part in it and was given the specification and the clocking plan
+alone. The reviewer worked through a gated group whose registers lie in two
+regions, the SRAM leads at the slow and fast corners, scan shift with every
+gate open, hold at the fast corner with the new chain order, and a spare flop
+used by a later ECO. Shift setup, the domains of the chains, the enable
+budgets of the gates and the paths between the two group regions held. The
+figures in the last column are those of layout clk15-17 read with sign-off's
+parasitics (:doc:`../runs/clock_recovery`) unless a run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R15-1
+     - The tap table gave two group taps of 817 and 735 sinks, while the
+       setting of 600 registers a tap, applied to 1,496 or more registers,
+       gives three or four, up to the branch's fanout limit of 8.
+     - medium
+     - One group tap, sized by the registers behind its gates
+       (``clock_tap_sinks`` 1,600). The table now lists what the clock
+       stage builds.
+     - The clock stage's tap lines and ``make clock-causes`` in the run
+       record: five taps, the group with 1,552 sinks
+   * - R15-2
+     - The two group regions overlap by 690 by 1,068 um, and the west group's
+       corner lies 1,548 um from the branch, farther than the single tap's
+       farthest register of release 1.0. The split shortened no tree, and the
+       plan did not say which tap an SRAM on the ungated root joins.
+     - low
+     - One group tap. Two regional taps also drew 0.2 mW more at the 1.92 MS/s
+       load (clk15-8 against clk15-12). The SRAM join rule is that of release
+       1.4.
+     - The clock report on sign-off's extraction in ``make signoff``
+   * - R15-3
+     - An SRAM clocked 0.3 ns ahead of a tap at 2.25 ns sits at 1.95 ns, and
+       with a latest register at 2.46 ns the skew is 0.51 ns. With taps
+       0.10 ns apart, which one pad of 0.10 to 0.15 ns can leave, it is still
+       0.46 ns.
+     - medium
+     - Each SRAM takes the net with the smallest lead in its window, at least
+       0.08 ns. The ECO stage trims the taps to 50 ps on the routed wires
+       extracted as sign-off extracts them.
+     - The clock report on sign-off's extraction: skew 0.290 ns, earliest pin
+       ``u_state1`` at 2.095 ns, latest register at 2.385 ns
+   * - R15-4
+     - The SRAM budget gave the inputs' hold at the fast corner alone.
+       Sign-off also checks the slow corner, where the memories ask 1.06 ns
+       and an input needs 0.48 to 0.68 ns of delay.
+     - medium
+     - Hold repair runs at both corners in both modes, and every delay cell
+       is slower at the slow corner in proportion, so the slow corner needs
+       no cells of its own.
+     - Sign-off's slack check: hold +0.219 ns at slow, +0.140 typical and
+       +0.056 fast in both modes
+   * - R15-5
+     - With delay cells only, the 20,000 um2 kept for hold cells holds about
+       1,300 of them, and release 1.4 used 1,528.
+     - medium
+     - The count falls with the new chain order and the balanced taps.
+     - ``make hold-cells``: 885 cells, 13,737 um2
+   * - R15-6
+     - A pad in the ECO stage moves a whole tap by 0.10 to 0.15 ns after the
+       last setup repair, and hold repair keeps only 0.1 ns of setup, so a
+       path launched in that tap can end below zero.
+     - medium
+     - The ECO stage fails on a setup miss at any scene, as it does on a
+       hold miss.
+     - The ECO stage's checks, and sign-off's slack check: setup +0.540 ns
+   * - R15-7
+     - A spare flop hangs behind the nearest fine gate, whose enable has
+       nothing to do with a later fix, and the flow has no step that clocks a
+       used spare from its new neighbours' net on the routed layout.
+     - high
+     - The ECO that uses a spare moves its clock pin to the leaf net of the
+       registers that it joins, on metal alone, and removes its pads.
+     - ``make spare-clock-trial`` (run spare-1)
+   * - R15-8
+     - Spare flops are padded on placement estimates, which read a long tree
+       0.3 ns early, and nothing checks them again, so a far spare can become
+       the clock's latest pin.
+     - medium
+     - Spares are padded against their own tap's registers, and every spare
+       counts in the clock figures.
+     - The clock report on sign-off's extraction, over every register, spare
+       and SRAM clock pin

@@ -1,0 +1,184 @@
+Clock and hold-cell recovery of release 1.5
+===========================================
+
+Release 1.4 ended at an insertion of 2.814 ns, a skew of 0.533 ns and 1,528
+hold cells (:doc:`clock_causes`). The runs below are whole layouts
+(``make layout``, 8 threads) on the present RTL, each read with the flow's
+final extraction, which from clk15-1 on is taken as sign-off takes it. Two of
+them were also read by sign-off's own slack check and extraction
+(``make signoff-timing``): slack15-1 on clk15-8 and slack15-2 on clk15-17.
+The low-load figures are sign-off's power check on the 1.92 MS/s run
+(``make power-lowload``).
+
+What changed, run by run
+------------------------
+
+- **clk15-1.** The flow extracts with the LEF's cut resistance and sign-off's
+  capacitance scale, the clock stage pads no tap, and the group taps are
+  sized by the registers behind their gates, which makes two. The clock stage
+  failed its own skew check at 0.736 ns on placement estimates. That check
+  now judges insertion alone, since the taps are balanced later.
+- **clk15-2.** With no pads at all, the tap means on the flow's extraction
+  spread from 2.083 ns (second group) to 2.572 ns (demapper). The latest
+  taps are the unit taps whose registers pass two gates, not the group.
+- **clk15-3.** Four trunk buffers at 700 um bring the branch from 0.87 to
+  0.59 ns. The global-route stage balances the taps and the ECO stage trims
+  them on the extracted wires. Insertion 2.474 ns and skew 0.440 ns, but
+  1,819 hold cells: the clock stage's hold repair had padded paths between
+  taps that still stood 0.5 ns apart (917 cells there), and the ECO stage
+  added 675 on sign-off-like parasitics.
+- **clk15-4.** No hold repair in the clock stage: 1,765 cells.
+- **clk15-5.** Hold repair takes delay cells only, and the SRAM clock pins
+  lose their extra 0.05 ns of hold uncertainty: 1,067 cells, of which 866 at
+  SRAM inputs and 177 on scan shift paths.
+- **clk15-6.** A lead window of 0.05 to 0.22 ns for the SRAMs (0.03 to 0.15
+  first, where ``u_bank0`` found no net) overflowed the global routes by one
+  track in the 20 um strip east of ``u_est1``.
+- **clk15-7.** A region adjustment that was meant to give that strip more
+  Metal2 took capacity away instead (17 edges over), since the command only
+  cuts capacity. Taken back.
+- **clk15-8** equals clk15-5. slack15-1 read it with sign-off's parasitics:
+  insertion 2.440 ns, skew 0.414 ns, setup +0.623 ns, hold +0.066 ns, and
+  1,067 hold cells on sign-off's fast extraction. At 1.92 MS/s it drew
+  4.448 mW (lowload-7), 0.19 mW over release 1.4: the two group trees ran
+  across the core twice.
+- **clk15-9.** Fine gates hung on a net of their own at the parent gate's
+  output: the taps' means came 0.25 ns earlier, but registers behind two
+  gates and behind one were no longer balanced, and the skew reached
+  0.880 ns. Taken back. clk15-10 rebuilt clk15-8 byte for byte after that.
+- **clk15-11.** The ungated registers on a tap of their own: the clock stage
+  stopped, since ``u_hop_ctrl.u_state0`` found no net in its lead window on
+  taps that are not yet balanced. Taken back.
+- **clk15-12.** One group tap again, with no pads on placement estimates:
+  insertion 2.370 ns, skew 0.441 ns, 4.085 mW at 1.92 MS/s (lowload-8).
+- **clk15-13.** The chains are stitched after the tree (run scan-1 in
+  :doc:`scan_stitch`). Global placement no longer sees the chains, so the
+  placement changed. 872 hold cells, 2 of them on scan paths, insertion
+  2.463 ns and skew 0.370 ns, 4.286 mW (lowload-9) with 14 pads: the global
+  routes read the demapper's tap 0.17 ns later than the others, and the
+  routed wires did not.
+- **clk15-14 to clk15-16.** A looser balance on global routes (0.1 ns), a
+  lead window of 0.08 to 0.22 ns (the clock stage stopped at
+  ``u_state1``), and the smallest lead first with the looser balance gave
+  skews of 0.446 and 0.459 ns. Only the smallest lead first was kept.
+- **clk15-17.** The estimates take each cut at the LEF's resistance. Every
+  tap's mean on global routes then lies within 41 ps of the routed wires
+  (0.08 to 0.16 ns before), and the ECO stage adds three pads. clk15-18, after
+  a change that kept the flow's meaning, gave the same DEF byte for byte.
+
+Release 1.5's layout is clk15-17 with the reset port's buffer moved (the
+record of the release run gives the final figures).
+
+Figures
+-------
+
+.. list-table:: Release 1.4 (release-6, causes-1) against clk15-17
+   (slack15-2), slow corner without derates for the clock, sign-off's
+   parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - clk15-17
+   * - Branch arrival (ns)
+     - 0.850
+     - 0.574
+   * - Insertion, latest pin (ns)
+     - 2.814
+     - 2.385
+   * - Skew (ns)
+     - 0.533
+     - 0.290
+   * - Earliest pin
+     - ``u_outbuf0`` A_CLK, 2.281
+     - ``u_state1`` A_CLK, 2.095
+   * - Tap pads
+     - 15
+     - 11
+   * - Hold cells (``make hold-cells``)
+     - 1,528 (17,910 um2)
+     - 885 (13,737 um2)
+   * - SRAM inputs, scan shift, output ports, other
+     - 981, 391, 71, 85
+     - 768, 0, 64, 53
+   * - Worst setup, worst hold at fast (ns)
+     - +0.667, +0.071
+     - +0.540, +0.056
+   * - Power at 1.92 MS/s, sign-off (mW)
+     - 4.261 (lowload-5)
+     - 4.012 (lowload-10)
+
+.. list-table:: Taps of clk15-17 (causes on slack15-2's parasitics, ns)
+   :header-rows: 1
+
+   * - Tap
+     - Sinks
+     - Mean
+     - Latest
+     - Tree buffers to a sink, mean
+     - Pads
+   * - group
+     - 1,551
+     - 2.234
+     - 2.347
+     - 6.1
+     - 3
+   * - realigner
+     - 548
+     - 2.196
+     - 2.251
+     - 8.0
+     - 0
+   * - output buffer
+     - 421
+     - 2.219
+     - 2.262
+     - 6.5
+     - 3
+   * - FFT
+     - 944
+     - 2.270
+     - 2.320
+     - 6.8
+     - 4
+   * - demapper
+     - 634
+     - 2.261
+     - 2.385
+     - 7.4
+     - 1
+
+Pads left
+---------
+
+Every pad is a ``sg13g2_buf_8``, or a ``sg13g2_buf_16`` where it drives a
+tap's tree, at the tap's root beside the branch.
+
+- **Group, 3 pads** (two on global routes, one in the ECO stage). Most of
+  its registers pass one gate and six tree buffers from the tap, against the
+  realigner's eight, so its tree is about 0.3 ns shorter.
+- **Output buffer, 3 pads** (global routes). Its 421 registers lie in a
+  region of 610 by 440 um at the north-east, so its tree is shallow.
+- **FFT, 4 pads** (three on global routes, one in the ECO stage). Its 944
+  registers lie close together about the core's middle, near the branch,
+  and 770 of them pass one gate only.
+- **Demapper, 1 pad** (ECO stage), which the routed wires read 41 ps
+  later than the global routes against the group.
+- **Realigner, none.** It is the latest tap by structure: a wire of 400 um
+  to its gate at (755, 1009) and eight tree buffers.
+
+A pad beside the branch toggles on every edge. The eleven draw 0.24 mW at
+1.92 MS/s in lowload-10 (``scripts/clock_power.py``, which now counts the
+ECO stage's pads as pads too), against 0.22 mW for the pads that release
+1.4's count found.
+
+The 95 spare flops still take 12 pads of their own in the clock stage, each
+in front of one spare, which sees an edge only while its gate is open.
+
+What was not tried
+------------------
+
+A tap for the ungated registers alone needs the SRAM clock choice to run
+after the taps are balanced, and was left after clk15-11. Hoisting the fine
+gates would need a balance between the registers behind one gate and
+behind two, which the builder does not give when each net is built alone.
