@@ -730,6 +730,43 @@ RUN :=
 spare-table: $(FINAL).odb
 	python3 scripts/spare_table.py --def $(FINAL_DEF) --run "$(RUN)" --doc doc/integration.rst
 
+# SPARE CLOCK TRIAL
+# Two spare flops of the final layout, one near and one far, go onto the
+# leaf net of an ungated register of clk by metal alone, and are timed on
+# sign-off's extraction. The spares and registers are chosen by rule unless
+# named, as in make spare-clock-trial SPARE_NEAR=spare_4_9_dfrbpq_0
+# 'SPARE_FAR_TARGET=u_gain.gain[8]$$_DFF_PN0_' (make reads $$ as $). The trial
+# reads the final database and writes only to its own folder. It is no layout
+# stage, so it runs on THREADS, and it does not build the layout it reads.
+# The self-test names a register that does not exist, which must fail.
+SPARE_TRIAL_OUT := $(BUILD)/spare_clock_trial
+SPARE_NEAR :=
+SPARE_FAR :=
+SPARE_NEAR_TARGET :=
+SPARE_FAR_TARGET :=
+# $(1) is the output folder, $(2) the near spare's target register.
+spare_clock_trial = TRIAL_DB=$(abspath $(FINAL).odb) TRIAL_OUT=$(abspath $(1)) \
+	TRIAL_NEAR_SPARE='$(SPARE_NEAR)' TRIAL_FAR_SPARE='$(SPARE_FAR)' \
+	TRIAL_NEAR_TARGET='$(2)' TRIAL_FAR_TARGET='$(SPARE_FAR_TARGET)' \
+	$(call layout,scripts/spare_clock_trial.tcl,$(1)/spare_clock_trial.log)
+
+.PHONY: spare-clock-trial
+spare-clock-trial: LAYOUT_THREADS := $(THREADS)
+spare-clock-trial:
+	@case "$(abspath $(SPARE_TRIAL_OUT))/" in "$(abspath $(PNR_DIR))/"*) \
+		echo "FAIL spare clock trial: $(SPARE_TRIAL_OUT) lies in $(PNR_DIR)"; exit 1;; esac
+	@mkdir -p $(SPARE_TRIAL_OUT)/selftest
+	@! ( $(call spare_clock_trial,$(SPARE_TRIAL_OUT)/selftest,no_such_register) ) > /dev/null && \
+		grep -q '^FAIL spare clock trial: no target register no_such_register' \
+			$(SPARE_TRIAL_OUT)/selftest/spare_clock_trial.log && \
+		echo "PASS self-test: $$(grep -m1 '^FAIL' $(SPARE_TRIAL_OUT)/selftest/spare_clock_trial.log)" || \
+		{ echo "FAIL self-test: no failure for a target register that does not exist," \
+			"$$(grep -m1 '^FAIL' $(SPARE_TRIAL_OUT)/selftest/spare_clock_trial.log || echo 'no FAIL line')"; exit 1; }
+	@$(call spare_clock_trial,$(SPARE_TRIAL_OUT),$(SPARE_NEAR_TARGET))
+	@sed -n '/^Case /p' $(SPARE_TRIAL_OUT)/spare_clock_trial.log
+	@cat $(SPARE_TRIAL_OUT)/spare_clock_trial.rpt
+	@grep '^PASS spare clock trial' $(SPARE_TRIAL_OUT)/spare_clock_trial.log
+
 # Slack and limits alone, between layouts.
 signoff-timing: $(FINAL_GDS)
 	signoff run $(CONFIG) --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff_timing
