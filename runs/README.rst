@@ -919,3 +919,12 @@ every run.
      - -
      - -
      - :doc:`scan_stitch`
+   * - spare-clock-1 to spare-clock-3
+     - ``make spare-clock-trial`` on the final layout of cfb8e26: two spare flops a run moved onto a leaf net of ``clk`` by metal alone, 4 nets rerouted, spares within 5 ps of their registers on the same net, clock slew 0.122 ns at most
+     - +0.539
+     - -
+     - +0.064 (fast)
+     - -
+     - 0
+     - -
+     - :doc:`spare_clock_trial`
