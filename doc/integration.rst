@@ -808,7 +808,8 @@ every site in again, and all 95 are free. A spare flop that hangs near the
 root of its gate's tree sees the edge early, so the clock stage puts one to
 four ``sg13g2_buf_2`` (``clock_spare_pad_*``) in front of its clock pin until
 it is within 0.1 ns of the mean of the ``clk`` registers. A fix that moves
-such a flop's clock pin drops those buffers.
+such a flop's clock pin cuts those buffers off, as :doc:`physical` (Spare
+cells, Re-clocking a used flop) describes.
 
 Instances are named ``spare_COLUMN_ROW_CELL`` after their site (for example
 ``spare_7_0_mux2_0``), and ``build/pnr/spares.txt`` lists each instance with

@@ -1603,6 +1603,31 @@ grown to 4,098 ``clk`` sinks (:doc:`../runs/spare_cells`). Behind the fine
 gates they draw only when those gates open, 0.21 mW with their share of the
 clock in signoff-6.
 
+Re-clocking a used flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that uses a spare flop as a register that loads every cycle, such as
+a third synchronizer stage or a status flag, must first move its clock pin
+off the fine gate's tree. The ECO takes these steps on the routed database:
+
+- The ``clock_spare_pad_*`` buffers between the flop and its net are cut
+  off. A mask change can't remove them, so they stay in place with their
+  output open and their input moved to the site's tie net.
+- ``CLK`` joins the leaf net of a register of the wanted clock beside the
+  fix, if that net has fewer than 8 loads, or else the nearest leaf net of
+  the same tap and gate that has room.
+- Only the nets that changed lose their wires and are routed again, and no
+  cell is placed again.
+- The layout is extracted as sign-off extracts it, and the flop's clock is
+  timed against its register's at both corners before its data paths.
+
+``make spare-clock-trial`` takes these steps for a near and a far spare on
+the final layout and fails on a router marker, a changed cell or a clock
+slew over 0.2 ns at the slow corner. In spare-clock-1 each spare saw the edge
+within 5 ps of its register at both corners, with a clock slew of 0.122 ns
+at most (:doc:`../runs/spare_clock_trial`). The trial deletes the pads
+instead of tying them, and it connects no data pin.
+
 Placement
 ---------
 
