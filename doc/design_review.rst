@@ -697,7 +697,7 @@ parasitics (:doc:`../runs/clock_recovery`) unless a run is named.
      - high
      - The ECO that uses a spare moves its clock pin to the leaf net of the
        registers that it joins, on metal alone, and removes its pads.
-     - ``make spare-clock-trial`` (run spare-1)
+     - ``make spare-clock-trial`` (runs spare-clock-1 to spare-clock-3)
    * - R15-8
      - Spare flops are padded on placement estimates, which read a long tree
        0.3 ns early, and nothing checks them again, so a far spare can become
