@@ -271,12 +271,10 @@ foreach group $tap_groups {
 
 # The trunk buffers stand in the channel's placement blockage, which the
 # placement check does not allow, so the blockage turns soft while the tree
-# is built and hard again, cut round the buffers, before the last repair.
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMin] == [to_dbu $core_llx] && [$box yMin] == [to_dbu $core_lly]} {
-    $blockage setSoft
-  }
+# is built and hard again, cut round the buffers, before the last repair. It
+# comes in pieces round the port buffer of rst_n.
+foreach blockage [trunk_channel_blockages] {
+  $blockage setSoft
 }
 
 # TRUNK RULE
@@ -907,44 +905,37 @@ report_worst_slack -min
 
 # TRUNK CHANNEL
 # The legalizer ignores a soft blockage, and earlier runs of it moved logic
-# into the channel beside the trunk. The channel's blockage is cut round the
-# trunk buffers and made hard, so that every later legalization keeps logic
-# out of it and moves out what stands there.
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] || [$box xMin] != [to_dbu $core_llx] || [$box yMin] != [to_dbu $core_lly]} {
-    continue
-  }
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] channel_xl channel_yl channel_xh channel_yh
-  odb::dbBlockage_destroy $blockage
-  set standing {}
-  foreach inst [$block getInsts] {
-    set inst_box [$inst getBBox]
-    if {[string match clock_trunk_buffer_* [$inst getName]] &&
-        [$inst_box xMin] < $channel_xh && [$inst_box xMax] > $channel_xl &&
-        [$inst_box yMin] < $channel_yh && [$inst_box yMax] > $channel_yl} {
-      lappend standing [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
-    }
-  }
-  set y $channel_yl
-  foreach buffer [lsort -integer -index 1 $standing] {
-    lassign $buffer xl yl xh yh
-    if {$yl > $y} {
-      odb::dbBlockage_create $block $channel_xl $y $channel_xh $yl
-    }
-    if {$xl > $channel_xl} {
-      odb::dbBlockage_create $block $channel_xl $yl $xl $yh
-    }
-    if {$xh < $channel_xh} {
-      odb::dbBlockage_create $block $xh $yl $channel_xh $yh
-    }
-    set y [expr {max($y, $yh)}]
-  }
-  if {$y < $channel_yh} {
-    odb::dbBlockage_create $block $channel_xl $y $channel_xh $channel_yh
-  }
-  puts "Trunk channel blockage cut round [llength $standing] trunk buffers and made hard"
+# into the channel beside the trunk. The channel's blockage is made hard
+# again, with openings for the trunk buffers and the port buffer that stand
+# in it, so that every later legalization keeps logic out of it and moves out
+# what stands there.
+set pieces [lmap blockage [trunk_channel_blockages] {expr {[$blockage isSoft] ? $blockage : [continue]}}]
+if {[llength $pieces] == 0} {
+  error "no soft blockage in the trunk channel"
 }
+set boxes [lmap blockage $pieces {
+  set box [$blockage getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set channel_box [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+  [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+  [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+  [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+lassign $channel_box channel_xl channel_yl channel_xh channel_yh
+foreach blockage $pieces {
+  odb::dbBlockage_destroy $blockage
+}
+set standing {}
+foreach inst [$block getInsts] {
+  set inst_box [$inst getBBox]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED} && ![[$inst getMaster] isBlock] &&
+      [$inst_box xMin] < $channel_xh && [$inst_box xMax] > $channel_xl &&
+      [$inst_box yMin] < $channel_yh && [$inst_box yMax] > $channel_yl} {
+    lappend standing [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+  }
+}
+set pieces [cut_blockage $channel_box $standing]
+puts "Trunk channel blockage cut round [llength $standing] fixed cells into [llength $pieces] pieces and made hard"
 detailed_placement
 estimate_parasitics -placement
 

@@ -29,17 +29,74 @@ foreach pattern $control_ports {
     set buffer [insert_buffer -net [get_name [get_nets -of_objects $port]] -buffer_cell $control_port_buffer \
       -buffer_name port_buffer_$name -net_name port_net_$name]
     set_dont_touch $buffer
-    lappend port_buffers [get_full_name $buffer]
+    lappend port_buffers [list [get_full_name $buffer] [get_name $port]]
   }
 }
+
+# PORT BUFFERS IN A BLOCKAGE
+# rst_n's pin lies under the clock trunk's channel, from which the legalizer
+# would move its buffer to the nearest free site, about 110 um of wire away.
+# A buffer whose site nearest the pin lies in a placement blockage stands on
+# that site, in an opening of the blockage of exactly its size.
+lassign [site_size] site_width
+set site_step [expr {round($site_width * $dbu)}]
+foreach entry $port_buffers {
+  lassign $entry buffer_name port_name
+  set inst [$block findInst $buffer_name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set pin [[$block findBTerm $port_name] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_xl [$row_box xMin]
+    set row_xh [$row_box xMax]
+    if {$row_xh - $row_xl < $width} {
+      continue
+    }
+    set x [expr {$row_xl + round(($pin_x - $width / 2 - $row_xl) / double($site_step)) * $site_step}]
+    set x [expr {min(max($x, $row_xl), $row_xh - $width)}]
+    set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x [$row_box yMin] [$row getOrient]]
+    }
+  }
+  lassign $best distance x y orient
+  set site [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] < [lindex $site 2] && [lindex $site 0] < [$box xMax] &&
+        [$box yMin] < [lindex $site 3] && [lindex $site 1] < [$box yMax]} {
+      lappend blocked [list $blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $blocked] == 0} {
+    continue
+  }
+  foreach piece $blocked {
+    odb::dbBlockage_destroy [lindex $piece 0]
+    cut_blockage [lrange $piece 1 end] [list $site]
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "Port buffer %s at (%.2f, %.2f) um, %.1f um from the pin of %s, in an opening of the blockage" \
+    $buffer_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}] $port_name]
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/placement.rpt
 
 # Later legalizations would push these buffers away from their pins.
-foreach name $port_buffers {
-  [$block findInst $name] setPlacementStatus FIRM
+foreach entry $port_buffers {
+  [$block findInst [lindex $entry 0]] setPlacementStatus FIRM
 }
 
 # RESET TREES

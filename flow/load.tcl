@@ -273,6 +273,73 @@ proc site_size {} {
   return [list [expr {[$site getWidth] / double($dbu)}] [expr {[$site getHeight] / double($dbu)}]]
 }
 
+# TRUNK CHANNEL
+# The pieces of the channel's placement blockage: every blockage west of the
+# state memories, whose edge the macro stage snaps east to a site, and south
+# of the core's middle.
+proc trunk_channel_blockages {} {
+  global trunk_channel
+  lassign [core_box] core_llx core_lly core_urx core_ury
+  lassign [site_size] site_width
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set west [expr {round($core_llx * $dbu)}]
+  set east [expr {$west + round(ceil($trunk_channel / $site_width - 1e-6) * $site_width * $dbu)}]
+  set north [expr {round(($core_lly + $core_ury) / 2.0 * $dbu)}]
+  set pieces {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] <= $north} {
+      lappend pieces $blockage
+    }
+  }
+  return $pieces
+}
+
+# Hard blockages over BOX less the HOLES, all {xl yl xh yh} in dbu. The holes
+# are cells of one row height, clipped to the box, and each row that holds
+# some is cut between them. Returns the new blockages.
+proc cut_blockage {box holes} {
+  lassign $box xl yl xh yh
+  set block [ord::get_db_block]
+  set rows {}
+  foreach hole $holes {
+    lassign $hole hole_xl hole_yl hole_xh hole_yh
+    set hole [list [expr {max($hole_xl, $xl)}] [expr {max($hole_yl, $yl)}] \
+      [expr {min($hole_xh, $xh)}] [expr {min($hole_yh, $yh)}]]
+    if {[lindex $hole 0] < [lindex $hole 2] && [lindex $hole 1] < [lindex $hole 3]} {
+      dict lappend rows [lindex $hole 1] $hole
+    }
+  }
+  set pieces {}
+  set y $yl
+  foreach row_y [lsort -integer [dict keys $rows]] {
+    set row [lsort -integer -index 0 [dict get $rows $row_y]]
+    set row_top [tcl::mathfunc::max {*}[lmap hole $row {lindex $hole 3}]]
+    if {$row_y < $y} {
+      error "cells in the blockage at y = $row_y dbu overlap the row below"
+    }
+    if {$row_y > $y} {
+      lappend pieces [odb::dbBlockage_create $block $xl $y $xh $row_y]
+    }
+    set x $xl
+    foreach hole $row {
+      lassign $hole hole_xl - hole_xh
+      if {$hole_xl > $x} {
+        lappend pieces [odb::dbBlockage_create $block $x $row_y $hole_xl $row_top]
+      }
+      set x [expr {max($x, $hole_xh)}]
+    }
+    if {$x < $xh} {
+      lappend pieces [odb::dbBlockage_create $block $x $row_y $xh $row_top]
+    }
+    set y $row_top
+  }
+  if {$y < $yh} {
+    lappend pieces [odb::dbBlockage_create $block $xl $y $xh $yh]
+  }
+  return $pieces
+}
+
 proc scan_twin_map {} {
   set twins {}
   foreach lib [[ord::get_db] getLibs] {

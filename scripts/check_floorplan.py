@@ -14,8 +14,9 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 ORIENTS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R270", "W": "R90", "FE": "MXR90", "FW": "MYR90"}
 # Cells that placement and repair add carry these names, not the netlist's.
 ADDED = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|split|wire|input|output|place|clkbuf|clkload|hold|delay)\d+$")
-# Fill, antenna diodes and the planned clock trunk are placed by the flow on purpose.
-FLOW_CELLS = re.compile(r"^(FILLER_|ANTENNA_|clock_trunk_|clock_tap_)")
+# Fill, antenna diodes, the planned clock trunk and the port buffers, which stand at
+# their pins, are placed by the flow on purpose.
+FLOW_CELLS = re.compile(r"^(FILLER_|ANTENNA_|clock_trunk_|clock_tap_|port_buffer_)")
 # Cells that pass the scan path on, with their inversion.
 PASS_ON = {"buf": 0, "dlygate": 0, "inv": 1}
 SETTING_NAMES = [
