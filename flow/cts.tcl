@@ -642,7 +642,7 @@ estimate_parasitics -placement
 # runs leaves room on each net for the SRAM clock pins that join later.
 set_max_fanout $clock_build_fanout [current_design]
 foreach tree_nets $tree_passes {
-  clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
+  clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_leaf_size -max_skew $clock_max_skew -apply_ndr none
   estimate_parasitics -placement
 }

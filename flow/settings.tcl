@@ -153,6 +153,7 @@ set spare_pad_limit 8
 set clock_sink_slew 0.2                       ;# ns at the slow corner, 150 ps at typical times 1.54 less margin
 set gate_enable_paths 10
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16            ;# first buffer of every tree, behind a gate's weak output
 set clock_leaf_size 8                         ;# the kit's fanout limit
 set clock_max_skew 0.25                       ;# ns, the builder's own share of the 0.6 ns target
 set clock_build_fanout 6                      ;# while the tree is built, room for SRAM pins
