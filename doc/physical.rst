@@ -288,9 +288,15 @@ Keep-outs:
   it also holds the supply straps.
 - The 80 um channel west of the state memories, from the south edge to the
   middle of the FFT band, is a hard placement blockage for the clock trunk.
-  The trunk's buffers are placed by script in the clock stage, which then
-  turns the blockage soft. No placer runs after that, so the channel holds
-  only the trunk.
+  The pin of ``rst_n`` lies under it, 1 um east of ``clk``, so the placement
+  stage cuts an opening of exactly one ``sg13g2_buf_1`` on the row site at
+  that pin, (78.24, 11.34) um, for the port buffer. The buffer stands beside
+  the trunk's first segment, which rises on Metal4 at x = 78.24 um from the
+  ``clk`` pin to the first trunk buffer's row. The clock stage places the
+  trunk's buffers by script and turns the blockage soft while the tree is
+  built. It then makes the blockage hard again with an opening for each
+  trunk buffer and for the port buffer, so the channel holds only these
+  cells.
 
 Hop controller channel
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1483,9 +1489,10 @@ Floorplan check
 ``scripts/check_floorplan.py`` reads the placed DEF and the settings and
 prints a line a check: utilization of the scan netlist, hold reserve and
 macros within 2 points of 53%, the halos, gaps and trunk channel free of
-netlist cells, every pin on its planned edge and layer, every macro in its
-planned orientation and 10 um inside the core, the eight chains with their
-clocks and lengths, the spare sites, and no signal layer above Metal5. The
+netlist cells other than the flow's trunk, taps and port buffers, every pin
+on its planned edge and layer, every macro in its planned orientation and
+10 um inside the core, the eight chains with their clocks and lengths, the
+spare sites, and no signal layer above Metal5. The
 spare check wants the planned number of sites, each with its full mix, every
 cell within 25 um of its grid point and out of the SRAM pin bands, every
 input on a spare tie cell and every output open. The check exits non-zero on

@@ -901,3 +901,12 @@ every run.
      - 0
      - 0.582
      - :doc:`release`
+   * - rstn-1
+     - GDS and views of 68356e3, ``rst_n``'s port buffer at its pin in an opening of the trunk channel: ``rst_n`` 3.5 fF, shift recovery +3.68 ns, trunk check, sign-off's timing and layout groups and its DRC check pass
+     - +0.71
+     - 0.00
+     - +0.064 (fast)
+     - 0 edges
+     - 0
+     - 0.578
+     - :doc:`rst_n_buffer`
