@@ -937,3 +937,57 @@ every run.
      - 0
      - 0.578
      - :doc:`rst_n_buffer`
+   * - causes-1
+     - ``make clock-causes`` on release-6's layout with sign-off's extraction: taps, delay from the branch, scan-shift and SRAM hold cells by cause
+     - +0.67
+     - -
+     - +0.071 (fast)
+     - -
+     - -
+     - 0.582
+     - :doc:`clock_causes`
+   * - clk15-1 to clk15-7
+     - layouts of the clock rework: extraction as sign-off's, no pads on placement estimates, four trunk buffers, taps balanced on routes and extracted wires, delay cells for hold; clk15-1 stopped in the clock stage, clk15-6 and clk15-7 overflowed one or 17 gcell edges
+     - -
+     - -
+     - -
+     - 0 to 17 edges
+     - -
+     - -
+     - :doc:`clock_recovery`
+   * - clk15-8, slack15-1
+     - whole layout, two group taps; sign-off's slack check: insertion 2.440 ns, skew 0.414 ns, 1,067 hold cells; 4.448 mW at 1.92 MS/s (lowload-7)
+     - +0.62
+     - 0.00
+     - +0.066 (fast)
+     - 0 edges
+     - 0
+     - -
+     - :doc:`clock_recovery`
+   * - clk15-9 to clk15-16
+     - fine gates hoisted (skew 0.880 ns), a tap for ungated registers (stopped), one group tap (clk15-12, 4.085 mW, lowload-8), chains stitched after the tree (clk15-13, 872 hold cells, 4.286 mW, lowload-9), looser balance and narrower SRAM lead windows
+     - -
+     - -
+     - -
+     - 0 edges
+     - -
+     - -
+     - :doc:`clock_recovery`
+   * - clk15-17, slack15-2
+     - estimates with the LEF's cut resistance; sign-off's slack check: insertion 2.385 ns, skew 0.290 ns, 885 hold cells; 4.012 mW at 1.92 MS/s (lowload-10)
+     - +0.54
+     - 0.00
+     - +0.056 (fast)
+     - 0 edges
+     - 0
+     - -
+     - :doc:`clock_recovery`
+   * - clk15-19, clk15-20
+     - with ``rst_n``'s buffer in its opening: the demapper's tree started with buf_4 cells and the insertion reached 2.658 ns (clk15-19); a buf_16 at every tree's root gave 2.470 ns, skew 0.302 ns and 868 hold cells on the flow's extraction, 4.133 mW (lowload-11)
+     - +0.54
+     - 0.00
+     - +0.078 (fast)
+     - 0 edges
+     - 0
+     - -
+     - :doc:`clock_recovery`

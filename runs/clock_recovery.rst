@@ -66,8 +66,20 @@ What changed, run by run
   (0.08 to 0.16 ns before), and the ECO stage adds three pads. clk15-18, after
   a change that kept the flow's meaning, gave the same DEF byte for byte.
 
-Release 1.5's layout is clk15-17 with the reset port's buffer moved (the
-record of the release run gives the final figures).
+- **clk15-19.** With ``rst_n``'s port buffer at its pin (run rstn-1 in
+  :doc:`rst_n_buffer`) the placement moved, and the builder started the
+  demapper's tree with two ``sg13g2_buf_4`` behind the gate's weak output,
+  one of them driving 500 um of wire (0.326 ns in that cell alone). The
+  demapper's tap came 0.25 ns late, the other taps took up to seven pads,
+  and the insertion reached 2.658 ns.
+- **clk15-20.** Every tree starts with an ``sg13g2_buf_16``
+  (``clock_root_buffer``): insertion 2.470 ns and skew 0.302 ns on the flow's
+  extraction, 868 hold cells, 12 pads, 4.133 mW at 1.92 MS/s (lowload-11).
+  This is release 1.5's layout, and signoff-12 reads it with sign-off's
+  parasitics (:doc:`release`).
+
+The pads and figures below are those of clk15-17, read with sign-off's
+parasitics. Those of the release layout are in :doc:`release`.
 
 Figures
 -------
