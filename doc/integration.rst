@@ -18,6 +18,153 @@ gates to 1.3 in 1.3's slot, signed off in the release run ``release-6``. Its
 hand-off views are those committed for 1.4, and the next section says what
 changed. Figures of 1.1 below stand for 1.4 only where a section says so.
 
+Taking release 1.5
+------------------
+
+Release 1.5 is a clock and hold-cell recovery of release 1.4 in 1.4's slot.
+The RTL is 1.4's, and the final netlist is proved equal to 1.4's RTL with the
+clock gates standing for enables (``make equivalence-1-4``). The clock tree
+below the branch, the scan chains and most cells and wires are new. A chip
+built on release 1.4 takes 1.5 as follows.
+
+- The pins and the supply taps are unchanged. Sign-off's ``frozen`` check
+  against release 1.4's final layout, rebuilt from commit a5e95c4, finds the
+  ports, the pin shapes, their order on each edge and the outline equal, and
+  the layers TopVia1, TopMetal1, TopVia2 and TopMetal2 equal, which carry the
+  straps and the ten taps.
+- The abstract ``tobago_dfe.lef`` has the same pins, size and obstructions as
+  1.4's. The antenna figures of 226 pins differ.
+- The GDS is new below TopVia1.
+- **The scan chains are new.** They are stitched after the clock tree, in the
+  order of its branches, so each chain holds other flops in another order
+  than in 1.4, at the same lengths (570, 570, 570, 570, 569, 569, 569 on
+  ``clk`` and 90 on ``reg_clk``) and on the same ports. Test patterns must be
+  generated again from 1.5's netlist and the chain view
+  ``views/tobago_dfe_scan_chains.txt``, which lists each chain's flops in
+  shift order from ``scan_in[N]`` to ``scan_out[N]``, traced on the final
+  database.
+- The timing models are new, and the chip must take 1.5's and time its paths
+  to the block again. Of 491 timing groups in each model, all moved by more
+  than 1 ps, none was added or removed, and 227 to 229 pins changed
+  capacitance by more than 1% (``make view-changes`` on the views of layout
+  clk15-20). The table gives the largest move of each port group at the
+  reference point of 0.1 ns transition and 0.01 pF load.
+
+.. list-table:: Largest move of each port group, release 1.5 against 1.4 (ps, a positive figure is later or longer)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``hop_valid`` setup, hold to ``clk``
+     - +583, -172
+     - +260, -104
+     - +106, -80
+   * - ``hop_data`` setup, hold to ``clk``
+     - +741, -671
+     - +431, -391
+     - +276, -251
+   * - ``hop_ready`` from ``clk``
+     - -13
+     - -64
+     - -86
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid`` from ``clk``
+     - -589
+     - -369
+     - -237
+   * - ``m_axis_tlast`` from ``clk``
+     - -95
+     - -71
+     - -61
+   * - ``m_axis_tready`` setup, hold to ``clk``
+     - +394, -178
+     - +209, -126
+     - +117, -98
+   * - ``s_axis_tdata``, ``s_axis_tvalid`` setup, hold to ``clk``
+     - +656, -268
+     - +350, -202
+     - +221, -176
+   * - ``s_axis_tready`` from ``clk``
+     - +187
+     - +35
+     - -59
+   * - ``rst_n`` setup to ``clk``
+     - +1290
+     - +629
+     - +255
+   * - ``reg_wdata`` setup, hold to ``reg_clk``
+     - -180, +187
+     - -125, +130
+     - -89, +92
+   * - ``reg_req``, ``reg_we``, ``reg_addr`` setup, hold to ``reg_clk``
+     - -128, +141
+     - -96, +103
+     - -75, +79
+   * - ``reg_rdata``, ``reg_ack`` from ``reg_clk``
+     - +189
+     - +117
+     - +77
+   * - ``scan_out`` from ``clk`` and ``reg_clk``, and from ``test_mode``
+     - -796
+     - -526
+     - -355
+   * - ``scan_en``, ``test_mode`` setup, hold to ``clk`` and ``reg_clk``
+     - +1540, -340
+     - +676, -251
+     - +235, -213
+   * - ``scan_in`` setup, hold to ``clk``
+     - +604, -591
+     - +321, -325
+     - -179, -168
+
+The clock reaches the registers about 0.4 ns earlier than in 1.4 (a trunk
+of four buffers in place of seven, and no pads from placement estimates),
+so the data inputs' setup arcs grow, their hold arcs shrink, and the outputs
+come out earlier, all by a few hundred picoseconds. The scan ports move with
+the new chains. ``scan_en`` must be stable 7.19 ns before a ``reg_clk`` edge
+at the slow corner (5.86 ns in 1.4), which the 10 ns of the shift budget
+still covers. ``rst_n``'s arc to ``clk`` grows by 1.29 ns to 4.08 ns at the
+slow corner, since its buffer now stands at the pin and drives the wire to
+the reset tree itself. The reset is asynchronous and its release is
+synchronized inside the block, so the arc bounds the release's own timing
+alone. Every port still meets its budget against the block's mean clock
+arrival in both modes at every corner (signoff-12).
+
+Input capacitance at the slow corner:
+
+.. list-table:: Input capacitance of the reset and test ports, slow corner (fF)
+   :header-rows: 1
+
+   * - Port
+     - Release 1.2
+     - Release 1.3
+     - Release 1.4
+     - Release 1.5
+   * - ``scan_en``
+     - 5.4
+     - 44.1
+     - 3.6
+     - 3.7
+   * - ``test_mode``
+     - 11.6
+     - 22.8
+     - 3.5
+     - 3.7
+   * - ``reg_rst_n``
+     - 4.4
+     - 4.4
+     - 3.7
+     - 4.3
+   * - ``rst_n``
+     - 4.7
+     - 13.7
+     - 11.9
+     - 3.7
+
+``rst_n``'s buffer now stands on the row site at its pin, in an opening of
+the trunk channel's blockage (:doc:`../runs/rst_n_buffer`).
+
 Taking release 1.4
 ------------------
 

@@ -490,6 +490,10 @@ changes the rest as follows.
   resistance and the slow and fast corners at sign-off's capacitance scale
   (1.12 and 0.88, ``corner_capacitance_scale``). On release-6's layout that
   brought every clock pin within 4 to 36 ps of sign-off's arrival.
+- **Tree roots.** Every tree that the builder makes starts with an
+  ``sg13g2_buf_16`` (``clock_root_buffer``). Left to choose, it once put two
+  ``sg13g2_buf_4`` behind the demapper's gate, one driving 500 um of wire,
+  and that tap came 0.25 ns late (clk15-19 in :doc:`../runs/clock_recovery`).
 - **Spare flops** are padded against the mean of their own tap's
   registers, since the taps are balanced only later.
 - **SRAM leads.** No read path needs a lead: each memory's worst read path
@@ -553,8 +557,9 @@ registers lie close together and mostly behind one gate, takes the most.
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-The clock stage places seven ``sg13g2_buf_16`` at most 340 um apart:
-three in the channel and four along the band, the last at the core's centre
+The clock stage places four ``sg13g2_buf_16`` at most 700 um apart (seven
+at 340 um up to release 1.4): one at the pin's end of the channel, one where
+the trunk turns east, one along the band and the last at the core's centre
 (1028.64, 691.74). The trunk and tap buffers are flipped so that each input
 faces the driver of the eastward trunk. The stage then draws the trunk nets
 itself, and the router takes them as fixed wire, because the router narrows
