@@ -20,6 +20,116 @@ power (27.799 mW against 27.798), drop and current density to the digits
 below (:doc:`../runs/signoff_patched`), so 1.1's figures stand for it. Power is taken at the typical corner
 (1.20 V, 25 C) with the extracted parasitics and the workload's activity.
 
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's RTL, outline, macros, grid and taps, with a
+new clock structure: a trunk with four buffers to the branch, one group tap,
+trees that start with an ``sg13g2_buf_16``, taps balanced on the extracted
+wires, and 868 hold cells in place of 1,528 (:doc:`physical`, "Clock plan of
+release 1.5"; :doc:`../runs/clock_recovery`). Its peak figures come from
+signoff-12, ``make signoff SIGNOFF_FLAGS=--record`` on the layout of commit
+1abf8c7, and its 1.92 MS/s figures from lowload-12, the low-load run that
+the same command makes after the sign-off command, with the window's goal of
+5.0 mW. Release 1.4's come from signoff-11 and lowload-5.
+
+.. list-table:: Release 1.5 against 1.4, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.4 peak (signoff-11)
+     - 1.5 peak (signoff-12)
+     - 1.4 at 1.92 MS/s (lowload-5)
+     - 1.5 at 1.92 MS/s (lowload-12)
+   * - SRAMs (estimate)
+     - 9.14
+     - 9.15
+     - 0.38
+     - 0.38
+   * - Clock network
+     - 4.80
+     - 4.73
+     - 2.28
+     - 2.16
+   * - Sequential cells
+     - 7.51
+     - 7.52
+     - 1.29
+     - 1.29
+   * - Combinational cells
+     - 3.16
+     - 3.11
+     - 0.31
+     - 0.30
+   * - Total
+     - 24.61
+     - 24.50
+     - 4.26
+     - 4.13
+   * - Energy over the window (nJ)
+     - 379.4
+     - 377.7
+     - 716.3
+     - 694.7
+
+The clock network at 1.92 MS/s falls by 0.12 mW. The trunk's four buffers
+draw 0.13 mW, the group tap 1.49 mW (its tree 1.32 mW), the four unit taps
+0.48 mW and the ``reg_clk`` tree 0.06 mW, each tap with its gates and pads;
+the twelve pads among them draw 0.22 mW (``make clock-power`` on
+lowload-12). At peak the clock network falls by
+0.07 mW and the combinational cells by 0.05 mW, with 660 fewer hold cells.
+
+.. list-table:: Power at 1.92 MS/s by unit, clock shared by clock pins (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 1.4 (lowload-5)
+     - 1.5 (lowload-12)
+   * - ``u_hop_ctrl``
+     - 0.431
+     - 0.422
+   * - ``u_in_buffer``
+     - 0.595
+     - 0.580
+   * - ``u_fft``
+     - 0.999
+     - 0.967
+   * - ``u_demapper``
+     - 0.281
+     - 0.270
+   * - ``u_loops``
+     - 0.243
+     - 0.239
+   * - ``u_realigner``
+     - 0.208
+     - 0.164
+   * - ``u_regs``
+     - 0.202
+     - 0.198
+   * - the seven other units and both synchronizers
+     - 0.937
+     - 0.937
+   * - no unit (logic, repair buffers, spare flops)
+     - 0.364
+     - 0.358
+   * - Total
+     - 4.261
+     - 4.133
+
+With each SRAM's clock energy taken from the accesses counted in the same
+1.92 MS/s run (``make power-lowload``), the twelve SRAMs draw 1.12 mW
+instead of 0.38 mW and release 1.5 draws 4.870 mW, 0.130 mW under the goal
+of 5.0 mW, against 4.998 mW for release 1.4 (lowload-6). Over the peak
+window the counted accesses give the SRAMs 12.00 mW instead of 9.15 mW and
+the block 27.36 mW (signoff-12, ``make sram-rates``). The goal stays on
+sign-off's figure.
+
+The static drop at peak power is 1.78 mV (0.15%) on VDD and 1.90 mV
+(0.158%) on VSS (signoff-12). The worst current density is 58% of the
+limit, on the VDD Metal1 rail at (1010.49, 695.52), 18 um west of the
+centre VDD tap. The centre taps carry 9.61 mA (VDD) and 8.48 mA (VSS) of
+the rails' 20.4 mA.
+
 Release 1.4
 -----------
 

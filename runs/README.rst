@@ -991,3 +991,39 @@ every run.
      - 0
      - -
      - :doc:`clock_recovery`
+   * - signoff-12
+     - ``make signoff --record`` on 1abf8c7, layout equal to clk15-20's: SIGNOFF PASS with 32 checks and the frozen check against release 1.4, every project script; clock report on sign-off's extraction: insertion 2.445 ns, skew 0.289 ns; 868 hold cells
+     - +0.61
+     - 0.00
+     - +0.077 (fast)
+     - 0 edges
+     - 0
+     - 0.579
+     - :doc:`release`
+   * - lowload-12
+     - sign-off's power check on the 128-point run at 1.92 MS/s with the 5.0 mW goal, layout of signoff-12: 4.133 mW, and 4.870 mW with the SRAM accesses counted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`../doc/power`
+   * - causes-2
+     - ``make clock-causes`` on signoff-12's layout with sign-off's extraction: taps, pads, scan-shift and SRAM hold cells against causes-1
+     - +0.61
+     - -
+     - +0.077 (fast)
+     - -
+     - -
+     - 0.579
+     - :doc:`clock_recovery`
+   * - margin-3
+     - ``make route-margin`` on signoff-12's layout: 322 gcell edges at capacity, none over with one track less
+     - -
+     - -
+     - -
+     - 0 edges
+     - -
+     - -
+     - :doc:`route_margin`

@@ -76,10 +76,10 @@ What changed, run by run
   (``clock_root_buffer``): insertion 2.470 ns and skew 0.302 ns on the flow's
   extraction, 868 hold cells, 12 pads, 4.133 mW at 1.92 MS/s (lowload-11).
   This is release 1.5's layout, and signoff-12 reads it with sign-off's
-  parasitics (:doc:`release`).
+  parasitics (signoff-12, below).
 
 The pads and figures below are those of clk15-17, read with sign-off's
-parasitics. Those of the release layout are in :doc:`release`.
+parasitics. Those of the release layout follow in "The release layout".
 
 Figures
 -------
@@ -186,6 +186,284 @@ ECO stage's pads as pads too), against 0.22 mW for the pads that release
 
 The 95 spare flops still take 12 pads of their own in the clock stage, each
 in front of one spare, which sees an edge only while its gate is open.
+
+The release layout
+------------------
+
+clk15-20 is release 1.5's layout. ``make signoff SIGNOFF_FLAGS=--record``
+rebuilt it from an empty ``build/`` (run signoff-12, equal to clk15-20's
+final DEF and views) and read it with sign-off's own extraction; the clock
+report and ``make hold-cells`` in that command read the same extraction.
+Run causes-2 is ``make clock-causes`` on that layout with those parasitics,
+the same script as causes-1 on release 1.4's layout.
+
+.. list-table:: Release 1.4 (release-6, causes-1) against release 1.5
+   (signoff-12, causes-2), slow corner, sign-off's parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Branch arrival (ns)
+     - 0.850
+     - 0.579
+   * - Insertion, latest pin (ns), target 2.6
+     - 2.814
+     - 2.445, ``u_core_reset_sync.stage2`` (group tap)
+   * - Skew (ns), target 0.45
+     - 0.533
+     - 0.289
+   * - Earliest pin
+     - ``u_outbuf0`` A_CLK, 2.281
+     - ``u_state1`` A_CLK, 2.157
+   * - Tap pads
+     - 15
+     - 12
+   * - Hold cells (``make hold-cells``), bar 1,082
+     - 1,528
+     - 868
+   * - SRAM inputs, scan shift, output ports, register port, other
+     - 981, 391, 71, 1, 84
+     - 787, 4, 1, 1, 75
+   * - Worst setup, worst hold at fast (ns)
+     - +0.667, +0.071
+     - +0.613, +0.077
+   * - Power at 1.92 MS/s, sign-off (mW)
+     - 4.261 (lowload-5)
+     - 4.133 (lowload-12)
+
+.. list-table:: Taps of release 1.5 (causes-2, slow corner, ns; span in um)
+   :header-rows: 1
+
+   * - Tap
+     - Sinks (SRAM pins)
+     - Gates to a sink
+     - Span x, y
+     - Earliest
+     - Mean
+     - Latest
+     - Pads
+   * - group
+     - 1,550 (4)
+     - 0: 123, 1: 1,427
+     - 72-1832, 48-1280
+     - 2.157
+     - 2.363
+     - 2.445
+     - 3
+   * - realigner
+     - 548
+     - 1: 524, 2: 24
+     - 426-1158, 395-1230
+     - 2.303
+     - 2.321
+     - 2.344
+     - 0
+   * - output buffer
+     - 421 (2)
+     - 1: 107, 2: 314
+     - 1346-1955, 731-1168
+     - 2.277
+     - 2.362
+     - 2.413
+     - 4
+   * - FFT
+     - 944 (8)
+     - 1: 770, 2: 174
+     - 583-1815, 365-1060
+     - 2.193
+     - 2.356
+     - 2.394
+     - 4
+   * - demapper
+     - 635 (2)
+     - 1: 303, 2: 332
+     - 910-2003, 70-864
+     - 2.243
+     - 2.332
+     - 2.438
+     - 1
+
+The group tap's latest sink, ``u_core_reset_sync.stage2``, is an ungated
+flop at (1535, 431), eight tree buffers from the tap, the last four of them
+``sg13g2_buf_2`` and ``sg13g2_buf_4`` cells on a string of single loads
+(0.73 ns of the 1.42 ns in buffers). The demapper's latest sink, 2 ps
+earlier, is ``est_din[7]`` in the south-east corner, nine buffers from its
+tap.
+
+Pads left in release 1.5, each a ``sg13g2_buf_8``, or a ``sg13g2_buf_16``
+where it drives the tap's tree, beside the branch at the tap's root:
+
+- **Group, 3 pads** (two on global routes, one in the ECO stage), 0.31 ns.
+  Most of its registers pass one gate and seven tree buffers, against the
+  realigner's eight buffers behind a 400 um wire to its gate.
+- **Output buffer, 4 pads** (three on global routes, one in the ECO stage),
+  0.40 ns. Its 421 registers lie in 610 by 440 um at the north-east and its
+  tree is six buffers deep on average.
+- **FFT, 4 pads** (three on global routes, one in the ECO stage), 0.39 ns.
+  Its registers lie together about the core's middle, near the branch, and
+  770 of its 944 sinks pass one gate only.
+- **Demapper, 1 pad** (global routes), 0.11 ns.
+- **Realigner, none.** It is the latest tap by structure and sets the time
+  that the others are padded to.
+
+The pads balance taps whose trees are shallower than the realigner's. None
+of them delays an early tap to meet a late one that was late by fault, as
+the pads of release 1.4 did for the group tap. Their power is in
+:doc:`../doc/power` (release 1.5): the twelve draw 0.22 mW at
+1.92 MS/s (lowload-12).
+
+.. list-table:: SRAM inputs before (release-6, causes-1) and after
+   (signoff-12, causes-2): hold cells, clock lead over the mean of the
+   interface registers at slow, worst read path's setup slack at slow, worst
+   input hold slack at fast (ns). No memory's read paths need a lead in
+   either layout.
+   :header-rows: 1
+
+   * - SRAM
+     - Hold cells 1.4
+     - Hold cells 1.5
+     - Lead 1.4
+     - Lead 1.5
+     - Read slack 1.4
+     - Read slack 1.5
+     - Input hold 1.4
+     - Input hold 1.5
+   * - ``u_state0``
+     - 151
+     - 121
+     - 0.199
+     - 0.167
+     - 2.240
+     - 2.169
+     - 0.231
+     - 0.187
+   * - ``u_state1``
+     - 177
+     - 144
+     - 0.207
+     - 0.204
+     - 2.115
+     - 2.128
+     - 0.157
+     - 0.096
+   * - ``u_inbuf0``
+     - 66
+     - 33
+     - 0.076
+     - 0.153
+     - 1.079
+     - 1.087
+     - 0.148
+     - 0.105
+   * - ``u_inbuf1``
+     - 75
+     - 56
+     - 0.120
+     - 0.159
+     - 1.194
+     - 1.177
+     - 0.151
+     - 0.094
+   * - ``u_outbuf0``
+     - 28
+     - 23
+     - 0.290
+     - 0.079
+     - 1.217
+     - 1.014
+     - 0.162
+     - 0.119
+   * - ``u_outbuf1``
+     - 63
+     - 52
+     - 0.149
+     - 0.084
+     - 1.255
+     - 1.133
+     - 0.154
+     - 0.108
+   * - ``u_bank0``
+     - 115
+     - 90
+     - 0.210
+     - 0.172
+     - 1.940
+     - 1.786
+     - 0.150
+     - 0.103
+   * - ``u_bank1``
+     - 67
+     - 54
+     - 0.184
+     - 0.139
+     - 1.659
+     - 1.648
+     - 0.153
+     - 0.119
+   * - ``u_bank2``
+     - 114
+     - 108
+     - 0.195
+     - 0.137
+     - 2.053
+     - 1.945
+     - 0.156
+     - 0.128
+   * - ``u_bank3``
+     - 68
+     - 47
+     - 0.183
+     - 0.133
+     - 1.669
+     - 1.653
+     - 0.160
+     - 0.118
+   * - ``u_est0``
+     - 17
+     - 9
+     - 0.125
+     - 0.089
+     - 2.310
+     - 2.282
+     - 0.175
+     - 0.123
+   * - ``u_est1``
+     - 40
+     - 50
+     - 0.128
+     - 0.094
+     - 2.327
+     - 2.299
+     - 0.174
+     - 0.145
+   * - All twelve
+     - 981
+     - 787
+     -
+     -
+     -
+     -
+     - 0.148
+     - 0.094
+
+Every memory keeps a lead between 0.079 and 0.204 ns, inside the plan's
+window of 0.08 to 0.3 ns but for ``u_outbuf0`` (0.079, a picosecond short
+on sign-off's parasitics, against the flow's extraction on which the clock
+stage chose it), and the read paths keep 1.01 ns of slack or more. The
+SRAM-input cells fall from 981 to 787, most at ``u_inbuf0`` (66 to 33),
+``u_state0`` and ``u_state1`` (328 to 265) and the FFT banks (364 to 299),
+because hold repair now takes delay cells, and the inputs end closer to
+their limit (0.094 ns at the worst against 0.148). ``u_est1`` rises from 40
+to 50: its lead fell from 0.128 to 0.094 ns. The input registers stay on
+their own branches, as the plan gives, since on the SRAM's own branch each
+input would need the memory's whole hold time of 0.34 to 0.40 ns in delay
+cells.
+
+The four scan-shift hold cells: one between the output buffer's and the
+demapper's taps, two inside the group tap between different gates, and one
+from ``scan_in[0]`` into the FFT's tap. None lies between two flops of one
+gate.
 
 What was not tried
 ------------------

@@ -76,3 +76,26 @@ route of 1.4 was the same at one, two and four threads and equals the
 stage's saved guides on every net. For 1.3 the probe's route differs from
 the saved guides on 609 nets, for a cause not found, so margin-2 describes
 the probe's own route of that placement.
+
+Release 1.5 (margin-3)
+----------------------
+
+Run margin-3 is ``make route-margin`` at four threads on the global-route
+stage's database of signoff-12, release 1.5's layout. The route equals the
+stage's saved guides on all 34,761 nets. No gcell edge is over in the flow's
+route, 322 edges are full (3 horizontal, 319 vertical), and with one track
+less on every layer **no edge is over** (429 at or over capacity, none
+above). The tightest area with the flow's capacity is (1497.6, 662.4) to
+(1526.4, 691.2) at 96% of what detailed routing can fill, and 94% with one
+track less at (1569.6, 676.8) to (1598.4, 705.6).
+
+The strip between ``u_est1`` and the east edge is still full in the flow's
+route: 34 vertical edges at x = 2,037.6 to 2,057.28 um, from y = 237.6 to
+360.0 um, carry 20 of 20 and 36 of 36 tracks, as in release 1.4. With one
+track less the router now frees a track on each of them. The placement of
+release 1.5 differs from 1.4's, since the chains are stitched after the
+tree and ``rst_n``'s buffer moved, and the route of the demapper's nets
+round the macro changed with it; no setting was changed for this strip
+(the region adjustment of clk15-7 was taken back, :doc:`clock_recovery`).
+The strip stays without spare tracks in the flow's route, so a later change
+that adds demapper nets there may overflow it.
