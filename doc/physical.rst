@@ -554,6 +554,14 @@ means, the earliest near 2.05 ns, and the latest register near 2.45 ns.
 The tap with the deepest tree needs no pad, and the FFT's tap, whose 943
 registers lie close together and mostly behind one gate, takes the most.
 
+On the release layout (signoff-12, causes-2 in
+:doc:`../runs/clock_recovery`) the tap means came to 2.321 (realigner) to
+2.363 ns (group), inside the expected range, and the latest register to
+2.445 ns. The earliest pin is ``u_state1``'s SRAM clock at 2.157 ns, later
+than expected, and every SRAM lead lies between 0.079 and 0.204 ns. The
+realigner's tap has no pad; the output buffer's and the FFT's take four
+each, the group three and the demapper one.
+
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 

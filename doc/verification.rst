@@ -717,8 +717,8 @@ held to the same rule.
    * - Script (``make`` target)
      - What it judges
      - Its self-test must see
-   * - ``equivalence-1-3``
-     - The final netlist against release 1.3's RTL, clock gates as enables
+   * - ``equivalence-1-4``
+     - The final netlist against release 1.4's RTL, clock gates as enables
      - The hop controller's write-data gate held open differ
    * - ``gate-activity``
      - No clock gate opens with its enable, reset and ``scan_en`` low, in
@@ -770,7 +770,9 @@ held to the same rule.
 
 The hold cell bar of 1,082 is release 1.3's count (release-5) and applies
 from release 1.5. Release 1.4 holds 1,528 (signoff-11), so its layout fails
-the bar.
+the bar, and release 1.5 holds 868 (signoff-12). The proof against release 1.3's RTL
+(``make equivalence-1-3``) was a target of release 1.4 and is replaced by
+the one against release 1.4's RTL, which this release keeps.
 
 Not covered
 -----------
