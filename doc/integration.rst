@@ -14,9 +14,12 @@ made from that layout. Release 1.0's figures, where they are given, come from
 is 1.1's layout with a metal-only patch, signed off in ``signoff-7``, whose
 figures equal ``signoff-6``'s. Release 1.3 is a full implementation in 1.2's
 slot, signed off in the release run ``release-5``. Release 1.4 adds clock
-gates to 1.3 in 1.3's slot, signed off in the release run ``release-6``. Its
-hand-off views are those committed for 1.4, and the next section says what
-changed. Figures of 1.1 below stand for 1.4 only where a section says so.
+gates to 1.3 in 1.3's slot, signed off in the release run ``release-6``.
+Release 1.5 recovers clock insertion, skew and hold cells in 1.4's slot,
+signed off in the release run ``release-7``. Its hand-off views are those
+committed for 1.5, which release-7 rebuilds byte for byte, and the next
+section says what changed. Figures of 1.1 below stand for 1.5 only where a
+section says so.
 
 Taking release 1.5
 ------------------
@@ -31,7 +34,7 @@ built on release 1.4 takes 1.5 as follows.
   against release 1.4's final layout, rebuilt from commit a5e95c4, finds the
   ports, the pin shapes, their order on each edge and the outline equal, and
   the layers TopVia1, TopMetal1, TopVia2 and TopMetal2 equal, which carry the
-  straps and the ten taps.
+  straps and the ten taps (signoff-12 and release-7).
 - The abstract ``tobago_dfe.lef`` has the same pins, size and obstructions as
   1.4's. The antenna figures of 226 pins differ.
 - The GDS is new below TopVia1.

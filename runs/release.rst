@@ -12,6 +12,79 @@ same way by every ``make`` of release 1.2 (start-1, :doc:`metal_patch`), and
 release 1.2 by every ``make signoff`` of release 1.3 (start-2,
 :doc:`signoff_respin`).
 
+Release 1.5
+-----------
+
+Run release-7 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
+fresh clone of commit fafe620 beside the locked limits, with an empty
+``build/``. It synthesized the RTL, ran every layout stage to the GDS and the
+views, traced the scan chains on the final database, rebuilt release 1.4
+from a5e95c4 with that commit's ``make views`` and held its views to the
+committed ones, ran the sign-off command under the release bars with the
+``frozen`` check against 1.4's rebuilt final layout and, beside it, the
+release proof, then sign-off's power check on the 1.92 MS/s run with its
+goal of 5.0 mW (lowload-13), and then every project script, the clock report
+and the hold-cell bar on sign-off's own extraction among them. The command
+ended in SIGNOFF PASS with 33 checks, ``lock``, ``frozen`` and ``record``
+included, the low-load run passed its goals at 4.133 mW, and every script
+passed. It took 23 minutes. Its final DEF, abstract, three timing models and
+chain view equal those of the working build (signoff-12) and the ones
+committed in ``views/``, byte for byte.
+
+::
+
+   PASS scan chains: 4077 flops on 8 chains, traced on the final database, equal to the stitch stage's list
+   PASS tobago_dfe.lef rebuilt from release 1.4 equals the one committed with it
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 32 s
+   PASS  slack        39 of 39 items passed, 167 s
+   PASS  frozen       8 of 8 items passed, 182 s
+   PASS  clocks       16 of 16 items passed, 236 s
+   PASS  gatesim      24 of 24 items passed, 246 s
+   PASS  mutants      2 of 2 items passed, 484 s
+   PASS  lvs          13 of 13 items passed, 581 s
+   PASS  drc          3 of 3 items passed, 586 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tobago_dfe: 33 passed; not applicable: levels
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=4.1329
+   With the counted SRAM accesses the block draws 4.870 mW, 0.130 mW under the 5.0 mW goal, which is judged on sign-off's 4.133 mW
+
+Its figures: setup +0.613 ns, hold +0.077 ns (fast), power 24.503 mW over
+the peak window and 4.133 mW at 1.92 MS/s, drop 0.159%, and the frozen
+check's ports, pins, pin order, outline and the layers TopVia1 to TopMetal2
+unchanged against release 1.4, with 4,041 cells added, 4,852 removed, 2,504
+resized, 30,187 moved and 36,780 nets rerouted.
+
+The project's scripts, each after its self-test on bad inputs:
+
+::
+
+   PASS equivalence of the final netlist to release 1.4's RTL, clock gates as enables
+   PASS gate activity +test=core_reset, 80 clock gates, 1698370 rising edges, 0 after a low phase with every term low
+   PASS scan shift simulation: 10 checks
+   PASS reset simulation
+   PASS random starts
+   PASS self-test: the extraction older than its DEF fails, FAIL clock report: the extraction build/signoff_scripts/clock/extraction/stale/slow_case.spef is older than build/signoff_scripts/clock/extraction/stale/good.def
+   PASS clk insertion delay: 2.445 ns at most (limit 3.0) over 4098 clock pins, at u_core_reset_sync.stage2$_DFF_PN0_/CLK
+   PASS clk skew: 0.289 ns (limit 0.6), 2.157 ns at u_hop_ctrl.u_state1.u_macro/A_CLK to 2.445 ns at u_core_reset_sync.stage2$_DFF_PN0_/CLK
+   PASS clock report: 22 checks
+   PASS self-test: the table over the bar fails, FAIL hold cells: 1528 in total, 446 above the bar of 1082
+   PASS hold cells: 868 in total, within the bar of 1082
+   PASS trunk check: 8 checks
+   PASS current density: 45 checks, every figure within 70% of 60% of the LEF figure at 1.25 times the workload's power
+   PASS IR sources: 10 checks
+   PASS SRAM rates: 16 ports at their busy count, the power run of 12 SRAMs rebuilt by hand
+   PASS equivalence of the final netlist to the RTL, clock gates as enables
+
+The clock report's limits in its lines are the specification's (3.0 and
+0.6 ns); release 1.5's targets of 2.6 and 0.45 ns are met by the same
+figures. The working build's run signoff-12 (``make signoff
+SIGNOFF_FLAGS=--record`` on 1abf8c7, which wrote ``runs/signoff.csv``) gave
+the same figures, with 32 checks passed and ``record`` not compared.
+CI result: see below.
+
 Release 1.4
 -----------
 
