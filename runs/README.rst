@@ -1027,3 +1027,12 @@ every run.
      - -
      - -
      - :doc:`route_margin`
+   * - release-7
+     - clean checkout of fafe620 beside the locked limits, release bars, SIGNOFF PASS with 33 checks, lock, frozen and record included, low-load goal met at 4.133 mW (lowload-13, equal to lowload-12), every project script, the clock report (2.445 ns, 0.289 ns) and the hold-cell bar (868) on sign-off's extraction among them; release 1.5
+     - +0.61
+     - 0.00
+     - +0.077 (fast)
+     - 0 edges
+     - 0
+     - 0.579
+     - :doc:`release`

@@ -83,7 +83,9 @@ The clock report's limits in its lines are the specification's (3.0 and
 figures. The working build's run signoff-12 (``make signoff
 SIGNOFF_FLAGS=--record`` on 1abf8c7, which wrote ``runs/signoff.csv``) gave
 the same figures, with 32 checks passed and ``record`` not compared.
-CI result: see below.
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of 87cb2ff,
+whose commits after fafe620 are records and docs only, in 3 minutes 36
+seconds.
 
 Release 1.4
 -----------
