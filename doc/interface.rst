@@ -206,7 +206,8 @@ Hop command
      - last guard samples that update the loops, 0 to 255
 
 The command's fields are taken as given. A start_symbol of 7 or a start_slot
-above 19 gives framing that wraps at the next symbol or slot.
+above 19 gives framing that wraps at the next symbol or slot, and sets
+``STATUS.command_error`` at E0, the edge at which the command is accepted.
 
 Registers
 ---------
@@ -237,8 +238,10 @@ ignore writes. Bits not listed read zero.
      - RW1C, RO
      - 0
      - [0] overflow: a symbol was dropped; [1] state_error: a state memory
-       access while the engine ran; [2] sample_overrun; [8] busy (RO): a hop
-       is in progress or the engine is running; [9] live_valid (RO)
+       access while the engine ran; [2] sample_overrun; [3] command_error: a
+       hop command was accepted with a start_symbol of 7 or a start_slot
+       above 19; [8] busy (RO): a hop is in progress or the engine is
+       running; [9] live_valid (RO)
    * - 0x003
      - AGC
      - RW
@@ -366,5 +369,7 @@ Where requests meet
      - on different slots and ports, never the same address
    * - Input or output buffer read and write
      - on different buffers, a buffer is read only when full
+   * - Malformed hop command (start_symbol 7, start_slot 20 to 31)
+     - accepted and framed as given, sets ``STATUS.command_error``
    * - STATUS write 1 to clear and a new event in the same cycle
      - the event wins, the bit stays set

@@ -111,6 +111,24 @@ arrives at least 16 cycles after E0. The sample
 after the guard is sample 0 of symbol ``start_symbol`` of slot ``start_slot``.
 The symbol number then counts 0 to 6 and the slot 0 to 19, both wrapping.
 
+Malformed commands
+~~~~~~~~~~~~~~~~~~
+
+A command with a start_symbol of 7 or a start_slot of 20 to 31 is malformed.
+The block still takes it as given: guard, framing, timing, both streams,
+``hop_ready`` and every other register bit are exactly those of a command
+with valid fields. Symbol 7 is followed by symbol 0 of the next slot, and a
+slot above 19 lasts until its symbol 6 and is followed by slot 0. A
+start_symbol of 6 and a start_slot of 19 are valid.
+
+At E0 a malformed command sets ``STATUS.command_error`` (bit 3). The bit is
+cleared only by a write of 1 to bit 3 of STATUS and by the core reset, like
+bits 0 to 2. A write of 0 leaves it. Where a malformed command is accepted
+at the same edge at which a write of 1 to bit 3 is performed (edge 4 of the
+access below), the bit stays set. A STATUS read returns the bit set when
+the core holds its read data (edge 4) after E0, and clear when it holds them
+at E0 or before. The register port's reset alone does not clear it.
+
 If no hop has been accepted since reset, or ``CTRL.run`` is clear, every
 sample is discarded. Clearing ``CTRL.run`` ends the dwell. The engine finishes
 a hop that is in progress, and samples are discarded until the next hop.

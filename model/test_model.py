@@ -392,6 +392,30 @@ def sext24(value):
     return tm.sext(value, 24)
 
 
+def test_command_error():
+    cases = [((6, 19), False), ((7, 0), True), ((0, 20), True), ((0, 31), True), ((7, 31), True)]
+    for (symbol, slot), flagged in cases:
+        model = tm.TobagoModel()
+        open_dwell(model, 0, 50, 1, 10, start_symbol=symbol, start_slot=slot)
+        status = model.reg_read(tm.ADDR_STATUS)
+        assert bool(status & 8) == flagged, (symbol, slot, hex(status))
+        assert (model.dwell.next_symbol, model.dwell.next_slot) == (symbol, slot)
+    model.apply(tm.REG_WRITE, tm.ADDR_STATUS, 0x7)
+    assert model.reg_read(tm.ADDR_STATUS) & 8
+    model.apply(tm.REG_WRITE, tm.ADDR_STATUS, 0x8)
+    assert not model.reg_read(tm.ADDR_STATUS) & 8
+    model.apply(tm.HOP, tm.hop_word(2, 0, 7, 0, 20, 0))
+    model.apply(tm.CORE_RESET)
+    assert model.reg_read(tm.ADDR_STATUS) == 0
+
+
+def test_malformed_framing_wraps():
+    for start, want in (((7, 3), [(7, 3), (0, 4), (1, 4)]), ((6, 25), [(6, 25), (0, 0), (1, 0)])):
+        model, _ = run_link(0, 25, 3, 10, 3, start_symbol=start[0], start_slot=start[1])
+        numbers = [(record.context.symbol, record.context.slot) for record in model.symbols]
+        assert numbers == want, (start, numbers)
+
+
 # FFT_CYCLES
 
 def test_fft_cycles_register():

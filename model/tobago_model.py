@@ -330,6 +330,7 @@ class TobagoModel:
         self.overflow = False
         self.state_error = False
         self.sample_overrun = False
+        self.command_error = False
         self.agc = 0x400
         self.freq_reg = 0
         self.avg = 1
@@ -459,7 +460,7 @@ class TobagoModel:
 
     def status(self):
         return (int(self.overflow) | (int(self.state_error) << 1) | (int(self.sample_overrun) << 2)
-                | (int(self.run) << 8) | (int(self.live_valid) << 9))
+                | (int(self.command_error) << 3) | (int(self.run) << 8) | (int(self.live_valid) << 9))
 
     def reg_read(self, addr):
         if addr == ADDR_ID:
@@ -527,6 +528,8 @@ class TobagoModel:
                 self.state_error = False
             if value & 4:
                 self.sample_overrun = False
+            if value & 8:
+                self.command_error = False
         elif addr == ADDR_AGC:
             self.agc = value & 0x00030FFF
         elif addr == ADDR_FREQ:
@@ -560,6 +563,10 @@ class TobagoModel:
         start_slot = (word >> 9) & 31
         guard = (word >> 14) & 1023
         settle = (word >> 24) & 255
+
+        # E0 flags a malformed command, which is still taken as given
+        if start_symbol > 6 or start_slot > 19:
+            self.command_error = True
 
         # E0 abandons a symbol in progress
         if self.dwell is not None and self.dwell.current is not None:
