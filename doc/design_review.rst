@@ -707,3 +707,118 @@ parasitics (:doc:`../runs/clock_recovery`) unless a run is named.
        counts in the clock figures.
      - The clock report on sign-off's extraction, over every register, spare
        and SRAM clock pin
+
+Review of the command error flag of release 1.6
+-----------------------------------------------
+
+Release 1.6 adds ``STATUS.command_error`` (bit 3), which a hop command with a
+start_symbol of 7 or a start_slot above 19 sets at E0 (:doc:`specification`,
+"Malformed commands"). The change was reviewed as committed in 85440a6 by a
+reviewer who had no part in it and was given the specification and the change
+alone. The reviewer worked edge by edge through a malformed command offered in
+the first cycle after ``rst_n``, after ``reg_rst_n`` and after ``rst_n`` in
+test mode, a set at the edge at which a write of 1 to bit 3 is performed,
+STATUS reads taken at each ``clk`` offset around E0, scan shift, and each field
+at its boundary (start_symbol 6 and 7, start_slot 19, 20 and 31).
+
+Several cases held. After ``rst_n`` in either mode ``CTRL.run`` is clear and
+``hop_ready`` stays low, so no command is accepted and the bit stays clear
+until the first command accepted after ``CTRL.run`` is written sets it at its
+own E0. After ``reg_rst_n`` alone the ``clk`` domain goes on, the bit is kept,
+and a command in the first cycle sets it as in normal use. A malformed command
+held on the link while ``hop_ready`` is low sets nothing until it is accepted.
+Both documents leave the bit set when the set and a write of 1 fall on the same
+edge. The read data are held in the core before they cross back to
+``reg_clk``, so a read sees the bit as it was at its holding edge. In scan
+shift the bit shifts like every other register, and the core reset clears it
+whether it comes through the synchronizer or, in test mode, from the pin.
+A start_symbol of 6 and a start_slot of 19 are valid and wrap as before, slots
+20 to 31 return to slot 0 after their symbol 6, and c_init stays below 2^28 at
+slot 31 as it does for every valid slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C16-1
+     - At 1.92 MS/s, a command with start_symbol 7, start_slot 3, guard 1,
+       and ``tacc`` and ``trate`` zero, makes the second sample after E0
+       sample 0 of symbol 7. The sizes table gives the cyclic prefix of
+       symbol 0 and of symbols 1 to 6 only, so symbol 0 of slot 4 can start
+       137 samples later (a prefix of 9, as the phase step's "else 9"
+       implies) or 138 (a prefix of 10, as for a symbol 0). "Exactly those of
+       a command with valid fields" settles neither, because no valid command
+       frames a symbol 7.
+     - medium
+     - The specification frames symbol 7 as it frames symbols 1 to 6, with a
+       prefix of 9 or 18 samples, the phase step of ncp128 = 9, the
+       realigner's window of those symbols and no pilots. The sizes table's
+       column reads symbol 0 and every other symbol.
+     - A bench case with start_symbol 7 at both sizes that checks the sample
+       at which symbol 0 of the next slot starts (137 and 274 samples after
+       symbol 7's sample 0) and both packets against the model
+   * - C16-2
+     - The command of C16-1 sends symbol 7 on ``m_axis`` as a packet of 36
+       beats with ``m_axis_tuser[2:0]`` at 7, while the interface gives that
+       field as 0 to 6. A demodulator built from the interface can take the
+       packet as a fault or index a table of seven symbols with it. The
+       context word also gives symbol as 0 to 6 and slot as 0 to 19, although
+       a malformed command stores 7 and 20 to 31 there.
+     - medium
+     - No change to the design. The interface gives the symbol field as 0 to
+       7, with 7 only in a dwell begun by a malformed command, and the
+       context word's ranges become 0 to 7 and 0 to 31.
+     - A bench case with start_symbol 7 that checks symbol 7 in
+       ``m_axis_tuser`` on the dwell's first packet and symbol 0 on the next
+   * - C16-3
+     - Both timing rules cite "edge 4 of the access below", and the edges of
+       an access are defined only in "Register access across a core reset",
+       several sections on, which adds that in silicon the synchronizer may
+       take one ``clk`` edge more. A STATUS read whose fourth ``clk`` edge
+       after the take is E0 returns the bit clear in RTL, and set in silicon
+       when the synchronizer takes one edge more. The text states neither this
+       one-edge window nor a rule in terms of the take, so a firmware writer
+       cannot tell from it which read is sure to see the flag.
+     - low
+     - The subsection names "Register access across a core reset" for its
+       edges and states the rule by the take. A read returns the bit set when
+       E0 comes before the fourth ``clk`` edge after the take, and clear when
+       E0 comes after it. When E0 is that edge, the read returns the bit
+       clear in RTL and either value in silicon.
+     - A bench sweep of STATUS reads whose take moves one ``clk`` edge at a
+       time across E0, expecting the bit clear exactly when E0 is at or after
+       the fourth edge, and a write of 1 to bit 3 performed at E0 that
+       expects the bit set
+   * - C16-4
+     - Releases 1.5 and 1.6 both read ID 0x7D0F_E001. After a malformed
+       command, release 1.5 reads bit 3 as zero because bits not listed read
+       zero, so firmware that serves both releases cannot tell a block
+       without the flag from one that has seen no malformed command.
+     - low
+     - None to the design, since the change keeps every other register bit.
+       The interface says that bit 3 exists from release 1.6 on and that the
+       ID does not tell releases apart, so the firmware must know its release
+       to trust a clear bit.
+     - none needed, a wording fix
+   * - C16-5
+     - A command with start_slot 25 is accepted, and a valid one follows. The
+       first dwell's CRS estimates use c_init of slot 25, which no cell
+       transmits, so they are wrong, yet its packets carry no mark. A read
+       after the second hop shows bit 3 set, which names neither the command
+       nor its packets.
+     - low
+     - None to the design, since the streams stay as before. The
+       specification says that the flag marks neither the command nor its
+       packets, and that the estimates of a dwell begun in slots 20 to 31
+       follow a sequence that no cell transmits.
+     - none needed, a wording fix
+
+Setting the bit at E0 places the compare of start_symbol and start_slot
+between the hop port and the flag, within the 3.7 ns input budget. Only the
+layout can show that this path meets it, and sign-off's port budget check
+covers it.
