@@ -160,7 +160,8 @@ stable until it is taken.
      - Meaning
    * - 2:0
      - symbol
-     - symbol number 0 to 6
+     - symbol number 0 to 6, or 7 after a hop command with a start_symbol
+       of 7 (see Hop command)
    * - 4:3
      - kind
      - 0 data REs, 1 port 0 estimates, 2 port 1 estimates

@@ -117,17 +117,29 @@ Malformed commands
 A command with a start_symbol of 7 or a start_slot of 20 to 31 is malformed.
 The block still takes it as given: guard, framing, timing, both streams,
 ``hop_ready`` and every other register bit are exactly those of a command
-with valid fields. Symbol 7 is followed by symbol 0 of the next slot, and a
-slot above 19 lasts until its symbol 6 and is followed by slot 0. A
+with valid fields. Symbol 7 is framed and demapped as symbols 1 to 6 are
+(the shorter cyclic prefix, no CRS), carries 7 in ``m_axis_tuser[2:0]``, and
+is followed by symbol 0 of the next slot. A slot above 19 lasts until its
+symbol 6 and is followed by slot 0. Its CRS symbols are descrambled with that
+slot number, which no cell transmits, so their estimates are of no use. A
 start_symbol of 6 and a start_slot of 19 are valid.
 
 At E0 a malformed command sets ``STATUS.command_error`` (bit 3). The bit is
 cleared only by a write of 1 to bit 3 of STATUS and by the core reset, like
 bits 0 to 2. A write of 0 leaves it. Where a malformed command is accepted
-at the same edge at which a write of 1 to bit 3 is performed (edge 4 of the
-access below), the bit stays set. A STATUS read returns the bit set when
-the core holds its read data (edge 4) after E0, and clear when it holds them
-at E0 or before. The register port's reset alone does not clear it.
+at the same ``clk`` edge at which a write of 1 to bit 3 is performed, the
+bit stays set. A STATUS read returns the bit set when the core holds its
+read data after E0, and clear when it holds them at E0 or before. A write
+is performed, and read data are held, at the fourth ``clk`` edge after the
+``reg_clk`` edge at which the register port takes the access (see Register
+access across a core reset), and in silicon the synchronizer may take one
+``clk`` edge more, so a read or write within one edge of E0 may fall either
+side of it. The register port's reset alone does not clear the bit.
+
+The bit says that some malformed command was accepted since it was last
+cleared, not which one, and no packet is marked. Release 1.5 reads bit 3 as
+zero and has the same ID, so software that must tell the two apart cannot
+rely on the bit alone.
 
 If no hop has been accepted since reset, or ``CTRL.run`` is clear, every
 sample is discarded. Clearing ``CTRL.run`` ends the dwell. The engine finishes
