@@ -38,6 +38,11 @@ module tobago_dfe_tb;
   localparam logic [31:0] SWEEP_AGC = 32'h0002_0ABC;
   localparam logic [31:0] STATE_OLD = 32'h5A5A_1234;
   localparam logic [31:0] STATE_NEW = 32'hA5A5_EDCB;
+  localparam logic [9:0]  ADDR_STATUS = 10'h002;
+  localparam logic [9:0]  ADDR_STATE0_ENTRY0 = 10'h100;
+  localparam logic [9:0]  ADDR_STATE1_ENTRY0 = 10'h180;
+  localparam logic [31:0] MALFORMED_COMMAND = 32'h0004_29C0;   // entry 0, start_symbol 7, start_slot 20, guard 16
+  localparam logic [31:0] STATUS_MALFORMED = 32'h0000_0308;    // command_error, busy and live_valid
 
   // EVENT CODES
   localparam logic [7:0] OP_END = 8'h00;
@@ -54,6 +59,7 @@ module tobago_dfe_tb;
   localparam logic [7:0] OP_FFT_FIGURE = 8'h0B;
   localparam logic [7:0] OP_STALL_CHECK = 8'h0C;
   localparam logic [7:0] OP_BURST = 8'h0D;
+  localparam logic [7:0] OP_HOP_AT_ACCESS = 8'h0E;
 
   // EXPECT FLAG BITS
   localparam int FLAG_LAST = 72;
@@ -152,6 +158,11 @@ module tobago_dfe_tb;
   int          epochs_requested = 0;
   int          epochs_applied = 0;
   bit          stall_enabled = 1'b0;
+
+  typedef enum int {HELD_NONE, HELD_WAITING, HELD_TAKEN} held_state_t;
+  held_state_t held_state = HELD_NONE;
+  logic [31:0] held_command = '0;
+  realtime     last_hop_accept = 0.0;
 
   int          samples_sent = 0;
   int          samples_accepted = 0;
@@ -507,6 +518,7 @@ module tobago_dfe_tb;
       if (run_state == RUN_CLEAR && hop_ready !== 1'b0) fail("hop_ready is high while CTRL.run is clear");
       if (hop_valid && hop_ready === 1'b1) begin
         hops_accepted++;
+        last_hop_accept = $realtime;
         if (burst_armed && !burst_started) begin
           burst_started = 1'b1;
           $display("FIGURE burst_from_ns %0.3f", $realtime);
@@ -764,6 +776,88 @@ module tobago_dfe_tb;
     hop_valid = 1'b0;
   endtask
 
+  // Raised as a reset ends, so that hop_valid is high from the first clk edge
+  // after the release. The command's own HOP event then waits for it.
+  task automatic hold_hop(input logic [31:0] data);
+    int      waited = 0;
+    realtime raised = $realtime;
+    held_state = HELD_WAITING;
+    hops_sent++;
+    hop_data = data;
+    hop_valid = 1'b1;
+    while (hop_ready !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > HOP_TIMEOUT) begin
+        fail($sformatf("the command %h held from the end of a reset was not accepted within %0d cycles", data, HOP_TIMEOUT));
+        hop_valid = 1'b0;
+        held_state = HELD_TAKEN;
+        return;
+      end
+    end
+    @(posedge clk);
+    $display("SUMMARY hop command %h held from %0.3f ns, accepted at %0.3f ns", data, raised, $realtime);
+    @(negedge clk);
+    hop_valid = 1'b0;
+    held_state = HELD_TAKEN;
+  endtask
+
+  task automatic take_held_hop(input logic [31:0] data);
+    int waited = 0;
+    if (data !== held_command)
+      fail($sformatf("the held command is %h, the next HOP event gives %h", held_command, data));
+    while (held_state == HELD_WAITING && waited <= HOP_TIMEOUT + 2) begin
+      @(negedge clk);
+      waited++;
+    end
+    held_state = HELD_NONE;
+  endtask
+
+  // A register access and a hop command together. The port takes the
+  // request at the second reg_clk edge that sees it, and the core performs a
+  // write and holds read data at the fourth clk edge after that one. The
+  // command's E0 is that edge plus offset.
+  task automatic hop_at_access(input int offset, input logic [31:0] command, input bit write,
+                               input logic [9:0] address, input logic [31:0] data);
+    string          kind = write ? "write" : "read";
+    string          what = $sformatf("%s of %03h with a hop command at edge %0d", kind, address, 4 + offset);
+    logic [31:0]    answer;
+    access_status_t status;
+    int             waited = 0;
+    realtime        planned;
+
+    // the handshake is idle again well before the request
+    repeat (REQUEST_LEAD) @(negedge reg_clk);
+    fork
+      reg_access(write, address, data, 1'b0, answer, status);
+      begin
+        repeat (2) @(posedge reg_clk);
+        repeat (3 + offset) @(posedge clk);
+        @(negedge clk);
+        planned = $realtime + clk_period / 2.0;
+        hops_sent++;
+        hop_data = command;
+        hop_valid = 1'b1;
+        if (hop_ready !== 1'b1) begin
+          fail($sformatf("%s: hop_ready is low before the planned E0 at %t", what, planned));
+          while (hop_ready !== 1'b1 && waited < HOP_TIMEOUT) begin
+            @(negedge clk);
+            waited++;
+          end
+        end
+        @(negedge clk);
+        hop_valid = 1'b0;
+      end
+    join
+    if (last_hop_accept < planned - 0.001 || last_hop_accept > planned + 0.001)
+      fail($sformatf("%s: the command was accepted at %t, planned at %t", what, last_hop_accept, planned));
+    if (status != ACCESS_DONE) fail($sformatf("%s: the access did not complete (%s)", what, status.name()));
+    else if (!write && answer !== data) begin
+      register_mismatches++;
+      fail($sformatf("%s: reads %h, expected %h (E0 at %t)", what, answer, data, planned));
+    end
+  endtask
+
   // RESETS
   task automatic probe_write();
     logic [31:0]    ignored;
@@ -858,6 +952,11 @@ module tobago_dfe_tb;
     #(clk_period * 0.29);
     rst_n = 1'b1;
     mid_hold = 1'b0;
+    if (flags[4]) begin
+      fork
+        hold_hop(held_command);
+      join_none
+    end
 
     if (flags[1]) first_cycle_core(mid);
     if (mid) begin
@@ -894,6 +993,11 @@ module tobago_dfe_tb;
     repeat (cycles < 1 ? 1 : cycles) @(posedge reg_clk);
     #(reg_period * 0.35);
     reg_rst_n = 1'b1;
+    if (flags[4]) begin
+      fork
+        hold_hop(held_command);
+      join_none
+    end
 
     if (flags[1]) reg_check(ADDR_ID, ID_VALUE, 1'b1);
     if (mid) begin
@@ -1501,7 +1605,67 @@ module tobago_dfe_tb;
 
     // Reads cut by core resets of two reg_clk periods
     test_mode_cut_reads();
+
+    // command_error kept by a port reset and cleared by a core reset
+    for (int word = 0; word < 2; word++) begin
+      reg_write(ADDR_STATE0_ENTRY0 + 10'(word), 32'd0);
+      reg_write(ADDR_STATE1_ENTRY0 + 10'(word), 32'd0);
+    end
+    reg_write(ADDR_CTRL, 32'd1);
+    send_hop(MALFORMED_COMMAND);
+    reg_check(ADDR_STATUS, STATUS_MALFORMED, 1'b1);
+    @(posedge reg_clk);
+    #(reg_period * 0.3);
+    reg_rst_n = 1'b0;
+    reg_resets++;
+    repeat (3) @(posedge reg_clk);
+    #(reg_period * 0.35);
+    reg_rst_n = 1'b1;
+    reg_check(ADDR_STATUS, STATUS_MALFORMED, 1'b1);
+    @(posedge clk);
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    core_resets++;
+    run_state = RUN_CLEAR;
+    repeat (5) @(posedge clk);
+    release_core();
+    reg_check(ADDR_STATUS, 32'd0, 1'b1);
     repeat (4) @(negedge clk);
+  endtask
+
+  // PAIRED EVENTS
+  function automatic logic [31:0] next_hop(int index);
+    for (int later = index + 1; later < EVENT_DEPTH; later++) begin
+      if (events[later][71:64] == OP_HOP) return events[later][63:32];
+      if (events[later][71:64] == OP_END) break;
+    end
+    fail($sformatf("event %0d holds the next hop command, but none follows", index));
+    return '0;
+  endfunction
+
+  // The two events after index, a hop and a register access in the model's order.
+  task automatic paired_events(input int index);
+    logic [71:0] hop_event;
+    logic [71:0] access_event;
+    int          offset = int'(events[index][63:32]);
+    if (index + 2 >= EVENT_DEPTH) begin
+      fail($sformatf("event %0d pairs events beyond the list", index));
+      return;
+    end
+    if (events[index + 1][71:64] == OP_HOP) begin
+      hop_event = events[index + 1];
+      access_event = events[index + 2];
+    end else begin
+      hop_event = events[index + 2];
+      access_event = events[index + 1];
+    end
+    if (hop_event[71:64] != OP_HOP || !(access_event[71:64] inside {OP_REG_WRITE, OP_REG_READ})
+        || access_event[55:48] != 0) begin
+      fail($sformatf("event %0d must be followed by a hop and a register access", index));
+      return;
+    end
+    hop_at_access(offset, hop_event[63:32], access_event[71:64] == OP_REG_WRITE, access_event[41:32],
+                  access_event[31:0]);
   endtask
 
   // INTERPRETER
@@ -1570,7 +1734,10 @@ module tobago_dfe_tb;
         end
         OP_IDLE: repeat (first) @(negedge clk);
         OP_SAMPLE: send_sample(first[23:0], second < 1 ? 1 : second);
-        OP_HOP: send_hop(first);
+        OP_HOP: begin
+          if (held_state != HELD_NONE) take_held_hop(first);
+          else send_hop(first);
+        end
         OP_REG_WRITE: reg_write(first[9:0], second);
         OP_REG_READ: begin
           if (first[23:16] != 0) reg_check_held(first[9:0], second, first[23:16]);
@@ -1582,10 +1749,12 @@ module tobago_dfe_tb;
           ready_reseeds++;
         end
         OP_CORE_RESET: begin
+          if (second[4]) held_command = next_hop(index);
           if (second[3]) sweep_core_reset(first, second[15:8], second[19:16], second[21:20], second[22]);
           else core_reset(first, second);
         end
         OP_REG_RESET: begin
+          if (second[4]) held_command = next_hop(index);
           if (second[2]) sweep_port_reset(first, second[15:8]);
           else reg_reset(first, second);
         end
@@ -1605,6 +1774,10 @@ module tobago_dfe_tb;
           fft_figure_valid |= done;
         end
         OP_STALL_CHECK: stall_enabled = 1'b1;
+        OP_HOP_AT_ACCESS: begin
+          paired_events(index);
+          index += 2;
+        end
         OP_BURST: begin
           if (burst_armed) fail($sformatf("event %0d marks a second burst window", index));
           if (int'(first) < symbols_received)
@@ -1616,7 +1789,8 @@ module tobago_dfe_tb;
       endcase
 
       // Register and reset events end off the clk grid
-      if (op inside {OP_REG_WRITE, OP_REG_READ, OP_CORE_RESET, OP_REG_RESET, OP_FFT_FIGURE}) @(negedge clk);
+      if (op inside {OP_REG_WRITE, OP_REG_READ, OP_CORE_RESET, OP_REG_RESET, OP_FFT_FIGURE, OP_HOP_AT_ACCESS})
+        @(negedge clk);
     end
     finish_run();
   end
