@@ -39,6 +39,16 @@ PORT_AFTER = 2
 SWEEP_PORT_RESET = 0x4
 SWEEP_TAIL = 4
 
+# Bench-only event: the next two events, a hop and a register access in the
+# model's order, run together. The hop's E0 falls at edge 4 of the access,
+# where a write is performed and read data are held, plus arg1 clk edges.
+HOP_AT_ACCESS = 0x0E
+
+# CORE_RESET and REG_RESET flag: from the first cycle after the reset ends,
+# the bench holds hop_valid high with the word of the next HOP event, which
+# then waits for that command to be taken.
+HOLD_HOP = 0x10
+
 # A held read keeps reg_req up for this many reg_clk cycles after reg_ack
 # rises. The count goes in bits 23:16 of a REG_READ's address argument.
 READ_HOLD = 5
@@ -81,6 +91,15 @@ class Case:
 
     def hop(self, cell, narrowband, start_symbol, start_slot, guard, settle):
         self.event(tm.HOP, tm.hop_word(narrowband, cell, start_symbol, start_slot, guard, settle))
+
+    def hop_at_access(self, offset, command, addr, value=None):
+        """A read, or a write of value, with a hop command whose E0 is offset
+        clk edges after edge 4 of the access."""
+        self.events.append((HOP_AT_ACCESS, offset & tm.MASK32, 0))
+        hop = lambda: self.event(tm.HOP, command)
+        access = (lambda: self.read(addr)) if value is None else (lambda: self.write(addr, value))
+        for step in ((hop, access) if offset < 0 else (access, hop)):
+            step()
 
     def burst(self, packet):
         self.events.append((BURST, packet, 0))
@@ -368,6 +387,25 @@ def run_hops():
     case.write(tm.ADDR_CTRL, 0)
     case.read_entry(60)
     case.read(tm.ADDR_STATUS)
+
+    # malformed commands framed as given: symbol 7 runs into symbol 0 of the
+    # next slot, and slot 23 into slot 0 after its symbol 6
+    case.write(tm.ADDR_CTRL, 1)
+    case.hop(1, 5, 7, 4, 20, 10)
+    stream = links[(1, 5)].stream(4, 7, 3, 20, *timing[(1, 5)])
+    case.feed(stream, 20)
+    case.feed_symbols(stream, 3)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 8)
+    case.hop(2, 3, 3, 23, 20, 10)
+    stream = links[(2, 3)].stream(23, 3, 5, 20, *timing[(2, 3)])
+    case.feed(stream, 20)
+    case.feed_symbols(stream, 5)
+    case.read(tm.ADDR_STATUS)
+    case.idle(1500)
+    case.write(tm.ADDR_CTRL, 0)
+    for entry in (21, 35):
+        case.read_entry(entry)
     return case.finish()
 
 
@@ -538,6 +576,47 @@ def run_registers():
     case.read(tm.ADDR_STATUS)
     case.read(tm.ADDR_SYMBOLS)
     case.read(tm.ADDR_FFT_CYCLES)
+
+    # malformed hop commands, each field alone and both, after the highest valid ones
+    case.write(tm.ADDR_CTRL, 1)
+    case.hop(1, 2, 6, 19, 50, 0)
+    case.read(tm.ADDR_STATUS)
+    case.hop(1, 2, 7, 5, 50, 0)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 0)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 7)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 8)
+    case.read(tm.ADDR_STATUS)
+    for symbol, slot in ((3, 20), (3, 31), (7, 31)):
+        case.hop(1, 2, symbol, slot, 50, 0)
+        case.read(tm.ADDR_STATUS)
+        case.write(tm.ADDR_STATUS, 8)
+        case.read(tm.ADDR_STATUS)
+    case.hop(2, 7, 0, 19, 50, 0)
+    case.read(tm.ADDR_STATUS)
+
+    # a malformed command at the edge where a STATUS read holds its data or a
+    # write of 1 to bit 3 is performed, and one edge either side
+    malformed = tm.hop_word(2, 1, 7, 8, 50, 0)
+    case.hop_at_access(0, malformed, tm.ADDR_STATUS)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 8)
+    case.hop_at_access(-1, malformed, tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 8)
+    case.hop_at_access(0, malformed, tm.ADDR_STATUS, 8)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 8)
+    case.read(tm.ADDR_STATUS)
+    case.hop_at_access(-1, malformed, tm.ADDR_STATUS, 8)
+    case.read(tm.ADDR_STATUS)
+    case.hop(1, 2, 7, 5, 50, 0)
+    case.hop_at_access(1, malformed, tm.ADDR_STATUS, 8)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_CTRL, 0)
+    case.write(tm.ADDR_STATUS, 0xFFFFFFFF)
+    case.read(tm.ADDR_STATUS)
     return case.finish()
 
 
@@ -592,6 +671,29 @@ def run_core_reset():
     stream = link.stream(6, 4, 4, 24, tacc=10000)
     case.feed(stream, 24)
     case.feed_symbols(stream, 4)
+
+    # command_error cleared by the core reset in mid-traffic, then a malformed
+    # command held from the first cycle after the reset and taken once run is set
+    case.read(tm.ADDR_STATUS)
+    case.hop(2, 6, 7, 9, 20, 12)
+    stream = link.stream(9, 7, 3, 20, tacc=10000)
+    case.feed(stream, 20)
+    case.feed_symbols(stream, 1)
+    case.read(tm.ADDR_STATUS)
+    case.event(tm.DRAIN, 20000)
+    case.feed_symbols(stream, 1)
+    case.feed(stream, 8)
+    case.event(tm.CORE_RESET, 10, HOLD_HOP)
+    case.event(tm.EPOCH)
+    case.read(tm.ADDR_STATUS)
+    configure()
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_CTRL, 1)
+    case.hop(2, 6, 2, 27, 24, 12)
+    case.read(tm.ADDR_STATUS)
+    stream = link.stream(27, 2, 6, 24, tacc=10000)
+    case.feed(stream, 24)
+    case.feed_symbols(stream, 6)
     return case.finish()
 
 
@@ -614,6 +716,27 @@ def run_reg_reset():
     case.feed_symbols(stream, 7)
     for addr in (tm.ADDR_CTRL, tm.ADDR_CELL_ID + 1, tm.ADDR_NB_PRB + 8, tm.ADDR_AGC, tm.ADDR_STATUS):
         case.read(addr)
+
+    # command_error kept through a port reset in mid-traffic, then set by a
+    # malformed command taken in the first cycle after the port reset
+    case.hop(1, 8, 7, 31, 20, 10)
+    stream = link.stream(31, 7, 3, 20, tacc=-20000, trate=300, channels=CHANNEL_TWO_TAP)
+    case.feed(stream, 20)
+    case.feed_symbols(stream, 1)
+    case.read(tm.ADDR_STATUS)
+    case.feed(stream, 60)
+    case.event(tm.REG_RESET, 6, 0)
+    case.read(tm.ADDR_STATUS)
+    case.write(tm.ADDR_STATUS, 8)
+    case.read(tm.ADDR_STATUS)
+    case.feed_symbols(stream, 1)
+    case.feed(stream, 60)
+    case.event(tm.REG_RESET, 6, HOLD_HOP)
+    case.hop(1, 8, 0, 20, 20, 10)
+    stream = link.stream(20, 0, 2, 20, tacc=-20000, trate=300, channels=CHANNEL_TWO_TAP)
+    case.feed(stream, 20)
+    case.feed_symbols(stream, 2)
+    case.read(tm.ADDR_STATUS)
     return case.finish()
 
 
