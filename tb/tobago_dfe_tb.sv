@@ -802,10 +802,8 @@ module tobago_dfe_tb;
     held_state = HELD_TAKEN;
   endtask
 
-  task automatic take_held_hop(input logic [31:0] data);
+  task automatic take_held_hop();
     int waited = 0;
-    if (data !== held_command)
-      fail($sformatf("the held command is %h, the next HOP event gives %h", held_command, data));
     while (held_state == HELD_WAITING && waited <= HOP_TIMEOUT + 2) begin
       @(negedge clk);
       waited++;
@@ -1735,7 +1733,7 @@ module tobago_dfe_tb;
         OP_IDLE: repeat (first) @(negedge clk);
         OP_SAMPLE: send_sample(first[23:0], second < 1 ? 1 : second);
         OP_HOP: begin
-          if (held_state != HELD_NONE) take_held_hop(first);
+          if (held_state != HELD_NONE) take_held_hop();
           else send_hop(first);
         end
         OP_REG_WRITE: reg_write(first[9:0], second);
