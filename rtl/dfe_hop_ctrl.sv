@@ -38,6 +38,7 @@ module dfe_hop_ctrl (
 
   output logic        hop_busy,
   output logic        live_valid,
+  output logic        evt_command_error,  // malformed command accepted
 
   // register access to the state memories
   input  logic        st_req,
@@ -90,6 +91,7 @@ module dfe_hop_ctrl (
   logic        write_data_clk;
 
   assign accept = hop_valid & hop_ready;
+  assign evt_command_error = accept & ((hop_data[8:6] == 3'd7) | (hop_data[13:9] > 5'd19));
   assign hop_active = hop_step != 3'd0;
   assign access_active = access_step != 3'd0;
   assign hop_busy = run | hop_active;

@@ -28,6 +28,7 @@ module dfe_regs (
   input  logic          evt_sample_overrun,
   input  logic          evt_symbol_stored,
   input  logic          evt_symbol_dropped,
+  input  logic          evt_command_error,
   input  logic          hop_busy,
   input  logic          live_valid,
   input  logic [10:0]   fft_cycles,
@@ -49,6 +50,7 @@ module dfe_regs (
   logic         overflow;
   logic         state_error;
   logic         sample_overrun;
+  logic         command_error;
   logic [15:0]  symbols_stored;
   logic [15:0]  symbols_dropped;
   logic         state_window;
@@ -129,10 +131,12 @@ module dfe_regs (
       overflow <= 1'b0;
       state_error <= 1'b0;
       sample_overrun <= 1'b0;
+      command_error <= 1'b0;
     end else begin
       overflow <= evt_overflow || (overflow && !(status_write && access_write_data[0]));
       state_error <= (st_done && st_error) || (state_error && !(status_write && access_write_data[1]));
       sample_overrun <= evt_sample_overrun || (sample_overrun && !(status_write && access_write_data[2]));
+      command_error <= evt_command_error || (command_error && !(status_write && access_write_data[3]));
     end
   end
 
@@ -175,7 +179,7 @@ module dfe_regs (
     case (access_address)
       10'h000: read_value = IDENTITY;
       10'h001: read_value = {30'd0, size256, run};
-      10'h002: read_value = {22'd0, live_valid, hop_busy, 5'd0, sample_overrun, state_error, overflow};
+      10'h002: read_value = {22'd0, live_valid, hop_busy, 4'd0, command_error, sample_overrun, state_error, overflow};
       10'h003: read_value = {14'd0, agc_shift, 4'd0, agc_target};
       10'h004: read_value = {28'd0, freq_shift};
       10'h005: read_value = {29'd0, avg_shift};

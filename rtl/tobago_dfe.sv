@@ -76,6 +76,7 @@ module tobago_dfe (
   logic          evt_sample_overrun;
   logic          evt_symbol_stored;
   logic          evt_symbol_dropped;
+  logic          evt_command_error;
   logic          hop_busy;
   logic          live_valid;
   logic [10:0]   fft_cycles;
@@ -224,6 +225,7 @@ module tobago_dfe (
     .evt_sample_overrun (evt_sample_overrun),
     .evt_symbol_stored  (evt_symbol_stored),
     .evt_symbol_dropped (evt_symbol_dropped),
+    .evt_command_error  (evt_command_error),
     .hop_busy           (hop_busy),
     .live_valid         (live_valid),
     .fft_cycles         (fft_cycles),
@@ -282,6 +284,7 @@ module tobago_dfe (
     .live_freq        (freq),
     .hop_busy         (hop_busy),
     .live_valid       (live_valid),
+    .evt_command_error (evt_command_error),
     .st_req           (st_req),
     .st_we            (st_we),
     .st_mem           (st_mem),
