@@ -21,6 +21,11 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl \
 layout = NETLIST=$(abspath $(SYNTH_NET)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=$(LAYOUT_THREADS) \
 	laypnr -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# The same with the results in the folder $(3) in place of the layout
+# stages' own.
+layout_at = NETLIST=$(abspath $(SYNTH_NET)) RESULTS_DIR=$(abspath $(3)) NUM_CORES=$(LAYOUT_THREADS) \
+	laypnr -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
 # The pin stage alone on the floorplan database, with the pin table $(1)
 # and the log $(2). It keeps the stage's exit code. $(1) is passed as given,
 # so that it may be a shell variable.
