@@ -141,6 +141,51 @@ if {$view eq "scan"} {
     return [list $pins $ports]
   }
 
+  # A flop without a scan input joins a chain through a MUX2 in front of
+  # its D pin, whose A1 takes the chain while scan_en, through buffers and
+  # pairs of inverters, holds S high. The flop is returned where ITERM is
+  # such an A1.
+  proc scan_mux_flop {iterm} {
+    global block scan_enable_port
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_mux2_1" || [[$iterm getMTerm] getName] ne "A1"} {
+      return ""
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      return ""
+    }
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" ||
+        ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      return ""
+    }
+    set net [[$inst findITerm S] getNet]
+    set inverted 0
+    while {$net ne "NULL" && [$net getBTerms] eq ""} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [set flip [pass_on $driver]] eq ""} {
+        return ""
+      }
+      set inverted [expr {$inverted ^ $flip}]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL" || $inverted || [[lindex [$net getBTerms] 0] getName] ne $scan_enable_port} {
+      return ""
+    }
+    return [[lindex $loads 0] getInst]
+  }
+
   proc trace_chain {chain} {
     global block scan_in_port scan_out_port scan_out_gate
     set port_name $scan_out_port\[$chain\]
@@ -157,6 +202,8 @@ if {$view eq "scan"} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend next [list $inst $inverted]
+        } elseif {[scan_mux_flop $iterm] ne ""} {
+          lappend next [list [scan_mux_flop $iterm] $inverted]
         } elseif {[[$inst getMaster] getName] eq $scan_out_gate} {
           foreach port [lindex [scan_reach [[$inst findITerm X] getNet]] 1] {
             lassign $port bterm port_inverted
@@ -237,6 +284,35 @@ if {$view eq "scan"} {
     error "self-test: a chain cut before [$cut_flop getName] was not refused"
   }
   $cut_iterm connect $cut_net
+
+  # The same for a flop that joins through a MUX2, with the MUX2's select
+  # taken off scan_en.
+  foreach line $lines {
+    set flop [$block findInst [lindex [split $line] 2]]
+    if {[$flop findITerm SCD] ne "NULL"} {
+      continue
+    }
+    set mux ""
+    foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set mux [$iterm getInst]
+      }
+    }
+    set select [$mux findITerm S]
+    set select_net [$select getNet]
+    set kept [list [$mux isDoNotTouch] [$select_net isDoNotTouch]]
+    $mux setDoNotTouch 0
+    $select_net setDoNotTouch 0
+    $select disconnect
+    if {[catch chain_lines message] && [string match "chain * breaks after *" $message]} {
+      puts "PASS self-test: [$flop getName] with its MUX2 off scan_en fails, $message"
+    } else {
+      error "self-test: [$flop getName] with its MUX2 off scan_en was not refused"
+    }
+    $select connect $select_net
+    $mux setDoNotTouch [lindex $kept 0]
+    $select_net setDoNotTouch [lindex $kept 1]
+  }
   set swapped [lreplace $lines 1 2 [lindex $lines 2] [lindex $lines 1]]
   if {[first_difference $swapped $lines] eq ""} {
     error "self-test: two neighbours swapped were not found"

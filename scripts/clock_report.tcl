@@ -4,6 +4,8 @@ source $root_dir/flow/load.tcl
 # LIMITS
 set insertion_limit 3.0                       ;# ns, the specification's
 set skew_limit 0.6                            ;# ns, the specification's
+set insertion_target 2.6                      ;# ns, release 1.5's target for clk, held since
+set skew_target 0.45                          ;# ns, the same
 set macro_early_limit 0.4                     ;# ns, SRAM clock ahead of its interface registers
 
 set failures 0
@@ -125,6 +127,11 @@ foreach clock [all_clocks] {
   set skew [expr {$latest_value - $earliest_value}]
   result [expr {$skew <= $skew_limit}] [format "%s skew: %.3f ns (limit %.1f), %.3f ns at %s to %.3f ns at %s" \
     $name $skew $skew_limit $earliest_value $earliest_pin $latest_value $latest_pin]
+  if {$name eq "clk"} {
+    result [expr {$latest_value <= $insertion_target && $skew <= $skew_target}] \
+      [format "clk against the release target: insertion %.3f ns (target %.2f), skew %.3f ns (target %.2f)" \
+      $latest_value $insertion_target $skew $skew_target]
+  }
 }
 if {$sinks == 0} {
   give_up "no clock reaches a register"

@@ -11,7 +11,7 @@ BEGIN = ".. spare sites begin"
 END = ".. spare sites end"
 
 
-def site_rows(def_path, settings_path):
+def site_rows(def_path, settings_path, used):
     settings = read_settings(settings_path)
     lefs = [settings["cell_lef"]] + [os.path.join(settings["sram_dir"], "lef", m + ".lef")
                                      for m in tcl_list(settings["macro_masters"])]
@@ -22,11 +22,17 @@ def site_rows(def_path, settings_path):
     pitch_x, pitch_y = (float(v) for v in tcl_list(settings["spare_pitch"]))
     gates = spare_clock_gates(design)
     sites = {}
+    taken = {}
     for name, component in design["components"].items():
         match = SPARE.match(name)
         if match:
             key = (int(match.group(1)), int(match.group(2)))
             sites.setdefault(key, []).append(box_of(component, sizes))
+            if name in used:
+                taken.setdefault(key, []).append(name[len(f"spare_{key[0]}_{key[1]}_"):])
+    missing = sorted(used - set(design["components"]))
+    if missing:
+        raise Failed(f"used spares not in {def_path}: {', '.join(missing)}")
     if not sites:
         raise Failed(f"no spare cells in {def_path}")
     rows = []
@@ -34,16 +40,17 @@ def site_rows(def_path, settings_path):
         flop_gate = [gate for name, gate in gates.items() if name.startswith(f"spare_{column}_{row}_")]
         if len(flop_gate) != 1:
             raise Failed(f"site {column}, {row} has {len(flop_gate)} spare flops with a traced clock, not 1")
+        clock = f"``{flop_gate[0]}``" if flop_gate[0] else "none, a leaf net of ``clk``"
         rows.append((f"{column}, {row}",
                      f"{core_x + (column + 0.5) * pitch_x:.2f}, {core_y + (row + 0.5) * pitch_y:.2f}",
                      f"{min(b[0] for b in boxes):.2f}, {min(b[1] for b in boxes):.2f}",
                      f"{max(b[2] for b in boxes):.2f}, {max(b[3] for b in boxes):.2f}",
-                     f"``{flop_gate[0]}``"))
+                     clock, ", ".join(f"``{cell}``" for cell in sorted(taken.get((column, row), []))) or "-"))
     return rows
 
 
 # The clock gate whose output reaches each spare flop's clock pin, through the
-# buffers of the tree.
+# buffers of the tree, or None where the buffers reach the clock port.
 def spare_clock_gates(design):
     driver_of = {}
     input_of = {}
@@ -61,6 +68,9 @@ def spare_clock_gates(design):
             current = net
             for _ in range(32):
                 driver = driver_of.get(current)
+                if driver is None and any(owner == "PIN" for owner, _ in design["nets"][current]):
+                    gates[inst] = None
+                    break
                 if driver is None:
                     raise Failed(f"the clock of {inst} has no driver on net {current}")
                 if design["components"][driver]["master"].startswith("sg13g2_slgcp"):
@@ -77,7 +87,7 @@ def spare_clock_gates(design):
 def table(rows, run):
     lines = [BEGIN, "", f".. list-table:: Spare sites, die coordinates in um ({run})", "   :header-rows: 1", ""]
     for row in [("Site (column, row)", "Grid point", "Cells, lower left", "Cells, upper right",
-                 "Flop's clock gate")] + rows:
+                 "Flop's clock gate", "Cells in use")] + rows:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {value}" for value in row[1:])
     lines += ["", END]
@@ -90,11 +100,18 @@ def main():
     parser.add_argument("--settings", default=SETTINGS)
     parser.add_argument("--run", required=True, help="the run that made the DEF, for the caption")
     parser.add_argument("--doc", help="document whose marked table is replaced; else the table is printed")
+    parser.add_argument("--used-spares", help="spare cells that a metal-only patch uses, one a line")
     args = parser.parse_args()
     try:
         if not args.run.strip():
             raise Failed("--run must name the run that made the DEF")
-        text = table(site_rows(args.def_path, args.settings), args.run)
+        used = set()
+        if args.used_spares:
+            with open(args.used_spares) as stream:
+                used = {line.strip() for line in stream if line.strip()}
+            if not used:
+                raise Failed(f"{args.used_spares} lists no spare cell")
+        text = table(site_rows(args.def_path, args.settings, used), args.run)
         if not args.doc:
             print(text)
             return 0

@@ -6,20 +6,22 @@ power_window = "peak"  # or lowload, for the 1.92 MS/s run
 
 [files]
 synth = "build/synth/tobago_dfe.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
 
-# RELEASED SLOT
-# Release 1.5 keeps 1.4's RTL and is laid out afresh into release 1.4's slot.
-# The start is release 1.4's final layout, rebuilt from its commit. The check
-# holds the ports, the pins with their shapes and order, the outline, and
-# the grid's layers above Metal5, which carry the straps and taps that the
-# chip connects to.
+# METAL-ONLY PATCH
+# Release 1.6 is release 1.5's final layout, rebuilt from its commit, with
+# the command error flag wired from spare cells on metal alone. Every cell
+# keeps its master and place, and the grid's layers above Metal5 stay as
+# released. The used spare flop leaves its fine gate's tree for a leaf net of
+# clk, and the three pads that balanced it on that tree keep their places
+# with their outputs open, so they no longer reach a sink.
 [frozen]
 start = "build/start/start.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.5 is laid out afresh into release 1.4's slot and must drop into the chip in its place, so its pins, outline and supply taps stay as released while cells and signal wires are new"
+except = ["spare_7_2_dfrbpq_0", "clock_spare_pad_77033", "clock_spare_pad_87034", "clock_spare_pad_97035"]
+reason = "release 1.6 is a metal-only change of release 1.5: the command error flag is the spare flop spare_7_2_dfrbpq_0, moved by metal from its fine gate's tree onto the leaf net of STATUS bit 1 so that it sees every clk edge, and the three clock_spare_pad buffers that padded it on the old tree stay placed with their outputs open, which leaves them without a sink (runs/eco_patch.rst, Clock tree)"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
