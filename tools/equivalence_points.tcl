@@ -67,8 +67,14 @@ if {[dict exists $report budget] && [dict get $report budget] ne "null"} {
   exit 1
 }
 
-# Exit code 2 marks a diagnosis that did not finish, which a second run of the
-# same job can complete.
+# Exit code 2 marks a job that a second run of the same job can complete: one
+# that ended INCONCLUSIVE, with neither a proof nor a witness, and one whose
+# diagnosis did not finish. The checker's search for a witness is not the same
+# from run to run, so a deep difference can go unseen in one run.
+if {[dict get $report verdict] eq "INCONCLUSIVE"} {
+  puts stderr "equivalence_points: the job ended without a verdict: [dict get $report why]"
+  exit 2
+}
 if {![dict exists $report diagnosis]} {
   if {$verdict eq "different"} {
     puts stderr "equivalence_points: the job found a difference, but its report has no diagnosis: [dict get $report why]"
