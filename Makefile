@@ -288,7 +288,7 @@ SPARES := $(PNR_DIR)/spares.txt
 TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
-.PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 equivalence-1-4 scan-shift reset-sim random-start clock-report \
+.PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 equivalence-1-5 scan-shift reset-sim random-start clock-report \
 	trunk-check current-density ir-sources sram-rates final-floorplan enable-duty clock-power register-duty power-lowload \
 	sram-rates-lowload spare-table \
 	gate-enables view-changes hold-cells
@@ -326,7 +326,7 @@ signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 	[ "$$(cat $(SCRIPTS_OUT)/equivalence_release.status)" = 0 ] || { echo "FAIL equivalence-release"; status=1; }; \
 	exit $$status
 
-SCRIPTS_BESIDE := equivalence-1-4 gate-activity scan-shift reset-sim random-start clock-report hold-cells trunk-check \
+SCRIPTS_BESIDE := equivalence-1-5 gate-activity scan-shift reset-sim random-start clock-report hold-cells trunk-check \
 	current-density ir-sources sram-rates final-floorplan
 signoff-scripts: equivalence-release $(SCRIPTS_BESIDE)
 signoff-scripts-beside: $(SCRIPTS_BESIDE)
@@ -420,28 +420,63 @@ equivalence-1-1: $(RELEASE_1_1_RTL_DIR)/synth/stages
 	else echo "FAIL the final netlist against release 1.1's RTL: $$(head -c 300 $(EQUIVALENCE_1_1_OUT)/final/points.diff 2>/dev/null | tr '\n' ' ')"; \
 		exit 1; fi
 
-# The final netlist against the RTL of release 1.4, with clock gates as
-# enables. This release keeps 1.4's RTL and is laid out afresh, so the two must
-# be equal. The reference and its synthesis stages come from the rebuilt
-# start. The self-test holds the hop controller's write-data gate open in a
-# copy of the netlist, which then reloads the state memories' data inputs
-# between accesses, and must be found different.
-EQUIVALENCE_1_4_OUT := $(SCRIPTS_OUT)/equivalence_1_4
-RELEASE_1_4_RTL = $(addprefix $(RELEASE_1_4_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_4_DIR)/design.json"))["files"]))' 2>/dev/null))
+# The final netlist against the RTL of release 1.5, with clock gates as
+# enables. Release 1.6 adds the command error flag to 1.5's layout by metal
+# alone, so the checker must name exactly the points of the expected list, all
+# in the cone of u_regs.command_error, and leave none open. The reference is
+# taken from 1.5's commit and synthesized on its own for the stages that serve
+# as hints. The self-test takes the reset off u_regs.sample_overrun, the flag
+# beside the new one, in a copy of the netlist, which must then differ at a
+# point outside the list.
+RELEASE_1_5 := fafe620
+RELEASE_1_5_RTL_DIR := $(BUILD)/release_1_5_rtl
+RELEASE_1_5_RTL = $(addprefix $(RELEASE_1_5_RTL_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_1_5_RTL_DIR)/design.json"))["files"]))' 2>/dev/null))
+EXPECTED_1_5 := tests/cases/equivalence_1_5/expected_points.txt
+EQUIVALENCE_1_5_CASE := tests/cases/equivalence_1_5/overrun_without_reset.sed
+EQUIVALENCE_1_5_OUT := $(SCRIPTS_OUT)/equivalence_1_5
+EQUIVALENCE_1_5_RUNS := 3
 
-equivalence-1-4: $(START_DEF)
-	@mkdir -p $(EQUIVALENCE_1_4_OUT)
-	@awk 'BEGIN {done = 0} /sg13g2_slgcp_1 .*u_hop_ctrl\.u_gate_write_data/ {open_gate = !done} \
-		open_gate && /\.GATE\(/ {sub(/\.GATE\([^)]*\)/, ".GATE(1\x27b1)"); open_gate = 0; done = 1} {print} \
-		END {if (!done) exit 1}' $(FINAL_NETLIST) > $(EQUIVALENCE_1_4_OUT)/open_gate.v || \
-		{ echo "FAIL self-test: no gate u_hop_ctrl.u_gate_write_data in $(FINAL_NETLIST)"; exit 1; }
-	@( $(call equivalence,$(EQUIVALENCE_1_4_OUT)/selftest,$(EQUIVALENCE_1_4_OUT)/open_gate.v,$(RELEASE_1_4_RTL),$(RELEASE_1_4_DIR)/build/synth/stages,$(equivalence_gates_as_enables)) ) > /dev/null 2>&1; \
-	if $(call equivalence_differs,$(EQUIVALENCE_1_4_OUT)/selftest); \
-	then echo "PASS self-test: the netlist with the hop controller's write-data gate held open differs from release 1.4's RTL"; \
-	else echo "FAIL self-test: the netlist with the hop controller's write-data gate held open was not found different"; exit 1; fi
-	@( $(call equivalence,$(EQUIVALENCE_1_4_OUT)/final,$(FINAL_NETLIST),$(RELEASE_1_4_RTL),$(RELEASE_1_4_DIR)/build/synth/stages,$(equivalence_gates_as_enables)) ) && \
-		echo "PASS equivalence of the final netlist to release 1.4's RTL, clock gates as enables" || \
-		{ echo "FAIL equivalence of the final netlist to release 1.4's RTL"; exit 1; }
+$(RELEASE_1_5_RTL_DIR)/synth/stages:
+	rm -rf $(RELEASE_1_5_RTL_DIR) && mkdir -p $(RELEASE_1_5_RTL_DIR)
+	git archive $(RELEASE_1_5) rtl design.json constraints/func.sdc | tar -x -C $(RELEASE_1_5_RTL_DIR)
+	$(call synthesize_release,$(RELEASE_1_5_RTL_DIR))
+
+# As compare_1_1, with clock gates as enables. $(1) is the job's folder, $(2)
+# the netlist. The witness of the change is some 2,000 cycles deep, and the
+# checker's search can miss it and end without a verdict. Such a job is run
+# again like one whose diagnosis did not finish, up to EQUIVALENCE_1_5_RUNS
+# times in all.
+compare_1_5 = rm -f $(1).runs; \
+	for run in $$(seq $(EQUIVALENCE_1_5_RUNS)); do \
+		( $(call equivalence,$(1),$(2),$(RELEASE_1_5_RTL),$(RELEASE_1_5_RTL_DIR)/synth/stages,$(equivalence_gates_as_enables) $(equivalence_all_differences),$(equivalence_diagnosis_priority)) ) \
+			> $(1).log 2>&1; \
+		$(call equivalence_points,$(1)) > $(1)/points.txt 2> $(1)/points.err; \
+		points_status=$$?; \
+		echo "run $$run: exit $$points_status $$(head -1 $(1)/points.err)" >> $(1).runs; \
+		[ $$points_status -eq 2 ] || break; \
+	done; \
+	grep -v '^\#' $(EXPECTED_1_5) | diff - $(1)/points.txt > $(1)/points.diff
+
+equivalence-1-5: $(RELEASE_1_5_RTL_DIR)/synth/stages
+	@mkdir -p $(EQUIVALENCE_1_5_OUT)
+	@if [ ! -f $(FINAL_NETLIST) ]; then echo "FAIL equivalence against release 1.5: no netlist at $(FINAL_NETLIST)"; exit 1; fi; \
+	if [ ! -f $(EXPECTED_1_5) ]; then echo "FAIL equivalence against release 1.5: no expected list at $(EXPECTED_1_5)"; exit 1; fi; \
+	sed -f $(EQUIVALENCE_1_5_CASE) $(FINAL_NETLIST) > $(EQUIVALENCE_1_5_OUT)/overrun_without_reset.v; \
+	if cmp -s $(FINAL_NETLIST) $(EQUIVALENCE_1_5_OUT)/overrun_without_reset.v; then \
+		echo "FAIL self-test: no reset of u_regs.sample_overrun in $(FINAL_NETLIST)"; exit 1; fi; \
+	$(call compare_1_5,$(EQUIVALENCE_1_5_OUT)/selftest,$(EQUIVALENCE_1_5_OUT)/overrun_without_reset.v); \
+	if cause="$$($(call incomplete_1_1,$(EQUIVALENCE_1_5_OUT)/selftest))"; then \
+		echo "FAIL self-test: no complete answer on the copy with u_regs.sample_overrun out of reset: $$cause"; exit 1; \
+	elif grep -qx '> differs u_regs.sample_overrun:clear' $(EQUIVALENCE_1_5_OUT)/selftest/points.diff; then \
+		echo "PASS self-test: the copy with u_regs.sample_overrun out of reset differs at a point outside the list$(call runs_1_1,$(EQUIVALENCE_1_5_OUT)/selftest)"; \
+	else echo "FAIL self-test: the copy with u_regs.sample_overrun out of reset was not named at u_regs.sample_overrun"; exit 1; fi
+	@$(call compare_1_5,$(EQUIVALENCE_1_5_OUT)/final,$(FINAL_NETLIST)); \
+	if cause="$$($(call incomplete_1_1,$(EQUIVALENCE_1_5_OUT)/final))"; then \
+		echo "FAIL the final netlist against release 1.5's RTL: no complete answer: $$cause"; exit 1; \
+	elif [ -f $(EQUIVALENCE_1_5_OUT)/final/points.diff ] && [ ! -s $(EQUIVALENCE_1_5_OUT)/final/points.diff ]; then \
+		echo "PASS the final netlist differs from release 1.5's RTL at exactly the listed points ($$(grep -c '^differs' $(EXPECTED_1_5))), clock gates as enables$(call runs_1_1,$(EQUIVALENCE_1_5_OUT)/final)"; \
+	else echo "FAIL the final netlist against release 1.5's RTL: $$(head -c 300 $(EQUIVALENCE_1_5_OUT)/final/points.diff 2>/dev/null | tr '\n' ' ')"; \
+		exit 1; fi
 
 # Every chain shifts with scan_en high, through the clock gates in front of its
 # flops, and every flop behind a gate must be on a chain (spares aside).
