@@ -717,9 +717,10 @@ held to the same rule.
    * - Script (``make`` target)
      - What it judges
      - Its self-test must see
-   * - ``equivalence-1-4``
-     - The final netlist against release 1.4's RTL, clock gates as enables
-     - The hop controller's write-data gate held open differ
+   * - ``equivalence-1-5``
+     - The final netlist against release 1.5's RTL, clock gates as enables,
+       with only the listed points of the command error flag different
+     - ``u_regs.sample_overrun`` without its reset named outside the list
    * - ``gate-activity``
      - No clock gate opens with its enable, reset and ``scan_en`` low, in
        every bench run on the RTL

@@ -1036,3 +1036,21 @@ every run.
      - 0
      - 0.579
      - :doc:`release`
+   * - equivalence-1-5-1 to equivalence-1-5-4, eq15-list, eq15-t1 to eq15-t13
+     - proof of release 1.6's development netlist against release 1.5's RTL, clock gates as enables: the listed point ``u_regs.access_read_data[3]:data`` alone, self-test named outside the list (equivalence-1-5-2, 101 s), and 4 of 16 final jobs without a verdict, now run again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`equivalence_1_5`
+   * - eq16-release
+     - release proof of the same netlist against 1.6's RTL applied to the working tree, clock gates as enables: PASS with its self-test
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`equivalence_1_5`
