@@ -162,6 +162,78 @@ reads of ``workload``. The first read comes 40 samples after the first
 symbol, so zero is allowed there too. The reads keep their places, so the
 stimulus and the power window are unchanged.
 
+Malformed hop commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 adds ``STATUS.command_error`` (bit 3). Sign-off allows twelve
+bench runs, and its design check fails a thirteenth (``fail bench/runs: 13
+runs (at most 12)``), so the cases are phases at the end of five runs.
+Every event of release 1.5 keeps its place before them, so the earlier
+checks and the power window are unchanged. The model gives every read and
+beat, as elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What must hold
+   * - ``registers``
+     - start_symbol 6 with start_slot 19, and 0 with 19
+     - bit 3 stays clear
+   * - ``registers``
+     - start_symbol 7 with slot 5, start_slot 20 and 31 with symbol 3, and
+       both fields (7 with 31)
+     - bit 3 set after each, every other bit as for a valid command
+   * - ``registers``
+     - writes of 0 and of 7 to STATUS, then of 8
+     - bit 3 kept by the first two and cleared by the third
+   * - ``registers``
+     - a write of 8 to STATUS with E0 of a malformed command at its edge 4,
+       one edge before it and one after it
+     - bit 3 set (the set wins), clear, set
+   * - ``registers``
+     - a STATUS read with E0 at its edge 4, and one edge before it
+     - the read gives bit 3 clear, then set
+   * - ``core_reset``
+     - a malformed command in mid-traffic, ``rst_n`` alone for 10 cycles,
+       and a command with start_slot 27 held on ``hop_valid`` from the first
+       ``clk`` cycle after the release
+     - bit 3 set before the reset and clear after it, still clear while the
+       command waits with ``CTRL.run`` clear, and set once run is set and the
+       command is taken
+   * - ``reg_reset``
+     - a malformed command (7 with 31) in mid-traffic, ``reg_rst_n`` alone
+       for six ``reg_clk`` cycles, a clear, and a command with start_slot 20
+       held from the first cycle after a second port reset
+     - bit 3 kept through the port reset, and set again by the held command,
+       which is taken at the first ``clk`` edge after the release
+   * - ``hops``
+     - start_symbol 7 of slot 4 for three symbols, and start_symbol 3 of
+       slot 23 for five
+     - every beat as the model gives, symbol 7 in ``m_axis_tuser``, and the
+       CRS symbols of slot 23 and of slot 0 after the wrap, whose estimates
+       follow from the slot number
+   * - ``test_mode``
+     - a malformed command, a port reset and a core reset, with
+       ``test_mode`` high
+     - STATUS reads 0x308 after the command and after the port reset, and 0
+       after the core reset
+
+The bench times a command against an access by edge counts. It raises
+``hop_valid`` at the falling ``clk`` edge before the planned E0, counted from
+the second ``reg_clk`` edge that sees the request, and fails where the
+command is taken at any other edge. For every accepted command, malformed or
+not, the monitor holds ``hop_ready`` low from E1 to E5 and high again at E5
+while run is set. The streams after the malformed commands of ``core_reset``
+and ``reg_reset`` are compared with the model like the rest.
+
+On release 1.5's RTL the five runs fail, each first on bit 3 reading 0, and
+the other seven pass (run bench-16). On release 1.6's RTL every run passes
+(bench-17). Eleven copies of the 1.6 RTL with one fault each in the flag,
+among them each boundary, the clear winning and the set one edge late, all
+fail (cmdvar-1, see :doc:`../runs/bench_command_error`).
+
 Clock gate activity
 ~~~~~~~~~~~~~~~~~~~
 
@@ -277,6 +349,11 @@ which now holds the bank's output gate open (first, 19 below), 90 is
 realigner's unit gate held open by its ``~rst_n`` term (first, 95), which
 the gate activity check catches. The testbench is locked for this release,
 so no test was added. The table keeps the numbers of bench-15.
+
+On release 1.6 the default draw catches 29 of 30 and 17 of 20 in control
+logic (bench-18) and leaves the same four under the same numbers. The
+second draw catches 29 of 30 and 18 of 20 (bench-19) and leaves 13, 110 and
+``u_fft.issue_valid`` without reset, now 97.
 
 Every survivor of bench-13 is listed with the test that it needs, the test
 that covers it and its verdict in bench-15, whose draws hold the same
@@ -792,6 +869,10 @@ Not covered
   edge that the specification allows in silicon is not simulated, nor is a
   reset within the clock insertion delay of an answering edge (design review
   H2, H3).
+- The access timed against E0 of a malformed command assumes the RTL's
+  synchronizer of exactly two edges. A netlist or silicon whose synchronizer
+  takes one edge more may put that access on either side of E0, which the
+  specification allows, and the ``registers`` run would then fail.
 - In scan test a cut read is checked for one rise of ``reg_ack`` and for the
   answer or zero, not for which of the two it gets.
 - The gate-level runs (sign-off's ``gatesim`` and the project's netlist
