@@ -14,10 +14,10 @@ twelve bench runs, and a scratch ``design.json`` with a thirteenth entry
 The cases are therefore phases at the end of ``registers``, ``core_reset``,
 ``reg_reset``, ``hops`` and ``test_mode``, after every event of release 1.5.
 Verification notes, section "Malformed hop commands", say which run holds
-which case. The model generates the events and beats, and
-``model/gen_cases.py`` has two new bench events: a hop command timed to the
-edge at which a register access is performed, and a command held on
-``hop_valid`` from the first cycle after a reset.
+which case. The model gives the events and beats. ``model/gen_cases.py``
+has a new bench event, a hop command timed to the edge at which a register
+access is performed, and a new flag of both reset events, which holds the
+next command on ``hop_valid`` from the first cycle after the reset.
 
 On release 1.5's RTL
 --------------------
