@@ -676,7 +676,7 @@ spare_flop_report = FLAG_DB=$(abspath $(FINAL).odb) FLAG_SPEF=$(abspath $(1)) FL
 .PHONY: spare-flop-report
 spare-flop-report: $(FINAL).odb
 	@mkdir -p $(FLAG_OUT)
-	@! ( $(call spare_flop_report,$(FINAL_DEF),slow,func,no_such_flop,$(FLAG_OUT)/no_flop.log) ) > /dev/null && \
+	@! ( $(call spare_flop_report,$(ECO_DIR)/final_slow.spef,slow,func,no_such_flop,$(FLAG_OUT)/no_flop.log) ) > /dev/null && \
 		grep -q '^FAIL spare flop report: no flop no_such_flop' $(FLAG_OUT)/no_flop.log && \
 		echo "PASS self-test: $$(grep -m1 '^FAIL' $(FLAG_OUT)/no_flop.log)" || \
 		{ echo "FAIL self-test: a flop that does not exist was taken"; exit 1; }

@@ -264,11 +264,13 @@ puts "Clock: [$status_clock getName], reset: [$status_reset getName]"
 
 # MALFORMED COMMAND
 # Near the hop port: start_symbol 7 is symbol[0] with symbol[2:1] high, and
-# start_slot above 19 is slot[4] with slot[3] or slot[2]. The second NAND2
-# has both inputs joined, so it is an inverter. The fields' verdict runs
-# about 220 um to the flag's site, through the MUX2 with its select on the
-# tie net, which drives it as a buffer. The site's own buffer would serve
-# as well, but a neighbour's wire runs over its pins.
+# start_slot above 19 is slot[4] with slot[3] or slot[2]. The MUX2 keeps A1
+# on the tie net, so it is an AND, and the second NAND2 has both inputs
+# joined, so it is an inverter. The set is formed here, next to the NAND2
+# of hop_valid and hop_ready, whose net is the first input of the hop
+# command's clock gate and has no room for a longer wire. It runs about
+# 220 um to the flag's site inverted, from the site's inverter. The site's
+# buffer would serve as well, but a neighbour's wire runs over its pins.
 set site spare_7_0
 lassign $hop_symbol symbol_0 symbol_1 symbol_2
 lassign $hop_slot slot_2 slot_3 slot_4
@@ -279,47 +281,46 @@ connect_pin ${site}_nand2_0 A $symbol_1
 connect_pin ${site}_nand2_0 B $symbol_2
 connect_pin ${site}_nand2_0 Y $symbol_high_n
 
-take_spare ${site}_nand2_1
-set symbol_low_n [new_net eco_symbol_low_n]
-connect_pin ${site}_nand2_1 A $symbol_0
-connect_pin ${site}_nand2_1 B $symbol_0
-connect_pin ${site}_nand2_1 Y $symbol_low_n
+take_spare ${site}_mux2_0
+set symbol_seven [new_net eco_symbol_seven]
+connect_pin ${site}_mux2_0 S $symbol_high_n
+connect_pin ${site}_mux2_0 A0 $symbol_0
+connect_pin ${site}_mux2_0 X $symbol_seven
 
 take_spare ${site}_nor2_0
-set symbol_seven [new_net eco_symbol_seven]
-connect_pin ${site}_nor2_0 A $symbol_high_n
-connect_pin ${site}_nor2_0 B $symbol_low_n
-connect_pin ${site}_nor2_0 Y $symbol_seven
-
-take_spare ${site}_nor2_1
 set slot_middle_n [new_net eco_slot_middle_n]
-connect_pin ${site}_nor2_1 A $slot_2
-connect_pin ${site}_nor2_1 B $slot_3
-connect_pin ${site}_nor2_1 Y $slot_middle_n
+connect_pin ${site}_nor2_0 A $slot_2
+connect_pin ${site}_nor2_0 B $slot_3
+connect_pin ${site}_nor2_0 Y $slot_middle_n
 
-take_spare ${site}_inv_0
+take_spare ${site}_nand2_1
 set slot_middle [new_net eco_slot_middle]
-connect_pin ${site}_inv_0 A $slot_middle_n
-connect_pin ${site}_inv_0 Y $slot_middle
+connect_pin ${site}_nand2_1 A $slot_middle_n
+connect_pin ${site}_nand2_1 B $slot_middle_n
+connect_pin ${site}_nand2_1 Y $slot_middle
 
 take_spare ${site}_a21oi_0
-set fields_valid_near [new_net eco_fields_valid_near]
+set fields_valid [new_net eco_fields_valid]
 connect_pin ${site}_a21oi_0 A1 $slot_4
 connect_pin ${site}_a21oi_0 A2 $slot_middle
 connect_pin ${site}_a21oi_0 B1 $symbol_seven
-connect_pin ${site}_a21oi_0 Y $fields_valid_near
+connect_pin ${site}_a21oi_0 Y $fields_valid
 
-take_spare ${site}_mux2_0
-set fields_valid [new_net eco_fields_valid]
-connect_pin ${site}_mux2_0 A0 $fields_valid_near
-connect_pin ${site}_mux2_0 X $fields_valid
+take_spare ${site}_nor2_1
+set malformed_accept [new_net eco_malformed_accept]
+connect_pin ${site}_nor2_1 A $accept_n
+connect_pin ${site}_nor2_1 B $fields_valid
+connect_pin ${site}_nor2_1 Y $malformed_accept
+
+take_spare ${site}_inv_0
+set error_set_n [new_net eco_command_error_set_n]
+connect_pin ${site}_inv_0 A $malformed_accept
+connect_pin ${site}_inv_0 Y $error_set_n
 
 # FLAG
 # Next to the STATUS bits. The flop leaves its gated tree for the leaf net
 # of bit 1, and its reset joins the net above the resets of bits 0 and 1,
-# whose own leaf nets are at the fanout limit. The accepting condition
-# already runs to the registers west of the site, so the set is formed
-# here.
+# whose own leaf nets are at the fanout limit.
 # The free spare flop nearest to the cells that the flag joins, by the sum
 # of distances to each.
 set anchors [list [driver $status_write_n] [driver $status_select] $read_terms [driver $status_clock] \
@@ -376,23 +377,18 @@ connect_pin ${site}_nand2_0 A $status_write
 connect_pin ${site}_nand2_0 B $write_data_3
 connect_pin ${site}_nand2_0 Y $error_keep
 
-take_spare ${site}_nor2_1
-set error_set [new_net eco_command_error_set]
-connect_pin ${site}_nor2_1 A $accept_n
-connect_pin ${site}_nor2_1 B $fields_valid
-connect_pin ${site}_nor2_1 Y $error_set
+take_spare ${site}_nand2_1
+set error_hold_n [new_net eco_command_error_hold_n]
+connect_pin ${site}_nand2_1 A $flag
+connect_pin ${site}_nand2_1 B $error_keep
+connect_pin ${site}_nand2_1 Y $error_hold_n
 
+# The AOI21 with B1 on the tie net is a NAND2.
 take_spare ${site}_a21oi_0
-set error_next_n [new_net eco_command_error_next_n]
-connect_pin ${site}_a21oi_0 A1 $flag
-connect_pin ${site}_a21oi_0 A2 $error_keep
-connect_pin ${site}_a21oi_0 B1 $error_set
-connect_pin ${site}_a21oi_0 Y $error_next_n
-
-take_spare ${site}_inv_0
 set error_next [new_net eco_command_error_next]
-connect_pin ${site}_inv_0 A $error_next_n
-connect_pin ${site}_inv_0 Y $error_next
+connect_pin ${site}_a21oi_0 A1 $error_set_n
+connect_pin ${site}_a21oi_0 A2 $error_hold_n
+connect_pin ${site}_a21oi_0 Y $error_next
 
 # SCAN
 # The flop has no scan input, so the site's MUX2 takes the chain while

@@ -23,7 +23,7 @@ SETTING_NAMES = [
     "platform_dir", "sram_dir", "cell_lef", "macro_masters", "target_utilization", "utilization_tolerance",
     "hold_cell_area", "macro_places", "macro_clearance", "macro_halo", "macro_gap", "trunk_channel",
     "signal_layers", "clock_layers", "top_signal_layer", "pin_layer_horizontal", "pin_layer_vertical",
-    "scan_chain_count", "scan_clock_chains", "scan_in_port", "scan_out_port", "scan_test_port",
+    "scan_chain_count", "scan_clock_chains", "scan_in_port", "scan_out_port", "scan_test_port", "scan_enable_port",
     "sync_first_stage_pattern", "pin_band_depth", "spare_mix", "spare_tie", "spare_tie_fanout", "spare_pitch",
     "spare_clock_pin", "spare_site_count",
 ]
@@ -348,6 +348,30 @@ def check_chains(design, settings, directions):
         master = components[inst]["master"]
         return [net_of[(inst, p)] for p, d in directions[master].items() if d == "OUTPUT" and (inst, p) in net_of]
 
+    # Nets that scan_en holds high, through buffers and inverter pairs.
+    enable_nets, pending = set(), [(port_net.get(settings["scan_enable_port"]), 0)]
+    while pending:
+        current, inverted = pending.pop()
+        if current is None or current in enable_nets:
+            continue
+        if not inverted:
+            enable_nets.add(current)
+        for inst, pin in loads_of.get(current, []):
+            if pass_on(inst) is not None:
+                pending.extend((output, inverted ^ pass_on(inst)) for output in outputs(inst))
+
+    # A flop without a scan input joins a chain through a MUX2 in front of
+    # its D pin, whose A1 takes the chain and whose select scan_en holds high.
+    def muxed_flop(inst, pin):
+        if pin != "A1" or not components[inst]["master"].startswith("sg13g2_mux2"):
+            return None
+        if net_of.get((inst, "S")) not in enable_nets:
+            return None
+        sinks = loads_of.get(net_of.get((inst, "X")), [])
+        if len(sinks) != 1 or sinks[0][1] != "D":
+            return None
+        return sinks[0][0]
+
     def scan_loads(net):
         found, nets = [], [(net, 0)]
         while nets:
@@ -355,6 +379,8 @@ def check_chains(design, settings, directions):
             for inst, pin in loads_of.get(current, []):
                 if pin == "SCD":
                     found.append((inst, pin, inverted))
+                elif muxed_flop(inst, pin) is not None:
+                    found.append((muxed_flop(inst, pin), "D", inverted))
                 elif pass_on(inst) is not None:
                     nets.extend((output, inverted ^ pass_on(inst)) for output in outputs(inst))
         return found
@@ -585,6 +611,14 @@ def mutate(text, what, used=()):
         nets = text.index("\nNETS ")
         pin = re.compile(r" \( \S+ SCD \)").search(text, nets)
         return text[:pin.start()] + text[pin.end():]
+    if what == "chain mux":
+        nets = text.index("\nNETS ")
+        for mux in sorted(name for name in used if "_mux2_" in name):
+            net = re.compile(rf"^\s*- \S+ [^;]*\( {mux} X \)[^;]*\( spare_\S+_dfrbpq_\d+ D \)[^;]*;", re.M | re.S)
+            if net.search(text, nets):
+                select = re.compile(rf" \( {mux} S \)").search(text, nets)
+                return text[:select.start()] + text[select.end():]
+        return None
     if what == "spares":
         site = re.search(r"^\s*- (spare_\d+_\d+_)", text, re.M).group(1)
         text = re.sub(rf"^\s*- {site}\S+ [^;]*;\n", "", text, flags=re.M)
@@ -604,10 +638,14 @@ def selftest(def_path, settings_path, used_path=None):
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
         for what, check in (("macros", "macros"), ("pins", "pins"), ("chains", "scan chains"),
-                            ("spares", "spares"), ("spare output", "spares")):
+                            ("chain mux", "scan chains"), ("spares", "spares"), ("spare output", "spares")):
+            broken_text = mutate(text, what, read_used(used_path))
+            if broken_text is None:
+                print(f"NOTE self-test {what}: no used spare flop joins a chain through a MUX2 in this layout")
+                continue
             broken = os.path.join(folder, f"{what.replace(' ', '_')}.def")
             with open(broken, "w") as f:
-                f.write(mutate(text, what, read_used(used_path)))
+                f.write(broken_text)
             command = [sys.executable, os.path.abspath(__file__), "--def", broken, "--settings", settings_path]
             if used_path:
                 command += ["--used-spares", used_path]

@@ -32,14 +32,14 @@ if {$corner eq "typ"} {
   give_up "unknown corner $corner"
 }
 read_db $database
-set ::clock_tree_built 1
-read_sdc $root_dir/constraints/$mode.sdc
-read_spef $spef
 set block [ord::get_db_block]
 set flop [$block findInst $flop_name]
 if {$flop eq "NULL"} {
   give_up "no flop $flop_name"
 }
+set ::clock_tree_built 1
+read_sdc $root_dir/constraints/$mode.sdc
+read_spef $spef
 
 proc pin_of {inst pin} {
   return [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin]
