@@ -670,17 +670,17 @@ gate-enables: $(FINAL).odb
 FLAG_FLOP := spare_7_2_dfrbpq_0
 FLAG_OUT := $(SCRIPTS_OUT)/spare_flop
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1)*.spef
-spare_flop_report = FLAG_DB=$(abspath $(FINAL).odb) FLAG_SPEF=$(abspath $(1)) FLAG_CORNER=$(2) FLAG_MODE=$(3) \
+spare_flop_report = FLAG_DB=$(abspath $(FINAL).odb) FLAG_SPEF=$(1) FLAG_CORNER=$(2) FLAG_MODE=$(3) \
 	FLAG_FLOP='$(4)' FLAG_CHAINS=$(abspath $(SCAN_CHAINS)) $(call layout_at,scripts/spare_flop_report.tcl,$(5),$(FLAG_OUT))
 
 .PHONY: spare-flop-report
 spare-flop-report: $(FINAL).odb
 	@mkdir -p $(FLAG_OUT)
-	@! ( $(call spare_flop_report,$(ECO_DIR)/final_slow.spef,slow,func,no_such_flop,$(FLAG_OUT)/no_flop.log) ) > /dev/null && \
+	@! ( $(call spare_flop_report,$(abspath $(ECO_DIR)/final_slow.spef),slow,func,no_such_flop,$(FLAG_OUT)/no_flop.log) ) > /dev/null && \
 		grep -q '^FAIL spare flop report: no flop no_such_flop' $(FLAG_OUT)/no_flop.log && \
 		echo "PASS self-test: $$(grep -m1 '^FAIL' $(FLAG_OUT)/no_flop.log)" || \
 		{ echo "FAIL self-test: a flop that does not exist was taken"; exit 1; }
-	@! ( $(call spare_flop_report,$(FLAG_OUT)/missing.spef,slow,func,$(FLAG_FLOP),$(FLAG_OUT)/no_spef.log) ) > /dev/null && \
+	@! ( $(call spare_flop_report,$(abspath $(FLAG_OUT)/missing.spef),slow,func,$(FLAG_FLOP),$(FLAG_OUT)/no_spef.log) ) > /dev/null && \
 		grep -q '^FAIL spare flop report: no parasitics' $(FLAG_OUT)/no_spef.log && \
 		echo "PASS self-test: $$(grep -m1 '^FAIL' $(FLAG_OUT)/no_spef.log)" || \
 		{ echo "FAIL self-test: a missing extraction was taken"; exit 1; }
@@ -688,7 +688,7 @@ spare-flop-report: $(FINAL).odb
 		$(call fresh_extraction,$(call SIGNOFF_SPEF,$$corner),$(FINAL_DEF),spare flop report) || { status=1; continue; }; \
 		for mode in func shift; do \
 			log=$(FLAG_OUT)/$${mode}_$$corner.log; \
-			( $(call spare_flop_report,$$(ls $(call SIGNOFF_SPEF,$$corner)),$$corner,$$mode,$(FLAG_FLOP),$$log) ) > /dev/null || status=1; \
+			( $(call spare_flop_report,$$(realpath $(call SIGNOFF_SPEF,$$corner)),$$corner,$$mode,$(FLAG_FLOP),$$log) ) > /dev/null || status=1; \
 			grep -E '^(Session|Neighbour|PASS|FAIL)' $$log; \
 		done; \
 	done; exit $$status
