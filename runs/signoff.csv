@@ -5,13 +5,13 @@ tobago_dfe,bench_fft_cycles,1024
 tobago_dfe,cell_area_um2,578587
 tobago_dfe,core_area_um2,2.77211e+06
 tobago_dfe,die_area_um2,2.84621e+06
-tobago_dfe,excepted_endpoints,4410
+tobago_dfe,excepted_endpoints,4412
 tobago_dfe,exceptions,16
 tobago_dfe,hold_slack_ns,0.076568
 tobago_dfe,max_delays_ns,8.138
 tobago_dfe,period_ns,8.138
-tobago_dfe,power_mw,24.5031
+tobago_dfe,power_mw,24.5103
 tobago_dfe,setup_slack_ns,0.613402
-tobago_dfe,synth_cells,26944
-tobago_dfe,timed_endpoints,22137
-tobago_dfe,wire_length_um,2.0305e+06
+tobago_dfe,synth_cells,26886
+tobago_dfe,timed_endpoints,22141
+tobago_dfe,wire_length_um,2.03208e+06
