@@ -758,10 +758,11 @@ slot 31 as it does for every valid slot.
      - The specification frames symbol 7 as it frames symbols 1 to 6, with a
        prefix of 9 or 18 samples, the phase step of ncp128 = 9, the
        realigner's window of those symbols and no pilots. The sizes table's
-       column reads symbol 0 and every other symbol.
-     - A bench case with start_symbol 7 at both sizes that checks the sample
-       at which symbol 0 of the next slot starts (137 and 274 samples after
-       symbol 7's sample 0) and both packets against the model
+       column reads symbol 0 and every other symbol (Malformed commands,
+       b57051c). The RTL and the model already framed it so.
+     - ``hops``: a dwell from start_symbol 7 of slot 4 at the 128-point size,
+       whose packets, and so the start of symbol 0 of slot 5, equal the
+       model's (bench-17). The 256-point size is not run with symbol 7
    * - C16-2
      - The command of C16-1 sends symbol 7 on ``m_axis`` as a packet of 36
        beats with ``m_axis_tuser[2:0]`` at 7, while the interface gives that
@@ -772,9 +773,10 @@ slot 31 as it does for every valid slot.
      - medium
      - No change to the design. The interface gives the symbol field as 0 to
        7, with 7 only in a dwell begun by a malformed command, and the
-       context word's ranges become 0 to 7 and 0 to 31.
-     - A bench case with start_symbol 7 that checks symbol 7 in
-       ``m_axis_tuser`` on the dwell's first packet and symbol 0 on the next
+       context word's ranges become 0 to 7 and 0 to 31 (b57051c and the
+       release 1.6 documents).
+     - ``hops``: the same dwell's packets carry 7 in ``m_axis_tuser[2:0]``,
+       then 0 of the next slot, as the model's do (bench-17)
    * - C16-3
      - Both timing rules cite "edge 4 of the access below", and the edges of
        an access are defined only in "Register access across a core reset",
@@ -789,11 +791,14 @@ slot 31 as it does for every valid slot.
        edges and states the rule by the take. A read returns the bit set when
        E0 comes before the fourth ``clk`` edge after the take, and clear when
        E0 comes after it. When E0 is that edge, the read returns the bit
-       clear in RTL and either value in silicon.
-     - A bench sweep of STATUS reads whose take moves one ``clk`` edge at a
-       time across E0, expecting the bit clear exactly when E0 is at or after
-       the fourth edge, and a write of 1 to bit 3 performed at E0 that
-       expects the bit set
+       clear in RTL and either value in silicon. Done in b57051c, which
+       gives the fourth edge after the take and the one edge more.
+     - ``registers``: a STATUS read whose fourth edge is E0 (bit clear) and
+       one whose fourth edge follows E0 (bit set), and writes of 1 to bit 3
+       whose fourth edge is E0 (the set wins), one edge after E0 (bit clear)
+       and one edge before it (bit set), each seen to fail on a faulty copy
+       of the flag (bench-17, cmdvar-1). The bench takes the RTL's two-edge
+       synchronizer, so the silicon's extra edge is not simulated
    * - C16-4
      - Releases 1.5 and 1.6 both read ID 0x7D0F_E001. After a malformed
        command, release 1.5 reads bit 3 as zero because bits not listed read
@@ -803,8 +808,9 @@ slot 31 as it does for every valid slot.
      - None to the design, since the change keeps every other register bit.
        The interface says that bit 3 exists from release 1.6 on and that the
        ID does not tell releases apart, so the firmware must know its release
-       to trust a clear bit.
-     - none needed, a wording fix
+       to trust a clear bit. The specification says so (Malformed commands),
+       and the integration notes (Taking release 1.6).
+     - none, a wording fix
    * - C16-5
      - A command with start_slot 25 is accepted, and a valid one follows. The
        first dwell's CRS estimates use c_init of slot 25, which no cell
@@ -815,10 +821,12 @@ slot 31 as it does for every valid slot.
      - None to the design, since the streams stay as before. The
        specification says that the flag marks neither the command nor its
        packets, and that the estimates of a dwell begun in slots 20 to 31
-       follow a sequence that no cell transmits.
-     - none needed, a wording fix
+       follow a sequence that no cell transmits (b57051c).
+     - ``hops``: a dwell from start_symbol 3 of slot 23, whose CRS estimates
+       of slots 23 and 0 equal the model's (bench-17)
 
 Setting the bit at E0 places the compare of start_symbol and start_slot
 between the hop port and the flag, within the 3.7 ns input budget. Only the
 layout can show that this path meets it, and sign-off's port budget check
-covers it.
+covers it. In signoff-15 the worst such path, from ``hop_data[12]`` into
+the flag, keeps SLACK16 ns at the slow corner (:doc:`../runs/eco_patch`).

@@ -30,7 +30,7 @@ demapper, and leaves on ``m_axis`` as one packet.
    * - Setting (``CTRL.size256``)
      - Sample rate
      - FFT size N
-     - Cyclic prefix Ncp (symbol 0 / 1 to 6)
+     - Cyclic prefix Ncp (symbol 0 / every other)
      - PRBs
      - Occupied subcarriers Nsc
      - Pilots a port P
@@ -291,10 +291,10 @@ not change symbols that are still in the realigner, FFT or demapper.
      - fractional timing offset in 1/64 sample
    * - slot
      - 5
-     - slot number 0 to 19
+     - slot number 0 to 19, or up to 31 after a malformed command
    * - symbol
      - 3
-     - symbol number 0 to 6
+     - symbol number 0 to 6, or 7 after a malformed command
    * - first
      - 1
      - first stored symbol of the dwell
