@@ -21,6 +21,68 @@ committed for 1.5, which release-7 rebuilds byte for byte, and the next
 section says what changed. Figures of 1.1 below stand for 1.5 only where a
 section says so.
 
+Taking release 1.6
+------------------
+
+Release 1.6 is release 1.5's layout with one metal-only change: STATUS bit 3,
+``command_error``, which a hop command with a start_symbol of 7 or a
+start_slot above 19 sets (the specification's subsection "Malformed
+commands"). The command itself is still taken as given. Fifteen spare cells
+of three sites make the logic, one of them the spare flop
+``spare_7_2_dfrbpq_0``, and no cell was added, moved or resized. A chip
+built on release 1.5 takes 1.6 as follows.
+
+- The pins and the supply taps are unchanged. Sign-off's ``frozen`` check
+  against release 1.5's final layout, rebuilt from commit fafe620, finds the
+  ports, pin shapes, pin order and outline equal, every cell in its place
+  with its master (``base_layers``, ``placement``), the clock tree equal but
+  for the used flop and its three pads, and TopVia1 to TopMetal2 equal.
+- The abstract ``tobago_dfe.lef`` equals 1.5's.
+- The GDS differs from 1.5's on Metal1 to Metal5 and their vias alone, in
+  the 40 nets that the patch rewired (:doc:`../runs/eco_patch`).
+- **The scan chain view changed.** Chain 4 gains the used flop between
+  ``u_hop_ctrl.write_data1[52]`` and ``u_hop_ctrl.write_data1[55]`` and now
+  holds 570 flops, as chains 0 to 3 do, so no pattern shifts longer. The flop
+  takes the chain through a MUX2 whose select is ``scan_en``. Test patterns
+  must be generated again from 1.6's netlist and
+  ``views/tobago_dfe_scan_chains.txt``. Patterns of 1.5 do not fit 1.6: they
+  miss the flop in chain 4 and expect 0 from bit 3 of a STATUS read.
+- The timing models are new only at the hop port. Of 491 timing groups in
+  each model none was added or removed, and 43 (slow), 38 (typical) and 35
+  (fast) moved by more than 1 ps (``make view-changes`` on the views of
+  signoff-15). The arcs that moved by more than 15 ps are all in the table,
+  at the reference point of 0.1 ns transition and 0.01 pF load. Every other
+  arc moved by 14 ps or less, by coupling to the new wires. Input
+  capacitance changed by 1 to 5% on six ``hop_data`` pins.
+- Software that must tell release 1.6 from 1.5 cannot use the ID register,
+  which is unchanged, and 1.5 reads bit 3 of STATUS as zero.
+
+.. list-table:: Arcs that moved by more than 15 ps, release 1.6 against 1.5 (ps, a positive figure is a longer setup or hold)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``hop_data[6]``, ``[7]``, ``[8]``, ``[11]``, ``[12]``, ``[13]``
+       setup to ``clk``
+     - +1,165 to +1,591
+     - +665 to +942
+     - +405 to +573
+   * - the same, hold to ``clk``
+     - -64 to -137
+     - -40 to -75
+     - -23 to -42
+   * - ``hop_valid`` setup, hold to ``clk``
+     - +95, -67
+     - +58, -40
+     - +39, -28
+
+The six ``hop_data`` bits are start_symbol and start_slot bits 2 to 4, which
+now also reach the flag through its site beside the hop port. Their setup at
+the slow corner is 0.74 ns at most after the clock edge at the block's pin,
+within the port budget of 3.7 ns that sign-off checks.
+
 Taking release 1.5
 ------------------
 
@@ -947,7 +1009,8 @@ The block carries 95 sites of spare cells for metal-only fixes, on a grid of
 
 A fix cuts an input from its tie net and connects it on metal. The flop is
 held in reset and is a plain flop on no scan chain, so a fix that takes it
-into use must also release ``RESET_B`` and leaves it outside the chains. Its
+into use must also release ``RESET_B``, and can stitch it into a chain
+through the site's MUX2 as release 1.6 did. Its
 clock pin hangs on the tree of the fine clock gate named in the table below,
 so that the idle flop costs no clock power. That gate passes an edge only when
 its own registers load, so a fix that needs the flop every cycle, or on
@@ -961,8 +1024,19 @@ it is within 0.1 ns of the mean of the ``clk`` registers. A fix that moves
 such a flop's clock pin cuts those buffers off, as :doc:`physical` (Spare
 cells, Re-clocking a used flop) describes.
 
+Release 1.6 uses 15 cells of sites 7, 0, 7, 2 and 7, 3, among them the flop
+of site 7, 2, and ties off the three pads of that flop (:doc:`physical`,
+Metal-only patch of release 1.6). The table's last column names the cells
+in use. The other 94 flops remain, each on the tree of the fine gate in
+the table, 46 gates in all. None of them is on an ungated net, so the next
+fix that needs a flop on every edge must re-clock it as release 1.6 did.
+The nearest to the STATUS bits are those of sites 7, 3 (on
+``u_fft.u_gate_context``) and 6, 2 (on ``u_hop_ctrl.u_gate_request``). Site
+7, 0 has only its buffer and flop left, site 7, 2 its buffer, inverter and
+one NOR2, and site 7, 3 all but one NAND2 and its MUX2.
+
 Instances are named ``spare_COLUMN_ROW_CELL`` after their site (for example
-``spare_7_0_mux2_0``), and ``build/pnr/spares.txt`` lists each instance with
+``spare_7_0_mux2_0``), and ``spares.txt`` of the layout stages lists each instance with
 its master and lower-left corner as the spare stage placed it. Later stages
 can move a spare by a few microns, so the table below gives the sites as in
 the final DEF. It is written by ``scripts/spare_table.py``
@@ -971,7 +1045,7 @@ grid cell, and the last two columns give the box that holds its twelve cells.
 
 .. spare sites begin
 
-.. list-table:: Spare sites, die coordinates in um (release-5)
+.. list-table:: Spare sites, die coordinates in um (signoff-15)
    :header-rows: 1
 
    * - Site (column, row)
@@ -979,481 +1053,577 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - Cells, lower left
      - Cells, upper right
      - Flop's clock gate
+     - Cells in use
    * - 7, 0
      - 985.08, 66.34
-     - 974.88, 60.48
-     - 996.96, 75.60
+     - 973.92, 64.26
+     - 995.52, 71.82
      - ``u_regs.u_gate_read_data``
+     - ``a21oi_0``, ``inv_0``, ``mux2_0``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
    * - 8, 0
      - 1115.08, 66.34
-     - 1099.68, 60.48
-     - 1125.12, 71.82
+     - 1104.48, 60.48
+     - 1126.08, 75.60
      - ``u_reg_bridge.u_gate_access``
+     - -
    * - 9, 0
      - 1245.08, 66.34
      - 1235.52, 64.26
      - 1254.24, 71.82
      - ``u_reg_bridge.u_gate_access``
+     - -
    * - 10, 0
      - 1375.08, 66.34
      - 1365.60, 64.26
      - 1384.32, 71.82
-     - ``u_reg_bridge.u_gate_access``
+     - ``u_demapper.u_gate_launch``
+     - -
    * - 1, 1
      - 205.08, 176.34
      - 195.36, 173.88
      - 214.08, 181.44
-     - ``u_loops.u_gate_previous``
+     - ``u_nco.u_gate_phase``
+     - -
    * - 2, 1
      - 335.08, 176.34
      - 325.44, 173.88
      - 344.16, 181.44
-     - ``u_nco.u_gate_accumulator``
+     - ``u_hop_ctrl.u_gate_write_data``
+     - -
    * - 9, 1
      - 1245.08, 176.34
      - 1235.52, 173.88
      - 1254.24, 181.44
-     - ``u_demapper.u_gold.u_gate_product``
+     - ``u_reg_bridge.u_gate_access``
+     - -
    * - 10, 1
      - 1375.08, 176.34
      - 1365.60, 173.88
      - 1384.32, 181.44
-     - ``u_demapper.u_gate_context``
+     - ``u_demapper.u_gate_launch``
+     - -
    * - 11, 1
      - 1505.08, 176.34
      - 1495.68, 173.88
      - 1514.40, 181.44
-     - ``u_demapper.u_gate_launch``
+     - ``u_demapper.u_est0.u_gate_read``
+     - -
    * - 12, 1
      - 1635.08, 176.34
      - 1625.28, 173.88
      - 1644.00, 181.44
-     - ``u_demapper.u_gate_stored_estimate``
+     - ``u_demapper.u_est0.u_gate_read``
+     - -
    * - 13, 1
      - 1765.08, 176.34
      - 1755.36, 173.88
      - 1774.08, 181.44
-     - ``u_demapper.u_gate_stored_estimate``
+     - ``u_demapper.u_est0.u_gate_read``
+     - -
    * - 14, 1
      - 1895.08, 176.34
      - 1885.44, 173.88
      - 1904.16, 181.44
-     - ``u_demapper.u_gate_stored_estimate``
+     - ``u_demapper.u_est0.u_gate_read``
+     - -
    * - 1, 2
      - 205.08, 286.34
      - 194.88, 283.50
      - 214.56, 291.06
-     - ``u_loops.u_gate_previous``
+     - ``u_gain.u_gate_product``
+     - -
    * - 2, 2
      - 335.08, 286.34
-     - 324.96, 283.50
-     - 344.64, 291.06
+     - 323.52, 283.50
+     - 354.24, 294.84
      - ``u_gain.u_gate_gain``
+     - -
    * - 3, 2
      - 465.08, 286.34
-     - 455.04, 279.72
-     - 477.12, 294.84
-     - ``u_nco.u_gate_increment``
+     - 453.12, 279.72
+     - 476.16, 294.84
+     - ``u_hop_ctrl.u_gate_write_data``
+     - -
    * - 4, 2
      - 595.08, 286.34
-     - 581.76, 279.72
-     - 606.72, 294.84
-     - ``u_loops.u_gate_timing_accumulator``
+     - 581.28, 275.94
+     - 608.16, 291.06
+     - ``u_hop_ctrl.u_state1.u_gate_read``
+     - -
    * - 5, 2
      - 725.08, 286.34
-     - 714.24, 279.72
-     - 737.76, 294.84
+     - 714.72, 283.50
+     - 741.60, 291.06
      - ``u_loops.u_gate_timing_rate``
+     - -
    * - 6, 2
      - 855.08, 286.34
-     - 844.32, 279.72
-     - 865.44, 291.06
-     - ``u_hop_ctrl.u_gate_answer``
+     - 843.84, 283.50
+     - 864.96, 294.84
+     - ``u_hop_ctrl.u_gate_request``
+     - -
    * - 7, 2
      - 985.08, 286.34
-     - 974.88, 283.50
-     - 995.52, 291.06
-     - ``u_regs.u_gate_configuration``
+     - 973.92, 279.72
+     - 995.04, 291.06
+     - none, a leaf net of ``clk``
+     - ``a21oi_0``, ``dfrbpq_0``, ``mux2_0``, ``nand2_0``, ``nand2_1``, ``nor2_0``
    * - 8, 2
      - 1115.08, 286.34
-     - 1104.96, 279.72
-     - 1127.04, 291.06
+     - 1104.00, 283.50
+     - 1128.96, 291.06
      - ``u_regs.u_gate_configuration``
+     - -
    * - 9, 2
      - 1245.08, 286.34
-     - 1231.68, 283.50
-     - 1255.20, 291.06
+     - 1229.28, 279.72
+     - 1255.68, 294.84
      - ``u_demapper.u_gold.u_gate_product``
+     - -
    * - 10, 2
      - 1375.08, 286.34
      - 1365.60, 283.50
      - 1384.32, 291.06
      - ``u_demapper.u_gold.u_gate_sequence``
+     - -
    * - 1, 3
      - 205.08, 396.34
-     - 195.36, 389.34
-     - 214.08, 400.68
-     - ``u_loops.u_gate_current``
+     - 192.00, 389.34
+     - 216.96, 404.46
+     - ``u_gain.u_gate_product``
+     - -
    * - 2, 3
      - 335.08, 396.34
-     - 323.52, 393.12
-     - 347.52, 404.46
-     - ``u_loops.u_gate_product``
+     - 324.48, 393.12
+     - 345.60, 404.46
+     - ``u_loops.u_gate_previous``
+     - -
    * - 3, 3
      - 465.08, 396.34
-     - 453.12, 389.34
-     - 474.72, 400.68
-     - ``u_loops.u_gate_magnitude``
+     - 455.04, 389.34
+     - 475.20, 400.68
+     - ``u_loops.u_gate_first_product``
+     - -
    * - 4, 3
      - 595.08, 396.34
-     - 579.84, 389.34
-     - 606.24, 400.68
-     - ``u_regs.u_gate_configuration``
+     - 583.68, 389.34
+     - 606.72, 400.68
+     - ``u_loops.u_gate_timing_accumulator``
+     - -
    * - 5, 3
      - 725.08, 396.34
      - 715.68, 393.12
      - 734.40, 400.68
-     - ``u_in_buffer.u_gate_context1``
+     - ``u_regs.u_gate_configuration``
+     - -
    * - 6, 3
      - 855.08, 396.34
-     - 844.32, 389.34
-     - 866.40, 404.46
-     - ``u_fft.u_gate_issue``
+     - 845.28, 389.34
+     - 868.80, 400.68
+     - ``u_in_buffer.u_gate_context0``
+     - -
    * - 7, 3
      - 985.08, 396.34
-     - 972.48, 389.34
-     - 996.96, 404.46
-     - ``u_regs.u_gate_configuration``
+     - 974.40, 389.34
+     - 996.00, 404.46
+     - ``u_fft.u_gate_context``
+     - ``mux2_0``, ``nand2_0``
    * - 8, 3
      - 1115.08, 396.34
-     - 1104.96, 393.12
-     - 1126.56, 404.46
+     - 1104.48, 389.34
+     - 1125.12, 400.68
      - ``u_demapper.u_gate_context``
+     - -
    * - 9, 3
      - 1245.08, 396.34
-     - 1230.72, 389.34
-     - 1255.20, 404.46
+     - 1235.04, 389.34
+     - 1256.64, 404.46
      - ``u_demapper.u_gold.u_gate_remaining``
+     - -
    * - 10, 3
      - 1375.08, 396.34
      - 1365.60, 393.12
-     - 1384.32, 400.68
+     - 1385.28, 400.68
      - ``u_demapper.u_gold.u_gate_sequence``
+     - -
    * - 11, 3
      - 1505.08, 396.34
      - 1495.68, 393.12
-     - 1516.32, 400.68
+     - 1514.40, 400.68
      - ``u_demapper.u_gate_launch``
+     - -
    * - 12, 3
      - 1635.08, 396.34
-     - 1619.04, 389.34
-     - 1645.92, 404.46
+     - 1624.32, 389.34
+     - 1645.92, 400.68
      - ``u_demapper.u_gate_stored_estimate``
+     - -
    * - 13, 3
      - 1765.08, 396.34
-     - 1754.40, 389.34
-     - 1776.96, 404.46
-     - ``u_demapper.u_gate_context``
+     - 1754.88, 389.34
+     - 1777.44, 404.46
+     - ``u_demapper.u_gate_stored_estimate``
+     - -
    * - 14, 3
      - 1895.08, 396.34
-     - 1882.08, 385.56
-     - 1906.08, 400.68
+     - 1884.00, 389.34
+     - 1909.92, 404.46
      - ``u_demapper.u_gate_stored_estimate``
+     - -
    * - 1, 4
      - 205.08, 506.34
-     - 190.56, 498.96
-     - 216.48, 510.30
+     - 192.96, 502.74
+     - 217.92, 517.86
      - ``u_nco.u_gate_sine_cosine``
+     - -
    * - 2, 4
      - 335.08, 506.34
-     - 321.60, 502.74
-     - 347.04, 510.30
-     - ``u_gain.u_gate_product``
+     - 324.48, 498.96
+     - 356.64, 510.30
+     - ``u_gain.u_gate_scaled``
+     - -
    * - 14, 4
      - 1895.08, 506.34
-     - 1883.52, 502.74
-     - 1906.08, 514.08
+     - 1885.44, 498.96
+     - 1906.56, 510.30
      - ``u_demapper.u_gate_stored_estimate``
+     - -
    * - 1, 5
      - 205.08, 616.34
-     - 182.40, 612.36
-     - 214.08, 627.48
-     - ``u_rotator.u_gate_product``
+     - 193.92, 616.14
+     - 217.92, 623.70
+     - ``u_sample_in.u_gate_sample``
+     - -
    * - 2, 5
      - 335.08, 616.34
-     - 324.96, 616.14
+     - 325.44, 612.36
      - 344.64, 623.70
-     - ``u_gain.u_gate_product``
+     - ``u_rotator.u_gate_product``
+     - -
    * - 3, 5
      - 465.08, 616.34
      - 455.04, 616.14
      - 474.72, 623.70
-     - ``u_gain.u_gate_scaled``
+     - ``u_framing.u_gate_index``
+     - -
    * - 4, 5
      - 595.08, 616.34
-     - 578.88, 616.14
-     - 605.28, 627.48
-     - ``u_framing.u_gate_store``
+     - 583.68, 616.14
+     - 605.28, 623.70
+     - ``u_in_buffer.u_gate_context0``
+     - -
    * - 5, 5
      - 725.08, 616.34
-     - 714.72, 616.14
-     - 735.36, 623.70
+     - 712.32, 608.58
+     - 738.24, 623.70
      - ``u_realigner.u_gate_context``
+     - -
    * - 6, 5
      - 855.08, 616.34
-     - 843.84, 612.36
-     - 868.32, 623.70
+     - 840.48, 612.36
+     - 866.40, 623.70
      - ``u_fft.u_gate_issue``
+     - -
    * - 7, 5
      - 985.08, 616.34
-     - 967.20, 608.58
-     - 996.96, 623.70
-     - ``u_demapper.u_gate_context``
+     - 973.92, 612.36
+     - 997.44, 623.70
+     - ``u_fft.u_banks.u_bank0.u_gate_read``
+     - -
    * - 8, 5
      - 1115.08, 616.34
-     - 1104.00, 616.14
-     - 1125.60, 623.70
-     - ``u_demapper.u_gold.u_gate_factors``
+     - 1104.48, 612.36
+     - 1125.12, 627.48
+     - ``u_fft.u_banks.u_bank0.u_gate_read``
+     - -
    * - 9, 5
      - 1245.08, 616.34
-     - 1234.08, 616.14
-     - 1255.20, 623.70
-     - ``u_demapper.u_gold.u_gate_product``
+     - 1233.12, 616.14
+     - 1254.72, 627.48
+     - ``u_fft.u_banks.u_bank1.u_gate_read``
+     - -
    * - 10, 5
      - 1375.08, 616.34
-     - 1364.64, 612.36
-     - 1385.28, 623.70
-     - ``u_demapper.u_gate_setup``
+     - 1364.16, 616.14
+     - 1386.24, 627.48
+     - ``u_fft.u_banks.u_bank1.u_gate_read``
+     - -
    * - 11, 5
      - 1505.08, 616.34
-     - 1492.80, 612.36
-     - 1516.32, 627.48
-     - ``u_demapper.u_gate_launch``
+     - 1492.80, 616.14
+     - 1516.32, 623.70
+     - ``u_demapper.u_gate_setup``
+     - -
    * - 12, 5
      - 1635.08, 616.34
-     - 1622.88, 612.36
-     - 1645.44, 623.70
-     - ``u_demapper.u_gate_stored_estimate``
+     - 1625.28, 616.14
+     - 1646.40, 623.70
+     - ``u_demapper.u_gate_context``
+     - -
    * - 13, 5
      - 1765.08, 616.34
-     - 1752.48, 612.36
-     - 1777.44, 623.70
-     - ``u_demapper.u_gate_stored_estimate``
+     - 1750.08, 612.36
+     - 1776.96, 627.48
+     - ``u_demapper.u_gate_context``
+     - -
    * - 14, 5
      - 1895.08, 616.34
-     - 1884.00, 616.14
-     - 1906.08, 623.70
-     - ``u_out_buffer.u_gate_packet``
+     - 1882.08, 608.58
+     - 1906.56, 623.70
+     - ``u_demapper.u_gate_context``
+     - -
    * - 0, 6
      - 75.08, 726.34
      - 65.28, 725.76
      - 84.00, 733.32
      - ``u_sample_in.u_gate_sample``
+     - -
    * - 1, 6
      - 205.08, 726.34
      - 195.36, 725.76
      - 214.08, 733.32
      - ``u_sample_in.u_gate_sample``
+     - -
    * - 2, 6
      - 335.08, 726.34
      - 325.44, 725.76
      - 344.16, 733.32
-     - ``u_gain.u_gate_product``
+     - ``u_rotator.u_gate_product``
+     - -
    * - 3, 6
      - 465.08, 726.34
-     - 452.64, 725.76
-     - 476.16, 737.10
-     - ``u_in_buffer.u_gate_previous``
+     - 455.52, 725.76
+     - 474.24, 733.32
+     - ``u_framing.u_gate_index``
+     - -
    * - 4, 6
      - 595.08, 726.34
-     - 584.64, 725.76
-     - 605.28, 737.10
-     - ``u_in_buffer.u_gate_previous``
+     - 580.80, 721.98
+     - 609.60, 733.32
+     - ``u_framing.u_gate_store``
+     - -
    * - 5, 6
      - 725.08, 726.34
-     - 713.28, 721.98
-     - 735.36, 733.32
-     - ``u_realigner.u_gate_context``
+     - 714.24, 721.98
+     - 734.88, 737.10
+     - ``u_fft.u_banks.u_bank2.u_gate_read``
+     - -
    * - 6, 6
      - 855.08, 726.34
-     - 834.72, 725.76
-     - 868.32, 733.32
-     - ``u_fft.u_gate_issue``
+     - 842.88, 725.76
+     - 867.84, 737.10
+     - ``u_fft.u_banks.u_bank2.u_gate_read``
+     - -
    * - 7, 6
      - 985.08, 726.34
-     - 973.92, 721.98
-     - 998.88, 733.32
-     - ``u_fft.u_gate_issue``
+     - 962.88, 721.98
+     - 998.88, 737.10
+     - ``u_fft.u_banks.u_bank2.u_gate_read``
+     - -
    * - 8, 6
      - 1115.08, 726.34
-     - 1096.32, 721.98
-     - 1127.52, 737.10
-     - ``u_fft.u_gate_issue``
+     - 1104.00, 721.98
+     - 1130.40, 733.32
+     - ``u_fft.u_banks.u_bank2.u_gate_read``
+     - -
    * - 9, 6
      - 1245.08, 726.34
-     - 1235.52, 721.98
-     - 1254.24, 737.10
-     - ``u_demapper.u_gold.u_gate_product``
+     - 1235.04, 721.98
+     - 1256.16, 737.10
+     - ``u_fft.u_banks.u_bank3.u_gate_read``
+     - -
    * - 10, 6
      - 1375.08, 726.34
-     - 1364.16, 725.76
-     - 1385.76, 737.10
-     - ``u_demapper.u_gate_setup``
+     - 1362.72, 725.76
+     - 1388.16, 733.32
+     - ``u_fft.u_banks.u_bank3.u_gate_read``
+     - -
    * - 11, 6
      - 1505.08, 726.34
-     - 1493.28, 721.98
-     - 1517.28, 737.10
-     - ``u_demapper.u_gate_launch``
+     - 1492.32, 721.98
+     - 1516.32, 733.32
+     - ``u_demapper.u_gate_setup``
+     - -
    * - 12, 6
      - 1635.08, 726.34
-     - 1621.44, 725.76
-     - 1645.92, 733.32
-     - ``u_demapper.u_gate_stored_estimate``
+     - 1624.32, 721.98
+     - 1647.84, 733.32
+     - ``u_out_buffer.u_gate_packet``
+     - -
    * - 13, 6
      - 1765.08, 726.34
-     - 1753.92, 721.98
-     - 1777.44, 737.10
+     - 1754.40, 721.98
+     - 1776.96, 733.32
      - ``u_out_buffer.u_gate_packet``
+     - -
    * - 14, 6
      - 1895.08, 726.34
-     - 1885.44, 721.98
-     - 1904.16, 733.32
+     - 1884.00, 725.76
+     - 1905.60, 733.32
      - ``u_out_buffer.u_gate_packet``
+     - -
    * - 0, 7
      - 75.08, 836.34
      - 65.28, 835.38
      - 84.00, 842.94
-     - ``u_rotator.u_gate_product``
+     - ``u_sample_in.u_gate_sample``
+     - -
    * - 1, 7
      - 205.08, 836.34
      - 194.88, 835.38
      - 214.56, 842.94
-     - ``u_rotator.u_gate_product``
+     - ``u_sample_in.u_gate_sample``
+     - -
    * - 2, 7
      - 335.08, 836.34
      - 324.96, 835.38
      - 344.64, 842.94
-     - ``u_gain.u_gate_product``
+     - ``u_in_buffer.u_gate_address0``
+     - -
    * - 14, 7
      - 1895.08, 836.34
-     - 1883.52, 835.38
-     - 1908.96, 842.94
+     - 1882.56, 831.60
+     - 1906.56, 846.72
      - ``u_out_buffer.u_gate_packet``
+     - -
    * - 0, 8
      - 75.08, 946.34
      - 65.28, 945.00
      - 84.00, 952.56
-     - ``u_rotator.u_gate_product``
+     - ``u_in_buffer.u_gate_address0``
+     - -
    * - 1, 8
      - 205.08, 946.34
      - 195.36, 945.00
      - 214.08, 952.56
-     - ``u_rotator.u_gate_product``
+     - ``u_in_buffer.u_gate_address0``
+     - -
    * - 2, 8
      - 335.08, 946.34
      - 325.44, 945.00
      - 344.16, 952.56
-     - ``u_gain.u_gate_product``
+     - ``u_in_buffer.u_gate_address0``
+     - -
    * - 14, 8
      - 1895.08, 946.34
-     - 1883.04, 945.00
-     - 1907.04, 956.34
-     - ``u_out_buffer.u_gate_bounds``
+     - 1885.44, 945.00
+     - 1904.16, 952.56
+     - ``u_out_buffer.u_gate_skid``
+     - -
    * - 0, 9
      - 75.08, 1056.34
      - 65.28, 1054.62
      - 84.00, 1062.18
-     - ``u_rotator.u_gate_product``
+     - ``u_in_buffer.u_inbuf0.u_gate_read``
+     - -
    * - 1, 9
      - 205.08, 1056.34
      - 194.88, 1054.62
      - 214.56, 1062.18
-     - ``u_rotator.u_gate_product``
+     - ``u_in_buffer.u_inbuf0.u_gate_read``
+     - -
    * - 2, 9
      - 335.08, 1056.34
      - 324.96, 1054.62
      - 344.64, 1062.18
-     - ``u_gain.u_gate_product``
+     - ``u_in_buffer.u_gate_previous``
+     - -
    * - 3, 9
      - 465.08, 1056.34
-     - 454.56, 1050.84
-     - 477.60, 1062.18
-     - ``u_in_buffer.u_gate_previous``
+     - 452.64, 1050.84
+     - 475.68, 1062.18
+     - ``u_in_buffer.u_gate_write_data``
+     - -
    * - 4, 9
      - 595.08, 1056.34
-     - 584.16, 1050.84
-     - 605.28, 1065.96
-     - ``u_realigner.u_gate_context``
+     - 580.80, 1050.84
+     - 605.76, 1062.18
+     - ``u_in_buffer.u_inbuf1.u_gate_read``
+     - -
    * - 5, 9
      - 725.08, 1056.34
-     - 715.20, 1050.84
-     - 735.84, 1062.18
-     - ``u_realigner.u_gate_context``
+     - 714.24, 1050.84
+     - 736.80, 1065.96
+     - ``u_in_buffer.u_gate_address1``
+     - -
    * - 6, 9
      - 855.08, 1056.34
      - 843.36, 1054.62
      - 865.44, 1062.18
-     - ``u_fft.u_gate_issue``
+     - ``u_in_buffer.u_inbuf1.u_gate_read``
+     - -
    * - 7, 9
      - 985.08, 1056.34
-     - 970.56, 1054.62
-     - 999.36, 1062.18
-     - ``u_fft.u_gate_issue``
+     - 971.52, 1050.84
+     - 997.92, 1062.18
+     - ``u_in_buffer.u_inbuf1.u_gate_read``
+     - -
    * - 8, 9
      - 1115.08, 1056.34
-     - 1103.52, 1050.84
-     - 1127.04, 1062.18
-     - ``u_out_buffer.u_gate_bounds``
+     - 1101.60, 1050.84
+     - 1125.60, 1065.96
+     - ``u_fft.u_banks.u_bank3.u_gate_read``
+     - -
    * - 9, 9
      - 1245.08, 1056.34
      - 1235.52, 1054.62
      - 1254.24, 1062.18
-     - ``u_out_buffer.u_gate_bounds``
+     - ``u_fft.u_banks.u_bank3.u_gate_read``
+     - -
    * - 10, 9
      - 1375.08, 1056.34
      - 1365.60, 1054.62
      - 1384.32, 1062.18
-     - ``u_out_buffer.u_gate_bounds``
+     - ``u_out_buffer.u_outbuf0.u_gate_read``
+     - -
    * - 11, 9
      - 1505.08, 1056.34
      - 1495.20, 1054.62
      - 1514.88, 1062.18
-     - ``u_out_buffer.u_gate_bounds``
+     - ``u_out_buffer.u_outbuf0.u_gate_read``
+     - -
    * - 12, 9
      - 1635.08, 1056.34
      - 1624.80, 1054.62
      - 1644.48, 1062.18
-     - ``u_out_buffer.u_gate_bounds``
+     - ``u_out_buffer.u_outbuf0.u_gate_read``
+     - -
    * - 13, 9
      - 1765.08, 1056.34
-     - 1754.88, 1054.62
-     - 1774.56, 1062.18
-     - ``u_out_buffer.u_gate_bounds``
+     - 1754.40, 1050.84
+     - 1777.92, 1065.96
+     - ``u_out_buffer.u_gate_beat``
+     - -
    * - 14, 9
      - 1895.08, 1056.34
-     - 1884.48, 1054.62
-     - 1907.04, 1062.18
-     - ``u_out_buffer.u_gate_skid``
+     - 1884.00, 1054.62
+     - 1905.12, 1062.18
+     - ``u_out_buffer.u_gate_low_word``
+     - -
    * - 7, 10
      - 985.08, 1166.34
-     - 972.96, 1160.46
-     - 994.56, 1175.58
-     - ``u_fft.u_gate_issue``
+     - 973.44, 1164.24
+     - 998.40, 1171.80
+     - ``u_in_buffer.u_inbuf1.u_gate_read``
+     - -
    * - 8, 10
      - 1115.08, 1166.34
      - 1105.44, 1164.24
      - 1124.16, 1171.80
-     - ``u_out_buffer.u_gate_bounds``
+     - ``u_in_buffer.u_inbuf1.u_gate_read``
+     - -
    * - 7, 11
      - 985.08, 1276.34
      - 974.88, 1273.86
      - 994.56, 1281.42
-     - ``u_fft.u_gate_issue``
+     - ``u_in_buffer.u_inbuf1.u_gate_read``
+     - -
    * - 8, 11
      - 1115.08, 1276.34
      - 1104.96, 1273.86
      - 1124.64, 1281.42
-     - ``u_out_buffer.u_gate_bounds``
+     - ``u_in_buffer.u_inbuf1.u_gate_read``
+     - -
 
 .. spare sites end
 

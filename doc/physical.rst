@@ -1726,3 +1726,113 @@ net figures are in the README.
 The frozen check names TopVia1 too. It joins the Metal5 straps to the
 TopMetal1 straps and taps, and the grid stage draws it from the same
 settings as in 1.2, so it came out equal.
+
+Metal-only patch of release 1.6
+-------------------------------
+
+Release 1.6 adds ``STATUS.command_error`` (:doc:`specification`, Malformed
+commands) to release 1.5's layout on metal alone. ``make start`` rebuilds
+release 1.5 from fafe620 with that commit's own ``make views``, as the
+Released slot section above describes for 1.5's start, and holds its
+abstract, three timing models and scan chain view to the ones committed
+there. The patch stage (``flow/patch.tcl``) then reads the routed database
+of that build and writes ``build/eco``. A full implementation of the new RTL
+is not built for a release: ``make reimplement`` runs the layout stages on
+it, and CI runs them through the scan stitch.
+
+The patch connects spare cells and nothing else. No cell is added, removed,
+moved or resized, so every layer below Metal1 stays as released, and the
+flow's synthesis of the new RTL serves only as sign-off's reference
+netlist. The logic is written by hand from the RTL's next-state and read
+functions, and ``make equivalence-release`` proves the patched netlist equal
+to the RTL.
+
+.. list-table:: Spare cells taken
+   :header-rows: 1
+
+   * - Site
+     - Cells
+     - Function
+   * - 7, 0 (974, 64 um), beside the hop port
+     - two NAND2, two NOR2, INV, A21OI, MUX2
+     - start_symbol 7 or start_slot above 19 on ``hop_data``, and the set
+       (with the accepting condition), which the inverter drives inverted
+       up to site 7, 2
+   * - 7, 2 (974, 280 um), beside the STATUS bits
+     - the flop, NOR2, two NAND2, A21OI, MUX2
+     - the hold term with the clear by a write of 1 to bit 3, the next
+       value, and the scan multiplexer
+   * - 7, 3 (974, 389 um)
+     - NAND2, MUX2
+     - the flag as one more term of read data bit 3
+
+Some cells stand in for others that the site lacks. A NAND2 with both
+inputs joined is an inverter, a NOR2 with an input left on the tie net is an
+inverter, a MUX2 with A1 on the tie net is an AND, and an A21OI with B1 on
+the tie net is a NAND2. The set is formed beside the hop port, because the
+NAND2 of ``hop_valid`` and ``hop_ready`` also drives the enable of the hop
+command's clock gate: a branch of its net up to site 7, 2 cost that enable
+0.3 ns (patch16-4). Site 7, 0's buffer could not drive the set up to the
+flag, because the router had to move a neighbour's Metal2 wire off its pins
+(patch16-2), so the site's inverter drives it.
+
+The stage finds the nets that it joins from the registers of the release
+and checks their function before it connects anything: the command register
+inputs behind the hop port's input cells, the NAND2 of ``hop_valid`` and
+``hop_ready``, the status write decode that the clear terms of bits 0 and 2
+share, the STATUS read select and the A21OI of read data bit 3. It fails on
+a missing or different structure, a spare that is not free, and a net over
+the fanout limit of 8.
+
+Only nets whose pins changed lose their wires. The trunk's rings are put
+back for the detailed router, as in the routing stages. Since the router
+can still move a neighbour's wire to reach a pin, the stage compares every
+other net's wire with the start's and fails if one changed. It also fails
+on a router marker, an antenna fault or a wiring fault. No antenna repair is
+possible, since a diode is a new cell.
+
+The spare flop
+~~~~~~~~~~~~~~
+
+The stage takes the free spare flop with the smallest sum of distances to
+the cells that the flag joins: the status write decode, the STATUS read
+select, the read value cell of bit 3, the leaf buffer of STATUS bit 1, the
+reset buffer above bits 0 and 1 and the accepting NAND2.
+
+.. list-table:: Spare flops nearest to the flag's logic
+   :header-rows: 1
+
+   * - Flop
+     - Sum of distances (um)
+   * - ``spare_7_2_dfrbpq_0``
+     - 600.1
+   * - ``spare_7_3_dfrbpq_0``
+     - 941.3
+   * - ``spare_6_2_dfrbpq_0``
+     - 1,146.5
+   * - ``spare_8_2_dfrbpq_0``
+     - 1,330.7
+   * - ``spare_6_3_dfrbpq_0``
+     - 1,460.0
+
+The flop's clock pin leaves the tree of ``u_regs.u_gate_configuration`` for
+``clknet_leaf_51_clock_tap_group_0``, the leaf net of STATUS bit 1, which
+drove four registers. Only buffers lie between that net and the ``clk``
+port, so it has an edge on every ``clk`` edge, and with it in every cycle in
+which the flag can set or clear. No gate enable needs to be shown open. The
+three ``clock_spare_pad_*`` buffers that balanced the flop on its old tree
+stay in place: the first takes its input from the site's tie net and the
+last leaves its output open, so they no longer load the gated tree.
+
+``RESET_B`` joins ``net6630``, the net of the core reset above the leaf
+buffers of STATUS bits 0 and 1. Each of those leaf nets already holds 8
+loads. The reset is thus the one that clears bits 0 to 2.
+
+The flop has no scan input, so the site's MUX2 takes the chain while
+``scan_en`` is high. It joins chain 4, one of the three chains of 569
+flops, so that no chain grows past 570 and a pattern shifts no longer. The
+stage takes the pair of neighbours of such a chain nearest to the flop,
+``u_hop_ctrl.write_data1[52]`` and ``[55]``, 43 um away, and the MUX2's
+select takes the scan enable net of the second. The chain view traces such
+a flop through its MUX2, and fails on it when the MUX2's select is off
+``scan_en``.

@@ -843,14 +843,32 @@ held to the same rule.
      - An idle port, an unreadable line, a missing pin or report and a
        stale power run fail
    * - ``final-floorplan``
-     - The floorplan and scan targets on the final DEF
-     - Faults written into a copy of the DEF fail
+     - The floorplan and scan targets on the final DEF, with the spare cells
+       that the patch lists as used, and a flop that joins its chain through
+       a MUX2
+     - Faults written into a copy of the DEF fail, among them the used
+       flop's MUX2 with its select off ``scan_en``
+   * - ``spare-flop-report``
+     - Setup and hold into and from the flop that the patch uses, at each
+       corner in both modes on sign-off's extractions, with its clock
+       arrival against the registers of its leaf net and its chain
+       neighbours
+     - A flop that does not exist and a missing extraction fail
 
 The hold cell bar of 1,082 is release 1.3's count (release-5) and applies
 from release 1.5. Release 1.4 holds 1,528 (signoff-11), so its layout fails
 the bar, and release 1.5 holds 868 (signoff-12). The proof against release 1.3's RTL
-(``make equivalence-1-3``) was a target of release 1.4 and is replaced by
-the one against release 1.4's RTL, which this release keeps.
+(``make equivalence-1-3``) was a target of release 1.4, and the one against
+release 1.4's RTL (``make equivalence-1-4``) of release 1.5. Release 1.6
+replaces it with the proof against 1.5's RTL, which must name exactly the
+points of the command error flag (:doc:`../runs/equivalence_1_5`).
+
+The patched netlist runs the whole bench, the new phases included, in
+sign-off's ``gatesim`` check from three random starts and from all ones, and
+in ``reset-sim`` and ``random-start`` (``registers``, ``size128``,
+``core_reset``, ``reg_reset``, ``hops`` and ``test_mode`` from three random
+starts each). ``scan-shift`` shifts all eight chains of the patched netlist,
+chain 4 with the used flop, through all 80 clock gates.
 
 Not covered
 -----------
@@ -875,5 +893,6 @@ Not covered
   specification allows, and the ``registers`` run would then fail.
 - In scan test a cut read is checked for one rise of ``reg_ack`` and for the
   answer or zero, not for which of the two it gets.
-- The gate-level runs (sign-off's ``gatesim`` and the project's netlist
-  runs) were not repeated with the tests added for release 1.2.
+- The gate-level runs of release 1.2 (sign-off's ``gatesim`` and the
+  project's netlist runs) were not repeated with the tests added for that
+  release. Those of release 1.6 run every test of the bench.
