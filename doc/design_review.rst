@@ -829,4 +829,4 @@ Setting the bit at E0 places the compare of start_symbol and start_slot
 between the hop port and the flag, within the 3.7 ns input budget. Only the
 layout can show that this path meets it, and sign-off's port budget check
 covers it. In signoff-15 the worst such path, from ``hop_data[12]`` into
-the flag, keeps SLACK16 ns at the slow corner (:doc:`../runs/eco_patch`).
+the flag, keeps 1.000 ns of setup slack at the slow corner (:doc:`../runs/eco_patch`).
