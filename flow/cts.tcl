@@ -749,62 +749,71 @@ dict for {sram_name pins} $sram_pins {
   set pin_box [[lindex $pins 0 0] getBBox]
   set pin_x [$pin_box xMin]
   set pin_y [$pin_box yMin]
-  set candidates {}
-  dict for {name count} $cover {
-    set net [$block findNet $name]
-    set lead [expr {$register_arrival - [net_arrival $net]}]
-    if {$lead < $sram_clock_lead_min || $lead > $sram_clock_lead_max ||
-        [llength [$net getITerms]] - 1 + [llength $pins] > $clock_fanout_limit} {
-      continue
-    }
-    lassign [[[driver_of $net] getInst] getLocation] x y
-    lappend candidates [list $net $count [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $lead]
-  }
-  if {[llength $candidates] == 0} {
-    error "$sram_name: no net on its root leads its [llength $register_pins] interface registers by $sram_clock_lead_min to $sram_clock_lead_max ns with room"
-  }
-
-  # The smallest lead first, since the lead adds to the clock's skew and no
-  # read path needs it, then the most registers below and the nearest
-  # driver. With most interface registers behind gates, the nets in the
-  # window can lie far from the macro edge, so a net on which any sink would
-  # see a slow edge is passed over.
+  # The window of review R8, up to 0.4 ns, is taken only where no net of
+  # the tighter window keeps the slew at the SRAM's clock pins.
   set best ""
-  foreach candidate [lsort -real -index 3 [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $candidates]]] {
-    lassign $candidate net count distance lead
-    foreach pin $pins {
-      [lindex $pin 0] connect $net
-    }
-    # The SRAM clock pins lie at the macro edge, often far from the leaf
-    # buffer, so a weak driver gets upsized to keep their slew.
-    set driver [[driver_of $net] getInst]
-    set driver_master [$driver getMaster]
-    if {[is_clock_buffer $driver] &&
-        [lsearch $clock_buffers [$driver_master getName]] < [lsearch $clock_buffers $sram_clock_driver]} {
-      $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
-    }
-    estimate_parasitics -placement
-    set net_slew 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+  foreach lead_max [list $sram_clock_lead_max $sram_clock_lead_fallback] {
+    set candidates {}
+    dict for {name count} $cover {
+      set net [$block findNet $name]
+      set lead [expr {$register_arrival - [net_arrival $net]}]
+      if {$lead < $sram_clock_lead_min || $lead > $lead_max ||
+          [llength [$net getITerms]] - 1 + [llength $pins] > $clock_fanout_limit} {
         continue
       }
-      set pin_object [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set net_slew [expr {max($net_slew, [get_property $pin_object slew_max_rise], [get_property $pin_object slew_max_fall])}]
+      lassign [[[driver_of $net] getInst] getLocation] x y
+      lappend candidates [list $net $count [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $lead]
     }
-    if {$net_slew <= $clock_sink_slew} {
-      set best $net
-      set best_count $count
+    if {[llength $candidates] == 0} {
+      puts "SRAM $sram_name: no net on its root leads its [llength $register_pins] interface registers by $sram_clock_lead_min to $lead_max ns with room"
+      continue
+    }
+
+    # The smallest lead first, since the lead adds to the clock's skew and no
+    # read path needs it, then the most registers below and the nearest
+    # driver. With most interface registers behind gates, the nets in the
+    # window can lie far from the macro edge, so a net on which any sink would
+    # see a slow edge is passed over.
+    set best ""
+    foreach candidate [lsort -real -index 3 [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $candidates]]] {
+      lassign $candidate net count distance lead
+      foreach pin $pins {
+        [lindex $pin 0] connect $net
+      }
+      # The SRAM clock pins lie at the macro edge, often far from the leaf
+      # buffer, so a weak driver gets upsized to keep their slew.
+      set driver [[driver_of $net] getInst]
+      set driver_master [$driver getMaster]
+      if {[is_clock_buffer $driver] &&
+          [lsearch $clock_buffers [$driver_master getName]] < [lsearch $clock_buffers $sram_clock_driver]} {
+        $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
+      }
+      estimate_parasitics -placement
+      set net_slew 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set pin_object [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set net_slew [expr {max($net_slew, [get_property $pin_object slew_max_rise], [get_property $pin_object slew_max_fall])}]
+      }
+      if {$net_slew <= $clock_sink_slew} {
+        set best $net
+        set best_count $count
+        break
+      }
+      puts [format "SRAM %s passes over %s: slew %.3f ns at its sinks" $sram_name [$net getName] $net_slew]
+      foreach pin $pins {
+        [lindex $pin 0] disconnect
+      }
+      $driver swapMaster $driver_master
+    }
+    if {$best ne ""} {
       break
     }
-    puts [format "SRAM %s passes over %s: slew %.3f ns at its sinks" $sram_name [$net getName] $net_slew]
-    foreach pin $pins {
-      [lindex $pin 0] disconnect
-    }
-    $driver swapMaster $driver_master
   }
   if {$best eq ""} {
-    error "$sram_name: every net that leads its interface registers by $sram_clock_lead_min to $sram_clock_lead_max ns gives a clock slew over $clock_sink_slew ns"
+    error "$sram_name: no net that leads its interface registers by $sram_clock_lead_min to $sram_clock_lead_fallback ns with room keeps a clock slew of $clock_sink_slew ns"
   }
   lappend sram_report [list $sram_name [$best getName] $best_count [llength $register_pins] $register_arrival]
 }

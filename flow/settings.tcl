@@ -162,7 +162,8 @@ set clock_root_pad_buffer sg13g2_buf_16       ;# the pad that drives a padded ta
 set clock_balance_tolerance 0.05              ;# ns
 set clock_fanout_limit 8
 set sram_clock_lead_min 0.08                  ;# ns before the mean of the SRAM's interface registers, the smallest taken
-set sram_clock_lead_max 0.3                   ;# design review R8 allows 0.4
+set sram_clock_lead_max 0.3                   ;# ns, the largest lead taken first
+set sram_clock_lead_fallback 0.4              ;# ns, review R8's bound, where no net up to 0.3 keeps the slew
 set sram_clock_driver sg13g2_buf_16           ;# least drive of a net that an SRAM clock pin joins
 set clock_insertion_target 3.0                ;# ns at the slow corner, the specification's
 set clock_skew_target 0.6
