@@ -26,6 +26,10 @@ afresh in 1.3's slot, with the flow's constraints read by mode, the reset
 trees kept from repair and the taps balanced again on global routes. It is
 signed off in the release run ``release-6`` on commit a5e95c4, whose layout
 equals that of ``signoff-11``, and its figures are named with those runs.
+Release 1.5 rebuilds the clock below the branch on 1.4's RTL in 1.4's slot
+(``release-7``). Release 1.6 is 1.5's layout with a metal-only patch for the
+command error flag (Metal-only patch of release 1.6 below), signed off in
+``signoff-15`` and the release run ``release-8``.
 
 Flow stages
 -----------
@@ -1836,3 +1840,15 @@ stage takes the pair of neighbours of such a chain nearest to the flop,
 select takes the scan enable net of the second. The chain view traces such
 a flop through its MUX2, and fails on it when the MUX2's select is off
 ``scan_en``.
+
+On sign-off's extraction the flop's clock arrives within 1 ps of the other
+registers of its leaf net at every corner, and 40 ps after its chain
+neighbours at the slow corner (19 ps before them at the fast one). Its worst
+setup slack is +1.000 ns, from ``hop_data[13]`` at the slow corner, and its
+worst hold slack +0.130 ns, into the scan input of the chain neighbour after
+it at the fast corner, in both modes. The figures of each corner and mode
+are in :doc:`../runs/eco_patch` (``make spare-flop-report``). No path
+needed a repair, and none could have had a new cell.
+
+What the next fix can use is listed by site in :doc:`integration` (Spare
+cells). 94 spare flops remain, each still on its fine gate's tree.

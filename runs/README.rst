@@ -1054,3 +1054,75 @@ every run.
      - -
      - -
      - :doc:`equivalence_1_5`
+   * - bench-16
+     - bench with the command error phases on release 1.5's RTL (fafe620): the five runs with new phases fail on bit 3, the other seven pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`bench_command_error`
+   * - bench-17, cmdvar-1
+     - the same bench on release 1.6's RTL: 12 runs pass, 98.6% of lines and 98.3% of branches; eleven copies with one fault each in the flag all fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`bench_command_error`
+   * - bench-18, bench-19, activity-2
+     - both mutant draws on release 1.6's RTL: 29 of 30 and 17 of 20 (default draw, survivors 19, 90, 96, 100), 29 of 30 and 18 of 20 (seed 2, survivors 13, 97, 110); gate activity in all 12 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`bench_command_error`
+   * - start16-1
+     - release 1.5 rebuilt from fafe620 by its own make views in 58 s, abstract, timing models and chain view equal to the committed ones, DEF equal to release-7's
+     - +0.61
+     - 0.00
+     - +0.077 (fast)
+     - -
+     - -
+     - 0.579
+     - :doc:`eco_patch`
+   * - patch16-1 to patch16-5
+     - metal-only patch of start16-1: 14 to 16 spare cells, the set's driver and site, scan stitch, the flop by distance and its pads tied off; patch16-2 moved an untouched net's wire, which the stage now fails; patch16-5 is the release, 15 cells and 40 nets
+     - +0.61
+     - 0.00
+     - +0.077 (fast)
+     - -
+     - 0
+     - 0.579
+     - :doc:`eco_patch`
+   * - signoff-13
+     - whole sign-off on patch16-2's layout: 32 checks pass, record fails on 4,412 excepted endpoints against 1.5's 4,410
+     - +0.61
+     - 0.00
+     - +0.077 (fast)
+     - -
+     - 0
+     - 0.579
+     - :doc:`eco_patch`
+   * - signoff-14
+     - whole sign-off and the scripts on patch16-4's layout: record fails as in signoff-13, worst setup +0.601 ns on hop_valid into the hop command gate's enable; the scripts ran partly on patch16-5's layout, which a make target rebuilt during the run
+     - +0.60
+     - 0.00
+     - +0.077 (fast)
+     - -
+     - 0
+     - 0.579
+     - :doc:`eco_patch`
+   * - signoff-15, lowload-15
+     - ``--record`` on patch16-5's layout (committed as 2a3cf67 and 9cbcbb0): SIGNOFF PASS, 32 checks, frozen with 0 cells changed and 41 nets rerouted, 24.51 mW, low load 4.140 mW (4.877 counted); every script passes but the spare flop report, which had a path fault, fixed in 0f1ac01 and run again alone
+     - +0.61
+     - 0.00
+     - +0.077 (fast)
+     - -
+     - 0
+     - 0.579
+     - :doc:`eco_patch`
