@@ -505,7 +505,11 @@ changes the rest as follows.
   inputs' hold alone, which the kit's memories set at 0.34 to 0.40 ns at the
   fast corner. The window stays at 0.08 to 0.3 ns ahead of the interface
   registers' mean, and the clock stage takes the net with the smallest lead
-  in it. The input registers stay on their own branches: on the
+  in it that keeps the slew at the SRAM's clock pins. Where no net up to
+  0.3 ns does, it takes one up to 0.4 ns, the bound of review item R8. The
+  release layouts never needed that. The continuous flow on release 1.6's
+  RTL does at ``u_state1``, which there leads by 0.395 ns (ci16-2 in
+  :doc:`../runs/eco_patch`). The input registers stay on their own branches: on the
   SRAM's branch they would see the edge with it, and each input would need
   the memory's whole hold time in delay cells.
 - **Hold cells.** Hold repair takes delay cells only (``hold_dont_use``

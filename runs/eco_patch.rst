@@ -197,6 +197,27 @@ The worst hold from the flop is its path into ``u_hop_ctrl.write_data1[55]``'s
 scan input, which functional mode also times. The flop's clock slew is
 0.100 ns at the slow corner.
 
+The continuous flow on the new RTL
+----------------------------------
+
+CI runs synthesis and the layout stages through the scan stitch on the
+present RTL, which is no longer the release layout's. On 1.6's RTL, whose
+synthesis gives 26,886 cells against 1.5's 26,944, the placement moved
+enough that the clock stage found one net in the SRAM lead window for
+``u_state1``, and that net missed the slew at the memory's clock pins by
+5 ps (run ci16-1, ``.ci/run`` on d9ab7d5 with an empty HOME)::
+
+   SRAM u_hop_ctrl.u_state1.u_macro passes over clknet_6_5__f_clock_tap_group_0: slew 0.205 ns at its sinks
+   Error: cts.tcl, 810 u_hop_ctrl.u_state1.u_macro: every net that leads its interface registers by 0.08 to 0.3 ns gives a clock slew over 0.2 ns
+
+The clock stage now widens the window to review R8's 0.4 ns only where no
+net of the 0.3 ns window keeps the slew (504c47f). In ci16-2 it took
+``clknet_5_4_0_clock_tap_group_0`` with a lead of 0.395 ns, and the whole
+of ``.ci/run`` passed in 3 min 47 s with the layout stages run again and
+synthesis kept. The patch does not run the clock stage, and release 1.5's
+start is built by its own commit's scripts, so the release layout is not
+touched by the change.
+
 What was not run
 ----------------
 
