@@ -1126,3 +1126,30 @@ every run.
      - 0
      - 0.579
      - :doc:`eco_patch`
+   * - ci16-1, ci16-2
+     - .ci/run with an empty HOME on d9ab7d5: the continuous flow on 1.6's RTL stops in the clock stage (no SRAM clock net for ``u_state1`` within 0.3 ns of lead and 0.2 ns of slew); with the 0.4 ns fallback (504c47f) the whole run passes in 3 min 47 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`eco_patch`
+   * - release-8a
+     - rehearsal of the release command on a fresh clone of d9ab7d5: SIGNOFF PASS with 33 checks, every script, the proof against 1.5's RTL at the second run of its job; 19 min 35 s
+     - +0.61
+     - 0.00
+     - +0.077 (fast)
+     - -
+     - 0
+     - 0.579
+     - :doc:`release`
+   * - release-8
+     - clean checkout of 95da7a5 beside the locked limits, release bars, SIGNOFF PASS with 33 checks, lock, frozen and record included, low-load goal met at 4.140 mW (lowload-16), every project script; DEF and views equal to signoff-15's and the committed ones; 16 min 57 s; release 1.6
+     - +0.61
+     - 0.00
+     - +0.077 (fast)
+     - -
+     - 0
+     - 0.579
+     - :doc:`release`

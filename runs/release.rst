@@ -12,6 +12,66 @@ same way by every ``make`` of release 1.2 (start-1, :doc:`metal_patch`), and
 release 1.2 by every ``make signoff`` of release 1.3 (start-2,
 :doc:`signoff_respin`).
 
+Release 1.6
+-----------
+
+Run release-8 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
+fresh clone of commit 95da7a5 beside the locked limits, with an empty
+``build/``. It synthesized the new RTL, rebuilt release 1.5 from fafe620 with
+that commit's ``make views`` and held its abstract, three timing models and
+chain view to the committed ones, patched that layout (``flow/patch.tcl``),
+wrote the GDS and the views, traced the chains on the patched database, ran
+the sign-off command under the release bars with the ``frozen`` check
+against 1.5's rebuilt final layout and, beside it, the release proof, then
+sign-off's power check on the 1.92 MS/s run with its goal of 5.0 mW
+(lowload-16), and then every project script. The command ended in SIGNOFF
+PASS with 33 checks, ``lock``, ``frozen`` and ``record`` included, the
+low-load run passed its goals at 4.140 mW, and every script passed, the
+proof against 1.5's RTL at the first run of its job. It took 16 minutes
+57 seconds. Its final DEF, abstract, three timing models and chain view
+equal those of the working build (signoff-15) and the ones committed in
+``views/``, byte for byte.
+
+::
+
+   PASS tobago_dfe.lef rebuilt from release 1.5 equals the one committed with it
+   PASS tobago_dfe_scan_chains.txt rebuilt from release 1.5 equals the one committed with it
+   PASS scan chains: 4078 flops on 8 chains, traced on the final database, equal to the stitch stage's list
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 35 s
+   PASS  slack        39 of 39 items passed, 66 s
+   PASS  clocks       16 of 16 items passed, 99 s
+   PASS  frozen       12 of 12 items passed, 108 s
+   PASS  gatesim      24 of 24 items passed, 127 s
+   PASS  mutants      2 of 2 items passed, 285 s
+   PASS  lvs          13 of 13 items passed, 364 s
+   PASS  drc          3 of 3 items passed, 372 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tobago_dfe: 33 passed; not applicable: levels
+   With the counted SRAM accesses the block draws 4.877 mW, 0.123 mW under the 5.0 mW goal, which is judged on sign-off's 4.140 mW
+   PASS the final netlist differs from release 1.5's RTL at exactly the listed points (1), clock gates as enables
+   PASS scan shift simulation: 10 checks
+   PASS clk against the release target: insertion 2.445 ns (target 2.60), skew 0.289 ns (target 0.45)
+   PASS hold cells: 868 in total, within the bar of 1082
+   PASS func slow setup into the flop: 1.000 ns, hop_data[13] to spare_7_2_dfrbpq_0/D
+   PASS func fast hold from the flop: 0.130 ns, spare_7_2_dfrbpq_0/Q to u_hop_ctrl.write_data1[55]$_DFF_P_/SCD
+   PASS equivalence of the final netlist to the RTL, clock gates as enables
+
+Its figures: setup +0.613 ns, hold +0.077 ns (fast), power 24.510 mW over
+the peak window and 4.140 mW at 1.92 MS/s, drop 0.158%, and the frozen
+check's ports, pins, pin order, outline, base layers, placement, clock tree
+(but for the four listed names) and the layers TopVia1 to TopMetal2
+unchanged against release 1.5, with 0 cells added, removed, resized or
+moved and 41 nets rerouted.
+
+A rehearsal of the same command on a fresh clone of d9ab7d5 (release-8a),
+before the clock stage's SRAM lead fallback and the pin table's new header,
+also ended in SIGNOFF PASS with 33 checks and every script passing, in 19
+minutes 35 seconds, with the same final DEF and views. Its proof against
+release 1.5's RTL named the one listed point at the second run of its job,
+after the first ended without a verdict (``runs/equivalence_1_5.rst``).
+
 Release 1.5
 -----------
 
