@@ -45,13 +45,13 @@ malformed commands as the model does, symbol 7 in ``m_axis_tuser`` included.
 On release 1.6's RTL
 --------------------
 
-The RTL of 5da8e99 landed on main after the bench. Run bench-17 is
+The RTL of 5da8e99 was committed after the bench. Run bench-17 is
 ``signoff run signoff/tobago_dfe.toml --only lock,design,bench,coverage
 --out build/signoff_bench -j 4`` on commit 0c160b6. Every run gives BENCH
-PASS. The lock check had nothing to compare, because the worktree has no
-lock folder beside it::
+PASS. The lock check had nothing to compare in that checkout, which had no
+copy of the locked limits beside it, and came out N/A. The release runs
+compare the lock::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 1 s
    PASS  bench        16 of 16 items passed, 23 s
    PASS  coverage     3 of 3 items passed, 24 s
