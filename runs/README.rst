@@ -1153,3 +1153,12 @@ every run.
      - 0
      - 0.579
      - :doc:`release`
+   * - ci16-3
+     - .ci/run with an empty HOME on a fresh clone of 02ea084, from an empty build/: model tests, pin stage self-test, bench with mutants and coverage, gate activity, the continuous flow on 1.6's RTL through the scan stitch, early sign-off, floorplan check and the proof of the stitched netlist; passes in 3 min 1 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
