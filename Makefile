@@ -847,6 +847,7 @@ SPARE_NEAR_TARGET :=
 SPARE_FAR_TARGET :=
 # $(1) is the output folder, $(2) the near spare's target register.
 spare_clock_trial = TRIAL_DB=$(abspath $(FINAL).odb) TRIAL_OUT=$(abspath $(1)) \
+	TRIAL_RINGS=$(abspath $(START_DIR)/trunk_rings.txt) \
 	TRIAL_NEAR_SPARE='$(SPARE_NEAR)' TRIAL_FAR_SPARE='$(SPARE_FAR)' \
 	TRIAL_NEAR_TARGET='$(2)' TRIAL_FAR_TARGET='$(SPARE_FAR_TARGET)' \
 	$(call layout,scripts/spare_clock_trial.tcl,$(1)/spare_clock_trial.log)
