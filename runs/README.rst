@@ -1162,3 +1162,12 @@ every run.
      - -
      - -
      - -
+   * - spare-clock-4
+     - ``make spare-clock-trial`` on release 1.6's layout with the start's trunk rings: the rule's near spare on ``u_rotator.second_pass``'s leaf net gives 0.215 ns at the slow corner, over the trial's 0.2 ns, and the trial fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`spare_clock_trial`

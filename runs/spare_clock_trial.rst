@@ -196,6 +196,25 @@ The registers already on a net get the extra wire too. In spare-clock-1
 The design's worst slacks did not change in any run (setup +0.539 ns at
 slow, hold +0.064 ns at fast), so every functional path still passes.
 
+On release 1.6's layout
+-----------------------
+
+Release 1.6 re-clocked, stitched and signed off one spare flop
+(:doc:`eco_patch`). spare-clock-4 is ``make spare-clock-trial`` on that
+layout, whose clock tree is release 1.5's final one but for that flop, with
+the trunk rings taken from the rebuilt start (the patch's folder has none).
+The rule picks the same spares and registers as spare-clock-1, but the
+registers now sit on other leaf nets of the group tap, and the near spare
+fails the trial's slew bar::
+
+   Case near: 0 pads removed, spare_1_2_dfrbpq_0/CLK from clknet_leaf_0__00656_ to clknet_leaf_28_clock_tap_group_0 (the target's leaf net, 7 loads)
+   FAIL spare clock trial: 7 clock pins over 0.2 ns at slow, first u_rotator.second_pass$_DFF_PN0_/CLK 0.215 ns
+
+So on the released clock tree, a fix that takes ``spare_1_2_dfrbpq_0`` to
+that register's net would slow its leaf net's edge past 0.2 ns at the slow
+corner. It must take another leaf net, or a spare whose nearest ungated net
+has room to spare, as release 1.6 did with a net of four loads.
+
 Not covered
 -----------
 
