@@ -84,8 +84,9 @@ The release proof of each layout from patch16-2 on against the new RTL passed
 Clock tree
 ----------
 
-Sign-off's ``frozen`` check with ``clock_tree`` kept, run on patch16-2's
-layout before the pads were tied off, named four changes::
+Sign-off's ``frozen`` check with ``clock_tree`` kept, run on a draft
+between patch16-1 and patch16-2 (site 7, 0's buffer driving the set, before
+the scan stitch and before the pads were tied off), named four changes::
 
    fail clock_tree: 4 changes: clock_spare_pad_77033 (removed), clock_spare_pad_87034 (removed),
      clock_spare_pad_97035 (removed), spare_7_2_dfrbpq_0 (was on clock_spare_pad_97035.X,
