@@ -29,7 +29,10 @@ equals that of ``signoff-11``, and its figures are named with those runs.
 Release 1.5 rebuilds the clock below the branch on 1.4's RTL in 1.4's slot
 (``release-7``). Release 1.6 is 1.5's layout with a metal-only patch for the
 command error flag (Metal-only patch of release 1.6 below), signed off in
-``signoff-15`` and the release run ``release-8``.
+``signoff-15`` and the release run ``release-8``. Release 1.7 lays 1.6's RTL out afresh in a
+compact outline of 1,893.60 x 1,262.52 um (Compact outline of release 1.7
+below), with the same ports, pin edges and pin order. Sections that give
+1.6's outline, places or figures keep them for releases up to 1.6.
 
 Flow stages
 -----------
@@ -152,6 +155,317 @@ actually placed, the spare cells (Spare cells below, 0.48% of the core) and
 the macros, within the 53 +- 2% target. In signoff-4, without spare cells or
 fine gates, the same figures were 37,116 cells (565,784 um2), 54.6% and
 53.6%.
+
+Compact outline of release 1.7
+------------------------------
+
+Release 1.7 lays release 1.6's RTL out afresh in a die of at most
+2,400,000 um2 at 1.5:1, for a chip floorplan that gives the front end less
+room. The specification's outline of 2,846,206 um2 at 53% stays the
+specification's, and releases up to 1.6 keep it. The interface is release
+1.6's: the same ports on the same edges in the same order. This section is
+the plan, derived from measured figures. Changes 1 to 3 of the macros were
+planned before the first compact layout; change 4 and the placement density
+came from the first attempts, whose causes are given with them. The
+figures it starts from are those of run ``full16-1``: release 1.6's RTL laid
+out in full, with every stage of the flow, on release 1.6's outline
+(``make reimplement`` on commit 4bba241, eight threads; :doc:`../runs/compact_floorplan`).
+
+Core
+~~~~
+
+.. list-table:: Area that the core must hold (full16-1)
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+     - Source
+   * - Scan netlist
+     - 475,122
+     - 26,886 cells after the scan swap (415,929 from synthesis and 59,193
+       for 4,078 scan twins)
+   * - Spare cells, 76 sites of 12 cells
+     - 10,754
+     - 141.5 um2 a site, as the 95 sites of release 1.6 measured 13,445
+   * - Hold-cell reserve
+     - 20,000
+     - ``hold_cell_area``; release 1.6 used 868 cells, full16-1 917 cells
+       (14,218 um2)
+   * - Twelve SRAMs
+     - 946,624
+     - the macros' LEF sizes
+   * - Sum
+     - 1,452,500
+     -
+
+The die of the largest whole number of rows whose 1.5:1 width keeps the die
+under 2,400,000 um2 has 334 rows of 3.78 um, 328 of them in the core and
+three on each side in the 11.34 um margin: 1,262.52 um. Its width at 1.5:1 is
+1,893.78 um, rounded down to the 0.48 um site grid 1,893.60 um. The die is
+then 1,893.60 x 1,262.52 um, 2,390,707 um2 at 1.4999:1, and the core
+1,873.44 x 1,239.84 um (2,322,766 um2) with its lower-left corner at
+(10.08, 11.34), as before. A die one row taller would need to leave 1.5:1
+by 0.2% to stay under the area, for 9,000 um2 more.
+
+The sum above fills 62.5% of this core, so the new utilization target of
+the floorplan check is 63 +- 2% (53 +- 2% up to release 1.6). The
+specification's outline, 53% at 1.5:1 in 2,846,206 um2, stays in its
+limits, and the derivative's die area is a goal of the project's own
+configuration. full16-1 added 91,741 um2 to its scan netlist and spares in
+the clock tree, repair buffers and 917 hold cells, so the final layout
+should fill about 65.6% of the compact core. Before the tree the standard
+cells take 43% of the placeable rows, against 30% in release 1.6, which the
+placer's target density must allow.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The arrangement is release 1.6's, with the same orientations and the same
+rules (10 um clearance, 10 um hard halos, 60 um blocked gaps between
+side-by-side macros, the 80 um trunk channel), and four changes that the
+smaller height and width force. Heights as placed, from the south edge of the
+core, where each macro's edge is rounded away from its anchoring core edge onto
+the rows:
+
+.. list-table:: Vertical budget of the core's east half (um)
+   :header-rows: 1
+
+   * - Piece
+     - Release 1.6
+     - Release 1.7
+   * - Clearance, ``u_est0``, channel, ``u_est1``
+     - 11.34 + 118.78 + 100.46 + 118.78
+     - 11.34 + 118.78 + 81.56 + 118.78
+   * - Strip from ``u_est1`` to the south banks
+     - 85.34
+     - 85.34
+   * - ``u_bank1``, FFT band, ``u_bank3``
+     - 136.97 + 218.35 + 136.97
+     - 136.97 + 214.57 + 136.97
+   * - Strip from the north banks to the output buffers
+     - 230.37
+     - 131.41
+   * - Output buffers, clearance
+     - 191.34 + 12.78
+     - 191.34 + 12.78
+   * - Core height
+     - 1,360.80
+     - 1,239.84
+
+1. **Estimate channel 80 um** (``est_channel``, 100 in 1.6). Both estimate
+   memories face it, each with 157 working pins (8 address, 48 data in,
+   48 bit mask, 48 data out, 5 control; the BIST pins are tied beside the
+   macro). The averaging logic stands in the channel, so only the
+   demapper's own nets leave it, about 100. An 80 um channel has 104
+   Metal3 tracks after the flow's 0.45 adjustment and 183 on Metal5 between
+   the straps, 287 horizontal tracks. That is less than the 314 pins if
+   every pin's net ran out of one end, and enough for the nets that leave.
+   In compact-4 the busiest cut across the channel carries 102 of 272
+   tracks on the router's grid.
+2. **FFT band 40 um north of the core's middle** (``fft_band_offset``).
+   The offset moves 40 um from the north strip to the south one. Without
+   it the strip between ``u_est1`` and ``u_bank1`` would be 45 um, 25 um
+   between the halos, six rows and 162 horizontal tracks for the nets
+   between the demapper, the FFT and the loops, where 1.6's 85 um strip
+   held cells along its whole length. With it, that strip keeps 1.6's
+   85 um and 306 tracks, and no pins face it. The north strip, which the
+   four buffers face with 110 working pins each (9 address, 32 in, 32 mask,
+   32 out, 5 control), keeps 131 um: 473 horizontal tracks against 440 pins
+   if all ran to one end, and the realigner and the output stage fill its
+   rows. In compact-4 the busiest cut across the south strip carries 168 of
+   297 tracks on the router's grid, and across the north strip 258 of 404.
+3. **Estimate memories 30 um from the east edge** (``est_clearance``, 10 in
+   1.6). In release 1.6 the 20 um strip east of ``u_est1``, from the macro
+   to the die edge, was full along the macro's whole height: the vertical
+   edges there carried 36 of 36 tracks (Metal2 13, Metal4 23), all
+   ``u_demapper`` nets on their way from the averaging logic to the FFT and
+   the output stage (:doc:`../runs/route_margin`), and one more track of
+   clock wire overflowed it in clk15-6. In the compact core the output pins
+   move 121 um south, nearer that strip's north end, so its traffic does
+   not fall. At 40 um the strip has 42 Metal2 tracks at the 0.5 adjustment
+   and 75 Metal4 tracks at 0.1, 117 in all, where 1.6's 20 um had 58 by the
+   same count and 36 on the router's grid. In compact-4 the router's grid
+   gives the strip 93 tracks and its route uses 89 of them: with room east
+   of the macro, the demapper's nets no longer go round its west end
+   (:doc:`../runs/compact_floorplan`).
+4. **``u_state1`` 200 um east of ``u_state0``** (``state_stagger``, 280 in
+   1.6). The row of ``u_state1`` (x 290 to 1,075 um of the die) and
+   ``u_est1`` (1,257 to 1,853) is a wall across the south of the core; every
+   north-south net of the register file and the bridge, which stand by
+   their south pins between ``u_state0`` and ``u_est0``, passes through the
+   gap between them. With 1.6's stagger that gap would be 82 um between the
+   halos, 238 vertical tracks, and in attempt compact-1 global routing left
+   40 gcell edges over there, all vertical, up to 4 tracks over on a 7.2 um
+   gcell. The stagger of 200 um widens it to 162 um, 470 tracks, and the hop
+   channel still opens north into the front-end column over 200 um.
+
+The flow's macro stage places them at (die coordinates, um):
+
+.. list-table:: Macro places of the compact outline (macro stage of compact-4)
+   :header-rows: 1
+
+   * - Macro
+     - Lower left
+     - Upper right
+     - Orientation
+   * - ``u_state0``
+     - 90.24, 22.68
+     - 874.72, 87.04
+     - MX
+   * - ``u_state1``
+     - 290.40, 189.00
+     - 1074.88, 253.36
+     - MX
+   * - ``u_bank0``, ``u_bank1``
+     - 370.08 and 1132.80, 427.14
+     - 1072.91 and 1835.63, 564.11
+     - MX
+   * - ``u_bank2``, ``u_bank3``
+     - 370.08 and 1132.80, 778.68
+     - 1072.91 and 1835.63, 915.65
+     - R0
+   * - ``u_inbuf0``, ``u_inbuf1``
+     - 20.16 and 496.80, 1047.06
+     - 436.80 and 913.44, 1238.40
+     - R0
+   * - ``u_outbuf0``, ``u_outbuf1``
+     - 980.16 and 1456.80, 1047.06
+     - 1396.80 and 1873.44, 1238.40
+     - R0
+   * - ``u_est0``
+     - 1256.64, 22.68
+     - 1853.12, 141.46
+     - MX
+   * - ``u_est1``
+     - 1256.64, 223.02
+     - 1853.12, 341.80
+     - R0
+
+Working pins on the other edges: the state memories have 203 each (6
+address, 64 in, 64 mask, 64 out, 5 control) facing north, and each bank 218
+(two ports of 8 address, 32 in, 32 mask, 32 out, 5 control) facing the FFT
+band. The band's 214.6 um, after the inward rounding of the bank rows, give
+772 horizontal tracks for 872 bank pins. Most of those nets end in the
+band's butterfly and address logic beside their pins, as in 1.6, where the
+band was 218.4 um for the same pins. The masks, port A's data in and port
+B's data out are tied or open at the pins, so about 88 nets a bank leave
+the pin area. In compact-4 the busiest cut across the band carries 518 of
+747 tracks on the router's grid. Metal2 and Metal4 give 2.9 vertical
+tracks per um at the flow's adjustments, so each 60 um gap carries 174
+north-south nets.
+
+Tracks above are per layer at the flow's global-route adjustments (Metal2
+0.5, Metal3 0.45, Metal4 0.1, Metal5 none) and on the floorplan stage's own
+tracks, 0.48 um apart along x and 0.42 um along y on Metal1 to Metal5, on
+the cells' grid (the kit's default tracks run the other way on Metal2 to
+Metal5). Metal5 loses about 4% to its straps over the logic. The router's
+grid counts fewer, since via stacks of the grid block some tracks, and
+the figures from compact-4 are on that grid.
+
+Pins
+~~~~
+
+Every pin keeps its edge, layer and order along the edge. The pin table
+(``constraints/pins.tsv``) is regenerated from release 1.6's final DEF by
+``scripts/pin_table.py --moves constraints/pin_moves.tsv``, which moves each
+edge's pins as one:
+
+- south: unchanged. ``clk`` and ``rst_n`` stay at x = 78.24 and 79.20 um in
+  the foot of the trunk channel, and the 113 hop and register pins at
+  x = 895 to 1,104 um, between ``u_state0`` (east end 874.72) and
+  ``u_est0`` (west end 1,256.64). The last hop pin stands at 926.88 um,
+  west of the die's new middle (946.80), and the first register pin at
+  1,028.64 um, east of it.
+- west: the 26 sample pins move 20.58 um south (49 Metal3 pitches), level
+  with the FFT band's middle as before.
+- east: the 75 output pins move 120.96 um south (288 pitches), the distance
+  by which the output buffers move, so the highest stays 16 um below the
+  buffers (6 um below their halo): y = 737 to 1,031 um, north of ``u_est1``
+  (341.8).
+- north: the 18 scan and test pins are packed in their order between
+  ``u_inbuf1`` and ``u_outbuf0``, 10 um clear of each (x = 923.52 to
+  970.08 um, 46.56 um), two Metal4 pitches apart at least. In 1.6 they
+  spread over 190 um of a 230 um gap. They are static or shift at 20 MHz.
+
+The 75 output pins need 75 x 2 pitches = 63 um of the east edge's 705 um
+between ``u_est1`` and the output buffers, and the 26 sample pins 22 um of
+the west edge's 379 um between the trunk's turn and the input buffers.
+
+Clock entry and trunk
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the south-west corner at x = 78.24 um, as in 1.6. The
+trunk runs north in the 80 um channel at x = 45.08 um to the FFT band's
+middle (y = 671.26 um, 40 um above the core's middle) and east along the
+band to the core's middle (x = 946.80 um), where the taps branch:
+
+.. list-table:: Trunk legs (um)
+   :header-rows: 1
+
+   * - Leg
+     - Release 1.6
+     - Release 1.7 (plan)
+   * - Pin to the band, north in the channel
+     - 680
+     - 660
+   * - Along the band to its middle
+     - 984
+     - 902
+   * - Pin to the first branch
+     - 1,759 with the jogs
+     - about 1,657 with 1.6's jogs
+
+With trunk buffers every 700 um at most (``trunk_step``) that is one stage
+north and two east, four buffers to the branch as in 1.5 and 1.6. The trunk
+keeps twice the minimum width and spacing on Metal3 and Metal4 and is drawn
+by the clock stage. Group taps, their balance on extracted wires, and chains
+stitched after the tree are carried over from 1.5.
+
+Power grid
+~~~~~~~~~~
+
+The grid is 1.6's, scaled to the core: TopMetal1 straps 8 um wide every 50 um
+a net, Metal5 straps 4 um every 98.28 um (26 rows) over the logic and 3 um
+every 30 um (15 on the state memories) across the SRAMs, the centre tap's
+spreader and the corner straps. Each rail keeps five taps: the four corners,
+5 um inside the core, and the centre, now at (946.80, 631.26) for VDD and
+(971.80, 631.26) for VSS. The point of the core farthest from its nearest
+tap lies about 672 um from it, on the long edges at x = 688 and 1,206 um,
+against 735 um in 1.6, and the same current flows over 84% of the area. The
+drop along a strap grows with the current per um2 times the length squared,
+1.19 x 0.84 = 1.0 times 1.6's, so the plan expects about 1.6's 0.158% at
+the peak window's power and about 0.2% at 1.25 times it, against the
+specification's 2%. The centre tap still takes about half of each rail's
+current through the same spreader, but the Metal1 rail beside it also
+carries the current of the cells along it, whose density per um2 of rows
+rises by 1.1 to 1.4 times. The worst current density, 58% of the bar on the
+rail beside the centre VDD tap in 1.6, may then reach 64 to 83%, so the
+compact layout's own figure decides it.
+
+Spare cells and hold reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare grid keeps 1.6's pitch of 130 x 110 um and its mix of 12 cells a
+site, so its density per um2 of the grid is 1.6's. The grid's points that
+fall clear of the macros, halos, pin bands and blockages number 76 on the
+compact core (95 in 1.6). Each site's flop joins the gated tree of the
+nearest fine gate, as before, and ``make spare-clock-trial`` on the new tree
+must show the near spare re-clocked onto a leaf net of ``clk`` with every
+leaf edge at most 0.2 ns at the slow corner, which 1.6's tree missed at
+0.215 ns. The tree is built as in 1.6, so nothing in the plan itself gives
+the leaf nets more slew margin, and the trial's run on the new tree
+decides it. The hold-cell reserve stays at 20,000 um2, about 1,300 delay cells,
+above release 1.3's 1,082 that are the bar.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+With 43% of the placeable rows filled, the placer's target density of 0.60
+of 1.6 leaves the FFT band's butterfly, which routability spreading inflates,
+too little room: in the second attempt half of its registers were pushed out
+of the band past the north banks, 900 um from their operand registers. The
+target density is 0.66. The attempts and their figures are in
+:doc:`../runs/compact_floorplan`.
 
 Macro placement
 ---------------
@@ -1678,8 +1992,9 @@ Floorplan check
 ---------------
 
 ``scripts/check_floorplan.py`` reads the placed DEF and the settings and
-prints a line a check: utilization of the scan netlist, hold reserve and
-macros within 2 points of 53%, the halos, gaps and trunk channel free of
+prints a line a check: the die within the derivative's 2,400,000 um2 and
+1% of 1.5:1 and the core of ``core_size``, utilization of the scan netlist,
+hold reserve and macros within 2 points of 63% (53% up to release 1.6), the halos, gaps and trunk channel free of
 netlist cells other than the flow's trunk, taps and port buffers, every pin
 on its planned edge and layer, every macro in its planned orientation and
 10 um inside the core, the eight chains with their clocks and lengths, the
@@ -1687,9 +2002,10 @@ spare sites, and no signal layer above Metal5. The
 spare check wants the planned number of sites, each with its full mix, every
 cell within 25 um of its grid point and out of the SRAM pin bands, every
 input on a spare tie cell and every output open. The check exits non-zero on
-any failure. ``--selftest`` turns one macro to R90, moves one pin to the north
-edge and drops one spare site in copies of the DEF, and fails unless every
-copy fails. CI runs it on
+any failure. ``--selftest`` gives a copy of the DEF release 1.6's die, adds a
+row 500 um north of the core to another, turns one macro to R90, moves one
+pin to the north edge and drops one spare site, and fails unless every copy
+fails its check. CI runs it on
 the placed DEF, and ``make signoff`` also on the final DEF, where in
 signoff-6 every check passed.
 
