@@ -132,19 +132,147 @@ def port_key(name):
     return (base, int(rest.rstrip("]")) if rest.rstrip("]").isdigit() else -1)
 
 
+# MOVES
+# A new outline for the same interface keeps every pin on its edge and in its
+# order along that edge. The moves file gives the new die and, for each edge,
+# either a shift along the edge or a window into which that edge's pins are
+# packed in their order. Lines:
+#   die WIDTH HEIGHT              um, lower-left corner at the origin
+#   pitch LAYER STEP              um, the pin layer's track pitch along the edge
+#   shift EDGE DISTANCE           um along the edge, a whole number of pitches
+#   window EDGE FROM TO SPACING   um along the edge, pins at least SPACING apart
+# Top and right pins follow their die edge. Every edge needs one line.
+
+ALONG = {"bottom": 0, "top": 0, "left": 1, "right": 1}
+
+
+def read_moves(path, units):
+    moves = {"die": None, "pitch": {}, "edges": {}}
+    try:
+        with open(path) as stream:
+            lines = stream.readlines()
+    except OSError as error:
+        raise Failed(f"{path}: {error.strerror}")
+    to_units = lambda text: round(float(text) * units)
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        try:
+            if words[0] == "die" and len(words) == 3:
+                moves["die"] = (0, 0, to_units(words[1]), to_units(words[2]))
+            elif words[0] == "pitch" and len(words) == 3:
+                moves["pitch"][words[1]] = to_units(words[2])
+            elif words[0] == "shift" and len(words) == 3 and words[1] in ALONG:
+                moves["edges"][words[1]] = ("shift", to_units(words[2]))
+            elif words[0] == "window" and len(words) == 5 and words[1] in ALONG:
+                moves["edges"][words[1]] = ("window", to_units(words[2]), to_units(words[3]), to_units(words[4]))
+            else:
+                raise ValueError
+        except ValueError:
+            raise Failed(f"{path} line {number} is malformed: {line.strip()}")
+    if moves["die"] is None:
+        raise Failed(f"{path} gives no die")
+    missing = [edge for edge in ALONG if edge not in moves["edges"]]
+    if missing:
+        raise Failed(f"{path} gives no move for the {', '.join(missing)} edge")
+    return moves
+
+
+def move_rows(rows, old_die, moves):
+    new_die = moves["die"]
+    grow = (new_die[2] - old_die[2], new_die[3] - old_die[3])
+    moved = {}
+    for edge, move in moves["edges"].items():
+        names = sorted((name for name in rows if rows[name]["cells"][2] == edge),
+                       key=lambda name: rows[name]["cells"][4 + ALONG[edge]])
+        if not names:
+            continue
+        axis = ALONG[edge]
+        layers = {rows[name]["cells"][3] for name in names}
+        if len(layers) != 1 or next(iter(layers)) not in moves["pitch"]:
+            raise Failed(f"the {edge} edge's pins lie on {sorted(layers)}, one layer with a pitch is expected")
+        pitch = moves["pitch"][next(iter(layers))]
+        old = [rows[name]["cells"][4 + axis] for name in names]
+        if move[0] == "shift":
+            if move[1] % pitch:
+                raise Failed(f"the {edge} edge's shift of {move[1]} units is not a whole number of {pitch}-unit pitches")
+            new = [value + move[1] for value in old]
+        else:
+            _, low, high, spacing = move
+            if low % pitch or high % pitch or spacing % pitch:
+                raise Failed(f"the {edge} edge's window {low} to {high} or spacing {spacing} is off the {pitch}-unit pitch")
+            # The gaps between neighbours shrink by one factor, the largest that
+            # fits the window, and none below the spacing.
+            gaps = [b - a for a, b in zip(old, old[1:])]
+            packed = lambda factor: [max(spacing, round(gap * factor / pitch) * pitch) for gap in gaps]
+            if sum(packed(0.0)) > high - low:
+                raise Failed(f"the {edge} edge's {len(names)} pins need {sum(packed(0.0))} units at a spacing of "
+                             f"{spacing}, the window gives {high - low}")
+            lower, upper = 0.0, 1.0
+            if sum(packed(1.0)) <= high - low:
+                lower = 1.0
+            for _ in range(60):
+                middle = (lower + upper) / 2.0
+                lower, upper = (middle, upper) if sum(packed(middle)) <= high - low else (lower, middle)
+            steps = packed(lower)
+            start = low + ((high - low - sum(steps)) // (2 * pitch)) * pitch
+            new = [start]
+            for step in steps:
+                new.append(new[-1] + step)
+            if new[0] < low or new[-1] > high:
+                raise Failed(f"the {edge} edge's pins were packed outside the window")
+        for name, value in zip(names, new):
+            cells = list(rows[name]["cells"])
+            delta = [0, 0]
+            delta[axis] = value - cells[4 + axis]
+            if edge == "top":
+                delta[1] += grow[1]
+            if edge == "right":
+                delta[0] += grow[0]
+            cells[4] += delta[0]
+            cells[5] += delta[1]
+            cells[7:11] = [cells[7] + delta[0], cells[8] + delta[1], cells[9] + delta[0], cells[10] + delta[1]]
+            moved[name] = {"cells": cells, "status": rows[name]["status"]}
+    for name, row in moved.items():
+        edges = edge_of(tuple(row["cells"][7:11]), new_die)
+        if edges != [row["cells"][2]]:
+            raise Failed(f"pin {name} would lie on {edges or 'no'} die edge of the new die, {row['cells'][2]} is its own")
+        along = row["cells"][4 + ALONG[row["cells"][2]]]
+        if not 0 < along < new_die[2 + ALONG[row["cells"][2]]]:
+            raise Failed(f"pin {name} would lie off its edge at {along}")
+    for edge in ALONG:
+        before = sorted((name for name in rows if rows[name]["cells"][2] == edge),
+                        key=lambda name: rows[name]["cells"][4 + ALONG[edge]])
+        after = sorted((name for name in moved if moved[name]["cells"][2] == edge),
+                       key=lambda name: moved[name]["cells"][4 + ALONG[edge]])
+        if before != after:
+            raise Failed(f"the {edge} edge's pin order changed")
+    return moved
+
+
 # TABLE
 
-def write_table(path, design, source, layout, command):
+def write_table(path, design, source, layout, command, moves_path=None):
     with open(source, "rb") as stream:
         digest = hashlib.sha256(stream.read()).hexdigest()
     rows = pin_rows(design)
-    lines = [
+    die = design["die"]
+    header = [
         "# Generated by scripts/pin_table.py, not edited by hand.",
         f"# Source: {layout}, {os.path.relpath(os.path.abspath(source), ROOT)}, sha256 {digest}.",
+    ]
+    if moves_path:
+        moves = read_moves(moves_path, design["units"])
+        rows = move_rows(rows, die, moves)
+        die = moves["die"]
+        header.append(f"# Moved onto a new die by {os.path.relpath(os.path.abspath(moves_path), ROOT)}, "
+                      "each pin on its edge and in its order along it.")
+    lines = header + [
         f"# Command: {command}",
         "# Coordinates are DEF units, the point is the pin's placed point and llx to ury its rectangle on the die.",
         f"units\t{design['units']}",
-        "die\t" + "\t".join(str(value) for value in design["die"]),
+        "die\t" + "\t".join(str(value) for value in die),
         "\t".join(COLUMNS),
     ]
     for name in sorted(rows, key=port_key):
@@ -185,6 +313,26 @@ def selftest():
             if made_rows != expected.readlines():
                 raise Failed("self-test: the table of good.def differs from good_rows.tsv")
     print(f"PASS self-test: good.def gives the {count} expected rows")
+    with tempfile.TemporaryDirectory() as folder:
+        table = os.path.join(folder, "pins.tsv")
+        write_table(table, read_def(good), good, "test layout", "selftest", os.path.join(CASES, "moves_good.tsv"))
+        with open(table) as made, open(os.path.join(CASES, "moves_good_rows.tsv")) as expected:
+            if [line for line in made if not line.startswith("#")] != expected.readlines():
+                raise Failed("self-test: the moved table of good.def differs from moves_good_rows.tsv")
+    print("PASS self-test: good.def moved by moves_good.tsv gives the expected rows, each pin on its edge in its order")
+    for case, message in [("moves_off_pitch.tsv", "is not a whole number of"),
+                          ("moves_narrow.tsv", "the window gives"),
+                          ("moves_no_edge.tsv", "gives no move for the right edge")]:
+        try:
+            with tempfile.TemporaryDirectory() as folder:
+                write_table(os.path.join(folder, "pins.tsv"), read_def(good), good, "test layout", "selftest",
+                            os.path.join(CASES, case))
+        except Failed as error:
+            if message not in str(error):
+                raise Failed(f"self-test: {case} failed on another fault, {error}")
+            print(f"PASS self-test: {case} fails, {error}")
+            continue
+        raise Failed(f"self-test: {case} was not caught")
     bad_cases = [
         ("no_layer.def", "has no LAYER shape"),
         ("no_pins.def", "has no PINS section"),
@@ -215,6 +363,7 @@ def main():
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--layout", help="the layout that the DEF is, for the table's header")
     parser.add_argument("--out")
+    parser.add_argument("--moves", help="a new die and the moves of each edge's pins onto it")
     parser.add_argument("--compare", nargs=2, metavar="DEF")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
@@ -229,7 +378,7 @@ def main():
             if not args.out or not args.layout:
                 raise Failed("--def needs --out and --layout")
             command = "python3 " + shlex.join([os.path.relpath(os.path.abspath(__file__), ROOT)] + sys.argv[1:])
-            count = write_table(args.out, read_def(args.def_path), args.def_path, args.layout, command)
+            count = write_table(args.out, read_def(args.def_path), args.def_path, args.layout, command, args.moves)
             print(f"PASS {count} signal pins of {args.def_path} written to {args.out}")
         if not (args.selftest or args.compare or args.def_path):
             raise Failed("nothing to do: give --selftest, --compare or --def")
