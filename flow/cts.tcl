@@ -151,7 +151,7 @@ foreach inst [$block getInsts] {
 # From the clk pin north in the channel west of the state memories to the
 # FFT band, then east along the band to the middle of the core.
 set trunk_x [expr {$core_llx + ($trunk_channel - $macro_halo) / 2.0}]
-set band_y $core_middle_y
+set band_y [expr {$core_middle_y + $fft_band_offset}]
 set trunk_points {}
 set north_steps [expr {int(ceil(($band_y - $core_lly) / $trunk_step))}]
 for {set step 0} {$step < $north_steps} {incr step} {

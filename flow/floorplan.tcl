@@ -46,8 +46,9 @@ if {[llength $core_size] == 2} {
   set core_width [expr {sqrt($core_area * $aspect_ratio)}]
   set core_height [expr {$core_width / $aspect_ratio}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# Up to whole sites and rows, where a size already on the grid stays as it is.
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set core_llx [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_lly [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_llx}]

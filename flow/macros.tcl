@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [core_box] core_llx core_lly core_urx core_ury
 set core_middle_y [expr {($core_lly + $core_ury) / 2.0}]
+set band_middle_y [expr {$core_middle_y + $fft_band_offset}]
 
 proc find_macro {pattern master_name} {
   set found {}
@@ -56,11 +57,11 @@ set y(u_state1) [expr {$y(u_state0) + $height(u_state0) + $memory_channel}]
 
 # FFT: two bank rows facing the FFT band across the middle of the core
 set x(u_bank0) [expr {$core_llx + $front_end_column}]
-set y(u_bank0) [expr {$core_middle_y - $fft_band / 2.0 - $height(u_bank0)}]
+set y(u_bank0) [expr {$band_middle_y - $fft_band / 2.0 - $height(u_bank0)}]
 set x(u_bank1) [expr {$x(u_bank0) + $width(u_bank0) + $macro_gap}]
 set y(u_bank1) $y(u_bank0)
 set x(u_bank2) $x(u_bank0)
-set y(u_bank2) [expr {$core_middle_y + $fft_band / 2.0}]
+set y(u_bank2) [expr {$band_middle_y + $fft_band / 2.0}]
 set x(u_bank3) $x(u_bank1)
 set y(u_bank3) $y(u_bank2)
 
@@ -77,10 +78,10 @@ set x(u_outbuf0) [expr {$x(u_outbuf1) - $macro_gap - $width(u_outbuf0)}]
 set y(u_outbuf0) $y(u_outbuf1)
 
 # Estimate memories at the south-east
-set x(u_est0) [expr {$core_urx - $macro_clearance - $width(u_est0)}]
+set x(u_est0) [expr {$core_urx - $est_clearance - $width(u_est0)}]
 set y(u_est0) [expr {$core_lly + $macro_clearance}]
 set x(u_est1) $x(u_est0)
-set y(u_est1) [expr {$y(u_est0) + $height(u_est0) + $memory_channel}]
+set y(u_est1) [expr {$y(u_est0) + $height(u_est0) + $est_channel}]
 
 # PLACE
 lassign [site_size] site_width row_height
@@ -129,10 +130,10 @@ foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_inbuf0 u_inbuf1 u_outbuf0
   create_blockage -region [list $west_urx $west_lly $east_llx $west_ury]
 }
 
-# The clock trunk channel runs from the south-west corner up to the FFT band.
+# The clock trunk channel runs from the south-west corner up to the middle of the FFT band.
 # Its buffers are placed by hand, which the blockage allows.
 lassign [macro_box $macro(u_state0)] state_llx - - -
-create_blockage -region [list $core_llx $core_lly $state_llx $core_middle_y]
+create_blockage -region [list $core_llx $core_lly $state_llx $band_middle_y]
 
 source [file join $flow_dir pins.tcl]
 

@@ -33,13 +33,19 @@ set fast_macro_corner fast_1p32V_m55C
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
-set target_utilization 0.53                   ;# cells after scan insertion plus macros, over the core
+# Release 1.7 is a compact derivative of release 1.6 in a die of at most
+# 2,400,000 um2 at 1.5:1 (doc/physical.rst, Compact outline). Its core is the
+# largest whole-row, whole-site core whose die meets both, and the scan netlist,
+# the spare cells, the hold-cell reserve and the macros fill 62.7% of it.
+set target_utilization 0.63                   ;# cells after scan insertion, spares and hold reserve plus macros, over the core
 set utilization_tolerance 0.02
+set die_area_limit 2400000.0                  ;# um2, the derivative's goal; the specification's outline is 2,846,206
+set aspect_tolerance 0.01                     ;# die width over height within 1% of aspect_ratio
 set aspect_ratio 1.5                          ;# width over height
 set core_margin 10.0                          ;# die edge to core edge, um
 set site CoreSite
 set hold_cell_area 20000.0                    ;# SRAM input hold cells, um2
-set core_size {2037.12 1360.80}                 ;# frozen at RTL freeze, {width height} in um
+set core_size {1873.44 1239.84}               ;# {width height} in um; release 1.6 and before: 2037.12 x 1360.80
 
 # MACROS
 # Each entry: instance pattern, master, orientation, the edge that the pins face.
@@ -61,8 +67,11 @@ set macro_clearance 10.0                      ;# macro to core edge
 set macro_halo 10.0                           ;# hard keep-out around every macro
 set macro_gap 60.0                            ;# between side-by-side macros, north-south routes
 set trunk_channel 80.0                        ;# west of the state memories, clock trunk
-set memory_channel 100.0                      ;# between the state and between the estimate memories
-set state_stagger 280.0                       ;# u_state1 east of u_state0, so the hop channel also opens north
+set memory_channel 100.0                      ;# between the state memories
+set est_channel 80.0                          ;# between the estimate memories, the averaging logic
+set est_clearance 30.0                        ;# estimate memories to the east core edge, north-south routes
+set fft_band_offset 40.0                      ;# the FFT band's middle north of the core's, room below the banks
+set state_stagger 200.0                       ;# u_state1 east of u_state0, so the hop channel also opens north; 280 up to release 1.6
 set front_end_column 360.0                    ;# west column for NCO, rotator, gain and loops
 set fft_band 220.0                            ;# between the bank rows
 
@@ -124,13 +133,13 @@ set spare_clearance 5.0                       ;# um from halos, pin bands and bl
 set spare_clock_gate {u_*.u_gate_*.u_cell}      ;# fine gates whose gated clocks the spare flops take
 set spare_excluded_clock reg_clk
 set spare_clock_pin CLK
-set spare_site_count 95
+set spare_site_count 76                       ;# 95 on release 1.6's outline, the same grid
 
 # PLACEMENT
 set control_ports {rst_n reg_rst_n scan_en test_mode scan_out[*]}
 set control_port_buffer sg13g2_buf_1          ;# at each control port, kept by every repair
 set reset_tree_roots {rst_n reg_rst_n u_core_reset_sync.u_bypass/X u_port_reset_sync.u_bypass/X}   ;# ports and pins
-set place_density 0.60
+set place_density 0.66                        ;# 0.60 up to release 1.6, whose placeable area was 30% full; the compact core's is 43% full
 set setup_derate_late 1.05
 set setup_derate_early 0.95
 set placed_setup_target -0.41                 ;# ns, 5% of the clk period
@@ -191,6 +200,7 @@ set electrical_margin 10                      ;# percent under the slew and capa
 # supply straps already take their tracks.
 set route_layer_adjustments {Metal2 0.5 Metal3 0.45 Metal4 0.1 Metal5 0.0}
 set overflow_allowance 0                      ;# gcell edges over the adjusted capacity at the end of global routing
+set route_margin_limit 2                      ;# gcell edges over with one track less, release 1.4's count, the highest released
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10                         ;# percent below the antenna ratios
 set route_iterations 64

@@ -21,6 +21,7 @@ FLOW_CELLS = re.compile(r"^(FILLER_|ANTENNA_|clock_trunk_|clock_tap_|port_buffer
 PASS_ON = {"buf": 0, "dlygate": 0, "inv": 1}
 SETTING_NAMES = [
     "platform_dir", "sram_dir", "cell_lef", "macro_masters", "target_utilization", "utilization_tolerance",
+    "aspect_ratio", "aspect_tolerance", "die_area_limit", "core_size",
     "hold_cell_area", "macro_places", "macro_clearance", "macro_halo", "macro_gap", "trunk_channel",
     "signal_layers", "clock_layers", "top_signal_layer", "pin_layer_horizontal", "pin_layer_vertical",
     "scan_chain_count", "scan_clock_chains", "scan_in_port", "scan_out_port", "scan_test_port", "scan_enable_port",
@@ -174,6 +175,32 @@ def check_utilization(design, settings, sizes):
                f"spares {100 * spare_area / core_area:.2f}%")
     if abs(utilization - target) > tolerance:
         raise Failed(message)
+    return message
+
+
+def check_outline(design, settings):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    area = width * height
+    limit = float(settings["die_area_limit"])
+    ratio = width / height
+    planned = float(settings["aspect_ratio"])
+    tolerance = float(settings["aspect_tolerance"])
+    core = design["core"]
+    core_size = [float(v) for v in tcl_list(settings["core_size"])]
+    message = (f"die {width:.2f} x {height:.2f} um, {area:,.0f} um2 (at most {limit:,.0f}), "
+               f"{ratio:.4f}:1 (within {100 * tolerance:g}% of {planned:g}), "
+               f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+    faults = []
+    if area > limit:
+        faults.append(f"the die's {area:,.0f} um2 exceed {limit:,.0f}")
+    if abs(ratio / planned - 1.0) > tolerance:
+        faults.append(f"the die's {ratio:.4f}:1 is off {planned:g}:1 by more than {100 * tolerance:g}%")
+    if len(core_size) == 2 and (abs(core[2] - core[0] - core_size[0]) > 0.005 or abs(core[3] - core[1] - core_size[1]) > 0.005):
+        faults.append(f"the rows' hull {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um is not the planned core "
+                      f"{core_size[0]:.2f} x {core_size[1]:.2f} um")
+    if faults:
+        raise Failed("; ".join(faults) + "; " + message)
     return message
 
 
@@ -575,6 +602,7 @@ def run_checks(def_path, settings_path, used_path=None):
                       max(r[1] + r[3] for r in design["rows"]),
                       max(r[2] + sizes[r[0]][1] for r in design["rows"])]
     checks = [
+        ("outline", lambda: check_outline(design, settings)),
         ("utilization", lambda: check_utilization(design, settings, sizes)),
         ("macros", lambda: check_macros(design, settings, sizes)),
         ("keep-outs", lambda: check_keepouts(design, settings, sizes)),
@@ -600,6 +628,16 @@ def run_checks(def_path, settings_path, used_path=None):
 # Each broken copy of the DEF must fail exactly the check that it targets.
 
 def mutate(text, what, used=()):
+    if what == "outline":
+        # Release 1.6's die, which is over the derivative's area.
+        return re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                      "DIEAREA ( 0 0 ) ( 2057280 1383480 )", text, count=1)
+    if what == "utilization":
+        # One more row, 500 um past the core's north edge, so the rows' hull grows.
+        row = re.search(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (.*)$", text, re.M)
+        top = max(int(m) for m in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M))
+        extra = f"ROW ROW_EXTRA {row.group(2)} {row.group(3)} {top + 500000} {row.group(5)}"
+        return text[:row.start()] + extra + "\n" + text[row.start():]
     if what == "macros":
         match = re.search(r"(- \S*u_bank2\S* RM_\S+ \+ \w+ \( -?\d+ -?\d+ \) )(\w+)", text)
         return text[:match.start(2)] + "W" + text[match.end(2):]
@@ -637,7 +675,8 @@ def selftest(def_path, settings_path, used_path=None):
         text = f.read()
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for what, check in (("macros", "macros"), ("pins", "pins"), ("chains", "scan chains"),
+        for what, check in (("outline", "outline"), ("utilization", "utilization"),
+                            ("macros", "macros"), ("pins", "pins"), ("chains", "scan chains"),
                             ("chain mux", "scan chains"), ("spares", "spares"), ("spare output", "spares")):
             broken_text = mutate(text, what, read_used(used_path))
             if broken_text is None:
