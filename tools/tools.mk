@@ -155,8 +155,9 @@ clock_report = CLOCK_DB=$(abspath $(1)) CLOCK_SDC="$(abspath $(2))" CLOCK_SPEF="
 route_margin = MARGIN_DB=$(abspath $(1)) MARGIN_OUT=$(abspath $(2)) RESULTS_DIR=$(abspath $(PNR_DIR)) \
 	NUM_CORES=$(LAYOUT_THREADS) laypnr -exit scripts/route_margin.tcl > $(3) 2>&1
 
-# The probe's reading of the congestion report $(1) alone, with the log $(2).
-route_margin_report = MARGIN_REPORT=$(abspath $(1)) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=1 \
+# The probe's reading of the congestion report $(1) alone, with the log $(2)
+# and the bar $(3), empty for the settings' own.
+route_margin_report = MARGIN_REPORT=$(abspath $(1)) MARGIN_LIMIT=$(3) RESULTS_DIR=$(abspath $(PNR_DIR)) NUM_CORES=1 \
 	laypnr -exit scripts/route_margin.tcl > $(2) 2>&1
 
 # The router's line on the tightest area of each route (GRT-9011) in the
