@@ -55,9 +55,20 @@ proc read_congestion_report {file_name} {
 }
 
 # The self-test reads a report alone.
+# The bar on the edges that overflow with one track less.
+set margin_limit [setting_from_env MARGIN_LIMIT $route_margin_limit]
+proc judge_margin {count} {
+  global margin_limit
+  if {$count > $margin_limit} {
+    give_up "$count gcell edges over with one track less, above the bar of $margin_limit"
+  }
+}
+
 set report_case [setting_from_env MARGIN_REPORT ""]
 if {$report_case ne ""} {
-  puts "Read [llength [read_congestion_report $report_case]] edges from $report_case"
+  set case_edges [read_congestion_report $report_case]
+  puts "Read [llength $case_edges] edges from $report_case"
+  judge_margin [llength $case_edges]
   exit 0
 }
 
@@ -273,6 +284,29 @@ close $table
 puts $result [format "Flow route: %d gcell edges carry nets up to their capacity (%d horizontal, %d vertical), in flow_full_edges.tsv" \
   [llength $flow_full] [dict get $full_count horizontal] [dict get $full_count vertical]]
 
+# CONGESTION MAP
+# Usage over capacity of each gcell's edges, horizontal and vertical layers
+# summed apart, for scripts/congestion_map.py.
+foreach key [array names capacity_flow] {
+  lassign [split $key ,] name x y
+  dict incr map_capacity "$x $y $layer_direction($name)" $capacity_flow($key)
+  dict incr map_demand "$x $y $layer_direction($name)" $demand_flow($key)
+}
+set map [open $out_dir/flow_gcells.tsv w]
+puts $map "x0\ty0\tx1\ty1\thorizontal_usage\thorizontal_capacity\tvertical_usage\tvertical_capacity"
+for {set x 0} {$x < [llength $grid_x]} {incr x} {
+  for {set y 0} {$y < [llength $grid_y]} {incr y} {
+    set row [gcell_box $x $y]
+    foreach direction {horizontal vertical} {
+      set edge "$x $y $direction"
+      lappend row [expr {[dict exists $map_demand $edge] ? [dict get $map_demand $edge] : 0}] \
+        [expr {[dict exists $map_capacity $edge] ? [dict get $map_capacity $edge] : 0}]
+    }
+    puts $map [join $row \t]
+  }
+}
+close $map
+
 # ONE TRACK LESS
 # The router keeps floor(tracks x (1 - adjustment)) of an edge. An edge of n
 # tracks, of which the flow's adjustment leaves k, keeps k - 1 under an
@@ -484,4 +518,5 @@ close $result
 set result [open $out_dir/route_margin.txt]
 puts -nonewline [read $result]
 close $result
-puts "PASS route margin: [llength $edges] gcell edges over with one track less"
+judge_margin [llength $edges]
+puts "PASS route margin: [llength $edges] gcell edges over with one track less, at most $margin_limit"
