@@ -20,7 +20,7 @@ include tools/tools.mk
 
 .PHONY: all ci model-test synth ci-flow early bench gate-activity equivalence check-floorplan picture routed-picture \
 	pin-table pin-compare pin-stage-selftest \
-	patch-picture signoff signoff-timing sim clean FORCE
+	signoff signoff-timing sim clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -82,89 +82,69 @@ $(PNR_DIR)/taps.txt: $(PNR_DIR)/4_grid.odb ;
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/8_1_scan_stitch.odb ;
 $(PNR_DIR)/spares.txt: $(PNR_DIR)/6_1_spares.odb ;
 
-# REIMPLEMENTATION
-# Every stage from synthesis to the ECO stage and finish, on the present RTL.
-# No release is built so since release 1.5: make signoff builds the patch
-# below.
-.PHONY: reimplement route
-reimplement: $(PNR_DIR)/11_final.odb
+# RELEASE LAYOUT
+# Every stage from synthesis to the ECO stage and finish, on the present RTL,
+# in the compact outline of release 1.7.
+FINAL := $(PNR_DIR)/11_final
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_GDS := $(PNR_DIR)/final.gds
+
+$(FINAL_GDS): $(FINAL).odb flow/merge_gds.py
+	$(call merge_gds,$(FINAL_DEF),$@,$(PNR_DIR)/gds.log)
+
+.PHONY: reimplement layout gds views route
+reimplement: $(FINAL).odb
+layout: $(FINAL_GDS)
+gds: $(FINAL_GDS)
 route: detail_route
 
-# RELEASE 1.5
-# The start of the patch: release 1.5's final layout, rebuilt by that
-# release's own make file from its commit. Its abstract, timing models and
-# scan chain view must equal the ones committed with release 1.5 before its
-# database is patched and its DEF serves as the start of the frozen check
-# and as the source of the pin table.
-RELEASE_1_5 := fafe620
-RELEASE_1_5_DIR := $(BUILD)/release_1_5
+# RELEASE 1.6
+# The start of the frozen check: release 1.6's final layout, rebuilt by that
+# release's own make file from its commit, which itself rebuilds release 1.5
+# and patches it. Its abstract, timing models and scan chain view must equal
+# the ones committed with release 1.6 before its DEF serves as the start of
+# the frozen check and as the source of the pin table. Release 1.7 is a new
+# outline for the same interface, so the check keeps only the ports and the
+# pins' order.
+RELEASE_1_6 := 95da7a5
+RELEASE_1_6_DIR := $(BUILD)/release_1_6
 START_THREADS := 8
 START_DIR := $(BUILD)/start
 START_DEF := $(START_DIR)/start.def
 START_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib $(TOP)_scan_chains.txt
-START_FILES := taps.txt scan_chains.txt spares.txt trunk_rings.txt
 
-# Release 1.5's views need its synthesis and layout alone, which take their
-# pins from its committed table and read no history, so that build gets no
-# GIT_DIR and does not rebuild release 1.4. MAKEFLAGS is cleared so that no
-# variable from this command line, such as BUILD or LAYOUT_THREADS, reaches it.
-$(RELEASE_1_5_DIR)/build/pnr/final.def:
-	rm -rf $(RELEASE_1_5_DIR) && mkdir -p $(RELEASE_1_5_DIR)
-	git archive $(RELEASE_1_5) | tar -x -C $(RELEASE_1_5_DIR)
-	MAKEFLAGS= $(MAKE) -j1 -C $(RELEASE_1_5_DIR) views THREADS=$(START_THREADS) LAYOUT_THREADS=$(START_THREADS) \
-		> $(RELEASE_1_5_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_5_DIR)/make.log; exit 1; }
+# Release 1.6's make file takes release 1.5 from the repository by git
+# archive, so that build gets this repository's GIT_DIR, since its folder
+# may lie outside the checkout. MAKEFLAGS is cleared so that no variable from
+# this command line, such as BUILD or LAYOUT_THREADS, reaches it.
+$(RELEASE_1_6_DIR)/build/eco/final.def:
+	rm -rf $(RELEASE_1_6_DIR) && mkdir -p $(RELEASE_1_6_DIR)
+	git archive $(RELEASE_1_6) | tar -x -C $(RELEASE_1_6_DIR)
+	GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) MAKEFLAGS= $(MAKE) -j1 -C $(RELEASE_1_6_DIR) views \
+		THREADS=$(START_THREADS) LAYOUT_THREADS=$(START_THREADS) \
+		> $(RELEASE_1_6_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_6_DIR)/make.log; exit 1; }
 
 # The self-test moves one pin of the committed abstract by a grid step.
-$(START_DIR)/start_views.txt: $(RELEASE_1_5_DIR)/build/pnr/final.def
+$(START_DIR)/start_views.txt: $(RELEASE_1_6_DIR)/build/eco/final.def
 	@mkdir -p $(START_DIR)
 	@awk '{ if (!done && $$1 == "RECT") { $$3 = $$3 + 0.005; done = 1 } print }' \
-		$(RELEASE_1_5_DIR)/views/$(TOP).lef > $(START_DIR)/moved_pin.lef
-	@if cmp -s $(START_DIR)/moved_pin.lef $(RELEASE_1_5_DIR)/build/views/$(TOP).lef; then \
+		$(RELEASE_1_6_DIR)/views/$(TOP).lef > $(START_DIR)/moved_pin.lef
+	@if cmp -s $(START_DIR)/moved_pin.lef $(RELEASE_1_6_DIR)/build/views/$(TOP).lef; then \
 		echo "FAIL self-test: an abstract with a moved pin equals the rebuilt one"; exit 1; \
 	else echo "PASS self-test: an abstract with a moved pin differs from the rebuilt one"; fi
 	@status=0; for view in $(START_VIEWS); do \
-		if [ -f $(RELEASE_1_5_DIR)/views/$$view ] && cmp -s $(RELEASE_1_5_DIR)/views/$$view $(RELEASE_1_5_DIR)/build/views/$$view; \
-		then echo "PASS $$view rebuilt from release 1.5 equals the one committed with it"; \
-		else echo "FAIL $$view rebuilt from release 1.5 differs from the one committed with it"; status=1; fi; \
+		if [ -f $(RELEASE_1_6_DIR)/views/$$view ] && cmp -s $(RELEASE_1_6_DIR)/views/$$view $(RELEASE_1_6_DIR)/build/views/$$view; \
+		then echo "PASS $$view rebuilt from release 1.6 equals the one committed with it"; \
+		else echo "FAIL $$view rebuilt from release 1.6 differs from the one committed with it"; status=1; fi; \
 	done; exit $$status
-	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_5_DIR)/views/$$view; done > $@
+	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_6_DIR)/views/$$view; done > $@
 
-# The routed database and the lists that its stages wrote beside it.
 $(START_DEF): $(START_DIR)/start_views.txt
-	cp $(RELEASE_1_5_DIR)/build/pnr/11_final.odb $(START_DIR)/start.odb
-	cp $(addprefix $(RELEASE_1_5_DIR)/build/pnr/,$(START_FILES)) $(START_DIR)/
-	cp $(RELEASE_1_5_DIR)/build/pnr/final.def $@
+	cp $(RELEASE_1_6_DIR)/build/eco/final.def $@
 
 .PHONY: start start-views
 start: $(START_DEF)
 start-views: $(START_DIR)/start_views.txt
-
-# METAL-ONLY PATCH
-# Release 1.6 is release 1.5's layout with the command error flag wired from
-# spare cells. The router's result depends on the thread count, so the patch
-# is pinned as the layout stages are.
-ECO_DIR := $(BUILD)/eco
-FINAL := $(ECO_DIR)/12_patch
-FINAL_DEF := $(ECO_DIR)/final.def
-FINAL_GDS := $(ECO_DIR)/final.gds
-
-$(STAMPS)/patch: $(START_DEF) FORCE
-	$(call stamp,$(START_DEF) $(addprefix $(START_DIR)/,$(START_FILES)) flow/patch.tcl $(LAYOUT_COMMON),threads=$(LAYOUT_THREADS))
-
-$(FINAL).odb: $(STAMPS)/patch
-	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	cp $(addprefix $(START_DIR)/,taps.txt spares.txt) $(ECO_DIR)/
-	START_DIR=$(abspath $(START_DIR)) $(call layout_at,flow/patch.tcl,$(ECO_DIR)/patch.log,$(ECO_DIR))
-
-$(ECO_DIR)/scan_chains.txt $(ECO_DIR)/spares_used.txt: $(FINAL).odb ;
-
-$(FINAL_GDS): $(FINAL).odb flow/merge_gds.py
-	$(call merge_gds,$(FINAL_DEF),$@,$(ECO_DIR)/gds.log)
-
-.PHONY: patch layout gds views
-patch: $(FINAL).odb
-layout: $(FINAL_GDS)
-gds: $(FINAL_GDS)
 
 VIEWS_DIR := $(BUILD)/views
 
@@ -176,7 +156,7 @@ VIEWS_DIR := $(BUILD)/views
 # netlist, the DEF and the abstract. The scan session traces the chains on the
 # final database and writes their order, which must equal the stitch stage's
 # list. The GDS is merged from that DEF.
-VIEW_INPUTS := $(FINAL).odb $(ECO_DIR)/taps.txt $(ECO_DIR)/scan_chains.txt flow/views.tcl flow/settings.tcl \
+VIEW_INPUTS := $(FINAL).odb $(PNR_DIR)/taps.txt $(PNR_DIR)/scan_chains.txt flow/views.tcl flow/settings.tcl \
 	flow/load.tcl constraints/func.sdc constraints/shift.sdc
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS)
@@ -223,13 +203,14 @@ check-floorplan: $(PLACED).odb
 # Every build places its pins from the committed table, which is taken from
 # a released layout's DEF. PIN_SOURCE names that layout in the table's header.
 PIN_SOURCE_DEF := $(START_DEF)
-PIN_SOURCE := the final layout of release 1.5
+PIN_SOURCE := the final layout of release 1.6
+PIN_MOVES := constraints/pin_moves.tsv
 PIN_CASES := tests/cases/pin_table
 PIN_STAGE_OUT := $(BUILD)/pin_stage
 
 pin-table: $(PIN_SOURCE_DEF)
 	python3 scripts/pin_table.py --selftest
-	python3 scripts/pin_table.py --def $(PIN_SOURCE_DEF) --layout "$(PIN_SOURCE)" --out $(PIN_TABLE)
+	python3 scripts/pin_table.py --def $(PIN_SOURCE_DEF) --layout "$(PIN_SOURCE)" --moves $(PIN_MOVES) --out $(PIN_TABLE)
 
 # The pins of this build's macro stage against those of the table's layout.
 pin-compare: $(PNR_DIR)/2_macros.odb $(PIN_SOURCE_DEF)
@@ -262,14 +243,7 @@ picture: $(PNR_DIR)/7_detail_place.odb
 
 routed-picture: $(FINAL).odb
 	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE=$(abspath runs/routed.png) QT_QPA_PLATFORM=offscreen \
-		openroad -exit flow/picture.tcl > $(ECO_DIR)/routed_picture.log 2>&1
-
-# The patch's nets and spare sites over the cells. Selection needs the
-# viewer's window, so the session runs with the viewer off screen.
-patch-picture: $(FINAL).odb
-	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_NETS=$(abspath $(ECO_DIR)/patch_nets.txt) \
-		PICTURE=$(abspath runs/patch.png) QT_QPA_PLATFORM=offscreen \
-		openroad -gui flow/patch_picture.tcl > $(ECO_DIR)/patch_picture.log 2>&1
+		openroad -exit flow/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1
 
 sim:
 	$(call simulate,+test=workload)
@@ -316,9 +290,9 @@ FINAL_NETLIST := $(FINAL).v
 CLOCK_DB := $(FINAL).odb
 SIGNOFF_SLOW_SPEF := $(SIGNOFF_OUT)/parasitics/slow*.spef
 SIGNOFF_FAST_SPEF := $(SIGNOFF_OUT)/parasitics/fast*.spef
-SCAN_CHAINS := $(ECO_DIR)/scan_chains.txt
-SPARES := $(ECO_DIR)/spares.txt
-TAPS := $(ECO_DIR)/taps.txt
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+SPARES := $(PNR_DIR)/spares.txt
+TAPS := $(PNR_DIR)/taps.txt
 RESET_TESTS := registers size128
 
 .PHONY: signoff-scripts signoff-scripts-beside equivalence-release equivalence-1-1 equivalence-1-5 scan-shift reset-sim random-start clock-report \
@@ -360,7 +334,7 @@ signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 	exit $$status
 
 SCRIPTS_BESIDE := equivalence-1-5 gate-activity scan-shift reset-sim random-start clock-report hold-cells trunk-check \
-	current-density ir-sources sram-rates final-floorplan spare-flop-report
+	current-density ir-sources sram-rates final-floorplan spare-clock-trial route-margin
 signoff-scripts: equivalence-release $(SCRIPTS_BESIDE)
 signoff-scripts-beside: $(SCRIPTS_BESIDE)
 
@@ -648,50 +622,17 @@ sram-rates:
 	python3 scripts/sram_rates.py --signoff-out $(SIGNOFF_OUT)
 
 final-floorplan:
-	python3 scripts/check_floorplan.py --selftest --def $(FINAL_DEF) --used-spares $(ECO_DIR)/spares_used.txt
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --used-spares $(ECO_DIR)/spares_used.txt
+	python3 scripts/check_floorplan.py --selftest --def $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF)
 
 # The worst enable paths into the clock gates on the final layout, in each
 # mode under its own constraints.
 gate-enables: $(FINAL).odb
 	for mode in func shift; do \
-		GATE_MODE=$$mode GATE_DB=$(abspath $(FINAL).odb) GATE_SPEF=$(abspath $(ECO_DIR)/final_slow.spef) \
+		GATE_MODE=$$mode GATE_DB=$(abspath $(FINAL).odb) GATE_SPEF=$(abspath $(PNR_DIR)/final_slow.spef) \
 		$(call layout,scripts/gate_enables.tcl,$(PNR_DIR)/gate_enables_$$mode.log) && \
 		grep -A24 '^Mode' $(PNR_DIR)/gate_enables_$$mode.log || exit 1; \
 	done
-
-# SPARE FLOP
-# The flop that the patch takes, at each corner in both modes on sign-off's
-# extractions: its clock arrival against the other registers of its leaf net
-# and its chain neighbours, and the worst setup and hold slack into it and
-# from it. Each extraction must be newer than the final DEF. The self-test
-# names a flop that does not exist and gives a missing extraction, and each
-# must fail.
-FLAG_FLOP := spare_7_2_dfrbpq_0
-FLAG_OUT := $(SCRIPTS_OUT)/spare_flop
-SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1)*.spef
-spare_flop_report = FLAG_DB=$(abspath $(FINAL).odb) FLAG_SPEF=$(1) FLAG_CORNER=$(2) FLAG_MODE=$(3) \
-	FLAG_FLOP='$(4)' FLAG_CHAINS=$(abspath $(SCAN_CHAINS)) $(call layout_at,scripts/spare_flop_report.tcl,$(5),$(FLAG_OUT))
-
-.PHONY: spare-flop-report
-spare-flop-report: $(FINAL).odb
-	@mkdir -p $(FLAG_OUT)
-	@! ( $(call spare_flop_report,$(abspath $(ECO_DIR)/final_slow.spef),slow,func,no_such_flop,$(FLAG_OUT)/no_flop.log) ) > /dev/null && \
-		grep -q '^FAIL spare flop report: no flop no_such_flop' $(FLAG_OUT)/no_flop.log && \
-		echo "PASS self-test: $$(grep -m1 '^FAIL' $(FLAG_OUT)/no_flop.log)" || \
-		{ echo "FAIL self-test: a flop that does not exist was taken"; exit 1; }
-	@! ( $(call spare_flop_report,$(abspath $(FLAG_OUT)/missing.spef),slow,func,$(FLAG_FLOP),$(FLAG_OUT)/no_spef.log) ) > /dev/null && \
-		grep -q '^FAIL spare flop report: no parasitics' $(FLAG_OUT)/no_spef.log && \
-		echo "PASS self-test: $$(grep -m1 '^FAIL' $(FLAG_OUT)/no_spef.log)" || \
-		{ echo "FAIL self-test: a missing extraction was taken"; exit 1; }
-	@status=0; for corner in slow typ fast; do \
-		$(call fresh_extraction,$(call SIGNOFF_SPEF,$$corner),$(FINAL_DEF),spare flop report) || { status=1; continue; }; \
-		for mode in func shift; do \
-			log=$(FLAG_OUT)/$${mode}_$$corner.log; \
-			( $(call spare_flop_report,$$(realpath $(call SIGNOFF_SPEF,$$corner)),$$corner,$$mode,$(FLAG_FLOP),$$log) ) > /dev/null || status=1; \
-			grep -E '^(Session|Neighbour|PASS|FAIL)' $$log; \
-		done; \
-	done; exit $$status
 
 # HOLD CELLS
 # Hold cells of the final layout by the class of the endpoints that they
@@ -771,17 +712,22 @@ route-margin:
 		grep -q '^Read 2 edges' $(MARGIN_OUT)/selftest/two_edges.log && \
 		echo "PASS self-test: the probe reads both edges of a whole report" || \
 		{ echo "FAIL self-test: the probe misread a whole report"; exit 1; }
+	@! { $(call route_margin_report,$(MARGIN_CASES)/two_edges.rpt,$(MARGIN_OUT)/selftest/over_bar.log,1); } && \
+		grep -q '^FAIL route margin: 2 gcell edges over with one track less, above the bar of 1' \
+			$(MARGIN_OUT)/selftest/over_bar.log && \
+		echo "PASS self-test: $$(grep -m1 '^FAIL' $(MARGIN_OUT)/selftest/over_bar.log)" || \
+		{ echo "FAIL self-test: two edges over passed a bar of one"; exit 1; }
 	@$(call route_margin,$(MARGIN_DB),$(MARGIN_OUT),$(MARGIN_OUT)/route_margin.log) || \
 		{ grep -m1 '^FAIL' $(MARGIN_OUT)/route_margin.log || tail -20 $(MARGIN_OUT)/route_margin.log; exit 1; }
 	@cat $(MARGIN_OUT)/route_margin.txt
 	@$(call route_margin_tightest,$(MARGIN_OUT)/route_margin.log)
 	@grep '^PASS route margin' $(MARGIN_OUT)/route_margin.log
 
-# What a chip team takes from this release: release 1.4's committed abstract
+# What a chip team takes from this release: release 1.6's committed abstract
 # and timing models against the ones just built, arc by arc.
 view-changes: $(VIEWS_DIR)/$(TOP).lef $(START_DIR)/start_views.txt
 	python3 scripts/view_changes.py --selftest
-	python3 scripts/view_changes.py --old $(RELEASE_1_5_DIR)/views --new $(VIEWS_DIR) --views $(filter %.lef %.lib,$(START_VIEWS))
+	python3 scripts/view_changes.py --old $(RELEASE_1_6_DIR)/views --new $(VIEWS_DIR) --views $(filter %.lef %.lib,$(START_VIEWS))
 
 # POWER FIGURES
 # These read synthesis and a finished sign-off run, and never start the
@@ -829,7 +775,7 @@ sram-rates-lowload:
 # the run that built it, for the table's caption (make spare-table RUN=spare-1).
 RUN :=
 spare-table: $(FINAL).odb
-	python3 scripts/spare_table.py --def $(FINAL_DEF) --run "$(RUN)" --doc doc/integration.rst --used-spares $(ECO_DIR)/spares_used.txt
+	python3 scripts/spare_table.py --def $(FINAL_DEF) --run "$(RUN)" --doc doc/integration.rst
 
 # SPARE CLOCK TRIAL
 # Two spare flops of the final layout, one near and one far, go onto the
@@ -847,7 +793,7 @@ SPARE_NEAR_TARGET :=
 SPARE_FAR_TARGET :=
 # $(1) is the output folder, $(2) the near spare's target register.
 spare_clock_trial = TRIAL_DB=$(abspath $(FINAL).odb) TRIAL_OUT=$(abspath $(1)) \
-	TRIAL_RINGS=$(abspath $(START_DIR)/trunk_rings.txt) \
+	TRIAL_RINGS=$(abspath $(PNR_DIR)/trunk_rings.txt) \
 	TRIAL_NEAR_SPARE='$(SPARE_NEAR)' TRIAL_FAR_SPARE='$(SPARE_FAR)' \
 	TRIAL_NEAR_TARGET='$(2)' TRIAL_FAR_TARGET='$(SPARE_FAR_TARGET)' \
 	$(call layout,scripts/spare_clock_trial.tcl,$(1)/spare_clock_trial.log)

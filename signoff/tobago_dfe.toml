@@ -6,22 +6,24 @@ power_window = "peak"  # or lowload, for the 1.92 MS/s run
 
 [files]
 synth = "build/synth/tobago_dfe.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
-# METAL-ONLY PATCH
-# Release 1.6 is release 1.5's final layout, rebuilt from its commit, with
-# the command error flag wired from spare cells on metal alone. Every cell
-# keeps its master and place, and the grid's layers above Metal5 stay as
-# released. The used spare flop leaves its fine gate's tree for a leaf net of
-# clk, and the three pads that balanced it on that tree keep their places
-# with their outputs open, so they no longer reach a sink.
+# COMPACT DERIVATIVE
+# Release 1.7 lays release 1.6's RTL out afresh in a smaller outline. The
+# specification's outline stays 2,846,206 um2 (the limits); this goal is the
+# derivative's own.
+[[goal]]
+figure = "die_area_um2"
+max = 2400000
+
+# Release 1.7 is a new outline for the same interface: every port stays, and
+# every pin stays on its edge in release 1.6's order, while the die, the pin
+# coordinates, the cells and the wires are all new.
 [frozen]
 start = "build/start/start.def"
-keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_7_2_dfrbpq_0", "clock_spare_pad_77033", "clock_spare_pad_87034", "clock_spare_pad_97035"]
-reason = "release 1.6 is a metal-only change of release 1.5: the command error flag is the spare flop spare_7_2_dfrbpq_0, moved by metal from its fine gate's tree onto the leaf net of STATUS bit 1 so that it sees every clk edge, and the three clock_spare_pad buffers that padded it on the old tree stay placed with their outputs open, which leaves them without a sink (runs/eco_patch.rst, Clock tree)"
+keep = ["ports", "pin_order"]
+reason = "release 1.7 is a new outline for the same interface as release 1.6: the ports and the pins' edges and order are kept, and the die, the pin coordinates, the placement, the clock tree and the wires are new (doc/physical.rst, Compact outline)"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -123,8 +125,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [power]
 # The five taps of each rail on TopMetal1: near each core corner and at the
 # centre, as the grid stage writes them to build/pnr/taps.txt.
-sources.VDD = [["TopMetal1", 78.64, 16.34], ["TopMetal1", 2028.64, 16.34], ["TopMetal1", 78.64, 1367.14], ["TopMetal1", 2028.64, 1367.14], ["TopMetal1", 1028.64, 691.74]]
-sources.VSS = [["TopMetal1", 53.64, 16.34], ["TopMetal1", 2003.64, 16.34], ["TopMetal1", 53.64, 1367.14], ["TopMetal1", 2003.64, 1367.14], ["TopMetal1", 1053.64, 691.74]]
+sources.VDD = [["TopMetal1", 46.80, 16.34], ["TopMetal1", 1846.80, 16.34], ["TopMetal1", 46.80, 1246.18], ["TopMetal1", 1846.80, 1246.18], ["TopMetal1", 946.80, 631.26]]
+sources.VSS = [["TopMetal1", 21.80, 16.34], ["TopMetal1", 1871.80, 16.34], ["TopMetal1", 21.80, 1246.18], ["TopMetal1", 1871.80, 1246.18], ["TopMetal1", 971.80, 631.26]]
 # The workload and its window are set in signoff/power/, one file for each
 # load, and power_window picks one.
 
