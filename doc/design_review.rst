@@ -830,3 +830,119 @@ between the hop port and the flag, within the 3.7 ns input budget. Only the
 layout can show that this path meets it, and sign-off's port budget check
 covers it. In signoff-15 the worst such path, from ``hop_data[12]`` into
 the flag, keeps 1.000 ns of setup slack at the slow corner (:doc:`../runs/eco_patch`).
+
+Review of the compact outline of release 1.7
+--------------------------------------------
+
+Release 1.7's plan (:doc:`physical`, Compact outline of release 1.7) was
+reviewed as drafted in 300622f by a reviewer who was given the specification
+and that section alone, with the kit's LEFs for sizes, pins and pitches. The
+reviewer worked the bank channels and gaps, the trunk, the pins on the
+shorter edges, the IR drop and current density near the taps and the spare
+flops' re-clock room, and checked every figure of the plan.
+
+Several cases held. The FFT band's busiest cut needs about 270 of its 772
+tracks, since only about 88 nets a bank leave the pin area, and a 60 um gap
+carries the 165 or so nets that must cross a bank row even if all took one
+gap. The trunk is about 1,657 um to its branch, shorter than 1.6's, with
+four buffers at the 700 um step, and the branch 40 um north of the core's
+middle leaves the farthest sink 1,597 um away against 1.6's 1,699. The north,
+east and west pins keep their order, at least two pitches apart, on the
+flow's tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C17-1
+     - The estimate channel's Metal3 tracks were counted without the flow's
+       0.45 adjustment: 80 um give 104 + 183 = 287 horizontal tracks, not
+       373, fewer than the 314 pins if every net left by one end.
+     - medium
+     - The plan gives 287 tracks, and the demand of the nets that leave
+       the channel, about 100, since the averaging logic stands in it.
+     - compact-4: no overflow, and the busiest cut across the channel
+       carries 102 of 272 tracks on the router's grid
+       (:doc:`../runs/compact_floorplan`)
+   * - C17-2
+     - The band's 40 um offset was justified as leaving no row between
+       ``u_est1`` and ``u_bank1`` without it, where 25 um (six rows)
+       remain between the halos. The offset trades the south strip
+       (45 to 85 um) against the north strip, and no demand was given for
+       either. The height table did not add up to the core.
+     - medium
+     - The plan states the trade, gives the heights as placed (adding up
+       to 1,239.84 um) and the measured demand of both strips.
+     - compact-4: no overflow; the busiest cut across the south strip
+       carries 168 of 297 tracks, across the north strip 258 of 404
+   * - C17-3
+     - The die's middle moves 81.84 um west while the south pins stay, and
+       the plan did not show that every hop pin stays west of it.
+     - medium
+     - None to the pins: the last hop pin stands at 926.88 um and the first
+       register pin at 1,028.64 um, now given in the plan.
+     - The floorplan check's pin rule (hop pins in the west half, register
+       pins in the east) on the final DEFs of signoff-16 and signoff-17
+   * - C17-4
+     - The current density beside the centre tap was scaled on the tap's
+       current alone. The Metal1 rail there also carries its cells'
+       current, which rises 1.1 to 1.4 times per um2 of rows, so 1.6's 58%
+       could reach 64 to 83% of the bar.
+     - high
+     - The plan leaves the figure to the compact layout. No blockage was
+       added, since the layout's own figure stays under the bar.
+     - ``make current-density`` on sign-off's IR run ir17-1: 55% of the
+       bar on the Metal1 rail beside the centre VDD tap, 61% at worst (a
+       Via2 array's pad 110 um north of it)
+   * - C17-5
+     - The IR scaling took 608 um for the farthest distance to a tap,
+       where it is about 672 um, so the factor is about 1.0, not 0.95.
+     - low
+     - The plan's figures are corrected.
+     - Sign-off's ``ir`` in ir17-1: 0.197% at the peak window's power
+       (24.94 mW), against the limit of 1.6%; higher than the plan's 0.158%
+       (:doc:`power`)
+   * - C17-6
+     - Nothing in the plan gives the leaf nets slew margin for the spare
+       clock trial, which 1.6's tree missed at 0.215 ns, and a re-clocked
+       spare adds 10 to 20% of load.
+     - high
+     - The plan says so, and the trial on the new tree decides it.
+     - ``make spare-clock-trial`` on the compact tree (spare-clock-5 in
+       signoff-16, again in signoff-17): the rule's near and far spares onto
+       the leaf net of ``u_sample_in.s_axis_tready``, worst edge 0.082 ns at
+       the slow corner (:doc:`../runs/spare_clock_trial`)
+   * - C17-7
+     - The floorplan check's utilization bar moves from 53 to 63%, while
+       the specification's outline of 53% is frozen.
+     - medium
+     - None to the limits: the specification's outline stays in the
+       locked limits, and 1.7 meets its 2,846,206 um2 as well. The
+       derivative's die area is a goal of the project's configuration, and
+       the floorplan check's bars follow the settings of the release built.
+       Releases 1.0 to 1.6 keep theirs at their commits.
+     - Sign-off's ``lock`` and ``goals`` in signoff-16: the locked limits
+       unchanged, both die-area goals met
+   * - C17-8
+     - Smaller figures: 203 working pins on a state memory, 10,754 um2 of
+       spares, the final fill with the hold cells counted twice, the trunk
+       length, the east pins' distance to the buffers and the west edge's
+       length.
+     - low
+     - Corrected in the plan. The final fill is 65.6% by the plan and 65.7%
+       by sign-off's count in signoff-16.
+     - none, wording fixes
+   * - C17-9
+     - The plan's track counts assume tracks 0.48 um apart along x and
+       0.42 um along y, the reverse of the kit's default on Metal2 to
+       Metal5.
+     - low
+     - The plan states the floorplan stage's own tracks.
+     - The pin stage's self-test, whose off-grid table fails
+       (``make pin-stage-selftest``), and the pin table generator's
+       off-pitch case

@@ -18,8 +18,145 @@ gates to 1.3 in 1.3's slot, signed off in the release run ``release-6``.
 Release 1.5 recovers clock insertion, skew and hold cells in 1.4's slot,
 signed off in the release run ``release-7``. Its hand-off views are those
 committed for 1.5, which release-7 rebuilds byte for byte, and the next
-section says what changed. Figures of 1.1 below stand for 1.5 only where a
-section says so.
+section says what changed. Release 1.6 is 1.5's layout with a metal-only
+patch (release-8), and release 1.7 lays 1.6's RTL out afresh in a compact
+outline (the next section). Figures of 1.1 below stand for 1.5 only where a
+section says so, and sections below that give the outline, pins, taps or
+spare sites give releases up to 1.6 unless they name 1.7.
+
+Taking release 1.7
+------------------
+
+Release 1.7 is release 1.6's RTL laid out afresh in a smaller outline, for a
+chip floorplan that gives the front end less room. Its function, registers,
+ports, pin edges and pin order are 1.6's, but its outline, pin and tap
+coordinates, cells, wires, scan chains and timing models are new, so it does
+not drop into 1.6's slot. Its figures come from the release run named in the
+README and from signoff-17, on the same layout.
+
+- **Outline.** The die is 1,893.60 x 1,262.52 um (2,390,708 um2, 1.4999:1),
+  against 2,057.28 x 1,383.48 um (2,846,206 um2) for releases 1.0 to 1.6.
+  The core is 1,873.44 x 1,239.84 um with its lower-left corner at
+  (10.08, 11.34) um, the same margin as before. The SRAMs keep their
+  orientations, with new places (:doc:`physical`, Compact outline of
+  release 1.7).
+- **Pins.** Every pin keeps its edge, layer and order along the edge, and
+  sign-off's ``frozen`` check holds the ports and the pin order to release
+  1.6's, rebuilt from 95da7a5. The south pins keep their coordinates:
+  ``clk`` at x = 78.24 um and ``rst_n`` at 79.20 um, the hop pins from 895.20
+  to 926.88 um and the register pins from 1,028.64 to 1,103.52 um. The 26
+  sample pins on the west edge move 20.58 um south (y = 672.00 to
+  693.00 um), the 75 output pins on the east edge 120.96 um south
+  (y = 737.10 to 1,031.10 um), and the 18 scan and test pins on the north
+  edge are packed in their order between x = 923.52 and 970.08 um. The
+  exact rectangles are in ``views/tobago_dfe.lef`` and
+  ``constraints/pins.tsv``.
+- **Supply taps.** Five taps a rail on TopMetal1, 8 x 8 um, centred at:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Tap
+       - VDD (um)
+       - VSS (um)
+     * - South-west
+       - 46.80, 16.34
+       - 21.80, 16.34
+     * - South-east
+       - 1,846.80, 16.34
+       - 1,871.80, 16.34
+     * - North-west
+       - 46.80, 1,246.18
+       - 21.80, 1,246.18
+     * - North-east
+       - 1,846.80, 1,246.18
+       - 1,871.80, 1,246.18
+     * - Centre
+       - 946.80, 631.26
+       - 971.80, 631.26
+
+  The chip's TopMetal2 straps must drop onto these ten points. Sign-off's
+  IR check feeds the rails there and nowhere else.
+- **Abstract.** ``tobago_dfe.lef`` has the new size, the moved pins (121
+  pins including the two supplies), new obstructions on Metal1 to TopMetal1
+  and new antenna figures on 224 pins (``make view-changes``).
+- **Scan chains are new.** They are stitched after the clock tree, at the
+  same lengths as in 1.6 (570, 570, 570, 570, 570, 569, 569 on ``clk`` and
+  90 on ``reg_clk``, 4,078 flops) and on the same ports, with
+  other flops in another order. Test patterns must be generated again from
+  1.7's netlist and ``views/tobago_dfe_scan_chains.txt``.
+- **Timing models are new.** Of 491 arcs in each model none was added or
+  removed, and 488 to 490 moved by more than 1 ps (``make view-changes``
+  on the views of signoff-16, which signoff-17 rebuilds). The table gives
+  the largest move of each port group at the reference point of 0.1 ns
+  transition and 0.01 pF load. The output ports are 0.4 ns earlier at the
+  slow corner, since the output buffers and their registers now stand
+  nearer the east edge's pins. The scan enable's arcs move most, by its new
+  buffer tree, inside its 50 ns shift period.
+
+.. list-table:: Largest move of each port group, release 1.7 against 1.6 (ps, a positive figure is a longer setup or hold, or a later output)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``s_axis_tdata`` setup, hold to ``clk``
+     - +175, -163
+     - +119, -113
+     - +80, -76
+   * - ``s_axis_tvalid`` setup, hold to ``clk``
+     - -642, +97
+     - -319, -30
+     - -158, -30
+   * - ``hop_data`` setup, hold to ``clk``
+     - -764, +630
+     - -429, +334
+     - -248, +154
+   * - ``hop_valid`` setup, hold to ``clk``
+     - -685, +461
+     - -374, +242
+     - -200, +144
+   * - ``m_axis_tready`` setup, hold to ``clk``
+     - +749, -196
+     - +511, -124
+     - +378, -84
+   * - ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` from ``clk``
+     - -448
+     - -281
+     - -191
+   * - ``reg_wdata`` setup, hold to ``reg_clk``
+     - -296, +270
+     - -174, +156
+     - -103, +91
+   * - ``reg_rdata`` from ``reg_clk``
+     - -90
+     - -58
+     - -37
+   * - ``rst_n`` recovery to ``clk``, to ``reg_clk``
+     - +375, +396
+     - -102, +239
+     - -57, +150
+   * - ``scan_en`` setup, hold to ``clk``
+     - +1,626, -264
+     - +1,142, -187
+     - +810, -128
+   * - ``scan_en`` setup, hold to ``reg_clk``
+     - -3,790, +1,931
+     - -2,144, +1,190
+     - -1,209, +738
+   * - ``test_mode`` setup, hold to ``clk``
+     - +1,218, -188
+     - +619, -97
+     - +326, -44
+   * - ``scan_out`` from ``clk``, from ``reg_clk``
+     - -756, -596
+     - -483, -328
+     - -318, -169
+
+Every other port group moved by less than 100 ps. The chip must take 1.7's
+models and time its paths to the block again. Sign-off times every port
+against its budget in both modes at every corner (signoff-17).
 
 Taking release 1.6
 ------------------
@@ -1035,6 +1172,14 @@ The nearest to the STATUS bits are those of sites 7, 3 (on
 7, 0 has only its buffer and flop left, site 7, 2 its buffer, inverter and
 one NOR2, and site 7, 3 all but one NAND2 and its MUX2.
 
+Release 1.7 lays the grid in afresh on the compact core, at 1.6's pitch of
+130 x 110 um and with the same twelve cells a site. Its free grid points
+number 76, all of them free. Each flop hangs on the tree of the fine gate
+in the table, and ``make spare-clock-trial`` on this tree moved the rule's
+near and far spares onto the leaf net of ``u_sample_in.s_axis_tready`` with
+a 0.082 ns edge at the slow corner (spare-clock-5). The paragraphs above
+describe releases up to 1.6, and the table is 1.7's.
+
 Instances are named ``spare_COLUMN_ROW_CELL`` after their site (for example
 ``spare_7_0_mux2_0``), and ``spares.txt`` of the layout stages lists each instance with
 its master and lower-left corner as the spare stage placed it. Later stages
@@ -1045,7 +1190,7 @@ grid cell, and the last two columns give the box that holds its twelve cells.
 
 .. spare sites begin
 
-.. list-table:: Spare sites, die coordinates in um (signoff-15)
+.. list-table:: Spare sites, die coordinates in um (signoff-17)
    :header-rows: 1
 
    * - Site (column, row)
@@ -1056,27 +1201,15 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - Cells in use
    * - 7, 0
      - 985.08, 66.34
-     - 973.92, 64.26
-     - 995.52, 71.82
-     - ``u_regs.u_gate_read_data``
-     - ``a21oi_0``, ``inv_0``, ``mux2_0``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - 965.76, 64.26
+     - 999.36, 75.60
+     - ``u_hop_ctrl.u_gate_command``
+     - -
    * - 8, 0
      - 1115.08, 66.34
-     - 1104.48, 60.48
-     - 1126.08, 75.60
+     - 1104.00, 60.48
+     - 1124.64, 71.82
      - ``u_reg_bridge.u_gate_access``
-     - -
-   * - 9, 0
-     - 1245.08, 66.34
-     - 1235.52, 64.26
-     - 1254.24, 71.82
-     - ``u_reg_bridge.u_gate_access``
-     - -
-   * - 10, 0
-     - 1375.08, 66.34
-     - 1365.60, 64.26
-     - 1384.32, 71.82
-     - ``u_demapper.u_gate_launch``
      - -
    * - 1, 1
      - 205.08, 176.34
@@ -1084,293 +1217,257 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - 214.08, 181.44
      - ``u_nco.u_gate_phase``
      - -
-   * - 2, 1
-     - 335.08, 176.34
-     - 325.44, 173.88
-     - 344.16, 181.44
-     - ``u_hop_ctrl.u_gate_write_data``
+   * - 8, 1
+     - 1115.08, 176.34
+     - 1096.32, 170.10
+     - 1124.64, 181.44
+     - ``u_reg_bridge.u_gate_access``
      - -
    * - 9, 1
      - 1245.08, 176.34
      - 1235.52, 173.88
      - 1254.24, 181.44
-     - ``u_reg_bridge.u_gate_access``
+     - ``u_demapper.u_gold.u_gate_sequence``
      - -
    * - 10, 1
      - 1375.08, 176.34
      - 1365.60, 173.88
      - 1384.32, 181.44
-     - ``u_demapper.u_gate_launch``
+     - ``u_demapper.u_est0.u_gate_read``
      - -
    * - 11, 1
      - 1505.08, 176.34
-     - 1495.68, 173.88
-     - 1514.40, 181.44
+     - 1488.48, 166.32
+     - 1518.24, 185.22
      - ``u_demapper.u_est0.u_gate_read``
      - -
    * - 12, 1
      - 1635.08, 176.34
-     - 1625.28, 173.88
-     - 1644.00, 181.44
-     - ``u_demapper.u_est0.u_gate_read``
+     - 1615.20, 170.10
+     - 1644.48, 185.22
+     - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 13, 1
      - 1765.08, 176.34
      - 1755.36, 173.88
      - 1774.08, 181.44
-     - ``u_demapper.u_est0.u_gate_read``
-     - -
-   * - 14, 1
-     - 1895.08, 176.34
-     - 1885.44, 173.88
-     - 1904.16, 181.44
-     - ``u_demapper.u_est0.u_gate_read``
+     - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 1, 2
      - 205.08, 286.34
-     - 194.88, 283.50
-     - 214.56, 291.06
-     - ``u_gain.u_gate_product``
+     - 195.36, 283.50
+     - 214.08, 291.06
+     - ``u_loops.u_gate_previous``
      - -
    * - 2, 2
      - 335.08, 286.34
-     - 323.52, 283.50
-     - 354.24, 294.84
-     - ``u_gain.u_gate_gain``
+     - 321.60, 275.94
+     - 345.60, 294.84
+     - ``u_hop_ctrl.u_gate_write_data``
      - -
    * - 3, 2
      - 465.08, 286.34
-     - 453.12, 279.72
-     - 476.16, 294.84
-     - ``u_hop_ctrl.u_gate_write_data``
+     - 446.40, 283.50
+     - 478.08, 291.06
+     - ``u_loops.u_gate_timing_accumulator``
      - -
    * - 4, 2
      - 595.08, 286.34
-     - 581.28, 275.94
-     - 608.16, 291.06
-     - ``u_hop_ctrl.u_state1.u_gate_read``
+     - 582.24, 283.50
+     - 606.72, 294.84
+     - ``u_loops.u_gate_frequency``
      - -
    * - 5, 2
      - 725.08, 286.34
-     - 714.72, 283.50
-     - 741.60, 291.06
-     - ``u_loops.u_gate_timing_rate``
+     - 713.76, 275.94
+     - 735.84, 294.84
+     - ``u_hop_ctrl.u_gate_write_data``
      - -
    * - 6, 2
      - 855.08, 286.34
-     - 843.84, 283.50
-     - 864.96, 294.84
-     - ``u_hop_ctrl.u_gate_request``
+     - 842.40, 279.72
+     - 866.88, 294.84
+     - ``u_hop_ctrl.u_gate_write_data``
      - -
    * - 7, 2
      - 985.08, 286.34
-     - 973.92, 279.72
-     - 995.04, 291.06
-     - none, a leaf net of ``clk``
-     - ``a21oi_0``, ``dfrbpq_0``, ``mux2_0``, ``nand2_0``, ``nand2_1``, ``nor2_0``
+     - 970.56, 275.94
+     - 1002.24, 291.06
+     - ``u_fft.u_gate_context``
+     - -
    * - 8, 2
      - 1115.08, 286.34
-     - 1104.00, 283.50
-     - 1128.96, 291.06
-     - ``u_regs.u_gate_configuration``
-     - -
-   * - 9, 2
-     - 1245.08, 286.34
-     - 1229.28, 279.72
-     - 1255.68, 294.84
-     - ``u_demapper.u_gold.u_gate_product``
-     - -
-   * - 10, 2
-     - 1375.08, 286.34
-     - 1365.60, 283.50
-     - 1384.32, 291.06
-     - ``u_demapper.u_gold.u_gate_sequence``
+     - 1103.52, 275.94
+     - 1125.12, 291.06
+     - ``u_demapper.u_gold.u_gate_factors``
      - -
    * - 1, 3
      - 205.08, 396.34
-     - 192.00, 389.34
-     - 216.96, 404.46
-     - ``u_gain.u_gate_product``
+     - 195.36, 389.34
+     - 214.08, 400.68
+     - ``u_nco.u_gate_sine_cosine``
      - -
    * - 2, 3
      - 335.08, 396.34
-     - 324.48, 393.12
-     - 345.60, 404.46
-     - ``u_loops.u_gate_previous``
+     - 319.20, 393.12
+     - 349.92, 400.68
+     - ``u_loops.u_gate_product``
      - -
    * - 3, 3
      - 465.08, 396.34
-     - 455.04, 389.34
-     - 475.20, 400.68
-     - ``u_loops.u_gate_first_product``
+     - 452.16, 389.34
+     - 476.64, 400.68
+     - ``u_loops.u_gate_magnitude``
      - -
    * - 4, 3
      - 595.08, 396.34
-     - 583.68, 389.34
-     - 606.72, 400.68
-     - ``u_loops.u_gate_timing_accumulator``
+     - 580.32, 389.34
+     - 607.68, 404.46
+     - ``u_in_buffer.u_gate_context1``
      - -
    * - 5, 3
      - 725.08, 396.34
      - 715.68, 393.12
      - 734.40, 400.68
-     - ``u_regs.u_gate_configuration``
+     - ``u_fft.u_gate_issue``
      - -
    * - 6, 3
      - 855.08, 396.34
      - 845.28, 389.34
-     - 868.80, 400.68
-     - ``u_in_buffer.u_gate_context0``
+     - 870.24, 400.68
+     - ``u_regs.u_gate_configuration``
      - -
    * - 7, 3
      - 985.08, 396.34
-     - 974.40, 389.34
-     - 996.00, 404.46
-     - ``u_fft.u_gate_context``
-     - ``mux2_0``, ``nand2_0``
+     - 975.84, 389.34
+     - 994.08, 404.46
+     - ``u_demapper.u_gate_context``
+     - -
    * - 8, 3
      - 1115.08, 396.34
-     - 1104.48, 389.34
-     - 1125.12, 400.68
+     - 1105.44, 393.12
+     - 1124.64, 400.68
      - ``u_demapper.u_gate_context``
      - -
    * - 9, 3
      - 1245.08, 396.34
-     - 1235.04, 389.34
-     - 1256.64, 404.46
-     - ``u_demapper.u_gold.u_gate_remaining``
+     - 1235.04, 393.12
+     - 1260.00, 404.46
+     - ``u_demapper.u_gate_context``
      - -
    * - 10, 3
      - 1375.08, 396.34
      - 1365.60, 393.12
-     - 1385.28, 400.68
-     - ``u_demapper.u_gold.u_gate_sequence``
+     - 1384.32, 400.68
+     - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 11, 3
      - 1505.08, 396.34
-     - 1495.68, 393.12
-     - 1514.40, 400.68
-     - ``u_demapper.u_gate_launch``
+     - 1495.68, 389.34
+     - 1517.76, 412.02
+     - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 12, 3
      - 1635.08, 396.34
-     - 1624.32, 389.34
-     - 1645.92, 400.68
+     - 1622.88, 393.12
+     - 1651.20, 404.46
      - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 13, 3
      - 1765.08, 396.34
-     - 1754.88, 389.34
-     - 1777.44, 404.46
-     - ``u_demapper.u_gate_stored_estimate``
-     - -
-   * - 14, 3
-     - 1895.08, 396.34
-     - 1884.00, 389.34
-     - 1909.92, 404.46
+     - 1750.08, 389.34
+     - 1773.60, 404.46
      - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 1, 4
      - 205.08, 506.34
-     - 192.96, 502.74
-     - 217.92, 517.86
-     - ``u_nco.u_gate_sine_cosine``
+     - 189.60, 498.96
+     - 215.52, 510.30
+     - ``u_rotator.u_gate_product``
      - -
    * - 2, 4
      - 335.08, 506.34
-     - 324.48, 498.96
-     - 356.64, 510.30
-     - ``u_gain.u_gate_scaled``
-     - -
-   * - 14, 4
-     - 1895.08, 506.34
-     - 1885.44, 498.96
-     - 1906.56, 510.30
-     - ``u_demapper.u_gate_stored_estimate``
+     - 320.64, 495.18
+     - 346.56, 510.30
+     - ``u_gain.u_gate_product``
      - -
    * - 1, 5
      - 205.08, 616.34
-     - 193.92, 616.14
-     - 217.92, 623.70
-     - ``u_sample_in.u_gate_sample``
+     - 195.36, 616.14
+     - 214.08, 623.70
+     - ``u_rotator.u_gate_product``
      - -
    * - 2, 5
      - 335.08, 616.34
-     - 325.44, 612.36
-     - 344.64, 623.70
-     - ``u_rotator.u_gate_product``
+     - 324.00, 616.14
+     - 344.16, 623.70
+     - ``u_gain.u_gate_product``
      - -
    * - 3, 5
      - 465.08, 616.34
-     - 455.04, 616.14
-     - 474.72, 623.70
-     - ``u_framing.u_gate_index``
+     - 455.52, 616.14
+     - 474.24, 623.70
+     - ``u_realigner.u_gate_context``
      - -
    * - 4, 5
      - 595.08, 616.34
-     - 583.68, 616.14
-     - 605.28, 623.70
-     - ``u_in_buffer.u_gate_context0``
+     - 585.60, 612.36
+     - 601.92, 627.48
+     - ``u_framing.u_gate_store``
      - -
    * - 5, 5
      - 725.08, 616.34
-     - 712.32, 608.58
-     - 738.24, 623.70
-     - ``u_realigner.u_gate_context``
+     - 713.76, 616.14
+     - 736.80, 623.70
+     - ``u_fft.u_gate_context``
      - -
    * - 6, 5
      - 855.08, 616.34
-     - 840.48, 612.36
-     - 866.40, 623.70
-     - ``u_fft.u_gate_issue``
+     - 838.56, 608.58
+     - 869.28, 623.70
+     - ``u_fft.u_banks.u_bank0.u_gate_read``
      - -
    * - 7, 5
      - 985.08, 616.34
-     - 973.92, 612.36
-     - 997.44, 623.70
+     - 969.60, 612.36
+     - 998.40, 627.48
      - ``u_fft.u_banks.u_bank0.u_gate_read``
      - -
    * - 8, 5
      - 1115.08, 616.34
-     - 1104.48, 612.36
-     - 1125.12, 627.48
-     - ``u_fft.u_banks.u_bank0.u_gate_read``
+     - 1099.20, 612.36
+     - 1130.88, 623.70
+     - ``u_fft.u_banks.u_bank1.u_gate_read``
      - -
    * - 9, 5
      - 1245.08, 616.34
-     - 1233.12, 616.14
-     - 1254.72, 627.48
+     - 1235.04, 612.36
+     - 1254.24, 627.48
      - ``u_fft.u_banks.u_bank1.u_gate_read``
      - -
    * - 10, 5
      - 1375.08, 616.34
-     - 1364.16, 616.14
-     - 1386.24, 627.48
-     - ``u_fft.u_banks.u_bank1.u_gate_read``
+     - 1362.24, 616.14
+     - 1395.84, 627.48
+     - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 11, 5
      - 1505.08, 616.34
-     - 1492.80, 616.14
-     - 1516.32, 623.70
-     - ``u_demapper.u_gate_setup``
+     - 1493.76, 612.36
+     - 1518.72, 623.70
+     - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 12, 5
      - 1635.08, 616.34
-     - 1625.28, 616.14
-     - 1646.40, 623.70
-     - ``u_demapper.u_gate_context``
+     - 1620.48, 616.14
+     - 1647.36, 627.48
+     - ``u_out_buffer.u_gate_packet``
      - -
    * - 13, 5
      - 1765.08, 616.34
-     - 1750.08, 612.36
-     - 1776.96, 627.48
-     - ``u_demapper.u_gate_context``
-     - -
-   * - 14, 5
-     - 1895.08, 616.34
-     - 1882.08, 608.58
-     - 1906.56, 623.70
-     - ``u_demapper.u_gate_context``
+     - 1752.00, 616.14
+     - 1777.44, 627.48
+     - ``u_out_buffer.u_gate_packet``
      - -
    * - 0, 6
      - 75.08, 726.34
@@ -1380,249 +1477,183 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - -
    * - 1, 6
      - 205.08, 726.34
-     - 195.36, 725.76
-     - 214.08, 733.32
+     - 192.48, 725.76
+     - 215.04, 733.32
      - ``u_sample_in.u_gate_sample``
      - -
    * - 2, 6
      - 335.08, 726.34
-     - 325.44, 725.76
-     - 344.16, 733.32
-     - ``u_rotator.u_gate_product``
+     - 321.60, 721.98
+     - 347.52, 733.32
+     - ``u_in_buffer.u_gate_previous``
      - -
    * - 3, 6
      - 465.08, 726.34
-     - 455.52, 725.76
-     - 474.24, 733.32
-     - ``u_framing.u_gate_index``
+     - 452.64, 721.98
+     - 476.64, 737.10
+     - ``u_in_buffer.u_gate_write_data``
      - -
    * - 4, 6
      - 595.08, 726.34
-     - 580.80, 721.98
-     - 609.60, 733.32
-     - ``u_framing.u_gate_store``
+     - 579.84, 721.98
+     - 609.12, 737.10
+     - ``u_in_buffer.u_gate_write_data``
      - -
    * - 5, 6
      - 725.08, 726.34
-     - 714.24, 721.98
-     - 734.88, 737.10
+     - 714.24, 725.76
+     - 741.60, 737.10
      - ``u_fft.u_banks.u_bank2.u_gate_read``
      - -
    * - 6, 6
      - 855.08, 726.34
-     - 842.88, 725.76
-     - 867.84, 737.10
+     - 841.44, 718.20
+     - 864.48, 733.32
      - ``u_fft.u_banks.u_bank2.u_gate_read``
      - -
    * - 7, 6
      - 985.08, 726.34
-     - 962.88, 721.98
-     - 998.88, 737.10
+     - 972.96, 725.76
+     - 996.48, 737.10
      - ``u_fft.u_banks.u_bank2.u_gate_read``
      - -
    * - 8, 6
      - 1115.08, 726.34
-     - 1104.00, 721.98
-     - 1130.40, 733.32
-     - ``u_fft.u_banks.u_bank2.u_gate_read``
+     - 1105.44, 718.20
+     - 1127.52, 737.10
+     - ``u_fft.u_banks.u_bank3.u_gate_read``
      - -
    * - 9, 6
      - 1245.08, 726.34
-     - 1235.04, 721.98
-     - 1256.16, 737.10
+     - 1232.64, 721.98
+     - 1258.08, 737.10
      - ``u_fft.u_banks.u_bank3.u_gate_read``
      - -
    * - 10, 6
      - 1375.08, 726.34
-     - 1362.72, 725.76
-     - 1388.16, 733.32
-     - ``u_fft.u_banks.u_bank3.u_gate_read``
+     - 1365.60, 721.98
+     - 1387.20, 737.10
+     - ``u_out_buffer.u_outbuf0.u_gate_read``
      - -
    * - 11, 6
      - 1505.08, 726.34
-     - 1492.32, 721.98
-     - 1516.32, 733.32
-     - ``u_demapper.u_gate_setup``
+     - 1492.80, 721.98
+     - 1518.24, 733.32
+     - ``u_out_buffer.u_gate_packet``
      - -
    * - 12, 6
      - 1635.08, 726.34
-     - 1624.32, 721.98
-     - 1647.84, 733.32
+     - 1615.68, 725.76
+     - 1651.20, 737.10
      - ``u_out_buffer.u_gate_packet``
      - -
    * - 13, 6
      - 1765.08, 726.34
-     - 1754.40, 721.98
-     - 1776.96, 733.32
-     - ``u_out_buffer.u_gate_packet``
-     - -
-   * - 14, 6
-     - 1895.08, 726.34
-     - 1884.00, 725.76
-     - 1905.60, 733.32
-     - ``u_out_buffer.u_gate_packet``
+     - 1754.40, 718.20
+     - 1779.84, 733.32
+     - ``u_out_buffer.u_gate_bounds``
      - -
    * - 0, 7
      - 75.08, 836.34
      - 65.28, 835.38
      - 84.00, 842.94
-     - ``u_sample_in.u_gate_sample``
+     - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
    * - 1, 7
      - 205.08, 836.34
-     - 194.88, 835.38
-     - 214.56, 842.94
-     - ``u_sample_in.u_gate_sample``
+     - 194.40, 831.60
+     - 216.48, 842.94
+     - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
    * - 2, 7
      - 335.08, 836.34
-     - 324.96, 835.38
-     - 344.64, 842.94
-     - ``u_in_buffer.u_gate_address0``
-     - -
-   * - 14, 7
-     - 1895.08, 836.34
-     - 1882.56, 831.60
-     - 1906.56, 846.72
-     - ``u_out_buffer.u_gate_packet``
+     - 317.28, 831.60
+     - 347.04, 842.94
+     - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
    * - 0, 8
      - 75.08, 946.34
      - 65.28, 945.00
      - 84.00, 952.56
-     - ``u_in_buffer.u_gate_address0``
+     - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
    * - 1, 8
      - 205.08, 946.34
      - 195.36, 945.00
      - 214.08, 952.56
-     - ``u_in_buffer.u_gate_address0``
+     - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
    * - 2, 8
      - 335.08, 946.34
-     - 325.44, 945.00
-     - 344.16, 952.56
-     - ``u_in_buffer.u_gate_address0``
-     - -
-   * - 14, 8
-     - 1895.08, 946.34
-     - 1885.44, 945.00
-     - 1904.16, 952.56
-     - ``u_out_buffer.u_gate_skid``
-     - -
-   * - 0, 9
-     - 75.08, 1056.34
-     - 65.28, 1054.62
-     - 84.00, 1062.18
+     - 320.16, 945.00
+     - 345.60, 956.34
      - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
-   * - 1, 9
-     - 205.08, 1056.34
-     - 194.88, 1054.62
-     - 214.56, 1062.18
-     - ``u_in_buffer.u_inbuf0.u_gate_read``
-     - -
-   * - 2, 9
-     - 335.08, 1056.34
-     - 324.96, 1054.62
-     - 344.64, 1062.18
-     - ``u_in_buffer.u_gate_previous``
-     - -
-   * - 3, 9
-     - 465.08, 1056.34
-     - 452.64, 1050.84
-     - 475.68, 1062.18
+   * - 3, 8
+     - 465.08, 946.34
+     - 453.12, 941.22
+     - 480.00, 956.34
      - ``u_in_buffer.u_gate_write_data``
      - -
-   * - 4, 9
-     - 595.08, 1056.34
-     - 580.80, 1050.84
-     - 605.76, 1062.18
+   * - 4, 8
+     - 595.08, 946.34
+     - 583.20, 941.22
+     - 607.20, 952.56
      - ``u_in_buffer.u_inbuf1.u_gate_read``
      - -
-   * - 5, 9
-     - 725.08, 1056.34
-     - 714.24, 1050.84
-     - 736.80, 1065.96
+   * - 5, 8
+     - 725.08, 946.34
+     - 714.24, 941.22
+     - 735.84, 952.56
      - ``u_in_buffer.u_gate_address1``
      - -
-   * - 6, 9
-     - 855.08, 1056.34
-     - 843.36, 1054.62
-     - 865.44, 1062.18
+   * - 6, 8
+     - 855.08, 946.34
+     - 845.28, 941.22
+     - 864.00, 952.56
      - ``u_in_buffer.u_inbuf1.u_gate_read``
      - -
-   * - 7, 9
-     - 985.08, 1056.34
-     - 971.52, 1050.84
-     - 997.92, 1062.18
+   * - 7, 8
+     - 985.08, 946.34
+     - 974.88, 941.22
+     - 994.08, 952.56
      - ``u_in_buffer.u_inbuf1.u_gate_read``
      - -
-   * - 8, 9
-     - 1115.08, 1056.34
-     - 1101.60, 1050.84
-     - 1125.60, 1065.96
+   * - 8, 8
+     - 1115.08, 946.34
+     - 1105.44, 945.00
+     - 1124.16, 952.56
      - ``u_fft.u_banks.u_bank3.u_gate_read``
      - -
-   * - 9, 9
-     - 1245.08, 1056.34
-     - 1235.52, 1054.62
-     - 1254.24, 1062.18
-     - ``u_fft.u_banks.u_bank3.u_gate_read``
-     - -
-   * - 10, 9
-     - 1375.08, 1056.34
-     - 1365.60, 1054.62
-     - 1384.32, 1062.18
+   * - 9, 8
+     - 1245.08, 946.34
+     - 1235.52, 945.00
+     - 1254.24, 952.56
      - ``u_out_buffer.u_outbuf0.u_gate_read``
      - -
-   * - 11, 9
-     - 1505.08, 1056.34
-     - 1495.20, 1054.62
-     - 1514.88, 1062.18
+   * - 10, 8
+     - 1375.08, 946.34
+     - 1365.60, 945.00
+     - 1384.32, 952.56
      - ``u_out_buffer.u_outbuf0.u_gate_read``
      - -
-   * - 12, 9
-     - 1635.08, 1056.34
-     - 1624.80, 1054.62
-     - 1644.48, 1062.18
-     - ``u_out_buffer.u_outbuf0.u_gate_read``
+   * - 11, 8
+     - 1505.08, 946.34
+     - 1495.68, 945.00
+     - 1514.40, 952.56
+     - ``u_out_buffer.u_outbuf1.u_gate_read``
      - -
-   * - 13, 9
-     - 1765.08, 1056.34
-     - 1754.40, 1050.84
-     - 1777.92, 1065.96
-     - ``u_out_buffer.u_gate_beat``
+   * - 12, 8
+     - 1635.08, 946.34
+     - 1625.28, 933.66
+     - 1643.52, 960.12
+     - ``u_out_buffer.u_gate_skid``
      - -
-   * - 14, 9
-     - 1895.08, 1056.34
-     - 1884.00, 1054.62
-     - 1905.12, 1062.18
-     - ``u_out_buffer.u_gate_low_word``
-     - -
-   * - 7, 10
-     - 985.08, 1166.34
-     - 973.44, 1164.24
-     - 998.40, 1171.80
-     - ``u_in_buffer.u_inbuf1.u_gate_read``
-     - -
-   * - 8, 10
-     - 1115.08, 1166.34
-     - 1105.44, 1164.24
-     - 1124.16, 1171.80
-     - ``u_in_buffer.u_inbuf1.u_gate_read``
-     - -
-   * - 7, 11
-     - 985.08, 1276.34
-     - 974.88, 1273.86
-     - 994.56, 1281.42
-     - ``u_in_buffer.u_inbuf1.u_gate_read``
-     - -
-   * - 8, 11
-     - 1115.08, 1276.34
-     - 1104.96, 1273.86
-     - 1124.64, 1281.42
-     - ``u_in_buffer.u_inbuf1.u_gate_read``
+   * - 13, 8
+     - 1765.08, 946.34
+     - 1754.40, 937.44
+     - 1777.44, 960.12
+     - ``u_out_buffer.u_gate_output``
      - -
 
 .. spare sites end

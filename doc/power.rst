@@ -20,6 +20,114 @@ power (27.799 mW against 27.798), drop and current density to the digits
 below (:doc:`../runs/signoff_patched`), so 1.1's figures stand for it. Power is taken at the typical corner
 (1.20 V, 25 C) with the extracted parasitics and the workload's activity.
 
+Release 1.7
+-----------
+
+Release 1.7 lays release 1.6's RTL out afresh in the compact outline of
+1,893.60 x 1,262.52 um, with the same grid recipe, five taps a rail at the
+new core's corners and centre, and the clock structure of release 1.5
+(:doc:`physical`, Compact outline of release 1.7). Its peak figures come from
+signoff-16, ``make signoff`` on the layout of commit 42ecc2d, its low-load
+figures from lowload-17 in the same command, and its IR drop and current
+density from ir17-1, sign-off's IR check alone on that layout with the new
+taps as sources. Release 1.6's figures are signoff-15 and lowload-15.
+
+.. list-table:: Release 1.7 against 1.6, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.6 peak (signoff-15)
+     - 1.7 peak (signoff-16)
+     - 1.6 at 1.92 MS/s (lowload-15)
+     - 1.7 at 1.92 MS/s (lowload-17)
+   * - SRAMs (estimate)
+     - 9.15
+     - 9.15
+     - 0.38
+     - 0.38
+   * - Clock network
+     - 4.73
+     - 4.91
+     - 2.16
+     - 2.19
+   * - Sequential cells
+     - 7.53
+     - 7.65
+     - 1.30
+     - 1.30
+   * - Combinational cells
+     - 3.11
+     - 3.23
+     - 0.30
+     - 0.31
+   * - Total
+     - 24.51
+     - 24.94
+     - 4.14
+     - 4.18
+
+Peak power rises by 0.43 mW (1.8%), within the record's 2%, and the
+1.92 MS/s run by 0.04 mW, under its goal of 5.0 mW. The layout has the same
+count of clock cells as 1.6 (1,209 against 1,223) and 1.8% more signal
+wire (2.068 against 2.032 m), since the denser core puts more of the logic
+beside macros where wires turn round them. The causes were not traced
+further by unit or tap. With the SRAM accesses counted in simulation the
+1.92 MS/s run draws 4.919 mW, 0.081 mW under the goal (lowload-17; 4.877 mW
+in 1.6).
+
+.. list-table:: Static IR drop and worst current density, release 1.7 (ir17-1)
+   :header-rows: 1
+
+   * - Figure
+     - At peak power (24.94 mW)
+     - At 1.25 times
+     - Limit at 1.25 times
+   * - VDD drop
+     - 1.84 mV (0.153%)
+     - 2.30 mV (0.192%)
+     - 2% (24 mV)
+   * - VSS drop
+     - 2.36 mV (0.197%)
+     - 2.95 mV (0.246%)
+     - 2% (24 mV)
+   * - Metal1 rail beside the centre VDD tap
+     - 0.184 mA/um
+     - 0.230 mA/um (55% of the limit)
+     - 0.420 mA/um
+   * - Worst figure of any layer
+     - 0.410 mA/um
+     - 0.513 mA/um on Metal3 (61%)
+     - 0.840 mA/um
+
+The drop is higher than 1.6's 0.158% at peak power, and higher than the
+plan's estimate, which scaled 1.6's drop by current density and distance
+alone. VSS is again the worse rail, and its worst pins lie in the FFT band
+east of the centre taps, where the band's logic is densest. The worst
+current density is a bound at a Via2 array's pad on the VDD centre strap,
+110 um north of the tap (946.80, 740.88), where the table has no Metal3
+segment. The Metal1 rail beside the centre VDD tap stands at 55% of the
+limit, against 56% in release 1.1 and 58% in 1.6, though the cells along
+it are denser (review item C17-4).
+
+.. figure:: ../runs/power_ir_map_compact.png
+   :width: 640
+
+   Static drop of VDD (left) and VSS (right) in ir17-1, the compact layout
+   of release 1.7, worst pin in each 10 um square, blue at no drop to red at
+   2.36 mV. White squares mark the taps, and grey areas have no cell pins
+   (SRAMs and keep-outs). Drawn by ``scripts/ir_map.py`` from the run's
+   voltage tables.
+
+.. figure:: ../runs/current_density_compact.png
+   :width: 100%
+
+   Current in the VDD Metal1 rail at y = 680.4 um, from x = 900 to 935 um,
+   beside the centre VDD tap, in ir17-1: the table's segments in red with
+   their current in uA, the rail in blue, the cells' VDD pins in green,
+   drawn three times taller than it is by ``scripts/current_density.py
+   --picture``. The worst segment, 0.184 mA/um at the workload's power,
+   lies at x = 914.5 um.
+
 Release 1.5
 -----------
 

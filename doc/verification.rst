@@ -794,10 +794,6 @@ held to the same rule.
    * - Script (``make`` target)
      - What it judges
      - Its self-test must see
-   * - ``equivalence-1-5``
-     - The final netlist against release 1.5's RTL, clock gates as enables,
-       with only the listed points of the command error flag different
-     - ``u_regs.sample_overrun`` without its reset named outside the list
    * - ``gate-activity``
      - No clock gate opens with its enable, reset and ``scan_en`` low, in
        every bench run on the RTL
@@ -843,17 +839,20 @@ held to the same rule.
      - An idle port, an unreadable line, a missing pin or report and a
        stale power run fail
    * - ``final-floorplan``
-     - The floorplan and scan targets on the final DEF, with the spare cells
-       that the patch lists as used, and a flop that joins its chain through
-       a MUX2
-     - Faults written into a copy of the DEF fail, among them the used
-       flop's MUX2 with its select off ``scan_en``
-   * - ``spare-flop-report``
-     - Setup and hold into and from the flop that the patch uses, at each
-       corner in both modes on sign-off's extractions, with its clock
-       arrival against the registers of its leaf net and its chain
-       neighbours
-     - A flop that does not exist and a missing extraction fail
+     - The outline, utilization, floorplan and scan targets on the final
+       DEF
+     - Faults written into a copy of the DEF fail, among them release 1.6's
+       die, a row past the core and a macro turned
+   * - ``spare-clock-trial``
+     - Two spare flops moved onto a leaf net of ``clk`` by metal alone, with
+       every clock pin of the rerouted nets at 0.2 ns or less at the slow
+       corner and no router marker
+     - A target register that does not exist fail
+   * - ``route-margin``
+     - The global route with no edge over, and at most two gcell edges over
+       with one track less on every layer
+     - A missing database, a report with a cut line and two edges against
+       a bar of one fail
 
 The hold cell bar of 1,082 is release 1.3's count (release-5) and applies
 from release 1.5. Release 1.4 holds 1,528 (signoff-11), so its layout fails
@@ -861,14 +860,20 @@ the bar, and release 1.5 holds 868 (signoff-12). The proof against release 1.3's
 (``make equivalence-1-3``) was a target of release 1.4, and the one against
 release 1.4's RTL (``make equivalence-1-4``) of release 1.5. Release 1.6
 replaces it with the proof against 1.5's RTL, which must name exactly the
-points of the command error flag (:doc:`../runs/equivalence_1_5`).
+points of the command error flag (:doc:`../runs/equivalence_1_5`). Release
+1.7 has 1.6's RTL, so the release proof against the present RTL is its
+proof against the previous release's RTL, and the proof against 1.5's RTL
+left ``make signoff``: on the compact netlist its job ended without a
+verdict in all five runs.
 
-The patched netlist runs the whole bench, the new phases included, in
-sign-off's ``gatesim`` check from three random starts and from all ones, and
-in ``reset-sim`` and ``random-start`` (``registers``, ``size128``,
-``core_reset``, ``reg_reset``, ``hops`` and ``test_mode`` from three random
-starts each). ``scan-shift`` shifts all eight chains of the patched netlist,
-chain 4 with the used flop, through all 80 clock gates.
+The final netlist runs the whole bench in sign-off's ``gatesim`` check from
+three random starts and from all ones, and in ``reset-sim`` and
+``random-start`` (``registers``, ``size128``, ``core_reset``, ``reg_reset``,
+``hops`` and ``test_mode`` from three random starts each). ``scan-shift``
+shifts all eight chains through all 80 clock gates. This holds for the
+patched netlist of 1.6 and for 1.7's. From release 1.7 the testbench and its
+vectors are locked as they stood at 1.6's release run, and ``tb/pending``
+lists nothing, since every bench item passes.
 
 Not covered
 -----------
@@ -895,4 +900,4 @@ Not covered
   answer or zero, not for which of the two it gets.
 - The gate-level runs of release 1.2 (sign-off's ``gatesim`` and the
   project's netlist runs) were not repeated with the tests added for that
-  release. Those of release 1.6 run every test of the bench.
+  release. Those of releases 1.6 and 1.7 run every test of the bench.
