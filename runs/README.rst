@@ -1171,3 +1171,93 @@ every run.
      - -
      - -
      - :doc:`spare_clock_trial`
+   * - full16-1
+     - ``make reimplement`` on 4bba241: release 1.6's RTL through every stage on 1.6's outline, the baseline of the compact plan; 917 hold cells, 580,308 um2 of standard cells
+     - +0.54
+     - -
+     - -
+     - 0
+     - -
+     - 0.580
+     - :doc:`compact_floorplan`
+   * - compact-1
+     - global route of the planned compact core with 1.6's stagger of ``u_state1``: 40 gcell edges over between ``u_state1`` and ``u_est1``; placed -1.257 ns
+     - -1.26
+     - -
+     - -
+     - 40
+     - -
+     - -
+     - :doc:`compact_floorplan`
+   * - compact-2
+     - as compact-1 with ``u_state1`` 200 um east of ``u_state0``: no overflow, placed -1.171 ns with half the butterfly's registers pushed north of the banks
+     - +0.42
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`compact_floorplan`
+   * - compact-3
+     - as compact-2 with a 250 um FFT band: 54 spare sites, placed -0.783 ns, recovery -0.368 ns at global route; rejected
+     - +0.25
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`compact_floorplan`
+   * - compact-4
+     - as compact-2 with a placement density of 0.66: placed -0.676 ns, no overflow, one edge over with one track less; on to the final layout, 923 hold cells; the release floorplan
+     - +0.44
+     - 0.00
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 0.578
+     - :doc:`compact_floorplan`
+   * - signoff-16, lowload-17
+     - ``make signoff`` on compact-4's layout (42ecc2d): SIGNOFF FAIL on the IR sources left at 1.6's taps, the views not yet committed and the record's die and core areas; every other check passes; 24.94 mW, low load 4.182 mW (4.919 counted); the spare clock trial and route margin pass, the proof against 1.5's RTL ends without a verdict five times, and the clock report and hold cell count found the DEF rebuilt after the extraction
+     - +0.59
+     - 0.00
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 0.578
+     - :doc:`compact_floorplan`
+   * - ir17-1
+     - sign-off's ``ir`` alone on signoff-16's layout with the compact taps as sources: 0.197% (VSS) at 24.94 mW; current density 61% of the bar at worst
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`../doc/power`
+   * - spare-clock-5
+     - ``make spare-clock-trial`` in signoff-16 on the compact tree: near and far spares onto the leaf net of ``u_sample_in.s_axis_tready``, worst slew 0.082 ns at the slow corner, routing clean
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`spare_clock_trial`
+   * - margin-4
+     - ``make route-margin`` in signoff-16 on compact-4's global route: no edge over at the flow's capacity, one with one track less (bar 2)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`compact_floorplan`
+   * - signoff-17, lowload-18
+     - ``make signoff SIGNOFF_FLAGS=--record`` on d06c800 with the compact taps as IR sources and the views committed: SIGNOFF PASS, 32 checks, frozen (ports, pin order) against 1.6 rebuilt from 95da7a5, both die-area goals; 24.94 mW, low load 4.182 mW (4.919 counted); every script passes: clock 2.347 / 0.255 ns over 4,080 pins, 923 hold cells, trunk 1,658 um, current density 61%, spare clock trial 0.082 ns, route margin 1 edge; same DEF as signoff-16; 23 min 48 s
+     - +0.59
+     - 0.00
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 0.578
+     - :doc:`compact_floorplan`

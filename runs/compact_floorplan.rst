@@ -95,6 +95,47 @@ The worst placed paths of compact-4 are still the butterfly's products
 (-0.385 ns) and a quotient (-0.635 ns), all within what the clock stage's
 repair meets, as in full16-1.
 
+Final layout
+------------
+
+compact-4's layout is the one that ``make signoff`` builds. signoff-16 and
+signoff-17 read it with sign-off's own extraction:
+
+.. list-table:: compact-4's final layout against release 1.6
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (release-8)
+     - Release 1.7 (signoff-17)
+   * - Setup, func, slow (ns)
+     - +0.613
+     - +0.594
+   * - Hold, fast (ns)
+     - +0.077
+     - +0.058
+   * - Clock insertion and skew, slow (ns)
+     - 2.445, 0.289
+     - 2.347, 0.255
+   * - Hold cells
+     - 868
+     - 923
+   * - Peak and 1.92 MS/s power (mW)
+     - 24.51, 4.140
+     - 24.94, 4.182
+   * - IR drop at peak power, worst current density
+     - 0.158%, 58%
+     - 0.197%, 61%
+   * - Wire length (m)
+     - 2.032
+     - 2.068
+   * - Utilization by sign-off's count
+     - 55.0%
+     - 65.7%
+
+Every figure is within the record's tolerance of 1.6's (2% of the period for
+slack, 2% for power), so none needed its cause traced by that rule. The hold
+slack at the fast corner is the smallest margin: its path was not traced.
+
 Congestion
 ----------
 

@@ -163,3 +163,20 @@ Not proved and not run
   occurred in a run, and ``make signoff`` was not run with this target. The
   netlist is a development build, and the target must pass again on the
   release's final netlist.
+
+Release 1.7
+-----------
+
+In signoff-16, on the compact layout's netlist of 1.6's RTL, the job ended
+without a verdict in all five of its runs::
+
+   run 1: exit 2 equivalence_points: the job ended without a verdict: no proof and no difference was found: open at _3107_[8]:data; no relation between the registers was found
+   run 2: exit 2 ... open at _3107_[7]:data; no relation between the registers was found
+
+Runs 3 to 5 ended the same way, and the script failed, as it must. The
+self-test (``u_regs.sample_overrun`` without its reset) passed in the same
+run. The cause inside the checker was not found. Release 1.7's RTL is
+1.6's, so the release proof of the final netlist against the present RTL,
+with gates as enables, which passed in the same run, is the proof against
+the previous release's RTL, and this job left ``make signoff`` (d06c800).
+The target stays.

@@ -215,6 +215,28 @@ that register's net would slow its leaf net's edge past 0.2 ns at the slow
 corner. It must take another leaf net, or a spare whose nearest ungated net
 has room to spare, as release 1.6 did with a net of four loads.
 
+Release 1.7, spare-clock-5
+--------------------------
+
+``make spare-clock-trial`` ran in signoff-16 on the compact layout's own
+tree (commit 42ecc2d), with the trunk rings that its clock stage wrote. The
+rule picks ``spare_0_6_dfrbpq_0`` as the near spare and
+``spare_0_7_dfrbpq_0`` as the far one, both onto the leaf net of
+``u_sample_in.s_axis_tready``, the nearest ungated register of ``clk``,
+which had four loads::
+
+   Case near: 0 pads removed, spare_0_6_dfrbpq_0/CLK from clknet_leaf_3__00647_ to clknet_leaf_20_clock_tap_group_0 (the target's leaf net, 4 loads)
+   Case far: 0 pads removed, spare_0_7_dfrbpq_0/CLK from clknet_leaf_1__00683_ to clknet_leaf_20_clock_tap_group_0 (the target's leaf net, 5 loads)
+   Worst slew on the rerouted nets at slow: 0.082 ns at u_sample_in.s_axis_tready$_DFF_PN0_/CLK
+   Clock pins of the rerouted nets over 0.2 ns at slow: 0
+
+Both spares see the edge within 2 ps of their register at the slow and fast
+corners, the leaf net's edge stays at 0.082 ns with six loads, and no
+slack of the layout moves. The router left no marker. So the compact tree
+passes the trial that 1.6's tree failed, because the rule's nearest ungated
+net here has room, not because the tree was built with more slew margin:
+the clock stage is 1.5's. The trial was run on the rule's picks only.
+
 Not covered
 -----------
 
