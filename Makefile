@@ -432,8 +432,8 @@ equivalence-1-1: $(RELEASE_1_1_RTL_DIR)/synth/stages
 
 # Retired from make signoff with release 1.7, whose RTL is 1.6's: the release
 # proof covers the previous release's RTL. On the compact layout's netlist
-# the job ended without a verdict in each of its five runs (open at the
-# checker's _3107_[7], no relation between the registers found).
+# the job ended without a verdict in each of its five runs, with no pairing
+# of registers found.
 #
 # The final netlist against the RTL of release 1.5, with clock gates as
 # enables. Release 1.6 adds the command error flag to 1.5's layout by metal

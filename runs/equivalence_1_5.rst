@@ -168,12 +168,9 @@ Release 1.7
 -----------
 
 In signoff-16, on the compact layout's netlist of 1.6's RTL, the job ended
-without a verdict in all five of its runs::
-
-   run 1: exit 2 equivalence_points: the job ended without a verdict: no proof and no difference was found: open at _3107_[8]:data; no relation between the registers was found
-   run 2: exit 2 ... open at _3107_[7]:data; no relation between the registers was found
-
-Runs 3 to 5 ended the same way, and the script failed, as it must. The
+without a verdict in all five of its runs, each with the checker's open point
+on one internal register bit and no pairing of registers found (the log
+lines are in ``tools/README.rst``). The script failed, as it must. The
 self-test (``u_regs.sample_overrun`` without its reset) passed in the same
 run. The cause inside the checker was not found. Release 1.7's RTL is
 1.6's, so the release proof of the final netlist against the present RTL,
