@@ -136,6 +136,40 @@ Every figure is within the record's tolerance of 1.6's (2% of the period for
 slack, 2% for power), so none needed its cause traced by that rule. The hold
 slack at the fast corner is the smallest margin: its path was not traced.
 
+Checks that follow the derivative
+---------------------------------
+
+Each of the project's own checks whose bar depends on the outline now takes
+the derivative's, and each failed on a bad input in signoff-17 before it
+passed on the layout:
+
+- Floorplan check (``scripts/check_floorplan.py``): the die at most
+  2,400,000 um2 and within 1% of 1.5:1, the rows' hull equal to
+  ``core_size``, and 63 +- 2% utilization, since the plan's sum fills
+  62.5% of the core. A copy of the DEF with 1.6's die and one with a row
+  500 um past the core fail::
+
+     FAIL outline: the die's 2,846,206 um2 exceed 2,400,000; die 2057.28 x 1383.48 um, ...
+     FAIL utilization: 45.9% of the core for the scan netlist, hold cells and macros (target 63 +- 2%), ...
+
+- Pin table (``scripts/pin_table.py --selftest``): the moves keep each pin's
+  edge and order on the new die. A shift off the pitch, a window too narrow
+  for its pins and an edge without a move fail::
+
+     moves_off_pitch.tsv fails, the left edge's shift of -400 units is not a whole number of 420-unit pitches
+     moves_narrow.tsv fails, the left edge's 2 pins need 840 units at a spacing of 840, the window gives 420
+     moves_no_edge.tsv fails, ... gives no move for the right edge
+
+- Route margin: at most two gcell edges over with one track less, release
+  1.4's count and the highest of any release, since the denser core leaves
+  fewer spare tracks. A report of two edges against a bar of one fails::
+
+     FAIL route margin: 2 gcell edges over with one track less, above the bar of 1
+
+- Clock report: the targets of 2.6 and 0.45 ns stay, as the derivative
+  holds every target of 1.6. Its self-test cases (a detour of twelve
+  buffers, a slow branch, a stale and a missing extraction) fail as before.
+
 Congestion
 ----------
 
