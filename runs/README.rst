@@ -1261,3 +1261,21 @@ every run.
      - 0
      - 0.578
      - :doc:`compact_floorplan`
+   * - ci17-1
+     - .ci/run with an empty HOME on a fresh clone of 2622214, from an empty build/: model tests, pin stage self-test, bench with mutants and coverage, gate activity, the continuous flow on the compact outline through the scan stitch, early sign-off, floorplan check and the proof of the stitched netlist; passes in 3 min 28 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release-9
+     - clean checkout of 2622214 beside the locked limits and testbench, release bars, SIGNOFF PASS with 33 checks, lock, frozen, goals and record included, low-load goal met at 4.182 mW (lowload-19), every project script; DEF and views equal to signoff-17's and the committed ones; 16 min 55 s; release 1.7
+     - +0.59
+     - 0.00
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 0.578
+     - :doc:`release`

@@ -12,6 +12,58 @@ same way by every ``make`` of release 1.2 (start-1, :doc:`metal_patch`), and
 release 1.2 by every ``make signoff`` of release 1.3 (start-2,
 :doc:`signoff_respin`).
 
+Release 1.7
+-----------
+
+Run release-9 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
+fresh clone of commit 2622214 beside the locked limits and testbench, with
+an empty ``build/``. It synthesized the RTL, ran every layout stage in the
+compact outline, wrote the GDS and the views, rebuilt release 1.6 from
+95da7a5 with that commit's ``make views`` (which rebuilt 1.5 from fafe620
+and patched it) and held 1.6's abstract, three timing models and chain view
+to the committed ones, ran the sign-off command under the release bars with
+the ``frozen`` check against 1.6's rebuilt final layout and, beside it, the
+release proof, then sign-off's power check on the 1.92 MS/s run with its
+goal of 5.0 mW (lowload-19), and then every project script. The command
+ended in SIGNOFF PASS with 33 checks, ``lock``, ``frozen``, ``goals`` (the
+derivative's die area of at most 2,400,000 um2 among them) and ``record``
+included, the low-load run passed its goals at 4.182 mW, and every script
+passed, with no FAIL line in the log. It took 16 minutes 55 seconds. Its
+final DEF, abstract, three timing models and chain view equal those of the
+working build (signoff-17) and the ones committed in ``views/``, byte for
+byte.
+
+::
+
+   PASS tobago_dfe.lef rebuilt from release 1.6 equals the one committed with it
+   PASS tobago_dfe_scan_chains.txt rebuilt from release 1.6 equals the one committed with it
+   PASS scan chains: 4078 flops on 8 chains, traced on the final database, equal to the stitch stage's list
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  slack        39 of 39 items passed, 68 s
+   PASS  clocks       16 of 16 items passed, 102 s
+   PASS  frozen       2 of 2 items passed, 116 s
+   PASS  lvs          13 of 13 items passed, 385 s
+   PASS  drc          3 of 3 items passed, 385 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tobago_dfe: 33 passed; not applicable: levels
+   With the counted SRAM accesses the block draws 4.919 mW, 0.081 mW under the 5.0 mW goal, which is judged on sign-off's 4.182 mW
+   PASS clk against the release target: insertion 2.347 ns (target 2.60), skew 0.255 ns (target 0.45)
+   PASS hold cells: 923 in total, within the bar of 1082
+   PASS spare clock trial: 2 spares reclocked on metal alone, routing clean
+   PASS route margin: 1 gcell edges over with one track less, at most 2
+   PASS equivalence of the final netlist to the RTL, clock gates as enables
+
+CI (``.ci/run`` with an empty ``HOME`` on a fresh clone of 2622214, from an
+empty ``build/``) passed in 3 minutes 28 seconds (ci17-1). The commits after
+2622214 are records and docs only.
+
+Not checked by the run: the kit's metal density rules and its extra DRC
+rules, the inside of the SRAMs, and separate extractions for the slow and
+fast corners, as for every release; and the proof against release 1.5's
+RTL, which left ``make signoff`` with this release.
+
 Release 1.6
 -----------
 
