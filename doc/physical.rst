@@ -243,7 +243,7 @@ the rows:
      - 136.97 + 218.35 + 136.97
      - 136.97 + 214.57 + 136.97
    * - Strip from the north banks to the output buffers
-     - 230.37
+     - 229.69
      - 131.41
    * - Output buffers, clearance
      - 191.34 + 12.78

@@ -1279,3 +1279,12 @@ every run.
      - 0
      - 0.578
      - :doc:`release`
+   * - ci17-2
+     - .ci/run with an empty HOME on a fresh clone of 140b965 (records and docs after 2622214), from an empty build/: passes in 3 min 33 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
