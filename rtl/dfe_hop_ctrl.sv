@@ -4,6 +4,7 @@ module dfe_hop_ctrl (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        run,
+  input  logic        run_next,           // CTRL.run after the coming edge
 
   // hop link
   input  logic [31:0] hop_data,
@@ -105,7 +106,7 @@ module dfe_hop_ctrl (
       hop_step <= 3'd0;
       state_load <= 1'b0;
     end else begin
-      hop_ready <= run & ~accept & (~hop_active | hop_step == 3'd5) & ~access_active;
+      hop_ready <= run_next & ~accept & (~hop_active | hop_step == 3'd5) & ~access_active;
       hop_start <= accept;
       state_load <= hop_step == 3'd4;
       if (accept) begin
@@ -209,21 +210,20 @@ module dfe_hop_ctrl (
     end
   end
 
+  // The address and masks have no reset, so that a core reset between their
+  // load and the memory edge leaves a write's inputs as they were, and their
+  // gate stays closed in reset.
   dfe_clock_gate u_gate_request (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .enable  (request_load),
     .scan_en (scan_en),
     .gclk    (request_clk)
   );
 
   // The masks keep the write-back's value at E2.
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      memory_address <= '0;
-      mask_low <= 1'b0;
-      mask_high <= 1'b0;
-    end else if (hop_step == 3'd1) begin
+  always_ff @(posedge request_clk) begin
+    if (hop_step == 3'd1) begin
       memory_address <= live_entry;
       mask_low <= 1'b1;
       mask_high <= 1'b1;

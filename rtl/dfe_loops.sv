@@ -57,6 +57,7 @@ module dfe_loops (
   logic [11:0]        magnitude_first;
   logic               level_valid;
   logic signed [13:0] level_error;
+  logic [1:0]         level_shift;        // AGC.shift taken with the target
   logic signed [16:0] gain_step;
   logic signed [21:0] gain_sum;
 
@@ -265,10 +266,11 @@ module dfe_loops (
   always_ff @(posedge level_error_clk) begin
     if (level_error_load) begin
       level_error <= $signed({2'b00, agc_target}) - $signed({1'b0, {1'b0, magnitude_first} + {1'b0, magnitude}});
+      level_shift <= agc_shift;
     end
   end
 
-  assign gain_step = 17'(level_error) <<< agc_shift;
+  assign gain_step = 17'(level_error) <<< level_shift;
   assign gain_sum = $signed({2'b00, gain_acc}) + 22'(gain_step);
   assign gain_load = state_load | level_valid;
 

@@ -14,6 +14,7 @@ module dfe_regs (
 
   // Configuration
   output logic          run,
+  output logic          run_next,           // run after the coming edge
   output logic          size256,
   output logic [11:0]   agc_target,
   output logic [1:0]    agc_shift,
@@ -71,6 +72,7 @@ module dfe_regs (
   assign state_window = (access_address[9:8] == 2'b01);
   assign register_write = access && access_write && !state_window;
   assign status_write = register_write && (access_address == 10'h002);
+  assign run_next = (register_write && access_address == 10'h001) ? access_write_data[0] : run;
 
   // CONFIGURATION REGISTERS
   dfe_clock_gate u_gate_configuration (

@@ -45,6 +45,7 @@ module tobago_dfe (
 
   // CONFIGURATION
   logic          run;
+  logic          run_next;
   logic          size256;
   logic [11:0]   agc_target;
   logic [1:0]    agc_shift;
@@ -213,6 +214,7 @@ module tobago_dfe (
     .access_done        (access_done),
     .access_read_data   (access_read_data),
     .run                (run),
+    .run_next           (run_next),
     .size256            (size256),
     .agc_target         (agc_target),
     .agc_shift          (agc_shift),
@@ -259,6 +261,7 @@ module tobago_dfe (
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .run              (run),
+    .run_next         (run_next),
     .hop_data         (hop_data),
     .hop_valid        (hop_valid),
     .hop_ready        (hop_ready),
