@@ -99,24 +99,16 @@ gds: $(FINAL_GDS)
 route: detail_route
 
 # RELEASE 1.6
-# The start of the frozen check: release 1.6's final layout, rebuilt by that
-# release's own make file from its commit, which itself rebuilds release 1.5
-# and patches it. Its abstract, timing models and scan chain view must equal
-# the ones committed with release 1.6 before its DEF serves as the start of
-# the frozen check and as the source of the pin table. Release 1.7 is a new
-# outline for the same interface, so the check keeps only the ports and the
-# pins' order.
+# Release 1.6's final layout, rebuilt by that release's own make file from
+# its commit, is the source of the pin table. Its make file takes release
+# 1.5 from the repository by git archive, so that build gets this
+# repository's GIT_DIR, since its folder may lie outside the checkout.
+# MAKEFLAGS is cleared so that no variable from this command line, such as
+# BUILD or LAYOUT_THREADS, reaches it.
 RELEASE_1_6 := 95da7a5
 RELEASE_1_6_DIR := $(BUILD)/release_1_6
 START_THREADS := 8
-START_DIR := $(BUILD)/start
-START_DEF := $(START_DIR)/start.def
-START_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib $(TOP)_scan_chains.txt
 
-# Release 1.6's make file takes release 1.5 from the repository by git
-# archive, so that build gets this repository's GIT_DIR, since its folder
-# may lie outside the checkout. MAKEFLAGS is cleared so that no variable from
-# this command line, such as BUILD or LAYOUT_THREADS, reaches it.
 $(RELEASE_1_6_DIR)/build/eco/final.def:
 	rm -rf $(RELEASE_1_6_DIR) && mkdir -p $(RELEASE_1_6_DIR)
 	git archive $(RELEASE_1_6) | tar -x -C $(RELEASE_1_6_DIR)
@@ -124,23 +116,42 @@ $(RELEASE_1_6_DIR)/build/eco/final.def:
 		THREADS=$(START_THREADS) LAYOUT_THREADS=$(START_THREADS) \
 		> $(RELEASE_1_6_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_6_DIR)/make.log; exit 1; }
 
+# RELEASE 1.7
+# The start of the frozen check: release 1.7's final layout, rebuilt by that
+# release's own make file from its commit. Its abstract, timing models and
+# scan chain view must equal the ones committed with release 1.7 before its
+# DEF serves as the start. Release 1.8 is a new layout of new RTL in 1.7's
+# outline, so the check keeps the ports, the pins and the outline.
+RELEASE_1_7 := 2622214
+RELEASE_1_7_DIR := $(BUILD)/release_1_7
+START_DIR := $(BUILD)/start
+START_DEF := $(START_DIR)/start.def
+START_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib $(TOP)_scan_chains.txt
+
+$(RELEASE_1_7_DIR)/build/pnr/final.def:
+	rm -rf $(RELEASE_1_7_DIR) && mkdir -p $(RELEASE_1_7_DIR)
+	git archive $(RELEASE_1_7) | tar -x -C $(RELEASE_1_7_DIR)
+	GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) MAKEFLAGS= $(MAKE) -j1 -C $(RELEASE_1_7_DIR) views \
+		THREADS=$(START_THREADS) LAYOUT_THREADS=$(START_THREADS) \
+		> $(RELEASE_1_7_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_7_DIR)/make.log; exit 1; }
+
 # The self-test moves one pin of the committed abstract by a grid step.
-$(START_DIR)/start_views.txt: $(RELEASE_1_6_DIR)/build/eco/final.def
+$(START_DIR)/start_views.txt: $(RELEASE_1_7_DIR)/build/pnr/final.def
 	@mkdir -p $(START_DIR)
 	@awk '{ if (!done && $$1 == "RECT") { $$3 = $$3 + 0.005; done = 1 } print }' \
-		$(RELEASE_1_6_DIR)/views/$(TOP).lef > $(START_DIR)/moved_pin.lef
-	@if cmp -s $(START_DIR)/moved_pin.lef $(RELEASE_1_6_DIR)/build/views/$(TOP).lef; then \
+		$(RELEASE_1_7_DIR)/views/$(TOP).lef > $(START_DIR)/moved_pin.lef
+	@if cmp -s $(START_DIR)/moved_pin.lef $(RELEASE_1_7_DIR)/build/views/$(TOP).lef; then \
 		echo "FAIL self-test: an abstract with a moved pin equals the rebuilt one"; exit 1; \
 	else echo "PASS self-test: an abstract with a moved pin differs from the rebuilt one"; fi
 	@status=0; for view in $(START_VIEWS); do \
-		if [ -f $(RELEASE_1_6_DIR)/views/$$view ] && cmp -s $(RELEASE_1_6_DIR)/views/$$view $(RELEASE_1_6_DIR)/build/views/$$view; \
-		then echo "PASS $$view rebuilt from release 1.6 equals the one committed with it"; \
-		else echo "FAIL $$view rebuilt from release 1.6 differs from the one committed with it"; status=1; fi; \
+		if [ -f $(RELEASE_1_7_DIR)/views/$$view ] && cmp -s $(RELEASE_1_7_DIR)/views/$$view $(RELEASE_1_7_DIR)/build/views/$$view; \
+		then echo "PASS $$view rebuilt from release 1.7 equals the one committed with it"; \
+		else echo "FAIL $$view rebuilt from release 1.7 differs from the one committed with it"; status=1; fi; \
 	done; exit $$status
-	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_6_DIR)/views/$$view; done > $@
+	@for view in $(START_VIEWS); do md5sum $(RELEASE_1_7_DIR)/views/$$view; done > $@
 
 $(START_DEF): $(START_DIR)/start_views.txt
-	cp $(RELEASE_1_6_DIR)/build/eco/final.def $@
+	cp $(RELEASE_1_7_DIR)/build/pnr/final.def $@
 
 .PHONY: start start-views
 start: $(START_DEF)
@@ -202,7 +213,7 @@ check-floorplan: $(PLACED).odb
 # PINS
 # Every build places its pins from the committed table, which is taken from
 # a released layout's DEF. PIN_SOURCE names that layout in the table's header.
-PIN_SOURCE_DEF := $(START_DEF)
+PIN_SOURCE_DEF := $(RELEASE_1_6_DIR)/build/eco/final.def
 PIN_SOURCE := the final layout of release 1.6
 PIN_MOVES := constraints/pin_moves.tsv
 PIN_CASES := tests/cases/pin_table
@@ -735,7 +746,7 @@ route-margin:
 # and timing models against the ones just built, arc by arc.
 view-changes: $(VIEWS_DIR)/$(TOP).lef $(START_DIR)/start_views.txt
 	python3 scripts/view_changes.py --selftest
-	python3 scripts/view_changes.py --old $(RELEASE_1_6_DIR)/views --new $(VIEWS_DIR) --views $(filter %.lef %.lib,$(START_VIEWS))
+	python3 scripts/view_changes.py --old $(RELEASE_1_7_DIR)/views --new $(VIEWS_DIR) --views $(filter %.lef %.lib,$(START_VIEWS))
 
 # POWER FIGURES
 # These read synthesis and a finished sign-off run, and never start the
