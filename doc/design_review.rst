@@ -471,7 +471,10 @@ We found these parts correct:
      - low
      - The subsection should give the sixth edge as the rule for the RTL, and
        the Reset table the silicon exception to "the SRAM contents are kept".
-       Both added in commit 6ebcc58.
+       Both added in commit 6ebcc58. Release 1.8 takes the reset off the
+       address and mask registers, whose gate stays closed in reset, so a
+       reset near the write's edge changes only its enables and leaves at
+       most the entry being written undefined, never entry 0 or another.
      - ``core_reset``, the sweeps over a write of state word 0x104 at four
        reset lengths, which expect the new value exactly when ``rst_n`` fell
        after the sixth edge (commit 01a57e2, passes in g6-2)

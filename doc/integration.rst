@@ -933,7 +933,9 @@ logic behind it is in reset. The specification's Reset section states the
 rule, and in short:
 
 - ``rst_n`` alone returns the whole ``clk`` domain to its reset state. The
-  SRAM contents are kept, ``s_axis_tready``, ``hop_ready`` and
+  SRAM contents are kept. A reset that falls close to the edge at which a
+  state-memory write reaches the SRAM may leave at most the entry being
+  written undefined. ``s_axis_tready``, ``hop_ready`` and
   ``m_axis_tvalid`` stay low until release, and a packet in progress on
   ``m_axis`` ends without ``m_axis_tlast``. A register access in progress is
   still completed on the register port, at most once.

@@ -362,7 +362,10 @@ Where requests meet
      - order is free: a symbol whose demapping has started may use the old or
        the new value
    * - Writes to AGC or FREQ during settling
-     - order is free: the new value applies from some later sample
+     - order is free: each settling sample uses the old or the new value of
+       the whole register. One accepted up to 10 cycles before the write is
+       performed may already use the new value, and every one accepted after
+       that edge uses it.
    * - FFT bank read and write of one index
      - never in the same cycle: a stage reads an index at least 15 cycles
        after the stage before wrote it

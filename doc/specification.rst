@@ -55,9 +55,11 @@ is Ncp + N samples long, so a slot is 960 samples at 1.92 MS/s and 1920 at
 
 Accepted samples must be at least 16 cycles apart. The front end handles one
 sample at a time, and every sample has finished all of its state updates
-before the next one enters. A sample that arrives earlier than 16 cycles after
-the last sample kept is accepted on the port, dropped, and sets
-``STATUS.sample_overrun``.
+before the next one enters. With ``m_axis_tready`` held high, no symbol is
+dropped at any sample spacing of 16 cycles or more. A sample that arrives
+earlier than 16 cycles after the last sample kept is accepted on the port,
+dropped, and sets ``STATUS.sample_overrun``. This holds for every sample on
+the port, whether or not a dwell takes it.
 
 Hop sequence
 ------------
@@ -88,7 +90,8 @@ a second command can be accepted at E6 at the earliest.
    * - E5
      - The live registers (NCO, gain, loops, timing) are loaded, the phase
        accumulator is cleared, the live-state valid flag is set and
-       ``hop_ready`` rises.
+       ``hop_ready`` rises. A sample accepted at E5 or later is rotated and
+       scaled with the loaded state.
 
 The state address is {cell[1:0], narrowband[3:0]}. A hop back to the same cell
 and narrowband reads at E2 the entry written at E1. The live-state valid flag
@@ -104,11 +107,11 @@ Dwell framing
 
 Counting from E0, the first ``guard`` accepted samples are discarded, and a
 guard of 0 is taken as 1. The last ``settle`` of them pass the rotator and gain
-and update the AGC and frequency loops, but are not stored. ``settle`` is
-limited to ``guard`` - 1, so the first sample after E0, which may arrive before
-the state is loaded at E5, is never a settling sample, and the second one
-arrives at least 16 cycles after E0. The sample
-after the guard is sample 0 of symbol ``start_symbol`` of slot ``start_slot``.
+and update the AGC and frequency loops, but are not stored. A ``settle`` of
+``guard`` or more acts as ``guard`` - 1, so the first sample after E0, which
+may arrive before the state is loaded at E5, is never a settling sample, and
+the second one arrives at least 16 cycles after E0. The sample after the
+guard is sample 0 of symbol ``start_symbol`` of slot ``start_slot``.
 The symbol number then counts 0 to 6 and the slot 0 to 19, both wrapping.
 
 Malformed commands
@@ -168,9 +171,9 @@ is zero for the second sample after E0:
    acc  <= phase + inc + sign_extend(freq)         (mod 2^32, one cycle)
 
 ``starts_symbol`` is true for the sample at which a symbol's framing is
-decided (sample 0, or the discarded sample of a lengthened symbol, see
-timing). The symbol phase step is formed from ``dk`` and the cyclic prefix of
-the symbol that starts, counted at 1.92 MS/s:
+decided (sample 0, sample 1 of a shortened symbol, or the discarded sample of
+a lengthened symbol, see timing). The symbol phase step is formed from
+``dk`` and the cyclic prefix of the symbol that starts, counted at 1.92 MS/s:
 
 ::
 
@@ -226,11 +229,11 @@ symbols.
 ``r[n-1]`` is the previous settling sample of the same dwell, and zero for the
 first one, so ``e`` is zero there. The loop updates of a settling sample are
 seen by the next sample, so its ``freq`` first moves the accumulator step
-that forms the phase of the sample after next. The updates land 10 cycles
-after the sample is accepted. A hop accepted within those 10 cycles drops
-them, so that they never overwrite the restored state, and the state written
-back then lacks that one sample's update. This happens only for a hop during
-another dwell's settling.
+that forms the phase of the sample after next. The frequency update lands 8
+cycles and the gain update 9 cycles after the sample is accepted. A hop
+accepted before an update lands drops that update, so that it never
+overwrites the restored state, and the state written back then lacks it.
+This happens only for a hop during another dwell's settling.
 
 Timing
 ~~~~~~
@@ -303,8 +306,9 @@ not change symbols that are still in the realigner, FFT or demapper.
      - one or more symbols were dropped just before this one
 
 ``first`` is held pending from E0 until a symbol of the dwell is actually
-stored, so it survives a dropped first symbol. ``dropped`` likewise waits for
-the next stored symbol.
+stored, so it survives a dropped first symbol. ``dropped`` likewise waits,
+across hops and past a stored symbol that a hop abandons, for the next symbol
+whose last sample is stored.
 
 Input buffers
 ~~~~~~~~~~~~~
@@ -455,7 +459,8 @@ words, the first word in ``m_axis_tdata[31:0]``.
 1. Data REs: each subcarrier j in ascending order, as
    {sat_16 Y_im, Y_re}. In a CRS symbol the subcarriers of both ports' pilots
    (``k mod 3 = vs mod 3``) are left out.
-2. In a CRS symbol only: the P estimates of port 0, then those of port 1, each
+2. In a CRS symbol only: the P estimates of port 0 as updated by this symbol,
+   then those of port 1, each
    as {sat_16(est_im >>> 7), sat_16(est_re >>> 7)}.
 
 .. list-table:: Beats a symbol
@@ -495,8 +500,10 @@ port of that domain accepts a transfer.
        and ``s_axis_tready``, ``hop_ready`` and ``m_axis_tvalid`` are low until
        the reset is released. The data registers without a reset keep their
        value, because every use follows a load: the state memories' write
-       data and every SRAM output register. The SRAM contents are kept (for an entry
-       being written at the reset, see below). A packet in progress
+       data, address and masks, and every SRAM output register. The SRAM
+       contents are kept. A hop's write-back is performed only if ``rst_n``
+       falls after E2. At most the entry being written when the reset falls
+       may be left undefined (see below). A packet in progress
        on ``m_axis`` is cut short without ``m_axis_tlast``. A register access
        in progress is completed on the register port, with read data zero
        unless the core had already answered, and is performed at most once.
@@ -526,7 +533,9 @@ a ``clk`` edge is counted after a ``reg_clk`` edge when it comes strictly later.
   acknowledge rises at edge 5. For the state-memory window the core answers at
   the second ``clk`` edge after the hop controller has finished the state
   access, which with no hop in progress is edge 10. In silicon the
-  synchronizer may take one ``clk`` edge more.
+  synchronizer may take one ``clk`` edge more. ``reg_ack`` rises at the third
+  ``reg_clk`` edge after the core's answering edge (in silicon, possibly the
+  fourth).
 - The core *had already answered* when ``rst_n`` falls after its answering
   edge. The port then completes the access with the answered data for a read
   (zero for a write), whatever the reset does after that edge, for however long
@@ -557,9 +566,10 @@ The core keeps the answered read data and its acknowledge through a core
 reset, which does not clear them. The acknowledge falls once the core has
 seen the port's request low after the reset has ended, and the read data are
 replaced by the next access's. In silicon, a reset that falls close to the
-clock edge at which a state-memory write reaches the SRAM may leave that one
-entry undefined, because the write's inputs change as the SRAM samples them.
-Every other entry is kept.
+clock edge at which a state-memory write reaches the SRAM may leave at most
+the entry being written undefined, because the write's enables change as the
+SRAM samples them. The write's address, masks and data have no reset and
+hold their value, so every other entry is kept.
 
 Under ``reg_rst_n`` alone, the request has reached the core once the first
 ``clk`` edge after the port took it has passed, since the port reset drops the
@@ -628,7 +638,7 @@ enables of every SRAM stay on that clock as well.
      - ``hop_step`` = 1 or 2 (edges E1 and E2), or ``access_taken``. The
        masks load at E1 and at a taken access only, and keep their value at
        E2.
-     - opens
+     - none, stays closed
    * - ``u_gate_read`` in each SRAM wrapper (12 instances)
      - the memory's output register (64 bits for a state memory, 32 for a
        symbol buffer or FFT bank, 48 for an estimate memory)
