@@ -347,14 +347,19 @@ module dfe_hop_ctrl (
   end
 
   // ASSERTIONS
+  // A core reset after the accepting edge cuts the hop, so each check also
+  // needs rst_n high at every edge since then.
   for (genvar edges = 1; edges <= 5; edges++) begin : ready_low_after_accept
     assert property (@(posedge clk) disable iff (!rst_n)
-      $past(accept, edges) |-> ~hop_ready & (state_load == (edges == 5)));
+      $past(accept, edges) && (edges < 2 || $past(rst_n, 1)) && (edges < 3 || $past(rst_n, 2)) &&
+        (edges < 4 || $past(rst_n, 3)) && (edges < 5 || $past(rst_n, 4)) |->
+        ~hop_ready & (state_load == (edges == 5)));
   end
 
   property restored_at_e5;
     @(posedge clk) disable iff (!rst_n)
-      $past(accept, 6) |->
+      $past(accept, 6) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) &&
+        $past(rst_n, 5) |->
         live_inc == $past(restore_inc) &&
         live_gain_acc == $past(restore_gain_acc) &&
         live_dk == $past(restore_dk) &&
