@@ -47,6 +47,10 @@ merge_gds = klayout -zz -r flow/merge_gds.py -rd routed_def=$(abspath $(1)) -rd 
 simulate = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(RTL_FILES) $(MACRO_MODELS) \
 	$(foreach model,$(CELL_MODELS),-v $(model)) $(BENCH_FILES) $(1)
 
+# The lines of a simulation log that show a failed run: the bench's own
+# errors and verdict, and the simulator's message for a failed assertion.
+simulation_faults := grep -E '^ERROR|ProcAssertFail|BENCH FAIL'
+
 # Four-state run of the bench on the RTL files $(1), with the bench files $(2)
 # after the bench's own; $(3) is the plusarg word.
 simulate_with = poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(1) $(MACRO_MODELS) \
