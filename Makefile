@@ -18,7 +18,7 @@ BENCH_FILES := $(call design,["bench"]["files"])
 
 include tools/tools.mk
 
-.PHONY: all ci model-test synth ci-flow early bench gate-activity equivalence check-floorplan picture routed-picture \
+.PHONY: all ci model-test synth ci-flow early bench gate-activity state-input-hold equivalence check-floorplan picture routed-picture \
 	pin-table pin-compare pin-stage-selftest \
 	signoff signoff-timing sim clean FORCE
 .DELETE_ON_ERROR:
@@ -290,6 +290,43 @@ gate-activity:
 			status=1; fi; \
 	done; exit $$status
 
+# STATE MEMORY INPUTS ACROSS A CORE RESET
+# The state_reset case on the RTL in the simulator, with a checker bound to
+# the hop controller. A core reset falls between E1 and E2 of hops that write
+# back, and in every clk cycle of STATE writes. The address, mask and write
+# data inputs of the state memories must not change between the edge that
+# loads a write and the memory edge, which no port shows in a simulation
+# without delays. The check fails when no reset fell in either window. The
+# self-test puts an asynchronous reset back on the address and masks in a
+# copy of the hop controller. Like the gate activity check, it binds into the
+# design and so stays out of the bench's files.
+STATE_CHECK := tb/state_input_check.sv
+STATE_OUT := $(BUILD)/state_input_hold
+RESET_ADDRESS_RTL := $(subst rtl/dfe_hop_ctrl.sv,$(STATE_OUT)/dfe_hop_ctrl_reset.sv,$(RTL_FILES))
+
+state-input-hold:
+	@mkdir -p $(STATE_OUT)
+	@status=0; \
+	sed "s/always_ff @(posedge request_clk) begin/always_ff @(posedge request_clk or negedge rst_n) begin if (!rst_n) begin memory_address <= '0; mask_low <= 1'b0; mask_high <= 1'b0; end else/" \
+		rtl/dfe_hop_ctrl.sv > $(STATE_OUT)/dfe_hop_ctrl_reset.sv; \
+	$(call simulate_with,$(RESET_ADDRESS_RTL),$(STATE_CHECK),+test=state_reset) > $(STATE_OUT)/reset_address.log 2>&1; \
+	flagged=$$(grep -m1 '^SUMMARY state memory inputs' $(STATE_OUT)/reset_address.log | sed -n 's/.*, \([0-9]*\) changes.*/\1/p'); \
+	if ! cmp -s rtl/dfe_hop_ctrl.sv $(STATE_OUT)/dfe_hop_ctrl_reset.sv && \
+		grep -q '^STATE INPUT HOLD FAIL$$' $(STATE_OUT)/reset_address.log && [ "$${flagged:-0}" -gt 0 ]; then \
+		echo "PASS self-test: with the address and masks reset asynchronously, $$flagged changes are flagged in test=state_reset"; \
+	else echo "FAIL self-test: the address and masks reset asynchronously were not caught"; status=1; fi; \
+	log=$(STATE_OUT)/state_reset.log; \
+	$(call simulate_with,$(RTL_FILES),$(STATE_CHECK),+test=state_reset) > $$log 2>&1; \
+	if grep -q '^STATE INPUT HOLD PASS$$' $$log; then \
+		echo "PASS state input hold,$$(grep -m1 '^SUMMARY state memory inputs' $$log | cut -d: -f2)"; \
+	else echo "FAIL state input hold: $$(grep -m1 -E 'inputs changed|^STATE INPUT HOLD FAIL' $$log || echo 'no verdict')"; \
+		status=1; fi; \
+	if grep -q '^BENCH PASS$$' $$log && ! $(simulation_faults) $$log > /dev/null; then \
+		echo "PASS bench run state_reset"; \
+	else echo "FAIL bench run state_reset: $$($(simulation_faults) $$log | sort | uniq -c | sed 's/^ *//' | paste -sd ';' - | sed 's/;/; /g')"; \
+		status=1; fi; \
+	exit $$status
+
 # SIGN-OFF
 # The sign-off command runs first on the final layout and the project's own
 # scripts follow. Every script runs even where the command or another script
@@ -344,10 +381,9 @@ signoff: $(FINAL_GDS) views $(START_DEF) $(SYNTH_NET)
 	[ "$$(cat $(SCRIPTS_OUT)/equivalence_release.status)" = 0 ] || { echo "FAIL equivalence-release"; status=1; }; \
 	exit $$status
 
-# Release 1.7 has release 1.6's RTL, so the release proof against the present
-# RTL is the proof against the previous release's, and the proof against
-# release 1.5's RTL left make signoff with it.
-SCRIPTS_BESIDE := gate-activity scan-shift reset-sim random-start clock-report hold-cells trunk-check \
+# Release 1.8 changes the RTL of release 1.7 on purpose, so its release
+# proof is against the present RTL alone.
+SCRIPTS_BESIDE := gate-activity state-input-hold scan-shift reset-sim random-start clock-report hold-cells trunk-check \
 	current-density ir-sources sram-rates final-floorplan spare-clock-trial route-margin
 signoff-scripts: equivalence-release $(SCRIPTS_BESIDE)
 signoff-scripts-beside: $(SCRIPTS_BESIDE)

@@ -477,7 +477,10 @@ We found these parts correct:
        most the entry being written undefined, never entry 0 or another.
      - ``core_reset``, the sweeps over a write of state word 0x104 at four
        reset lengths, which expect the new value exactly when ``rst_n`` fell
-       after the sixth edge (commit 01a57e2, passes in g6-2)
+       after the sixth edge (commit 01a57e2, passes in g6-2), and ``make
+       state-input-hold``, which holds the address, masks and data through
+       resets between E1 and E2 and before a STATE write's memory edge
+       (rtl-mends-1)
    * - H7
      - The ``core_reset`` sweep covers one reset length (six ``clk`` cycles)
        and AGC only. It does not cut a state-memory read, where release 1.1

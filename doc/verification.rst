@@ -40,7 +40,8 @@ Bench runs
      - reset values, every register, write 1 to clear, state memories while
        running and stopped, a state read right after a refused write, the
        live-valid flag, overrun at 15 and 16 cycles, reads held five cycles
-       past ``reg_ack``
+       past ``reg_ack``, hop commands around a write that clears
+       ``CTRL.run``
      - G1
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, a register write cut at eight delays,
@@ -63,7 +64,7 @@ Bench runs
      - R2, R3, S4
    * - ``dwells``
      - a return to a narrowband, another cell on the same narrowband, restart
-       of each CRS position
+       of each CRS position, AGC writes around a settling sample
      - R4, S1
    * - ``drift``
      - lengthened and shortened symbols from the timing rate
@@ -258,6 +259,88 @@ rising edges of all gates in ``workload``). The same change on
 ``u_reg_bridge.u_gate_read_data`` is flagged too, and the held read of ID
 fails in ``registers``. A gate held open through its enable input is not
 flagged, because the checker judges the gate against its own ports.
+
+Hop commands around a stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hop_ready`` is high while the engine runs and no hop is in progress, so no
+command may be taken after the edge W at which a write that clears
+``CTRL.run`` is performed. A phase at the end of ``registers`` raises a
+command for each edge from W-2 to W+3, the bench counting W as in the
+malformed command phases. Each point then writes ``CTRL.run`` back to 1.
+
+- A command raised for W or before is taken at its edge.
+- A later one stays on the link, is not taken while run is clear, and is
+  taken at the edge after the one at which the second write is performed.
+- In one more point a first command is taken at W-5, so that its E5 falls on
+  W, and a second is raised for W-1. The second must wait for the second
+  write too.
+- At every point ``hop_ready`` must be low a quarter cycle before the edge of
+  the second write and high a quarter cycle after it.
+
+Each point prints a ``SUMMARY`` line with the edge at which its command was
+taken. Run rtl-mends-1 shows the phase failing on the RTL of release 1.7
+(:doc:`../runs/rtl_mends`).
+
+AGC writes during settling
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of AGC or FREQ may reach a settling sample in either order, but each
+sample must use the old or the new value of the whole register. A sample
+accepted up to 10 cycles before the write is performed may already use the
+new value, and every one accepted after it must. The frequency update lands
+8 cycles and the gain update 9 cycles after the sample, and the model holds
+these figures (``FREQ_UPDATE_CYCLES``, ``GAIN_UPDATE_CYCLES`` and
+``REGISTER_FREE_CYCLES``).
+
+A phase at the end of ``dwells`` runs 14 dwells on entry {3,14} with a guard
+of 16, settling samples 20 cycles apart and AGC at target 1000 and shift 0.
+In each dwell the bench writes target 200 and shift 2 and places the edge W
+at which the write is performed from 2 edges before to 11 edges after the
+edge A that accepts settling sample 6. It moves the sample later, never
+earlier, to fit the write's edges. After three more samples a hop writes the
+gain integrator back, and it is read from STATE0 with run clear.
+
+The model runs both orders where the rule leaves the order free, and the
+bench then accepts either value. For W at A-2 and A-1 only the new value is
+allowed, and for A+11 only the old one. The generator also runs the two torn
+updates (the old target with the new shift, and the reverse) and refuses a
+sweep in which a torn value equals an allowed one. The RTL gives the sample
+the new value for W up to A+7 and the old one from A+8.
+
+State memory inputs across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset that falls close to the edge at which a state-memory write
+reaches the SRAM may leave at most the entry being written undefined, and
+every other entry is kept. That holds only if the write's address, masks
+and data stay as they were loaded until the memory edge, because the enables
+clear at once. In a
+simulation without delays the enables clear with everything else, so no port
+shows the difference.
+
+``make state-input-hold`` runs the ``state_reset`` case on the RTL in the
+four-state simulator with ``tb/state_input_check.sv``, which binds a checker
+to ``dfe_hop_ctrl``. The checker fails when ``memory_address``, ``mask_low``,
+``mask_high``, ``write_data0`` or ``write_data1`` change between two clock
+edges while a write waits for its memory edge (from E1 to E2 of a hop that
+writes back, and from the edge that takes a STATE write to the next). It
+counts the core resets that fall in each kind of window, and fails where
+either count is zero. The case holds three hops with a reset of 6, 1 and 50
+cycles between E1 and E2, and two sweeps of a state write cut in every
+``clk`` cycle, counted from the ``reg_clk`` edge that takes it, by resets of
+6 cycles and of 3 ns. The ports must show every other entry kept, and the
+entry written back is loaded again before it is read. The case is not a
+bench run, since the checker binds into the design.
+
+The target first runs a copy of the hop controller in which ``sed`` puts the
+asynchronous reset back on the address and masks, and must see it flagged.
+It then prints one line for the check and one for the bench run itself,
+whose assertions must all hold::
+
+   PASS self-test: with the address and masks reset asynchronously, 5 changes are flagged in test=state_reset
+   PASS state input hold, 3 core resets between E1 and E2 of a hop that writes back, 2 before the memory edge of a STATE write, 0 changes of address, masks or write data in those windows
+   PASS bench run state_reset
 
 Mutants and coverage
 --------------------
@@ -871,9 +954,11 @@ three random starts and from all ones, and in ``reset-sim`` and
 ``random-start`` (``registers``, ``size128``, ``core_reset``, ``reg_reset``,
 ``hops`` and ``test_mode`` from three random starts each). ``scan-shift``
 shifts all eight chains through all 80 clock gates. This holds for the
-patched netlist of 1.6 and for 1.7's. From release 1.7 the testbench and its
-vectors are locked as they stood at 1.6's release run, and ``tb/pending``
-lists nothing, since every bench item passes.
+patched netlist of 1.6 and for 1.7's and 1.8's. The testbench and its
+vectors are the project's own again from release 1.8, which appends the
+phases above to ``registers`` and ``dwells`` and leaves every earlier event
+and expected beat as it was. ``tb/pending`` lists nothing, since every bench
+item passes.
 
 Not covered
 -----------
@@ -900,4 +985,11 @@ Not covered
   answer or zero, not for which of the two it gets.
 - The gate-level runs of release 1.2 (sign-off's ``gatesim`` and the
   project's netlist runs) were not repeated with the tests added for that
-  release. Those of releases 1.6 and 1.7 run every test of the bench.
+  release. Those of releases 1.6 to 1.8 run every test of the bench.
+- Writes of FREQ during settling are not timed against a sample, and the
+  AGC sweep times the write against one sample of one dwell. The hop
+  commands around a stop and the AGC sweep count edges with the
+  synchronizer of exactly two edges, as the malformed command phases do.
+- The state input check runs on the RTL in the simulator only, with a
+  reset at one phase of each window, and sign-off's mutant draws do not
+  count it.

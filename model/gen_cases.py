@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import random
 import sys
 from pathlib import Path
@@ -25,10 +26,12 @@ CUT_ACCESS = 0x4
 # for 0) falling in every clk cycle from seven before the request to the
 # capture of an undisturbed access, and bits 15:8 cycles more. Bits 19:16
 # select a read and a write of AGC and a read and a write of a state word,
-# bits 21:20 add the port reset before (1) or after (2) rst_n, and bit 22
-# releases the port first.
+# bits 21:20 add the port reset before (1) or after (2) rst_n, bit 22
+# releases the port first, and bit 23 counts the cycles from the reg_clk edge
+# that takes the request.
 SWEEP_CORE_RESET = 0x8
 ALL_ACCESSES = 0xF
+STATE_WRITE_ACCESS = 0x8
 PORT_BEFORE = 1
 PORT_AFTER = 2
 
@@ -43,6 +46,27 @@ SWEEP_TAIL = 4
 # model's order, run together. The hop's E0 falls at edge 4 of the access,
 # where a write is performed and read data are held, plus arg1 clk edges.
 HOP_AT_ACCESS = 0x0E
+
+# Bench-only event: the next events, in the model's order, are a write of CTRL
+# that clears run, performed at edge W, a hop command raised for edge W + arg1,
+# and a write of CTRL that sets run again. With arg2 set a first command is
+# taken at W - 5, so that its E5 is W. Without it, a command raised for W or
+# before is taken at its edge. Any other waits on the link and is taken at
+# the edge after the one at which run is set again.
+HOP_AT_STOP = 0x0F
+
+# Bench-only event: the next two events, a register write and a sample in the
+# model's order, run together. The write is performed arg1 clk edges after the
+# edge that accepts the sample (before it for a negative arg1).
+WRITE_AT_SAMPLE = 0x10
+
+# Bench-only event: a register read that may give this event's value or that
+# of the next one, which names the same register.
+READ_EITHER = 0x11
+
+# Bench-only event: the next two events, a hop and a core reset, run together.
+# The reset falls between E1 and E2 of the hop.
+HOP_AT_RESET = 0x12
 
 # CORE_RESET and REG_RESET flag: from the first cycle after the reset ends,
 # the bench holds hop_valid high with the word of the next HOP event, which
@@ -65,20 +89,55 @@ class Case:
         self.name = name
         self.model = tm.TobagoModel(**self.model_options)
         self.events = []
+        # Models of the other orders that the specification leaves free, and
+        # of torn register updates, which a read must tell apart.
+        self.branches = []
+        self.torn = []
 
     # EVENTS
 
     def event(self, op, arg1=0, arg2=0):
         value = self.model.apply(op, arg1, arg2)
+        others = {branch.apply(op, arg1, arg2) for branch in self.branches} - {value}
+        for branch in self.torn:
+            branch.apply(op, arg1, arg2)
         if op in (tm.REG_READ, tm.FFT_FIGURE):
             arg2 = value
+        if op == tm.REG_READ and others:
+            if len(others) > 1:
+                raise RuntimeError(f"read of {arg1:#x} has more than two outcomes")
+            self.events.append((READ_EITHER, arg1 & tm.MASK32, value & tm.MASK32))
+            self.events.append((READ_EITHER, arg1 & tm.MASK32, others.pop() & tm.MASK32))
+            return value
         self.events.append((op, arg1 & tm.MASK32, arg2 & tm.MASK32))
+        return value
 
     def write(self, addr, value):
         self.event(tm.REG_WRITE, addr, value)
 
     def read(self, addr, hold=0):
-        self.event(tm.REG_READ, addr | (hold << 16))
+        return self.event(tm.REG_READ, addr | (hold << 16))
+
+    def read_torn_apart(self, addr):
+        """A read whose value must differ from that of every torn update."""
+        allowed = {self.model.reg_read(addr)} | {branch.reg_read(addr) for branch in self.branches}
+        torn = {branch.reg_read(addr) for branch in self.torn}
+        if allowed & torn:
+            raise RuntimeError(f"read of {addr:#x} gives a torn update's value {sorted(allowed & torn)}")
+        self.read(addr)
+
+    def join_branches(self):
+        """Drops the other orders once they hold the same registers and state
+        memories, so that the next hop restores the same state in all."""
+        for branch in self.branches:
+            if (branch.state0, branch.state1, branch.agc, branch.freq_reg, branch.live_valid) != \
+                    (self.model.state0, self.model.state1, self.model.agc, self.model.freq_reg,
+                     self.model.live_valid):
+                raise RuntimeError("the orders left free still differ")
+        if self.model.live_valid:
+            raise RuntimeError("the next hop would write back a live state that differs between the orders")
+        self.branches = []
+        self.torn = []
 
     def idle(self, cycles):
         self.event(tm.IDLE, cycles)
@@ -100,6 +159,58 @@ class Case:
         access = (lambda: self.read(addr)) if value is None else (lambda: self.write(addr, value))
         for step in ((hop, access) if offset < 0 else (access, hop)):
             step()
+
+    def hop_at_stop(self, offset, command, ctrl, lead=None):
+        """A write of ctrl with run clear and a hop command raised for edge
+        W + offset of that write, then a write of ctrl with run set."""
+        self.events.append((HOP_AT_STOP, offset & tm.MASK32, int(lead is not None)))
+        if lead is not None:
+            self.event(tm.HOP, lead)
+        taken_at_edge = lead is None and offset <= 0
+        if taken_at_edge:
+            self.event(tm.HOP, command)
+        self.write(tm.ADDR_CTRL, ctrl & ~1)
+        self.write(tm.ADDR_CTRL, ctrl | 1)
+        if not taken_at_edge:
+            self.event(tm.HOP, command)
+
+    def write_at_sample(self, offset, addr, value, word, gap, torn_values=()):
+        """A write of value to addr performed offset clk edges after the sample
+        word is accepted. The sample uses the old value when it comes more
+        than REGISTER_FREE_CYCLES before the write, the new one when it comes
+        after it, and either in between. Each of torn_values stands for the
+        sample taking a mix of both values, and its model runs beside."""
+        if self.branches or self.torn:
+            raise RuntimeError("a write at a sample while other orders are open")
+        torn = []
+        for torn_value in torn_values:
+            branch = copy.deepcopy(self.model)
+            branch.apply(tm.REG_WRITE, addr, torn_value)
+            branch.apply(tm.SAMPLE, word, gap)
+            branch.apply(tm.REG_WRITE, addr, value)
+            torn.append(branch)
+        free = 0 <= offset <= tm.REGISTER_FREE_CYCLES
+        if free:
+            branch = copy.deepcopy(self.model)
+            branch.apply(tm.SAMPLE, word, gap)
+            branch.apply(tm.REG_WRITE, addr, value)
+        self.events.append((WRITE_AT_SAMPLE, offset & tm.MASK32, 0))
+        if offset <= tm.REGISTER_FREE_CYCLES:
+            self.write(addr, value)
+            self.sample(word, gap)
+        else:
+            self.sample(word, gap)
+            self.write(addr, value)
+        if free:
+            self.branches.append(branch)
+        self.torn = torn
+
+    def hop_at_reset(self, command, cycles, flags=0):
+        """A hop command with a core reset of cycles clk cycles falling
+        between its E1 and E2, which leaves the entry written back undefined."""
+        self.events.append((HOP_AT_RESET, 0, 0))
+        self.event(tm.HOP, command)
+        self.event(tm.CORE_RESET, cycles, flags | tm.WRITE_BACK_CUT)
 
     def burst(self, packet):
         self.events.append((BURST, packet, 0))
@@ -617,12 +728,25 @@ def run_registers():
     case.write(tm.ADDR_CTRL, 0)
     case.write(tm.ADDR_STATUS, 0xFFFFFFFF)
     case.read(tm.ADDR_STATUS)
+
+    # hop commands raised around the edge W at which a write clears run, and
+    # one held across the E5 of a command taken at W - 5
+    to_18 = tm.hop_word(2, 1, 0, 0, 50, 0)
+    to_39 = tm.hop_word(7, 2, 0, 0, 50, 0)
+    case.write(tm.ADDR_CTRL, 1)
+    for offset in range(-2, 4):
+        case.hop_at_stop(offset, to_39 if offset % 2 else to_18, 0)
+    case.hop_at_stop(-1, to_18, 0, lead=to_39)
+    case.write(tm.ADDR_CTRL, 0)
+    case.read(tm.ADDR_STATUS)
+    case.read_entry(18)
+    case.read_entry(39)
     return case.finish()
 
 
-def core_sweep(case, cycles, port=0, port_first=False):
-    flags = (SWEEP_CORE_RESET | (SWEEP_TAIL << 8) | (ALL_ACCESSES << 16) | (port << 20)
-             | (int(port_first) << 22))
+def core_sweep(case, cycles, port=0, port_first=False, kinds=ALL_ACCESSES, from_take=False):
+    flags = (SWEEP_CORE_RESET | (SWEEP_TAIL << 8) | (kinds << 16) | (port << 20)
+             | (int(port_first) << 22) | (int(from_take) << 23))
     case.event(tm.CORE_RESET, cycles, flags)
 
 
@@ -817,7 +941,47 @@ def run_dwells():
         stream = link.stream(slot, symbol, count, 24, tacc=-5000)
         case.feed(stream, 24)
         case.feed_symbols(stream, count)
+
+    # AGC writes from two edges before to eleven edges after a settling sample
+    case.event(tm.DRAIN, 20000)
+    agc_write_sweep(case, range(-2, tm.REGISTER_FREE_CYCLES + 2))
     return case.finish()
+
+
+# The first and the second AGC value of the sweep below, and the two mixes of
+# their fields that a torn update would give.
+SWEEP_AGC = (1000, 200 | (2 << 16))
+TORN_AGC = (1000 | (2 << 16), 200)
+
+
+def agc_write_sweep(case, offsets):
+    """AGC writes that change both fields, each performed at one of offsets
+    clk edges after settling sample 6 of a dwell on entry {3, 14} is
+    accepted, and seen in the gain integrator that the next hop writes back."""
+    case.write(tm.ADDR_CTRL, 2)
+    case.load_entry(3, 14, inc=0x00C00000)
+    entry = tm.entry_index(3, 14)
+    high_word = tm.ADDR_STATE0 + 2 * entry + 1
+    loaded = case.model.state0[entry][1]
+    rng = random.Random(94)
+    words = []
+    for _ in range(10):
+        i, q = (rng.choice((-1, 1)) * rng.randrange(150, 350) for _ in range(2))
+        words.append(((q & 0xFFF) << 12) | (i & 0xFFF))
+    for offset in offsets:
+        case.write(tm.ADDR_AGC, SWEEP_AGC[0])
+        case.write(tm.ADDR_CTRL, 3)
+        case.hop(3, 14, 0, 0, 16, 15)
+        for word in words[:6]:
+            case.sample(word, 20)
+        case.write_at_sample(offset, tm.ADDR_AGC, SWEEP_AGC[1], words[6], 20, TORN_AGC)
+        for word in words[7:]:
+            case.sample(word, 20)
+        case.hop(3, 14, 0, 0, 16, 15)
+        case.write(tm.ADDR_CTRL, 2)
+        case.read_torn_apart(high_word)
+        case.write(high_word, loaded)
+        case.join_branches()
 
 
 def run_drift():
@@ -844,8 +1008,45 @@ def run_drift():
     return case.finish()
 
 
+def run_state_reset():
+    case = Case("state_reset")
+    rng = random.Random(111)
+    entries = (1, 22, 41, 62)
+
+    def load(entry):
+        case.write_entry(entry, rng.getrandbits(64), rng.getrandbits(64))
+
+    def command(entry):
+        return tm.hop_word(entry & 15, entry >> 4, 0, 0, 50, 0)
+
+    def read_back(cut):
+        for entry in entries:
+            if entry != cut:
+                case.read_entry(entry)
+
+    for entry in entries:
+        load(entry)
+
+    # core resets between E1 and E2 of a hop that writes back the live state
+    for first, second, cycles in ((1, 22, 6), (41, 62, 1), (62, 1, 50)):
+        case.write(tm.ADDR_CTRL, 1)
+        case.event(tm.HOP, command(first))
+        case.idle(20)
+        case.hop_at_reset(command(second), cycles, flags=2)
+        case.idle(20)
+        read_back(first)
+        load(first)
+
+    # state writes cut by core resets in every clk cycle of the access, counted
+    # from the edge that takes it, so that one falls before the memory edge
+    for cycles in (6, 0):
+        core_sweep(case, cycles, kinds=STATE_WRITE_ACCESS, from_take=True)
+    read_back(None)
+    return case.finish()
+
+
 RUNS = [run_workload, run_size128, run_hops, run_backpressure, run_registers, run_core_reset,
-        run_reg_reset, run_offcentre, run_inflight, run_dwells, run_drift]
+        run_reg_reset, run_offcentre, run_inflight, run_dwells, run_drift, run_state_reset]
 
 
 def main():

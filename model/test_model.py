@@ -392,6 +392,117 @@ def sext24(value):
     return tm.sext(value, 24)
 
 
+def test_loop_update_latencies():
+    assert (tm.FREQ_UPDATE_CYCLES, tm.GAIN_UPDATE_CYCLES) == (8, 9)
+    words = lte_signal.quantize(300 * np.exp(0.3j * np.arange(15)))
+    outcomes = {}
+    for gap in range(4, 14):
+        model = tm.TobagoModel()
+        open_dwell(model, 0, 50, 1, 10, cell=1, narrowband=5, guard=20, settle=10)
+        for word in words[:-1]:
+            model.apply(tm.SAMPLE, word, 16)
+        before = (model.gain_acc, model.freq)
+        model.apply(tm.SAMPLE, words[-1], gap)
+        after = (model.gain_acc, model.freq)
+        try:
+            model.apply(tm.HOP, tm.hop_word(5, 1, 0, 0, 4, 0))
+        except tm.ModelError:
+            outcomes[gap] = "refused"
+            continue
+        written = (model.state0[21][1] & 0xFFFFF, tm.sext(model.state1[21][1] >> 8, 24))
+        outcomes[gap] = "dropped" if written == before else "kept" if written == after else "mixed"
+    # a hop two cycles or less from either landing is refused
+    assert outcomes == {4: "dropped", 5: "dropped", 6: "refused", 7: "refused", 8: "refused", 9: "refused",
+                        10: "refused", 11: "refused", 12: "kept", 13: "kept"}, outcomes
+
+
+def test_write_back_cut_by_reset():
+    model = tm.TobagoModel()
+    words = {}
+    for entry in (1, 22, 41):
+        words[entry] = (entry * 0x01010101, entry * 0x10203, entry * 0x3000, entry)
+        for index, base in enumerate((tm.ADDR_STATE0, tm.ADDR_STATE1)):
+            model.apply(tm.REG_WRITE, base + 2 * entry, words[entry][2 * index])
+            model.apply(tm.REG_WRITE, base + 2 * entry + 1, words[entry][2 * index + 1])
+    model.apply(tm.REG_WRITE, tm.ADDR_CTRL, 1)
+    model.apply(tm.HOP, tm.hop_word(1, 0, 0, 0, 50, 0))
+    model.apply(tm.HOP, tm.hop_word(6, 1, 0, 0, 50, 0))
+    model.apply(tm.CORE_RESET, 6, tm.WRITE_BACK_CUT)
+    assert not model.run and not model.live_valid
+    for entry in (22, 41):
+        assert model.reg_read(tm.ADDR_STATE0 + 2 * entry) == words[entry][0]
+        assert model.reg_read(tm.ADDR_STATE1 + 2 * entry + 1) == words[entry][3]
+    for address in (tm.ADDR_STATE0 + 2, tm.ADDR_STATE1 + 3):
+        try:
+            model.reg_read(address)
+        except tm.ModelError:
+            continue
+        raise AssertionError(f"the entry written back as the reset fell reads as defined at {address:#x}")
+    # without a live state to write back, no entry is lost
+    model = tm.TobagoModel()
+    open_dwell(model, 0, 50, 1, 10)
+    model.apply(tm.CORE_RESET, 6, tm.WRITE_BACK_CUT)
+    assert model.reg_read(tm.ADDR_STATE0 + 4) == 0
+
+
+def test_hop_at_stop_order():
+    for offset, lead, taken_first in ((-2, False, True), (0, False, True), (1, False, False), (-1, True, False)):
+        case = gen_cases.Case("stop")
+        case.write(tm.ADDR_STATE0 + 4, 0)
+        case.write(tm.ADDR_STATE0 + 5, 0)
+        case.write(tm.ADDR_STATE1 + 4, 0)
+        case.write(tm.ADDR_STATE1 + 5, 0)
+        case.write(tm.ADDR_CTRL, 1)
+        start = len(case.events)
+        command = tm.hop_word(2, 0, 0, 0, 50, 0)
+        case.hop_at_stop(offset, command, 0, lead=command if lead else None)
+        ops = [(op, arg1, arg2) for op, arg1, arg2 in case.events[start:]]
+        assert ops[0] == (gen_cases.HOP_AT_STOP, offset & tm.MASK32, int(lead))
+        writes = [(tm.REG_WRITE, tm.ADDR_CTRL, 0), (tm.REG_WRITE, tm.ADDR_CTRL, 1)]
+        hop = (tm.HOP, command, 0)
+        if taken_first:
+            assert ops[1:] == [hop] + writes
+        else:
+            assert ops[1:] == [hop] * lead + writes + [hop]
+        assert case.model.run and (case.model.dwell is None) == taken_first
+
+
+def test_agc_write_at_sample():
+    case = gen_cases.Case("agc")
+    offsets = [-2, -1, 0, 8, 10, 11, 12]
+    gen_cases.agc_write_sweep(case, offsets)
+    reads = [(op, arg2) for op, arg1, arg2 in case.events
+             if op in (tm.REG_READ, gen_cases.READ_EITHER) and arg1 == tm.ADDR_STATE0 + 2 * 62 + 1]
+    new = reads[0][1]
+    old = reads[-1][1]
+    assert new != old
+    free = [(gen_cases.READ_EITHER, new), (gen_cases.READ_EITHER, old)]
+    assert reads == [(tm.REG_READ, new)] * 2 + free * 3 + [(tm.REG_READ, old)] * 2, reads
+
+    # the write changes both fields, and each torn value takes one field of each
+    first, second = gen_cases.SWEEP_AGC
+    assert first & 0xFFF != second & 0xFFF and first >> 16 != second >> 16
+    assert set(gen_cases.TORN_AGC) == {(first & 0xFFF) | (second & 0x30000), (second & 0xFFF) | (first & 0x30000)}
+
+    # a torn value that equals a whole one can't be told apart and is refused
+    case = gen_cases.Case("agc")
+    case.write(tm.ADDR_CTRL, 2)
+    case.load_entry(3, 14)
+    case.write(tm.ADDR_CTRL, 3)
+    case.hop(3, 14, 0, 0, 16, 15)
+    words = lte_signal.quantize(300 * np.exp(0.3j * np.arange(8)))
+    for word in words[:6]:
+        case.sample(word, 20)
+    case.write_at_sample(4, tm.ADDR_AGC, gen_cases.SWEEP_AGC[1], words[6], 20, (gen_cases.SWEEP_AGC[1],))
+    case.hop(3, 14, 0, 0, 16, 15)
+    case.write(tm.ADDR_CTRL, 2)
+    try:
+        case.read_torn_apart(tm.ADDR_STATE0 + 2 * 62 + 1)
+    except RuntimeError:
+        return
+    raise AssertionError("a torn update equal to a whole one was not refused")
+
+
 def test_command_error():
     cases = [((6, 19), False), ((7, 0), True), ((0, 20), True), ((0, 31), True), ((7, 31), True)]
     for (symbol, slot), flagged in cases:
@@ -442,7 +553,7 @@ def test_generated_cases_are_current():
             gen_cases.CASES = committed
         names = sorted(path.name for path in Path(folder).iterdir())
         assert names == sorted(["workload", "size128", "hops", "backpressure", "registers", "core_reset",
-                                "reg_reset", "offcentre", "inflight", "dwells", "drift"])
+                                "reg_reset", "offcentre", "inflight", "dwells", "drift", "state_reset"])
         for name in names:
             for file, width in (("events.hex", 18), ("expect.hex", 20)):
                 fresh = (Path(folder) / name / file).read_text()

@@ -18,6 +18,10 @@ EPOCH = 0x0A
 FFT_FIGURE = 0x0B
 STALL_CHECK = 0x0C
 
+# CORE_RESET flag: the reset fell between E1 and E2 of the last hop, so the
+# entry that the hop wrote back is undefined.
+WRITE_BACK_CUT = 0x20
+
 # EXPECT FLAGS
 FLAG_LAST = 0x01
 FLAG_EPOCH = 0x02
@@ -67,11 +71,15 @@ STALL_QUIET_CYCLES = 2500
 STALL_RECOVERY_CYCLES = 1500
 # A symbol finished this close to a core reset can't have reached the output.
 RESET_LOSS_CYCLES = 300
-# Loop updates of a settling sample land this many cycles after it. A hop
-# accepted earlier drops them, and a hop close to the boundary is refused as
-# the bench can't place it to the cycle.
-LOOP_UPDATE_CYCLES = 10
+# The frequency update of a settling sample lands 8 cycles and the gain update
+# 9 cycles after it. A hop accepted earlier drops them, and a hop close to
+# either landing is refused as the bench can't place it to the cycle.
+FREQ_UPDATE_CYCLES = 8
+GAIN_UPDATE_CYCLES = 9
 LOOP_UPDATE_MARGIN = 2
+# A settling sample accepted up to this many cycles before a write of AGC or
+# FREQ is performed may already use the new value of the whole register.
+REGISTER_FREE_CYCLES = 10
 # Symbols held by a stalled pipeline: two input buffers, two FFT slots and two
 # output buffers.
 STALL_CAPACITY = 6
@@ -349,6 +357,7 @@ class TobagoModel:
         self.freq = 0
         self.live_entry = None
         self.live_valid = False
+        self.write_back_entry = None
         self.est_valid = [False, False]
         self.dwell = None
         self.pending_dropped = False
@@ -440,6 +449,9 @@ class TobagoModel:
             record.lost = True
             self.lost_at_reset.append(record)
         del self.expect[self.drain_mark:]
+        if flags & WRITE_BACK_CUT and self.write_back_entry is not None:
+            self.state0[self.write_back_entry] = [None, None]
+            self.state1[self.write_back_entry] = [None, None]
         self._core_reset()
         # the bench offers a sample in the first cycle after the reset
         self.last_sample_min = self.now_min if flags & 2 else None
@@ -574,6 +586,7 @@ class TobagoModel:
         self._drop_late_loop_update()
 
         # E1 write-back, E2 read of the new entry
+        self.write_back_entry = self.live_entry if self.live_valid else None
         if self.live_valid:
             words0 = state0_word(self.inc, self.gain_acc, self.dk)
             words1 = state1_word(self.tacc, self.trate, self.freq)
@@ -605,9 +618,9 @@ class TobagoModel:
         accepted, gain_acc, freq = self.pending_settle
         self.pending_settle = None
         gap = self.now_min - accepted
-        if gap > LOOP_UPDATE_CYCLES + LOOP_UPDATE_MARGIN:
+        if gap > GAIN_UPDATE_CYCLES + LOOP_UPDATE_MARGIN:
             return
-        if self.timing_uncertain or gap >= LOOP_UPDATE_CYCLES - LOOP_UPDATE_MARGIN:
+        if self.timing_uncertain or gap >= FREQ_UPDATE_CYCLES - LOOP_UPDATE_MARGIN:
             raise ModelError("hop too close to the landing of a settling sample's loop update")
         self.gain_acc = gain_acc
         self.freq = freq

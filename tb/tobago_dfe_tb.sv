@@ -60,6 +60,10 @@ module tobago_dfe_tb;
   localparam logic [7:0] OP_STALL_CHECK = 8'h0C;
   localparam logic [7:0] OP_BURST = 8'h0D;
   localparam logic [7:0] OP_HOP_AT_ACCESS = 8'h0E;
+  localparam logic [7:0] OP_HOP_AT_STOP = 8'h0F;
+  localparam logic [7:0] OP_WRITE_AT_SAMPLE = 8'h10;
+  localparam logic [7:0] OP_READ_EITHER = 8'h11;
+  localparam logic [7:0] OP_HOP_AT_RESET = 8'h12;
 
   // EXPECT FLAG BITS
   localparam int FLAG_LAST = 72;
@@ -163,6 +167,7 @@ module tobago_dfe_tb;
   held_state_t held_state = HELD_NONE;
   logic [31:0] held_command = '0;
   realtime     last_hop_accept = 0.0;
+  realtime     last_sample_accept = 0.0;
 
   int          samples_sent = 0;
   int          samples_accepted = 0;
@@ -503,7 +508,10 @@ module tobago_dfe_tb;
         ready_reported = 1'b1;
         fail($sformatf("s_axis_tready is low %0d cycles after rst_n was released", released_cycles));
       end
-      if (s_axis_tvalid && s_axis_tready === 1'b1) samples_accepted++;
+      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        samples_accepted++;
+        last_sample_accept = $realtime;
+      end
 
       // Hop timeline
       if (hop_phase >= 1 && hop_phase <= 5) begin
@@ -856,6 +864,173 @@ module tobago_dfe_tb;
     end
   endtask
 
+  function automatic bit same_edge(realtime first, realtime second);
+    return first > second - 0.001 && first < second + 0.001;
+  endfunction
+
+  // A write of CTRL that clears run, performed at its edge W, with a hop
+  // command raised for edge W + offset, then a write that sets run again at
+  // its own edge W. hop_ready must be low at every edge from the first W + 1
+  // on and rise at the second W. A command raised for the first W or before
+  // is taken at its edge, unless the lead command, taken at W - 5, still
+  // holds the engine until its E5 at W. Any other waits on the link and is
+  // taken at the edge after the second W.
+  task automatic hop_at_stop(input int offset, input bit lead, input logic [31:0] lead_command,
+                             input logic [31:0] command, input logic [31:0] stop_value,
+                             input logic [31:0] start_value);
+    string          what = $sformatf("hop command at edge W%s%0d of a write that clears CTRL.run",
+                                     offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    bit             at_edge = !lead && offset <= 0;
+    bit             start_known = 1'b0;
+    bit             taken = 1'b0;
+    realtime        stop_edge;
+    realtime        start_edge = 0.0;
+    realtime        planned;
+    realtime        taken_at = 0.0;
+    logic [31:0]    answer;
+    access_status_t stop_status;
+    access_status_t start_status = ACCESS_TIMEOUT;
+    int             accepted;
+    int             waited = 0;
+    int             taken_edge;
+
+    if (lead) what = {what, ", behind a command taken at W-5"};
+    repeat (REQUEST_LEAD) @(negedge reg_clk);
+    stop_edge = clk_rise_after(reg_rise_after($realtime, 2), 4);
+    planned = stop_edge + offset * clk_period;
+    fork
+      begin
+        reg_access(1'b1, ADDR_CTRL, stop_value, 1'b0, answer, stop_status);
+        @(negedge reg_clk);
+        start_edge = clk_rise_after(reg_rise_after($realtime, 2), 4);
+        start_known = 1'b1;
+        reg_access(1'b1, ADDR_CTRL, start_value, 1'b0, answer, start_status);
+      end
+      begin
+        if (lead) begin
+          #(stop_edge - 5.75 * clk_period - $realtime);
+          @(negedge clk);
+          hops_sent++;
+          hop_data = lead_command;
+          hop_valid = 1'b1;
+          if (hop_ready !== 1'b1) fail($sformatf("%s: hop_ready is low before the lead command", what));
+          @(negedge clk);
+          hop_valid = 1'b0;
+          if (!same_edge(last_hop_accept, stop_edge - 5 * clk_period))
+            fail($sformatf("%s: the lead command was taken at %t, planned at %t", what, last_hop_accept,
+                           stop_edge - 5 * clk_period));
+        end
+        #(planned - 0.75 * clk_period - $realtime);
+        @(negedge clk);
+        accepted = hops_accepted;
+        hops_sent++;
+        hop_data = command;
+        hop_valid = 1'b1;
+        do begin
+          @(negedge clk);
+          waited++;
+        end while (!at_edge && hops_accepted == accepted && waited < HOP_TIMEOUT);
+        hop_valid = 1'b0;
+        taken = hops_accepted != accepted;
+        taken_at = last_hop_accept;
+      end
+      begin
+        wait (start_known);
+        #(start_edge - clk_period / 4.0 - $realtime);
+        if (hop_ready !== 1'b0)
+          fail($sformatf("%s: hop_ready is high before the edge at %t at which the write that sets CTRL.run is performed",
+                         what, start_edge));
+        #(clk_period / 2.0);
+        if (hop_ready !== 1'b1)
+          fail($sformatf("%s: hop_ready did not rise at the edge at %t at which the write that sets CTRL.run is performed",
+                         what, start_edge));
+      end
+    join
+
+    if (stop_status != ACCESS_DONE || start_status != ACCESS_DONE)
+      fail($sformatf("%s: a write of CTRL did not complete (%s, %s)", what, stop_status.name(), start_status.name()));
+    if (at_edge && !(taken && same_edge(taken_at, planned)))
+      fail($sformatf("%s: the command raised for %t was %s", what, planned,
+                     taken ? $sformatf("taken at %t", taken_at) : "not taken"));
+    if (!at_edge && !taken)
+      fail($sformatf("%s: the command was not taken after CTRL.run was set again at %t", what, start_edge));
+    else if (!at_edge && taken_at < start_edge)
+      fail($sformatf("%s: the command was taken at %t, while CTRL.run was clear (cleared at %t, set again at %t)",
+                     what, taken_at, stop_edge, start_edge));
+    else if (!at_edge && !same_edge(taken_at, start_edge + clk_period))
+      fail($sformatf("%s: the command was taken at %t, expected at the edge after %t at which CTRL.run was set again",
+                     what, taken_at, start_edge));
+    taken_edge = int'((taken_at - stop_edge) / clk_period);
+    if (taken)
+      $display("SUMMARY %s: taken at W%s%0d, CTRL.run set again at W+%0d", what, taken_edge < 0 ? "-" : "+",
+               taken_edge < 0 ? -taken_edge : taken_edge, int'((start_edge - stop_edge) / clk_period));
+  endtask
+
+  // A register write performed offset clk edges after the edge that accepts
+  // the sample word (before it for a negative offset). The request is moved
+  // by whole reg_clk cycles until the sample can come no earlier than it
+  // would have come in turn.
+  task automatic write_at_sample(input int offset, input logic [9:0] address, input logic [31:0] data,
+                                 input logic [23:0] word, input int gap);
+    string          what = $sformatf("write of %h to %03h performed at edge A%s%0d of a sample accepted at edge A", data,
+                                     address, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    realtime        request;
+    realtime        accept;
+    logic [31:0]    answer;
+    access_status_t status;
+
+    @(negedge reg_clk);
+    request = $realtime;
+    accept = clk_rise_after(reg_rise_after(request, 2), 4) - offset * clk_period;
+    while (accept < $realtime + clk_period) begin
+      request = request + reg_period;
+      accept = clk_rise_after(reg_rise_after(request, 2), 4) - offset * clk_period;
+    end
+    fork
+      begin
+        #(request - $realtime);
+        reg_access(1'b1, address, data, 1'b0, answer, status);
+      end
+      begin
+        #(accept - 0.75 * clk_period - $realtime);
+        @(negedge clk);
+        send_sample(word, gap);
+      end
+    join
+    if (status != ACCESS_DONE) fail($sformatf("%s: the write did not complete (%s)", what, status.name()));
+    if (!same_edge(last_sample_accept, accept))
+      fail($sformatf("%s: the sample was accepted at %t, planned at %t", what, last_sample_accept, accept));
+    $display("SUMMARY %s (%0.3f ns)", what, accept);
+  endtask
+
+  // A read that the order left free lets give either of two values.
+  task automatic read_either(input logic [9:0] address, input logic [31:0] first, input logic [31:0] second);
+    logic [31:0] data;
+    bit          done;
+    reg_read(address, 1'b1, data, done);
+    if (done && data !== first && data !== second) begin
+      register_mismatches++;
+      fail($sformatf("register %03h reads %h, expected %h or %h", address, data, first, second));
+    end else if (done) begin
+      $display("SUMMARY register %03h reads %h, one of %h and %h", address, data, first, second);
+    end
+  endtask
+
+  // A hop command with the core reset falling between its E1 and E2.
+  task automatic hop_at_reset(input logic [31:0] command, input int cycles, input logic [31:0] flags);
+    realtime accepted;
+    send_hop(command);
+    accepted = last_hop_accept;
+    fork
+      core_reset(cycles, flags);
+      begin
+        @(negedge rst_n);
+        if ($realtime < accepted + clk_period || $realtime > accepted + 2 * clk_period)
+          fail($sformatf("the core reset fell at %t, outside E1 and E2 of the hop taken at %t", $realtime, accepted));
+      end
+    join
+  endtask
+
   // RESETS
   task automatic probe_write();
     logic [31:0]    ignored;
@@ -1075,7 +1250,8 @@ module tobago_dfe_tb;
   endtask
 
   // One access, with rst_n falling in the given clk cycle after the request
-  // (before it for an offset below 1) and, in a sweep with both resets,
+  // (before it for an offset below 1), or after the reg_clk edge that takes
+  // it when from_take is set, and, in a sweep with both resets,
   // reg_rst_n falling PORT_SHIFT before or after rst_n. The expected outcome
   // follows the specification's edge counts. The port takes the request at
   // the second reg_clk edge that sees it. The core answers at the fifth clk
@@ -1088,7 +1264,8 @@ module tobago_dfe_tb;
   // new access after the reset. With the port reset too, the requester drops
   // its request and nothing is performed after the resets.
   task automatic cut_access(input int kind, input int offset, input int cycles, input int port_mode,
-                            input bit port_first, output bit skipped, output bit answered, output bit bad);
+                            input bit port_first, input bit from_take, output bit skipped, output bit answered,
+                            output bit bad);
     bit          write = kind == ACCESS_AGC_WRITE || kind == ACCESS_STATE_WRITE;
     bit          state = kind == ACCESS_STATE_READ || kind == ACCESS_STATE_WRITE;
     logic [9:0]  address = state ? ADDR_STATE_SWEEP : ADDR_AGC;
@@ -1117,7 +1294,8 @@ module tobago_dfe_tb;
     logic [31:0] data;
     bit          read_done;
 
-    what = $sformatf("%s at offset %0d of %s", sweep_name(cycles, port_mode, port_first), offset, access_name(kind));
+    what = $sformatf("%s at offset %0d%s of %s", sweep_name(cycles, port_mode, port_first), offset,
+                     offset_base(from_take), access_name(kind));
     skipped = 1'b0;
     answered = 1'b0;
     bad = 1'b0;
@@ -1127,7 +1305,7 @@ module tobago_dfe_tb;
     @(negedge reg_clk);
     start = $realtime;
     request = start + REQUEST_LEAD * reg_period;
-    fall = clk_rise_after(request, offset);
+    fall = clk_rise_after(from_take ? reg_rise_after(request, 2) : request, offset);
     fall = fall + reset_phase(fall) * clk_period;
     rise = cycles == 0 ? fall + SHORT_RESET : clk_rise_after(fall, cycles) + 0.29 * clk_period;
     if (port_mode != 0) begin
@@ -1239,6 +1417,11 @@ module tobago_dfe_tb;
     return name;
   endfunction
 
+  function automatic string offset_base(input bit from_take);
+    if (from_take) return " from the take";
+    return "";
+  endfunction
+
   function automatic string access_name(input int kind);
     case (kind)
       ACCESS_AGC_READ: return "a read of AGC";
@@ -1249,9 +1432,10 @@ module tobago_dfe_tb;
   endfunction
 
   // Bits 3:0 of kinds select the accesses, port_mode 1 or 2 adds the port
-  // reset before or after rst_n.
+  // reset before or after rst_n, and from_take counts the offsets from the
+  // reg_clk edge that takes the request.
   task automatic sweep_core_reset(input int cycles, input int tail, input logic [3:0] kinds, input int port_mode,
-                                  input bit port_first);
+                                  input bit port_first, input bit from_take);
     int    capture;
     int    first_answered;
     int    points;
@@ -1273,16 +1457,16 @@ module tobago_dfe_tb;
       points = 0;
       failing = "";
       for (int offset = FIRST_OFFSET; offset <= capture + tail; offset++) begin
-        cut_access(kind, offset, cycles, port_mode, port_first, skipped, answered, bad);
+        cut_access(kind, offset, cycles, port_mode, port_first, from_take, skipped, answered, bad);
         if (skipped) continue;
         points++;
         if (answered && first_answered == 0) first_answered = offset;
         if (bad) failing = {failing, $sformatf(" %0d", offset)};
       end
       if (failing == "") failing = " none";
-      $display("SUMMARY %s across %s: %0d offsets to %0d, answered from offset %0d, failing offsets:%s",
-               sweep_name(cycles, port_mode, port_first), access_name(kind), points, capture + tail, first_answered,
-               failing);
+      $display("SUMMARY %s across %s: %0d offsets to %0d%s, answered from offset %0d, failing offsets:%s",
+               sweep_name(cycles, port_mode, port_first), access_name(kind), points, capture + tail,
+               offset_base(from_take), first_answered, failing);
     end
   endtask
 
@@ -1423,7 +1607,9 @@ module tobago_dfe_tb;
       case (op)
         OP_IDLE: total += first;
         OP_SAMPLE: total += second + 2;
-        OP_HOP: total += 16;
+        OP_HOP, OP_HOP_AT_RESET: total += 16;
+        OP_HOP_AT_STOP: total += 400;
+        OP_WRITE_AT_SAMPLE, OP_READ_EITHER: total += 150;
         OP_REG_WRITE, OP_REG_READ, OP_FFT_FIGURE: total += 150;
         OP_CORE_RESET: total += second[3] ? 20000 + 400 * first : first + 1500;
         OP_REG_RESET: total += second[2] ? 30000 : 3 * first + 1500;
@@ -1666,6 +1852,54 @@ module tobago_dfe_tb;
                   access_event[31:0]);
   endtask
 
+  // The events after index in the model's order: a write of CTRL that clears
+  // run, one that sets it again, and the hop command, behind a lead command
+  // when arg2 is set. Returns the count of events taken.
+  function automatic int stop_event_count(int index);
+    return events[index][0] ? 4 : 3;
+  endfunction
+
+  task automatic stop_events(input int index);
+    int          count = stop_event_count(index);
+    logic [31:0] hops [2];
+    logic [31:0] writes [2];
+    int          hop_count = 0;
+    int          write_count = 0;
+    logic [71:0] entry;
+    bit          bad = index + count >= EVENT_DEPTH;
+    for (int later = index + 1; later <= index + count && !bad; later++) begin
+      entry = events[later];
+      if (entry[71:64] == OP_HOP && hop_count < 2) hops[hop_count++] = entry[63:32];
+      else if (entry[71:64] == OP_REG_WRITE && entry[41:32] == ADDR_CTRL && write_count < 2)
+        writes[write_count++] = entry[31:0];
+      else bad = 1'b1;
+    end
+    if (bad || hop_count != count - 2 || write_count != 2 || writes[0][0] || !writes[1][0]) begin
+      fail($sformatf("event %0d must be followed by a write of CTRL that clears run, one that sets it and %0d hop commands",
+                     index, count - 2));
+      return;
+    end
+    hop_at_stop(int'(events[index][63:32]), count == 4, hops[0], hops[hop_count - 1], writes[0], writes[1]);
+  endtask
+
+  // The two events after index, a register write and a sample in the model's order.
+  task automatic sample_events(input int index);
+    logic [71:0] write_event;
+    logic [71:0] sample_event;
+    if (index + 2 >= EVENT_DEPTH) begin
+      fail($sformatf("event %0d pairs events beyond the list", index));
+      return;
+    end
+    write_event = events[index + 1][71:64] == OP_REG_WRITE ? events[index + 1] : events[index + 2];
+    sample_event = events[index + 1][71:64] == OP_REG_WRITE ? events[index + 2] : events[index + 1];
+    if (write_event[71:64] != OP_REG_WRITE || sample_event[71:64] != OP_SAMPLE) begin
+      fail($sformatf("event %0d must be followed by a register write and a sample", index));
+      return;
+    end
+    write_at_sample(int'(events[index][63:32]), write_event[41:32], write_event[31:0], sample_event[55:32],
+                    sample_event[31:0] < 1 ? 1 : int'(sample_event[31:0]));
+  endtask
+
   // INTERPRETER
   initial begin
     string       events_path;
@@ -1748,7 +1982,7 @@ module tobago_dfe_tb;
         end
         OP_CORE_RESET: begin
           if (second[4]) held_command = next_hop(index);
-          if (second[3]) sweep_core_reset(first, second[15:8], second[19:16], second[21:20], second[22]);
+          if (second[3]) sweep_core_reset(first, second[15:8], second[19:16], second[21:20], second[22], second[23]);
           else core_reset(first, second);
         end
         OP_REG_RESET: begin
@@ -1776,6 +2010,26 @@ module tobago_dfe_tb;
           paired_events(index);
           index += 2;
         end
+        OP_HOP_AT_STOP: begin
+          stop_events(index);
+          index += stop_event_count(index);
+        end
+        OP_WRITE_AT_SAMPLE: begin
+          sample_events(index);
+          index += 2;
+        end
+        OP_READ_EITHER: begin
+          if (events[index + 1][71:64] != OP_READ_EITHER || events[index + 1][41:32] != first[9:0])
+            fail($sformatf("event %0d must be followed by the other value of the same read", index));
+          else read_either(first[9:0], second, events[index + 1][31:0]);
+          index += 1;
+        end
+        OP_HOP_AT_RESET: begin
+          if (events[index + 1][71:64] != OP_HOP || events[index + 2][71:64] != OP_CORE_RESET)
+            fail($sformatf("event %0d must be followed by a hop and a core reset", index));
+          else hop_at_reset(events[index + 1][63:32], int'(events[index + 2][63:32]), events[index + 2][31:0]);
+          index += 2;
+        end
         OP_BURST: begin
           if (burst_armed) fail($sformatf("event %0d marks a second burst window", index));
           if (int'(first) < symbols_received)
@@ -1787,7 +2041,8 @@ module tobago_dfe_tb;
       endcase
 
       // Register and reset events end off the clk grid
-      if (op inside {OP_REG_WRITE, OP_REG_READ, OP_CORE_RESET, OP_REG_RESET, OP_FFT_FIGURE, OP_HOP_AT_ACCESS})
+      if (op inside {OP_REG_WRITE, OP_REG_READ, OP_CORE_RESET, OP_REG_RESET, OP_FFT_FIGURE, OP_HOP_AT_ACCESS,
+                     OP_HOP_AT_STOP, OP_WRITE_AT_SAMPLE, OP_READ_EITHER, OP_HOP_AT_RESET})
         @(negedge clk);
     end
     finish_run();
