@@ -10,20 +10,19 @@ def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
 # COMPACT DERIVATIVE
-# Release 1.7 lays release 1.6's RTL out afresh in a smaller outline. The
+# Releases 1.7 and 1.8 lay the block out in a smaller outline. The
 # specification's outline stays 2,846,206 um2 (the limits); this goal is the
 # derivative's own.
 [[goal]]
 figure = "die_area_um2"
 max = 2400000
 
-# Release 1.7 is a new outline for the same interface: every port stays, and
-# every pin stays on its edge in release 1.6's order, while the die, the pin
-# coordinates, the cells and the wires are all new.
+# Release 1.8 lays new RTL out in release 1.7's outline: the ports, the pin
+# shapes and the die and core stay, while the cells and the wires are new.
 [frozen]
 start = "build/start/start.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.7 is a new outline for the same interface as release 1.6: the ports and the pins' edges and order are kept, and the die, the pin coordinates, the placement, the clock tree and the wires are new (doc/physical.rst, Compact outline)"
+keep = ["ports", "pins", "outline"]
+reason = "release 1.8 mends three RTL faults and is laid out afresh in release 1.7's outline, so it keeps 1.7's ports, pin shapes, die and core, and the placement, the clock tree and the wires are new"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
