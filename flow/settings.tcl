@@ -139,7 +139,7 @@ set spare_site_count 76                       ;# 95 on release 1.6's outline, th
 set control_ports {rst_n reg_rst_n scan_en test_mode scan_out[*]}
 set control_port_buffer sg13g2_buf_1          ;# at each control port, kept by every repair
 set reset_tree_roots {rst_n reg_rst_n u_core_reset_sync.u_bypass/X u_port_reset_sync.u_bypass/X}   ;# ports and pins
-set place_density 0.66                        ;# 0.60 up to release 1.6, whose placeable area was 30% full; the compact core's is 43% full
+set place_density 0.68                        ;# keeps the butterfly in the FFT band, out of the gaps beside u_bank3; 0.60 up to 1.6, 0.66 in 1.7
 set setup_derate_late 1.05
 set setup_derate_early 0.95
 set placed_setup_target -0.41                 ;# ns, 5% of the clk period
