@@ -201,7 +201,7 @@ model-test:
 	python3 model/test_model.py
 
 # Everything that runs on each landing, in order of cost.
-ci: model-test pin-stage-selftest bench gate-activity ci-flow equivalence
+ci: model-test pin-stage-selftest bench gate-activity state-input-hold ci-flow equivalence
 
 equivalence: $(PLACED).odb
 	$(call equivalence,$(BUILD)/equivalence,$(PLACED).v,$(RTL_FILES),$(SYNTH_DIR)/stages)

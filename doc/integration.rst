@@ -19,10 +19,125 @@ Release 1.5 recovers clock insertion, skew and hold cells in 1.4's slot,
 signed off in the release run ``release-7``. Its hand-off views are those
 committed for 1.5, which release-7 rebuilds byte for byte, and the next
 section says what changed. Release 1.6 is 1.5's layout with a metal-only
-patch (release-8), and release 1.7 lays 1.6's RTL out afresh in a compact
-outline (the next section). Figures of 1.1 below stand for 1.5 only where a
-section says so, and sections below that give the outline, pins, taps or
-spare sites give releases up to 1.6 unless they name 1.7.
+patch (release-8), release 1.7 lays 1.6's RTL out afresh in a compact
+outline, and release 1.8 mends three faults of that RTL and is laid out
+afresh in 1.7's outline (the next two sections). Figures of 1.1 below stand
+for 1.5 only where a section says so, and sections below that give the
+outline, pins, taps or spare sites give releases up to 1.6 unless they name
+1.7 or 1.8.
+
+Taking release 1.8
+------------------
+
+Release 1.8 mends three faults of release 1.7's RTL and is laid out afresh
+in 1.7's outline. Its ports, pin shapes, die, core and supply taps are
+1.7's, and sign-off's ``frozen`` check holds the ports, pins and outline to
+1.7's final layout, rebuilt from 2622214. It drops into 1.7's slot, but its
+cells, wires, scan chains and timing models are new. Its figures come from
+the release run named in the README and from signoff-19, on the same
+layout.
+
+The three mends change what is seen at the ports only in these cases, each
+of which the specification now states:
+
+- ``hop_ready`` is low after the edge at which a write that clears
+  ``CTRL.run`` is performed, so a command raised after that edge waits on
+  the link until run is set again. 1.7 could accept it one edge later. After
+  a write that sets run, ``hop_ready`` rises at the edge of the write, one
+  edge earlier than in 1.7.
+- A write of AGC during settling applies to each settling sample whole,
+  with both fields old or both new (Interface, Where requests meet).
+- A core reset that falls close to the edge at which a state-memory write
+  reaches the SRAM may leave at most the entry being written undefined. In
+  1.7 it could also overwrite entry 0 or another entry whose address bits
+  the live entry's include.
+
+No register, reset value or port changes, and the ID register is unchanged.
+
+- **Abstract.** The pins of ``tobago_dfe.lef`` equal 1.7's, shape for shape.
+  The obstructions and the antenna figures of 211 pins differ
+  (``make view-changes``, against 1.7's committed views).
+- **Scan chains are new.** Two more flops make 4,080 on the same eight
+  chains and ports: 570 on each of chains 0 to 6 on ``clk`` and 90 on
+  ``reg_clk``, in a new order. Test patterns must be generated again from
+  1.8's netlist and ``views/tobago_dfe_scan_chains.txt``.
+- **Spare sites.** The 76 sites keep 1.7's grid points and cells, and their
+  cells lie within a few microns of 1.7's places. The table under Spare
+  cells gives 1.8's.
+- **Timing models are new.** Of 491 arcs in each model none was added or
+  removed, and 480 to 488 moved by more than 1 ps. The table gives the
+  largest move of each port group at the reference point of 0.1 ns
+  transition and 0.01 pF load.
+
+.. list-table:: Largest move of each port group, release 1.8 against 1.7 (ps, a positive figure is a longer setup or hold, or a later output)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``hop_valid`` setup, hold to ``clk``
+     - +380, -194
+     - +225, -83
+     - +160, -55
+   * - ``hop_data`` setup, hold to ``clk``
+     - -192, -210
+     - -113, -126
+     - -72, -85
+   * - ``m_axis_tready`` setup, hold to ``clk``
+     - -725, +112
+     - -501, +93
+     - -371, +80
+   * - ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` from ``clk``
+     - +633
+     - +403
+     - +266
+   * - ``rst_n`` recovery to ``clk``, to ``reg_clk``
+     - -717, -287
+     - -226, -169
+     - +54, -106
+   * - ``reg_rst_n`` recovery to ``reg_clk``
+     - +211
+     - +130
+     - +82
+   * - ``reg_addr``, ``reg_wdata``, ``reg_we``, ``reg_req`` setup, hold to ``reg_clk``
+     - +209, -197
+     - +123, -115
+     - +72, -66
+   * - ``s_axis_tdata`` setup, hold to ``clk``
+     - -148, +118
+     - -96, +78
+     - -62, +52
+   * - ``s_axis_tvalid`` setup, hold to ``clk``
+     - -192, +77
+     - -130, +64
+     - -95, +59
+   * - ``scan_en`` setup, hold to ``clk``
+     - +2,398, -158
+     - +1,319, -78
+     - +698, -32
+   * - ``scan_en`` setup, hold to ``reg_clk``
+     - +2,232, -1,381
+     - +1,303, -791
+     - +750, -450
+   * - ``scan_in`` setup, hold
+     - -685, +592
+     - -378, +322
+     - -197, +186
+   * - ``scan_out`` from ``clk``, from ``reg_clk``
+     - -943, +576
+     - -583, +320
+     - -375, +169
+   * - ``test_mode`` setup, hold to ``clk``
+     - -295, +50
+     - -98, +27
+     - -38, +12
+
+``reg_rdata`` and ``reg_ack`` moved by less than 60 ps. The output ports
+are up to 0.63 ns later at the slow corner, and ``m_axis_tready``'s setup
+0.73 ns shorter. The chip must take 1.8's models and time its paths to the
+block again. Sign-off times every port against its budget in both modes at
+every corner (signoff-19).
 
 Taking release 1.7
 ------------------
@@ -1179,8 +1294,11 @@ Release 1.7 lays the grid in afresh on the compact core, at 1.6's pitch of
 number 76, all of them free. Each flop hangs on the tree of the fine gate
 in the table, and ``make spare-clock-trial`` on this tree moved the rule's
 near and far spares onto the leaf net of ``u_sample_in.s_axis_tready`` with
-a 0.082 ns edge at the slow corner (spare-clock-5). The paragraphs above
-describe releases up to 1.6, and the table is 1.7's.
+a 0.082 ns edge at the slow corner (spare-clock-5). Release 1.8 keeps the
+76 grid points, whose cells lie within a few microns of 1.7's, and the same
+trial on 1.8's tree re-clocked the rule's spares with a 0.113 ns edge
+(signoff-19). The paragraphs above describe releases up to 1.6, and the
+table is 1.8's.
 
 Instances are named ``spare_COLUMN_ROW_CELL`` after their site (for example
 ``spare_7_0_mux2_0``), and ``spares.txt`` of the layout stages lists each instance with
@@ -1192,7 +1310,7 @@ grid cell, and the last two columns give the box that holds its twelve cells.
 
 .. spare sites begin
 
-.. list-table:: Spare sites, die coordinates in um (signoff-17)
+.. list-table:: Spare sites, die coordinates in um (signoff-19)
    :header-rows: 1
 
    * - Site (column, row)
@@ -1203,13 +1321,13 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - Cells in use
    * - 7, 0
      - 985.08, 66.34
-     - 965.76, 64.26
-     - 999.36, 75.60
-     - ``u_hop_ctrl.u_gate_command``
+     - 972.48, 56.70
+     - 998.88, 75.60
+     - ``u_regs.u_gate_read_data``
      - -
    * - 8, 0
      - 1115.08, 66.34
-     - 1104.00, 60.48
+     - 1105.44, 60.48
      - 1124.64, 71.82
      - ``u_reg_bridge.u_gate_access``
      - -
@@ -1221,189 +1339,189 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - -
    * - 8, 1
      - 1115.08, 176.34
-     - 1096.32, 170.10
-     - 1124.64, 181.44
+     - 1105.44, 173.88
+     - 1124.16, 181.44
      - ``u_reg_bridge.u_gate_access``
      - -
    * - 9, 1
      - 1245.08, 176.34
      - 1235.52, 173.88
      - 1254.24, 181.44
-     - ``u_demapper.u_gold.u_gate_sequence``
+     - ``u_demapper.u_est0.u_gate_read``
      - -
    * - 10, 1
      - 1375.08, 176.34
-     - 1365.60, 173.88
-     - 1384.32, 181.44
-     - ``u_demapper.u_est0.u_gate_read``
+     - 1364.16, 173.88
+     - 1385.28, 185.22
+     - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 11, 1
      - 1505.08, 176.34
-     - 1488.48, 166.32
-     - 1518.24, 185.22
-     - ``u_demapper.u_est0.u_gate_read``
+     - 1486.56, 170.10
+     - 1519.20, 185.22
+     - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 12, 1
      - 1635.08, 176.34
-     - 1615.20, 170.10
-     - 1644.48, 185.22
-     - ``u_demapper.u_gate_stored_estimate``
+     - 1624.80, 170.10
+     - 1647.84, 185.22
+     - ``u_demapper.u_est1.u_gate_read``
      - -
    * - 13, 1
      - 1765.08, 176.34
-     - 1755.36, 173.88
-     - 1774.08, 181.44
-     - ``u_demapper.u_gate_stored_estimate``
+     - 1752.48, 173.88
+     - 1775.52, 185.22
+     - ``u_demapper.u_est1.u_gate_read``
      - -
    * - 1, 2
      - 205.08, 286.34
      - 195.36, 283.50
-     - 214.08, 291.06
-     - ``u_loops.u_gate_previous``
+     - 216.00, 291.06
+     - ``u_loops.u_gate_first_product``
      - -
    * - 2, 2
      - 335.08, 286.34
-     - 321.60, 275.94
-     - 345.60, 294.84
-     - ``u_hop_ctrl.u_gate_write_data``
+     - 324.96, 283.50
+     - 347.52, 294.84
+     - ``u_loops.u_gate_first_product``
      - -
    * - 3, 2
      - 465.08, 286.34
-     - 446.40, 283.50
-     - 478.08, 291.06
+     - 455.52, 275.94
+     - 477.60, 294.84
      - ``u_loops.u_gate_timing_accumulator``
      - -
    * - 4, 2
      - 595.08, 286.34
-     - 582.24, 283.50
-     - 606.72, 294.84
-     - ``u_loops.u_gate_frequency``
+     - 578.88, 279.72
+     - 604.80, 291.06
+     - ``u_hop_ctrl.u_state1.u_gate_read``
      - -
    * - 5, 2
      - 725.08, 286.34
-     - 713.76, 275.94
-     - 735.84, 294.84
-     - ``u_hop_ctrl.u_gate_write_data``
+     - 710.40, 279.72
+     - 740.64, 294.84
+     - ``u_hop_ctrl.u_state1.u_gate_read``
      - -
    * - 6, 2
      - 855.08, 286.34
      - 842.40, 279.72
-     - 866.88, 294.84
-     - ``u_hop_ctrl.u_gate_write_data``
+     - 868.80, 298.62
+     - ``u_regs.u_gate_configuration``
      - -
    * - 7, 2
      - 985.08, 286.34
-     - 970.56, 275.94
-     - 1002.24, 291.06
-     - ``u_fft.u_gate_context``
+     - 972.00, 283.50
+     - 1003.68, 294.84
+     - ``u_regs.u_gate_configuration``
      - -
    * - 8, 2
      - 1115.08, 286.34
-     - 1103.52, 275.94
-     - 1125.12, 291.06
-     - ``u_demapper.u_gold.u_gate_factors``
+     - 1104.00, 275.94
+     - 1126.56, 294.84
+     - ``u_demapper.u_gold.u_gate_product``
      - -
    * - 1, 3
      - 205.08, 396.34
-     - 195.36, 389.34
-     - 214.08, 400.68
-     - ``u_nco.u_gate_sine_cosine``
+     - 193.44, 389.34
+     - 216.96, 400.68
+     - ``u_loops.u_gate_current``
      - -
    * - 2, 3
      - 335.08, 396.34
-     - 319.20, 393.12
-     - 349.92, 400.68
-     - ``u_loops.u_gate_product``
+     - 325.44, 393.12
+     - 344.16, 400.68
+     - ``u_loops.u_gate_previous``
      - -
    * - 3, 3
      - 465.08, 396.34
-     - 452.16, 389.34
-     - 476.64, 400.68
+     - 450.24, 385.56
+     - 478.56, 404.46
      - ``u_loops.u_gate_magnitude``
      - -
    * - 4, 3
      - 595.08, 396.34
-     - 580.32, 389.34
-     - 607.68, 404.46
+     - 585.60, 393.12
+     - 604.32, 400.68
      - ``u_in_buffer.u_gate_context1``
      - -
    * - 5, 3
      - 725.08, 396.34
-     - 715.68, 393.12
-     - 734.40, 400.68
-     - ``u_fft.u_gate_issue``
+     - 709.92, 385.56
+     - 732.00, 400.68
+     - ``u_in_buffer.u_gate_context1``
      - -
    * - 6, 3
      - 855.08, 396.34
-     - 845.28, 389.34
-     - 870.24, 400.68
-     - ``u_regs.u_gate_configuration``
+     - 837.60, 389.34
+     - 873.60, 404.46
+     - ``u_fft.u_gate_context``
      - -
    * - 7, 3
      - 985.08, 396.34
-     - 975.84, 389.34
-     - 994.08, 404.46
-     - ``u_demapper.u_gate_context``
+     - 972.48, 389.34
+     - 1002.24, 404.46
+     - ``u_regs.u_gate_configuration``
      - -
    * - 8, 3
      - 1115.08, 396.34
-     - 1105.44, 393.12
-     - 1124.64, 400.68
-     - ``u_demapper.u_gate_context``
+     - 1099.20, 389.34
+     - 1132.32, 404.46
+     - ``u_demapper.u_gold.u_gate_remaining``
      - -
    * - 9, 3
      - 1245.08, 396.34
-     - 1235.04, 393.12
-     - 1260.00, 404.46
-     - ``u_demapper.u_gate_context``
+     - 1232.64, 389.34
+     - 1259.04, 404.46
+     - ``u_demapper.u_gate_launch``
      - -
    * - 10, 3
      - 1375.08, 396.34
-     - 1365.60, 393.12
-     - 1384.32, 400.68
-     - ``u_demapper.u_gate_stored_estimate``
+     - 1360.32, 389.34
+     - 1390.56, 404.46
+     - ``u_demapper.u_gate_launch``
      - -
    * - 11, 3
      - 1505.08, 396.34
-     - 1495.68, 389.34
-     - 1517.76, 412.02
+     - 1491.84, 389.34
+     - 1515.36, 400.68
      - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 12, 3
      - 1635.08, 396.34
-     - 1622.88, 393.12
-     - 1651.20, 404.46
+     - 1623.84, 393.12
+     - 1647.84, 400.68
      - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 13, 3
      - 1765.08, 396.34
-     - 1750.08, 389.34
-     - 1773.60, 404.46
+     - 1749.60, 389.34
+     - 1776.48, 400.68
      - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 1, 4
      - 205.08, 506.34
-     - 189.60, 498.96
-     - 215.52, 510.30
+     - 194.40, 495.18
+     - 216.00, 510.30
      - ``u_rotator.u_gate_product``
      - -
    * - 2, 4
      - 335.08, 506.34
-     - 320.64, 495.18
-     - 346.56, 510.30
+     - 319.20, 502.74
+     - 344.16, 514.08
      - ``u_gain.u_gate_product``
      - -
    * - 1, 5
      - 205.08, 616.34
-     - 195.36, 616.14
-     - 214.08, 623.70
+     - 192.00, 612.36
+     - 215.52, 627.48
      - ``u_rotator.u_gate_product``
      - -
    * - 2, 5
      - 335.08, 616.34
-     - 324.00, 616.14
+     - 325.44, 616.14
      - 344.16, 623.70
-     - ``u_gain.u_gate_product``
+     - ``u_gain.u_gate_scaled``
      - -
    * - 3, 5
      - 465.08, 616.34
@@ -1413,62 +1531,62 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - -
    * - 4, 5
      - 595.08, 616.34
-     - 585.60, 612.36
-     - 601.92, 627.48
-     - ``u_framing.u_gate_store``
+     - 582.72, 616.14
+     - 608.16, 627.48
+     - ``u_framing.u_gate_index``
      - -
    * - 5, 5
      - 725.08, 616.34
-     - 713.76, 616.14
-     - 736.80, 623.70
+     - 715.68, 616.14
+     - 736.32, 627.48
      - ``u_fft.u_gate_context``
      - -
    * - 6, 5
      - 855.08, 616.34
-     - 838.56, 608.58
-     - 869.28, 623.70
+     - 845.28, 612.36
+     - 870.24, 627.48
      - ``u_fft.u_banks.u_bank0.u_gate_read``
      - -
    * - 7, 5
      - 985.08, 616.34
-     - 969.60, 612.36
-     - 998.40, 627.48
+     - 974.40, 612.36
+     - 996.48, 627.48
      - ``u_fft.u_banks.u_bank0.u_gate_read``
      - -
    * - 8, 5
      - 1115.08, 616.34
      - 1099.20, 612.36
-     - 1130.88, 623.70
+     - 1134.72, 623.70
      - ``u_fft.u_banks.u_bank1.u_gate_read``
      - -
    * - 9, 5
      - 1245.08, 616.34
-     - 1235.04, 612.36
-     - 1254.24, 627.48
+     - 1229.76, 612.36
+     - 1262.88, 631.26
      - ``u_fft.u_banks.u_bank1.u_gate_read``
      - -
    * - 10, 5
      - 1375.08, 616.34
-     - 1362.24, 616.14
-     - 1395.84, 627.48
-     - ``u_demapper.u_gate_stored_estimate``
+     - 1362.72, 612.36
+     - 1386.72, 627.48
+     - ``u_fft.u_banks.u_bank1.u_gate_read``
      - -
    * - 11, 5
      - 1505.08, 616.34
-     - 1493.76, 612.36
-     - 1518.72, 623.70
+     - 1490.40, 616.14
+     - 1518.24, 623.70
      - ``u_demapper.u_gate_stored_estimate``
      - -
    * - 12, 5
      - 1635.08, 616.34
-     - 1620.48, 616.14
-     - 1647.36, 627.48
+     - 1620.00, 616.14
+     - 1646.88, 627.48
      - ``u_out_buffer.u_gate_packet``
      - -
    * - 13, 5
      - 1765.08, 616.34
-     - 1752.00, 616.14
-     - 1777.44, 627.48
+     - 1749.12, 612.36
+     - 1779.84, 627.48
      - ``u_out_buffer.u_gate_packet``
      - -
    * - 0, 6
@@ -1479,80 +1597,80 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - -
    * - 1, 6
      - 205.08, 726.34
-     - 192.48, 725.76
-     - 215.04, 733.32
+     - 193.44, 721.98
+     - 221.76, 737.10
      - ``u_sample_in.u_gate_sample``
      - -
    * - 2, 6
      - 335.08, 726.34
-     - 321.60, 721.98
-     - 347.52, 733.32
-     - ``u_in_buffer.u_gate_previous``
+     - 323.52, 721.98
+     - 346.56, 733.32
+     - ``u_sample_in.u_gate_sample``
      - -
    * - 3, 6
      - 465.08, 726.34
-     - 452.64, 721.98
-     - 476.64, 737.10
-     - ``u_in_buffer.u_gate_write_data``
+     - 453.60, 721.98
+     - 478.08, 733.32
+     - ``u_in_buffer.u_gate_scaled``
      - -
    * - 4, 6
      - 595.08, 726.34
-     - 579.84, 721.98
-     - 609.12, 737.10
-     - ``u_in_buffer.u_gate_write_data``
+     - 576.96, 718.20
+     - 613.44, 737.10
+     - ``u_in_buffer.u_gate_previous``
      - -
    * - 5, 6
      - 725.08, 726.34
-     - 714.24, 725.76
-     - 741.60, 737.10
+     - 713.76, 721.98
+     - 740.64, 737.10
      - ``u_fft.u_banks.u_bank2.u_gate_read``
      - -
    * - 6, 6
      - 855.08, 726.34
-     - 841.44, 718.20
-     - 864.48, 733.32
+     - 840.48, 725.76
+     - 868.80, 733.32
      - ``u_fft.u_banks.u_bank2.u_gate_read``
      - -
    * - 7, 6
      - 985.08, 726.34
-     - 972.96, 725.76
-     - 996.48, 737.10
+     - 973.44, 725.76
+     - 996.96, 737.10
      - ``u_fft.u_banks.u_bank2.u_gate_read``
      - -
    * - 8, 6
      - 1115.08, 726.34
-     - 1105.44, 718.20
-     - 1127.52, 737.10
-     - ``u_fft.u_banks.u_bank3.u_gate_read``
+     - 1094.88, 721.98
+     - 1128.48, 733.32
+     - ``u_fft.u_banks.u_bank2.u_gate_read``
      - -
    * - 9, 6
      - 1245.08, 726.34
-     - 1232.64, 721.98
-     - 1258.08, 737.10
+     - 1228.32, 721.98
+     - 1259.04, 733.32
      - ``u_fft.u_banks.u_bank3.u_gate_read``
      - -
    * - 10, 6
      - 1375.08, 726.34
-     - 1365.60, 721.98
-     - 1387.20, 737.10
-     - ``u_out_buffer.u_outbuf0.u_gate_read``
+     - 1363.20, 721.98
+     - 1386.72, 737.10
+     - ``u_fft.u_banks.u_bank3.u_gate_read``
      - -
    * - 11, 6
      - 1505.08, 726.34
-     - 1492.80, 721.98
-     - 1518.24, 733.32
-     - ``u_out_buffer.u_gate_packet``
+     - 1491.84, 721.98
+     - 1517.28, 733.32
+     - ``u_out_buffer.u_gate_low_word``
      - -
    * - 12, 6
      - 1635.08, 726.34
-     - 1615.68, 725.76
-     - 1651.20, 737.10
-     - ``u_out_buffer.u_gate_packet``
+     - 1624.32, 721.98
+     - 1647.36, 737.10
+     - ``u_out_buffer.u_gate_bounds``
      - -
    * - 13, 6
      - 1765.08, 726.34
-     - 1754.40, 718.20
-     - 1779.84, 733.32
+     - 1750.56, 725.76
+     - 1782.72, 733.32
      - ``u_out_buffer.u_gate_bounds``
      - -
    * - 0, 7
@@ -1563,14 +1681,14 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - -
    * - 1, 7
      - 205.08, 836.34
-     - 194.40, 831.60
-     - 216.48, 842.94
+     - 191.52, 835.38
+     - 216.00, 842.94
      - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
    * - 2, 7
      - 335.08, 836.34
-     - 317.28, 831.60
-     - 347.04, 842.94
+     - 323.04, 835.38
+     - 349.92, 842.94
      - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
    * - 0, 8
@@ -1581,43 +1699,43 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - -
    * - 1, 8
      - 205.08, 946.34
-     - 195.36, 945.00
-     - 214.08, 952.56
+     - 195.36, 941.22
+     - 214.56, 956.34
      - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
    * - 2, 8
      - 335.08, 946.34
-     - 320.16, 945.00
-     - 345.60, 956.34
+     - 316.80, 941.22
+     - 358.08, 956.34
      - ``u_in_buffer.u_inbuf0.u_gate_read``
      - -
    * - 3, 8
      - 465.08, 946.34
-     - 453.12, 941.22
-     - 480.00, 956.34
+     - 450.72, 941.22
+     - 476.16, 952.56
      - ``u_in_buffer.u_gate_write_data``
      - -
    * - 4, 8
      - 595.08, 946.34
-     - 583.20, 941.22
-     - 607.20, 952.56
-     - ``u_in_buffer.u_inbuf1.u_gate_read``
+     - 581.76, 945.00
+     - 606.72, 952.56
+     - ``u_in_buffer.u_gate_write_data``
      - -
    * - 5, 8
      - 725.08, 946.34
-     - 714.24, 941.22
-     - 735.84, 952.56
+     - 713.28, 941.22
+     - 737.28, 952.56
      - ``u_in_buffer.u_gate_address1``
      - -
    * - 6, 8
      - 855.08, 946.34
-     - 845.28, 941.22
+     - 845.28, 945.00
      - 864.00, 952.56
-     - ``u_in_buffer.u_inbuf1.u_gate_read``
+     - ``u_in_buffer.u_gate_write_data``
      - -
    * - 7, 8
      - 985.08, 946.34
-     - 974.88, 941.22
+     - 975.36, 945.00
      - 994.08, 952.56
      - ``u_in_buffer.u_inbuf1.u_gate_read``
      - -
@@ -1641,20 +1759,20 @@ grid cell, and the last two columns give the box that holds its twelve cells.
      - -
    * - 11, 8
      - 1505.08, 946.34
-     - 1495.68, 945.00
-     - 1514.40, 952.56
+     - 1485.60, 945.00
+     - 1521.12, 952.56
      - ``u_out_buffer.u_outbuf1.u_gate_read``
      - -
    * - 12, 8
      - 1635.08, 946.34
-     - 1625.28, 933.66
-     - 1643.52, 960.12
-     - ``u_out_buffer.u_gate_skid``
+     - 1620.96, 937.44
+     - 1644.96, 956.34
+     - ``u_out_buffer.u_gate_low_word``
      - -
    * - 13, 8
      - 1765.08, 946.34
-     - 1754.40, 937.44
-     - 1777.44, 960.12
+     - 1755.36, 945.00
+     - 1774.08, 952.56
      - ``u_out_buffer.u_gate_output``
      - -
 

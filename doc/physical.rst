@@ -466,8 +466,12 @@ With 43% of the placeable rows filled, the placer's target density of 0.60
 of 1.6 leaves the FFT band's butterfly, which routability spreading inflates,
 too little room: in the second attempt half of its registers were pushed out
 of the band past the north banks, 900 um from their operand registers. The
-target density is 0.66. The attempts and their figures are in
-:doc:`../runs/compact_floorplan`.
+target density is 0.68. At 0.66, which release 1.7 used, release 1.8's
+netlist left 43 of the butterfly's registers north of the upper bank row,
+and their nets filled the gap between ``u_bank2`` and ``u_bank3`` and the
+strip east of ``u_bank3`` beyond the route margin. The attempts and their
+figures are in :doc:`../runs/compact_floorplan` and
+:doc:`../runs/layout_1_8`.
 
 Macro placement
 ---------------

@@ -20,6 +20,86 @@ power (27.799 mW against 27.798), drop and current density to the digits
 below (:doc:`../runs/signoff_patched`), so 1.1's figures stand for it. Power is taken at the typical corner
 (1.20 V, 25 C) with the extracted parasitics and the workload's activity.
 
+Release 1.8
+-----------
+
+Release 1.8 mends three faults of 1.7's RTL and is laid out afresh in 1.7's
+outline, with the same grid, taps and clock structure. Its figures come from
+signoff-19, ``make signoff SIGNOFF_FLAGS=--record`` on its final layout,
+whose low-load run is lowload-20, and the release run repeats them. The
+SRAM figures are estimates, as below.
+
+.. list-table:: Release 1.8 against 1.7, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.7 peak (signoff-16)
+     - 1.8 peak (signoff-19)
+     - 1.7 at 1.92 MS/s (lowload-17)
+     - 1.8 at 1.92 MS/s (lowload-20)
+   * - SRAMs (estimate)
+     - 9.15
+     - 9.15
+     - 0.38
+     - 0.38
+   * - Clock network
+     - 4.91
+     - 4.86
+     - 2.19
+     - 2.18
+   * - Sequential cells
+     - 7.65
+     - 7.67
+     - 1.30
+     - 1.30
+   * - Combinational cells
+     - 3.23
+     - 3.16
+     - 0.31
+     - 0.31
+   * - Total
+     - 24.94
+     - 24.84
+     - 4.18
+     - 4.17
+
+With the SRAM accesses counted in simulation the 1.92 MS/s run draws
+4.911 mW (lowload-20).
+
+.. list-table:: Static IR drop and worst current density, release 1.8 (signoff-19)
+   :header-rows: 1
+
+   * - Figure
+     - At peak power (24.84 mW)
+     - At 1.25 times
+     - Limit at 1.25 times
+   * - VDD drop
+     - 1.93 mV (0.161%)
+     - 2.41 mV (0.201%)
+     - 2% (24 mV)
+   * - VSS drop
+     - 2.26 mV (0.188%)
+     - 2.83 mV (0.235%)
+     - 2% (24 mV)
+   * - Metal1 rail beside the centre VSS tap, (871.72, 676.62)
+     - 0.220 mA/um
+     - 0.275 mA/um (66% of the limit)
+     - 0.420 mA/um
+   * - Metal1 rail beside the centre VDD tap, (916.25, 680.40)
+     - 0.178 mA/um
+     - 0.223 mA/um (53%)
+     - 0.420 mA/um
+   * - Metal3 at a Via2 array's pad on the centre straps
+     - 0.391 mA/um
+     - 0.488 mA/um (58%)
+     - 0.840 mA/um
+
+The worst drop of each rail lies at a clock pad in the FFT band beside the
+centre taps. The Metal1 rail beside the centre VSS tap carries the highest
+density of the compact outline, 66% of the limit against 55% beside the
+VDD tap in 1.7. Its cause was not traced. The drop maps and the paragraphs
+below are 1.7's and earlier releases'.
+
 Release 1.7
 -----------
 

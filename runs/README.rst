@@ -1288,3 +1288,39 @@ every run.
      - -
      - -
      - -
+   * - rtl-mends-1
+     - the three mends' tests in the simulator on the RTL of release 1.7 (d8060e1) and on the mended RTL: registers fails at all seven stop points, dwells at the write 8 edges after the sample, the state input check flags five windows; all pass on the mended RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`rtl_mends`
+   * - layout-18-1, signoff-18
+     - every stage on the mended RTL with 1.7's settings (placement density 0.66), then ``make signoff``: layout and timing checks pass, frozen (ports, pins, outline) against 1.7 rebuilt from 2622214; the route margin fails with 7 edges over with one track less (bar 2), beside ``u_bank3``; bench runs half-written at the time
+     - +0.55
+     - 0.00
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 0.579
+     - :doc:`layout_1_8`
+   * - layout-18-2
+     - as layout-18-1 with placement density 0.68: butterfly registers north of the bank row 43 to 18, one edge over with one track less, +0.623 ns at global route
+     - +0.51 (flow)
+     - 0.00
+     - +0.071 (fast, flow)
+     - 0
+     - 0
+     - -
+     - :doc:`layout_1_8`
+   * - signoff-19, lowload-20
+     - ``make signoff SIGNOFF_FLAGS=--record`` on layout-18-2 with its views committed: SIGNOFF PASS, 32 checks, frozen against 1.7; 24.84 mW, low load 4.174 mW (4.911 counted); every script passes: clock 2.317 / 0.303 ns over 4,082 pins, 976 hold cells, trunk 1,658 um, current density 66%, spare clock trial 0.113 ns, route margin 1 edge, state input hold; mutants 29 of 30 and 17 of 20 with the same four survivors; 53 min, 32 of them in DRC
+     - +0.59
+     - 0.00
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 0.579
+     - :doc:`layout_1_8`
