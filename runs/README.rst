@@ -1324,3 +1324,21 @@ every run.
      - 0
      - 0.579
      - :doc:`layout_1_8`
+   * - ci18-1
+     - .ci/run with an empty HOME on a fresh clone of 5e85734, from an empty build/, beside release-10: passes in 8 min, the state input check included
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release-10, lowload-21
+     - clean checkout of 5e85734 beside the locked limits, release bars, SIGNOFF PASS with 33 checks, lock, frozen (ports, pins, outline against 1.7 rebuilt from 2622214), goals and record included, low-load goal met at 4.174 mW, every project script; DEF and views equal to signoff-19's and the committed ones; 42 min 28 s; release 1.8
+     - +0.59
+     - 0.00
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 0.579
+     - :doc:`release`

@@ -12,6 +12,53 @@ same way by every ``make`` of release 1.2 (start-1, :doc:`metal_patch`), and
 release 1.2 by every ``make signoff`` of release 1.3 (start-2,
 :doc:`signoff_respin`).
 
+Release 1.8
+-----------
+
+Run release-10 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
+fresh clone of commit 5e85734 beside the locked limits, with an empty
+``build/``. It synthesized the mended RTL, ran every layout stage in the
+compact outline, wrote the GDS and the views, rebuilt release 1.7 from
+2622214 with that commit's ``make views`` and held 1.7's abstract, three
+timing models and chain view to the committed ones, ran the sign-off command
+under the release bars with the ``frozen`` check (ports, pins, outline)
+against 1.7's rebuilt final layout and, beside it, the release proof, then
+sign-off's power check on the 1.92 MS/s run with its goal of 5.0 mW
+(lowload-21), and then every project script, the state input check among
+them. The command ended in SIGNOFF PASS with 33 checks, ``lock``,
+``frozen``, ``goals`` (the derivative's die area of at most 2,400,000 um2
+among them) and ``record`` included, the low-load run passed its goals at
+4.174 mW, and every script passed, with no FAIL line in the log. It took
+42 minutes 28 seconds. Its final DEF, abstract, three timing models and chain view equal
+those of the working build (signoff-19) and the ones committed in
+``views/``, byte for byte.
+
+::
+
+   PASS tobago_dfe.lef rebuilt from release 1.7 equals the one committed with it
+   PASS tobago_dfe_scan_chains.txt rebuilt from release 1.7 equals the one committed with it
+   PASS scan chains: 4080 flops on 8 chains, traced on the final database, equal to the stitch stage's list
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  slack        39 of 39 items passed, 242 s
+   PASS  frozen       3 of 3 items passed, 306 s
+   PASS  mutants      2 of 2 items passed, 722 s
+   PASS  lvs          13 of 13 items passed, 909 s
+   PASS  drc          3 of 3 items passed, 950 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tobago_dfe: 33 passed; not applicable: levels
+   With the counted SRAM accesses the block draws 4.911 mW, 0.089 mW under the 5.0 mW goal, which is judged on sign-off's 4.174 mW
+   PASS state input hold, 3 core resets between E1 and E2 of a hop that writes back, 2 before the memory edge of a STATE write, 0 changes of address, masks or write data in those windows
+   PASS clk skew: 0.303 ns (limit 0.6), 2.014 ns at u_in_buffer.u_inbuf0.u_macro/A_CLK to 2.317 ns at u_regs.state_pending$_DFFE_PN0P_/CLK
+   PASS hold cells: 976 in total, within the bar of 1082
+   PASS spare clock trial: 2 spares reclocked on metal alone, routing clean
+   PASS route margin: 1 gcell edges over with one track less, at most 2
+   PASS equivalence of the final netlist to the RTL, clock gates as enables
+
+CI (``.ci/run`` with an empty ``HOME`` on a fresh clone of 5e85734, from an
+empty ``build/``) passed in 8 minutes, beside the release run (ci18-1).
+
 Release 1.7
 -----------
 
