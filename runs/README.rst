@@ -1342,3 +1342,12 @@ every run.
      - 0
      - 0.579
      - :doc:`release`
+   * - ci18-2
+     - .ci/run with an empty HOME on a fresh clone of 78ff42a (records and docs after 5e85734), from an empty build/: passes in 6 min 44 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

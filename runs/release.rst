@@ -57,7 +57,9 @@ those of the working build (signoff-19) and the ones committed in
    PASS equivalence of the final netlist to the RTL, clock gates as enables
 
 CI (``.ci/run`` with an empty ``HOME`` on a fresh clone of 5e85734, from an
-empty ``build/``) passed in 8 minutes, beside the release run (ci18-1).
+empty ``build/``) passed in 8 minutes, beside the release run (ci18-1),
+and on 78ff42a, whose changes after 5e85734 are records and docs, in 6
+minutes 44 seconds (ci18-2).
 
 Release 1.7
 -----------
